@@ -1,0 +1,315 @@
+Interface
+=========
+
+This note gives what is seen at the ports of each level, cycle by cycle where
+it matters, and the outcome wherever two requests meet on one resource. The
+function behind the ports is in *Reciprocal-mixing canceller: specification*.
+Every port is synchronous to the rising edge of ``clk``.
+
+Top level (``rmc_top``)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - clock, 941 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, at least 16 cycles
+   * - ``ant<n>_valid``
+     - in
+     - 1
+     - bin valid on antenna n (0 to 3)
+   * - ``ant<n>_sos``
+     - in
+     - 1
+     - start of symbol, with bin 0; read only when valid
+   * - ``ant<n>_bin``
+     - in
+     - 32
+     - bin word ``{type, i, q}``
+   * - ``ant<n>_pilot``
+     - in
+     - 32
+     - expected pilot ``{i, q}``, read with pilot bins
+   * - ``out<n>_valid``
+     - out
+     - 1
+     - corrected bin valid, or the status word on ``out0``
+   * - ``out<n>_sos``
+     - out
+     - 1
+     - with bin 0 of each symbol
+   * - ``out<n>_bin``
+     - out
+     - 32
+     - corrected bin word with its type, or the status word (type 3)
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 74
+     - chain inputs: 12 a lane (bits 12n+11 to 12n), 14 for the estimator
+       (61 to 48), 12 for the top (73 to 62)
+   * - ``scan_out``
+     - out
+     - 74
+     - chain outputs, in the same order
+
+Inputs are valid-only: the block never stalls an antenna. A bin is taken in
+every cycle in which ``ant<n>_valid`` is high. A start counts only with
+valid. Outputs are valid-only too: the equalizer must take a word in every
+cycle in which ``out<n>_valid`` is high. At ``CONV_UNITS`` = 2 a lane sends a
+bin every 4 cycles, and the status word on ``out0`` takes a free cycle
+between them.
+
+Lane partition (``rmc_lane``)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clock; reset from the top's reset pipeline
+   * - ``in_valid``, ``in_sos``
+     - in
+     - 1
+     - bin valid; start of symbol
+   * - ``in_tag``
+     - in
+     - 2
+     - the symbol's tag, valid with ``in_sos``
+   * - ``in_bin``, ``in_pilot``
+     - in
+     - 32
+     - bin word and expected pilot
+   * - ``out_valid``, ``out_sos``
+     - out
+     - 1
+     - output bin valid; start of symbol
+   * - ``out_tag``
+     - out
+     - 2
+     - the tag of the symbol, valid with ``out_sos``
+   * - ``out_uncorrected``
+     - out
+     - 1
+     - the symbol leaves without its kernel, valid with ``out_sos``
+   * - ``out_bin``
+     - out
+     - 32
+     - output bin word
+   * - ``row_valid``, ``row_ready``
+     - out, in
+     - 1
+     - row-link handshake
+   * - ``row_eos``
+     - out
+     - 1
+     - the transfer is the end of a symbol, with counts and flags in
+       ``row_data``
+   * - ``row_tag``
+     - out
+     - 2
+     - the transfer's tag
+   * - ``row_data``
+     - out
+     - 256
+     - row slots 0 to 7, or the end-of-symbol fields
+   * - ``kernel_valid``
+     - in
+     - 1
+     - one cycle, from the top's last broadcast station
+   * - ``kernel_tag``
+     - in
+     - 2
+     - the kernel's tag
+   * - ``kernel_data``
+     - in
+     - 224
+     - kernel slots 0 to 6
+   * - ``cfg_threshold``
+     - in
+     - 30
+     - committed detector threshold, sampled with ``in_sos``
+   * - ``cfg_enable``
+     - in
+     - 1
+     - committed enable, sampled with ``in_sos``
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12
+     - scan chains
+
+Estimator partition (``rmc_estimator``)
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clock; reset from the top's reset pipeline
+   * - ``row<n>_valid``, ``row<n>_ready``
+     - in, out
+     - 1
+     - row-link handshake of lane n (0 to 3)
+   * - ``row<n>_eos``
+     - in
+     - 1
+     - end of symbol
+   * - ``row<n>_tag``
+     - in
+     - 2
+     - the transfer's tag
+   * - ``row<n>_data``
+     - in
+     - 256
+     - row slots, or end-of-symbol fields
+   * - ``kernel_valid``
+     - out
+     - 1
+     - one cycle per closed tag
+   * - ``kernel_tag``
+     - out
+     - 2
+     - the closed tag
+   * - ``kernel_data``
+     - out
+     - 224
+     - kernel slots 0 to 6
+   * - ``kernel_status``
+     - out
+     - 8
+     - flags of the solve, valid with ``kernel_valid``
+   * - ``cfg_lambda_valid``
+     - in
+     - 1
+     - one cycle when a tag opens at the top
+   * - ``cfg_lambda_tag``
+     - in
+     - 2
+     - the tag that opened
+   * - ``cfg_lambda``
+     - in
+     - 16
+     - the regularization committed for that tag
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 14
+     - scan chains
+
+Every partition port other than ``clk`` and ``rst_n`` is driven by a
+register or captured by one, so each crossing of the top is a
+register-to-register path. ``kernel_data``, ``kernel_tag`` and
+``kernel_status`` hold their values until the next ``kernel_valid``.
+
+Row link
+--------
+
+A transfer happens in a cycle in which valid and ready are both high. Valid,
+eos, tag and data hold until the transfer, and ready may be high without
+valid. The top places one single-entry station on each link, whose ready is
+a register: it takes a transfer when empty, and passes at most one transfer
+every other cycle. The estimator raises ``row<n>_ready`` for one cycle to
+take a transfer. Transfers on one link keep their order.
+
+Timing at the top
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+   * - ``ant<n>_*`` to the lane's ``in_*``
+     - 2 (port register, sequencer register)
+   * - lane's ``out_*`` to ``out<n>_*``
+     - 1 (output register)
+   * - estimator's kernel register to the lanes' tap registers
+     - 3 (two broadcast stations, then the tap register)
+   * - ``rst_n`` to every partition's ``rst_n`` port
+     - 2, then one more register inside the partition
+
+Meeting requests
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - lane row queue (one single-port macro)
+     - a push and a pop in one cycle
+     - the push wins; the pop waits one cycle. The queue holds 64 entries,
+       rows and ends together
+   * - lane row queue
+     - a row finds the queue full
+     - the row is dropped and counted in ``rows_dropped``; an end-of-symbol
+       transfer waits for room, and input bins are still taken
+   * - the estimator's four links
+     - rows of the open tag at several heads
+     - all are taken together at the start of the next pass; the order in
+       the sums does not matter
+   * - the estimator's four links
+     - no tag open, heads of different tags
+     - the lowest-numbered link's tag opens
+   * - the estimator's close
+     - the last end and the deadline in one cycle
+     - closed by the ends; ``kernel_status`` bit 3 clear
+   * - configuration against a symbol start
+     - a configuration word in the cycle in which a tag opens
+     - the word counts for the next tag
+   * - configuration against a symbol
+     - a type-3 word on antenna 0 inside a symbol
+     - an ordinary bin; ``cfg_error`` is set
+   * - kernel against a lane's deadline
+     - taps written in the cycle in which the deadline passes
+     - the taps win; the symbol is corrected
+   * - kernel against a lane's deadline
+     - the kernel arrives after the output has started uncorrected
+     - the kernel is ignored
+   * - kernel against a lane's output
+     - the next symbol's kernel during the current symbol's output
+     - written into the other half's taps; the output in progress keeps
+       its own
+   * - sequencer
+     - starts on several antennas in one cycle with no window open
+     - all join the window that opens
+   * - ``out0``
+     - the status word and a lane bin in one cycle
+     - the bin wins; the status word takes the next free cycle
+   * - lane buffer half
+     - a start while the half is still being sent
+     - the start takes the other half if it is free, else the symbol is
+       dropped

@@ -1,0 +1,565 @@
+Reciprocal-mixing canceller: specification
+==========================================
+
+The canceller sits between the four receive FFTs of a 4T4R small-cell
+receiver and the equalizer. A strong blocker mixes with the shared LO's phase
+noise and leaks into the bins beside it. For every symbol we estimate a 7-tap
+leakage kernel by regularized least squares over the null and pilot bins of
+all four antennas, then subtract the blocker convolved with that kernel from
+each antenna's bins.
+
+This note defines the function bit for bit, so that the reference model
+(``model/rmc_model.py``) and the RTL can be compared word for word. The ports
+and the outcome of every conflict on a shared resource are in the interface
+note (*Interface*). Floorplan and clocking are in *Floorplan and clocking*.
+
+Overview
+--------
+
+The block has one clock, ``clk``, at 1.0625 GHz (941 ps), and one
+synchronous active-low reset, ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Contents
+   * - ``rmc_top``
+     - 1
+     - configuration decoder and registers, symbol sequencer, status word
+       merge, reset pipeline, row-link stations, kernel broadcast stations
+   * - ``rmc_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - input stage, blocker detector, two-symbol buffer, row builder, row
+       queue, kernel tap registers, convolution and subtraction, output stage
+   * - ``rmc_estimator``
+     - ``u_estimator``
+     - accumulation engine, Gram and cross-correlation store, normalization,
+       regularized complex Cholesky, forward and back substitution
+
+A symbol passes through three phases. During input, each lane stores the
+symbol and queues observation rows. During estimation, the estimator sums the
+rows of all four lanes and solves for the kernel. During output, each lane
+subtracts the convolved blocker and sends the symbol on.
+
+Number formats
+--------------
+
+All values are two's complement unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Layout
+     - Notes
+   * - Bin word
+     - ``{type[1:0], i[14:0], q[14:0]}``, type in bits 31:30
+     - type 0 data, 1 pilot, 2 null, 3 configuration
+   * - Expected pilot
+     - ``{i[15:0], q[15:0]}``, i in bits 31:16
+     - read only with a pilot bin
+   * - Row slot
+     - ``{i[15:0], q[15:0]}``, i in the upper half of the slot
+     - slot s occupies ``row_data[32s+31:32s]``
+   * - Kernel slot (tap)
+     - ``{re[15:0], im[15:0]}``, re in the upper half
+     - 14 fraction bits, range -2 to 2 - 2^-14; slot j occupies
+       ``kernel_data[32j+31:32j]``
+   * - Gram and cross sums
+     - 40 bits for each real and imaginary part
+     - wrap on overflow, which the row cap rules out
+
+``sat(v, n)`` below clamps v to the n-bit signed range. ``v >> s`` is an
+arithmetic shift that rounds toward minus infinity, and for negative s it is
+a left shift by -s. ``bitlen(v)`` is the number of bits of a positive v
+without leading zeros.
+
+Symbols and bins
+----------------
+
+A symbol has 4,096 bins, indexed 0 to 4095 in arrival order, and symbol
+starts of one antenna are nominally 37,946 cycles apart. The FFT cannot stall,
+so each antenna is a valid-only stream with at most one bin a cycle. Bin 0
+comes with ``sos``. Bins are indexed modulo 4,096, because phase-noise leakage
+is a circular convolution over the FFT window: bin 4095 neighbours bin 0.
+
+Blocker detector and mask
+-------------------------
+
+A bin k is flagged as blocker when ``i*i + q*q > threshold``, compared as
+30-bit unsigned values, whatever its type. The mask is the set of flagged
+bins of the symbol. For a bin k that is not flagged:
+
+* ``left(k)`` is true when one of bins k-3, k-2, k-1 is flagged;
+* ``right(k)`` is true when one of bins k+1, k+2, k+3 is flagged;
+* k is an *edge bin* when exactly one of ``left(k)`` and ``right(k)`` is
+  true;
+* k is a *gap bin* when both are true. A gap bin lies inside a blocker that
+  has dips below the threshold, so it is neither observed nor corrected.
+
+Flagged bins, gap bins and bins with no flagged neighbour pass unchanged.
+All indices are modulo 4,096.
+
+Blocker values. ``b(n)`` is bin n's ``(i, q)`` sign-extended to 16 bits when
+n is flagged, and zero otherwise.
+
+Observation rows
+----------------
+
+Every edge bin k whose type is null (2) or pilot (1) gives one row of eight
+slots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Content
+   * - 0
+     - residual r(k): the bin for a null; ``sat(bin - pilot, 16)`` per
+       component for a pilot, with the bin sign-extended to 16 bits
+   * - 1 + j, j = 0 to 6
+     - ``b(k - m)`` with ``m = j - 3``, so slot 1 holds b(k+3), slot 4 holds
+       b(k) and slot 7 holds b(k-3)
+
+Slot 4 is always zero, because an edge bin is outside the mask.
+
+Row order and the circular wrap. The row of bin k needs bins up to k+3, so
+rows are built in the order k = 3, 4, ..., 4092 while the symbol arrives, and
+then k = 4093, 4094, 4095, 0, 1, 2 once bin 4095 is in. The lane holds bins 0
+to 5 (value, type, pilot and flag) for those last six rows. Edge tests for
+bins 0 to 2 and 4093 to 4095 see the far end of the symbol, as above.
+
+Row cap. A lane queues at most 64 rows a symbol, the first 64 in row order.
+A row beyond the cap, or a row that finds the queue full, is dropped and
+counted in ``rows_dropped`` (12 bits, saturating at 4,095).
+
+End of symbol. After a symbol's last row the lane queues one end-of-symbol
+transfer (``row_eos`` = 1) with the symbol's tag and this data field (other
+bits zero):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 6:0
+     - ``rows_queued``, 0 to 64
+   * - 18:7
+     - ``rows_dropped``
+   * - 19
+     - ``cut_short``: a new start ended the symbol before bin 4095
+   * - 20
+     - ``dropped``: the symbol was not taken, because both buffer halves
+       were busy
+   * - 21
+     - ``enable_off``: correction was disabled for this symbol
+   * - 22
+     - ``late_bins``: valid bins outside a symbol were dropped between the
+       previous symbol's end and this symbol's start
+
+Estimator
+---------
+
+Accumulation
+~~~~~~~~~~~~
+
+For a row, let ``x_j`` (j = 0 to 6) be the complex value of slot 1 + j and
+``r`` that of slot 0. The estimator keeps 35 complex entries:
+
+* entries 0 to 27, the upper triangle of the Hermitian Gram matrix, in the
+  order (0,0), (0,1), ..., (0,6), (1,1), ..., (1,6), (2,2), ..., (6,6), with
+  ``G[j][l] = sum of conj(x_j) * x_l``;
+* entries 28 to 34, the cross-correlation ``c[j] = sum of conj(x_j) * r``.
+
+Each product ``conj(u) * v`` is exact:
+``(u.re*v.re + u.im*v.im) + i*(u.re*v.im - u.im*v.re)``. Sums are 40 bits a
+part and wrap. Each entry has a first-write flag, cleared when a tag opens.
+An entry whose flag is clear reads as zero.
+
+A pass walks the 35 entries, one a cycle, and adds to each the products of
+up to four rows, one from each lane. A pass starts when no pass runs and at
+least one link has a row of the open tag at its head that has not ended; it
+takes the head row of every such link at once. Rows that arrive during a pass
+wait for the next one. The order in which rows meet in passes does not change
+the sums.
+
+Tags, closing and the deadline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimator handles one tag at a time and remembers the last tag that it
+closed. At a link's head:
+
+* a transfer whose tag equals the last closed tag is taken and discarded;
+* with no tag open, any other transfer opens its tag (the lowest-numbered
+  link wins if several differ);
+* with tag T open, a row of T joins a pass and an end-of-symbol transfer of
+  T is taken and marks the link *ended*;
+* with tag T open, a transfer of any other tag is not taken, and marks the
+  link *ended*. This covers a lane whose symbol was cut short before it could
+  send its end, and antennas whose FFT restarted together.
+
+The estimator closes T when all four links have ended, or 1,024 cycles after
+the first link ended, whichever comes first, once any running pass has
+finished. Rows of T that arrive later are discarded as rows of the last
+closed tag. It then solves and sends the kernel, and only then takes the next
+transfer.
+
+Regularization
+~~~~~~~~~~~~~~
+
+``lambda`` is the 16-bit regularization that was committed when T opened
+(see Configuration). ``lambda_eff = lambda << 16`` is added to the real part
+of every diagonal entry. The decoder never commits a value below 16, so the
+centre pivot, which is lambda_eff alone, is never zero.
+
+Normalization
+~~~~~~~~~~~~~
+
+::
+
+    M    = max over j of (G[j][j].re + lambda_eff)          # > 0
+    s    = bitlen(M) - 24
+    a    = sat((G + lambda_eff on the diagonal) >> s, 26)    # each part
+    c'   = sat(c >> s, 32)                                   # each part
+    thr  = (lambda_eff >> s) >> 1
+
+Scaling the matrix and the right-hand side alike leaves the taps unchanged.
+After the shift the largest diagonal entry lies in [2^23, 2^24), read as a
+value with 24 fraction bits.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rsqrt(d)`` for an integer d > 0 (24 fraction bits) returns a mantissa Y
+(22 fraction bits) and an exponent p, with ``1/sqrt(d / 2^24)`` close to
+``Y / 2^22 * 2^p``::
+
+    e  = 24 - bitlen(d);  if e is odd: e = e - 1
+    D  = d << e                                  # D in [2^22, 2^24)
+    Y  = SEED[D >> 21]
+    repeat 4 times:
+        t1 = (Y * Y) >> 22
+        t2 = (D * t1) >> 24
+        Y  = (Y * (3 * 2^22 - t2)) >> 23
+    p  = e / 2
+
+.. list-table:: SEED
+   :header-rows: 1
+
+   * - D >> 21
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - SEED
+     - 7502999
+     - 6341192
+     - 5592405
+     - 5058521
+     - 4653163
+     - 4331859
+
+Scaling by the reciprocal root: ``scale(z, j, n) = sat((sat(z, 32) * Y_j) >>
+(22 - p_j), n)``.
+
+Cholesky and substitution
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``A[i][j]`` is ``a[i][j]`` for i <= j and ``conj(a[j][i])`` for i > j. Each
+step below sums exact products into one wide accumulator and rounds once, by
+``>> 24``. Complex products are exact as above. For j = 0 to 6:
+
+::
+
+    d_j = (a[j][j].re * 2^24 - sum over k < j of |L[j][k]|^2) >> 24
+    if d_j <= 0 or d_j < thr: the kernel is zero (pivot flag)
+    (Y_j, p_j) = rsqrt(d_j)
+    for i = j+1 to 6:
+        z = (A[i][j] * 2^24 - sum over k < j of L[i][k] * conj(L[j][k])) >> 24
+        L[i][j] = scale(z, j, 26)              # each part
+
+Forward substitution, j = 0 to 6::
+
+    z   = (c'[j] * 2^24 - sum over k < j of L[j][k] * y[k]) >> 24
+    y[j] = scale(z, j, 32)
+
+Back substitution, j = 6 down to 0::
+
+    z    = (y[j] * 2^24 - sum over k > j of conj(L[k][j]) * t[k]) >> 24
+    t[j] = scale(z, j, 32)
+
+Taps: ``tap[j] = sat((t[j] + 2^9) >> 10, 16)`` per part, so a tap has 14
+fraction bits. Kernel slot j carries ``tap[j]``, the tap for offset
+``m = j - 3``, which multiplies the same ``b(k - m)`` as row slot 1 + j.
+
+Zero kernel. A tag with no rows (every first-write flag clear) or a failed
+pivot gives a kernel of zeros, which the lanes apply like any other.
+
+Kernel status
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - 0
+     - the kernel is zero
+   * - 1
+     - the tag had no rows
+   * - 2
+     - a pivot fell below the threshold
+   * - 3
+     - the tag was closed by the deadline, not by four ends
+   * - 7:4
+     - links whose end-of-symbol transfer of the tag was taken (bit 4 is
+       link 0)
+
+Kernel broadcast
+~~~~~~~~~~~~~~~~
+
+The kernel leaves the estimator's output register with ``kernel_valid`` for
+one cycle, passes one top station beside the estimator and one beside each
+lane, and is written into the lanes' tap registers on the third clock edge.
+
+Lane output
+-----------
+
+The lane applies only the kernel whose tag equals the symbol's tag. It keeps
+one tap set for each buffer half. A kernel is written into a half's taps when
+that half holds the kernel's tag and is still filling or waiting for its
+kernel; any other kernel is ignored.
+
+A half's output starts when all of these hold: its input is complete, the
+output engine is idle, any older half has finished, and either its taps are
+written, its committed enable is 0, or 6,400 cycles have passed since its
+last input bin (the lane deadline). Without taps the symbol leaves
+uncorrected and flagged (``out_uncorrected``), so one stopped antenna never
+holds up the others.
+
+The output reads the symbol in bin order through a 7-bin window. For an edge
+bin k the corrected bin is::
+
+    acc = sum over j of tap[j] * b(k + 3 - j)         # exact complex sum
+    out.i = sat(i - ((acc.re + 2^13) >> 14), 15)
+    out.q = sat(q - ((acc.im + 2^13) >> 14), 15)
+
+with ``tap * b = (tap.re*b.i - tap.im*b.q) + i*(tap.re*b.q + tap.im*b.i)``.
+Every other bin leaves unchanged. The type field is never changed. The flags
+are computed again from the stored bins with the symbol's committed
+threshold. The window wraps like the row builder: bins 0 to 2 see bins 4093
+to 4095, and bins 4093 to 4095 see bins 0 to 2.
+
+Throughput. The lane has ``CONV_UNITS`` complex multiply-accumulate units
+(15-bit I/Q, 16-bit taps) and sends one bin every ``ceil(7 / CONV_UNITS)``
+cycles, 4 at ``CONV_UNITS`` = 2, whether the bin is corrected or not.
+
+Deadlines and latency
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value, cycles
+   * - skew window of the symbol sequencer
+     - 64
+   * - estimator close deadline, after the first link ended
+     - 1,024
+   * - lane kernel deadline, after the symbol's last input bin
+     - 6,400
+   * - first corrected bin after the symbol's last input bin
+     - 7,000 at most
+   * - last output bin after the symbol's last input bin
+     - 37,946 at most
+   * - minimum reset length
+     - 16
+
+The worst case for healthy antennas is about 3,900 cycles to the first bin:
+about 25 for the last rows, 2,240 for 64 passes of 35 cycles, about 1,300 for
+normalization, factor and substitution, 3 for the broadcast and about 40 for
+the lane's read and multiply pipeline. With a silent antenna the estimator's
+deadline adds at most 1,024, and the lane deadline bounds everything at
+6,400 plus the pipeline. The symbol drain at ``CONV_UNITS`` = 2 is the first
+bin latency plus 16,384, about 20,300.
+
+Symbol sequencer and tags
+-------------------------
+
+The top gives each lane's start a 2-bit tag (``in_tag``). A start on any
+antenna while no window is open opens a window of 64 cycles and takes the
+next tag. Every other antenna that starts inside the window joins that tag.
+A second start of an antenna that already joined ends the window at once and
+opens a new one with the next tag. So antennas whose starts lie within 64
+cycles always share one tag, after any reset, and an antenna whose FFT runs
+out of step gets tags of its own instead of shutting out the others. The
+estimator then solves the out-of-step antenna's symbols from its own rows,
+and the status word shows it missing from the others' symbols.
+
+Configuration
+-------------
+
+Configuration words are type-3 words on antenna 0 between symbols, that is
+after reset until the first start and after bin 4095 of each symbol until the
+next start. A packet is any run of such words. Each word writes one staging
+register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the word
+     - Field
+   * - 31:30
+     - 3
+   * - 29:26
+     - register address
+   * - 25:16
+     - reserved, ignored
+   * - 15:0
+     - data
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Reset value
+     - Write
+   * - 0
+     - ``threshold[15:0]``
+     - 0x0000
+     - data
+   * - 1
+     - ``threshold[29:16]``
+     - 0x0100
+     - data[13:0]
+   * - 2
+     - ``lambda``
+     - 256
+     - data, raised to 16 if below 16
+   * - 3
+     - ``enable``
+     - 1
+     - data[0]
+
+The reset threshold is therefore 2^24. A word with another address is
+ignored and sets ``cfg_error``. A type-3 word inside a symbol, on any
+antenna, is an ordinary bin to its lane, and on antenna 0 it also sets
+``cfg_error``. Valid words of other types between symbols are dropped, and
+counted by the lane as ``late_bins``.
+
+The staged values are committed when a tag opens. The threshold and enable
+go to the lanes on ``cfg_threshold`` and ``cfg_enable``, and each lane
+samples them with its start. The regularization goes to the estimator with
+the tag (``cfg_lambda_valid``, ``cfg_lambda_tag``, ``cfg_lambda``), and the
+estimator keeps one value for each of the four tags. Every unit therefore
+uses the values committed for a symbol's tag, through to its output, and a
+packet never splits a symbol whatever the skew. A word written in the cycle
+in which a tag opens counts for the next tag.
+
+Status word
+-----------
+
+After lane 0 sends the last bin of a symbol, the top sends one status word on
+``out0`` (type 3) in the next free cycle. The top collects each lane's
+end-of-symbol transfer from the row-link stations, each lane's
+``out_uncorrected`` with its ``out_sos``, and ``kernel_status``, for each
+of the four tags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:30
+     - 3
+   * - 29:28
+     - tag
+   * - 27:24
+     - lanes that sent the symbol uncorrected, or had not started it
+   * - 23:20
+     - lanes that dropped rows (``rows_dropped`` > 0)
+   * - 19:16
+     - lanes whose symbol was cut short or dropped, or whose end was not
+       seen
+   * - 15:8
+     - ``kernel_status`` of the tag, zero if no kernel was seen
+   * - 7
+     - ``cfg_error`` since the previous status word
+   * - 6:0
+     - rows dropped by all four lanes, saturating at 127
+
+Lane symbol handling
+--------------------
+
+Each lane owns a two-symbol buffer of eight 256 x 128 macros: two halves of
+four banks, 256 words of four bins. Bin n goes to bank ``n[11:10]``, word
+``n[9:2]``, position ``n[1:0]`` (bits ``32*n[1:0] + 31`` down to
+``32*n[1:0]``). Input writes one half while output reads the other, so a
+bank never sees a read and a write in one cycle.
+
+* A start takes the half that is free, the one other than the last symbol's
+  when both are. If none is free the symbol is dropped: its bins are ignored,
+  and the lane queues an end-of-symbol transfer with ``dropped`` set.
+* A start that comes before bin 4095 of the current symbol cuts that symbol
+  short: its bins are discarded, it is never sent, and its end-of-symbol
+  transfer (after any rows already queued) has ``cut_short`` set. The new
+  symbol then takes the half that was cut.
+* Valid bins after bin 4095 and before the next start are dropped and
+  reported as ``late_bins`` in the next end-of-symbol transfer.
+* After reset a lane ignores bins until the next start.
+
+Resets
+------
+
+``rst_n`` is synchronous to ``clk`` and active low. The top registers it
+once at the port and once more before each partition, and each partition
+registers it again before its own fan-out tree, so the logic sees a reset
+three cycles after the port. Control registers are reset and datapath
+registers are not. While in reset:
+
+* every valid output is low, ``row_ready`` is low and input bins are
+  dropped;
+* the configuration returns to its reset values, the sequencer closes its
+  window and restarts at tag 0;
+* the estimator forgets its open and last closed tags, and lanes empty both
+  buffer halves and the row queue.
+
+The minimum reset length is 16 cycles: three for the reset pipeline, two for
+a row-link handshake in flight, and margin for the estimator's solver
+pipeline, whose valid bits must all clear. After reset every lane waits for
+the next start, and the first start opens tag 0. The only reset is
+``rst_n``, so there is no reset of one partition alone.
+
+Errors
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behaviour
+   * - More than 64 candidate rows, or a full queue
+     - rows dropped and counted; status bits 23:20 and 6:0
+   * - Antenna stops mid-symbol
+     - estimator closes by its deadline; other lanes proceed; the stopped
+       lane's symbol is cut short at its next start
+   * - All antennas cut a symbol short together
+     - each lane sends an end with ``cut_short``; newer tags at the link
+       heads also end the open tag
+   * - Start outside the skew window
+     - the antenna gets a tag of its own
+   * - Both buffer halves busy at a start
+     - symbol dropped and flagged
+   * - No kernel by the lane deadline
+     - symbol sent uncorrected, ``out_uncorrected`` set
+   * - Pivot below threshold, or no rows
+     - zero kernel, flagged in ``kernel_status``
+   * - Configuration word inside a symbol, or bad address
+     - ignored, ``cfg_error``
+   * - Bins outside a symbol
+     - dropped, ``late_bins``
