@@ -18,7 +18,7 @@ from pathlib import Path
 
 LIBRARY = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
 MACROS = ["fakeram_256x128", "fakeram7_64x256", "fakeregfile_128x64"]
-CORNERS = {"SS": ("0.63", "100"), "FF": ("0.77", "-40")}
+CORNERS = {"SS": ("0.63", "100"), "FF": ("0.77", "0")}
 
 # Reference arcs: (library group, cell, related pin, output pin, table). Setup and hold
 # tables of the flops are a few picoseconds and change sign between corners, so only
