@@ -1,0 +1,558 @@
+import cmath
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import rmc_model as rmc  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_DIR = os.path.join(ROOT, "tests", "cases")
+
+# SPECTRUM LAYOUT
+USED = np.r_[1:1639, 2458:4096]
+GUARD_LOW, GUARD_HIGH = 1639, 2457
+SYMBOL_SPACING = 37946
+SHORT_SPACING = 24000
+FIRST_START = 1000
+WATCHDOG_MARGIN = 8000
+
+# Margins that the stimulus keeps from every timing threshold, in cycles,
+# except the skew window (64 cycles wide) and the queue, counted in entries.
+MARGIN = 500
+MARGIN_WINDOW = 16
+MARGIN_QUEUE = 16
+
+LEAKAGE = {
+    -3: cmath.rect(0.0035, 0.4),
+    -2: cmath.rect(0.0090, -1.1),
+    -1: cmath.rect(0.0240, 2.0),
+    1: cmath.rect(0.0270, -0.7),
+    2: cmath.rect(0.0100, 1.3),
+    3: cmath.rect(0.0040, -2.4),
+}
+LEAKAGE_RIGHT = {1: cmath.rect(0.0300, 0.9), 2: cmath.rect(0.0120, -1.6), 3: cmath.rect(0.0050, 2.7)}
+
+
+def layout(pilot_step=None, pilot_phase=0):
+    types = np.full(rmc.BINS, rmc.TYPE_NULL)
+    types[USED] = rmc.TYPE_DATA
+    if pilot_step:
+        pilots = USED[USED % pilot_step == pilot_phase]
+        types[pilots] = rmc.TYPE_PILOT
+    return types
+
+
+def kernel_taps(leakage):
+    taps = []
+    for j in range(rmc.TAPS):
+        value = leakage.get(j - 3, 0) * (1 << 14)
+        taps.append((int(round(value.real)), int(round(value.imag))))
+    return taps
+
+
+class Blocker:
+    def __init__(self, start, width, level, gains=None, rayleigh=False, dips=(), dip_level=0.05, values=None):
+        self.values = values
+        self.start = start
+        self.width = width
+        self.level = level
+        self.gains = gains
+        self.rayleigh = rayleigh
+        self.dips = dips
+        self.dip_level = dip_level
+
+
+def random_gains(rng, low=0.75, high=1.3):
+    return [cmath.rect(rng.uniform(low, high), rng.uniform(-np.pi, np.pi)) for _ in range(4)]
+
+
+def qam(rng, count, order):
+    if order == 4:
+        levels = np.array([-1, 1])
+    else:
+        levels = np.array([-3, -1, 1, 3]) / np.sqrt(5)
+    return (rng.choice(levels, count) + 1j * rng.choice(levels, count)) / np.sqrt(2)
+
+
+def synth_symbol(rng, types, blockers, leakage, channel=None, order=16, data_rms=1300.0,
+                 pilot_amplitude=1500.0, noise=5.0, alike=False):
+    """Bin and pilot words of one symbol on the four antennas."""
+    if channel is None:
+        channel = random_gains(rng, 0.8, 1.2)
+    if alike:
+        channel = [channel[0]] * 4
+    data = qam(rng, rmc.BINS, order) * data_rms
+    reference = qam(rng, rmc.BINS, 4) * pilot_amplitude
+    shapes = []
+    gains = []
+    for blocker in blockers:
+        count = blocker.width
+        if blocker.values is not None:
+            values = np.array(blocker.values, complex)
+        elif blocker.rayleigh:
+            values = (rng.normal(size=count) + 1j * rng.normal(size=count)) / np.sqrt(2)
+            # Keep both ends strong, so that only bins inside can fall below the threshold.
+            for end in (0, count - 1):
+                values[end] *= max(1.0, 1.2 / abs(values[end]))
+        else:
+            values = np.exp(1j * rng.uniform(-np.pi, np.pi, count))
+        if blocker.values is None:
+            values = values * blocker.level
+        for dip in blocker.dips:
+            values[dip] *= blocker.dip_level
+        gains.append(blocker.gains if blocker.gains is not None else random_gains(rng))
+        positions = (blocker.start + np.arange(count)) % rmc.BINS
+        shape = np.zeros(rmc.BINS, complex)
+        shape[positions] = values
+        shapes.append(shape)
+    noise_common = (rng.normal(size=rmc.BINS) + 1j * rng.normal(size=rmc.BINS)) * noise / np.sqrt(2)
+    antennas = []
+    for n in range(4):
+        gain = channel[n]
+        wanted = np.where(types == rmc.TYPE_DATA, data * gain, 0)
+        expected = np.round(reference * gain)
+        wanted = np.where(types == rmc.TYPE_PILOT, expected, wanted)
+        blocker_sum = np.zeros(rmc.BINS, complex)
+        for shape, blocker_gains in zip(shapes, gains):
+            blocker_sum += shape * (blocker_gains[0] if alike else blocker_gains[n])
+        leak = np.zeros(rmc.BINS, complex)
+        for m, h in leakage.items():
+            leak += h * np.roll(blocker_sum, m)
+        if alike:
+            thermal = noise_common
+        else:
+            thermal = (rng.normal(size=rmc.BINS) + 1j * rng.normal(size=rmc.BINS)) * noise / np.sqrt(2)
+        value = wanted + blocker_sum + leak + thermal
+        i = np.clip(np.round(value.real), -16384, 16383).astype(int)
+        q = np.clip(np.round(value.imag), -16384, 16383).astype(int)
+        pilot_i = np.clip(expected.real, -32768, 32767).astype(int)
+        pilot_q = np.clip(expected.imag, -32768, 32767).astype(int)
+        words = [(rmc.make_bin(int(types[k]), int(i[k]), int(q[k])), rmc.make_pilot(int(pilot_i[k]), int(pilot_q[k])))
+                 for k in range(rmc.BINS)]
+        antennas.append(words)
+    return antennas
+
+
+class Case:
+    def __init__(self, name, seed, figures=False):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.streams = [[] for _ in range(4)]
+        self.resets = []
+        self.figures = figures
+        self.checks = []
+        self.symbol_count = 0
+        self.alternatives = True
+
+    def symbol(self, starts, words, stop=None, bubbles=None, replace=None):
+        """Send one symbol; starts[n] None skips antenna n, stop[n] cuts it after that many bins."""
+        self.symbol_count += 1
+        for n in range(4):
+            if starts[n] is None:
+                continue
+            count = rmc.BINS if stop is None or stop.get(n) is None else stop[n]
+            cycle = starts[n]
+            gap_every = None if bubbles is None else bubbles.get(n)
+            for k in range(count):
+                word, pilot = words[n][k]
+                if replace and (n, k) in replace:
+                    word = replace[(n, k)]
+                self.streams[n].append((cycle, k == 0, word, pilot))
+                cycle += 1
+                if gap_every and k % gap_every == gap_every - 1:
+                    cycle += 3
+
+    def config(self, cycle, writes):
+        for address, data in writes:
+            self.streams[0].append((cycle, False, rmc.make_config(address, data), 0))
+            cycle += 1
+
+    def reset(self, cycle, length):
+        self.resets.append((cycle, length))
+
+    def check(self, text, predicate):
+        self.checks.append((text, predicate))
+
+
+def skewed(base, skew=(0, 3, 7, 12)):
+    return [base + s for s in skew]
+
+
+# CASES
+def case_workload():
+    case = Case("workload", 101, figures=True)
+    dmrs = layout(pilot_step=2)
+    data = layout()
+    rng = case.rng
+    blockers = [
+        Blocker(620, 3, 9000.0),
+        Blocker(1790, 5, 11000.0),
+        Blocker(2100, 12, 7000.0, rayleigh=True),
+        Blocker(3333, 4, 8000.0),
+    ]
+    for s, types in enumerate((dmrs, data, data, dmrs)):
+        words = synth_symbol(rng, types, blockers, LEAKAGE, order=16 if s % 2 else 4)
+        case.symbol(skewed(FIRST_START + s * SYMBOL_SPACING), words)
+    case.check("every symbol corrected with its own kernel",
+               lambda r: all((w >> 24) & 0xF == 0 for _, _, w in r.status_words) and len(r.status_words) == 4)
+    return case
+
+
+def case_full_scale():
+    case = Case("full_scale", 202)
+    rng = case.rng
+    types = layout(pilot_step=2)
+    full = 16000.0
+    blockers = [Blocker(start, 3, full) for start in (1700, 1830, 1960, 2090, 2220, 2350)]
+    blockers += [Blocker(start, 3, full) for start in (201, 509, 901, 1301, 2601, 3001, 3501)]
+    extra = Blocker(3801, 3, 12000.0, gains=[0.02, 0.02, 1.0, 0.02])
+    for s in range(2):
+        words = synth_symbol(rng, types, blockers + [extra], LEAKAGE)
+        case.symbol(skewed(FIRST_START + s * SHORT_SPACING), words)
+
+    def rows_as_intended(result):
+        for symbol in result.symbols:
+            candidates = len(symbol.rows)
+            if symbol.lane == 2:
+                if not (candidates > 64 and symbol.rows_queued == 64):
+                    return False
+            elif not (candidates == 64 and symbol.rows_queued == 64):
+                return False
+        return True
+
+    case.check("64 rows a lane, lane 2 over the cap", rows_as_intended)
+    case.check("status shows lane 2 dropped rows",
+               lambda r: all((w >> 20) & 0xF == 0x4 and w & 0x7F == 4 for _, _, w in r.status_words))
+    case.check("Gram diagonal above 2^32",
+               lambda r: all(max(k["sums"][rmc.GRAM_INDEX[(j, j)]][0] for j in range(7)) > (1 << 32)
+                             for k in r.kernels))
+    return case
+
+
+def case_asymmetric():
+    case = Case("asymmetric", 303)
+    rng = case.rng
+    blockers = [Blocker(1800, 4, 12000.0), Blocker(2200, 6, 10000.0), Blocker(901, 3, 9000.0)]
+    for s, types in enumerate((layout(pilot_step=2), layout())):
+        words = synth_symbol(rng, types, blockers, LEAKAGE_RIGHT)
+        case.symbol(skewed(FIRST_START + s * SHORT_SPACING), words, bubbles={1: 700})
+
+    def one_sided(result):
+        for kernel in result.kernels:
+            taps = kernel["taps"]
+            left = max(max(abs(re), abs(im)) for re, im in taps[:3])
+            right = max(max(abs(re), abs(im)) for re, im in taps[4:])
+            if not (left < 25 and right > 300):
+                return False
+        return True
+
+    case.check("taps one-sided", one_sided)
+    return case
+
+
+def case_gaps():
+    case = Case("gaps", 404)
+    rng = case.rng
+    blockers = [
+        Blocker(1900, 40, 12900.0, rayleigh=True, dips=(6, 13, 14, 22, 23, 24, 31)),
+        Blocker(700, 30, 12900.0, rayleigh=True, dips=(5, 11, 12, 20, 21, 22)),
+        Blocker(2300, 5, 10000.0),
+    ]
+    for s, types in enumerate((layout(pilot_step=2), layout())):
+        words = synth_symbol(rng, types, blockers, LEAKAGE)
+        case.symbol(skewed(FIRST_START + s * SHORT_SPACING), words, bubbles={0: 1000})
+
+    def has_gaps(result):
+        for symbol in result.symbols:
+            kinds = [symbol.bins[k][0] for k in range(rmc.BINS) if rmc.neighbour_class(symbol.flags, k) == "gap"]
+            if not any(kind in (rmc.TYPE_NULL, rmc.TYPE_PILOT) for kind in kinds):
+                return False
+        return any(rmc.neighbour_class(symbol.flags, k) == "gap" and symbol.bins[k][0] == rmc.TYPE_DATA
+                   for symbol in result.symbols for k in range(rmc.BINS))
+
+    case.check("null, pilot and data gap bins", has_gaps)
+    return case
+
+
+def case_no_rows():
+    case = Case("no_rows", 505)
+    rng = case.rng
+    blockers = [Blocker(1001, 3, 10000.0), Blocker(3101, 4, 9000.0)]
+    for s, types in enumerate((layout(pilot_step=2), layout(), layout(pilot_step=2))):
+        words = synth_symbol(rng, types, blockers, LEAKAGE)
+        case.symbol(skewed(FIRST_START + s * SHORT_SPACING), words)
+    case.check("second symbol has no rows",
+               lambda r: [k["status"] & 0xF for k in r.kernels] == [0, 3, 0])
+    case.check("halves reused", lambda r: [s.half for s in r.symbols if s.lane == 0] == [0, 1, 0])
+    return case
+
+
+def case_reset_skew():
+    case = Case("reset_skew", 606)
+    rng = case.rng
+    types = layout(pilot_step=2)
+    blockers = [Blocker(1750, 4, 11000.0), Blocker(2250, 3, 9000.0), Blocker(3001, 3, 9000.0)]
+    case.config(200, [(2, 5000), (0, 0x1234)])
+    skew = (0, 8, 16, 40)
+    first = 2000
+    case.reset(first - 300, 324)
+    for s in range(3):
+        words = synth_symbol(rng, types, blockers, LEAKAGE)
+        case.symbol(skewed(first + s * SHORT_SPACING, skew), words)
+    case.check("lane 3 alone on tag 0, then all lanes together",
+               lambda r: [(s.lane, s.tag) for s in r.symbols[:5]] == [(3, 0), (0, 1), (1, 1), (2, 1), (3, 1)])
+    case.check("tag 0 closed by the deadline", lambda r: r.kernels[0]["status"] & 0x8)
+    case.check("reset values used", lambda r: all(k["regularization"] == 256 for k in r.kernels))
+    return case
+
+
+def case_silent_antenna():
+    case = Case("silent_antenna", 707)
+    rng = case.rng
+    blockers = [Blocker(1750, 4, 11000.0), Blocker(2300, 5, 9000.0), Blocker(3001, 3, 9000.0)]
+    for s in range(4):
+        types = layout(pilot_step=2) if s in (0, 3) else layout()
+        words = synth_symbol(rng, types, blockers, LEAKAGE)
+        starts = skewed(FIRST_START + s * SHORT_SPACING)
+        stop = None
+        if s == 1:
+            stop = {2: 2000}
+        if s == 2:
+            starts[2] = None
+        case.symbol(starts, words, stop=stop)
+    case.check("status shows lane 2 missing in symbols 1 and 2",
+               lambda r: [((w >> 24) & 0xF, (w >> 16) & 0xF) for _, _, w in r.status_words]
+               == [(0, 0), (4, 4), (4, 4), (0, 0)])
+    return case
+
+
+def case_pivot():
+    case = Case("pivot", 808)
+    rng = case.rng
+    sparse = layout(pilot_step=12, pilot_phase=0)
+    pilots = [int(k) for k in USED if sparse[k] == rmc.TYPE_PILOT]
+    case.config(200, [(2, 0)])
+    beside = next(k for k in pilots if k > 1200)
+    words = synth_symbol(rng, sparse, [Blocker(beside + 1, 3, 12000.0, gains=[1.0] * 4)], LEAKAGE, alike=True)
+    case.symbol(skewed(FIRST_START), words)
+
+    # Clipped tones after every fourth pilot, alike on all antennas, give a
+    # rank-1 Gram whose largest diagonal entry is exactly 2^37.
+    clipped = [complex(-30000, -30000), complex(30000, -30000), complex(-30000, 30000)]
+    comb = [Blocker(k + 1, 3, 0.0, gains=[1.0] * 4, values=clipped) for k in pilots[2::4][:64]]
+    words = synth_symbol(rng, sparse, comb, LEAKAGE, alike=True)
+    case.symbol(skewed(FIRST_START + SHORT_SPACING), words)
+    case.check("rank-1 Gram with the floor solves",
+               lambda r: r.kernels[0]["regularization"] == 16 and r.kernels[0]["status"] & 0x7 == 0
+               and r.kernels[0]["rows"] == 4)
+    case.check("full-scale rank-1 Gram at the largest shift solves",
+               lambda r: r.kernels[1]["trace"]["shift"] == 14 and r.kernels[1]["status"] & 0x7 == 0
+               and r.kernels[1]["rows"] == 256)
+    return case
+
+
+def case_wrap():
+    case = Case("wrap", 909)
+    rng = case.rng
+    blockers = [Blocker(4094, 4, 11000.0), Blocker(1850, 4, 9000.0), Blocker(2250, 3, 9000.0)]
+    for s, types in enumerate((layout(pilot_step=2), layout(pilot_step=2))):
+        words = synth_symbol(rng, types, blockers, LEAKAGE)
+        case.symbol(skewed(FIRST_START + s * SHORT_SPACING), words, bubbles={3: 900})
+    case.check("wrap rows on both sides",
+               lambda r: all({2, 4092}.issubset({k for k, _ in s.rows}) for s in r.symbols))
+    return case
+
+
+def case_config():
+    case = Case("config", 1010)
+    rng = case.rng
+    types = layout(pilot_step=2)
+    blockers = [Blocker(1750, 4, 11000.0), Blocker(2200, 3, 5200.0), Blocker(3001, 3, 9000.0),
+                Blocker(601, 3, 5200.0)]
+    skew = (0, 12, 25, 40)
+    base = [FIRST_START + s * SHORT_SPACING for s in range(4)]
+    case.config(base[0] + 4100, [(2, 3000), (9, 0x5A5A), (0, 0x0000)])
+    case.config(base[1] + 4300, [(3, 0)])
+    case.config(base[2] + 4300, [(3, 1), (1, 0x0200), (0, 0x0000)])
+    config_word = rmc.make_config(2, 7)
+    for s in range(4):
+        words = synth_symbol(rng, types, blockers, LEAKAGE)
+        replace = {(0, 100): config_word} if s == 3 else None
+        case.symbol([b + x for b, x in zip([base[s]] * 4, skew)], words, replace=replace)
+    case.check("regularization per tag",
+               lambda r: [k["regularization"] for k in r.kernels] == [256, 3000, 3000, 3000])
+    case.check("cfg_error in the first and last status words",
+               lambda r: [(w >> 7) & 1 for _, _, w in r.status_words] == [1, 0, 0, 1])
+    case.check("enable 0 on the third symbol",
+               lambda r: [(w >> 24) & 0xF for _, _, w in r.status_words] == [0, 0, 0xF, 0])
+    case.check("threshold raised on the last symbol",
+               lambda r: {s.threshold for s in r.symbols if s.tag == 3} == {1 << 25})
+    return case
+
+
+def case_reset_mid():
+    case = Case("reset_mid", 1111)
+    rng = case.rng
+    types = layout(pilot_step=2)
+    blockers = [Blocker(1750, 4, 11000.0), Blocker(2250, 3, 9000.0), Blocker(3001, 3, 9000.0)]
+    s0 = FIRST_START
+    s1 = s0 + SHORT_SPACING
+    s2 = s1 + SHORT_SPACING
+    case.reset(s1 + 1500, 16)
+    case.config(s1 + 4500, [(2, 4000), (1, 0x0200)])
+    release = s2 + 4400 + 16
+    case.reset(s2 + 4400, 16)
+    s3 = release
+    s4 = s3 + SHORT_SPACING
+    for start in (s0, s1, s2, s3, s4):
+        words = synth_symbol(rng, types, blockers, LEAKAGE)
+        case.symbol(skewed(start, (0, 5, 9, 20)), words)
+    case.check("start in the release cycle opens tag 0",
+               lambda r: [(s.tag, s.start_time) for s in r.symbols if s.lane == 0][-2][0] == 0)
+    case.check("configuration back to reset values",
+               lambda r: r.kernels[-1]["regularization"] == 256 and r.kernels[-2]["regularization"] == 256)
+    return case
+
+
+def case_misaligned():
+    case = Case("misaligned", 1212)
+    rng = case.rng
+    types = layout(pilot_step=2)
+    blockers = [Blocker(101, 3, 11000.0), Blocker(801, 4, 9000.0), Blocker(3001, 3, 10000.0)]
+    base = FIRST_START + 1000
+    for s in range(3):
+        words = synth_symbol(rng, types, blockers, LEAKAGE)
+        starts = skewed(base + s * SHORT_SPACING)
+        starts[2] -= 1000
+        case.symbol(starts, words)
+    cut = base + 3 * SHORT_SPACING
+    words = synth_symbol(rng, types, blockers, LEAKAGE)
+    case.symbol(skewed(cut), words, stop={n: 2500 for n in range(4)})
+    words = synth_symbol(rng, types, blockers, LEAKAGE)
+    case.symbol(skewed(cut + 2500), words)
+    case.check("lane 2 on tags of its own",
+               lambda r: [s.tag for s in r.symbols if s.lane == 2][:3] == [0, 2, 0]
+               and [s.tag for s in r.symbols if s.lane == 0][:3] == [1, 3, 1])
+    case.check("all four cut short together, the next symbol corrected",
+               lambda r: (r.status_words[-1][2] >> 8) & 0xFFFFF == 0xF0 and r.status_words[-1][1] == 3)
+    case.check("misaligned symbols corrected on every lane", lambda r: not r.uncorrected_starts)
+    return case
+
+
+CASES = [case_workload, case_full_scale, case_asymmetric, case_gaps, case_no_rows, case_reset_skew,
+         case_silent_antenna, case_pivot, case_wrap, case_config, case_reset_mid, case_misaligned]
+
+
+# CHECKS AND FILES
+ALTERNATIVE_TIMING = [
+    {"solve": 400, "output": 20, "link": 2, "row": 2},
+    {"solve": 2600, "output": 90, "link": 8, "row": 6, "station": 3},
+]
+
+
+def margin_problems(result):
+    problems = []
+    for kind, (margin, time) in sorted(result.worst_margins().items()):
+        if kind.startswith("window"):
+            need = MARGIN_WINDOW
+        elif kind == "queue_room":
+            need = MARGIN_QUEUE
+        else:
+            need = MARGIN
+        if margin < need:
+            problems.append(f"{kind} margin {margin} at cycle {time}")
+    return problems
+
+
+def write_hex(path, tokens, digits):
+    with open(path, "w") as handle:
+        for token in tokens:
+            handle.write(f"{token:0{digits}x}\n")
+
+
+def write_case(case, result, cycles):
+    folder = os.path.join(CASE_DIR, case.name)
+    os.makedirs(folder, exist_ok=True)
+    entries = [cycles, len(case.resets)]
+    for cycle, length in sorted(case.resets):
+        entries += [cycle, length]
+    entries.append(1 if case.figures else 0)
+    write_hex(os.path.join(folder, "case.hex"), [len(entries)] + entries, 8)
+    for n, stream in enumerate(case.streams):
+        tokens = [len(stream)]
+        tokens += [(cycle << 68) | (int(sos) << 64) | (word << 32) | pilot for cycle, sos, word, pilot in stream]
+        write_hex(os.path.join(folder, f"stim_{n}.hex"), tokens, 25)
+    for n, words in enumerate(result.expected()):
+        tokens = [len(words)] + [(int(sos) << 32) | word for sos, word in words]
+        write_hex(os.path.join(folder, f"expect_{n}.hex"), tokens, 9)
+
+
+def summary(case, result, cycles):
+    rows = []
+    for symbol in result.symbols:
+        if symbol.lane == 0:
+            group = [s for s in result.symbols if s.tag == symbol.tag and abs(s.start_time - symbol.start_time) < 2000]
+            rows.append("/".join(str(s.rows_queued) for s in sorted(group, key=lambda s: s.lane)))
+    sent = [k for k in result.kernels if "valid" in k]
+    statuses = " ".join(f"{k['tag']}:{k['status']:02X}" for k in sent)
+    first = sent[0]["taps"] if sent else []
+    taps = " ".join(f"{re:+d}{im:+d}j" for re, im in first)
+    return (f"{case.name:15s} {case.symbol_count} symbols, {cycles} cycles; rows {' '.join(rows)}; "
+            f"kernel status {statuses}; first taps {taps}")
+
+
+def build(factory):
+    case = factory()
+    for stream in case.streams:
+        stream.sort(key=lambda entry: entry[0])
+        cycles = [entry[0] for entry in stream]
+        assert len(cycles) == len(set(cycles)), f"{case.name}: two words in one cycle"
+        assert not cycles or cycles[0] >= 0
+    result = rmc.Model().run(case.streams, case.resets)
+    problems = margin_problems(result)
+    expected = result.expected()
+    for timing in ALTERNATIVE_TIMING:
+        other = rmc.Model(timing=timing).run(case.streams, case.resets)
+        if other.expected() != expected:
+            problems.append(f"outcome depends on latencies {timing}")
+    for conv_units in (1, 3):
+        other = rmc.Model(conv_units=conv_units).run(case.streams, case.resets)
+        if other.expected() != expected:
+            note = f"outcome differs at CONV_UNITS = {conv_units}"
+            if case.name == "workload" or conv_units == 3:
+                problems.append(note)
+            else:
+                print(f"  note: {case.name}: {note}")
+    for kernel in result.kernels:
+        if kernel["rows"] and kernel["status"] & 0b101 == 0b001:
+            problems.append(f"a solved kernel of tag {kernel['tag']} rounds to zero")
+    for text, predicate in case.checks:
+        if not predicate(result):
+            problems.append(f"intent not met: {text}")
+    last_input = max(stream[-1][0] for stream in case.streams if stream)
+    cycles = max(last_input, result.last_output_time()) + WATCHDOG_MARGIN
+    return case, result, cycles, problems
+
+
+def main(names=None):
+    failed = False
+    total_cycles = 0
+    for factory in CASES:
+        name = factory.__name__[len("case_"):]
+        if names and name not in names:
+            continue
+        case, result, cycles, problems = build(factory)
+        total_cycles += cycles
+        write_case(case, result, cycles)
+        print(summary(case, result, cycles))
+        for problem in problems:
+            print(f"  PROBLEM {case.name}: {problem}")
+            failed = True
+    print(f"total cycles {total_cycles}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

@@ -1,0 +1,1000 @@
+import math
+from collections import deque
+
+# SYMBOL AND FORMATS
+BINS = 4096
+TAPS = 7
+ROW_CAP = 64
+QUEUE_DEPTH = 64
+ENTRIES = 35
+SUM_WIDTH = 40
+TYPE_DATA, TYPE_PILOT, TYPE_NULL, TYPE_CONFIG = 0, 1, 2, 3
+
+# DEADLINES AND WINDOWS
+SKEW_WINDOW = 64
+CLOSE_WAIT = 1024
+KERNEL_WAIT = 6400
+PASS_CYCLES = 35
+
+# CONFIGURATION
+THRESHOLD_RESET = 1 << 24
+LAMBDA_RESET = 256
+LAMBDA_FLOOR = 16
+ENABLE_RESET = 1
+
+SEED = {2: 7502999, 3: 6341192, 4: 5592405, 5: 5058521, 6: 4653163, 7: 4331859}
+
+# Latencies that the specification leaves to the implementation. Outcomes must
+# not depend on them, which the case generator checks by running other sets.
+NOMINAL_TIMING = {
+    "input": 2,        # port to lane
+    "row": 3,          # last bin of a row's window to the queue
+    "link": 3,         # queue to the estimator's link head
+    "station": 2,      # one transfer every other cycle
+    "solve": 1300,     # close to kernel_valid
+    "broadcast": 3,    # kernel_valid to the tap registers
+    "output": 40,      # start of output to the first bin at the lane
+}
+
+
+# ARITHMETIC
+def sat(value, width):
+    high = (1 << (width - 1)) - 1
+    low = -(1 << (width - 1))
+    return low if value < low else high if value > high else value
+
+
+def shift_right(value, amount):
+    return value >> amount if amount >= 0 else value << -amount
+
+
+def shift_left(value, amount):
+    return value << amount if amount >= 0 else value >> -amount
+
+
+def wrap(value, width=SUM_WIDTH):
+    half = 1 << (width - 1)
+    return ((value + half) & ((1 << width) - 1)) - half
+
+
+def signed(value, width):
+    value &= (1 << width) - 1
+    return value - (1 << width) if value >> (width - 1) else value
+
+
+def conj_mul(u, v):
+    return (u[0] * v[0] + u[1] * v[1], u[0] * v[1] - u[1] * v[0])
+
+
+def mul(u, v):
+    return (u[0] * v[0] - u[1] * v[1], u[0] * v[1] + u[1] * v[0])
+
+
+# WORDS
+def split_bin(word):
+    return (word >> 30) & 3, signed(word >> 15, 15), signed(word, 15)
+
+
+def make_bin(kind, i, q):
+    return (kind << 30) | ((i & 0x7FFF) << 15) | (q & 0x7FFF)
+
+
+def split_pilot(word):
+    return signed(word >> 16, 16), signed(word, 16)
+
+
+def make_pilot(i, q):
+    return ((i & 0xFFFF) << 16) | (q & 0xFFFF)
+
+
+def make_config(address, data):
+    return (TYPE_CONFIG << 30) | ((address & 0xF) << 26) | (data & 0xFFFF)
+
+
+# DETECTOR, MASK AND ROWS
+ROW_ORDER = list(range(3, BINS - 3)) + [4093, 4094, 4095, 0, 1, 2]
+
+
+def blocker_flag(i, q, threshold):
+    return i * i + q * q > threshold
+
+
+def neighbour_class(flags, k):
+    """Return 'edge', 'gap' or None for bin k of a symbol's mask."""
+    if flags[k]:
+        return None
+    left = flags[(k - 1) % BINS] or flags[(k - 2) % BINS] or flags[(k - 3) % BINS]
+    right = flags[(k + 1) % BINS] or flags[(k + 2) % BINS] or flags[(k + 3) % BINS]
+    if left and right:
+        return "gap"
+    if left or right:
+        return "edge"
+    return None
+
+
+def blocker_value(bins, flags, n):
+    n %= BINS
+    if flags[n]:
+        return bins[n][1], bins[n][2]
+    return 0, 0
+
+
+def observation_row(bins, pilots, flags, k):
+    """Row slots 0 to 7 of bin k as (i, q) pairs, or None when k gives no row."""
+    if neighbour_class(flags, k) != "edge":
+        return None
+    kind, i, q = bins[k]
+    if kind == TYPE_NULL:
+        residual = (i, q)
+    elif kind == TYPE_PILOT:
+        pilot_i, pilot_q = pilots[k]
+        residual = (sat(i - pilot_i, 16), sat(q - pilot_q, 16))
+    else:
+        return None
+    return [residual] + [blocker_value(bins, flags, k + 3 - j) for j in range(TAPS)]
+
+
+def symbol_rows(bins, pilots, flags):
+    """Candidate rows of a whole symbol in row order, as (k, row)."""
+    rows = []
+    for k in ROW_ORDER:
+        row = observation_row(bins, pilots, flags, k)
+        if row is not None:
+            rows.append((k, row))
+    return rows
+
+
+# LANE CONVOLUTION
+def correct_symbol(bins, flags, taps):
+    words = []
+    for k in range(BINS):
+        kind, i, q = bins[k]
+        if neighbour_class(flags, k) == "edge":
+            acc_re = acc_im = 0
+            for j in range(TAPS):
+                b_i, b_q = blocker_value(bins, flags, k + 3 - j)
+                tap_re, tap_im = taps[j]
+                acc_re += tap_re * b_i - tap_im * b_q
+                acc_im += tap_re * b_q + tap_im * b_i
+            i = sat(i - ((acc_re + (1 << 13)) >> 14), 15)
+            q = sat(q - ((acc_im + (1 << 13)) >> 14), 15)
+        words.append(make_bin(kind, i, q))
+    return words
+
+
+# ESTIMATOR ARITHMETIC
+GRAM_INDEX = {}
+for _j in range(TAPS):
+    for _l in range(_j, TAPS):
+        GRAM_INDEX[(_j, _l)] = len(GRAM_INDEX)
+CROSS_BASE = len(GRAM_INDEX)
+
+
+def empty_sums():
+    return [[0, 0] for _ in range(ENTRIES)]
+
+
+def accumulate(sums, row):
+    residual, x = row[0], row[1:]
+    for (j, l), index in GRAM_INDEX.items():
+        re, im = conj_mul(x[j], x[l])
+        sums[index][0] = wrap(sums[index][0] + re)
+        sums[index][1] = wrap(sums[index][1] + im)
+    for j in range(TAPS):
+        re, im = conj_mul(x[j], residual)
+        sums[CROSS_BASE + j][0] = wrap(sums[CROSS_BASE + j][0] + re)
+        sums[CROSS_BASE + j][1] = wrap(sums[CROSS_BASE + j][1] + im)
+
+
+def rsqrt(d):
+    e = 24 - d.bit_length()
+    if e % 2:
+        e -= 1
+    big_d = shift_left(d, e)
+    y = SEED[big_d >> 21]
+    for _ in range(4):
+        t1 = (y * y) >> 22
+        t2 = (big_d * t1) >> 24
+        y = (y * (3 * (1 << 22) - t2)) >> 23
+    return y, e // 2
+
+
+def scale(z, y, p, width):
+    return sat(shift_right(sat(z, 32) * y, 22 - p), width)
+
+
+ZERO_KERNEL = [(0, 0)] * TAPS
+
+
+def solve(sums, regularization, trace=None):
+    """Taps and the solve's status bits (0 zero, 2 pivot) from the 35 sums.
+
+    trace, when a dict, receives the pivots, the threshold and the shift.
+    """
+    lambda_eff = regularization << 16
+    gram = {}
+    for (j, l), index in GRAM_INDEX.items():
+        re, im = sums[index]
+        if j == l:
+            re += lambda_eff
+        gram[(j, l)] = (re, im)
+    largest = max(gram[(j, j)][0] for j in range(TAPS))
+    s = largest.bit_length() - 24
+    a = {key: (sat(shift_right(re, s), 26), sat(shift_right(im, s), 26))
+         for key, (re, im) in gram.items()}
+    cross = [(sat(shift_right(sums[CROSS_BASE + j][0], s), 32),
+              sat(shift_right(sums[CROSS_BASE + j][1], s), 32)) for j in range(TAPS)]
+    thr = shift_right(lambda_eff, s) >> 1
+    if trace is not None:
+        trace.update(shift=s, thr=thr, pivots=[])
+
+    def full(i, j):
+        if i <= j:
+            return a[(i, j)]
+        re, im = a[(j, i)]
+        return re, -im
+
+    # CHOLESKY
+    lower = {}
+    roots = []
+    for j in range(TAPS):
+        acc = full(j, j)[0] << 24
+        for k in range(j):
+            re, im = lower[(j, k)]
+            acc -= re * re + im * im
+        d = acc >> 24
+        if trace is not None:
+            trace["pivots"].append(d)
+        if d <= 0 or d < thr:
+            return list(ZERO_KERNEL), 0b101
+        y, p = rsqrt(d)
+        roots.append((y, p))
+        for i in range(j + 1, TAPS):
+            re, im = full(i, j)
+            acc_re, acc_im = re << 24, im << 24
+            for k in range(j):
+                prod = mul(lower[(i, k)], (lower[(j, k)][0], -lower[(j, k)][1]))
+                acc_re -= prod[0]
+                acc_im -= prod[1]
+            lower[(i, j)] = (scale(acc_re >> 24, y, p, 26), scale(acc_im >> 24, y, p, 26))
+
+    # FORWARD SUBSTITUTION
+    forward = []
+    for j in range(TAPS):
+        acc_re, acc_im = cross[j][0] << 24, cross[j][1] << 24
+        for k in range(j):
+            prod = mul(lower[(j, k)], forward[k])
+            acc_re -= prod[0]
+            acc_im -= prod[1]
+        y, p = roots[j]
+        forward.append((scale(acc_re >> 24, y, p, 32), scale(acc_im >> 24, y, p, 32)))
+
+    # BACK SUBSTITUTION
+    t = [None] * TAPS
+    for j in range(TAPS - 1, -1, -1):
+        acc_re, acc_im = forward[j][0] << 24, forward[j][1] << 24
+        for k in range(j + 1, TAPS):
+            prod = conj_mul(lower[(k, j)], t[k])
+            acc_re -= prod[0]
+            acc_im -= prod[1]
+        y, p = roots[j]
+        t[j] = (scale(acc_re >> 24, y, p, 32), scale(acc_im >> 24, y, p, 32))
+
+    taps = [(sat((re + (1 << 9)) >> 10, 16), sat((im + (1 << 9)) >> 10, 16)) for re, im in t]
+    # Bit 0 is read as "every tap is zero", whatever the cause.
+    status = 0b001 if all(tap == (0, 0) for tap in taps) else 0
+    return taps, status
+
+
+# TIMING SIMULATION
+class Transfer:
+    __slots__ = ("lane", "tag", "eos", "row", "fields", "ready", "head", "taken", "symbol")
+
+    def __init__(self, lane, tag, eos, row, fields, ready, symbol):
+        self.lane = lane
+        self.tag = tag
+        self.eos = eos
+        self.row = row
+        self.fields = fields
+        self.ready = ready
+        self.head = None
+        self.taken = None
+        self.symbol = symbol
+
+
+class Symbol:
+    def __init__(self, lane, tag, threshold, enable, start_time, sequence):
+        self.lane = lane
+        self.tag = tag
+        self.threshold = threshold
+        self.enable = enable
+        self.start_time = start_time
+        self.sequence = sequence
+        self.half = None
+        self.state = "filling"
+        self.count = 0
+        self.bins = [None] * BINS
+        self.pilots = [None] * BINS
+        self.words = [None] * BINS
+        self.flags = [False] * BINS
+        self.rows = []
+        self.rows_queued = 0
+        self.rows_dropped = 0
+        self.cut_short = False
+        self.dropped = False
+        self.late_bins = False
+        self.complete_time = None
+        self.last_bin_time = None
+        self.taps = None
+        self.taps_time = None
+        self.output_start = None
+        self.free_time = None
+        self.uncorrected = None
+        self.output = None
+
+    def end_fields(self):
+        value = self.rows_queued | (min(self.rows_dropped, 4095) << 7)
+        value |= self.cut_short << 19
+        value |= self.dropped << 20
+        value |= (not self.enable) << 21
+        value |= self.late_bins << 22
+        return value
+
+
+class Lane:
+    def __init__(self, model, index):
+        self.model = model
+        self.index = index
+        self.reset()
+
+    def reset(self):
+        self.halves = [None, None]
+        self.current = None
+        self.last_half = 1
+        self.after_reset = True
+        self.late_bins = False
+        self.queue = deque()
+        self.last_take = -10
+        self.engine_free = -1
+        self.sequence = 0
+
+    # INPUT
+    def half_free(self, h, t):
+        symbol = self.halves[h]
+        if symbol is None:
+            return True
+        return symbol.state == "sending" and symbol.free_time <= t
+
+    def start(self, t, tag, threshold, enable):
+        model = self.model
+        reuse = None
+        current = self.current
+        if current is not None and current.count < BINS:
+            if current.half is not None:
+                current.cut_short = True
+                current.state = "cut"
+                reuse = current.half
+                self.halves[reuse] = None
+                self.push_end(t, current)
+        self.sequence += 1
+        symbol = Symbol(self.index, tag, threshold, enable, t, self.sequence)
+        symbol.late_bins = self.late_bins
+        self.late_bins = False
+        self.after_reset = False
+        self.current = symbol
+        model.symbols.append(symbol)
+        for delivery in model.deliveries.get(tag, ()):
+            model.margin("kernel_vs_start", abs(delivery - t), t)
+        if reuse is None:
+            for h in (0, 1):
+                held = self.halves[h]
+                if held is not None and held.state == "sending":
+                    model.margin("half_free", abs(t - held.free_time), t)
+            free = [h for h in (0, 1) if self.half_free(h, t)]
+            if len(free) == 2:
+                reuse = 1 - self.last_half
+            elif free:
+                reuse = free[0]
+        if reuse is None:
+            # The end of a dropped symbol is queued at its start, because none
+            # of its bins are kept.
+            symbol.dropped = True
+            symbol.state = "dropped"
+            self.push_end(t, symbol)
+        else:
+            symbol.half = reuse
+            self.halves[reuse] = symbol
+            self.last_half = reuse
+        return symbol
+
+    def take_bin(self, t, word, pilot):
+        symbol = self.current
+        if symbol is None or symbol.count >= BINS:
+            if not self.after_reset:
+                self.late_bins = True
+            return
+        n = symbol.count
+        symbol.count += 1
+        if symbol.dropped:
+            return
+        kind, i, q = split_bin(word)
+        symbol.bins[n] = (kind, i, q)
+        symbol.words[n] = word
+        symbol.pilots[n] = split_pilot(pilot)
+        symbol.flags[n] = blocker_flag(i, q, symbol.threshold)
+        push_time = t + self.model.timing["row"]
+        if n >= 6:
+            self.try_row(symbol, n - 3, push_time)
+        if n == BINS - 1:
+            for offset, k in enumerate((4093, 4094, 4095, 0, 1, 2)):
+                self.try_row(symbol, k, push_time + 1 + offset)
+            symbol.complete_time = t
+            symbol.last_bin_time = t
+            symbol.state = "waiting"
+            self.push_end(push_time + 7, symbol)
+
+    def try_row(self, symbol, k, t):
+        row = observation_row(symbol.bins, symbol.pilots, symbol.flags, k)
+        if row is None:
+            return
+        symbol.rows.append((k, row))
+        if symbol.rows_queued >= ROW_CAP:
+            symbol.rows_dropped += 1
+            return
+        room = QUEUE_DEPTH - len(self.queue)
+        self.model.margin("queue_room", room, t)
+        if room <= 0:
+            symbol.rows_dropped += 1
+            return
+        symbol.rows_queued += 1
+        self.push(Transfer(self.index, symbol.tag, False, row, None, t + self.model.timing["link"], symbol))
+
+    def push_end(self, t, symbol):
+        self.push(Transfer(self.index, symbol.tag, True, None, symbol.end_fields(),
+                           t + self.model.timing["link"], symbol))
+
+    def push(self, transfer):
+        if not self.queue:
+            transfer.head = max(transfer.ready, self.last_take + self.model.timing["station"])
+            self.model.estimator.head_arrived(self.index, transfer)
+        self.queue.append(transfer)
+
+    def pop(self, t):
+        transfer = self.queue.popleft()
+        transfer.taken = t
+        self.last_take = t
+        if self.queue:
+            following = self.queue[0]
+            following.head = max(following.ready, t + self.model.timing["station"])
+            self.model.estimator.head_arrived(self.index, following)
+        return transfer
+
+    # KERNEL
+    def take_kernel(self, t, tag, taps):
+        model = self.model
+        for symbol in self.halves:
+            if symbol is None or symbol.tag != tag:
+                continue
+            # A second kernel of the same tag leaves written taps alone.
+            if symbol.state in ("filling", "waiting") and symbol.taps is None:
+                symbol.taps = taps
+                symbol.taps_time = t
+                if symbol.enable and symbol.state == "waiting":
+                    model.margin("kernel_vs_deadline", symbol.last_bin_time + KERNEL_WAIT - t, t)
+            elif symbol.state == "sending":
+                model.margin("kernel_vs_output", abs(t - symbol.output_start), t)
+
+    # OUTPUT
+    def ready_time(self, symbol):
+        # A half that is still waiting after its deadline, behind the engine,
+        # takes a kernel that arrives before its output starts.
+        start = max(symbol.complete_time, self.engine_free)
+        other = self.halves[1 - symbol.half]
+        if other is not None and other.sequence < symbol.sequence:
+            if other.state == "waiting":
+                return math.inf
+            if other.state == "sending":
+                start = max(start, other.free_time + 1)
+        if symbol.taps is not None:
+            return max(start, symbol.taps_time)
+        if not symbol.enable:
+            return start
+        return max(start, symbol.last_bin_time + KERNEL_WAIT)
+
+    def next_time(self):
+        best = math.inf
+        for symbol in self.halves:
+            if symbol is not None and symbol.state == "waiting":
+                best = min(best, self.ready_time(symbol))
+        return best
+
+    def step(self, t):
+        for symbol in sorted((s for s in self.halves if s is not None and s.state == "waiting"),
+                             key=lambda s: s.sequence):
+            if self.ready_time(symbol) <= t:
+                self.start_output(symbol, t)
+
+    def start_output(self, symbol, t):
+        model = self.model
+        symbol.state = "sending"
+        symbol.output_start = t
+        # A symbol with enable 0 leaves unchanged and is flagged like one
+        # without taps, because both leave without their kernel. Its rows are
+        # still queued and solved.
+        symbol.uncorrected = not (symbol.enable and symbol.taps is not None)
+        if symbol.uncorrected:
+            model.uncorrected_starts.append((self.index, symbol.tag, t))
+        if symbol.enable and symbol.taps is not None:
+            words = correct_symbol(symbol.bins, symbol.flags, symbol.taps)
+        else:
+            words = list(symbol.words)
+        symbol.output = words
+        interval = model.bin_interval
+        first = t + model.timing["output"]
+        symbol.free_time = first + (BINS - 1) * interval
+        self.engine_free = symbol.free_time + 1
+        port = model.outputs[self.index]
+        for n, word in enumerate(words):
+            port.append((first + n * interval + 1, n == 0, word))
+        model.record_output_start(self.index, symbol, first + 1)
+        if self.index == 0:
+            model.schedule_status(symbol.free_time + 2, symbol)
+
+
+class Estimator:
+    def __init__(self, model):
+        self.model = model
+        self.regularization = [LAMBDA_RESET] * 4
+        self.reset()
+
+    def reset(self):
+        self.open = None
+        self.last_closed = None
+        self.ended = [False] * 4
+        self.end_times = [None] * 4
+        self.first_end = None
+        self.end_mask = 0
+        self.has_rows = False
+        self.sums = empty_sums()
+        self.pass_end = -1
+        self.solving = None
+        self.time = -1
+        self.watch = [None] * 4
+        self.close_time = None
+        self.open_rows = []
+
+    def head(self, n, t):
+        queue = self.model.lanes[n].queue
+        if queue and queue[0].head <= t:
+            return queue[0]
+        return None
+
+    def head_arrived(self, n, transfer):
+        model = self.model
+        if transfer.eos:
+            model.record_end(n, transfer)
+        if self.watch[n] is not None:
+            model.margin("close_vs_late_link", transfer.head - self.watch[n], transfer.head)
+            self.watch[n] = None
+
+    def next_time(self):
+        if self.solving is not None:
+            return self.solving[0]
+        candidates = [math.inf]
+        if self.pass_end > self.time:
+            candidates.append(self.pass_end)
+        if self.open is not None and self.first_end is not None:
+            deadline = self.first_end + CLOSE_WAIT
+            if deadline > self.time:
+                candidates.append(deadline)
+        for lane in self.model.lanes:
+            if lane.queue and lane.queue[0].head > self.time:
+                candidates.append(lane.queue[0].head)
+        return min(candidates)
+
+    def step(self, t):
+        model = self.model
+        self.time = t
+        if self.solving is not None:
+            if t < self.solving[0]:
+                return
+            _, tag, taps, status = self.solving
+            self.solving = None
+            model.kernel_out(t, tag, taps, status)
+
+        # DISCARDS
+        for n in range(4):
+            transfer = self.head(n, t)
+            if transfer is not None and transfer.tag == self.last_closed:
+                model.lanes[n].pop(t)
+                if self.close_time is not None and transfer.symbol.tag == self.last_closed:
+                    model.margin("close_vs_discard", transfer.head - self.close_time, t)
+
+        # OPEN
+        # The end of a cut-short symbol whose tag is not the last closed one
+        # opens that tag again and gives a kernel without rows, which no lane
+        # takes.
+        if self.open is None:
+            for n in range(4):
+                transfer = self.head(n, t)
+                if transfer is not None:
+                    self.open_tag(transfer.tag, t, n)
+                    break
+        if self.open is None:
+            return
+        tag = self.open
+
+        # ENDS
+        for n in range(4):
+            if self.ended[n]:
+                continue
+            transfer = self.head(n, t)
+            if transfer is None:
+                continue
+            if transfer.tag == tag and transfer.eos:
+                model.lanes[n].pop(t)
+                self.end_mask |= 1 << n
+                self.mark_ended(n, t)
+            elif transfer.tag != tag:
+                self.mark_ended(n, t)
+
+        # CLOSE
+        if self.pass_end <= t:
+            all_ended = all(self.ended)
+            if all_ended or (self.first_end is not None and t >= self.first_end + CLOSE_WAIT):
+                self.close(t, not all_ended)
+                return
+
+        # PASS
+        if self.pass_end <= t:
+            taken = []
+            for n in range(4):
+                if self.ended[n]:
+                    continue
+                transfer = self.head(n, t)
+                if transfer is not None and transfer.tag == tag and not transfer.eos:
+                    taken.append(model.lanes[n].pop(t))
+            if taken:
+                for transfer in taken:
+                    accumulate(self.sums, transfer.row)
+                    self.open_rows.append(transfer)
+                self.has_rows = True
+                self.pass_end = t + PASS_CYCLES
+
+    def mark_ended(self, n, t):
+        self.ended[n] = True
+        self.end_times[n] = t
+        if self.first_end is None:
+            self.first_end = t
+
+    def open_tag(self, tag, t, n):
+        model = self.model
+        for m in range(4):
+            if m == n:
+                continue
+            queue = model.lanes[m].queue
+            if queue and queue[0].tag not in (tag, self.last_closed):
+                model.margin("open_competition", abs(queue[0].head - t), t)
+        self.open = tag
+        self.ended = [False] * 4
+        self.end_times = [None] * 4
+        self.first_end = None
+        self.end_mask = 0
+        self.has_rows = False
+        self.sums = empty_sums()
+        self.open_rows = []
+        self.watch = [None] * 4
+
+    def close(self, t, by_deadline):
+        model = self.model
+        tag = self.open
+        if by_deadline:
+            for transfer in self.open_rows:
+                model.margin("close_vs_row", t - transfer.taken, t)
+            for n in range(4):
+                if not self.ended[n]:
+                    queue = model.lanes[n].queue
+                    if queue and queue[0].head is not None and queue[0].head <= t:
+                        model.margin("close_vs_late_link", 0, t)
+                    else:
+                        self.watch[n] = t
+        else:
+            model.margin("close_vs_deadline", self.first_end + CLOSE_WAIT - max(self.end_times), t)
+        if self.has_rows:
+            trace = {}
+            taps, status = solve(self.sums, self.regularization[tag], trace)
+        else:
+            taps, status, trace = list(ZERO_KERNEL), 0b011, {}
+        status |= by_deadline << 3
+        status |= self.end_mask << 4
+        model.kernels.append({
+            "tag": tag, "close": t, "taps": taps, "status": status, "rows": len(self.open_rows),
+            "regularization": self.regularization[tag], "trace": trace, "sums": [list(e) for e in self.sums],
+            "row_lanes": [r.lane for r in self.open_rows],
+        })
+        self.last_closed = tag
+        self.close_time = t
+        self.open = None
+        self.solving = (t + model.timing["solve"], tag, taps, status)
+
+
+class TagRecord:
+    def __init__(self, open_time):
+        self.open_time = open_time
+        self.ends = [None] * 4
+        self.kernel_status = None
+        self.started = [None] * 4
+
+
+class Result:
+    def __init__(self, model):
+        self.outputs = model.outputs
+        self.kernels = model.kernels
+        self.symbols = model.symbols
+        self.status_words = model.status_words
+        self.margins = model.margins
+        self.last_release = model.last_release
+        self.uncorrected_starts = model.uncorrected_starts
+
+    def expected(self):
+        """Words of each output from its first sos after the last reset release."""
+        streams = []
+        for port in self.outputs:
+            words = [(sos, word) for time, sos, word in port if time >= self.last_release]
+            first = next((n for n, (sos, _) in enumerate(words) if sos), len(words))
+            streams.append(words[first:])
+        return streams
+
+    def last_output_time(self):
+        return max((port[-1][0] for port in self.outputs if port), default=0)
+
+    def worst_margins(self):
+        worst = {}
+        for kind, margin, time in self.margins:
+            if kind not in worst or margin < worst[kind][0]:
+                worst[kind] = (margin, time)
+        return worst
+
+
+class Model:
+    """The whole block at the top's ports.
+
+    Every decision that depends on a deadline, a window or the queue's room is
+    logged in `margins` as (kind, distance from the threshold, cycle).
+    """
+
+    def __init__(self, conv_units=2, timing=None):
+        self.conv_units = conv_units
+        self.bin_interval = -(-TAPS // conv_units)
+        self.timing = dict(NOMINAL_TIMING)
+        if timing:
+            self.timing.update(timing)
+
+    # TOP STATE
+    def reset_top(self):
+        self.staged_threshold_low = THRESHOLD_RESET & 0xFFFF
+        self.staged_threshold_high = THRESHOLD_RESET >> 16
+        self.staged_lambda = LAMBDA_RESET
+        self.staged_enable = ENABLE_RESET
+        self.threshold = THRESHOLD_RESET
+        self.enable = ENABLE_RESET
+        self.window_start = None
+        self.joined = set()
+        self.next_tag = 0
+        self.ant0_inside = False
+        self.ant0_count = 0
+        self.records = [None] * 4
+        self.cfg_error_times = []
+        self.last_status_time = -math.inf
+        self.pending_status = []
+        self.pending_kernels = []
+
+    def run(self, stimulus, resets=()):
+        self.outputs = [[] for _ in range(4)]
+        self.kernels = []
+        self.symbols = []
+        self.status_words = []
+        self.margins = []
+        self.deliveries = {}
+        self.opens = []
+        self.config_times = []
+        self.uncorrected_starts = []
+        self.last_release = 0
+        self.lanes = [Lane(self, n) for n in range(4)]
+        self.estimator = Estimator(self)
+        self.reset_top()
+
+        words = sorted((cycle, antenna, sos, word, pilot)
+                       for antenna, stream in enumerate(stimulus)
+                       for cycle, sos, word, pilot in stream)
+        # A word counts when rst_n is high at the port in its cycle, so a start
+        # in the first cycle after a reset is taken.
+        pending_resets = sorted(resets)
+        for cycle, antenna, sos, word, pilot in words:
+            while pending_resets and pending_resets[0][0] <= cycle:
+                self.apply_reset(*pending_resets.pop(0))
+            if cycle < self.last_release:
+                continue
+            self.advance(cycle)
+            self.take_word(cycle, antenna, sos, word, pilot)
+        while pending_resets:
+            self.apply_reset(*pending_resets.pop(0))
+        self.advance(math.inf)
+
+        for config_time in self.config_times:
+            for open_time in self.opens:
+                self.margin("config_vs_open", abs(config_time - open_time), config_time)
+        for port in self.outputs:
+            port.sort(key=lambda entry: entry[0])
+        return Result(self)
+
+    def apply_reset(self, cycle, length):
+        self.advance(cycle)
+        for port in self.outputs:
+            port[:] = [entry for entry in port if entry[0] < cycle]
+        for lane in self.lanes:
+            lane.reset()
+        self.estimator.reset()
+        self.reset_top()
+        self.last_release = cycle + length
+
+    def margin(self, kind, value, time):
+        self.margins.append((kind, value, time))
+
+    # EVENT LOOP
+    def advance(self, t):
+        while True:
+            times = [self.estimator.next_time()]
+            times += [lane.next_time() for lane in self.lanes]
+            if self.pending_kernels:
+                times.append(min(entry[0] for entry in self.pending_kernels))
+            if self.pending_status:
+                times.append(min(entry[0] for entry in self.pending_status))
+            now = min(times)
+            if now > t or now == math.inf:
+                return
+            self.estimator.step(now)
+            due = [entry for entry in self.pending_kernels if entry[0] <= now]
+            self.pending_kernels = [entry for entry in self.pending_kernels if entry[0] > now]
+            for when, tag, taps in due:
+                for lane in self.lanes:
+                    lane.take_kernel(when, tag, taps)
+            for lane in self.lanes:
+                lane.step(now)
+            due = [entry for entry in self.pending_status if entry[0] <= now]
+            self.pending_status = [entry for entry in self.pending_status if entry[0] > now]
+            for when, symbol in due:
+                self.send_status(when, symbol)
+
+    # PORT INPUT
+    def take_word(self, cycle, antenna, sos, word, pilot):
+        kind = word >> 30
+        # Antenna 0 is inside a symbol from its start to its 4,096th bin as
+        # counted at the port, whatever its lane does with the symbol.
+        if antenna == 0:
+            if sos:
+                self.ant0_inside = True
+                self.ant0_count = 0
+            if self.ant0_inside:
+                if kind == TYPE_CONFIG:
+                    self.cfg_error_times.append(cycle)
+                self.ant0_count += 1
+                if self.ant0_count == BINS:
+                    self.ant0_inside = False
+            elif kind == TYPE_CONFIG:
+                self.write_config(cycle, word)
+                return
+        lane = self.lanes[antenna]
+        t = cycle + self.timing["input"]
+        if sos:
+            tag = self.sequence(cycle, antenna)
+            lane.start(t, tag, self.threshold, self.enable)
+        lane.take_bin(t, word, pilot)
+
+    def write_config(self, cycle, word):
+        self.config_times.append(cycle)
+        address = (word >> 26) & 0xF
+        data = word & 0xFFFF
+        if address == 0:
+            self.staged_threshold_low = data
+        elif address == 1:
+            self.staged_threshold_high = data & 0x3FFF
+        elif address == 2:
+            self.staged_lambda = max(data, LAMBDA_FLOOR)
+        elif address == 3:
+            self.staged_enable = data & 1
+        else:
+            self.cfg_error_times.append(cycle)
+
+    def sequence(self, cycle, antenna):
+        start = self.window_start
+        # Starts 0 to 63 cycles after the opening start join its window.
+        if start is not None and cycle < start + SKEW_WINDOW and antenna not in self.joined:
+            self.joined.add(antenna)
+            self.margin("window_join", start + SKEW_WINDOW - cycle, cycle)
+            return self.window_tag
+        if start is not None and cycle >= start + SKEW_WINDOW:
+            self.margin("window_expired", cycle - start - SKEW_WINDOW, cycle)
+        tag = self.next_tag
+        self.next_tag = (tag + 1) % 4
+        self.window_start = cycle
+        self.window_tag = tag
+        self.joined = {antenna}
+        self.threshold = (self.staged_threshold_high << 16) | self.staged_threshold_low
+        self.enable = self.staged_enable
+        self.estimator.regularization[tag] = self.staged_lambda
+        # The status record of a tag starts again when the tag opens, so an end
+        # that arrives after its tag was reused counts for the new symbol.
+        self.records[tag] = TagRecord(cycle)
+        self.opens.append(cycle)
+        return tag
+
+    # KERNELS AND STATUS
+    def kernel_out(self, t, tag, taps, status):
+        self.kernels[-1]["valid"] = t
+        delivery = t + self.timing["broadcast"]
+        self.pending_kernels.append((delivery, tag, taps))
+        self.deliveries.setdefault(tag, []).append(delivery)
+        for symbol in self.symbols:
+            if symbol.tag == tag:
+                self.margin("kernel_vs_start", abs(delivery - symbol.start_time), t)
+        record = self.records[tag]
+        if record is not None:
+            record.kernel_status = (t + 1, status)
+
+    def record_end(self, n, transfer):
+        record = self.records[transfer.tag]
+        if record is None:
+            return
+        if transfer.symbol.start_time < record.open_time:
+            self.margin("stale_end", 0, transfer.head)
+        record.ends[n] = (transfer.head, transfer.fields, transfer)
+
+    def record_output_start(self, n, symbol, time):
+        record = self.records[symbol.tag]
+        if record is not None:
+            record.started[n] = (time, symbol.uncorrected)
+
+    def schedule_status(self, time, symbol):
+        self.pending_status.append((time, symbol))
+
+    def send_status(self, time, symbol):
+        record = self.records[symbol.tag]
+        uncorrected = ends_bad = dropped_lanes = dropped_total = 0
+        for n in range(4):
+            started = record.started[n]
+            if started is None or started[0] > time:
+                uncorrected |= 1 << n
+            else:
+                self.margin("status_vs_output_start", time - started[0], time)
+                uncorrected |= started[1] << n
+            end = record.ends[n]
+            if end is not None:
+                self.margin("status_vs_end", abs(time - end[0]), time)
+                if end[2].taken is not None:
+                    self.margin("status_vs_end", abs(time - end[2].taken), time)
+            if end is None or end[0] > time:
+                ends_bad |= 1 << n
+                continue
+            fields = end[1]
+            if fields & (3 << 19):
+                ends_bad |= 1 << n
+            rows_dropped = (fields >> 7) & 0xFFF
+            if rows_dropped:
+                dropped_lanes |= 1 << n
+            dropped_total += rows_dropped
+        kernel_status = 0
+        if record.kernel_status is not None:
+            self.margin("status_vs_kernel", abs(time - record.kernel_status[0]), time)
+            if record.kernel_status[0] <= time:
+                kernel_status = record.kernel_status[1]
+        errors = [t for t in self.cfg_error_times if self.last_status_time < t <= time]
+        for t in self.cfg_error_times:
+            self.margin("status_vs_cfg_error", abs(t - time), time)
+        word = (TYPE_CONFIG << 30) | (symbol.tag << 28) | (uncorrected << 24)
+        word |= (dropped_lanes << 20) | (ends_bad << 16) | (kernel_status << 8)
+        word |= bool(errors) << 7
+        word |= min(dropped_total, 127)
+        self.last_status_time = time
+        self.outputs[0].append((time, False, word))
+        self.status_words.append((time, symbol.tag, word))
