@@ -200,9 +200,11 @@ closed. At a link's head:
   link *ended*. This covers a lane whose symbol was cut short before it could
   send its end, and antennas whose FFT restarted together.
 
-The estimator closes T when all four links have ended, or 1,024 cycles after
-the first link ended, whichever comes first, once any running pass has
-finished. Rows of T that arrive later are discarded as rows of the last
+The estimator closes T when all four links have ended, or when 1,024 idle
+cycles have passed since the first link ended, whichever comes first, and
+only between passes. A cycle is idle when no pass runs and no link that has
+not ended holds a row of T at its head, so a backlog of rows on a healthy
+link is never cut off by another link's early end. Rows of T that arrive later are discarded as rows of the last
 closed tag. It then solves and sends the kernel, and only then takes the next
 transfer.
 
@@ -297,7 +299,13 @@ fraction bits. Kernel slot j carries ``tap[j]``, the tap for offset
 ``m = j - 3``, which multiplies the same ``b(k - m)`` as row slot 1 + j.
 
 Zero kernel. A tag with no rows (every first-write flag clear) or a failed
-pivot gives a kernel of zeros, which the lanes apply like any other.
+pivot gives a kernel of zeros, which the lanes apply like any other. The
+solve uses the regularization that the table holds for T when T closes.
+
+The pivot test is a guard. The Schur complement of a Gram matrix plus
+``lambda_eff`` on its diagonal is at least ``lambda_eff``, so with exact
+arithmetic every pivot is at least twice the threshold, and only rounding in
+a badly conditioned matrix can bring one near it.
 
 Kernel status
 ~~~~~~~~~~~~~
@@ -308,7 +316,7 @@ Kernel status
    * - Bit
      - Meaning
    * - 0
-     - the kernel is zero
+     - all seven taps are zero, for whatever reason
    * - 1
      - the tag had no rows
    * - 2
@@ -368,7 +376,7 @@ Deadlines and latency
      - Value, cycles
    * - skew window of the symbol sequencer
      - 64
-   * - estimator close deadline, after the first link ended
+   * - estimator close deadline, idle cycles after the first link ended
      - 1,024
    * - lane kernel deadline, after the symbol's last input bin
      - 6,400

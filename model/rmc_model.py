@@ -553,6 +553,8 @@ class Estimator:
         self.ended = [False] * 4
         self.end_times = [None] * 4
         self.first_end = None
+        self.credit = 0
+        self.idle_since = None
         self.end_mask = 0
         self.has_rows = False
         self.sums = empty_sums()
@@ -583,10 +585,8 @@ class Estimator:
         candidates = [math.inf]
         if self.pass_end > self.time:
             candidates.append(self.pass_end)
-        if self.open is not None and self.first_end is not None:
-            deadline = self.first_end + CLOSE_WAIT
-            if deadline > self.time:
-                candidates.append(deadline)
+        if self.open is not None and self.first_end is not None and self.idle_since is not None:
+            candidates.append(self.idle_since + CLOSE_WAIT - self.credit)
         for lane in self.model.lanes:
             if lane.queue and lane.queue[0].head > self.time:
                 candidates.append(lane.queue[0].head)
@@ -595,6 +595,9 @@ class Estimator:
     def step(self, t):
         model = self.model
         self.time = t
+        if self.idle_since is not None:
+            self.credit += t - self.idle_since
+            self.idle_since = None
         if self.solving is not None:
             if t < self.solving[0]:
                 return
@@ -641,7 +644,7 @@ class Estimator:
         # CLOSE
         if self.pass_end <= t:
             all_ended = all(self.ended)
-            if all_ended or (self.first_end is not None and t >= self.first_end + CLOSE_WAIT):
+            if all_ended or (self.first_end is not None and self.credit >= CLOSE_WAIT):
                 self.close(t, not all_ended)
                 return
 
@@ -661,6 +664,21 @@ class Estimator:
                 self.has_rows = True
                 self.pass_end = t + PASS_CYCLES
 
+        # IDLE
+        # The close deadline counts only cycles with no pass and no row of the
+        # open tag waiting, so a healthy backlog is never cut off.
+        if self.first_end is not None and self.pass_end <= t and not self.row_waiting(t):
+            self.idle_since = t
+
+    def row_waiting(self, t):
+        for n in range(4):
+            if self.ended[n]:
+                continue
+            transfer = self.head(n, t)
+            if transfer is not None and transfer.tag == self.open and not transfer.eos:
+                return True
+        return False
+
     def mark_ended(self, n, t):
         self.ended[n] = True
         self.end_times[n] = t
@@ -679,6 +697,8 @@ class Estimator:
         self.ended = [False] * 4
         self.end_times = [None] * 4
         self.first_end = None
+        self.credit = 0
+        self.idle_since = None
         self.end_mask = 0
         self.has_rows = False
         self.sums = empty_sums()
@@ -699,7 +719,7 @@ class Estimator:
                     else:
                         self.watch[n] = t
         else:
-            model.margin("close_vs_deadline", self.first_end + CLOSE_WAIT - max(self.end_times), t)
+            model.margin("close_vs_deadline", CLOSE_WAIT - self.credit, t)
         if self.has_rows:
             trace = {}
             taps, status = solve(self.sums, self.regularization[tag], trace)
@@ -715,6 +735,7 @@ class Estimator:
         self.last_closed = tag
         self.close_time = t
         self.open = None
+        self.idle_since = None
         self.solving = (t + model.timing["solve"], tag, taps, status)
 
 
