@@ -402,7 +402,8 @@ The top gives each lane's start a 2-bit tag (``in_tag``). A start on any
 antenna while no window is open opens a window of 64 cycles and takes the
 next tag. Every other antenna that starts inside the window joins that tag.
 A second start of an antenna that already joined ends the window at once and
-opens a new one with the next tag. So antennas whose starts lie within 64
+opens a new one with the next tag. Starts in one cycle always share one tag,
+so when one of them opens a new window, the others join it. So antennas whose starts lie within 64
 cycles always share one tag, after any reset, and an antenna whose FFT runs
 out of step gets tags of its own instead of shutting out the others. The
 estimator then solves the out-of-step antenna's symbols from its own rows,
@@ -527,7 +528,9 @@ Resets
 ``rst_n`` is synchronous to ``clk`` and active low. The top registers it
 once at the port and once more before each partition, and each partition
 registers it again before its own fan-out tree, so the logic sees a reset
-three cycles after the port. Control registers are reset and datapath
+three cycles after the port. A word at the ports counts when ``rst_n`` is
+high in its own cycle, so a start in the first cycle after a reset ends is
+taken, and one in the last cycle of a reset is not. Control registers are reset and datapath
 registers are not. While in reset:
 
 * every valid output is low, ``row_ready`` is low and input bins are

@@ -831,13 +831,21 @@ class Model:
         # A word counts when rst_n is high at the port in its cycle, so a start
         # in the first cycle after a reset is taken.
         pending_resets = sorted(resets)
-        for cycle, antenna, sos, word, pilot in words:
+        cycles = {}
+        for entry in words:
+            cycles.setdefault(entry[0], []).append(entry)
+        for cycle in sorted(cycles):
             while pending_resets and pending_resets[0][0] <= cycle:
                 self.apply_reset(*pending_resets.pop(0))
             if cycle < self.last_release:
                 continue
             self.advance(cycle)
-            self.take_word(cycle, antenna, sos, word, pilot)
+            # Starts of one cycle share one tag, and the commit at an opening
+            # takes the staged values from before this cycle's configuration word.
+            starters = [antenna for _, antenna, sos, _, _ in cycles[cycle] if sos]
+            tag = self.sequence(cycle, starters) if starters else None
+            for _, antenna, sos, word, pilot in cycles[cycle]:
+                self.take_word(cycle, antenna, sos, word, pilot, tag)
         while pending_resets:
             self.apply_reset(*pending_resets.pop(0))
         self.advance(math.inf)
@@ -888,7 +896,7 @@ class Model:
                 self.send_status(when, symbol)
 
     # PORT INPUT
-    def take_word(self, cycle, antenna, sos, word, pilot):
+    def take_word(self, cycle, antenna, sos, word, pilot, tag):
         kind = word >> 30
         # Antenna 0 is inside a symbol from its start to its 4,096th bin as
         # counted at the port, whatever its lane does with the symbol.
@@ -908,7 +916,6 @@ class Model:
         lane = self.lanes[antenna]
         t = cycle + self.timing["input"]
         if sos:
-            tag = self.sequence(cycle, antenna)
             lane.start(t, tag, self.threshold, self.enable)
         lane.take_bin(t, word, pilot)
 
@@ -927,11 +934,12 @@ class Model:
         else:
             self.cfg_error_times.append(cycle)
 
-    def sequence(self, cycle, antenna):
+    def sequence(self, cycle, antennas):
         start = self.window_start
-        # Starts 0 to 63 cycles after the opening start join its window.
-        if start is not None and cycle < start + SKEW_WINDOW and antenna not in self.joined:
-            self.joined.add(antenna)
+        # Starts 0 to 63 cycles after the opening start join its window, unless
+        # one of them starts a second time, which opens a new window for all.
+        if start is not None and cycle < start + SKEW_WINDOW and not self.joined & set(antennas):
+            self.joined |= set(antennas)
             self.margin("window_join", start + SKEW_WINDOW - cycle, cycle)
             return self.window_tag
         if start is not None and cycle >= start + SKEW_WINDOW:
@@ -940,7 +948,7 @@ class Model:
         self.next_tag = (tag + 1) % 4
         self.window_start = cycle
         self.window_tag = tag
-        self.joined = {antenna}
+        self.joined = set(antennas)
         self.threshold = (self.staged_threshold_high << 16) | self.staged_threshold_low
         self.enable = self.staged_enable
         self.estimator.regularization[tag] = self.staged_lambda
