@@ -1,0 +1,25 @@
+# SYNTHESIS
+SYNTH_EXE := $(shell command -v gatesyn)
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+SYNTH_SCRIPT := tools/synth.tcl
+# $(1) run record
+synth_command = $(SYNTH_EXE) --run-record $(1) $(SYNTH_SCRIPT)
+
+# PLACE AND ROUTE
+# Given to the flow as OPENROAD_EXE; it takes OpenROAD's Tcl and the flow's hooks.
+PNR_EXE := $(shell command -v laypnr)
+PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+
+# SIMULATION
+SIM_EXE := $(shell command -v poppy)
+SIM_VERSION := $(shell poppy --version 2>/dev/null)
+# $(1) file list, $(2) top, $(3) seed
+sim_command = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
+
+# EQUIVALENCE
+EQUIV_EXE := $(shell command -v eqcheck)
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+# $(1) job file
+equiv_command = $(EQUIV_EXE) --config $(1)
+
+TOOL_VERSIONS := $(SYNTH_VERSION) / $(PNR_VERSION) / $(SIM_VERSION) / $(EQUIV_VERSION)
