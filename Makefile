@@ -1,0 +1,189 @@
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+LEVELS := rmc_lane rmc_estimator rmc_top
+PYTHON ?= python3
+
+include tools/tools.mk
+include flow/levels.mk
+
+.PHONY: all synth floorplan place check test-check early FORCE
+all: place
+
+synth: $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+check: $(addprefix check-,$(LEVELS))
+early: $(addprefix early-,$(LEVELS))
+
+FORCE:
+
+# SOURCES
+# A level's RTL is the file list of designs/LEVEL.json once it exists, else rtl/ with the
+# package first. FILES_LEVEL on the command line replaces either.
+json_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+rtl_files = $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv rtl/macros/*.sv))
+level_files = $(or $(FILES_$(1)),$(if $(wildcard designs/$(1).json),$(call json_files,designs/$(1).json),$(rtl_files)))
+
+# CONTENT STAMPS
+# A stamp holds a hash of its inputs' content and is rewritten only when that changes, so a
+# stage runs again only when what it reads has changed, whatever the files' dates say.
+# $(1) stamp, $(2) files, $(3) settings
+define update_stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).files
+	@{ echo '$(strip $(3))'; cat $(1).files; } | sha256sum > $(1).new
+	@rm -f $(1).files
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+# THE FLOW
+# $(1) level
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	PROJECT_DIR=$(CURDIR) \
+	WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs \
+	OPENROAD_EXE=$(PNR_EXE) \
+	NUM_CORES=$(THREADS) \
+	ASAP7_USE_VT="$(VT_LIST)" \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/$(1)/synth/$(1).v
+results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+views = $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _typical.lib _fast.lib)
+# The level's settings, the hooks that they name and the files that those source.
+named_scripts = $(addprefix flow/,$(shell grep -ho 'scripts/[A-Za-z0-9_]*\.tcl' $(1)))
+flow_scripts = $(sort flow/common.mk flow/$(1)/config.mk $(call named_scripts,flow/common.mk flow/$(1)/config.mk) \
+	$(call named_scripts,$(call named_scripts,flow/common.mk flow/$(1)/config.mk)))
+
+define level_rules
+
+# SYNTHESIS
+# Hardened blocks enter as their placed views.
+$(BUILD)/$(1)/synth.hash: $(SRAM_VIEWS)/done $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views.done) FORCE
+	$$(call update_stamp,$$@,$$(call level_files,$(1)) constraints/$(1).sdc $(SYNTH_SCRIPT) flow/levels.mk \
+		$(call sram_slow,$(MACROS_$(1))) $(call sram_fast,$(MACROS_$(1))) \
+		$(foreach block,$(BLOCKS_$(1)),$(call views,$(block))),\
+		$(SYNTH_VERSION) $(PNR_VERSION) $(SLOW_LIBS) $(MACROS_$(1)) $(BLOCKS_$(1)))
+
+$(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.hash
+	@echo "synthesis of $(1): $$(call level_files,$(1))"
+	@rm -rf $(BUILD)/$(1)/synth $(BUILD)/$(1)/orfs $(BUILD)/$(1)/*.done
+	@mkdir -p $(BUILD)/$(1)/synth
+	@env DESIGN_NAME=$(1) \
+		SYNTH_FILES="$$(call level_files,$(1))" \
+		SYNTH_SDC=constraints/$(1).sdc \
+		SYNTH_LIBS="$(SLOW_LIBS)" \
+		SYNTH_MACRO_LIBS="$(call sram_slow,$(MACROS_$(1))) $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block)_slow.lib)" \
+		SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+		SYNTH_BLACKBOXES="$(BLOCKS_$(1))" \
+		SYNTH_RC=$(WIRE_RC) \
+		SYNTH_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+		SYNTH_REPORTS=$(BUILD)/$(1)/synth \
+		SYNTH_THREADS=$(THREADS) \
+		$$(call synth_command,$(BUILD)/$(1)/synth/run.json) > $(BUILD)/$(1)/synth/synth.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(BUILD)/$(1)/synth/synth.log || true
+	@echo "synthesis of $(1): database"
+	@$$(call orfs,$(1)) do-yosys do-1_synth > $(BUILD)/$(1)/synth/database.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/synth/database.log; exit 1; }
+	@if grep -E "not found|does nothing" $(BUILD)/$(1)/synth/database.log; then \
+		echo "constraints/$(1).sdc names objects that $(1) lacks"; exit 1; fi
+	ln -sf orfs/results/asap7/$(1)/base/1_synth.odb $(BUILD)/$(1)/synth.odb
+	touch $$@
+
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/synth.done
+
+# FLOORPLAN
+$(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/synth.done FORCE
+	$$(call update_stamp,$$@,$(BUILD)/$(1)/synth.hash $(BUILD)/$(1)/synth/$(1).v $$(call flow_scripts,$(1)),$(PNR_VERSION))
+
+$(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/floorplan.hash
+	@rm -f $(BUILD)/$(1)/place.done
+	@echo "floorplan of $(1)"
+	@$$(call orfs,$(1)) do-floorplan > $(BUILD)/$(1)/floorplan.log 2>&1 \
+		|| { tail -30 $(BUILD)/$(1)/floorplan.log; exit 1; }
+	ln -sf orfs/results/asap7/$(1)/base/2_floorplan.odb $(BUILD)/$(1)/floorplan.odb
+	touch $$@
+
+.PHONY: floorplan-$(1)
+floorplan-$(1): $(BUILD)/$(1)/floorplan.done
+
+# PLACEMENT
+# Global placement, resizing and detailed placement; the DEF is for tools that can't read the database.
+$(BUILD)/$(1)/place.hash: $(BUILD)/$(1)/floorplan.done FORCE
+	$$(call update_stamp,$$@,$(BUILD)/$(1)/floorplan.hash,$(PNR_VERSION))
+
+$(BUILD)/$(1)/place.done: $(BUILD)/$(1)/place.hash
+	@echo "placement of $(1)"
+	@$$(call orfs,$(1)) do-place > $(BUILD)/$(1)/place.log 2>&1 \
+		|| { tail -30 $(BUILD)/$(1)/place.log; exit 1; }
+	ln -sf orfs/results/asap7/$(1)/base/3_place.odb $(BUILD)/$(1)/place.odb
+	ln -sf orfs/results/asap7/$(1)/base/3_place.def $(BUILD)/$(1)/place.def
+	ln -sf orfs/results/asap7/$(1)/base/3_place_summary.txt $(BUILD)/$(1)/place_summary.txt
+	cat $(BUILD)/$(1)/place_summary.txt
+	touch $$@
+
+.PHONY: place-$(1)
+place-$(1): $(BUILD)/$(1)/place.done
+
+# VIEWS
+# Abstract and timing views of the placed block, for the level above; one session a corner,
+# since with both loaded the fast view takes the slow clock-to-output.
+$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/place.done flow/scripts/views.tcl
+	@echo "views of $(1)"
+	@rm -rf $(BUILD)/$(1)/views
+	@mkdir -p $(BUILD)/$(1)/views
+	@env VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS) $(call sram_slow,$(MACROS_$(1)))" \
+		VIEW_DB=$(call results,$(1))/3_place.odb VIEW_SDC=$(call results,$(1))/3_place.sdc \
+		VIEW_RC=$(WIRE_RC) VIEW_DIR=$(BUILD)/$(1)/views \
+		$(PNR_EXE) -exit flow/scripts/views.tcl > $(BUILD)/$(1)/views/slow.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/views/slow.log; exit 1; }
+	@env VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS) $(call sram_fast,$(MACROS_$(1)))" \
+		VIEW_DB=$(call results,$(1))/3_place.odb VIEW_SDC=$(call results,$(1))/3_place.sdc \
+		VIEW_RC=$(WIRE_RC) VIEW_DIR=$(BUILD)/$(1)/views \
+		$(PNR_EXE) -exit flow/scripts/views.tcl > $(BUILD)/$(1)/views/fast.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/views/fast.log; exit 1; }
+	@env VIEW_CORNER=typical VIEW_LIBS="$(TYPICAL_LIBS) $(call sram_typical,$(MACROS_$(1)))" \
+		VIEW_DB=$(call results,$(1))/3_place.odb VIEW_SDC=$(call results,$(1))/3_place.sdc \
+		VIEW_RC=$(WIRE_RC) VIEW_DIR=$(BUILD)/$(1)/views \
+		$(PNR_EXE) -exit flow/scripts/views.tcl > $(BUILD)/$(1)/views/typical.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/views/typical.log; exit 1; }
+	@touch $$@
+
+.PHONY: views-$(1)
+views-$(1): $(BUILD)/$(1)/views.done
+
+# CHECKS
+.PHONY: check-$(1) early-$(1)
+check-$(1): $(BUILD)/$(1)/place.done
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --root . --def $(BUILD)/$(1)/place.def \
+		--targets flow/$(1)/targets.json
+
+early-$(1): $(BUILD)/$(1)/place.done
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def
+
+.PHONY: clean-$(1)
+clean-$(1):
+	rm -rf $(BUILD)/$(1)
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# SRAM VIEWS
+$(SRAM_VIEWS)/views.hash: FORCE
+	$(call update_stamp,$@,scripts/sram_views.py $(wildcard $(LIB_DIR)/fakeram*.lib $(LIB_DIR)/fakeregfile*.lib),)
+
+$(SRAM_VIEWS)/done: $(SRAM_VIEWS)/views.hash
+	@echo "slow and fast SRAM views"
+	@$(PYTHON) scripts/sram_views.py $(SRAM_VIEWS) > $(SRAM_VIEWS)/views.log
+	@touch $@
+
+# The floorplan check must fail on a broken copy of a level's settings.
+test-check: $(BUILD)/rmc_lane/place.done
+	$(PYTHON) scripts/test_check_floorplan.py --root . --def $(BUILD)/rmc_lane/place.def
+
+.PHONY: clean
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

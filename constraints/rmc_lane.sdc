@@ -1,0 +1,87 @@
+# Times in ps, loads in fF. SIGNOFF_MODE selects func or shift (func if unset).
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+
+# CLOCK
+switch -- $mode {
+  func    { set period 941 }
+  shift   { set period 10000 }
+  default { error "rmc_lane.sdc: unknown mode $mode" }
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have a typical view only, so their arcs carry 10% each way at every corner.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# TEST MODE
+if {$mode eq "func"} {
+  # Functional mode: chains are not shifted, and shift paths are timed in the shift mode.
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Shift mode: the chains shift at 100 MHz, and capture is timed in the functional mode.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_outputs]
+
+# PORT BUDGETS
+# Every port is a register-to-register crossing of the top. The lane keeps 274 ps of the
+# 913 ps left after uncertainty, the rest is outside (doc/budgets.rst). Shift takes 4 ns.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+if {$mode eq "func"} {
+  set input_budget 639
+  set output_budget 639
+} else {
+  set input_budget 4000
+  set output_budget 4000
+}
+
+# Reset
+set reset_inputs [get_ports rst_n]
+
+# Antenna stream in
+set stream_inputs [get_ports {in_valid in_sos in_tag[*] in_bin[*] in_pilot[*]}]
+
+# Configuration
+set config_inputs [get_ports {cfg_threshold[*] cfg_enable}]
+
+# Kernel in
+set kernel_inputs [get_ports {kernel_valid kernel_tag[*] kernel_data[*]}]
+
+# Row link
+set row_inputs [get_ports row_ready]
+set row_outputs [get_ports {row_valid row_eos row_tag[*] row_data[*]}]
+
+# Corrected stream out
+set stream_outputs [get_ports {out_valid out_sos out_tag[*] out_uncorrected out_bin[*]}]
+
+# Scan
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+foreach group [list $reset_inputs $stream_inputs $config_inputs $kernel_inputs $row_inputs $scan_inputs] {
+  set_input_delay {*}$outside -max $input_budget $group
+  set_input_delay {*}$outside -min 0 $group
+}
+foreach group [list $row_outputs $stream_outputs $scan_outputs] {
+  set_output_delay {*}$outside -max $output_budget $group
+  set_output_delay {*}$outside -min 0 $group
+}

@@ -1,0 +1,120 @@
+Port budgets
+============
+
+The lanes and the estimator are hardened on their own and timed at the top through
+their views, so each partition port carries a budget in the partition's constraints.
+Every partition port is driven by a register or captured by one (the clock aside), so
+each crossing of the top is a register-to-register path. We split that path into a
+share for each partition and a share for the top.
+
+Functional mode
+---------------
+
+The clock period is 941 ps. Setup uncertainty takes 28 ps, which leaves 913 ps for a
+register-to-register path at the slow corner, with the 5% derates already in the
+delays. Each partition keeps 30% of it (274 ps) between a port register and its pin,
+and the top keeps the other 70% (639 ps). A partition therefore sees
+941 - 28 - 274 = 639 ps of external delay on every port, counted from the mean clock
+arrival at its registers, so that the budget follows the partition's clock tree once it
+is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - ports
+     - input delay (ps)
+     - output delay (ps)
+   * - ``rmc_lane``
+     - all but ``clk``
+     - 639
+     - 639
+   * - ``rmc_estimator``
+     - all but ``clk``
+     - 639
+     - 639
+
+The partition's 274 ps covers a clock-to-output of about 50 ps (``DFFHQNx1`` at SS),
+a buffer and up to 30 um of wire between the port register and its pin, with room for
+the register's distance from the mean clock arrival. Pins are placed next to the logic
+that owns them (row pins beside the row queue, kernel pins beside the taps), so this
+share is not spent on wire inside the block.
+
+The top's 639 ps covers its station register's setup and one buffered route across a
+lane strip on M7, which takes about 365 ps (40% of 913) and is the longest route that
+the plan allows between two registers. Two partitions never meet without a top
+register between them, so the shares add up on every path.
+
+The hold side is set with a minimum delay of 0 on every port. Each side must then hold
+its own registers without help from the other, and flat timing on the extracted top
+judges the real margin.
+
+Crossings
+---------
+
+Each row below is one clock edge, with the partition's and the top's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - link
+     - path
+     - partition (ps)
+     - top (ps)
+   * - row data
+     - lane register to the row station
+     - 274
+     - 639
+   * - row data
+     - row station to the estimator's register
+     - 274
+     - 639
+   * - row ready
+     - estimator register to the row station
+     - 274
+     - 639
+   * - row ready
+     - row station to the lane's register
+     - 274
+     - 639
+   * - kernel, hop 1
+     - estimator output register to the station beside the estimator
+     - 274
+     - 639
+   * - kernel, hop 2
+     - station beside the estimator to the station beside each lane
+     - none
+     - 913
+   * - kernel, hop 3
+     - station beside the lane to the lane's tap register
+     - 274
+     - 639
+   * - configuration
+     - top configuration register to the lane's or estimator's register
+     - 274
+     - 639
+
+The kernel thus reaches the tap registers of all four lanes on the third edge after it
+leaves the estimator's output register.
+
+Top ports
+---------
+
+The specification's port delays hold at the top: 425 ps on inputs and 470 ps on outputs,
+from the mean clock arrival, with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load. Where
+a top input feeds a lane input pin straight, the top has 913 - 425 - 274 = 214 ps from
+the die edge to the lane pin. Where a lane output pin feeds a top output straight, the
+top has 913 - 470 - 274 = 169 ps. The lanes' stream pins lie on their west and east
+edges, 10 um from the die edge, so both fit with a buffer.
+
+The scan outputs are timed in functional mode too. A chain that ends in a partition
+has the same 169 ps to reach its top port. This holds for lanes 0 and 3, whose scan
+pins face the die edge, but not for lane 1, lane 2 or the estimator, whose chains would
+have to cross another strip. Those chains need a register at the top before their
+port, or a chain order that ends them in the top's own flops.
+
+Shift mode
+----------
+
+The clock period is 10 ns. Every port of every level, the top included, gets 4.0 ns of
+external delay both ways, which leaves 5.97 ns inside after uncertainty.

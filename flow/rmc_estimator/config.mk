@@ -1,0 +1,22 @@
+export DESIGN_NAME = rmc_estimator
+export DESIGN_NICKNAME = rmc_estimator
+export MACRO_NAMES = fakeregfile_128x64
+
+include $(PROJECT_DIR)/flow/common.mk
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/rmc_estimator.sdc
+
+# FLOORPLAN
+# The west part of the middle band, beside the keep-out.
+export DIE_AREA = 0 0 185 60
+export CORE_AREA = 1.08 1.08 183.92 58.86
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/estimator_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/estimator_macros.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn_partition.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60

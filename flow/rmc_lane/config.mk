@@ -1,0 +1,22 @@
+export DESIGN_NAME = rmc_lane
+export DESIGN_NICKNAME = rmc_lane
+export MACRO_NAMES = fakeram_256x128 fakeram7_64x256
+
+include $(PROJECT_DIR)/flow/common.mk
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/rmc_lane.sdc
+
+# FLOORPLAN
+# One lane strip; the core keeps 1.08 um (four sites, four rows) clear of the pins.
+export DIE_AREA = 0 0 340 92
+export CORE_AREA = 1.08 1.08 338.92 90.99
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/lane_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/lane_macros.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn_partition.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
