@@ -1,0 +1,315 @@
+Verification
+============
+
+The top-level testbench (``rmc_tb``) places one ``rmc_top`` as ``dut`` and
+drives its four antennas with vectors from the reference model. It compares
+every word on ``out0`` to ``out3`` with the model's words, in order, and
+checks the rules of *Interface* that can be seen at the top's ports. The
+bench does not look inside the design, override parameters or write files,
+so the same bench can run on the RTL and on netlists.
+
+Testbench
+---------
+
+A run is chosen with ``+test=NAME`` and reads its vectors from
+``tests/cases/NAME/``, relative to the repository root. The clock period is
+taken from ``+period_ns`` (0.941 ns when absent) and rounded to whole
+picoseconds.
+
+* ``rst_n`` is held low for the first 20 cycles. Cycle 0 is the first cycle
+  with ``rst_n`` high, and every cycle in the vectors counts from there.
+* Each ``ant<n>_valid`` is high in exactly the cycles that the stimulus
+  lists. Between words the bench drives ``ant<n>_sos`` high and holds the
+  last bin and pilot, because both must be read only with valid.
+* ``rst_n`` is driven low again for each mid-run reset of the run.
+* ``scan_en`` and ``scan_in`` are held at 0.
+* The run lasts exactly the length given in its case file. This length is
+  the watchdog: a word still missing at the end fails the run.
+
+Inputs change on the falling edge of ``clk``, and outputs are sampled
+there. An output word is counted in the cycle of the rising edge at which
+the equalizer takes it, so one register between an input and an output
+gives a latency of one cycle.
+
+The last line that the bench prints is ``BENCH PASS`` or ``BENCH FAIL``.
+A failing run then stops with a fatal error, so the simulator exits with a
+non-zero status. The first three mismatching words of each output are
+printed with their cycle, expected word and received word, and other errors
+are printed up to 20.
+
+Runs
+----
+
+The review rows are those of *Design review*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - Four symbols back to back at 37,946 cycles on all four antennas, with
+       several blockers, pilots and nulls. This is the sustained load, and
+       the run prints the figures.
+   * - ``full_scale``
+     - R1: a full-scale blocker (``|b|^2`` near 2^28) with 64 rows in every
+       lane. R13: one lane with more than 64 candidate rows, read back from
+       the status word.
+   * - ``asymmetric``
+     - R2: leakage on one side of the blocker only, so that a swap of the
+       slot order shows.
+   * - ``gaps``
+     - R3: a wide blocker whose gap bins must be neither observed nor
+       corrected.
+   * - ``no_rows``
+     - R4: at least three symbols, so a buffer half is rewritten. R5: a
+       symbol with rows followed by one without, which gives a zero kernel
+       and the no-rows flag.
+   * - ``reset_skew``
+     - R6: reset released between the starts of antenna 0 and antenna 3.
+       The lanes must agree from the next symbol on.
+   * - ``silent_antenna``
+     - R7: antenna 2 stops after bin 2,000 of a symbol and resumes two
+       symbols later. The other lanes keep their timing and output, and the
+       status word shows lane 2. R19 in part: the status word marks lane 2
+       for the symbols that it never started.
+   * - ``pivot``
+     - R8: the regularization written as 0 (floored to 16) with a rank-1
+       Gram from one pilot, then a full-scale rank-1 Gram at the largest
+       normalization shift.
+   * - ``wrap``
+     - R9: a blocker across bins 4095 and 0, with pilots on both sides.
+   * - ``config``
+     - R14 and R18: a packet that changes the regularization while the
+       previous symbol is still accumulated or solved, with starts skewed
+       inside the window. Threshold and enable writes (one symbol with
+       enable 0), a bad address, and a type-3 word inside a symbol on
+       antenna 0, which sets ``cfg_error``.
+   * - ``reset_mid``
+     - Resets of the minimum length (16 cycles) during the input of a
+       symbol and during the estimator's solve, a start in the first cycle
+       after a reset ends, and a random start state of the design.
+   * - ``misaligned``
+     - R16: antenna 2 starts 1,000 cycles before the others for several
+       symbols, gets tags of its own, and the other three are corrected.
+       R15: all four antennas then cut a symbol short together, and the
+       next symbol must still be corrected.
+
+Every run also exercises the checks below, the resets and the
+configuration defaults. The vectors keep at least 500 cycles from every
+deadline and window, so each outcome is decided without a race.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Rule
+   * - Output words
+     - Every word on ``out<n>`` equals the next expected word of that
+       output, sos flag included. An extra word, or a word still missing at
+       the end of the run, fails. In runs with mid-run resets, the words
+       before the first ``out<n>_sos`` after the last reset release are not
+       compared.
+   * - Reset
+     - ``out<n>_valid`` is low from the fifth cycle after ``rst_n`` falls
+       until ``rst_n`` rises.
+   * - First word after reset
+     - The first word on ``out<n>`` after a reset carries ``out<n>_sos`` and
+       comes after a start on antenna n that followed the release.
+   * - Symbol length
+     - A symbol on ``out<n>`` has exactly 4,096 bins from ``out<n>_sos``.
+       A new ``out<n>_sos`` before that, or a symbol that stops short,
+       fails.
+   * - Bin interval
+     - Consecutive bins of one symbol are at most ``BIN_INTERVAL`` cycles
+       apart (``ceil(7 / CONV_UNITS)`` from the package).
+   * - Status word
+     - A type-3 word without sos takes the first cycle after lane 0's
+       4,096th bin in which ``out0`` carries no bin. Only the next symbol's
+       bin 0 may come between. Any other word outside a symbol fails.
+   * - Unknown values
+     - ``out<n>_valid`` is never unknown once the reset has acted, and
+       neither is any bit of a valid word. This check can only fire in a
+       four-state simulator.
+   * - Vector files
+     - A missing file, a count that differs from the number of entries, a
+       malformed entry, stimulus out of order or beyond the end of the run,
+       and a reset shorter than 16 cycles fail the run before it starts.
+
+The reset margin follows from the reset pipeline. ``rst_n`` passes three
+registers before the logic sees it (*Reciprocal-mixing canceller:
+specification*, section Resets), and a lane's output then passes the lane's
+output register and the top's. A word can therefore still leave in the four
+cycles after ``rst_n`` falls, and these cycles are not judged.
+
+The bench checks the assertions with immediate ``assert`` statements whose
+failure actions count the error, so that a run goes on to report every
+output's first mismatch.
+
+Vector files
+------------
+
+Every file is read with ``$readmemh``, one hexadecimal token a line. The
+first token of each file is the number of entries that follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - File
+     - Token
+     - Entries
+   * - ``case.hex``
+     - 32 bits
+     - run length in cycles, number R of mid-run resets, R pairs (cycle in
+       which ``rst_n`` falls, length in cycles), then 1 if the run prints
+       the figures and 0 if not
+   * - ``stim_<n>.hex``
+     - 100 bits
+     - one for each valid word on antenna n, in cycle order:
+       ``{cycle[31:0], 3'b000, sos, bin[31:0], pilot[31:0]}``
+   * - ``expect_<n>.hex``
+     - 36 bits
+     - one for each word on ``out<n>``, in order:
+       ``{3'b000, sos, bin[31:0]}``, with the status words on ``out0`` in
+       their place
+
+In runs with mid-run resets the expected words start at the first
+``out<n>_sos`` after the last reset release.
+
+Figures
+-------
+
+The ``workload`` run prints three figures, measured at the top's ports as
+the worst over lanes and symbols, with status words left out. The k-th
+symbol on ``out<n>`` is paired with the k-th symbol on antenna n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+   * - ``bin_interval_cycles``
+     - largest gap between consecutive output bins of one symbol
+   * - ``first_bin_latency_cycles``
+     - cycle of a symbol's first output bin minus the cycle of its last
+       input bin
+   * - ``symbol_drain_cycles``
+     - cycle of a symbol's last output bin minus the cycle of its last
+       input bin
+
+Their limits are those of the specification, sections Lane output and
+Deadlines and latency. The bench prints the figures but does not judge
+them.
+
+Running
+-------
+
+``tests/run_bench.sh`` builds the bench once in Verilator and runs the
+twelve runs, or the runs named on its command line. It prints one line per
+run and a closing count, and exits with a non-zero status if the build
+fails, a source is missing or any run fails. The build is redone when the
+content of a source, of the file list or of the options changes. The
+``reset_mid`` run starts the design from random register and memory
+contents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``BENCH_BUILD_DIR``
+     - ``build/bench``
+     - build and log folder
+   * - ``BENCH_FILE_LIST``
+     - ``tb/rmc_tb.f``
+     - sources, RTL and macro models first and the bench last
+   * - ``BENCH_PERIOD_NS``
+     - 0.941
+     - clock period given to every run
+   * - ``BENCH_JOBS``
+     - 4
+     - build threads
+   * - ``BENCH_SEED``
+     - 1
+     - seed of the random start state
+
+The same bench and file list run in the team's simulator. Its commands,
+including its random start state, are kept in ``tools/``.
+
+Not covered
+-----------
+
+* R10, R11, R12 and R17 concern power, scan insertion, the outline and SRAM
+  timing. The bench has nothing to say about them.
+* Scan is not simulated. ``scan_en`` and ``scan_in`` are held at 0 and
+  ``scan_out`` is not checked.
+* The row links, the kernel broadcast and the configuration commit are
+  seen only through the output words that they produce.
+* Outcomes that hinge on a single cycle are not exercised, because the
+  vectors keep their margins from every deadline and window. These include
+  the deadline meeting the last end or the taps in one cycle, and a
+  configuration word in the cycle in which a tag opens.
+* The vectors never raise the pivot flag, never send a symbol uncorrected
+  by the lane deadline, never drop a symbol with both buffer halves busy
+  and never fill a row queue. The reasons are given in *Testbench cases*,
+  section Not covered. R19 is therefore only covered through lanes that
+  never started a symbol and through enable 0.
+* No run is built around valid bins outside a symbol (``late_bins``).
+* Only the ``workload`` run is measured.
+* Only ``CONV_UNITS`` = 2, the package value, is simulated.
+* Unknown values are only seen in the four-state simulator. Verilator
+  runs start from zeros, apart from ``reset_mid``.
+
+Results
+-------
+
+All twelve runs were made in Verilator with ``tests/run_bench.sh`` and in
+the team's simulator (four-state), on the RTL and vectors as first
+integrated. Both simulators gave the same words and the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``reset_mid``
+     - fails, see below
+   * - the other eleven
+     - pass
+
+The ``workload`` run gave these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Cycles
+   * - ``bin_interval_cycles``
+     - 4
+   * - ``first_bin_latency_cycles``
+     - 816
+   * - ``symbol_drain_cycles``
+     - 17,196
+
+``reset_mid`` is a listed miss. Antenna 0 starts a symbol in cycle 53,416,
+the first cycle after the second reset. The model takes that symbol and the
+RTL drops it, so lane 0 is first compared on its next symbol (cycle 82,335,
+word 1), and lanes 1 to 3 differ by a few LSBs from word 1,749 on, because
+their kernel was solved without lane 0's rows. The specified pipelines
+put the lane's reset one cycle after the port's: a word of port cycle t
+reaches a lane after two registers, while ``rst_n`` reaches the lane's
+logic after three. The model counts a word as in reset by ``rst_n`` in its
+own cycle. With antenna 0's symbol moved one or two cycles later, in a copy
+of the case, every word matched. Only the release edge was probed this
+way.
+
+From a random start state the run also stops in the first cycles on an
+immediate assertion inside ``rmc_lane_rows``, which is checked before the
+reset has acted.

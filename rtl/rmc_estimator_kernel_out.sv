@@ -1,0 +1,35 @@
+// Kernel output register: kernel_valid for one cycle, and the tag, taps and
+// status held from that cycle until the next kernel.
+module rmc_estimator_kernel_out (
+  input  logic         clk,
+  input  logic         rst,          // synchronous, active high
+  input  logic         load,
+  input  logic [1:0]   tag,
+  input  logic [223:0] data,
+  input  logic [7:0]   status,
+  output logic         kernel_valid,
+  output logic [1:0]   kernel_tag,
+  output logic [223:0] kernel_data,
+  output logic [7:0]   kernel_status
+);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      kernel_valid  <= 1'b0;
+      kernel_tag    <= '0;
+      kernel_status <= '0;
+    end else begin
+      kernel_valid <= load;
+      if (load) begin
+        kernel_tag    <= tag;
+        kernel_status <= status;
+      end
+    end
+  end
+
+  // Datapath: no reset, read only with kernel_valid.
+  always_ff @(posedge clk) begin
+    if (load) kernel_data <= data;
+  end
+
+endmodule

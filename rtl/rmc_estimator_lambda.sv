@@ -1,0 +1,35 @@
+// Regularization table: one 16-bit lambda for each of the four tags, written
+// from the top when a tag opens there (cfg_lambda_valid) and reset to
+// LAMBDA_RESET. The port is captured by a register before the table.
+module rmc_estimator_lambda (
+  input  logic        clk,
+  input  logic        rst,          // synchronous, active high
+  input  logic        cfg_valid,
+  input  logic [1:0]  cfg_tag,
+  input  logic [15:0] cfg_lambda,
+  input  logic [1:0]  read_tag,
+  output logic [15:0] read_lambda
+);
+
+  logic        valid_q;
+  logic [1:0]  tag_q;
+  logic [15:0] lambda_q;
+  logic [15:0] table_q [4];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q  <= 1'b0;
+      tag_q    <= '0;
+      lambda_q <= '0;
+      for (int t = 0; t < 4; t++) table_q[t] <= rmc_pkg::LAMBDA_RESET;
+    end else begin
+      valid_q  <= cfg_valid;
+      tag_q    <= cfg_tag;
+      lambda_q <= cfg_lambda;
+      if (valid_q) table_q[tag_q] <= lambda_q;
+    end
+  end
+
+  assign read_lambda = table_q[read_tag];
+
+endmodule

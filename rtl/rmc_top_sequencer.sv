@@ -1,0 +1,106 @@
+// Symbol sequencer that tags each start and drives the lanes' inputs.
+module rmc_top_sequencer
+  import rmc_pkg::*;
+(
+  input  logic             clk,
+  input  logic             reset_n,
+
+  // ANTENNA PORTS
+  input  logic [3:0]       antenna_valid,
+  input  logic [3:0]       antenna_sos,
+  input  logic [3:0][31:0] antenna_bin,
+  input  logic [3:0][31:0] antenna_pilot,
+
+  // CONFIGURATION
+  output logic             config_valid,     // antenna 0 after the port register
+  output logic             config_sos,
+  output logic [31:0]      config_word,
+  input  logic             config_taken,
+  output logic             tag_open,
+  output logic [1:0]       open_tag,
+
+  // LANE INPUTS
+  output logic [3:0]       lane_valid,
+  output logic [3:0]       lane_sos,
+  output logic [3:0][1:0]  lane_tag,
+  output logic [3:0][31:0] lane_bin,
+  output logic [3:0][31:0] lane_pilot
+);
+
+  localparam logic [5:0] LAST_AGE = 6'(SKEW_WINDOW - 1);
+
+  // PORT REGISTERS
+  logic [3:0]       valid_q;
+  logic [3:0]       sos_q;
+  logic [3:0][31:0] bin_q;
+  logic [3:0][31:0] pilot_q;
+
+  // The port registers take no reset, so that a word counts whenever rst_n is high in its own cycle.
+  // Every use of them below is qualified by reset_n, which was sampled in the same cycle.
+  always_ff @(posedge clk) begin
+    valid_q <= antenna_valid;
+    sos_q <= antenna_sos;
+    bin_q <= antenna_bin;
+    pilot_q <= antenna_pilot;
+  end
+
+  assign config_valid = valid_q[0];
+  assign config_sos = sos_q[0];
+  assign config_word = bin_q[0];
+
+  // SKEW WINDOW
+  logic       window_open_q;
+  logic [5:0] window_age_q;    // cycles since the opening start
+  logic [3:0] joined_q;
+  logic [1:0] window_tag_q;
+  logic [1:0] next_tag_q;
+  logic [3:0] start;
+  logic       restart;
+  logic [1:0] tag;
+
+  assign start = valid_q & sos_q;
+  assign restart = window_open_q && (start & joined_q) != '0;
+  assign tag_open = start != '0 && (!window_open_q || restart);
+  assign open_tag = next_tag_q;
+  assign tag = tag_open ? next_tag_q : window_tag_q;
+
+  // Every start in the cycle of a restart joins the new window, like starts that open one together.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      window_open_q <= 1'b0;
+      window_age_q <= '0;
+      joined_q <= '0;
+      window_tag_q <= '0;
+      next_tag_q <= '0;
+    end else if (tag_open) begin
+      window_open_q <= 1'b1;
+      window_age_q <= 6'd1;
+      joined_q <= start;
+      window_tag_q <= next_tag_q;
+      next_tag_q <= next_tag_q + 2'd1;
+    end else if (window_open_q) begin
+      window_open_q <= window_age_q != LAST_AGE;
+      window_age_q <= window_age_q + 6'd1;
+      joined_q <= joined_q | start;
+    end
+  end
+
+  // LANE INPUT REGISTERS
+  // Configuration words are kept from lane 0, which would otherwise count them as late bins.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lane_valid <= '0;
+      lane_sos <= '0;
+    end else begin
+      lane_valid <= {valid_q[3:1], valid_q[0] && !config_taken};
+      lane_sos <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_tag <= {4{tag}};
+    lane_bin <= bin_q;
+    lane_pilot <= pilot_q;
+  end
+
+endmodule
