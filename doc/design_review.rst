@@ -143,9 +143,12 @@ row says so.
        step from TT to SS (0.63 V, 100 C), so a read that closes at sign-off
        could be late in silicon.
      - serious
-     - Open. The SS/TT and FF/TT delay ratios of the kit's cells are to be
-       measured and applied to the SRAM arcs before the 10% margin.
-     - not run yet
+     - The kit's own gates and flops are up to 1.50 times slower at SS and
+       0.71 times as fast at FF as at TT. Slow and fast SRAM views are
+       generated from the typical one with those ratios
+       (``scripts/sram_views.py``), and the constraints add the 10% margin
+       on top. The buffer read then takes about 360 ps, not 240.
+     - placement of every level at SS with the scaled views
    * - R18
      - The regularization port had no tag, so the estimator could solve a
        symbol with the next symbol's value when a packet follows the last

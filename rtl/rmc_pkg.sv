@@ -2,7 +2,7 @@
 package rmc_pkg;
 
   // SIZING
-  localparam int CONV_UNITS = 2;                                  // complex MAC units a lane, 1 to 3
+  localparam int CONV_UNITS = 3;                                  // complex MAC units a lane, 1 to 3
   localparam int BIN_INTERVAL = (7 + CONV_UNITS - 1) / CONV_UNITS; // cycles a lane bin
 
   // SYMBOL

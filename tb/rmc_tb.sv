@@ -18,6 +18,7 @@ module rmc_tb;
 
   // RESET TIMING
   localparam int RESET_CYCLES = 20;   // initial reset
+  localparam int ASSERTIONS_ON = 8 - RESET_CYCLES;   // after the reset pipeline has acted
   localparam int RESET_MINIMUM = 16;
   // Outputs may still move for five cycles after rst_n falls: three reset
   // stages, then the lane's and the top's output registers.
@@ -554,6 +555,9 @@ module rmc_tb;
 
   // RUN
   initial begin : run
+    // The design may start from any state, and its own assertions hold only once
+    // the initial reset has reached every register, so they wait for it.
+    $assertoff;
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("ERROR no +test=NAME given");
       errors++;
@@ -589,6 +593,8 @@ module rmc_tb;
       // The run lasts exactly the length from case.hex, which is its watchdog.
       for (int cycle = -RESET_CYCLES; cycle < run_cycles; cycle++) begin
         @(negedge clk);
+        if (cycle == ASSERTIONS_ON)
+          $asserton;
         observe_outputs(cycle);
         drive_inputs(cycle);
       end
