@@ -1,24 +1,9 @@
-// Estimator partition: sums the rows of the four lanes and solves for the
-// 7-tap kernel of each tag (specification, Estimator).
-//
-//   intake      link views, ready pulses, head row registers, tag rules,
-//               close deadline
-//   accum       35-cycle passes of 16 real multipliers into the store
-//   store       two 128 x 64 register files, real and imaginary parts
-//   lambda      per-tag regularization
-//   solver      normalization, Cholesky, substitution, taps
-//   kernel_out  output register
-//
-// The store belongs to the accumulation engine while a tag is open and to
-// the solver from the close to the kernel; the two never overlap. The solve
-// uses the lambda that the table holds for the tag at the close.
-//
-// Clock gates (scan_en on their test enables): the accumulation datapath,
-// each link's head register, and the solver's registers, which run only
-// from the close to the kernel.
+// Estimator that sums the rows of the four lanes and solves a 7-tap kernel for each tag.
 module rmc_estimator (
   input  logic         clk,
   input  logic         rst_n,
+
+  // ROW LINKS
   input  logic         row0_valid,
   output logic         row0_ready,
   input  logic         row0_eos,
@@ -39,29 +24,37 @@ module rmc_estimator (
   input  logic         row3_eos,
   input  logic [1:0]   row3_tag,
   input  logic [255:0] row3_data,
+
+  // KERNEL
   output logic         kernel_valid,
   output logic [1:0]   kernel_tag,
   output logic [223:0] kernel_data,
   output logic [7:0]   kernel_status,
+
+  // REGULARIZATION
   input  logic         cfg_lambda_valid,
   input  logic [1:0]   cfg_lambda_tag,
   input  logic [15:0]  cfg_lambda,
+
+  // SCAN
   input  logic         scan_en,
   input  logic [13:0]  scan_in,
   output logic [13:0]  scan_out
 );
 
-  // Reset: registered once more before this partition's fan-out.
+  // RESET
+  // The reset is registered once more here because it fans out over the whole partition.
   logic rst_n_q, rst;
   always_ff @(posedge clk) rst_n_q <= rst_n;
   assign rst = !rst_n_q;
 
-  // Scan chains are stitched after placement.
+  // SCAN
+  // The scan ports are tied off here because the chains are stitched after placement.
   assign scan_out = '0;
   logic unused_scan;
   assign unused_scan = ^scan_in;
 
-  // ------------------------------------------------------------ intake
+  // INTAKE
   logic         pass_start, flags_clear, pass_next_ok, pass_busy;
   logic [3:0]   pass_mask, ready, eos_taken;
   logic [255:0] head0, head1, head2, head3;
@@ -101,7 +94,7 @@ module rmc_estimator (
   assign row2_ready = ready[2];
   assign row3_ready = ready[3];
 
-  // ------------------------------------------------------------- store
+  // STORE
   logic        st_read, st_write_re, st_write_im;
   logic [5:0]  st_read_address, st_write_address;
   logic [63:0] st_read_re, st_read_im;
@@ -130,7 +123,7 @@ module rmc_estimator (
   logic unused_store;
   assign unused_store = ^{st_read_re[63:40], st_read_im[63:40]};
 
-  // ------------------------------------------------- accumulation engine
+  // ACCUMULATION ENGINE
   logic [34:0] flags;
   logic        ac_read, ac_write;
   logic [5:0]  ac_read_address, ac_write_address;
@@ -160,7 +153,8 @@ module rmc_estimator (
     .mem_write_im      (ac_write_im)
   );
 
-  // -------------------------------------------------------- regularization
+  // REGULARIZATION
+  // The solver takes the lambda that the table holds for the tag at the close.
   logic [15:0] lambda;
 
   rmc_estimator_lambda u_lambda (
@@ -173,7 +167,7 @@ module rmc_estimator (
     .read_lambda (lambda)
   );
 
-  // ---------------------------------------------------------------- solver
+  // SOLVER
   logic         sv_busy, sv_read, sv_write_re, sv_write_im, pivot_failed, no_rows;
   logic [5:0]   sv_read_address, sv_write_address;
   logic [39:0]  sv_write_re_data, sv_write_im_data;
@@ -202,6 +196,9 @@ module rmc_estimator (
     .no_rows           (no_rows)
   );
 
+  // STORE ACCESS
+  // The accumulation engine owns the store while a tag is open and the solver owns it from the close to the kernel.
+  // These periods do not overlap, which lets sv_busy alone pick the owner.
   always_comb begin
     if (sv_busy) begin
       st_read          = sv_read;
@@ -222,9 +219,7 @@ module rmc_estimator (
     end
   end
 
-  // ---------------------------------------------------------- kernel out
-  // Status: 0 zero kernel, 1 no rows, 2 pivot below the threshold, 3 closed
-  // by the deadline, 7:4 links whose end-of-symbol transfer was taken.
+  // KERNEL OUTPUT
   logic [7:0] status;
   assign status = {eos_taken, by_deadline, pivot_failed, no_rows, taps == '0};
 

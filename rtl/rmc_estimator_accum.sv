@@ -1,38 +1,22 @@
-// Accumulation engine: one pass adds the rows of up to four lanes into the
-// 35 Gram and cross-correlation entries, one entry a cycle.
-//
-// Entry e is (j, l) of the upper Gram triangle for e < 28, in the order
-// (0,0), (0,1), .., (0,6), (1,1), .., (6,6), and c[e - 28] for e >= 28. Each
-// lane contributes conj(x_j) * x_l, or conj(x_j) * r for the cross entries,
-// with x_j in row slot 1 + j and r in slot 0.
-//
-// Pipeline of one entry (the cycle after the take of the rows is S0):
-//   S0 read of the operands from the head registers
-//   S1 multiply stage 1 (partial products of the 16 real products)
-//   S2 multiply stage 2 (each lane's complex product)
-//   S3 lane sum, and the store read of the entry
-//   S4 add (a load if the entry's first-write flag is clear)
-//   S5 write
-// The read of an entry in S3 and its write in S5 of one pass are two cycles
-// apart, and a pass visits each entry once in 35 cycles, so the next
-// read-modify-write of the same entry comes at least 33 cycles after the
-// write: there is no read-after-write hazard and no forwarding.
+// Accumulation passes over the 35 Gram and cross entries, one entry a cycle.
 module rmc_estimator_accum (
   input  logic         clk,
   input  logic         rst,          // synchronous, active high
   input  logic         scan_en,
-  // Pass control from the intake
-  input  logic         start,        // the rows are taken in this cycle
-  input  logic [3:0]   lane_mask,    // links whose rows join the pass, with start
+
+  // PASS CONTROL
+  input  logic         start,        // rows taken this cycle
+  input  logic [3:0]   lane_mask,    // links in the pass, with start
   input  logic [255:0] row0,
   input  logic [255:0] row1,
   input  logic [255:0] row2,
   input  logic [255:0] row3,
   input  logic         flags_clear,  // a tag opens
-  output logic         next_ok,      // rows may be taken next cycle (S0 then follows entry 34)
-  output logic         busy,         // a pass or its pipeline is running
+  output logic         next_ok,      // rows can be taken next cycle
+  output logic         busy,         // pass or pipeline running
   output logic [34:0]  flags,        // first-write flags
-  // Store, real parts in one macro and imaginary parts in the other
+
+  // STORE
   output logic         mem_read,
   output logic [5:0]   mem_read_address,
   input  logic [39:0]  mem_read_re,
@@ -45,7 +29,9 @@ module rmc_estimator_accum (
 
   localparam int LAST_ENTRY = 34;
 
-  // ---------------------------------------------------------------- control
+  // CONTROL
+  // Entries 0 to 27 walk the upper Gram triangle row by row, and entries 28 to 34 pair each x_j with r.
+  // Operand x_j sits in row slot 1 + j and r in slot 0.
   logic       s0_active;
   logic [5:0] s0_entry;
   logic [2:0] s0_j;           // x index of u
@@ -109,12 +95,11 @@ module rmc_estimator_accum (
     w_entry  <= p3_entry;
   end
 
-  // The following take may come in the cycle of entry 34, so that its first
-  // entry follows this pass's last one directly.
+  // The next take is allowed in the cycle of entry 34, so that the next pass follows this one without a gap.
   assign next_ok = !s0_active || s0_entry >= 6'(LAST_ENTRY - 1);
   assign busy    = s0_active || op_valid || p1_valid || p2_valid || p3_valid || w_valid;
 
-  // First-write flags: set when the entry is written, cleared when a tag opens.
+  // First-write flags
   always_ff @(posedge clk) begin
     if (rst || flags_clear) begin
       flags <= '0;
@@ -126,7 +111,7 @@ module rmc_estimator_accum (
   logic [63:0] flags_wide;
   assign flags_wide = 64'(flags);
 
-  // ------------------------------------------------------------ gated clock
+  // GATED CLOCK
   logic gclk;
   rmc_clock_gate u_gate (
     .clk         (clk),
@@ -135,7 +120,7 @@ module rmc_estimator_accum (
     .gated_clk   (gclk)
   );
 
-  // ------------------------------------------------------- operand select
+  // OPERAND SELECT
   logic [255:0] rows [4];
   assign rows[0] = row0;
   assign rows[1] = row1;
@@ -178,7 +163,7 @@ module rmc_estimator_accum (
     );
   end
 
-  // -------------------------------------------------------------- lane sum
+  // LANE SUM AND STORE READ
   logic signed [34:0] sum_re_q, sum_im_q;
   always_ff @(posedge gclk) begin
     sum_re_q <= 35'(lane_re[0]) + 35'(lane_re[1]) + 35'(lane_re[2]) + 35'(lane_re[3]);
@@ -188,7 +173,8 @@ module rmc_estimator_accum (
   assign mem_read         = p2_valid;
   assign mem_read_address = p2_entry;
 
-  // --------------------------------------------------------- add and write
+  // ADD AND WRITE
+  // An entry is written two cycles after its read and read again at least 33 cycles later, so there is no forwarding.
   logic [39:0] new_re, new_im;
   always_comb begin
     new_re = 40'($signed(sum_re_q));

@@ -1,35 +1,10 @@
-// Link intake and tag control.
-//
-// Each link's valid, eos and tag are registered at the port; the data of a
-// row is captured at its transfer into the link's head register, behind a
-// clock gate. row<n>_ready is a registered one-cycle pulse. After a pulse
-// the registered view of the link is stale for two cycles (the cycle of the
-// transfer and the one after it), so the link is not looked at again until
-// the view shows what the link presents after the transfer.
-//
-// Tag rules at a link's head (specification, Estimator):
-//   * tag equal to the last closed tag: taken and discarded;
-//   * no tag open: any other tag opens, the lowest-numbered link first;
-//   * tag T open: a row of T waits for the next pass, which takes the head
-//     rows of all links that have not ended; an end-of-symbol transfer of T
-//     is taken and ends the link; a transfer of another tag is left at the
-//     head and ends the link.
-// T closes when all four links have ended, or after 1,024 idle cycles (no
-// pass and no row of T waiting) counted from the first end, and only between
-// passes. The solve then runs, and nothing is
-// taken until the kernel has left.
-//
-// Cycle by cycle: a link ends in the cycle in which its registered view
-// shows the end of T (taken in the next cycle) or a transfer of another tag;
-// the deadline counts idle cycles from the cycle after the first such cycle. An end
-// seen in the cycle of the close counts as an end, so the last end and the
-// deadline in one cycle close by the ends. by_deadline (kernel_status bit 3)
-// is set when not all four links have ended at the close.
+// Row link intake and tag control of the estimator.
 module rmc_estimator_intake (
   input  logic         clk,
   input  logic         rst,          // synchronous, active high
   input  logic         scan_en,
-  // Row links
+
+  // ROW LINKS
   input  logic [3:0]   row_valid,
   output logic [3:0]   row_ready,
   input  logic [3:0]   row_eos,
@@ -38,8 +13,9 @@ module rmc_estimator_intake (
   input  logic [255:0] row_data1,
   input  logic [255:0] row_data2,
   input  logic [255:0] row_data3,
-  // Accumulation engine
-  output logic         pass_start,   // rows taken in this cycle
+
+  // ACCUMULATION ENGINE
+  output logic         pass_start,   // rows taken this cycle
   output logic [3:0]   pass_mask,
   output logic [255:0] head0,
   output logic [255:0] head1,
@@ -48,9 +24,10 @@ module rmc_estimator_intake (
   output logic         flags_clear,
   input  logic         pass_next_ok,
   input  logic         pass_busy,
-  // Solver and kernel
-  output logic         solve_start,  // one cycle, the tag has closed
-  input  logic         solve_done,   // one cycle, the kernel leaves
+
+  // SOLVER AND KERNEL
+  output logic         solve_start,  // one cycle at the close
+  input  logic         solve_done,   // one cycle as the kernel leaves
   output logic [1:0]   open_tag,
   output logic [3:0]   eos_taken,
   output logic         by_deadline
@@ -61,7 +38,7 @@ module rmc_estimator_intake (
   typedef enum logic [1:0] {ST_IDLE, ST_OPEN, ST_SOLVE} state_t;
   state_t state;
 
-  // ----------------------------------------------------- registered views
+  // REGISTERED VIEWS
   logic [3:0] view_valid, view_eos, ready_q, took_q, row_take_q;
   logic [1:0] view_tag [4];
 
@@ -77,13 +54,13 @@ module rmc_estimator_intake (
     end
   end
 
-  // --------------------------------------------------------- tag state
+  // TAG STATE
   logic [1:0]  tag_q, last_tag;
   logic        last_valid;
   logic [3:0]  ended;
   logic        dl_run;
   logic [10:0] dl_count;
-  logic        pass_pending;   // a take is on its way (start in this cycle)
+  logic        pass_pending;   // pass_start this cycle
 
   logic [3:0] fresh, discard, of_tag, eos_of_tag, row_of_tag, other;
   logic [3:0] ended_next, take, row_take;
@@ -92,6 +69,8 @@ module rmc_estimator_intake (
   logic [1:0] open_new;
 
   always_comb begin
+    // A view is stale in the cycle of its link's ready pulse and in the cycle after it.
+    // The link is skipped until the view shows what the link presents after the transfer.
     for (int n = 0; n < 4; n++) begin
       fresh[n]      = view_valid[n] && !ready_q[n] && !took_q[n];
       discard[n]    = fresh[n] && last_valid && view_tag[n] == last_tag;
@@ -101,6 +80,7 @@ module rmc_estimator_intake (
       other[n]      = fresh[n] && !discard[n] && view_tag[n] != tag_q;
     end
 
+    // Lowest link opens its tag
     open_go  = 1'b0;
     open_new = '0;
     for (int n = 3; n >= 0; n--) begin
@@ -125,10 +105,11 @@ module rmc_estimator_intake (
         take = discard;
       end
       ST_OPEN: begin
+        // A transfer of another tag stays at the head but still ends its link.
         ended_next = ended | eos_of_tag | other;
         all_ended  = &ended_next;
-        // Close on four ends or the deadline, once the pass has finished;
-        // no pass starts once the close is due.
+        // A due close waits for the running pass, and no new pass starts meanwhile.
+        // An end seen in the closing cycle still counts, so a last end that meets the deadline closes by the ends.
         if (all_ended || (dl_run && dl_count >= CLOSE_WAIT)) begin
           close_now = !pass_busy && !pass_pending;
         end else begin
@@ -137,6 +118,7 @@ module rmc_estimator_intake (
         row_take = pass_go ? row_of_tag : 4'b0000;
         take     = discard | eos_of_tag | row_take;
       end
+      // Nothing is taken during the solve
       default: ;
     endcase
   end
@@ -207,9 +189,8 @@ module rmc_estimator_intake (
   assign solve_start = state == ST_OPEN && close_now;
   assign open_tag    = tag_q;
 
-  // ------------------------------------------------------ head registers
-  // Loaded at the transfer of a row that joins a pass, behind a clock gate
-  // that opens only for that cycle. No reset: datapath only.
+  // HEAD REGISTERS
+  // A head register loads only in the transfer cycle of a row that joins a pass.
   logic [255:0] data_in [4];
   assign data_in[0] = row_data0;
   assign data_in[1] = row_data1;

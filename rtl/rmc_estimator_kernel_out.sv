@@ -1,5 +1,4 @@
-// Kernel output register: kernel_valid for one cycle, and the tag, taps and
-// status held from that cycle until the next kernel.
+// Kernel output register, whose tag, taps and status hold until the next kernel.
 module rmc_estimator_kernel_out (
   input  logic         clk,
   input  logic         rst,          // synchronous, active high
@@ -13,6 +12,7 @@ module rmc_estimator_kernel_out (
   output logic [7:0]   kernel_status
 );
 
+  // VALID, TAG AND STATUS
   always_ff @(posedge clk) begin
     if (rst) begin
       kernel_valid  <= 1'b0;
@@ -27,7 +27,8 @@ module rmc_estimator_kernel_out (
     end
   end
 
-  // Datapath: no reset, read only with kernel_valid.
+  // TAPS
+  // The taps take no reset because they are read only with kernel_valid.
   always_ff @(posedge clk) begin
     if (load) kernel_data <= data;
   end

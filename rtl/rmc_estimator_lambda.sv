@@ -1,6 +1,4 @@
-// Regularization table: one 16-bit lambda for each of the four tags, written
-// from the top when a tag opens there (cfg_lambda_valid) and reset to
-// LAMBDA_RESET. The port is captured by a register before the table.
+// Regularization table with one lambda for each of the four tags.
 module rmc_estimator_lambda (
   input  logic        clk,
   input  logic        rst,          // synchronous, active high
@@ -11,6 +9,7 @@ module rmc_estimator_lambda (
   output logic [15:0] read_lambda
 );
 
+  // PORT REGISTERS AND TABLE
   logic        valid_q;
   logic [1:0]  tag_q;
   logic [15:0] lambda_q;

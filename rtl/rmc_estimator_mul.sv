@@ -1,8 +1,4 @@
-// Solver multiplier: one signed 32 x 26 product, two stages behind the
-// operand register of the caller. Stage 1 forms the products of a with the
-// low 13 bits (unsigned) and the high 13 bits (signed) of b; stage 2 adds
-// them. The product leaves two clocks after the operands were registered.
-// No reset: datapath only, on the solver's gated clock.
+// Signed 32 x 26 multiplier of the solver, two stages after the operand register.
 module rmc_estimator_mul (
   input  logic               clk,
   input  logic signed [31:0] a,

@@ -1,39 +1,32 @@
-// Normalization datapath of the solver (specification, Normalization):
-//   X    = entry (zero if its first-write flag is clear), plus lambda_eff on
-//          the real part of a diagonal entry, lambda_eff = lambda << 16
-//   M    = max over the diagonal of X.re
-//   s    = bitlen(M) - 24, kept as sh = s + 24 = bitlen(M) (0 if M <= 0)
-//   a    = sat(X >> s, 26), c' = sat(X >> s, 32), each part, computed as
-//          sat((X << 24) >> sh, n)
-//   thr  = (lambda_eff >> s) >> 1 = (lambda << 39) >> sh, held saturated at
-//          2^26, above every pivot d <= 2^25 - 1, so the comparisons keep.
-// The controller sequences the loads: read data, X, then the maximum or the
-// normalized entry. No reset: datapath only, on the solver's gated clock.
+// Normalization datapath of the solver.
 module rmc_estimator_norm (
   input  logic        clk,
   input  logic [15:0] lambda,
-  // X stages: the entry read from the store, then lambda_eff added
+
+  // ENTRY X
   input  logic        x_load,
   input  logic        add_load,
   input  logic [39:0] read_re,
   input  logic [39:0] read_im,
   input  logic        flag,
   input  logic        diagonal,
-  // Maximum, shift and threshold
+
+  // MAXIMUM, SHIFT AND THRESHOLD
   input  logic        max_load,
   input  logic        max_first,
   input  logic        shift_load,
   input  logic        thr_load,
   output logic [26:0] thr,
-  // Normalized entry
+
+  // NORMALIZED ENTRY
   input  logic        out_load,
-  input  logic        out_cross,    // c' (32 bits) rather than a (26 bits)
+  input  logic        out_cross,    // 32-bit c' rather than 26-bit a
   output logic [31:0] out_re,
   output logic [31:0] out_im
 );
 
-  // The store's read data are registered as they are (zero for a clear
-  // flag) before lambda_eff is added, since the macro's output comes late.
+  // ENTRY X
+  // The read data are registered before lambda_eff (lambda << 16) is added because the macro output arrives late.
   logic signed [39:0] raw_re, raw_im;
   logic               raw_diagonal;
   logic signed [41:0] x_re, x_im, max_q;
@@ -51,11 +44,13 @@ module rmc_estimator_norm (
     end
   end
 
+  // DIAGONAL MAXIMUM
   always_ff @(posedge clk) begin
     if (max_load && (max_first || x_re > max_q)) max_q <= x_re;
   end
 
-  // bitlen(M), 0 for M <= 0
+  // SHIFT
+  // bitlen(M), zero for M <= 0
   logic [5:0] bitlen_m;
   always_comb begin
     bitlen_m = '0;
@@ -70,6 +65,9 @@ module rmc_estimator_norm (
     if (shift_load) sh_q <= bitlen_m;
   end
 
+  // THRESHOLD
+  // The threshold is half of lambda_eff after the normalization shift, which equals lambda << 39 shifted right by bitlen(M).
+  // It saturates at 2^26, which is still above every pivot (at most 2^25 - 1), so no comparison changes.
   logic [54:0] thr_full;
   assign thr_full = {lambda, 39'd0} >> sh_q;
 
@@ -77,6 +75,8 @@ module rmc_estimator_norm (
     if (thr_load) thr <= (thr_full > 55'd67108864) ? 27'd67108864 : thr_full[26:0];
   end
 
+  // NORMALIZED ENTRY
+  // The shift by bitlen(M) - 24 can go either way, so X is widened by 24 bits and shifted right by bitlen(M) alone.
   function automatic logic [31:0] normalize(input logic signed [41:0] x, input logic [5:0] sh,
                                             input logic is_cross);
     logic signed [65:0] wide;

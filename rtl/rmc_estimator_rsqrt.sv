@@ -1,13 +1,4 @@
-// Pivot check and iterative reciprocal square root (specification,
-// Reciprocal square root), on the solver's shared multiplier:
-//   e = 24 - bitlen(d), less one if odd;  D = d << e;  Y = SEED[D >> 21]
-//   4 times:  t1 = (Y*Y) >> 22;  t2 = (D*t1) >> 24;  Y = (Y*(3*2^22 - t2)) >> 23
-//   p = e / 2, kept as the scale shift 22 - p.
-// The twelve products run one after another, each three cycles from its
-// operand register to the next: the unit claims the multiplier's operand
-// register one cycle ahead (claim), and the controller leaves that cycle free.
-// Every intermediate stays below 2^47 and Y below 2^23 for all D in
-// [2^22, 2^24), so the operands fit the 32 x 26 multiplier.
+// Pivot check and iterative reciprocal square root on the solver's multiplier.
 module rmc_estimator_rsqrt (
   input  logic               clk,
   input  logic               gclk,       // datapath clock
@@ -16,31 +7,31 @@ module rmc_estimator_rsqrt (
   input  logic signed [31:0] d_in,
   input  logic        [26:0] thr,
   /* verilator lint_off UNUSEDSIGNAL */  // bits 47:22 carry every result
-  input  logic signed [57:0] product,    // the multiplier's output register
+  input  logic signed [57:0] product,    // multiplier output register
   /* verilator lint_on UNUSEDSIGNAL */
   output logic               busy,
   output logic               claim,      // owns the operand register next cycle
   output logic               own,        // owns the operand register now
   output logic signed [31:0] a,
   output logic signed [25:0] b,
-  output logic               fail,       // one cycle: d <= 0 or d < thr
-  output logic               done,       // one cycle: y and shift valid
+  output logic               fail,       // one cycle, d <= 0 or d < thr
+  output logic               done,       // one cycle, y and shift valid
   output logic        [22:0] y,
   output logic        [4:0]  shift
 );
 
   typedef enum logic [1:0] {R_IDLE, R_PREP, R_RUN} rstate_t;
   rstate_t    state;
-  logic [1:0] phase;   // 0: a product's operands are registered this cycle
-  logic [3:0] step;    // product 0 to 11, 12: done
+  logic [1:0] phase;   // 0 while operands are registered
+  logic [3:0] step;    // product 0 to 11, then 12 at done
 
-  // ------------------------------------------------------------- datapath
+  // DATAPATH
   logic signed [31:0] d_q;
   logic        [23:0] big_d_q;
   logic        [22:0] y_q;
   logic        [4:0]  shift_q;
 
-  // Seed and exponent from d (d > 0 where used)
+  // Seed and even exponent, used only for d > 0
   logic [5:0]         bitlen_d;
   logic signed [6:0]  e_even;
   /* verilator lint_off UNUSEDSIGNAL */  // D < 2^24
@@ -65,6 +56,8 @@ module rmc_estimator_rsqrt (
     endcase
   end
 
+  // Iteration results
+  // For D in [2^22, 2^24) every intermediate stays below 2^47 and Y below 2^23, so the operands fit the 32 x 26 multiplier.
   logic [22:0] y_next;    // (Y * f) >> 23
   logic [25:0] t1;        // (Y * Y) >> 22
   logic [23:0] t2;        // (D * t1) >> 24
@@ -82,7 +75,7 @@ module rmc_estimator_rsqrt (
     if (state == R_RUN && phase == 2'd0 && step != 4'd0 && step % 3 == 0) y_q <= y_next;
   end
 
-  // -------------------------------------------------------------- control
+  // CONTROL
   logic pivot_bad;
   assign pivot_bad = d_q <= 0 || $signed({1'b0, d_q}) < $signed({6'd0, thr});
 
@@ -114,6 +107,8 @@ module rmc_estimator_rsqrt (
     end
   end
 
+  // The twelve products run back to back, each three cycles from its operand register to the next.
+  // The unit claims the shared operand register one cycle ahead, and the solver leaves that cycle free.
   assign busy  = state != R_IDLE;
   assign claim = state == R_PREP || (state == R_RUN && phase == 2'd2 && step < 4'd11);
   assign own   = state == R_RUN && phase == 2'd0 && step < 4'd12;
@@ -122,6 +117,7 @@ module rmc_estimator_rsqrt (
   assign y     = y_next;
   assign shift = shift_q;
 
+  // MULTIPLIER OPERANDS
   always_comb begin
     case (step % 3)
       4'd0: begin                              // Y * Y

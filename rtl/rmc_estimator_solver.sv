@@ -1,41 +1,13 @@
-// Solver: normalization, regularized 7x7 complex Cholesky, forward and back
-// substitution and taps, bit for bit as in the specification (Estimator).
-//
-// Store. The 35 entries stay in the two register files at their own
-// addresses (real parts in one, imaginary parts in the other). The solve
-// overwrites them in place:
-//   * normalization rewrites entry e with a (26 bits) or c' (32 bits);
-//   * L[i][j], i > j, replaces a[j][i] at the address of entry (j, i);
-//   * y[j], then t[j], replace c'[j] at address 28 + j;
-//   * every element first holds its unscaled sum sat(z, 32), then the scaled
-//     value, so each element is a sum followed by a scale.
-// The pivots' reciprocal roots Y_j and shifts 22 - p_j are kept in registers.
-//
-// Datapath. One 32 x 26 multiplier takes one real product a cycle:
-//   issue (store read)  ->  operand register (operands from the read data,
-//   the hold registers P and Q, Y_j or 2^24)  ->  product stage 1  ->
-//   product stage 2  ->  consume: accumulate into acc_re or acc_im (64 bits,
-//   exact), or scale: sat((v * Y_j) >> (22 - p_j), n)  ->  write stage.
-// A sum starts from the element's own value times 2^24 and subtracts the
-// exact complex products, one real product a cycle; its end writes
-// sat(acc >> 24, 32) per part. So each element is rounded once, by >> 24.
-// Sums of the same stage of the algorithm are issued back to back.
-//
-// Order. For j = 0 to 6: the pivot sum d_j, whose end starts the pivot check
-// and the reciprocal root (which claims the multiplier when it needs it);
-// the sums of L[i][j] for i > j; then, once Y_j is known, their scales.
-// Then y[0..6] and t[6..0], each a sum and a scale. A pending bit for each
-// entry, set when the write of a new value is issued and cleared when it is
-// written, stalls any read of that entry until then; this is the only
-// hazard, since every read follows program order.
+// Regularized 7 x 7 complex Cholesky solver that turns the accumulated entries into taps.
 module rmc_estimator_solver (
   input  logic         clk,
   input  logic         rst,          // synchronous, active high
   input  logic         scan_en,
-  input  logic         start,        // one cycle: the tag has closed
+  input  logic         start,        // one cycle at the close
   input  logic [15:0]  lambda,
-  input  logic [34:0]  flags,        // first-write flags of the entries
-  // Store
+  input  logic [34:0]  flags,        // first-write flags
+
+  // STORE
   output logic         mem_read,
   output logic [5:0]   mem_read_address,
   input  logic [39:0]  mem_read_re,
@@ -45,7 +17,8 @@ module rmc_estimator_solver (
   output logic [5:0]   mem_write_address,
   output logic [39:0]  mem_write_data_re,
   output logic [39:0]  mem_write_data_im,
-  // Result
+
+  // RESULT
   output logic         busy,         // from start to done
   output logic         done,         // one cycle
   output logic [223:0] taps,         // zero for a failed pivot or no rows
@@ -53,7 +26,7 @@ module rmc_estimator_solver (
   output logic         no_rows
 );
 
-  // ----------------------------------------------------------- encodings
+  // ENCODINGS
   typedef enum logic [3:0] {
     P_IDLE, P_NMAX, P_NCALC, P_NPASS, P_FD, P_FL, P_FS, P_YS, P_YC, P_TS, P_TC,
     P_DRAIN, P_DONE
@@ -80,7 +53,10 @@ module rmc_estimator_solver (
   localparam logic [2:0] D_SCL_IM = 3'd3;
   localparam logic [2:0] D_RSQ    = 3'd4;
 
-  // Address of the upper-triangle entry (k, j), k <= j.
+  // STORE ADDRESSES
+  // The solve works in place. After normalization, L[i][j] (i > j) overwrites a[j][i] at the address of entry (j, i)
+  // and y[j], and later t[j], overwrite c'[j]. An element holds its unscaled sum sat(z, 32) until its scale is written.
+  // Address of upper-triangle entry (k, j), k <= j
   function automatic logic [5:0] idx(input logic [2:0] k, input logic [2:0] j);
     logic [5:0] base;
     case (k)
@@ -99,25 +75,23 @@ module rmc_estimator_solver (
     cross_addr = 6'd28 + 6'(j);
   endfunction
 
-  // Pipeline tag of one multiplier operation.
+  // Multiplier operation tag
   typedef struct packed {
     logic       valid;
     logic [2:0] dst;
     logic       first;    // load the accumulator instead of adding
     logic       neg;      // subtract the product
-    logic       last;     // end of the element: write it
-    logic       dreg;     // the element is a pivot sum: to the root unit
+    logic       last;     // last product, write the element
+    logic       dreg;     // pivot sum for the root unit
     logic [5:0] waddr;
     logic       n26;      // scale saturates to 26 bits, else 32
     logic [2:0] jsel;     // pivot index of the scale, or of the pivot sum
-    logic       tap;      // scale of t[j]: also the tap
+    logic       tap;      // scale of t[j], also a tap
   } tag_t;
 
-  // ------------------------------------------------------------ state
-  // Sequencer position: the phase and its loop counters. The operation at
-  // this position is decoded one cycle ahead into cur, a register, so that
-  // the stall test reads registers only and issue only selects what the
-  // position and cur become.
+  // STATE
+  // The operation at the sequencer position is decoded a cycle ahead into the cur register.
+  // This keeps the stall test on registers alone, and issue only selects the next position and cur.
   typedef struct packed {
     phase_t     phase;
     logic [2:0] j;
@@ -129,11 +103,11 @@ module rmc_estimator_solver (
 
   typedef struct packed {
     logic       valid;    // an operation waits to issue
-    logic       rd;       // it reads the store at addr
-    logic       cap_p;    // the read data go to hold register P
-    logic       cap_q;    // and to Q
-    logic       needy;    // it needs Y of tag.jsel
-    logic       setpend;  // it starts the write of tag.waddr
+    logic       rd;       // reads the store at addr
+    logic       cap_p;    // read data to hold register P
+    logic       cap_q;    // read data to hold register Q
+    logic       needy;    // needs Y of tag.jsel
+    logic       setpend;  // starts the write of tag.waddr
     logic [1:0] kind;
     logic [1:0] asel;
     logic [2:0] bsel;
@@ -150,13 +124,13 @@ module rmc_estimator_solver (
   phase_t      phase;
   assign phase = sq.phase;
 
-  // The regularization of the tag, taken at the close.
+  // Lambda of the tag, taken at the close
   logic [15:0] lambda_q;
   always_ff @(posedge clk) begin
     if (start) lambda_q <= lambda;
   end
 
-  // ------------------------------------------------------- gated clock
+  // GATED CLOCK
   logic gclk;
   rmc_clock_gate u_gate (
     .clk         (clk),
@@ -165,7 +139,7 @@ module rmc_estimator_solver (
     .gated_clk   (gclk)
   );
 
-  // ----------------------------------------------------- op generation
+  // OPERATION DECODE
   function automatic op_t decode(input seq_t s);
     op_t o;
     logic [2:0] j, i, k, pos;
@@ -216,11 +190,9 @@ module rmc_estimator_solver (
           end
         endcase
       end
-      // Sum of L[i][j]: conj(a[j][i]) * 2^24 - sum L[i][k] * conj(L[j][k]),
-      // with P = L[i][k] and Q = L[j][k].
-      // Sum of y[j]: c'[j] * 2^24 - sum L[j][k] * y[k], P = y[k], Q = L[j][k].
-      // Sum of t[j]: y[j] * 2^24 - sum conj(L[k][j]) * t[k], P = t[k],
-      // Q = L[k][j], k from 6 down to j + 1.
+      // The sum for L[i][j] is conj(a[j][i]) * 2^24 - sum L[i][k] * conj(L[j][k]), with P = L[i][k] and Q = L[j][k].
+      // The sum for y[j] is c'[j] * 2^24 - sum L[j][k] * y[k], with P = y[k] and Q = L[j][k].
+      // The sum for t[j] is y[j] * 2^24 - sum conj(L[k][j]) * t[k], with P = t[k], Q = L[k][j] and k from 6 down to j + 1.
       P_FL, P_YS, P_TS: begin
         o.valid = 1'b1;
         o.tag.waddr = s.phase == P_FL ? idx(j, i) : cross_addr(j);
@@ -269,7 +241,7 @@ module rmc_estimator_solver (
         endcase
         o.setpend = o.tag.last;
       end
-      // Scales: L[i][j] = scale(z, j, 26), y[j] and t[j] = scale(z, j, 32)
+      // Scales, to 26 bits for L[i][j] and to 32 bits for y[j] and t[j]
       P_FS, P_YC, P_TC: begin
         o.valid     = 1'b1;
         o.needy     = 1'b1;
@@ -293,7 +265,9 @@ module rmc_estimator_solver (
     return o;
   endfunction
 
-  // The position after the operation at s has issued.
+  // Next sequencer position
+  // Each column j runs its pivot sum, the sums of L[i][j] and then their scales.
+  // The sums and scales of y[0..6] and then t[6..0] follow.
   function automatic seq_t advance(input seq_t s);
     seq_t n;
     logic last;
@@ -400,7 +374,7 @@ module rmc_estimator_solver (
     return n;
   endfunction
 
-  // --------------------------------------------------------- issue
+  // ISSUE
   logic rsq_claim, rsq_own, rsq_fail, rsq_done, rsq_busy;
   logic signed [31:0] rsq_a;
   logic signed [25:0] rsq_b;
@@ -410,8 +384,7 @@ module rmc_estimator_solver (
   assign pending_wide = 64'(pending);
   assign flags_wide   = 64'(flags);
 
-  // The root unit's claim also covers its pivot check, so a failing pivot
-  // stops the issue in the cycle in which it is found.
+  // The root unit's claim also covers its pivot check, which stops issue in the cycle in which a pivot fails.
   logic stall, issue;
   assign stall = rsq_claim || failed
               || (cur.rd && pending_wide[cur.addr])
@@ -421,7 +394,7 @@ module rmc_estimator_solver (
   assign mem_read         = issue && cur.rd;
   assign mem_read_address = cur.addr;
 
-  // Pipeline occupancy, for the drain before done.
+  // Pipeline occupancy for the drain
   logic op_valid;
   tag_t t0, t1, t2;
   /* verilator lint_off UNUSEDSIGNAL */  // first, neg and n26 end with the product
@@ -430,7 +403,7 @@ module rmc_estimator_solver (
   logic n_r_valid, n_x_valid, n_o_valid;
   logic pipe_empty;
 
-  // --------------------------------------------------------- sequencer
+  // SEQUENCER
   seq_t sq_hold, sq_adv;
   op_t  op_hold, op_adv;
   always_comb begin
@@ -442,7 +415,7 @@ module rmc_estimator_solver (
           sq_hold.cnt   = '0;
         end
       end
-      // 0: the last read registers, 1: its X, 2: M, 3: the shift, 4: thr
+      // Five cycles for the last read, its X, the maximum, the shift and thr
       P_NCALC: begin
         sq_hold.cnt = sq.cnt + 6'd1;
         if (sq.cnt == 6'd4) begin
@@ -483,7 +456,7 @@ module rmc_estimator_solver (
   assign busy = phase != P_IDLE;
   assign done = phase == P_DONE;
 
-  // ------------------------------------------------------ operand stage
+  // OPERAND STAGE
   logic       op_cap_p, op_cap_q;
   logic [1:0] op_kind, op_asel;
   logic [2:0] op_bsel;
@@ -526,7 +499,7 @@ module rmc_estimator_solver (
     end
   end
 
-  // Reciprocal roots and scale shifts of the pivots
+  // Pivot roots and shifts
   logic [22:0] y_reg     [8];     // entry 7 unused
   logic [4:0]  shift_reg [8];
 
@@ -586,7 +559,8 @@ module rmc_estimator_solver (
     .product (product)
   );
 
-  // -------------------------------------------------------- consume stage
+  // CONSUME STAGE
+  // A sum starts from the element times 2^24 and adds or subtracts exact products.
   logic signed [63:0] acc_re, acc_im, addend;
   assign addend = t2.neg ? -64'(product) : 64'(product);
 
@@ -601,7 +575,7 @@ module rmc_estimator_solver (
     else                          sat32 = v[31:0];
   endfunction
 
-  // scale: sat((sat(z, 32) * Y_j) >> (22 - p_j), n); the product is below 2^54
+  // Scale to sat((v * Y_j) >> (22 - p_j), n), with the product below 2^54
   logic signed [57:0] scaled;
   logic [31:0]        scl_value;
   assign scaled = product >>> shift_reg[t2.jsel];
@@ -631,7 +605,8 @@ module rmc_estimator_solver (
     end
   end
 
-  // ---------------------------------------------------------- write stage
+  // WRITE STAGE
+  // The accumulators are exact, so an element is rounded only once, by this shift of 24.
   logic [31:0] z_re, z_im;
   assign z_re = sat32(acc_re >>> 24);
   assign z_im = sat32(acc_im >>> 24);
@@ -642,7 +617,7 @@ module rmc_estimator_solver (
   assign w_scl_im = tw.valid && tw.dst == D_SCL_IM;
   assign d_go     = tw.valid && tw.last && tw.dreg && !failed;
 
-  // Taps: tap = sat((t + 2^9) >> 10, 16), from the scaled t.
+  // Taps, sat((t + 2^9) >> 10, 16) of the scaled t
   logic signed [32:0] tap_wide;
   logic [15:0]        tap_value;
   assign tap_wide = ($signed({scl_q[31], scl_q}) + 33'sd512) >>> 10;
@@ -656,9 +631,9 @@ module rmc_estimator_solver (
     if (tw.valid && tw.tap && w_scl_im) tap_im[tw.jsel] <= tap_value;
   end
 
-  // Normalization path: the read data registered in the operand stage, then
-  // X (lambda_eff added), then the maximum or the normalized entry, then its
-  // write.
+  // NORMALIZATION
+  // Stage n_r holds the registered read data, n_x holds X, and n_o writes the normalized entry.
+  // In the maximum pass X only updates the maximum.
   logic [26:0] thr;
   logic [31:0] norm_re, norm_im;
   logic [5:0]  n_r_addr, n_x_addr, n_o_addr;
@@ -724,7 +699,9 @@ module rmc_estimator_solver (
     end
   end
 
-  // ------------------------------------------------------- pending bits
+  // PENDING BITS
+  // A read of an entry stalls from the issue of the entry's write until the write lands.
+  // Every read follows program order, so this is the only hazard.
   logic [34:0] set_mask, clear_mask;
   always_comb begin
     set_mask   = '0;
@@ -739,7 +716,7 @@ module rmc_estimator_solver (
     else              pending <= (pending & ~clear_mask) | set_mask;
   end
 
-  // ------------------------------------------------------ reciprocal root
+  // RECIPROCAL ROOT
   logic [2:0] rsq_j;
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -780,7 +757,7 @@ module rmc_estimator_solver (
   assign pipe_empty = !op_valid && !t0.valid && !t1.valid && !t2.valid && !tw.valid
                    && !n_r_valid && !n_x_valid && !n_o_valid && !rsq_busy;
 
-  // ---------------------------------------------------------- results
+  // RESULTS
   always_ff @(posedge clk) begin
     if (rst) begin
       pivot_failed <= 1'b0;
