@@ -107,11 +107,49 @@ the die edge to the lane pin. Where a lane output pin feeds a top output straigh
 top has 913 - 470 - 274 = 169 ps. The lanes' stream pins lie on their west and east
 edges, 10 um from the die edge, so both fit with a buffer.
 
-The scan outputs are timed in functional mode too. A chain that ends in a partition
-has the same 169 ps to reach its top port. This holds for lanes 0 and 3, whose scan
-pins face the die edge, but not for lane 1, lane 2 or the estimator, whose chains would
-have to cross another strip. Those chains need a register at the top before their
-port, or a chain order that ends them in the top's own flops.
+Scan ports
+----------
+
+The scan ports are timed in functional mode too, because the first and last flop of a
+chain are functional registers. A partition's scan pins lie on its edge away from the
+band, while ``scan_in`` enters on the north edge of the die and ``scan_out`` leaves on the
+south edge. Lane 0's scan outputs are therefore about 470 um from their ports, as are
+lane 3's scan inputs, and the other chains lie one to four strips from their ports. Buffered wire at
+the top took about 1.1 ps a micron (run ``top-r2``), so these routes need over 500 ps,
+against the 214 ps and 169 ps above.
+
+Every partition chain gets one top register at each end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hop
+     - top (ps)
+   * - ``scan_in`` to the input register
+     - 913 - 425 = 488
+   * - input register to the partition's ``scan_in`` pin
+     - 639
+   * - partition's ``scan_out`` pin to the output register
+     - 639
+   * - output register to ``scan_out``
+     - 913 - 470 = 443
+
+The longest chain route then has 1,082 ps for about 480 um. The registers add one shift
+cycle at each end of the 62 partition chains and none to the top's own 12, and they stay
+out of the top's own chains.
+
+The registers go in with the chains. Until the partitions are stitched, their scan
+outputs are constants with no timing arc in the views, so a register behind one has no
+arrival and fails the check for unconstrained endpoints (run ``top-r4``).
+
+Estimates before placement
+--------------------------
+
+Synthesis charges a port path with the clock tree, skew and margins that it expects,
+176 ps at a lane output on top of the budget. The lane's output ports can therefore show
+a few picoseconds short there. Placement times them with ideal clocks, which is what the
+budget gives once it counts from the mean arrival of the built tree, and leaves the
+worst lane output 109 ps (run ``lane-r2``). The budget stands.
 
 Shift mode
 ----------

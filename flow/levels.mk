@@ -6,6 +6,8 @@ SLOW_LIBS := $(foreach vt,$(VT_LIST),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_
 TYPICAL_LIBS := $(foreach vt,$(VT_LIST),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)))
 FAST_LIBS := $(foreach vt,$(VT_LIST),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*)))
 WIRE_RC := $(PLATFORM_DIR)/setRC.tcl
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # CELLS
 # DFFHQx4 has no scan twin, and asynchronous or falling-edge flops none either.

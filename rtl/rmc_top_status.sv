@@ -42,8 +42,16 @@ module rmc_top_status
   localparam logic [11:0] LAST_BIN = 12'(BINS - 1);
 
   // LANE STARTS
+  // The store keeps its own copy of each start, so that out_sos drives only its port.
+  logic [3:0]      start_q;
   logic [3:0][1:0] start_tag_q;
   logic [3:0]      start_uncorrected_q;
+
+  always_ff @(posedge clk)
+    if (!reset_n)
+      start_q <= '0;
+    else
+      start_q <= lane_valid & lane_sos;
 
   always_ff @(posedge clk) begin
     start_tag_q <= lane_tag;
@@ -93,7 +101,7 @@ module rmc_top_status
             end_faulty_q[t][n] <= end_cut_short[n] || end_symbol_dropped[n];
             end_rows_q[t][n] <= end_rows[n];
           end
-          if (out_sos[n] && start_tag_q[n] == 2'(t)) begin
+          if (start_q[n] && start_tag_q[n] == 2'(t)) begin
             started_q[t][n] <= 1'b1;
             uncorrected_q[t][n] <= start_uncorrected_q[n];
           end

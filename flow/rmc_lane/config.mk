@@ -8,8 +8,8 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/rmc_lane.sdc
 
 # FLOORPLAN
 # One lane strip; the core keeps 1.08 um (four sites, four rows) clear of the pins.
-export DIE_AREA = 0 0 340 92
-export CORE_AREA = 1.08 1.08 338.92 90.99
+export DIE_AREA = 0 0 350 92
+export CORE_AREA = 1.08 1.08 348.92 90.99
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/lane_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/lane_macros.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_partition.tcl

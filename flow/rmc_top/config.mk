@@ -17,8 +17,8 @@ export ADDITIONAL_LIBS = $(foreach block,$(BLOCK_NAMES),$(BLOCK_VIEWS)/$(block)/
 
 # FLOORPLAN
 # Four lane strips and the middle band, portrait.
-export DIE_AREA = 0 0 360 475
-export CORE_AREA = 1.08 1.08 358.92 473.9
+export DIE_AREA = 0 0 370 475
+export CORE_AREA = 1.08 1.08 368.92 473.9
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_partitions.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_top.tcl

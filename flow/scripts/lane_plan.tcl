@@ -3,4 +3,4 @@
 set lane_west_logic 42.12          ;# input registers, detector, row builder
 set lane_queue_gap 6.48            ;# row queue to the first buffer pair
 set lane_pair_channel 12.42        ;# shared pin channel inside a facing pair
-set lane_kernel_span 72.0          ;# east end that holds taps, window and multipliers
+set lane_kernel_span 82.0          ;# east end that holds taps, window and multipliers

@@ -45,6 +45,21 @@ foreach inst [concat $lanes $estimators] {
   $inst setPlacementStatus LOCKED
 }
 
+# OUTPUT REGISTERS
+# The stream output registers are held to the east side channel, beside their ports. The
+# output budget leaves them 443 ps to the port, and left free the placer can draw one
+# toward the status word in the band, a hundred microns away.
+set lane_east [expr {$x + [[[lindex $lanes 0] getMaster] getWidth] / double($dbu) + $::env(MACRO_ROWS_HALO_X)}]
+set core [$block getCoreArea]
+set region [odb::dbRegion_create $block stream_outputs]
+odb::dbBox_create $region [expr {round($lane_east * $dbu)}] [$core yMin] [$core xMax] [$core yMax]
+set group [odb::dbGroup_create $region stream_outputs]
+foreach inst [$block getInsts] {
+  if {[string match {u_status.out_*} [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+
 # KEEP-OUT
 # No cells and no wires on M1 to M7 over the monitor: a hard placement blockage and an
 # obstruction on each layer.
