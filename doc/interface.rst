@@ -69,8 +69,8 @@ Top level (``rmc_top``)
 Inputs are valid-only: the block never stalls an antenna. A bin is taken in
 every cycle in which ``ant<n>_valid`` is high. A start counts only with
 valid. Outputs are valid-only too: the equalizer must take a word in every
-cycle in which ``out<n>_valid`` is high. At ``CONV_UNITS`` = 2 a lane sends a
-bin every 4 cycles, and the status word on ``out0`` takes a free cycle
+cycle in which ``out<n>_valid`` is high. A lane sends a bin every 3 cycles
+(``CONV_UNITS`` = 3), and the status word on ``out0`` takes a free cycle
 between them.
 
 Lane partition (``rmc_lane``)

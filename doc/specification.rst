@@ -364,7 +364,8 @@ to 4095, and bins 4093 to 4095 see bins 0 to 2.
 
 Throughput. The lane has ``CONV_UNITS`` complex multiply-accumulate units
 (15-bit I/Q, 16-bit taps) and sends one bin every ``ceil(7 / CONV_UNITS)``
-cycles, 4 at ``CONV_UNITS`` = 2, whether the bin is corrected or not.
+cycles, whether the bin is corrected or not. The block is built with
+``CONV_UNITS`` = 3 (see *Sizing*), so a lane sends a bin every 3 cycles.
 
 Deadlines and latency
 ---------------------
@@ -387,13 +388,14 @@ Deadlines and latency
    * - minimum reset length
      - 16
 
-The worst case for healthy antennas is about 3,900 cycles to the first bin:
-about 25 for the last rows, 2,240 for 64 passes of 35 cycles, about 1,300 for
-normalization, factor and substitution, 3 for the broadcast and about 40 for
+The worst case for healthy antennas is about 3,100 cycles to the first bin:
+about 25 for the last rows, 2,240 for 64 passes of 35 cycles, 745 for
+normalization, factor and substitution, 3 for the broadcast and about 35 for
 the lane's read and multiply pipeline. With a silent antenna the estimator's
-deadline adds at most 1,024, and the lane deadline bounds everything at
-6,400 plus the pipeline. The symbol drain at ``CONV_UNITS`` = 2 is the first
-bin latency plus 16,384, about 20,300.
+deadline adds at most 1,024 idle cycles, and the lane deadline bounds
+everything at 6,400 plus the pipeline. The symbol drain is the first bin
+latency plus 4,095 bin intervals, about 15,400 cycles at ``CONV_UNITS`` = 3
+and 31,800 at 1.
 
 Symbol sequencer and tags
 -------------------------
