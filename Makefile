@@ -3,6 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 LEVELS := rmc_lane rmc_estimator rmc_top
 PYTHON ?= python3
+SIGNOFF ?= signoff
 
 include tools/tools.mk
 include flow/levels.mk
@@ -154,6 +155,20 @@ $(BUILD)/$(1)/views.done: $(BUILD)/$(1)/place.done flow/scripts/views.tcl
 .PHONY: views-$(1)
 views-$(1): $(BUILD)/$(1)/views.done
 
+# PICTURE
+# Drawn by OpenROAD from the DEF, since it can't read the router's database.
+$(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.done flow/scripts/picture.tcl
+	@env QT_QPA_PLATFORM=offscreen PICTURE_TECH_LEF=$(TECH_LEF) \
+		PICTURE_LEFS="$(CELL_LEFS) $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef) \
+			$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block).lef)" \
+		PICTURE_DEF=$(BUILD)/$(1)/place.def PICTURE_FILE=$$@ \
+		openroad -no_init -no_splash -exit flow/scripts/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+	@test -s $$@ || { echo "no picture of $(1), see $(BUILD)/$(1)/picture.log"; exit 1; }
+
+.PHONY: picture-$(1)
+picture-$(1): $(BUILD)/$(1)/place.png
+
 # CHECKS
 .PHONY: check-$(1) early-$(1)
 check-$(1): $(BUILD)/$(1)/place.done
@@ -161,7 +176,7 @@ check-$(1): $(BUILD)/$(1)/place.done
 		--targets flow/$(1)/targets.json
 
 early-$(1): $(BUILD)/$(1)/place.done
-	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def
+	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --early $(BUILD)/$(1)/place.def
 
 .PHONY: clean-$(1)
 clean-$(1):
@@ -187,3 +202,95 @@ test-check: $(BUILD)/rmc_lane/place.done
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# CONTINUOUS INTEGRATION
+# `make ci` runs every step below in order, goes on past a failed one and ends with a tally.
+# Each step is a target of its own, with its log in build/ci/logs.
+CI := $(BUILD)/ci
+CI_STEPS := ci-tools test-model test-cases signoff-function \
+	place-rmc_lane equiv-rmc_lane test-equiv-rmc_lane test-gate \
+	early-rmc_lane early-rmc_estimator early-rmc_top equiv-rmc_estimator equiv-rmc_top \
+	check-rmc_lane check-rmc_estimator check-rmc_top test-check test-bench
+
+include tools/equiv.mk
+$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+
+.PHONY: ci ci-tools test-model test-cases signoff-function test-gate test-bench
+ci:
+	@mkdir -p $(CI)/logs
+	@rm -f $(CI)/tally
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step > $(CI)/logs/$$step.log 2>&1; then \
+			result=PASS; passed=$$((passed + 1)); \
+		else \
+			result=FAIL; failed=$$((failed + 1)); \
+		fi; \
+		printf '%-4s  %-20s %5d s\n' $$result $$step $$(($$(date +%s) - start)); \
+		if [ $$result = FAIL ]; then tail -n 25 $(CI)/logs/$$step.log | sed 's/^/      /'; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(CI)/tally; \
+	[ $$failed -eq 0 ]
+
+# TOOLS AND KIT
+ci-tools:
+	@test -n "$(SYNTH_EXE)" || { echo "no synthesis tool on the PATH"; exit 1; }
+	@test -n "$(PNR_EXE)" || { echo "no place-and-route tool on the PATH"; exit 1; }
+	@test -n "$(EQUIV_EXE)" || { echo "no equivalence checker on the PATH"; exit 1; }
+	@command -v $(SIGNOFF) > /dev/null || { echo "no $(SIGNOFF) on the PATH"; exit 1; }
+	@command -v verilator > /dev/null || { echo "no verilator on the PATH"; exit 1; }
+	@test -f $(FLOW_HOME)/Makefile || { echo "no flow in $(FLOW_HOME)"; exit 1; }
+	@test -n "$(SLOW_LIBS)" || { echo "no ASAP7 libraries in $(LIB_DIR)"; exit 1; }
+	@echo "$(TOOL_VERSIONS)"
+
+# MODEL
+test-model:
+	$(PYTHON) -m pytest -p no:cacheprovider model/test_model.py
+
+# The committed cases must equal what the model writes now, file for file.
+test-cases:
+	@rm -rf $(CI)/cases
+	@mkdir -p $(CI)/cases/tests/cases
+	@cp -r model $(CI)/cases/
+	$(PYTHON) $(CI)/cases/model/gen_cases.py
+	diff -r -x README.rst tests/cases $(CI)/cases/tests/cases
+
+# FUNCTION
+# Lock, design, bench and mutants of the top. With --only the best verdict is PARTIAL, and
+# OPEN is taken too because every failure in it is on the pending list.
+signoff-function:
+	@mkdir -p $(CI)
+	@$(SIGNOFF) run signoff/rmc_top.toml --only lock,design,bench,mutants -j $(THREADS) \
+		--out $(CI)/signoff/rmc_top > $(CI)/signoff-function.log 2>&1; status=$$?; \
+		cat $(CI)/signoff-function.log; \
+		verdict=$$(grep '^SIGNOFF ' $(CI)/signoff-function.log | tail -n 1); \
+		case "$$status $$verdict" in \
+			"0 SIGNOFF PARTIAL"*|"0 SIGNOFF OPEN"*) ;; \
+			*) echo "signoff exit $$status: $${verdict:-no verdict}"; exit 1;; \
+		esac
+
+# PLACEMENT GATE
+# The gate must pass the placed lane and stop on each broken copy of it.
+test-gate: $(BUILD)/rmc_lane/place.done
+	$(PYTHON) scripts/test_place_report.py --pnr $(PNR_EXE) --level rmc_lane \
+		--db $(call results,rmc_lane)/3_place.odb --sdc constraints/rmc_lane.sdc --rc $(WIRE_RC) \
+		--libs $(SLOW_LIBS) $(call sram_slow,$(MACROS_rmc_lane)) --gate flow/scripts/place_report.tcl \
+		--work $(CI)/gate --threads $(THREADS)
+
+# BENCH SCRIPT
+# The bench script must pass a run, and fail it once the last digit of the run's first
+# expected word is raised by one.
+BENCH_RUN := wrap
+bench_copy = BENCH_BUILD_DIR=$(CURDIR)/$(CI)/bench/build BENCH_JOBS=$(THREADS) $(CI)/bench/project/tests/run_bench.sh
+test-bench:
+	@rm -rf $(CI)/bench/project
+	@mkdir -p $(CI)/bench/project
+	@cp -r rtl tb tests $(CI)/bench/project/
+	$(bench_copy) $(BENCH_RUN)
+	sed -i -E '2{h;s/.$$//;x;s/.*(.)$$/\1/;y/0123456789abcdef/123456789abcdef0/;H;x;s/\n//}' \
+		$(CI)/bench/project/tests/cases/$(BENCH_RUN)/expect_0.hex
+	@if $(bench_copy) $(BENCH_RUN); then echo "a changed expected word is not caught"; exit 1; fi
+	@grep -q "^MISMATCH" $(CI)/bench/build/logs/$(BENCH_RUN).log \
+		|| { echo "the run failed, but not on the changed word"; exit 1; }
+	@echo "a changed expected word is caught"

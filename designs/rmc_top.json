@@ -75,6 +75,8 @@
   "spec": "doc/specification.rst",
   "model": "model/rmc_model.py",
   "macros": [
+    "rmc_lane",
+    "rmc_estimator",
     "fakeram_256x128",
     "fakeram7_64x256",
     "fakeregfile_128x64"

@@ -1,0 +1,186 @@
+Continuous integration
+======================
+
+Every landing of the canceller is held to one list of checks: the reference model's
+tests, the sign-off's function checks of the top, the flow through placement of the three
+levels with its gate, the equivalence of each level's netlists with the RTL, the
+sign-off's early checks of each placed level and the floorplan targets. Most checks that
+we write also have a test that breaks their input and requires them to fail.
+
+Running
+-------
+
+A developer runs the list with ``make ci``. The CI server runs ``.ci/run`` in a fresh
+clone, which does three things before it calls ``make ci THREADS=8``:
+
+* It installs what a fresh machine may lack. These are ``make``, ``bc``, ``sed``,
+  ``diffutils`` and Python 3 from Debian's packages, and numpy and pytest from PyPI.
+  Packages that are already there are left alone.
+* It makes ``build/`` a plain folder when the clone has none.
+* It sets ``TMPDIR=/tmp``, because Yosys's ABC, which the sign-off runs, can hang where
+  ``TERM`` is unset and ``TMPDIR`` is long.
+
+Every step is a make target of its own, so a failed step can be repeated alone with
+``make STEP``. ``make ci`` goes on past a failed step. It prints one line a step with its
+result and time, and the last 25 lines of the log of a failed step, and ends with the
+line ``N passed, N failed``. It exits 0 only when every step passed. The full logs are in
+``build/ci/logs``. The flow runs with 8 threads and the sign-off with ``-j 8``.
+
+Steps
+-----
+
+The times are those of the trial run, one ``.ci/run`` on a fresh copy of the working
+tree with an empty ``HOME``, no terminal and no standard input, while the machine was
+otherwise lightly loaded. It took 488 s in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 10 10
+
+   * - step
+     - what passes
+     - result
+     - time (s)
+   * - ``ci-tools``
+     - The synthesis, place-and-route and equivalence tools, the ``signoff`` command,
+       Verilator, the flow and the ASAP7 libraries are all found.
+     - pass
+     - 0
+   * - ``test-model``
+     - ``python3 -m pytest -p no:cacheprovider model/test_model.py`` passes.
+     - pass
+     - 6
+   * - ``test-cases``
+     - The testbench cases that the model generates now equal the committed ones, with no
+       file changed, missing or extra.
+     - pass
+     - 19
+   * - ``signoff-function``
+     - ``signoff run signoff/rmc_top.toml --only lock,design,bench,mutants`` exits 0 with
+       the verdict SIGNOFF PARTIAL or SIGNOFF OPEN.
+     - fail
+     - 182
+   * - ``place-rmc_lane``
+     - The lane is synthesized, floorplanned and placed from a clean build, and the
+       placement gate passes.
+     - pass
+     - 25
+   * - ``equiv-rmc_lane``
+     - The lane's synthesized and placed netlists are proved equal to the RTL.
+     - pass
+     - 17
+   * - ``test-equiv-rmc_lane``
+     - A broken copy of the lane's netlist is proved different.
+     - pass
+     - 3
+   * - ``test-gate``
+     - The placement gate passes the placed lane and stops on each broken copy.
+     - pass
+     - 8
+   * - ``early-rmc_lane``
+     - ``signoff run signoff/rmc_lane.toml --early build/rmc_lane/place.def`` exits 0.
+     - pass
+     - 40
+   * - ``early-rmc_estimator``
+     - The same for the estimator, whose flow runs first.
+     - pass
+     - 92
+   * - ``early-rmc_top``
+     - The same for the top, after the partitions' views and the top's own flow.
+     - pass
+     - 62
+   * - ``equiv-rmc_estimator``
+     - As ``equiv-rmc_lane``, for the estimator.
+     - pass
+     - 14
+   * - ``equiv-rmc_top``
+     - As ``equiv-rmc_lane``, for the top, with the partitions compared at their pins.
+     - pass
+     - 4
+   * - ``check-rmc_lane``, ``check-rmc_estimator``, ``check-rmc_top``
+     - Each placed level meets its floorplan and scan targets.
+     - pass
+     - 1 to 2
+   * - ``test-check``
+     - The floorplan check fails on five broken copies of the lane's settings.
+     - pass
+     - 3
+   * - ``test-bench``
+     - The bench script passes a run and fails it with a changed expected word.
+     - pass
+     - 9
+
+The trial run ended with 17 passed, 1 failed. ``signoff-function`` failed on the design
+check, because ``designs/rmc_top.json`` does not list ``rmc_lane`` and ``rmc_estimator``
+among its macros. Bench and mutants passed in that run. The sign-off reports lock as N/A
+in a fresh clone, since it finds no locked files to compare there.
+
+A pass of ``signoff-function`` takes OPEN as well as PARTIAL, because OPEN means that
+every failure is on the pending list. The early steps fail on SIGNOFF FAIL, which exits 1.
+
+Failing on bad inputs
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 50 25
+
+   * - check
+     - bad input
+     - required result
+   * - placement gate
+     - The placed lane, loaded with its constraints less the output delays of the row
+       link.
+     - stops on ``unconstrained endpoint row_valid``
+   * -
+     - The first macro of the lane set to PLACED.
+     - stops on ``is PLACED``
+   * -
+     - The first macro moved half out of the core.
+     - stops on ``lies outside the core``
+   * -
+     - The second macro moved onto the first.
+     - stops on ``overlap``
+   * -
+     - The VDD pin of one cell disconnected.
+     - stops on ``is unconnected``
+   * - flow
+     - A copy of the project whose lane SDC ends with
+       ``set_false_path -from [get_ports no_such_port]``.
+     - synthesis of the lane fails and names ``no_such_port``
+   * - equivalence
+     - The lane's synthesized netlist with its first ``INVx1_ASAP7_75t_R`` made a
+       ``BUFx2_ASAP7_75t_R``.
+     - the checker exits 1
+   * - bench script
+     - A copy of the ``wrap`` case whose first expected word of ``out0`` has its last digit
+       raised by one.
+     - the run fails with a MISMATCH line
+   * - floorplan check
+     - Five broken copies of the lane's settings (utilization, routing layer, pin side,
+       macro orientation, chain length).
+     - each fails with its own message
+
+Every case starts from the clean input, which must pass first. The comparison of
+generated cases was seen to fail once by hand, on an edited ``expect_0.hex``, and has no
+case in CI because it is a plain ``diff -r``.
+
+Not covered
+-----------
+
+* Clock tree synthesis, routing and everything after it. CI runs no whole sign-off, only
+  the function checks of the top and the early checks of each level.
+* Coverage, gate-level simulation, the sign-off's own equivalence and RTL checks, timing
+  with parasitics, and all layout checks.
+* The lock, which the sign-off can't compare in a fresh clone.
+* The shift mode in the flow, which reads the functional constraints only.
+* The flow's second check for unmatched constraints, which searches the log of the
+  database step. Synthesis stops first on the bad constraint, so that check is never
+  reached by the test.
+* Scan in the placed netlists, which are compared with ``scan_en`` at 0 and without the
+  scan outputs. Glitches and clock crossings are not judged by the equivalence check.
+* The gate's tests load the slow corner only, where the flow loads slow and fast, and
+  they break the lane alone.
+* The bench script's test changes one word of one run.
+
+The equivalence jobs are described in *Team tools*, section *Equivalence*.
