@@ -58,14 +58,20 @@ The review rows are those of *Design review*.
        the status word.
    * - ``asymmetric``
      - R2: leakage on one side of the blocker only, so that a swap of the
-       slot order shows.
+       slot order shows. Two more symbols leak 0.85 into the next bin. On
+       every lane they hold blockers within 64 of the threshold on both
+       sides and corrections that saturate both ways in i and in q. Their
+       regularizations of 511 and 512 set and clear every bit, and each bit
+       changes the words.
    * - ``gaps``
      - R3: a wide blocker whose gap bins must be neither observed nor
        corrected.
    * - ``no_rows``
      - R4: at least three symbols, so a buffer half is rewritten. R5: a
        symbol with rows followed by one without, which gives a zero kernel
-       and the no-rows flag.
+       and the no-rows flag. While lane 0 sends the second symbol, short
+       symbols on antennas 1 and 2 open its tag again, and its status word
+       must show no lane started or ended.
    * - ``reset_skew``
      - R6: reset released between the starts of antenna 0 and antenna 3.
        The lanes must agree from the next symbol on.
@@ -73,19 +79,24 @@ The review rows are those of *Design review*.
      - R7: antenna 2 stops after bin 2,000 of a symbol and resumes two
        symbols later. The other lanes keep their timing and output, and the
        status word shows lane 2. R19 in part: the status word marks lane 2
-       for the symbols that it never started.
+       for the symbols that it never started. The last symbol's tag is opened
+       again as in ``no_rows``.
    * - ``pivot``
      - R8: the regularization written as 0 (floored to 16) with a rank-1
        Gram from one pilot, then a full-scale rank-1 Gram at the largest
        normalization shift.
    * - ``wrap``
-     - R9: a blocker across bins 4095 and 0, with pilots on both sides.
+     - R9: a blocker across bins 4095 and 0, with pilots on both sides, in
+       a symbol that starts in the cycle after the one before. The two
+       symbols carry opposite masks and types on their first bins, so rows
+       built from the earlier symbol's bins show. The first symbol's last
+       row meets its end.
    * - ``config``
-     - R14 and R18: a packet that changes the regularization while the
-       previous symbol is still accumulated or solved, with starts skewed
-       inside the window. Threshold and enable writes (one symbol with
-       enable 0), a bad address, and a type-3 word inside a symbol on
-       antenna 0, which sets ``cfg_error``.
+     - R14 and R18: a packet that changes the regularization to a large odd
+       value while the previous symbol is still accumulated or solved, with
+       starts skewed inside the window. Threshold and enable writes (one
+       symbol with enable 0), a bad address, and a type-3 word inside a
+       symbol on antenna 0, which sets ``cfg_error``.
    * - ``reset_mid``
      - Resets of the minimum length (16 cycles) during the input of a
        symbol and during the estimator's solve, a start in the first cycle
@@ -228,14 +239,16 @@ Not covered
 * The vectors never raise the pivot flag, never send a symbol uncorrected
   by the lane deadline, never drop a symbol with both buffer halves busy
   and never fill a row queue. The reasons are given in *Testbench cases*,
-  section Not covered. R19 is therefore only covered through lanes that
-  never started a symbol and through enable 0.
+  section Not covered. R19 is therefore only covered through lanes that had
+  not started a symbol by its status word and through enable 0.
 * No run is built around valid bins outside a symbol (``late_bins``).
 * Only the ``workload`` run is measured.
 * Each run uses the package's ``CONV_UNITS``. The vectors hold for 2 and 3
   only (*Testbench cases*, section Timing margins).
 * Unknown values are only seen in the four-state simulator. Verilator
   runs start from zeros, apart from ``reset_mid``.
+* Three faults that the mutation check draws can change no output word, so
+  no run catches them (see Mutation check below).
 
 Results
 -------
@@ -280,3 +293,71 @@ first clock edges on immediate assertions inside ``rmc_lane_rows``, which
 are checked before the reset has acted, while the design's state is still
 random. With the design's own assertions left out, the bench's checks and
 every word pass from three random starts in the simulator.
+
+The current vectors, with the extended ``asymmetric``, ``no_rows``,
+``silent_antenna``, ``wrap`` and ``config`` cases, were run in Verilator only,
+with ``tests/run_bench.sh`` on the RTL at ``CONV_UNITS`` = 3. All twelve runs
+pass in about 10 seconds together. ``reset_mid`` passes from a random start
+too (seed 1), because the bench now holds the design's assertions until the
+reset has acted. The team's simulator has not run the current vectors.
+
+Mutation check
+~~~~~~~~~~~~~~
+
+The sign-off command's mutation check (``--only mutants``, default draw) was
+run before and after the cases were extended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - Caught before
+     - Caught after
+   * - all modules
+     - 26 of 30
+     - 24
+     - 27
+   * - control logic
+     - 14 of 20
+     - 16
+     - 20
+
+The extended cases catch these faults, which survived before.
+
+* A stuck bit in the cross term of lane 0's input detector is caught by the
+  near-threshold blockers of ``asymmetric``.
+* Bit 0 of the committed regularization stuck at 0 is caught by the
+  regularization of 511 in ``asymmetric``.
+* The start flag of tag 1 and lane 0 in the status store stuck at 1 is
+  caught by the tag opened again in ``no_rows``.
+* The end arrival of link 3 stuck at 1 for tag 3 is caught by the tag opened
+  again in ``silent_antenna``.
+* The window load of the row builder stuck at 0, for its flags on lane 2 and
+  for its types on lane 1, and the merge of an end with the last row
+  inverted on lane 0, are caught by ``wrap``.
+
+A probe that forced each window position and the merge in turn, on all four
+lanes, found every one of them caught by ``wrap`` as well.
+
+The three faults that survive change no output word under any input.
+
+* The write clock of the estimator's store inverted. A write then lands half
+  a cycle early, which matters only for a read of the same address in the
+  cycle of the write. The accumulation engine reads an entry two cycles
+  before it writes it and reads it again no sooner than 33 cycles later. The
+  solver stalls every read of an element from the issue of its write until
+  the cycle after the write, and the two never own the store at once.
+* The valid register of the estimator's regularization table stuck at 1. The
+  table is then rewritten in every cycle from the top's commit registers,
+  which hold the last commit, so it holds what the commit wrote. After a
+  reset the faulty table writes the last commit from before the reset back
+  into that tag's entry, in place of the reset value. The entry is written
+  again when its tag opens, and every tag is committed when it opens, before
+  any transfer of it reaches the estimator. The one commit that reaches the
+  estimator while it is still in reset, for a start in the first cycle after
+  the reset, carries the reset value that the table already holds.
+* Bit 4 of lane 2's corrected q stuck at 0 in the test for negative
+  saturation. The bound, -16,384, is a multiple of 2^14, so clearing any bit
+  below bit 14 never moves a value across it. This was checked over all
+  2^22 values of the sum.

@@ -1,4 +1,5 @@
 import cmath
+import math
 import os
 import sys
 
@@ -147,8 +148,12 @@ class Case:
         self.alternatives = True
 
     def symbol(self, starts, words, stop=None, bubbles=None, replace=None):
-        """Send one symbol; starts[n] None skips antenna n, stop[n] cuts it after that many bins."""
+        """Send one symbol; starts[n] None skips antenna n, stop[n] cuts it after that many bins.
+
+        Returns the cycle after each antenna's last bin, None for a skipped antenna.
+        """
         self.symbol_count += 1
+        following = [None] * 4
         for n in range(4):
             if starts[n] is None:
                 continue
@@ -160,9 +165,11 @@ class Case:
                 if replace and (n, k) in replace:
                     word = replace[(n, k)]
                 self.streams[n].append((cycle, k == 0, word, pilot))
+                following[n] = cycle + 1
                 cycle += 1
                 if gap_every and k % gap_every == gap_every - 1:
                     cycle += 3
+        return following
 
     def config(self, cycle, writes):
         for address, data in writes:
@@ -231,13 +238,120 @@ def case_full_scale():
     return case
 
 
+def near_threshold(rng, count, above, threshold=rmc.THRESHOLD_RESET, reach=64):
+    """Bins (i, q) with a power at most `reach` above the threshold, or at most `reach` below it.
+
+    Each pick is the candidate that sets or clears the most bits of i and q not yet seen.
+    """
+    candidates = []
+    root = math.isqrt(threshold)
+    for q in range(-root, root + 1):
+        i = math.isqrt(threshold - q * q)
+        if above:
+            i += 1
+        distance = abs(i * i + q * q - threshold)
+        if 0 < distance <= reach or (not above and distance == 0):
+            for sign in (1, -1):
+                candidates += [(sign * i, q), (q, sign * i)]
+    order = rng.permutation(len(candidates))
+    seen = set()
+    picks = []
+    for _ in range(count):
+        best, best_gain = None, -1
+        for index in order:
+            i, q = candidates[index]
+            bits = {(part, b, (value >> b) & 1) for part, value in ((0, i & 0x7FFF), (1, q & 0x7FFF))
+                    for b in range(15)}
+            gain = len(bits - seen)
+            if gain > best_gain and (i, q) not in picks:
+                best, best_gain, best_bits = (i, q), gain, bits
+        seen |= best_bits
+        picks.append(best)
+    return picks
+
+
+def saturations(symbol):
+    """Components and directions in which the corrections of a symbol saturate."""
+    found = set()
+    for k in range(rmc.BINS):
+        if rmc.neighbour_class(symbol.flags, k) != "edge":
+            continue
+        _, i, q = symbol.bins[k]
+        acc_re = acc_im = 0
+        for j in range(rmc.TAPS):
+            b_i, b_q = rmc.blocker_value(symbol.bins, symbol.flags, k + 3 - j)
+            tap_re, tap_im = symbol.taps[j]
+            acc_re += tap_re * b_i - tap_im * b_q
+            acc_im += tap_re * b_q + tap_im * b_i
+        for part, value in (("i", i - ((acc_re + (1 << 13)) >> 14)), ("q", q - ((acc_im + (1 << 13)) >> 14))):
+            if value > 16383:
+                found.add(part + "+")
+            if value < -16384:
+                found.add(part + "-")
+    return found
+
+
+def regularization_reaches_words(result, tag, bits=range(16)):
+    """Flipping any of these bits of the tag's regularization changes the words of its symbols."""
+    kernel = next((k for k in result.kernels if k["tag"] == tag and k["rows"]), None)
+    symbols = [s for s in result.symbols if s.tag == tag and s.output is not None and not s.uncorrected]
+    if kernel is None or not symbols:
+        return False
+    for bit in bits:
+        taps, _ = rmc.solve(kernel["sums"], kernel["regularization"] ^ (1 << bit))
+        if all(rmc.correct_symbol(s.bins, s.flags, taps) == s.output for s in symbols):
+            return False
+    return True
+
+
+def strong_symbol(rng):
+    """Words of a symbol with leakage of 0.85 into the next bin, and the bins that test it.
+
+    The kernel is estimated from single-bin blockers in the guard band whose power lies
+    just above the threshold, and those just below it stay unflagged. Full-scale blockers
+    among the data push their next bin past full scale in both directions of i and q.
+    Returns the words, the replaced bins and the near-threshold bins with their values.
+    """
+    above = [near_threshold(rng, 8, True) for _ in range(4)]
+    below = [near_threshold(rng, 4, False) for _ in range(4)]
+    close = []
+    for j in range(8):
+        close.append((1650 + 40 * j, [complex(*above[n][j]) for n in range(4)]))
+    for j in range(4):
+        close.append((1990 + 40 * j, [complex(*below[n][j]) for n in range(4)]))
+    full = [(300, (16383, 0), (-4000, 100)), (500, (-16383, 0), (4000, -100)),
+            (700, (0, 16383), (100, -4000)), (900, (0, -16383), (-100, 4000))]
+    strong = [Blocker(k, 1, 1.0, values=[1.0], gains=values) for k, values in close]
+    strong += [Blocker(k, 1, 1.0, values=[1.0], gains=[complex(*b)] * 4) for k, b, _ in full]
+    words = synth_symbol(rng, layout(), strong, {1: 0.85})
+
+    # Exact values on the blockers, and a data bin beside each full-scale one that the
+    # leakage would otherwise have flagged.
+    replace = {}
+    for n in range(4):
+        for k, values in close:
+            replace[(n, k)] = rmc.make_bin(rmc.TYPE_NULL, int(values[n].real), int(values[n].imag))
+        for k, b, edge in full:
+            replace[(n, k)] = rmc.make_bin(rmc.TYPE_DATA, *b)
+            replace[(n, k + 1)] = rmc.make_bin(rmc.TYPE_DATA, *edge)
+    return words, replace, close
+
+
 def case_asymmetric():
     case = Case("asymmetric", 303)
     rng = case.rng
     blockers = [Blocker(1800, 4, 12000.0), Blocker(2200, 6, 10000.0), Blocker(901, 3, 9000.0)]
-    for s, types in enumerate((layout(pilot_step=2), layout())):
-        words = synth_symbol(rng, types, blockers, LEAKAGE_RIGHT)
-        case.symbol(skewed(FIRST_START + s * SHORT_SPACING), words, bubbles={1: 700})
+    words = synth_symbol(rng, layout(pilot_step=2), blockers, LEAKAGE_RIGHT)
+    case.symbol(skewed(FIRST_START), words, bubbles={1: 700})
+
+    # Two symbols of strong leakage follow, under regularizations of 511 and 512. Between
+    # them every bit of the regularization is seen set and clear, and each one shows.
+    close_bins = []
+    for s, regularization in ((1, 511), (2, 512)):
+        words, replace, close = strong_symbol(rng)
+        close_bins.append(close)
+        case.config(FIRST_START + (s - 1) * SHORT_SPACING + rmc.BINS + 300, [(2, regularization)])
+        case.symbol(skewed(FIRST_START + s * SHORT_SPACING), words, bubbles={1: 700}, replace=replace)
 
     def one_sided(result):
         for kernel in result.kernels:
@@ -248,7 +362,27 @@ def case_asymmetric():
                 return False
         return True
 
+    def close_calls(result):
+        for symbol in result.symbols:
+            if symbol.tag == 0:
+                continue
+            close = close_bins[symbol.tag - 1]
+            flagged = [symbol.flags[k] for k, _ in close]
+            power = [i * i + q * q - symbol.threshold for _, i, q in (symbol.bins[k] for k, _ in close)]
+            if flagged != [True] * 8 + [False] * 4 or max(abs(p) for p in power) > 64:
+                return False
+            if not {k + 1 for k, _ in close[:8]}.issubset({k for k, _ in symbol.rows}):
+                return False
+        return True
+
     case.check("taps one-sided", one_sided)
+    case.check("bins within 64 of the threshold on both sides, with rows beside those above",
+               close_calls)
+    case.check("corrections saturate in i and q both ways on every lane",
+               lambda r: all(saturations(s) == {"i+", "i-", "q+", "q-"} for s in r.symbols if s.tag))
+    case.check("every bit of the regularization reaches the words, set and clear",
+               lambda r: [k["regularization"] for k in r.kernels] == [256, 511, 512]
+               and regularization_reaches_words(r, 1) and regularization_reaches_words(r, 2))
     return case
 
 
@@ -276,15 +410,43 @@ def case_gaps():
     return case
 
 
+def short_symbols(case, symbol_start):
+    """Four short symbols without blockers on antennas 1 and 2, the last one left unfinished.
+
+    Started from 6,500 cycles after a symbol on all four antennas, they open the next four
+    tags while lane 0 sends that symbol, so its own tag opens again before its status word.
+    Antennas 0 and 3 must stay silent until then, so that links 0 and 3 still hold the
+    symbol's ends.
+    """
+    for restart in range(4):
+        words = synth_symbol(case.rng, layout(), [], LEAKAGE)
+        start = symbol_start + 6500 + 2000 * restart
+        case.symbol([None, start, start + 5, None], words, stop={1: 1900, 2: 1900})
+
+
 def case_no_rows():
     case = Case("no_rows", 505)
     rng = case.rng
     blockers = [Blocker(1001, 3, 10000.0), Blocker(3101, 4, 9000.0)]
-    for s, types in enumerate((layout(pilot_step=2), layout(), layout(pilot_step=2))):
+    starts = [FIRST_START + s * SHORT_SPACING for s in range(3)]
+    for s, types in enumerate((layout(pilot_step=2), layout())):
         words = synth_symbol(rng, types, blockers, LEAKAGE)
-        case.symbol(skewed(FIRST_START + s * SHORT_SPACING), words)
-    case.check("second symbol has no rows",
-               lambda r: [k["status"] & 0xF for k in r.kernels] == [0, 3, 0])
+        case.symbol(skewed(starts[s]), words)
+
+    # While lane 0 sends the second symbol (tag 1), tag 1 opens again.
+    short_symbols(case, starts[1])
+
+    # The early blocker puts a row of tag 2 on links 0 and 3 soon after the last short symbol is
+    # cut, so that tag 1 closes on its ends and well clear of the deadline.
+    words = synth_symbol(rng, layout(pilot_step=2), [Blocker(101, 3, 10000.0)] + blockers, LEAKAGE)
+    case.symbol(skewed(starts[2]), words)
+
+    case.check("second symbol has no rows, the short symbols close by the deadline",
+               lambda r: [k["status"] & 0xF for k in r.kernels] == [0, 3, 0xB, 0xB, 0xB, 3, 0])
+    case.check("tags of the short symbols",
+               lambda r: [s.tag for s in r.symbols if s.lane == 1] == [0, 1, 2, 3, 0, 1, 2])
+    case.check("status of the second symbol after tag 1 opened again",
+               lambda r: [(w >> 8) & 0x3FFFFF for _, _, w in r.status_words][1] == 0x1F0F00)
     case.check("halves reused", lambda r: [s.half for s in r.symbols if s.lane == 0] == [0, 1, 0])
     return case
 
@@ -322,9 +484,14 @@ def case_silent_antenna():
         if s == 2:
             starts[2] = None
         case.symbol(starts, words, stop=stop)
-    case.check("status shows lane 2 missing in symbols 1 and 2",
+
+    # Tag 3 of the last symbol opens again while lane 0 sends it.
+    short_symbols(case, FIRST_START + 3 * SHORT_SPACING)
+
+    case.check("status shows lane 2 missing in symbols 1 and 2, then tag 3 opened again",
                lambda r: [((w >> 24) & 0xF, (w >> 16) & 0xF) for _, _, w in r.status_words]
-               == [(0, 0), (4, 4), (4, 4), (0, 0)])
+               == [(0, 0), (4, 4), (4, 4), (0xF, 0xF)])
+    case.check("last status word without a kernel status", lambda r: (r.status_words[-1][2] >> 8) & 0xFF == 0)
     return case
 
 
@@ -353,15 +520,68 @@ def case_pivot():
     return case
 
 
+def early_rows(symbol, flags=None, bins=None):
+    """Rows of bins 3 to 8, which the lane builds from a window loaded with bins 0 to 5."""
+    flags = symbol.flags if flags is None else flags
+    bins = symbol.bins if bins is None else bins
+    return [rmc.observation_row(bins, symbol.pilots, flags, k) for k in range(3, 9)]
+
+
+def stale_start_shows(first, second):
+    """Every flag of bins 0 to 5, and every type of bins 3 to 5, taken from the symbol before changes a row."""
+    rows = early_rows(second)
+    for m in range(6):
+        flags = list(second.flags)
+        flags[m] = first.flags[m]
+        if early_rows(second, flags=flags) == rows:
+            return False
+    for m in range(3, 6):
+        bins = list(second.bins)
+        bins[m] = (first.bins[m][0],) + tuple(second.bins[m][1:])
+        if early_rows(second, bins=bins) == rows:
+            return False
+    return True
+
+
 def case_wrap():
     case = Case("wrap", 909)
     rng = case.rng
-    blockers = [Blocker(4094, 4, 11000.0), Blocker(1850, 4, 9000.0), Blocker(2250, 3, 9000.0)]
-    for s, types in enumerate((layout(pilot_step=2), layout(pilot_step=2))):
-        words = synth_symbol(rng, types, blockers, LEAKAGE)
-        case.symbol(skewed(FIRST_START + s * SHORT_SPACING), words, bubbles={3: 900})
-    case.check("wrap rows on both sides",
-               lambda r: all({2, 4092}.issubset({k for k, _ in s.rows}) for s in r.symbols))
+    others = [Blocker(1850, 4, 9000.0), Blocker(2250, 3, 9000.0)]
+
+    # Bins 0 to 5 carry opposite masks in the two symbols, and bins 3 to 5 opposite types.
+    first_types = layout(pilot_step=2)
+    first_types[4] = rmc.TYPE_DATA
+    second_types = layout(pilot_step=2)
+    second_types[[3, 5]] = rmc.TYPE_NULL
+    first = synth_symbol(rng, first_types, [Blocker(3, 3, 11000.0)] + others, LEAKAGE)
+    second = synth_symbol(rng, second_types, [Blocker(4094, 5, 11000.0)] + others, LEAKAGE)
+
+    # Rows 3 to 5 of the second symbol get residuals well off the leakage, so that losing
+    # one of them moves the kernel by more than its rounding.
+    offsets = {3: (700, -500), 4: (-600, 650), 5: (550, 720)}
+    replace = {}
+    for n in range(4):
+        for k, (di, dq) in offsets.items():
+            kind, i, q = rmc.split_bin(second[n][k][0])
+            replace[(n, k)] = rmc.make_bin(kind, i + di, q + dq)
+
+    # The second symbol follows each antenna's last bin at once, so that its row 3 comes
+    # straight after the end that merges with the first symbol's row 2.
+    following = case.symbol(skewed(FIRST_START), first, bubbles={3: 900})
+    case.symbol(following, second, bubbles={3: 900}, replace=replace)
+
+    def pairs(result):
+        for lane in range(4):
+            earlier, later = [s for s in result.symbols if s.lane == lane]
+            yield earlier, later
+
+    case.check("row 2 last in the first symbol, rows 3 to 5 and 4092 in the second",
+               lambda r: all(f.rows[-1][0] == 2 and f.rows_queued < rmc.ROW_CAP
+                             and {3, 4, 5, 4092}.issubset({k for k, _ in s.rows}) for f, s in pairs(r)))
+    case.check("second symbol right after the first",
+               lambda r: all(s.start_time == f.last_bin_time + 1 for f, s in pairs(r)))
+    case.check("a stale flag or type on bins 0 to 5 changes a row",
+               lambda r: all(stale_start_shows(f, s) for f, s in pairs(r)))
     return case
 
 
@@ -373,7 +593,8 @@ def case_config():
                 Blocker(601, 3, 5200.0)]
     skew = (0, 12, 25, 40)
     base = [FIRST_START + s * SHORT_SPACING for s in range(4)]
-    case.config(base[0] + 4100, [(2, 3000), (9, 0x5A5A), (0, 0x0000)])
+    # A large odd regularization, whose upper bits all show in the words.
+    case.config(base[0] + 4100, [(2, 0xFC01), (9, 0x5A5A), (0, 0x0000)])
     case.config(base[1] + 4300, [(3, 0)])
     case.config(base[2] + 4300, [(3, 1), (1, 0x0200), (0, 0x0000)])
     config_word = rmc.make_config(2, 7)
@@ -382,7 +603,9 @@ def case_config():
         replace = {(0, 100): config_word} if s == 3 else None
         case.symbol([b + x for b, x in zip([base[s]] * 4, skew)], words, replace=replace)
     case.check("regularization per tag",
-               lambda r: [k["regularization"] for k in r.kernels] == [256, 3000, 3000, 3000])
+               lambda r: [k["regularization"] for k in r.kernels] == [256, 0xFC01, 0xFC01, 0xFC01])
+    case.check("bits 10 to 15 of the regularization reach the words",
+               lambda r: regularization_reaches_words(r, 1, range(10, 16)))
     case.check("cfg_error in the first and last status words",
                lambda r: [(w >> 7) & 1 for _, _, w in r.status_words] == [1, 0, 0, 1])
     case.check("enable 0 on the third symbol",
