@@ -15,6 +15,12 @@ SIM_EXE := $(shell command -v poppy)
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
 # $(1) file list, $(2) top, $(3) seed
 sim_command = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3)
+# Four states, with every register and memory starting unknown.
+# $(1) file list, $(2) top, $(3) seed, $(4) threads
+sim_four_state_command = $(call sim_command,$(1),$(2),$(3)) --timescale 1ns/1ps \
+	--threads $(4) --build-threads $(4)
+# Netlists run on the kit's cell models, with their timing blocks left out.
+sim_gate_command = $(call sim_four_state_command,$(1),$(2),$(3),$(4)) -nospecify
 
 # EQUIVALENCE
 EQUIV_EXE := $(shell command -v eqcheck)
