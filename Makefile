@@ -214,6 +214,7 @@ CI_STEPS := ci-tools test-model test-cases signoff-function \
 
 include tools/equiv.mk
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+include tests/reset_x/reset_x.mk
 
 .PHONY: ci ci-tools test-model test-cases signoff-function test-gate test-bench
 ci:

@@ -361,3 +361,155 @@ The three faults that survive change no output word under any input.
   saturation. The bound, -16,384, is a multiple of 2^14, so clearing any bit
   below bit 14 never moves a value across it. This was checked over all
   2^22 values of the sum.
+
+Four-state reset check
+----------------------
+
+Each level has a small testbench of its own in ``tests/reset_x/`` that looks
+at the reset alone. The simulator runs it in four states with nothing
+initialized, so every register and memory starts unknown. ``rst_n`` is held
+low for the first 16 rising edges, the minimum of *Reciprocal-mixing
+canceller: specification*, section Resets, and the run goes on for 48 cycles
+after the release. Every other input is held at 0 throughout, ``scan_en``
+included. Outputs are sampled once before the first rising edge and then on
+every falling edge, and the cycle number counts the rising edges so far.
+
+The rules are these:
+
+* A control output must be known (0 or 1) in every cycle from the one in
+  which the reset has reached it to the end of the run.
+* A valid or ready output must also be low from that cycle until ``rst_n``
+  rises.
+* A data output is judged only in cycles in which its qualifier of
+  *Interface* is high. No input is sent, so no qualifier rises and data
+  outputs are in effect not judged. The bench lists those still unknown at
+  the end.
+* A run in which no control output is unknown before the first edge fails,
+  because it did not start from unknown values.
+
+The bench prints ``XCHECK PASS`` or ``XCHECK FAIL`` as its last own line, and
+a failing run exits with a non-zero status.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Judged from cycle
+     - Control outputs
+     - Data outputs and their qualifiers
+   * - ``rmc_lane``
+     - 2
+     - ``out_valid``, ``out_sos`` and ``row_valid``, also low in reset;
+       ``row_eos``
+     - ``out_tag`` and ``out_uncorrected`` with ``out_sos``, ``out_bin``
+       with ``out_valid``, ``row_tag`` and ``row_data`` with ``row_valid``
+   * - ``rmc_estimator``
+     - 2
+     - ``row<n>_ready`` and ``kernel_valid``, also low in reset;
+       ``kernel_tag``, ``kernel_status``
+     - ``kernel_data`` with ``kernel_valid``
+   * - ``rmc_top``
+     - 5
+     - ``out<n>_valid`` and ``out<n>_sos``, also low in reset
+     - ``out<n>_bin`` with ``out<n>_valid``
+
+A partition registers ``rst_n`` once and its output registers take the reset
+one cycle later, so its outputs are judged from cycle 2. At the top,
+``rst_n`` passes three registers before a partition's logic and then the
+lane's and the top's output registers. This is the five-cycle margin of the
+bench's Reset check above. The estimator resets ``kernel_tag`` and
+``kernel_status`` although they are read only with ``kernel_valid``, so they
+are judged as control outputs. ``out_tag``, ``out_uncorrected`` and
+``row_tag`` are not reset, and *Interface* makes them valid only with their
+qualifier, so they are judged as data. ``scan_out`` is not judged at any
+level, because it is read only in scan shift and is driven from registers
+without reset once the chains are stitched.
+
+Running the check
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Design under test
+   * - ``make xcheck-LEVEL``
+     - the level's RTL, with the models of ``rtl/macros``
+   * - ``make xcheck-netlist-LEVEL``
+     - the synthesized netlist ``build/LEVEL/synth/LEVEL.v``, synthesized
+       first if its inputs have changed
+   * - ``make xcheck-final-LEVEL``
+     - the routed netlist ``build/LEVEL/final.v``
+   * - ``make xcheck``
+     - the RTL and the synthesized netlist of every level, with a closing
+       count
+   * - ``make test-xcheck``, ``make test-xcheck-netlist``
+     - the bad inputs below
+
+Netlists run on the kit's cell models with their timing blocks left out. The
+kit models its RVT cells only, so the LVT and SLVT cells get copies of those
+models with the suffix changed, written to ``build/xcheck/cells``. The kit's
+clock gate model takes the place of the one in ``rtl/macros``, and the SRAMs
+keep theirs. The top's netlist holds the partitions as black boxes, so they
+enter as their RTL. The file list and log of each run are kept in
+``build/xcheck/LEVEL/rtl``, ``synth`` or ``final``.
+
+The check must fail on two bad inputs. ``make test-xcheck`` deletes the reset
+of ``row_valid`` from a copy of the lane's row queue, and
+``make test-xcheck-netlist`` feeds the ``row_valid`` register of a copy of the
+lane's synthesized netlist from its own output. Each requires a failing run
+with ``row_valid`` unknown from cycle 2.
+
+Results
+~~~~~~~
+
+The runs were made with ``make xcheck``, ``make xcheck-final-rmc_lane``,
+``make test-xcheck`` and ``make test-xcheck-netlist`` on the RTL of this
+revision, the synthesized netlists of the three levels and the lane's
+routed netlist then in the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - RTL
+     - Synthesized netlist
+     - Routed netlist
+   * - ``rmc_lane``
+     - pass
+     - pass
+     - pass
+   * - ``rmc_estimator``
+     - pass
+     - pass
+     - not run
+   * - ``rmc_top``
+     - pass
+     - pass
+     - not run
+
+Both bad inputs fail as required, with 63 errors each, one for every cycle
+from 2 to 64. Every simulation takes under half a second, so the check
+costs little more than its netlist's synthesis. The data outputs still
+unknown at the end are ``out_tag``, ``out_uncorrected``, ``out_bin``,
+``row_tag`` and ``row_data`` of the lane, ``kernel_data`` of the estimator
+and ``out<n>_bin`` of the top. Each becomes known with the first word that
+its qualifier marks, and the specification leaves datapath registers
+without reset.
+
+These points are not covered:
+
+* The routed netlists of the estimator and the top have not been run,
+  because those levels are not routed yet.
+* An ``if`` or ``case`` on an unknown value in RTL takes one branch, so an
+  RTL run can hide an unknown that the netlist shows. The netlist runs are
+  the stronger check.
+* The top's check sees only the top's ports. With the reset of the lane's
+  ``row_valid`` removed, the top's RTL run still passes, because the unknown
+  does not reach ``out<n>_valid`` within the run. Such a fault is caught
+  only by the partition's own check.
+* Only idle inputs are applied. An unknown that appears only with traffic,
+  such as a data word leaking into a valid bit, is left to the bench's
+  Unknown values check.
+* Scan shift and timing are not simulated, and the check is not part of
+  ``make ci``.
