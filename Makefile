@@ -199,6 +199,8 @@ $(SRAM_VIEWS)/done: $(SRAM_VIEWS)/views.hash
 test-check: $(BUILD)/rmc_lane/place.done
 	$(PYTHON) scripts/test_check_floorplan.py --root . --def $(BUILD)/rmc_lane/place.def
 
+include flow/targets.mk
+
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
