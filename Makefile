@@ -55,6 +55,8 @@ views = $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _typical.lib _fast.l
 named_scripts = $(addprefix flow/,$(shell grep -ho 'scripts/[A-Za-z0-9_]*\.tcl' $(1)))
 flow_scripts = $(sort flow/common.mk flow/$(1)/config.mk $(call named_scripts,flow/common.mk flow/$(1)/config.mk) \
 	$(call named_scripts,$(call named_scripts,flow/common.mk flow/$(1)/config.mk)))
+# A later stage's settings and the hooks that they name.
+stage_scripts = $(sort $(1) $(call named_scripts,$(1)))
 
 define level_rules
 
@@ -122,6 +124,8 @@ $(BUILD)/$(1)/place.done: $(BUILD)/$(1)/place.hash
 	ln -sf orfs/results/asap7/$(1)/base/3_place.odb $(BUILD)/$(1)/place.odb
 	ln -sf orfs/results/asap7/$(1)/base/3_place.def $(BUILD)/$(1)/place.def
 	ln -sf orfs/results/asap7/$(1)/base/3_place_summary.txt $(BUILD)/$(1)/place_summary.txt
+	@if [ -f $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/scan_chains.rpt ]; then \
+		ln -sf orfs/reports/asap7/$(1)/base/scan_chains.rpt $(BUILD)/$(1)/scan_chains.rpt; fi
 	cat $(BUILD)/$(1)/place_summary.txt
 	touch $$@
 
@@ -155,6 +159,75 @@ $(BUILD)/$(1)/views.done: $(BUILD)/$(1)/place.done flow/scripts/views.tcl
 .PHONY: views-$(1)
 views-$(1): $(BUILD)/$(1)/views.done
 
+# CLOCK TREE
+# The tree takes the SRAMs as sinks, and timing is repaired after it against the SDC read again.
+$(BUILD)/$(1)/cts.hash: $(BUILD)/$(1)/place.done FORCE
+	$$(call update_stamp,$$@,$(BUILD)/$(1)/place.hash $(call stage_scripts,flow/clock.mk),$(PNR_VERSION))
+
+$(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/cts.hash
+	@echo "clock tree of $(1)"
+	@$$(call orfs,$(1)) do-cts > $(BUILD)/$(1)/cts.log 2>&1 \
+		|| { tail -30 $(BUILD)/$(1)/cts.log; exit 1; }
+	ln -sf orfs/results/asap7/$(1)/base/4_cts.odb $(BUILD)/$(1)/cts.odb
+	touch $$@
+
+.PHONY: cts-$(1)
+cts-$(1): $(BUILD)/$(1)/cts.done
+
+# GLOBAL ROUTE
+# Overflow and congestion are judged here, before detailed routing.
+$(BUILD)/$(1)/grt.hash: $(BUILD)/$(1)/cts.done FORCE
+	$$(call update_stamp,$$@,$(BUILD)/$(1)/cts.hash $(call stage_scripts,flow/route.mk),$(PNR_VERSION))
+
+$(BUILD)/$(1)/grt.done: $(BUILD)/$(1)/grt.hash
+	@echo "global route of $(1)"
+	@$$(call orfs,$(1)) do-5_1_grt > $(BUILD)/$(1)/grt.log 2>&1 \
+		|| { tail -30 $(BUILD)/$(1)/grt.log; exit 1; }
+	ln -sf orfs/results/asap7/$(1)/base/5_1_grt.odb $(BUILD)/$(1)/grt.odb
+	ln -sf orfs/reports/asap7/$(1)/base/congestion.rpt $(BUILD)/$(1)/congestion.rpt
+	touch $$@
+
+.PHONY: grt-$(1)
+grt-$(1): $(BUILD)/$(1)/grt.done
+
+# DETAILED ROUTE
+# Routing, fill cells and the final report, which writes the DEF and netlist for sign-off.
+$(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/grt.done FORCE
+	$$(call update_stamp,$$@,$(BUILD)/$(1)/grt.hash,$(PNR_VERSION))
+
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.hash
+	@echo "detailed route of $(1)"
+	@$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/$(1)/route.log 2>&1 \
+		|| { tail -30 $(BUILD)/$(1)/route.log; exit 1; }
+	@violations=$$$$(grep -c "^violation type" $(BUILD)/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt); \
+		if [ "$$$$violations" != 0 ]; then \
+			grep -A1 "^Violations left" $(BUILD)/$(1)/route.log; \
+			echo "$$$$violations router violations left in $(1)"; exit 1; fi
+	@$$(call orfs,$(1)) do-finish > $(BUILD)/$(1)/final.log 2>&1 \
+		|| { tail -30 $(BUILD)/$(1)/final.log; exit 1; }
+	ln -sf orfs/results/asap7/$(1)/base/6_final.odb $(BUILD)/$(1)/final.odb
+	ln -sf orfs/results/asap7/$(1)/base/6_final.def $(BUILD)/$(1)/final.def
+	ln -sf orfs/results/asap7/$(1)/base/6_final.v $(BUILD)/$(1)/final.v
+	touch $$@
+
+.PHONY: route-$(1)
+route-$(1): $(BUILD)/$(1)/route.done
+
+# GDS
+# The routed DEF streamed by KLayout and merged with the cells' layouts.
+$(BUILD)/$(1)/gds.hash: $(BUILD)/$(1)/route.done FORCE
+	$$(call update_stamp,$$@,$(BUILD)/$(1)/route.hash,$(PNR_VERSION))
+
+$(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/gds.hash
+	@echo "GDS of $(1)"
+	@$$(call orfs,$(1)) do-gds > $(BUILD)/$(1)/gds.log 2>&1 \
+		|| { tail -30 $(BUILD)/$(1)/gds.log; exit 1; }
+	ln -sf orfs/results/asap7/$(1)/base/6_final.gds $(BUILD)/$(1)/final.gds
+	touch $$@
+
+.PHONY: gds-$(1)
+gds-$(1): $(BUILD)/$(1)/gds.done
+
 # PICTURE
 # Drawn by OpenROAD from the DEF, since it can't read the router's database.
 $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.done flow/scripts/picture.tcl
@@ -168,6 +241,18 @@ $(BUILD)/$(1)/place.png: $(BUILD)/$(1)/place.done flow/scripts/picture.tcl
 
 .PHONY: picture-$(1)
 picture-$(1): $(BUILD)/$(1)/place.png
+
+$(BUILD)/$(1)/route.png: $(BUILD)/$(1)/route.done flow/scripts/route_picture.tcl
+	@env QT_QPA_PLATFORM=offscreen PICTURE_TECH_LEF=$(TECH_LEF) \
+		PICTURE_LEFS="$(CELL_LEFS) $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef) \
+			$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block).lef)" \
+		PICTURE_DEF=$(BUILD)/$(1)/final.def PICTURE_FILE=$$@ \
+		openroad -no_init -no_splash -exit flow/scripts/route_picture.tcl > $(BUILD)/$(1)/route_picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/route_picture.log; exit 1; }
+	@test -s $$@ || { echo "no routed picture of $(1), see $(BUILD)/$(1)/route_picture.log"; exit 1; }
+
+.PHONY: route-picture-$(1)
+route-picture-$(1): $(BUILD)/$(1)/route.png
 
 # CHECKS
 .PHONY: check-$(1) early-$(1)
@@ -200,7 +285,6 @@ test-check: $(BUILD)/rmc_lane/place.done
 	$(PYTHON) scripts/test_check_floorplan.py --root . --def $(BUILD)/rmc_lane/place.def
 
 include flow/targets.mk
-
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -1,4 +1,4 @@
-# Times in ps, loads in fF. SIGNOFF_MODE selects func or shift (func if unset).
+# Times in ps, loads in fF. SIGNOFF_MODE selects func, shift or layout (func if unset).
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -10,6 +10,7 @@ if {[info exists ::SIGNOFF_MODE]} {
 # CLOCK
 switch -- $mode {
   func    { set period 941 }
+  layout  { set period 941 }
   shift   { set period 10000 }
   default { error "rmc_lane.sdc: unknown mode $mode" }
 }
@@ -32,10 +33,12 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 if {$mode eq "func"} {
   # Functional mode: chains are not shifted, and shift paths are timed in the shift mode.
   set_case_analysis 0 [get_ports scan_en]
-} else {
+} elseif {$mode eq "shift"} {
   # Shift mode: the chains shift at 100 MHz, and capture is timed in the functional mode.
   set_case_analysis 1 [get_ports scan_en]
 }
+# Layout mode leaves scan_en free, because the layout tools ignore slews on a constant net
+# and would leave its buffer tree unsized. Sign-off reads only func and shift.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -46,7 +49,7 @@ set_load 4.0 [all_outputs]
 # 913 ps left after uncertainty, the rest is outside (doc/budgets.rst). Shift takes 4 ns.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   set input_budget 639
   set output_budget 639
 } else {
@@ -74,7 +77,14 @@ set row_outputs [get_ports {row_valid row_eos row_tag[*] row_data[*]}]
 set stream_outputs [get_ports {out_valid out_sos out_tag[*] out_uncorrected out_bin[*]}]
 
 # Scan
-set scan_inputs [get_ports {scan_en scan_in[*]}]
+# In layout mode the enable is only sized, so it enters at the clock edge.
+if {$mode eq "layout"} {
+  set scan_inputs [get_ports {scan_in[*]}]
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+} else {
+  set scan_inputs [get_ports {scan_en scan_in[*]}]
+}
 set scan_outputs [get_ports {scan_out[*]}]
 
 foreach group [list $reset_inputs $stream_inputs $config_inputs $kernel_inputs $row_inputs $scan_inputs] {

@@ -25,11 +25,11 @@ Outline
    * - ``rmc_lane``
      - 350 x 92
      - 1.08 to 348.92 x 1.08 to 90.99
-     - 49.8% (run ``lane-r2``)
+     - 50.8% with scan (run ``lane-r10``)
    * - ``rmc_estimator``
      - 185 x 60
      - 1.08 to 183.92 x 1.08 to 58.86
-     - 42.7% (run ``est-r1``)
+     - 46.0% with scan (run ``est-r2``)
 
 Utilization counts cells, taps and macros over the core. The limit for a partition is
 53%. Every level keeps a 1.08 um ring, four rows deep, between its die edge and its core,
@@ -69,11 +69,11 @@ carries the row and kernel pins. From the west end of the core:
      - 6.48
      - between the queue and the first buffer pair
    * - buffer pairs
-     - 4 x 45.86
+     - 4 x 45.86, 0.074 apart
      - ``fakeram_256x128`` pairs of 16.72 + 12.42 + 16.72, the west macro mirrored so
        that both pin edges face the 12.42 um channel
    * - east logic
-     - 82.55
+     - 82.33
      - kernel taps, output window, the three multiply-accumulate units, output stage
 
 The buffer macros are 84 um tall and centred in the 89.91 um core. The macros take
@@ -85,9 +85,13 @@ The flops are swapped for scan flops after the floorplan, and each swap from
 3,479 flops of the lane that is 254 um2, or 0.8 points, which would leave under one point
 for the clock tree, hold repair and the ECO reserve. We therefore widened the east logic
 by 10 um, where the third multiply-accumulate unit sits, and the lane placed at 49.8%
-(run ``lane-r2``). After the scan swap it is expected near 50.6%, with 2.4 points left
-under the limit. Each micron of width costs 475 um2 of die, and 10 um keeps the top near
-1.3:1.
+(run ``lane-r2``). With the scan flops it placed at 50.8% (run ``lane-r10``). Each micron
+of width costs 475 um2 of die, and 10 um keeps the top near 1.3:1.
+
+The M4 obstructions of the buffer macros fill their whole outline. Two pairs that stood
+0.02 um apart left a spacing violation between neighbouring macros that the router
+could not clear (run ``lane-r5``), so the pairs now keep at least the 0.072 um that M4
+needs beside wide metal, rounded up to the site grid (0.074 um).
 
 Estimator
 ---------
@@ -232,5 +236,48 @@ files.
 * Clock gates are only those of the RTL, each an ``ICGx1`` with ``scan_en`` on its test
   enable. The flow adds none.
 
-No tree has been built yet. Placement is timed with ideal clocks, so its hold figures
-(about -4 ps at the fast corner) say little until the tree is in.
+The lane's tree is built with a skew bound of 30 ps and a slew aim of 60 ps at the slow
+corner. Its registers see 347 ps of mean latency at SS and 33 ps of skew, and its clock
+pins 38 ps of slew at the typical corner (run ``lane-r10``). The tree builder gives each
+SRAM a leaf buffer of its own at the level of the register leaves, so the SRAMs are
+clocked with their registers. Taking their clock pins off before the tree and hanging
+them on the nearest register leaf after it clocked them up to 500 ps late (run
+``lane-r3``), so the flow leaves them on the tree. The estimator's tree, built the same
+way, gives 221 ps of mean latency at SS and 18 ps of skew (run ``est-r2``).
+
+A clock gate is clocked up to 180 ps ahead of the registers that it feeds, because the
+tree below it is deeper. The kernel's valid and tag reach the taps' gates through two
+cells from the port, which leaves that enable short of time. The RTL's gates are
+therefore placed in their SLVT flavour, whose enable setup is about 20 ps shorter, and
+the enable then meets by 12 ps at SS (run ``lane-r10``).
+
+Scan chains
+-----------
+
+Every flop is swapped for its scan twin after the floorplan, and the chains are stitched
+by location after global placement, as laid out below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flops
+     - Chains
+     - Longest chain
+     - Limit, less 15%
+   * - ``rmc_lane``
+     - 3,479
+     - 12
+     - 290
+     - 330
+   * - ``rmc_estimator``
+     - 4,402
+     - 14
+     - 315
+     - 347
+
+The first and last flop of each chain are the free flops nearest its ``scan_in`` and
+``scan_out`` pins, since the port paths are timed at the functional clock. The rest run
+in a serpentine through columns 5 um wide and are cut into equal runs. ``SDFHx1`` has
+only ``QN``, so each flop shifts in its neighbour's complement. Each scan port has a
+buffer of its own.

@@ -18,8 +18,18 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export REMOVE_ABC_BUFFERS = 0
 
+# SCAN
+# Buffer at each scan port, where the stitching leaves a port wired straight to a flop.
+export SCAN_BUFFER = BUFx2_ASAP7_75t_R
+
 # PLACEMENT
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/place_report.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
+
+# LATER STAGES
+# Kept apart so that a change to them restarts the flow at the clock tree, not at the
+# floorplan. Their variables must not be read before the tree.
+include $(FLOW_DIR)/clock.mk
+include $(FLOW_DIR)/route.mk

@@ -1,10 +1,11 @@
 include = "signoff/rmc_estimator.limits.toml"
 design = "designs/rmc_estimator.json"
 
-# The placed database until the estimator is routed.
+# The routed layout, as make route-rmc_estimator and gds-rmc_estimator leave it.
 [files]
 synth = "build/rmc_estimator/synth/rmc_estimator.v"
-def = "build/rmc_estimator/place.def"
+def = "build/rmc_estimator/final.def"
+gds = "build/rmc_estimator/final.gds"
 
 [[mode]]
 name = "func"

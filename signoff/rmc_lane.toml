@@ -1,10 +1,11 @@
 include = "signoff/rmc_lane.limits.toml"
 design = "designs/rmc_lane.json"
 
-# The placed database until the lane is routed.
+# The routed layout, as make route-rmc_lane and gds-rmc_lane leave it.
 [files]
 synth = "build/rmc_lane/synth/rmc_lane.v"
-def = "build/rmc_lane/place.def"
+def = "build/rmc_lane/final.def"
+gds = "build/rmc_lane/final.gds"
 
 [[mode]]
 name = "func"

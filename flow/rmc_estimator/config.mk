@@ -5,6 +5,8 @@ export MACRO_NAMES = fakeregfile_128x64
 include $(PROJECT_DIR)/flow/common.mk
 
 export SDC_FILE = $(PROJECT_DIR)/constraints/rmc_estimator.sdc
+# Layout mode leaves scan_en free, so that its buffer tree is sized and shift paths get hold repair.
+export SIGNOFF_MODE = layout
 
 # FLOORPLAN
 # The west part of the middle band, beside the keep-out.
@@ -20,3 +22,10 @@ export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+
+# SCAN
+# Flops become scan flops after the floorplan and are stitched by location after global placement.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAINS = 14
+export SCAN_MAX_FLOPS = 400

@@ -5,6 +5,8 @@ export MACRO_NAMES = fakeram_256x128 fakeram7_64x256
 include $(PROJECT_DIR)/flow/common.mk
 
 export SDC_FILE = $(PROJECT_DIR)/constraints/rmc_lane.sdc
+# Layout mode leaves scan_en free, so that its buffer tree is sized and shift paths get hold repair.
+export SIGNOFF_MODE = layout
 
 # FLOORPLAN
 # One lane strip; the core keeps 1.08 um (four sites, four rows) clear of the pins.
@@ -20,3 +22,10 @@ export MAX_ROUTING_LAYER = M6
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+
+# SCAN
+# Flops become scan flops after the floorplan and are stitched by location after global placement.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAINS = 12
+export SCAN_MAX_FLOPS = 380

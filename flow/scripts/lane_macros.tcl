@@ -43,7 +43,10 @@ foreach {west east} $buffers {
   place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
   set x [snap [expr {$x + $buffer_width + $lane_pair_channel}] 0.054]
   place_macro -macro_name [$east getName] -location [list $x $y] -orientation R0
-  set x [expr {$x + $buffer_width}]
+
+  # The macros' M4 obstructions fill them, so the next pair keeps the wide-metal spacing
+  # and the site grid, rounded up.
+  set x [expr {ceil(($x + $buffer_width + $lane_pair_gap) / 0.054) * 0.054}]
 }
 
 foreach inst [concat $queue $buffers] {
