@@ -4,7 +4,7 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Signal and clock wires on M2 to M6 over the macros; cells, fill and the supply grid are
+# Signal and clock wires on M2 to M6 over the macros. Cells, fill and the supply grid are
 # left out so that the routing stays readable.
 save_image -resolution 0.4 \
   -display_option {Layers/M1 false} \

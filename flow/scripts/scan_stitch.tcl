@@ -38,7 +38,7 @@ proc output_net {block flop} {
   return $net
 }
 
-# A port buffer goes inside the core beside its pin; detailed placement legalizes it.
+# A port buffer goes inside the core beside its pin, and detailed placement legalizes it.
 proc place_beside {block inst bterm} {
   set core [$block getCoreArea]
   lassign [centre [$bterm getBBox]] x y
