@@ -138,9 +138,10 @@ The longest chain route then has 1,082 ps for about 480 um. The registers add on
 cycle at each end of the 62 partition chains and none to the top's own 12, and they stay
 out of the top's own chains.
 
-The registers go in with the chains. Until the partitions are stitched, their scan
-outputs are constants with no timing arc in the views, so a register behind one has no
-arrival and fails the check for unconstrained endpoints (run ``top-r4``).
+The registers went in with the chains (run ``top-r7``). Before the partitions were
+stitched, their scan outputs were constants with no timing arc in the views, so a
+register behind one had no arrival and failed the check for unconstrained endpoints
+(run ``top-r4``).
 
 Estimates before placement
 --------------------------

@@ -120,6 +120,20 @@ module rmc_top
     .cfg_error      (cfg_error)
   );
 
+  // SCAN PORT REGISTERS
+  // Each partition chain passes one top register on its way in and one on its way
+  // out, because a partition's scan pins can lie several strips from the ports.
+  logic [61:0] chain_in;     // to the partitions' scan_in
+  logic [61:0] chain_out;    // from the partitions' scan_out
+  logic [61:0] chain_out_q;
+
+  always_ff @(posedge clk) begin
+    chain_in <= scan_in[61:0];
+    chain_out_q <= chain_out;
+  end
+
+  assign scan_out[61:0] = chain_out_q;
+
   // LANES
   logic [3:0]        lane_out_valid;
   logic [3:0]        lane_out_sos;
@@ -158,8 +172,8 @@ module rmc_top
     .cfg_threshold   (cfg_threshold[0]),
     .cfg_enable      (cfg_enable[0]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[11:0]),
-    .scan_out        (scan_out[11:0])
+    .scan_in         (chain_in[11:0]),
+    .scan_out        (chain_out[11:0])
   );
 
   rmc_lane u_lane1 (
@@ -186,8 +200,8 @@ module rmc_top
     .cfg_threshold   (cfg_threshold[1]),
     .cfg_enable      (cfg_enable[1]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[23:12]),
-    .scan_out        (scan_out[23:12])
+    .scan_in         (chain_in[23:12]),
+    .scan_out        (chain_out[23:12])
   );
 
   rmc_lane u_lane2 (
@@ -214,8 +228,8 @@ module rmc_top
     .cfg_threshold   (cfg_threshold[2]),
     .cfg_enable      (cfg_enable[2]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[35:24]),
-    .scan_out        (scan_out[35:24])
+    .scan_in         (chain_in[35:24]),
+    .scan_out        (chain_out[35:24])
   );
 
   rmc_lane u_lane3 (
@@ -242,8 +256,8 @@ module rmc_top
     .cfg_threshold   (cfg_threshold[3]),
     .cfg_enable      (cfg_enable[3]),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[47:36]),
-    .scan_out        (scan_out[47:36])
+    .scan_in         (chain_in[47:36]),
+    .scan_out        (chain_out[47:36])
   );
 
   // ROW LINK STATIONS
@@ -359,8 +373,8 @@ module rmc_top
     .cfg_lambda_tag   (cfg_lambda_tag),
     .cfg_lambda       (cfg_lambda),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[61:48]),
-    .scan_out         (scan_out[61:48])
+    .scan_in          (chain_in[61:48]),
+    .scan_out         (chain_out[61:48])
   );
 
   // KERNEL BROADCAST

@@ -134,6 +134,17 @@ count.
      - 81.5%
      - 11,340
      - 1,806.5
+   * - ``top-r7``
+     - ``rmc_top``
+     - placed
+     - 94.2
+     - 0
+     - -4.1
+     - not routed
+     - not routed
+     - 81.5%
+     - 11,774
+     - 1,865.6
 
 The runs differ as follows:
 
@@ -150,6 +161,11 @@ The runs differ as follows:
 * ``top-r5`` takes the scan registers out again.
 * ``top-r6`` gives the status store its own copy of the lane starts (*Stream output
   registers*).
+* ``top-r7`` is placed on the views of the stitched partitions (``lane-r10``,
+  ``est-r2``). Their scan pins are now real register paths, and without the scan
+  port registers the top missed setup by 400.5 ps on the lanes' scan routes. With one
+  register at each end of every partition chain back in the RTL, as ``top-r2`` had
+  them, the worst path has 94.2 ps to spare.
 
 The final state is ``lane-r2``, ``est-r1`` and ``top-r6``. Hold at the slow corner is
 6.3 ps in ``lane-r2``, 5.8 ps in ``est-r1`` and 5.9 ps in ``top-r6``. The placer's own
