@@ -296,7 +296,7 @@ CI := $(BUILD)/ci
 CI_STEPS := ci-tools test-model test-cases signoff-function \
 	place-rmc_lane equiv-rmc_lane test-equiv-rmc_lane test-gate \
 	early-rmc_lane early-rmc_estimator early-rmc_top equiv-rmc_estimator equiv-rmc_top \
-	check-rmc_lane check-rmc_estimator check-rmc_top test-check test-bench
+	check-rmc_lane check-rmc_estimator check-rmc_top test-check test-bench xcheck test-xcheck test-xcheck-netlist
 
 include tools/equiv.mk
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
@@ -344,11 +344,11 @@ test-cases:
 	diff -r -x README.rst tests/cases $(CI)/cases/tests/cases
 
 # FUNCTION
-# Lock, design, bench and mutants of the top. With --only the best verdict is PARTIAL, and
+# Lock, design, bench, mutants and coverage of the top. With --only the best verdict is PARTIAL, and
 # OPEN is taken too because every failure in it is on the pending list.
 signoff-function:
 	@mkdir -p $(CI)
-	@$(SIGNOFF) run signoff/rmc_top.toml --only lock,design,bench,mutants -j $(THREADS) \
+	@$(SIGNOFF) run signoff/rmc_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \
 		--out $(CI)/signoff/rmc_top > $(CI)/signoff-function.log 2>&1; status=$$?; \
 		cat $(CI)/signoff-function.log; \
 		verdict=$$(grep '^SIGNOFF ' $(CI)/signoff-function.log | tail -n 1); \

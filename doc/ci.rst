@@ -56,10 +56,10 @@ otherwise lightly loaded. It took 488 s in all.
      - pass
      - 19
    * - ``signoff-function``
-     - ``signoff run signoff/rmc_top.toml --only lock,design,bench,mutants`` exits 0 with
-       the verdict SIGNOFF PARTIAL or SIGNOFF OPEN.
-     - fail
-     - 182
+     - ``signoff run signoff/rmc_top.toml --only lock,design,bench,mutants,coverage``
+       exits 0 with the verdict SIGNOFF PARTIAL or SIGNOFF OPEN.
+     - pass
+     - 184
    * - ``place-rmc_lane``
      - The lane is synthesized, floorplanned and placed from a clean build, and the
        placement gate passes.
@@ -109,11 +109,21 @@ otherwise lightly loaded. It took 488 s in all.
      - The bench script passes a run and fails it with a changed expected word.
      - pass
      - 9
+   * - ``xcheck``
+     - The four-state reset check passes on the RTL and the synthesized netlist of every
+       level.
+     - pass
+     - 2
+   * - ``test-xcheck``, ``test-xcheck-netlist``
+     - The reset check fails on a lane whose row valid has lost its reset, in RTL and in
+       the netlist.
+     - pass
+     - 2
 
-The trial run ended with 17 passed, 1 failed. ``signoff-function`` failed on the design
-check, because ``designs/rmc_top.json`` does not list ``rmc_lane`` and ``rmc_estimator``
-among its macros. Bench and mutants passed in that run. The sign-off reports lock as N/A
-in a fresh clone, since it finds no locked files to compare there.
+The times are from a trial of ``.ci/run`` on a fresh clone of the repository, with an
+empty HOME and the locked limits beside it, which ended with every step passed in about
+8 minutes. Coverage and the reset check joined afterwards, and the times given for them
+are from runs in the working tree.
 
 A pass of ``signoff-function`` takes OPEN as well as PARTIAL, because OPEN means that
 every failure is on the pending list. The early steps fail on SIGNOFF FAIL, which exits 1.
