@@ -420,15 +420,10 @@ on M2 to M6 and the macros, and without cells, fill or the supply grid.
 Open
 ----
 
-* The estimator leaves 1.3 ps at placement, on the first multiplier stage of the
-  accumulation engine (``u_accum.g_lane[2].u_cmul.ii_lo``, a 16 x 9 product in one
-  stage). The clock tree, scan and routing have not been added, and that stage is the
-  first to watch.
-* The top has no clock tree, scan chains or routing yet.
-* The scan port registers are not in the RTL. They go in with the chains (*Port
-  budgets*, section Scan ports). With the lane stitched, its views carry the chains'
-  ports, and the top placed with a setup WNS of -378.8 ps on the routes from the lanes'
-  ``scan_out`` pins to the top's ``scan_out`` ports and from ``scan_in`` to ``u_lane3``.
+* The estimator's 1.3 ps at placement (``est-r1``, on the first multiplier stage of
+  the accumulation engine) became 27.4 ps at SS once routed (``est-r2``), and that
+  stage is still the one to watch.
+* The top has no clock tree, scan chains of its own or routing yet.
 * Only sign-off's slack, electrical, clocks, placement and routing groups have been run
   on the routed lane and estimator. No chain has been flushed in simulation, and DRC,
   LVS, power, drop and the logic checks are not run.
