@@ -9,6 +9,9 @@ synth_command = $(SYNTH_EXE) --run-record $(1) $(SYNTH_SCRIPT)
 # Given to the flow as OPENROAD_EXE; it takes OpenROAD's Tcl and the flow's hooks.
 PNR_EXE := $(shell command -v laypnr)
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
+# Settings of the router's own, sourced by the flow once the netlist is read.
+PNR_SETTINGS := tools/pnr_settings.tcl
+PNR_FLOW_VARS := PRE_FLOORPLAN_TCL=$(CURDIR)/$(PNR_SETTINGS)
 
 # SIMULATION
 SIM_EXE := $(shell command -v poppy)
