@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed level and its flow settings to the floorplan and scan targets."""
+"""Hold a placed or routed level and its flow settings to the floorplan and scan targets."""
 
 import argparse
 import fnmatch
@@ -15,21 +15,25 @@ from pathlib import Path
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
                 "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
 FLOP_PREFIXES = ("DFF", "SDF")
+FILL_CLASSES = ("CORE SPACER",)  # fill and decap cells
 
 
-def read_lef_sizes(paths):
+def read_lefs(paths):
     sizes = {}
+    classes = {}
     for path in paths:
         name = None
         for line in Path(path).read_text().splitlines():
-            words = line.split()
+            words = line.replace(";", " ").split()
             if len(words) >= 2 and words[0] == "MACRO":
                 name = words[1]
             elif name and len(words) >= 4 and words[0] == "SIZE":
                 sizes[name] = (float(words[1]), float(words[3]))
+            elif name and len(words) >= 2 and words[0] == "CLASS" and name not in classes:
+                classes[name] = " ".join(words[1:])
             elif name and words[:2] == ["END", name]:
                 name = None
-    return sizes
+    return sizes, classes
 
 
 def sections(text, name):
@@ -142,24 +146,28 @@ def check_level(root, level, def_path, targets, report):
     lefs = [platform / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
     lefs += [platform / f"{macro}.lef" for macro in targets.get("macros", {})]
     lefs += [Path(root) / "build" / block / "views" / f"{block}.lef" for block in targets.get("blocks", {})]
-    sizes = read_lef_sizes(path for path in lefs if Path(path).exists())
+    sizes, classes = read_lefs(path for path in lefs if Path(path).exists())
     layout = read_def(def_path)
     die = layout["die"]
     components = layout["components"]
 
     # UTILIZATION
-    # Cells, taps and macros over the core, which the rows span.
+    # Cells, taps and macros over the core, which the rows span. Fill and decap cells are left
+    # out, because the routing stage fills every free site with them.
     core = (min(row[0] for row in layout["rows"]), min(row[1] for row in layout["rows"]),
             max(row[2] for row in layout["rows"]), max(row[3] for row in layout["rows"]) + 0.27)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     missing = sorted({c["master"] for c in components if c["master"] not in sizes})
     report.check(not missing, "every master has a size", f"no LEF size for {missing[:5]}")
-    used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components if c["master"] in sizes)
+    fill = [c for c in components if classes.get(c["master"]) in FILL_CLASSES]
+    used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components
+               if c["master"] in sizes and classes.get(c["master"]) not in FILL_CLASSES)
     utilization = 100.0 * used / core_area
+    figures = f"{used:.3f} of {core_area:.3f} um2, {len(fill)} fill and decap cells left out"
     limit = targets.get("utilization_max_pct")
     if limit is not None:
-        report.check(utilization <= limit, f"utilization {utilization:.1f}% <= {limit}%",
-                     f"utilization {utilization:.1f}% is over {limit}%")
+        report.check(utilization <= limit, f"utilization {utilization:.1f}% ({figures}) <= {limit}%",
+                     f"utilization {utilization:.1f}% ({figures}) is over {limit}%")
 
     # PLACEMENT
     unplaced = [c["name"] for c in components if c["status"] == "UNPLACED"]
@@ -264,9 +272,13 @@ def main():
     parser.add_argument("--verbose", action="store_true")
     arguments = parser.parse_args()
 
-    targets = json.loads(Path(arguments.targets).read_text())
     report = Report()
-    check_level(arguments.root, arguments.level, arguments.def_path, targets, report)
+    missing = [name for name in (arguments.def_path, arguments.targets) if not Path(name).is_file()]
+    for name in missing:
+        report.failures.append(f"no file {name}")
+    if not missing:
+        targets = json.loads(Path(arguments.targets).read_text())
+        check_level(arguments.root, arguments.level, arguments.def_path, targets, report)
     if arguments.verbose:
         for line in report.passes:
             print(f"pass: {line}")

@@ -11,6 +11,7 @@ import check_floorplan as floorplan
 
 CHECKS = ("slvt", "channels", "scan", "keepout")
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+SCAN_FLOP_PREFIX = "SDF"
 UNCOUNTED_CLASSES = ("CORE WELLTAP", "CORE SPACER")  # taps, fill and decaps
 WIRING_STARTS = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
 WIRING_OPTIONS = ("SHAPE", "STYLE")
@@ -418,14 +419,26 @@ def check_scan(arguments, targets, layout, report):
             report.fail(f"{path}: unread line '{line.strip()[:60]}'")
             continue
         lengths[int(row.group(1))] = int(row.group(2))
-    report.check(sorted(lengths) == list(range(chains)) and chains == targets["scan"]["chains"],
-                 f"{chains} chains listed",
-                 f"chains listed {sorted(lengths)[:3]}..., header {chains}, expected {targets['scan']['chains']}")
+
+    # The level's own chains take the last scan ports. At the top the ports below them carry the
+    # partitions' chains, whose registers at both ends stay plain flops.
+    ports = targets["scan"]["ports"]
+    own = list(range(ports - targets["scan"]["chains"], ports))
+    report.check(sorted(lengths) == own and chains == targets["scan"]["chains"],
+                 f"{chains} chains listed, {own[0]} to {own[-1]}",
+                 f"chains listed {sorted(lengths)[:3]}..., header {chains}, expected {own[0]} to {own[-1]}")
     report.check(sum(lengths.values()) == flops, f"{flops} flops on the chains",
                  f"chains hold {sum(lengths.values())} flops, header {flops}")
-    placed = sum(1 for c in layout["components"] if c["master"].startswith(floorplan.FLOP_PREFIXES))
-    report.check(placed == flops, f"{placed} flops in the layout, all on chains",
-                 f"{placed} flops in the layout, {flops} on chains")
+    masters = [c["master"] for c in layout["components"]]
+    placed = sum(1 for master in masters if master.startswith(SCAN_FLOP_PREFIX))
+    plain = sum(1 for master in masters if master.startswith(floorplan.FLOP_PREFIXES)
+                and not master.startswith(SCAN_FLOP_PREFIX))
+    report.check(placed == flops, f"{placed} scan flops in the layout, all on chains",
+                 f"{placed} scan flops in the layout, {flops} on chains")
+    if ports > len(own):
+        report.note(f"{plain} plain flops in the layout, on the chains of {ports - len(own)} lower scan ports")
+    else:
+        report.check(not plain, "no plain flops in the layout", f"{plain} plain flops in the layout, on no chain")
     for chain, length in sorted(lengths.items()):
         report.check(length <= limit, f"chain {chain}: {length} flops <= {limit}",
                      f"chain {chain}: {length} flops is over {limit}")

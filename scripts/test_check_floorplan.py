@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
-"""The floorplan check passes the lane as built and fails on broken copies of its settings."""
+"""The floorplan check passes the lane as built and fails on broken copies of its settings and layouts."""
 
 import argparse
 import json
+import math
+import os
+import re
 import shutil
 import subprocess
 import sys
@@ -10,6 +13,8 @@ import tempfile
 from pathlib import Path
 
 LEVEL = "rmc_lane"
+EXTRA_MASTER = "BUFx24_ASAP7_75t_R"
+FIGURES = re.compile(r"utilization [\d.]+% \(([\d.]+) of ([\d.]+) um2.*")
 
 
 def edit_targets(change):
@@ -41,30 +46,88 @@ CASES = {
 }
 
 
-def run_check(root, def_path):
+# EXTRA CELLS
+def master_area(name):
+    lef = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef"
+    match = re.search(rf"^MACRO {name}\s*$.*?^\s*SIZE ([\d.]+) BY ([\d.]+)", lef.read_text(), re.S | re.M)
+    assert match, f"no size of {name} in {lef}"
+    return float(match.group(1)) * float(match.group(2))
+
+
+# The extra cells are stacked at the first row's origin, since the check does not judge overlaps
+# between standard cells.
+def add_cells(source, target, count):
+    text = source.read_text()
+    row = re.search(r"^ROW \S+ \S+ (-?\d+) (-?\d+)", text, re.M)
+    header = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
+    assert row and header, f"no rows or components in {source}"
+    end = text.index("\nEND COMPONENTS")
+    extra = "".join(f"\n    - extra_cell_{index} {EXTRA_MASTER} + PLACED ( {row.group(1)} {row.group(2)} ) N ;"
+                    for index in range(count))
+    text = (text[:header.start()] + f"COMPONENTS {int(header.group(1)) + count} ;"
+            + text[header.end():end] + extra + text[end:])
+    target.write_text(text)
+
+
+def run_check(root, def_path, verbose=False):
     command = [sys.executable, str(Path(__file__).with_name("check_floorplan.py")), "--level", LEVEL,
                "--root", str(root), "--def", str(def_path),
                "--targets", str(Path(root) / "flow" / LEVEL / "targets.json")]
-    return subprocess.run(command, capture_output=True, text=True)
+    return subprocess.run(command + (["--verbose"] if verbose else []), capture_output=True, text=True)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", default=".")
-    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--def", dest="def_paths", nargs="+", required=True,
+                        help="the lane's layouts, placed or routed; the settings are broken on the first")
     arguments = parser.parse_args()
     root = Path(arguments.root).resolve()
-    def_path = Path(arguments.def_path).resolve()
+    def_paths = [Path(path).absolute() for path in arguments.def_paths]
+    limit = json.loads((root / "flow" / LEVEL / "targets.json").read_text())["utilization_max_pct"]
+    area = master_area(EXTRA_MASTER)
     passed = failed = 0
 
-    result = run_check(root, def_path)
-    if result.returncode == 0:
-        passed += 1
-        print("pass: the lane as built")
-    else:
-        failed += 1
-        print(f"FAIL: the lane as built\n{result.stdout}")
+    # LAYOUTS
+    # Each layout passes as built, passes with extra cells that leave it one to two cells under
+    # the limit, and fails with one to two cells over it.
+    for def_path in def_paths:
+        result = run_check(root, def_path, verbose=True)
+        figures = FIGURES.search(result.stdout)
+        if result.returncode == 0 and figures:
+            passed += 1
+            print(f"pass: the lane as built ({def_path.name}), {figures.group(0)}")
+        else:
+            failed += 1
+            shown = "\n".join(line for line in result.stdout.splitlines() if not line.startswith("pass:"))
+            print(f"FAIL: the lane as built ({def_path.name})\n{shown}{result.stderr}")
+            continue
 
+        room = limit / 100 * float(figures.group(2)) - float(figures.group(1))
+        fitting = math.floor(room / area)
+        for name, count, must_pass in (("just under the limit", fitting - 1, True),
+                                       ("just over the limit", fitting + 2, False)):
+            if count < 0:
+                failed += 1
+                print(f"FAIL: {def_path.name} with extra cells {name}: the layout has no room for the case")
+                continue
+            with tempfile.TemporaryDirectory() as folder:
+                copy = Path(folder) / def_path.name
+                add_cells(def_path, copy, count)
+                result = run_check(root, copy)
+            shown = next((line for line in result.stdout.splitlines() if line.startswith("FAIL: utilization")), "")
+            good = result.returncode == 0 if must_pass else bool(shown) and result.returncode != 0
+            label = f"{def_path.name} with {count} x {EXTRA_MASTER} {name}"
+            if good:
+                passed += 1
+                print(f"pass: {label} {'passes' if must_pass else 'is caught'}" + (f" ({shown})" if shown else ""))
+            else:
+                failed += 1
+                print(f"FAIL: {label} {'fails' if must_pass else 'is not caught'} (exit {result.returncode})\n"
+                      f"{result.stdout}{result.stderr}")
+
+    # SETTINGS
+    def_path = def_paths[0]
     for name, (apply, expected) in CASES.items():
         with tempfile.TemporaryDirectory() as folder:
             copy = Path(folder)

@@ -83,9 +83,9 @@ def rename_one_master(files):
     files["lane_def"].write_text(text[:match.start()] + f"{match.group(1)}INVx1_ASAP7_75t_XL " + text[match.end():])
 
 
-def edit_chains(edit):
+def edit_chains(edit, key="lane_scan"):
     def apply(files):
-        path = files["lane_scan"]
+        path = files[key]
         lines = path.read_text().splitlines()
         path.write_text("\n".join(edit(lines)) + "\n")
     return apply
@@ -119,6 +119,17 @@ def stale_report(lines):
     lines[0] = lines[0].replace(f": {flops} flops", f": {flops + 1} flops")
     set_chain(lines, 0, chain_row(lines, 0)[1] + 1)
     return lines
+
+
+# The top's own chains renumbered from 0, onto the ports of the partitions' chains.
+def from_zero(lines):
+    first = min(int(line.split()[0]) for line in lines[2:])
+    return lines[:2] + [re.sub(r"^\d+", lambda match: str(int(match.group(0)) - first), line) for line in lines[2:]]
+
+
+# One lane scan flop back to its plain twin, which leaves it on no chain.
+def plain_flop(files):
+    replace_once(files["lane_def"], " SDFHx1_ASAP7_75t_R ", " DFFHQNx1_ASAP7_75t_R ")
 
 
 def route_net(wiring):
@@ -169,6 +180,9 @@ def cases(slvt_masters):
         "chain report missing": ("rmc_lane", "scan", delete("lane_scan"), "no scan chain report"),
         "unread chain line": ("rmc_lane", "scan", edit_chains(lambda lines: lines + ["12  many"]), "unread line"),
         "report of another layout": ("rmc_lane", "scan", edit_chains(stale_report), "flops in the layout"),
+        "plain flop in a partition": ("rmc_lane", "scan", plain_flop, "1 plain flops in the layout, on no chain"),
+        "top's chains on the partitions' ports": ("rmc_top", "scan", edit_chains(from_zero, "top_scan"),
+                                                  "expected 62 to 73"),
         "supply strap in the keep-out": ("rmc_top", "keepout",
                                          supply_wiring("M5 120 + SHAPE STRIPE ( 230000 200000 ) ( 230000 270000 )"),
                                          "nets on M5 in the keep-out"),
@@ -201,7 +215,7 @@ def run_check(arguments, files, level, only):
     if level == "rmc_lane":
         command += ["--def", str(files["lane_def"]), "--scan-report", str(files["lane_scan"])]
     else:
-        command += ["--def", str(files["top_def"]), "--scan-report", str(files["top_def"].with_name("scan_chains.rpt")),
+        command += ["--def", str(files["top_def"]), "--scan-report", str(files["top_scan"]),
                     "--block", f"rmc_lane={files['lane_def']}", "--block", f"rmc_estimator={files['estimator_def']}"]
     return subprocess.run(command, capture_output=True, text=True)
 
@@ -213,12 +227,14 @@ def main():
     parser.add_argument("--lane-scan", required=True)
     parser.add_argument("--estimator-def", required=True)
     parser.add_argument("--top-def", required=True)
+    parser.add_argument("--top-scan", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--tech-lef", required=True)
     arguments = parser.parse_args()
     arguments.root = Path(arguments.root).resolve()
     sources = {"lane_def": arguments.lane_def, "lane_scan": arguments.lane_scan,
-               "estimator_def": arguments.estimator_def, "top_def": arguments.top_def}
+               "estimator_def": arguments.estimator_def, "top_def": arguments.top_def,
+               "top_scan": arguments.top_scan}
     missing = [path for path in sources.values() if not Path(path).is_file()]
     if missing:
         print(f"FAIL: missing inputs {missing}")
@@ -228,7 +244,7 @@ def main():
 
     # The levels as built, for the targets that the cases break.
     files = {key: Path(path) for key, path in sources.items()}
-    for level, only in (("rmc_lane", "slvt,scan"), ("rmc_top", "slvt,channels,keepout")):
+    for level, only in (("rmc_lane", "slvt,scan"), ("rmc_top", "slvt,channels,scan,keepout")):
         result = run_check(arguments, files, level, only)
         if result.returncode == 0:
             passed += 1
@@ -254,11 +270,13 @@ def main():
             caught = result.returncode == 0
             verdict = "passes" if caught else f"fails (exit {result.returncode})"
         else:
-            caught = result.returncode != 0 and expected in result.stdout
+            caught = result.returncode != 0 and any(expected in line for line in result.stdout.splitlines()
+                                                    if line.startswith("FAIL"))
             verdict = "is caught" if caught else f"is not caught (exit {result.returncode})"
         if caught:
             passed += 1
-            shown = next((line for line in result.stdout.splitlines() if expected and expected in line), "")
+            shown = next((line for line in result.stdout.splitlines()
+                          if expected and expected in line and line.startswith("FAIL")), "")
             print(f"pass: {name} {verdict}" + (f" ({shown})" if shown else ""))
         else:
             failed += 1

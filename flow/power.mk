@@ -1,0 +1,40 @@
+# IR FEED POINTS
+# The partitions' static IR runs are fed where the top's M7 straps land on their M6 pins,
+# and the top's under its bumps. The points are written from the routed top into
+# signoff/LEVEL.sources.toml, which are committed; check-power-sources compares them with
+# what the current layout gives.
+POWER := $(BUILD)/power_sources
+power_sources = $(PYTHON) scripts/power_sources.py --top-def $(1)
+power_partition = --level-def $(BUILD)/$(1)/final.def --instance $(2)
+
+# $(1) top DEF, $(2) output folder
+define write_power_sources
+	@mkdir -p $(2)
+	$(call power_sources,$(1)) $(call power_partition,rmc_lane,u_lane0) --out $(2)/rmc_lane.sources.toml
+	$(call power_sources,$(1)) $(call power_partition,rmc_estimator,u_estimator) --out $(2)/rmc_estimator.sources.toml
+	$(call power_sources,$(1)) --bumps --out $(2)/rmc_top.sources.toml
+	@sed -i 's/over u_lane0)/over each lane)/' $(2)/rmc_lane.sources.toml
+endef
+
+.PHONY: power-sources check-power-sources test-power-sources
+power-sources: $(addprefix $(BUILD)/,$(addsuffix /route.done,$(LEVELS)))
+	$(call write_power_sources,$(BUILD)/rmc_top/final.def,signoff)
+
+check-power-sources: $(addprefix $(BUILD)/,$(addsuffix /route.done,$(LEVELS)))
+	@rm -rf $(POWER)/current
+	$(call write_power_sources,$(BUILD)/rmc_top/final.def,$(POWER)/current)
+	@for level in $(LEVELS); do \
+		cmp -s $(POWER)/current/$$level.sources.toml signoff/$$level.sources.toml \
+			|| { echo "signoff/$$level.sources.toml differs from the routed top: make power-sources"; exit 1; }; \
+	done
+	@echo "the feed points match the routed top"
+
+# Without the top's M7 straps the lane's points can't be found, and the script must stop.
+test-power-sources: $(BUILD)/rmc_top/route.done
+	@rm -rf $(POWER)/bad
+	@mkdir -p $(POWER)/bad
+	sed -E '/^ *(\+ ROUTED|NEW) M7 /d' $(BUILD)/rmc_top/final.def > $(POWER)/bad/no_m7.def
+	@if $(call power_sources,$(POWER)/bad/no_m7.def) $(call power_partition,rmc_lane,u_lane0) \
+		--out $(POWER)/bad/rmc_lane.sources.toml; then \
+		echo "a top without M7 straps gave feed points"; exit 1; fi
+	@echo "a top without M7 straps is refused"
