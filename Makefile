@@ -45,12 +45,20 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs \
 	OPENROAD_EXE=$(PNR_EXE) \
+	$(PNR_FLOW_VARS) \
 	NUM_CORES=$(THREADS) \
 	ASAP7_USE_VT="$(VT_LIST)" \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/$(1)/synth/$(1).v
 results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 views = $(addprefix $(BUILD)/$(1)/views/$(1),.lef _slow.lib _typical.lib _fast.lib)
+# A partition's views, one corner a session: $(1) level, $(2) corner, $(3) libraries.
+view_run = env VIEW_CORNER=$(2) VIEW_LIBS="$(3)" \
+	VIEW_DB=$(call results,$(1))/6_final.odb VIEW_SDC=$(call results,$(1))/6_final.sdc \
+	VIEW_SPEF=$(call results,$(1))/6_final.spef VIEW_DIR=$(BUILD)/$(1)/views \
+	$(PNR_EXE) -exit flow/scripts/views.tcl > $(BUILD)/$(1)/views/$(2).log 2>&1 \
+	|| { tail -20 $(BUILD)/$(1)/views/$(2).log; exit 1; }
+
 # The level's settings, the hooks that they name and the files that those source.
 named_scripts = $(addprefix flow/,$(shell grep -ho 'scripts/[A-Za-z0-9_]*\.tcl' $(1)))
 flow_scripts = $(sort flow/common.mk flow/$(1)/config.mk $(call named_scripts,flow/common.mk flow/$(1)/config.mk) \
@@ -99,7 +107,7 @@ synth-$(1): $(BUILD)/$(1)/synth.done
 
 # FLOORPLAN
 $(BUILD)/$(1)/floorplan.hash: $(BUILD)/$(1)/synth.done FORCE
-	$$(call update_stamp,$$@,$(BUILD)/$(1)/synth.hash $(BUILD)/$(1)/synth/$(1).v $$(call flow_scripts,$(1)),$(PNR_VERSION))
+	$$(call update_stamp,$$@,$(BUILD)/$(1)/synth.hash $(BUILD)/$(1)/synth/$(1).v $$(call flow_scripts,$(1)) $(PNR_SETTINGS),$(PNR_VERSION))
 
 $(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/floorplan.hash
 	@rm -f $(BUILD)/$(1)/place.done
@@ -133,27 +141,19 @@ $(BUILD)/$(1)/place.done: $(BUILD)/$(1)/place.hash
 place-$(1): $(BUILD)/$(1)/place.done
 
 # VIEWS
-# Abstract and timing views of the placed block, for the level above; one session a corner,
-# since with both loaded the fast view takes the slow clock-to-output.
-$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/place.done flow/scripts/views.tcl
+# Abstract and timing views of the routed block with its extracted parasitics, for the level
+# above. One session a corner, since with several loaded the fast view takes the slow
+# clock-to-output.
+$(BUILD)/$(1)/views.hash: $(BUILD)/$(1)/route.done FORCE
+	$$(call update_stamp,$$@,$(BUILD)/$(1)/route.hash flow/scripts/views.tcl,$(PNR_VERSION))
+
+$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/views.hash
 	@echo "views of $(1)"
 	@rm -rf $(BUILD)/$(1)/views
 	@mkdir -p $(BUILD)/$(1)/views
-	@env VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS) $(call sram_slow,$(MACROS_$(1)))" \
-		VIEW_DB=$(call results,$(1))/3_place.odb VIEW_SDC=$(call results,$(1))/3_place.sdc \
-		VIEW_RC=$(WIRE_RC) VIEW_DIR=$(BUILD)/$(1)/views \
-		$(PNR_EXE) -exit flow/scripts/views.tcl > $(BUILD)/$(1)/views/slow.log 2>&1 \
-		|| { tail -20 $(BUILD)/$(1)/views/slow.log; exit 1; }
-	@env VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS) $(call sram_fast,$(MACROS_$(1)))" \
-		VIEW_DB=$(call results,$(1))/3_place.odb VIEW_SDC=$(call results,$(1))/3_place.sdc \
-		VIEW_RC=$(WIRE_RC) VIEW_DIR=$(BUILD)/$(1)/views \
-		$(PNR_EXE) -exit flow/scripts/views.tcl > $(BUILD)/$(1)/views/fast.log 2>&1 \
-		|| { tail -20 $(BUILD)/$(1)/views/fast.log; exit 1; }
-	@env VIEW_CORNER=typical VIEW_LIBS="$(TYPICAL_LIBS) $(call sram_typical,$(MACROS_$(1)))" \
-		VIEW_DB=$(call results,$(1))/3_place.odb VIEW_SDC=$(call results,$(1))/3_place.sdc \
-		VIEW_RC=$(WIRE_RC) VIEW_DIR=$(BUILD)/$(1)/views \
-		$(PNR_EXE) -exit flow/scripts/views.tcl > $(BUILD)/$(1)/views/typical.log 2>&1 \
-		|| { tail -20 $(BUILD)/$(1)/views/typical.log; exit 1; }
+	@$$(call view_run,$(1),slow,$(SLOW_LIBS) $(call sram_slow,$(MACROS_$(1))))
+	@$$(call view_run,$(1),fast,$(FAST_LIBS) $(call sram_fast,$(MACROS_$(1))))
+	@$$(call view_run,$(1),typical,$(TYPICAL_LIBS) $(call sram_typical,$(MACROS_$(1))))
 	@touch $$@
 
 .PHONY: views-$(1)
@@ -214,9 +214,9 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.hash
 route-$(1): $(BUILD)/$(1)/route.done
 
 # GDS
-# The routed DEF streamed by KLayout and merged with the cells' layouts.
-$(BUILD)/$(1)/gds.hash: $(BUILD)/$(1)/route.done FORCE
-	$$(call update_stamp,$$@,$(BUILD)/$(1)/route.hash,$(PNR_VERSION))
+# The routed DEF streamed by KLayout and merged with the cells' and the partitions' layouts.
+$(BUILD)/$(1)/gds.hash: $(BUILD)/$(1)/route.done $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/gds.done) FORCE
+	$$(call update_stamp,$$@,$(BUILD)/$(1)/route.hash $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/gds.hash),$(PNR_VERSION))
 
 $(BUILD)/$(1)/gds.done: $(BUILD)/$(1)/gds.hash
 	@echo "GDS of $(1)"
@@ -285,6 +285,8 @@ test-check: $(BUILD)/rmc_lane/place.done
 	$(PYTHON) scripts/test_check_floorplan.py --root . --def $(BUILD)/rmc_lane/place.def
 
 include flow/targets.mk
+include flow/power.mk
+include flow/flat_timing.mk
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
@@ -293,7 +295,7 @@ clean:
 # `make ci` runs every step below in order, goes on past a failed one and ends with a tally.
 # Each step is a target of its own, with its log in build/ci/logs.
 CI := $(BUILD)/ci
-CI_STEPS := ci-tools test-model test-cases signoff-function \
+CI_STEPS := ci-tools test-model test-cases signoff-function signoff-coverage \
 	place-rmc_lane equiv-rmc_lane test-equiv-rmc_lane test-gate \
 	early-rmc_lane early-rmc_estimator early-rmc_top equiv-rmc_estimator equiv-rmc_top \
 	check-rmc_lane check-rmc_estimator check-rmc_top test-check test-bench xcheck test-xcheck test-xcheck-netlist
@@ -301,8 +303,9 @@ CI_STEPS := ci-tools test-model test-cases signoff-function \
 include tools/equiv.mk
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 include tests/reset_x/reset_x.mk
+include tests/scan_shift/scan_shift.mk
 
-.PHONY: ci ci-tools test-model test-cases signoff-function test-gate test-bench
+.PHONY: ci ci-tools test-model test-cases signoff-function signoff-coverage test-gate test-bench
 ci:
 	@mkdir -p $(CI)/logs
 	@rm -f $(CI)/tally
@@ -356,6 +359,26 @@ signoff-function:
 			"0 SIGNOFF PARTIAL"*|"0 SIGNOFF OPEN"*) ;; \
 			*) echo "signoff exit $$status: $${verdict:-no verdict}"; exit 1;; \
 		esac
+
+# PARTITION COVERAGE
+# The top's coverage runs in signoff-function. Each partition is measured inside the top's bench,
+# and only PARTIAL passes here, because no coverage item is on the pending list.
+COVERAGE_LEVELS := rmc_lane rmc_estimator
+signoff-coverage:
+	@mkdir -p $(CI)
+	@failed=0; \
+	for level in $(COVERAGE_LEVELS); do \
+		log=$(CI)/signoff-coverage-$$level.log; \
+		$(SIGNOFF) run signoff/$$level.toml --only coverage -j $(THREADS) \
+			--out $(CI)/signoff/$$level > $$log 2>&1; status=$$?; \
+		cat $$log; \
+		verdict=$$(grep '^SIGNOFF ' $$log | tail -n 1); \
+		case "$$status $$verdict" in \
+			"0 SIGNOFF PARTIAL"*) ;; \
+			*) echo "$$level: signoff exit $$status: $${verdict:-no verdict}"; failed=1;; \
+		esac; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # PLACEMENT GATE
 # The gate must pass the placed lane and stop on each broken copy of it.

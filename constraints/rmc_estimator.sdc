@@ -46,7 +46,7 @@ set_load 4.0 [all_outputs]
 
 # PORT BUDGETS
 # Every port is a register-to-register crossing of the top. The estimator keeps 274 ps of
-# the 913 ps left after uncertainty, the rest is outside (doc/budgets.rst). Shift takes 4 ns.
+# the 913 ps left after uncertainty, the rest is outside (Port budgets). Shift takes 4 ns.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 if {$mode ne "shift"} {
@@ -56,6 +56,10 @@ if {$mode ne "shift"} {
   set input_budget 4000
   set output_budget 4000
 }
+# The top's registers beside the partition are clocked level with its own, so every output
+# holds for 50 ps after the mean clock arrival. The hold buffers that this takes stand in
+# the partition, not in the top's narrow channels.
+set output_hold 50
 
 # Reset
 set reset_inputs [get_ports rst_n]
@@ -87,5 +91,5 @@ foreach group [list $reset_inputs $row_inputs $config_inputs $scan_inputs] {
 }
 foreach group [list $row_outputs $kernel_outputs $scan_outputs] {
   set_output_delay {*}$outside -max $output_budget $group
-  set_output_delay {*}$outside -min 0 $group
+  set_output_delay {*}$outside -min -$output_hold $group
 }

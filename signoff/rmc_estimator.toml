@@ -1,4 +1,4 @@
-include = "signoff/rmc_estimator.limits.toml"
+include = ["signoff/rmc_estimator.limits.toml", "signoff/rmc_estimator.sources.toml"]
 design = "designs/rmc_estimator.json"
 
 # The routed layout, as make route-rmc_estimator and gds-rmc_estimator leave it.
@@ -15,13 +15,13 @@ sdc = ["constraints/rmc_estimator.sdc"]
 name = "shift"
 sdc = ["constraints/rmc_estimator.sdc"]
 
-# Port budgets (doc/budgets.rst): every port is a register-to-register crossing of the top,
+# Port budgets (Port budgets, Functional mode): every port is a register-to-register crossing of the top,
 # of which the partition keeps 274 ps in func.
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.639]
-output_ns = [0.0, 0.639]
+output_ns = [-0.05, 0.639]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -29,7 +29,7 @@ load_ff = 4.0
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+output_ns = [-0.05, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -43,3 +43,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# The lanes' memories, which the top's bench needs around the estimator.
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "rmc_estimator_intake"
+text = ["default: state <= ST_IDLE"]
+reason = "The tag state has three codes in two bits. Reset sets it to idle and no transition leads to the fourth code."
+
+[[coverage.exclude]]
+module = "rmc_estimator_rsqrt"
+text = ["default: state <= R_IDLE"]
+reason = "The reciprocal root's state has three codes in two bits. Reset sets it to idle and no transition leads to the fourth code."
+
+[[coverage.exclude]]
+module = "rmc_estimator_norm"
+text = ["raw_re <= flag ? read_re", "raw_im <= flag ? read_im"]
+reason = "A solve with every first-write flag clear skips normalization, and otherwise every flag is set. A pass writes all 35 entries, a tag closes only when no pass is in flight, and the flags are cleared only when a tag opens."
+
+[[coverage.exclude]]
+module = "rmc_estimator_norm"
+text = ["if (!max_q[41])"]
+reason = "The maximum is taken over diagonal sums plus lambda << 16, which are never negative. A link gives an open tag the rows of one symbol at most, because the symbol's end follows its rows and ends the link, so a tag sums at most 256 rows of less than 2^29 each and the 40-bit sums never wrap."
+
+[[coverage.exclude]]
+module = "rmc_estimator_norm"
+text = ["thr_full > 55'd67108864"]
+reason = "The threshold is (lambda << 39) >> bitlen(M), and M is at least lambda << 16, so the threshold stays below 2^23 and never reaches the cap of 2^26."
+
+[[coverage.exclude]]
+module = "rmc_estimator_norm"
+text = ["wide > 66'sh0_01FF_FFFF", "wide < -66'sh0_0200_0000"]
+reason = "The Gram sums are exact, so each part of an off-diagonal sum is at most the largest diagonal sum in magnitude. After the shift by bitlen(M) every Gram entry therefore lies within 2^24 of zero, and the 26-bit saturation never acts."

@@ -1,4 +1,4 @@
-include = "signoff/rmc_lane.limits.toml"
+include = ["signoff/rmc_lane.limits.toml", "signoff/rmc_lane.sources.toml"]
 design = "designs/rmc_lane.json"
 
 # The routed layout, as make route-rmc_lane and gds-rmc_lane leave it.
@@ -15,13 +15,13 @@ sdc = ["constraints/rmc_lane.sdc"]
 name = "shift"
 sdc = ["constraints/rmc_lane.sdc"]
 
-# Port budgets (doc/budgets.rst): every port is a register-to-register crossing of the top,
+# Port budgets (Port budgets, Functional mode): every port is a register-to-register crossing of the top,
 # of which the partition keeps 274 ps in func.
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.639]
-output_ns = [0.0, 0.639]
+output_ns = [-0.05, 0.639]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -29,7 +29,7 @@ load_ff = 4.0
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+output_ns = [-0.05, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -48,3 +48,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# The estimator's store, which the top's bench needs around the lane.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# Slot 4 of a row is the edge bin's, which the mask always leaves out, so the lane drives
+# those 32 bits as constant zeros and the stations and the estimator keep no register for them
+# (Specification, Observation rows).
+[[allow]]
+what = "constant_output"
+names = ["row_data[128]", "row_data[129]", "row_data[130]", "row_data[131]", "row_data[132]", "row_data[133]", "row_data[134]", "row_data[135]", "row_data[136]", "row_data[137]", "row_data[138]", "row_data[139]", "row_data[140]", "row_data[141]", "row_data[142]", "row_data[143]", "row_data[144]", "row_data[145]", "row_data[146]", "row_data[147]", "row_data[148]", "row_data[149]", "row_data[150]", "row_data[151]", "row_data[152]", "row_data[153]", "row_data[154]", "row_data[155]", "row_data[156]", "row_data[157]", "row_data[158]", "row_data[159]"]
+reason = "row slot 4 holds the edge bin, which the mask excludes, so its 32 bits are zero by definition"

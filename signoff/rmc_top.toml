@@ -1,10 +1,11 @@
-include = "signoff/rmc_top.limits.toml"
+include = ["signoff/rmc_top.limits.toml", "signoff/rmc_top.sources.toml"]
 design = "designs/rmc_top.json"
 
-# The placed database until the top is routed.
+# The routed layout, as make route-rmc_top and gds-rmc_top leave it.
 [files]
 synth = "build/rmc_top/synth/rmc_top.v"
-def = "build/rmc_top/place.def"
+def = "build/rmc_top/final.def"
+gds = "build/rmc_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -14,15 +15,17 @@ sdc = ["constraints/rmc_top.sdc"]
 name = "shift"
 sdc = ["constraints/rmc_top.sdc"]
 
-# Partitions enter as the views of their placed databases until they are routed.
+# The partitions enter as their routed layouts and the views written from them.
 [[macro]]
 name = "rmc_lane"
 lef = "build/rmc_lane/views/rmc_lane.lef"
+gds = "build/rmc_lane/final.gds"
 lib = { slow = "build/rmc_lane/views/rmc_lane_slow.lib", typical = "build/rmc_lane/views/rmc_lane_typical.lib", fast = "build/rmc_lane/views/rmc_lane_fast.lib" }
 
 [[macro]]
 name = "rmc_estimator"
 lef = "build/rmc_estimator/views/rmc_estimator.lef"
+gds = "build/rmc_estimator/final.gds"
 lib = { slow = "build/rmc_estimator/views/rmc_estimator_slow.lib", typical = "build/rmc_estimator/views/rmc_estimator_typical.lib", fast = "build/rmc_estimator/views/rmc_estimator_fast.lib" }
 
 [[macro]]
@@ -42,3 +45,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "rmc_estimator_intake"
+text = ["default: state <= ST_IDLE"]
+reason = "The tag state has three codes in two bits. Reset sets it to idle and no transition leads to the fourth code."
+
+[[coverage.exclude]]
+module = "rmc_estimator_rsqrt"
+text = ["default: state <= R_IDLE"]
+reason = "The reciprocal root's state has three codes in two bits. Reset sets it to idle and no transition leads to the fourth code."
+
+[[coverage.exclude]]
+module = "rmc_estimator_norm"
+text = ["raw_re <= flag ? read_re", "raw_im <= flag ? read_im"]
+reason = "A solve with every first-write flag clear skips normalization, and otherwise every flag is set. A pass writes all 35 entries, a tag closes only when no pass is in flight, and the flags are cleared only when a tag opens."
+
+[[coverage.exclude]]
+module = "rmc_estimator_norm"
+text = ["if (!max_q[41])"]
+reason = "The maximum is taken over diagonal sums plus lambda << 16, which are never negative. A link gives an open tag the rows of one symbol at most, because the symbol's end follows its rows and ends the link, so a tag sums at most 256 rows of less than 2^29 each and the 40-bit sums never wrap."
+
+[[coverage.exclude]]
+module = "rmc_estimator_norm"
+text = ["thr_full > 55'd67108864"]
+reason = "The threshold is (lambda << 39) >> bitlen(M), and M is at least lambda << 16, so the threshold stays below 2^23 and never reaches the cap of 2^26."
+
+[[coverage.exclude]]
+module = "rmc_estimator_norm"
+text = ["wide > 66'sh0_01FF_FFFF", "wide < -66'sh0_0200_0000"]
+reason = "The Gram sums are exact, so each part of an off-diagonal sum is at most the largest diagonal sum in magnitude. After the shift by bitlen(M) every Gram entry therefore lies within 2^24 of zero, and the 26-bit saturation never acts."

@@ -5,15 +5,18 @@ export MACRO_NAMES =
 include $(PROJECT_DIR)/flow/common.mk
 
 export SDC_FILE = $(PROJECT_DIR)/constraints/rmc_top.sdc
+# Layout mode leaves scan_en free, so that its buffer tree is sized and shift paths get hold repair.
+export SIGNOFF_MODE = layout
 
 # PARTITIONS
-# Placed views of the lane and the estimator, each corner in a file of its own.
+# Routed views of the lane and the estimator, each corner in a file of its own.
 export BLOCK_NAMES = rmc_lane rmc_estimator
 export BLOCK_VIEWS = $(PROJECT_DIR)/build
 export ADDITIONAL_LEFS = $(foreach block,$(BLOCK_NAMES),$(BLOCK_VIEWS)/$(block)/views/$(block).lef)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach block,$(BLOCK_NAMES),$(BLOCK_VIEWS)/$(block)/views/$(block)_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach block,$(BLOCK_NAMES),$(BLOCK_VIEWS)/$(block)/views/$(block)_fast.lib)
 export ADDITIONAL_LIBS = $(foreach block,$(BLOCK_NAMES),$(BLOCK_VIEWS)/$(block)/views/$(block)_slow.lib)
+export ADDITIONAL_GDS = $(foreach block,$(BLOCK_NAMES),$(BLOCK_VIEWS)/$(block)/final.gds)
 
 # FLOORPLAN
 # Four lane strips and the middle band, portrait.
@@ -25,6 +28,9 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn_top.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 
+# NETS OVER PARTITIONS
+export HELD_PINS = u_estimator/row0_* u_estimator/row3_* u_lane0/kernel_* u_lane3/kernel_*
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -32,6 +38,16 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY = 0.50
 
-# Until the partitions' chains are stitched, their scan outputs are constants and the top's
-# scan outputs that they drive start no path.
-export OPEN_ENDPOINTS = scan_out*
+# SCAN
+# The top's own flops form chains 62 to 73. The registers at both ends of the partitions'
+# chains stay plain flops on those chains.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/top_floorplan.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_REGIONS = 1
+export SCAN_KEEP = chain_in* chain_out_q*
+export SCAN_FIRST_CHAIN = 62
+export SCAN_CHAINS = 12
+export SCAN_MAX_FLOPS = 400
+# In layout mode the scan enable has no input delay (constraints), so the enable pins of the
+# scan flops and partitions are left untimed here, and sign-off holds them constant.
+export OPEN_ENDPOINTS = */SE */scan_en

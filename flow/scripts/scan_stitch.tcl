@@ -57,12 +57,16 @@ foreach inst [$block getInsts] {
 }
 set flops [dict size $pool]
 
-set chains 0
-while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
-  incr chains
+# The level's own chains take the scan ports from SCAN_FIRST_CHAIN on; the ports below it
+# belong to chains that pass through partitions.
+set first [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
+set last $first
+while {[$block findBTerm "scan_in\[$last\]"] ne "NULL"} {
+  incr last
 }
-if {$chains != $::env(SCAN_CHAINS) || [$block findBTerm "scan_out\[[expr {$chains - 1}]\]"] eq "NULL"} {
-  error "scan_stitch: $chains scan_in ports, expected $::env(SCAN_CHAINS) each way"
+set chains [expr {$last - $first}]
+if {$chains != $::env(SCAN_CHAINS) || [$block findBTerm "scan_out\[[expr {$last - 1}]\]"] eq "NULL"} {
+  error "scan_stitch: $chains scan_in ports from $first on, expected $::env(SCAN_CHAINS) each way"
 }
 
 # CHAIN LENGTH
@@ -80,23 +84,49 @@ if {$longest > $allowed} {
 set heads {}
 set tails {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set pin [centre [[$block findBTerm "scan_out\[$chain\]"] getBBox]]
+  set index [expr {$first + $chain}]
+  set pin [centre [[$block findBTerm "scan_out\[$index\]"] getBBox]]
   lappend tails [take_nearest pool $pin]
-  set pin [centre [[$block findBTerm "scan_in\[$chain\]"] getBBox]]
+  set pin [centre [[$block findBTerm "scan_in\[$index\]"] getBBox]]
   lappend heads [take_nearest pool $pin]
 }
 
 # CHAIN BODIES
 # Serpentine through columns 5 um wide, up one column and down the next, cut into equal runs.
+# With SCAN_REGIONS set (a top, whose cells lie in channels between blocks), the serpentine
+# runs in each channel in turn: down the west channel, along each horizontal channel from the
+# south, alternating direction, and down the east channel, so that no hop crosses a block.
 set column_width [expr {5 * $dbu}]
+set regions [expr {[info exists ::env(SCAN_REGIONS)] && $::env(SCAN_REGIONS)}]
+set edges {}
+set west {}
+set east {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend edges [$box yMin] [$box yMax]
+  set west [expr {$west eq "" ? [$box xMin] : min($west, [$box xMin])}]
+  set east [expr {$east eq "" ? [$box xMax] : max($east, [$box xMax])}]
+}
+set edges [lsort -integer -unique $edges]
+
 set keyed {}
 dict for {inst place} $pool {
   lassign $place x y
   set column [expr {$x / $column_width}]
   set height [expr {$column % 2 ? -$y : $y}]
-  lappend keyed [list $column $height $inst]
+  if {!$regions} {
+    lappend keyed [list 0 $column $height $inst]
+  } elseif {$x < $west} {
+    lappend keyed [list 0 0 [expr {-$y}] $inst]
+  } elseif {$x > $east} {
+    lappend keyed [list [expr {[llength $edges] + 2}] 0 [expr {-$y}] $inst]
+  } else {
+    set slot [llength [lmap edge $edges {expr {$edge <= $y ? 1 : [continue]}}]]
+    lappend keyed [list [expr {$slot + 1}] [expr {$slot % 2 ? -$column : $column}] $height $inst]
+  }
 }
-set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {lindex $entry 3}]
 
 set start 0
 set bodies {}
@@ -114,15 +144,16 @@ puts $report "scan chains of $::env(DESIGN_NAME): $flops flops on $chains chains
 puts $report [format "%-6s %6s %10s  %-40s %s" chain flops "wire (um)" first last]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [concat [list [lindex $heads $chain]] [lindex $bodies $chain] [list [lindex $tails $chain]]]
+  set index [expr {$first + $chain}]
 
-  set port [$block findBTerm "scan_in\[$chain\]"]
+  set port [$block findBTerm "scan_in\[$index\]"]
   set port_net [$port getNet]
   foreach iterm [$port_net getITerms] {
     $iterm disconnect
   }
-  set input_buffer [odb::dbInst_create $block $buffer_master "scan_input$chain"]
+  set input_buffer [odb::dbInst_create $block $buffer_master "scan_input$index"]
   [$input_buffer findITerm A] connect $port_net
-  set net [odb::dbNet_create $block "scan_input${chain}_out"]
+  set net [odb::dbNet_create $block "scan_input${index}_out"]
   [$input_buffer findITerm Y] connect $net
   place_beside $block $input_buffer $port
 
@@ -135,12 +166,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set place [centre [$flop getBBox]]
     incr wire [distance $previous $place]
     set previous $place
-    puts $listing "$chain $position [$flop getName]"
+    puts $listing "$index $position [$flop getName]"
     incr position
   }
 
   # The port's tie cell gives way to a buffer from the last flop.
-  set port [$block findBTerm "scan_out\[$chain\]"]
+  set port [$block findBTerm "scan_out\[$index\]"]
   set port_net [$port getNet]
   foreach iterm [$port_net getITerms] {
     set driver [$iterm getInst]
@@ -149,13 +180,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbInst_destroy $driver
     }
   }
-  set output_buffer [odb::dbInst_create $block $buffer_master "scan_output$chain"]
+  set output_buffer [odb::dbInst_create $block $buffer_master "scan_output$index"]
   [$output_buffer findITerm A] connect $net
   [$output_buffer findITerm Y] connect $port_net
   place_beside $block $output_buffer $port
   incr wire [distance $previous [centre [$port getBBox]]]
 
-  puts $report [format "%-6d %6d %10.1f  %-40s %s" $chain [llength $members] [expr {double($wire) / $dbu}] \
+  puts $report [format "%-6d %6d %10.1f  %-40s %s" $index [llength $members] [expr {double($wire) / $dbu}] \
     [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
 close $report

@@ -4,7 +4,7 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_DB)
 
-# The placed constraints less the port drivers, which name the slow library and which the
+# The routed constraints less the port drivers, which name the slow library and which the
 # level above replaces with its own cells.
 set source [open $::env(VIEW_SDC)]
 set sdc [file join $::env(VIEW_DIR) [file tail $::env(VIEW_SDC)]]
@@ -17,8 +17,8 @@ while {[gets $source line] >= 0} {
 close $source
 close $copy
 read_sdc $sdc
-source $::env(VIEW_RC)
-estimate_parasitics -placement
+read_spef $::env(VIEW_SPEF)
+set_propagated_clock [all_clocks]
 
 # The view carries no source latency; the level above times its own tree.
 set_clock_latency -source 0 [all_clocks]
