@@ -287,6 +287,7 @@ test-check: $(BUILD)/rmc_lane/place.done
 include flow/targets.mk
 include flow/power.mk
 include flow/flat_timing.mk
+include flow/signoff.mk
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
@@ -298,7 +299,10 @@ CI := $(BUILD)/ci
 CI_STEPS := ci-tools test-model test-cases signoff-function signoff-coverage \
 	place-rmc_lane equiv-rmc_lane test-equiv-rmc_lane test-gate \
 	early-rmc_lane early-rmc_estimator early-rmc_top equiv-rmc_estimator equiv-rmc_top \
-	check-rmc_lane check-rmc_estimator check-rmc_top test-check test-bench xcheck test-xcheck test-xcheck-netlist
+	check-rmc_lane check-rmc_estimator check-rmc_top test-check test-bench xcheck test-xcheck test-xcheck-netlist \
+	gds-rmc_top targets-final test-targets test-check-final check-power-sources test-power-sources \
+	flat-timing test-flat-timing scan-shift-rmc_lane scan-shift-rmc_estimator scan-shift-rmc_top test-scan-shift \
+	xcheck-final
 
 include tools/equiv.mk
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))

@@ -40,14 +40,21 @@ the register's distance from the mean clock arrival. Pins are placed next to the
 that owns them (row pins beside the row queue, kernel pins beside the taps), so this
 share is not spent on wire inside the block.
 
-The top's 639 ps covers its station register's setup and one buffered route across a
-lane strip on M7, which takes about 365 ps (40% of 913) and is the longest route that
-the plan allows between two registers. Two partitions never meet without a top
-register between them, so the shares add up on every path.
+The top's 639 ps covers its station register's setup and one route across a lane strip
+on M7, which takes about 365 ps (40% of 913) and is the longest route that the plan
+allows between two registers. Two partitions never meet without a top register between
+them, so the shares add up on every path. No buffer can stand over a lane, so the routes
+that cross one (the outer lanes' kernels, and the estimator's rows from the outer lanes'
+stations) are kept whole by the flow. Unbuffered on M7 they take under 100 ps, and with
+the flow free to buffer them, their buffers filled the side channels and global routing
+of the top overflowed.
 
-The hold side is set with a minimum delay of 0 on every port. Each side must then hold
-its own registers without help from the other, and flat timing on the extracted top
-judges the real margin.
+On the hold side, every input has a minimum delay of 0, and every output must hold for
+50 ps after the mean clock arrival (a minimum output delay of -50 ps). The top's
+registers beside a partition are clocked level with the partition's own, so a partition's
+register that drove its pin straight would leave the top to add the hold buffers in its
+narrow channels. The 50 ps are bought inside the partition instead, where there is room.
+Flat timing on the extracted top judges the real margin.
 
 Crossings
 ---------

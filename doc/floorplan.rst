@@ -122,10 +122,17 @@ The channels hold the top's own logic:
   placement region (``stream_outputs``), because the output budget leaves 443 ps from
   register to port, and left free the placer drew some of them toward the status logic
   in the band (run ``top-r3``).
-* The channels on both sides of the band hold the four row-link stations, the kernel
-  stations of lanes 1 and 2 and the status word store.
-* The channel between lanes 0 and 1 holds lane 0's kernel station, and the channel
-  between lanes 2 and 3 holds lane 3's.
+* The channels on both sides of the band and the band east of the keep-out hold the
+  row-link stations, the kernel stations and the status word store. The placer places
+  them freely. Placement regions that held the row stations to the channels beside the
+  estimator, and the kernel stations to the band, kept the clock buffers and hold buffers
+  out of those regions, and left the stations' clock pins at 176 ps of slew (run
+  ``top-r13``).
+
+The routes from the outer lanes to the band cross an inner lane on M7 and are kept whole
+(*Port budgets*). The nets that carry them are listed by their partition pins in the
+top's flow settings (``u_lane0/kernel_*``, ``u_lane3/kernel_*``, ``u_estimator/row0_*``
+and ``u_estimator/row3_*``).
 
 Pins
 ----
@@ -193,7 +200,7 @@ Power grid
      - rails along the rows
    * - M5
      - 0.12
-     - 5.4
+     - 2.7 in the partitions, 5.4 at the top
      - all
      - straps, also over the SRAMs, whose supply pins are M4 bars
    * - M6
@@ -216,6 +223,29 @@ Partitions route signals up to M6 and the top up to M7. The M7 pitch keeps the s
 most 30 um apart over a partition, as *Design review* row R10 asks. The vias from M6 to
 M7 use a cut pitch of 0.34 x 0.08 um and those from M8 to M9 one of 0.114 um, which keeps
 the cuts at the deck's spacing.
+
+The partitions' M5 straps stand 2.7 um apart, so that no rail runs more than 1.35 um to
+a via. At 5.4 um a leaf clock buffer at the end of a short row between two of the lane's
+SRAMs dropped 7.5 mV, and the lane read 1.07% fed over all of its M6 pins (run
+``lane-r11``, against 1.0%).
+
+Power feed
+~~~~~~~~~~
+
+The IR-drop limit is shared as 1.0% inside each partition and 1.5% at the top. Each
+partition's static IR run is fed where the top's M7 straps land on its M6 supply pins:
+every 24 um along each of its 17 M6 pins of each supply, 238 points a supply in a lane and
+77 in the estimator. The lanes stand at the same x in the top, so every lane has the same
+points. The top is fed under its bumps on M9:
+
+* each supply's bumps stand on every one of its M9 straps, 50 um apart along the strap,
+  the other supply's 25 um further on,
+* a bump pad is 16 um square and feeds its strap at points 2 um apart,
+* this gives 729 points a supply.
+
+``scripts/power_sources.py`` writes these points from the routed top into the sign-off
+configurations, and ``make check-power-sources`` fails when the committed points differ
+from what the current layout gives.
 
 Clocking
 --------
@@ -244,6 +274,14 @@ clocked with their registers. Taking their clock pins off before the tree and ha
 them on the nearest register leaf after it clocked them up to 500 ps late (run
 ``lane-r3``), so the flow leaves them on the tree. The estimator's tree, built the same
 way, gives 221 ps of mean latency at SS and 18 ps of skew (run ``est-r2``).
+
+The top's tree is built the same way, with the partitions' clock pins as sinks whose
+insertion delay their views give (about 330 ps for a lane at SS), so the tree reaches the
+partitions' pins early by that much. In run ``top-r15`` the tree builder reports latencies
+of 233 to 602 ps over all sinks, partition pins included, and 59 ps of skew, with 59 ps of
+slew at the registers. The row stations behind their clock gates are clocked later than the
+lanes' output registers at FF, so the top's hold repair puts about 6,000 buffers on the
+row stations' inputs and the port registers, most of them at global routing.
 
 A clock gate is clocked up to 180 ps ahead of the registers that it feeds, because the
 tree below it is deeper. The kernel's valid and tag reach the taps' gates through two
@@ -275,9 +313,22 @@ by location after global placement, as laid out below.
      - 14
      - 315
      - 347
+   * - ``rmc_top``
+     - 3,288
+     - 12 (ports 62 to 73)
+     - 274
+     - 347
 
 The first and last flop of each chain are the free flops nearest its ``scan_in`` and
 ``scan_out`` pins, since the port paths are timed at the functional clock. The rest run
 in a serpentine through columns 5 um wide and are cut into equal runs. ``SDFHx1`` has
 only ``QN``, so each flop shifts in its neighbour's complement. Each scan port has a
 buffer of its own.
+
+At the top, the serpentine runs through each channel in turn (down the west channel,
+along each horizontal channel from the south, alternating direction, and down the east
+channel), so that no hop crosses a partition. The 124 registers at the two ends of the
+partitions' 62 chains stay plain flops and join no chain of the top, since a scan flop
+there would take its shift data from another chain. ``make scan-shift-LEVEL`` shifts a
+pattern through every chain of a routed level and checks it at the far end
+(*Verification*).

@@ -122,12 +122,11 @@ their DEFs and of the lane's chain report, and requires the expected failure fro
      - the placed top judged as routed
      - fail
 
-Results on the placed design
+Results on the routed design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The inputs were the working tree's placements of the lane, with its scan flops swapped in
-and stitched, and of the estimator, neither yet in the run table, and the top of
-``top-r6``.
+``make targets-final`` on the routed layouts of the commit that the README names for
+them, with the top's chain report:
 
 .. list-table::
    :header-rows: 1
@@ -140,28 +139,73 @@ and stitched, and of the estimator, neither yet in the run table, and the top of
      - Keep-out wires
      - Result
    * - ``rmc_lane``
-     - 50.8%
-     - 8.902% (1,680 of 18,872)
+     - 51.8%
+     - 8.346% (1,828 of 21,902)
      - 290 of 380, 12 chains
      - none inside
      - none at this level
      - pass
    * - ``rmc_estimator``
-     - 42.7%
-     - 6.141% (1,733 of 28,221)
-     - no chain report
+     - 49.3%
+     - 10.167% (3,207 of 31,544)
+     - 315 of 400, 14 chains
      - none inside
      - none at this level
-     - fail
+     - pass
    * - ``rmc_top``
      - not limited
-     - 0.141% (16 of 11,340), whole design 7.361% (8,469 of 115,049)
-     - no chain report
+     - 1.625% (287 of 17,661), whole design 7.898% (10,806 of 136,813)
+     - 274 of 400, 12 chains (ports 62 to 73)
      - 9.120 to 9.240 um between strips, 10.032 um west, 9.968 um east
-     - no supply wire on M1 to M7, signal routing not judged
-     - fail
+     - no wire or via on M1 to M7, over 19,509 routed signal nets
+     - pass
 
-The estimator and the top fail only because their chains are not stitched yet, so no
-chain report exists. The chain lengths are those that the report states. The check ties
-their total to the DEF's flops but does not trace the chains, which the scan shift
-simulation will.
+Utilization leaves out the fill and decap cells that the routing stage puts in every free
+site. The flow deletes routing obstructions when it writes the routed DEF, so on a routed
+top the keep-out's layers are judged by the wiring check alone, while the placed DEF
+must still carry an obstruction on each of M1 to M7.
+
+Further checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - What it does
+   * - Scan shift
+     - ``make scan-shift-LEVEL``
+     - shifts a random stream through every chain of the routed netlist and checks it at
+       the far end after exactly the chain's length (*Verification*, Scan shift)
+   * - Flat timing
+     - ``make flat-timing``
+     - times the routed top with each partition's own netlist and SPEF, in func and
+       shift at SS and FF, and fails on negative setup at SS or hold at FF
+   * - Four-state reset
+     - ``make xcheck``, ``make xcheck-final``
+     - no control output unknown after reset, on the RTL, synthesized and routed netlists
+       (*Verification*)
+   * - IR feed points
+     - ``make check-power-sources``
+     - the committed feed points equal those of the routed top (*Floorplan and clocking*,
+       Power feed)
+
+Each is seen to fail on a bad input: ``make test-scan-shift``, ``make test-flat-timing``,
+``make test-xcheck``, ``make test-xcheck-netlist``, ``make test-power-sources``,
+``make test-targets``, ``make test-check`` and ``make test-check-final``.
+
+Flat timing reads the port budgets from the register that the top's own timing chose as
+nearest the mean clock arrival of the top's registers. Read flat, the mean would count
+the partitions' registers too, which stand about 60 ps later at SS than the top's, and
+the top's port paths would be judged against a reference that its own sign-off does not
+use.
+
+Full run
+--------
+
+``make signoff`` builds every level to GDS from the committed sources, runs the sign-off
+command on the lane, the estimator and the top in turn, and then every check above on the
+routed layouts. It goes on past a failed step and ends with a tally. A sign-off verdict of
+OPEN passes its step, since every failure in it is listed in ``signoff/pending``. The
+steps' logs are in ``build/signoff_steps``.

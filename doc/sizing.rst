@@ -45,3 +45,40 @@ built with three units and send a bin every 3 cycles. The remaining gap is not
 filled: scan, the clock trees, hold buffers and timing repair add to these
 counts at layout, and no logic is added to reach a size. The run that made
 these counts is recorded under *Runs* (first synthesis).
+
+Outline at RTL freeze
+---------------------
+
+The outline is fixed from the routed area of the first full pass, with scan, taps, the
+clock tree and every repair in (runs ``lane-r12`` and ``est-r3``). Utilization counts
+standard cells, taps and macros over the core, without fill and decap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Area (um2)
+     - Core (um2)
+     - Utilization
+     - Core at 52% (um2)
+     - Reserve to 53% (um2)
+   * - ``rmc_lane``
+     - 16,186
+     - 31,272
+     - 51.8%
+     - 31,127
+     - 388
+   * - ``rmc_estimator``
+     - 5,205
+     - 10,562
+     - 49.3%
+     - 10,010
+     - 393
+
+The lane sets the outline. Its core at 52% would be 31,127 um2, which is 0.5% under the
+present core, so the lane keeps its core (347.84 x 89.91 um) and lands at 51.8%. The
+388 um2 up to 53% are the ECO's reserve, about 2.4% of the lane's area, or some 2,000
+small cells. The estimator's height is set by the band and its width by the space west of
+the keep-out, and at 49.3% it has more than the lane's reserve, so it keeps its outline
+too. The top's outline follows from the strips (*Floorplan and clocking*, Outline) and
+stays at 370 x 475 um, 175,750 um2.

@@ -228,8 +228,9 @@ Not covered
 
 * R10, R11, R12 and R17 concern power, scan insertion, the outline and SRAM
   timing. The bench has nothing to say about them.
-* Scan is not simulated. ``scan_en`` and ``scan_in`` are held at 0 and
-  ``scan_out`` is not checked.
+* The testbench holds ``scan_en`` and ``scan_in`` at 0 and does not check
+  ``scan_out``. Scan shift is checked on the routed netlists by a
+  testbench of its own (Scan shift below).
 * The row links, the kernel broadcast and the configuration commit are
   seen only through the output words that they produce.
 * Outcomes that hinge on a single cycle are not exercised, because the
@@ -362,6 +363,123 @@ The three faults that survive change no output word under any input.
   below bit 14 never moves a value across it. This was checked over all
   2^22 values of the sum.
 
+Coverage
+--------
+
+The sign-off command measures the line and branch coverage of the RTL over
+the twelve runs of the top's testbench. A partition is measured inside that
+bench at the instance that its design file names, and the four lanes count
+as one module. Every level must reach 90% of its lines and 90% of its
+branches. ``make signoff-coverage`` runs the two partitions in CI, and the
+top's coverage runs in ``signoff-function``.
+
+The partitions' benches contain the other partition's memories, so the
+lane's configuration names the model of the estimator's register file and
+the estimator's names the models of the lane's two SRAMs. Without these
+entries neither partition's bench builds.
+
+.. list-table:: Coverage by level
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Points excluded
+     - Run
+   * - ``rmc_lane``
+     - 97.6% (415 of 425)
+     - 96.7% (146 of 151)
+     - none
+     - ``signoff run signoff/rmc_lane.toml --only coverage``
+   * - ``rmc_estimator``
+     - 98.1% (669 of 682)
+     - 95.5% (278 of 291)
+     - 15 of 372
+     - ``signoff run signoff/rmc_estimator.toml --only coverage``
+   * - ``rmc_top``
+     - 98.2% (1,265 of 1,288)
+     - 96.2% (478 of 497)
+     - 15 of 684
+     - ``signoff run signoff/rmc_top.toml --only coverage``
+
+The runs were made with sign-off 1.6d on the RTL and cases of the commit
+that adds the exclusions, and each ended with SIGNOFF PARTIAL and coverage
+passed. Before
+the exclusions the estimator had 97.5% of its lines and 93.1% of its
+branches, and the top 97.9% and 94.7%.
+
+Exclusions
+~~~~~~~~~~
+
+The estimator's and the top's configurations carry the same six
+exclusions. Each covers code that no input at the ports can reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Code
+     - Reason
+   * - ``rmc_estimator_intake``
+     - default item of the tag state
+     - The state has three codes in two bits, reset sets it to idle and no
+       transition leads to the fourth code.
+   * - ``rmc_estimator_rsqrt``
+     - default item of the state
+     - The same holds for the reciprocal root's state.
+   * - ``rmc_estimator_norm``
+     - an entry read with its first-write flag clear
+     - A solve with every flag clear skips normalization, and otherwise
+       every flag is set. A pass writes all 35 entries, a tag closes only
+       when no pass is in flight, and the flags are cleared only when a tag
+       opens.
+   * - ``rmc_estimator_norm``
+     - a negative maximum M
+     - The diagonal sums are sums of squares and cannot wrap. A link gives
+       an open tag the rows of one symbol at most, because the symbol's end
+       follows its rows and ends the link. A tag therefore sums at most 256
+       rows of less than 2^29 each, and M is at least ``lambda << 16``.
+   * - ``rmc_estimator_norm``
+     - the cap of the threshold at 2^26
+     - The threshold is ``(lambda << 39) >> bitlen(M)``, which stays below
+       2^23 because M is at least ``lambda << 16``.
+   * - ``rmc_estimator_norm``
+     - the 26-bit saturation of ``a``
+     - The Gram sums are exact, so no part of an off-diagonal sum exceeds
+       the largest diagonal sum. After the shift by ``bitlen(M)`` every
+       entry lies within 2^24 of zero.
+
+Not covered
+~~~~~~~~~~~
+
+These points can be reached by legal inputs, but no run reaches them. Each
+needs a case of its own.
+
+* ``rmc_lane_input``: valid bins after a symbol's last bin and before the
+  next start (``late_bins``).
+* ``rmc_lane_rows``: the end of a symbol dropped with both buffer halves
+  busy, and an end that finds the row queue full, waits and is flushed.
+* ``rmc_top_status``: the rows field of the status word saturating, which
+  needs 128 or more rows dropped over the four lanes in one tag.
+* ``rmc_estimator_norm``: saturation of ``c'`` at 32 bits. This is reached
+  when ``bitlen(M)`` is 24 or less, that is with weak blockers under a low
+  detection threshold, and the null or pilot residuals are large.
+* ``rmc_estimator_solver``: the 32-bit saturation of a step's sum and the
+  16-bit saturation of a tap. Both follow from leakage that is large
+  against the blocker, for example a residual of more than twice the
+  blocker's bins beside it.
+
+These points are counted although no run reaches them, because they were
+not shown to be unreachable in the rounded solver:
+
+* the pivot failure (``rmc_estimator_rsqrt`` and three branches of
+  ``rmc_estimator_solver``) and the reciprocal root's path for a negative
+  pivot. The specification shows that every pivot is at least twice the
+  threshold in exact arithmetic, but the solver rounds every step.
+* the 26-bit saturation of an entry of L in ``rmc_estimator_solver``. In
+  exact arithmetic no entry of L exceeds the square root of its row's
+  diagonal entry, which is below 2^24.
+
 Four-state reset check
 ----------------------
 
@@ -463,10 +581,10 @@ with ``row_valid`` unknown from cycle 2.
 Results
 ~~~~~~~
 
-The runs were made with ``make xcheck``, ``make xcheck-final-rmc_lane``,
+The runs were made with ``make xcheck``, ``make xcheck-final``,
 ``make test-xcheck`` and ``make test-xcheck-netlist`` on the RTL of this
-revision, the synthesized netlists of the three levels and the lane's
-routed netlist then in the build.
+revision and the synthesized and routed netlists of the three levels. The
+top's netlists run with the partitions as their RTL.
 
 .. list-table::
    :header-rows: 1
@@ -482,11 +600,11 @@ routed netlist then in the build.
    * - ``rmc_estimator``
      - pass
      - pass
-     - not run
+     - pass
    * - ``rmc_top``
      - pass
      - pass
-     - not run
+     - pass
 
 Both bad inputs fail as required, with 63 errors each, one for every cycle
 from 2 to 64. Every simulation takes under half a second, so the check
@@ -499,8 +617,6 @@ without reset.
 
 These points are not covered:
 
-* The routed netlists of the estimator and the top have not been run,
-  because those levels are not routed yet.
 * An ``if`` or ``case`` on an unknown value in RTL takes one branch, so an
   RTL run can hide an unknown that the netlist shows. The netlist runs are
   the stronger check.
@@ -511,5 +627,88 @@ These points are not covered:
 * Only idle inputs are applied. An unknown that appears only with traffic,
   such as a data word leaking into a valid bit, is left to the bench's
   Unknown values check.
-* Scan shift and timing are not simulated, and the check is not part of
-  ``make ci``.
+* Timing is not simulated. Scan shift has a check of its own (Scan shift
+  below).
+
+Scan shift
+----------
+
+Each level's routed netlist runs in shift mode in a testbench that
+``tests/scan_shift/scan_shift.py`` writes from the netlist's ports and the
+chain order that scan stitching leaves in the level's report folder
+(``scan_order.txt``). ``scan_en`` and ``rst_n`` are held high for the whole
+run and every other input at 0; the reset is synchronous, so it does not act.
+Every chain is loaded at once with a random bit stream of its own, and each
+``scan_out`` must give the stream back after exactly the chain's length in
+cycles. Every scan flop is an ``SDFH`` cell with ``QN`` only, so a chain with
+an odd number of flops returns the stream inverted. Every clock gate takes
+``scan_en`` as its test enable, so the gated registers are clocked in shift.
+
+At the top, ports 0 to 61 carry the partitions' chains (lane k on ports 12k
+to 12k + 11, the estimator on 48 to 61). Each passes one plain register of
+the top on the way in and one on the way out, so it is two cycles longer
+than the partition's own chain, with the same polarity. Ports 62 to 73 carry
+the top's own chains. The top's run loads both partitions' routed netlists
+with its own, on the kit's cell models without timing, as in the four-state
+reset check.
+
+The rules are these:
+
+* A chain's output is compared in every cycle from its length to the end of
+  the run, which lasts 63 cycles past the longest chain, so every chain is
+  compared on at least 64 bits. A wrong or unknown bit fails the chain, and
+  each chain is reported on its own.
+* No testbench is written, and the check fails, when an order file is
+  missing or holds a line that can't be read, when the chains do not match
+  the scan ports one to one, when a chain member is not a scan flop of the
+  netlist, or when a scan flop is on no chain or on two.
+
+``make scan-shift-LEVEL`` runs one level, and ``make test-scan-shift`` the
+bad inputs below, each a broken copy of the routed lane's netlist or order
+file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Broken input
+     - Required result
+   * - ``swapped``
+     - the SI nets of the flops at position 100 of chains 0 and 1 swapped
+     - chains 0 and 1 fail, and no other
+   * - ``floating``
+     - the SI pin of the flop at position 50 of chain 2 left undriven
+     - chain 2 fails with unknown bits, and no other
+   * - ``moved``
+     - the last flop of chain 3 listed at the end of chain 4
+     - chains 3 and 4 fail
+   * - ``missing``, ``dropped``, ``garbled``
+     - no order file, one chain left out, a line that can't be read
+     - no testbench
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Longest (cycles)
+     - Result
+   * - ``rmc_lane``
+     - 12
+     - 290
+     - pass
+   * - ``rmc_estimator``
+     - 14
+     - 315
+     - pass
+   * - ``rmc_top``
+     - 74 (62 through the partitions, 12 of its own)
+     - 317
+     - pass
+
+Each run takes about a second. Every bad input fails as required.
+Shift timing and capture (``scan_en`` falling) are not simulated, and one
+seed is used.

@@ -26,7 +26,7 @@ define target_rules
 $(2):
 	@status=0; \
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --root . --def $(call targets_def,$(1),$(3)) \
-		--targets flow/$(1)/targets.json || status=1; \
+		--targets flow/$(1)/targets.json $(if $(filter place,$(3)),,--routed) || status=1; \
 	$(PYTHON) scripts/check_targets.py --level $(1) $(call targets_flags,$(3)) --def $(call targets_def,$(1),$(3)) \
 		--targets flow/$(1)/targets.json --scan-report $(call targets_scan,$(1)) \
 		$(foreach block,$(BLOCKS_$(1)),--block $(block)=$(call targets_def,$(block),$(3))) || status=1; \
