@@ -84,13 +84,17 @@ def landing_points(top_stripes, level_stripes, origin, size, orientation):
     width, height = size
     if orientation not in ("N", "FS"):
         raise DefError(f"partition orientation {orientation} is not handled")
+    def die_y(y):
+        return y0 + (y if orientation == "N" else height - y)
+
     points = {}
     for net in NETS:
-        straps = [x1 - x0 for layer, x1, y1, x2, y2 in top_stripes[net] if layer == "M7" and x1 == x2]
-        straps = sorted({round(x, 3) for x in straps if 0 < x < width})
+        straps = [(round(x1 - x0, 3), y1, y2) for layer, x1, y1, x2, y2 in top_stripes[net]
+                  if layer == "M7" and x1 == x2 and 0 < x1 - x0 < width]
         pins = [(x1, x2, (y1 + y2) / 2) for layer, x1, y1, x2, y2 in level_stripes[net]
                 if layer == "M6" and x2 - x1 > y2 - y1]
-        points[net] = sorted({(x, round(y, 3)) for x in straps for x1, x2, y in pins if x1 <= x <= x2})
+        points[net] = sorted({(x, round(y, 3)) for x, bottom, top in straps for x1, x2, y in pins
+                              if x1 <= x <= x2 and bottom <= die_y(y) <= top})
         if not points[net]:
             raise DefError(f"no M7 strap of the top lands on an M6 pin of {net}")
     return points

@@ -32,5 +32,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend partition_masters [$master getName]
   }
 }
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_masters -halo {1.0 1.0 1.0 1.0}
+set lane_masters [lsearch -all -inline -not $partition_masters rmc_estimator]
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells $lane_masters -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# The estimator has M7 straps of its own, 12 um apart, in place of the core grid's. Fed
+# every 24 um, it dropped 1.49% at its register files, against the partition's 1.0%.
+define_pdn_grid -name estimator -voltage_domains CORE -macro -cells rmc_estimator -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid estimator -layer M7 -width 0.544 -spacing 0.128 -pitch 12.0 -offset 8.976
+add_pdn_connect -grid estimator -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid estimator -layers {M7 M8}
