@@ -639,6 +639,144 @@ def case_reset_mid():
     return case
 
 
+def antenna0_ahead(case, start):
+    """Antenna 0 runs ahead until lane 0 drops a symbol, then two tags are solved out of order
+    and a symbol on lane 0 never gets a kernel.
+
+    Returns the start cycles of the parts, keyed by name, for the checks.
+    """
+    rng = case.rng
+    types = layout(pilot_step=2)
+    blockers = [Blocker(1750, 4, 11000.0), Blocker(2300, 5, 9000.0)]
+    cycles = {}
+
+    # A symbol with enable 0 on antenna 0 alone, sent as soon as it is in.
+    case.config(start - 600, [(3, 0)])
+    cycles["first"] = start
+    case.symbol([start, None, None, None], synth_symbol(rng, types, blockers, LEAKAGE))
+    case.config(start + 5000, [(3, 1)])
+
+    # The next one goes to half 1 and is still waiting for its kernel when the start after
+    # it takes half 0 with enable 0. A blocker on bin 4093 alone makes bin 0 an edge bin.
+    second = start + 17000
+    cycles["second"] = second
+    words = synth_symbol(rng, types, [Blocker(4093, 1, 11000.0)] + blockers, LEAKAGE)
+    case.symbol([second, None, None, None], words)
+    case.config(second + rmc.BINS + 50, [(3, 0)])
+
+    # All four start with enable 0. Lane 0 writes half 0 while it sends half 1, and the
+    # gaps on antenna 0 move its writes through every phase of the reads.
+    disabled = second + rmc.BINS + 600
+    cycles["disabled"] = disabled
+    case.symbol([disabled] * 4, synth_symbol(rng, types, [], LEAKAGE), bubbles={0: 250})
+    case.config(disabled + rmc.BINS + 300, [(3, 1)])
+
+    # All four start again while both of lane 0's halves are busy, so lane 0 drops the
+    # symbol. Its end then closes the tag by the deadline on the early rows of lanes 1 to 3,
+    # more than 1,000 cycles before their later rows come.
+    cycles["dropped"] = disabled + 7300
+    spread = [Blocker(12, 3, 11000.0), Blocker(40, 3, 10000.0), Blocker(2300, 5, 9000.0),
+              Blocker(3001, 3, 10000.0), Blocker(3501, 3, 9000.0)]
+    case.symbol([cycles["dropped"]] * 4, synth_symbol(rng, types, spread, LEAKAGE))
+
+    # Antennas 1 and 2 take tag 0 with rows from bin 2,297 on, and antenna 3 takes tag 1
+    # 100 cycles later with rows from bin 9 on. The estimator opens tag 1 first, closes it
+    # by the deadline before antenna 3's end, and solves tag 0 after it.
+    swapped = cycles["dropped"] + 30500
+    cycles["swapped"] = swapped
+    late = synth_symbol(rng, types, spread[2:], LEAKAGE)
+    early = synth_symbol(rng, types, spread[:2], LEAKAGE)
+    case.symbol([None, swapped, swapped, swapped + 100], late[:3] + early[3:])
+
+    # Antenna 3 sends one bin and starts again 1,000 cycles later, so its end closes a tag
+    # without rows. That second start and one bin each on antennas 1 and 2, all left
+    # unfinished, take three tags with nothing sent to the estimator. Antenna 0 gets the tag
+    # without rows, which the estimator closed last, so its rows and end are discarded and
+    # no kernel comes for it.
+    stopped = swapped + 27000
+    cycles["stopped"] = stopped
+    cycles["orphan"] = stopped + 5300
+    words = synth_symbol(rng, types, blockers, LEAKAGE)
+    case.symbol([None, None, None, stopped], words, stop={3: 1})
+    case.symbol([None, stopped + 1100, stopped + 1200, stopped + 1000], words, stop={1: 1, 2: 1, 3: 1})
+    case.symbol([cycles["orphan"], None, None, None], words)
+    return cycles
+
+
+def started_at(result, lane, cycle):
+    return next(s for s in result.symbols
+                if s.lane == lane and s.start_time == cycle + rmc.NOMINAL_TIMING["input"])
+
+
+def sum_rows(rows):
+    sums = rmc.empty_sums()
+    for row in rows:
+        rmc.accumulate(sums, row)
+    return sums
+
+
+def tag_kernel(result, symbol):
+    return next(k for k in result.kernels if k["tag"] == symbol.tag and k["close"] > symbol.start_time)
+
+
+def half_enable_shows(result, cycles):
+    """Half 1 waits for a kernel that changes its words while half 0 takes a symbol with enable 0."""
+    waiting = started_at(result, 0, cycles["second"])
+    taker = started_at(result, 0, cycles["disabled"])
+    return (waiting.half == 1 and not waiting.uncorrected and waiting.output != waiting.words
+            and taker.half == 0 and not taker.enable and taker.start_time < waiting.taps_time)
+
+
+def wrap_edge_shows(result, cycles):
+    """Bin 0 of the second symbol is corrected from bin 4093, and bin 1 of the first is unflagged."""
+    symbol = started_at(result, 0, cycles["second"])
+    flags = list(symbol.flags)
+    flags[4093] = False
+    return (symbol.flags[4093] and not started_at(result, 0, cycles["first"]).flags[1]
+            and rmc.correct_symbol(symbol.bins, flags, symbol.taps)[0] != symbol.output[0])
+
+
+def write_meets_read(result, cycles):
+    """Lane 0 starts to send half 1 before the last 1,024 bins of the symbol that it writes into half 0."""
+    reading = started_at(result, 0, cycles["second"])
+    writing = started_at(result, 0, cycles["disabled"])
+    return writing.half == 0 and writing.start_time < reading.output_start < writing.last_bin_time - 1024
+
+
+def dropped_as_intended(result, cycles):
+    """Lane 0 drops the symbol, and its tag closes on lane 0's end before the later rows."""
+    symbols = [started_at(result, n, cycles["dropped"]) for n in range(4)]
+    if not symbols[0].dropped or any(s.dropped for s in symbols[1:]):
+        return False
+    kernel = tag_kernel(result, symbols[0])
+    if kernel["status"] & 0xF8 != 0x18 or kernel["rows"] >= sum(len(s.rows) for s in symbols[1:]):
+        return False
+    taps, _ = rmc.solve(sum_rows(row for s in symbols[1:] for _, row in s.rows), kernel["regularization"])
+    return all(rmc.correct_symbol(s.bins, s.flags, taps) != s.output for s in symbols[1:])
+
+
+def swapped_as_intended(result, cycles):
+    """Tag 1 closes by the deadline and is solved before tag 0, whose kernel reaches lanes 1 and 2 in time."""
+    ahead = started_at(result, 3, cycles["swapped"] + 100)
+    behind = [started_at(result, n, cycles["swapped"]) for n in (1, 2)]
+    odd, even = tag_kernel(result, ahead), tag_kernel(result, behind[0])
+    return ((ahead.tag, behind[0].tag) == (1, 0) and odd["close"] < even["close"]
+            and odd["status"] & 0xF8 == 0x08 and odd["close"] < ahead.last_bin_time
+            and all(not s.uncorrected and s.output != s.words for s in behind))
+
+
+def orphan_as_intended(result, cycles):
+    """The last symbol on lane 0 is in half 1, gets no kernel and leaves by the lane deadline."""
+    symbol = started_at(result, 0, cycles["orphan"])
+    solved = [(k["tag"], k["rows"]) for k in result.kernels if k["close"] > cycles["stopped"]]
+    tags = [s.tag for s in result.symbols if s.start_time >= cycles["stopped"]]
+    taps, _ = rmc.solve(sum_rows(row for _, row in symbol.rows), rmc.LAMBDA_RESET)
+    return (symbol.half == 1 and symbol.uncorrected and symbol.taps is None
+            and solved == [(symbol.tag, 0)] and tags == [2, 3, 0, 1, 2]
+            and symbol.output_start == symbol.last_bin_time + rmc.KERNEL_WAIT
+            and rmc.correct_symbol(symbol.bins, symbol.flags, taps) != symbol.output)
+
+
 def case_misaligned():
     case = Case("misaligned", 1212)
     rng = case.rng
@@ -655,12 +793,24 @@ def case_misaligned():
     case.symbol(skewed(cut), words, stop={n: 2500 for n in range(4)})
     words = synth_symbol(rng, types, blockers, LEAKAGE)
     case.symbol(skewed(cut + 2500), words)
+    ahead = cut + 2500 + SHORT_SPACING
+    cycles = antenna0_ahead(case, ahead)
     case.check("lane 2 on tags of its own",
                lambda r: [s.tag for s in r.symbols if s.lane == 2][:3] == [0, 2, 0]
                and [s.tag for s in r.symbols if s.lane == 0][:3] == [1, 3, 1])
     case.check("all four cut short together, the next symbol corrected",
-               lambda r: (r.status_words[-1][2] >> 8) & 0xFFFFF == 0xF0 and r.status_words[-1][1] == 3)
-    case.check("misaligned symbols corrected on every lane", lambda r: not r.uncorrected_starts)
+               lambda r: (r.status_words[3][2] >> 8) & 0xFFFFF == 0xF0 and r.status_words[3][1] == 3)
+    case.check("misaligned symbols corrected on every lane",
+               lambda r: not [t for _, _, t in r.uncorrected_starts if t < ahead])
+    case.check("lane 0 drops a symbol, and its end closes the tag before the later rows",
+               lambda r: dropped_as_intended(r, cycles))
+    case.check("half 0 taken with enable 0 while half 1 waits for its kernel",
+               lambda r: half_enable_shows(r, cycles))
+    case.check("bin 0 corrected from bin 4093 alone", lambda r: wrap_edge_shows(r, cycles))
+    case.check("half 0 written while half 1 is sent", lambda r: write_meets_read(r, cycles))
+    case.check("tag 1 solved before tag 0", lambda r: swapped_as_intended(r, cycles))
+    case.check("no kernel for the last symbol, sent from half 1 by the lane deadline",
+               lambda r: orphan_as_intended(r, cycles))
     return case
 
 
