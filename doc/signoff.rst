@@ -154,10 +154,10 @@ them, with the top's chain report:
      - pass
    * - ``rmc_top``
      - not limited
-     - 1.625% (287 of 17,661), whole design 7.898% (10,806 of 136,813)
+     - 11.620% (2,208 of 19,001), whole design 9.212% (12,727 of 138,153)
      - 274 of 400, 12 chains (ports 62 to 73)
      - 9.120 to 9.240 um between strips, 10.032 um west, 9.968 um east
-     - no wire or via on M1 to M7, over 19,509 routed signal nets
+     - no wire or via on M1 to M7 among the routed signal nets
      - pass
 
 Utilization leaves out the fill and decap cells that the routing stage puts in every free

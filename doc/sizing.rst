@@ -82,3 +82,11 @@ small cells. The estimator's height is set by the band and its width by the spac
 the keep-out, and at 49.3% it has more than the lane's reserve, so it keeps its outline
 too. The top's outline follows from the strips (*Floorplan and clocking*, Outline) and
 stays at 370 x 475 um, 175,750 um2.
+
+RTL freeze
+----------
+
+The RTL is frozen with this outline. The first full pass called for no change to it: every
+fix that its runs asked for was in the constraints, the flow or the testbench. From here
+on every change to ``rtl/`` needs a reason from a report, a review or a failing test, and
+its commit names that reason.

@@ -105,7 +105,14 @@ The review rows are those of *Design review*.
      - R16: antenna 2 starts 1,000 cycles before the others for several
        symbols, gets tags of its own, and the other three are corrected.
        R15: all four antennas then cut a symbol short together, and the
-       next symbol must still be corrected.
+       next symbol must still be corrected. Then antenna 0 runs ahead of the
+       others. Lane 0 takes a symbol with enable 0 into half 0 while half 1
+       waits for its kernel, writes half 0 while it sends half 1, and drops a
+       symbol that lanes 1 to 3 take, whose tag closes on lane 0's end by the
+       estimator's deadline. Two tags are then solved in the reverse order of
+       their windows, and a last symbol on lane 0 gets the tag that the
+       estimator closed last, so no kernel comes and it leaves by the lane
+       deadline (R7).
 
 Every run also exercises the checks below, the resets and the
 configuration defaults. The vector files, their formats and their timing
@@ -237,11 +244,11 @@ Not covered
   vectors keep their margins from every deadline and window. These include
   the deadline meeting the last end or the taps in one cycle, and a
   configuration word in the cycle in which a tag opens.
-* The vectors never raise the pivot flag, never send a symbol uncorrected
-  by the lane deadline, never drop a symbol with both buffer halves busy
-  and never fill a row queue. The reasons are given in *Testbench cases*,
-  section Not covered. R19 is therefore only covered through lanes that had
-  not started a symbol by its status word and through enable 0.
+* The vectors never raise the pivot flag, and never fill a row queue. The
+  reasons are given in *Testbench cases*, section Not covered. Only one symbol
+  leaves by the lane deadline, and it gets no kernel at all, and only lane 0
+  drops a symbol. R19 is otherwise covered through lanes that had not started
+  a symbol by its status word and through enable 0.
 * No run is built around valid bins outside a symbol (``late_bins``).
 * Only the ``workload`` run is measured.
 * Each run uses the package's ``CONV_UNITS``. The vectors hold for 2 and 3
@@ -275,6 +282,16 @@ simulators gave the same words and the same figures.
      - fail
      - fail
 
+We extended ``misaligned`` from 5 symbols to 11, plus 4 of one bin, and from
+106,347 to 227,215 cycles. All twelve runs pass with ``tests/run_bench.sh`` on
+the RTL at ``CONV_UNITS`` = 3, in about 12 seconds together, of which
+``misaligned`` takes 2.4. The sign-off command's bench check (``--only
+design,bench`` on the top) passes all twelve runs in 8.9 seconds of
+simulation, ``misaligned`` 2.1 of them, against the 40 seconds that the design
+files allow. At ``CONV_UNITS`` = 1 the extended ``misaligned`` gives other
+words, like ``config``, ``no_rows`` and ``silent_antenna``. The team's
+simulator has not run the extended case.
+
 The ``workload`` run gave these figures.
 
 .. list-table::
@@ -306,62 +323,140 @@ Mutation check
 ~~~~~~~~~~~~~~
 
 The sign-off command's mutation check (``--only mutants``, default draw) was
-run before and after the cases were extended.
+run on every level with the committed cases and again with the extended
+``misaligned``. The partitions' mutants are observed at the top's ports,
+because the partition stands in the top's bench as ``u_lane0`` or
+``u_estimator``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Draw
+   * - Level
+     - Draw
      - Bar
      - Caught before
      - Caught after
-   * - all modules
+   * - ``rmc_lane``
+     - all modules
      - 26 of 30
-     - 24
-     - 27
-   * - control logic
+     - 23
+     - 28
+   * - ``rmc_lane``
+     - control logic
      - 14 of 20
-     - 16
+     - 17
+     - 18
+   * - ``rmc_estimator``
+     - all modules
+     - 26 of 30
+     - 25
+     - 26
+   * - ``rmc_estimator``
+     - control logic
+     - 14 of 20
+     - 18
+     - 19
+   * - ``rmc_top``
+     - all modules
+     - 26 of 30
+     - 27
+     - 27
+   * - ``rmc_top``
+     - control logic
+     - 14 of 20
+     - 20
      - 20
 
-The extended cases catch these faults, which survived before.
+The "before" figures of the lane come from its whole sign-off run, those of
+the estimator from a run on the committed cases, and those of the top from
+the earlier extension of the cases. Every check passes after the change. The
+estimator's "all modules" draw passes with no margin.
 
-* A stuck bit in the cross term of lane 0's input detector is caught by the
-  near-threshold blockers of ``asymmetric``.
-* Bit 0 of the committed regularization stuck at 0 is caught by the
-  regularization of 511 in ``asymmetric``.
-* The start flag of tag 1 and lane 0 in the status store stuck at 1 is
-  caught by the tag opened again in ``no_rows``.
-* The end arrival of link 3 stuck at 1 for tag 3 is caught by the tag opened
-  again in ``silent_antenna``.
-* The window load of the row builder stuck at 0, for its flags on lane 2 and
-  for its types on lane 1, and the merge of an end with the last row
-  inverted on lane 0, are caught by ``wrap``.
+The extended ``misaligned`` catches these faults, which survived before.
 
-A probe that forced each window position and the merge in turn, on all four
-lanes, found every one of them caught by ``wrap`` as well.
+* Lane 0's first output word read one cycle early (the feed phase after a
+  start). The second symbol on antenna 0 has a blocker on bin 4093 alone, so
+  bin 0 is an edge bin corrected from the first word that is read.
+* The filling flag of lane 0's input stuck at 1 in its update, and the
+  dropped start's event stuck at 0. Both are caught by the symbol that lane 0
+  drops: the first writes its bins over the waiting half, and the second
+  loses the end that closes the tag before the later rows of lanes 1 to 3.
+* Bit 1 of the write of a half's enable stuck at 1, which lets a start into
+  half 0 overwrite the enable of a waiting half 1. The start with enable 0
+  comes about 1,300 cycles before the kernel of half 1 arrives at the RTL's
+  latencies.
+* The expiry of half 1's lane deadline stuck at 1 in its counter, caught by
+  the last symbol on lane 0, which never gets a kernel.
+* Half 0's read select stuck at 1 in the buffer (control draw), which turns a
+  read of half 1 into a write of half 0. Lane 0 sends half 1 while it writes
+  half 0, with gaps that move the writes through every phase of the reads.
+* The estimator's discard test with bit 0 of the link's tag stuck at 1,
+  caught by tag 0 solved after tag 1.
+* The estimator's last closed tag loaded in every solve cycle but the last
+  (control draw). A tag without rows is solved at once, so the fault keeps
+  the tag closed before it as the last closed tag, and the last symbol on
+  lane 0 is then solved instead of discarded.
 
-The three faults that survive change no output word under any input.
+These survivors change no output word under any input, for the reasons below.
 
-* The write clock of the estimator's store inverted. A write then lands half
-  a cycle early, which matters only for a read of the same address in the
-  cycle of the write. The accumulation engine reads an entry two cycles
-  before it writes it and reads it again no sooner than 33 cycles later. The
-  solver stalls every read of an element from the issue of its write until
-  the cycle after the write, and the two never own the store at once.
-* The valid register of the estimator's regularization table stuck at 1. The
-  table is then rewritten in every cycle from the top's commit registers,
-  which hold the last commit, so it holds what the commit wrote. After a
-  reset the faulty table writes the last commit from before the reset back
-  into that tag's entry, in place of the reset value. The entry is written
-  again when its tag opens, and every tag is committed when it opens, before
-  any transfer of it reaches the estimator. The one commit that reaches the
-  estimator while it is still in reset, for a start in the first cycle after
-  the reset, carries the reset value that the table already holds.
-* Bit 4 of lane 2's corrected q stuck at 0 in the test for negative
-  saturation. The bound, -16,384, is a multiple of 2^14, so clearing any bit
-  below bit 14 never moves a value across it. This was checked over all
-  2^22 values of the sum.
+* Lane, the buffer's mouth load stuck at 1. The mouth register then copies
+  its bank's read data in every cycle instead of the cycle after a read. The
+  feed reads the mouth only in its select cycles, and in each of them the
+  last read came three cycles before, so both copies hold the same word. A
+  bank's read data changes only with a read of that bank (the project's model
+  of the 256 x 128 macro), and every read also reloads the mouth's bank and
+  half.
+* Lane, the enable-off flag of a start stuck at 0. It only sets bit 21 of
+  the end-of-symbol transfer. The top's status merge reads bits 7 to 20 of an
+  end, the row stations pass the data on unchanged, and the estimator loads a
+  link's data only for rows that join a pass. No top port depends on that
+  bit, so the fault can be caught only by a bench of the lane itself.
+* Lane, the row queue's tag register loaded in every cycle (control draw).
+  The queue macro's read data changes only in the cycle after a read, which
+  is the cycle in which the register is loaded anyway. The two differ only
+  before the first read after power-up, while ``row_valid`` is low.
+* Estimator, the solver's clock gate held open by its test pin. Every
+  register behind the gate is either loaded under its own condition (pivot
+  roots, taps, sums, scales, the normalization registers) or read only under
+  a valid bit on the free clock, and the solver drains its pipeline before it
+  returns to idle. The gate therefore only saves power.
+* Estimator, bit 1 of the root unit's bit length inverted for pivots below
+  32. With at most 256 rows a tag and components of at most 2^14, the largest
+  diagonal entry stays below 2^38, so the shift is at most 14 and the pivot
+  threshold at least 32. A pivot below 32 fails before its root is used.
+* Estimator, bit 3 of a store address base stuck at 0 in the decode of a
+  stalled operation. The solver's order of operations and its stalls do not
+  depend on the data. A probe that logged every access of the real-part store
+  in the two solves of ``wrap`` found the same addresses, data and cycles with
+  and without this fault, and the same held for the clock gate above. This is
+  one run, not a proof over every schedule.
+* The three survivors of the top are those argued in the earlier check.
+
+These survivors are not shown by any case and are not argued.
+
+* Estimator, bit 0 of the constant in the solver's next row index (``s.j +
+  1``). The same probe shows that the solver then computes one extra row per
+  column and writes it into the diagonal entry, which is not read again, so
+  the taps are the same and each solve takes about 65 cycles longer. Only a
+  case whose kernel meets a deadline within those cycles would show it, and
+  the cases keep 500 cycles from every deadline because the model's
+  latencies are nominal.
+* Estimator, the open flag inverted in the clearing of the taken ends
+  (control draw). The ends of one tag then carry into the kernel status of a
+  tag that opens in the first idle cycle after the solve. Only a status word of such a
+  tag, sent by lane 0, would show it, and no case has one.
+* Lane, the full queue ignored when a waiting end is pushed (control draw).
+  It needs lane 0's row queue full at an end, and the generator keeps 16
+  free entries in every queue, because the model's queue occupancy depends on
+  latencies that it does not model.
+
+Two catches depend on the RTL's latencies rather than on the cases' margins.
+The half-enable fault needs the start with enable 0 before the kernel of
+half 1, about 1,300 cycles apart in the RTL, and the read-select fault needs
+lane 0's reads of bank 0 to meet its writes of bank 3, which the generator
+checks only at the model's nominal latencies. A change of the estimator's or
+the lane's latencies can therefore lose these two catches without any run
+failing.
 
 Coverage
 --------

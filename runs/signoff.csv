@@ -1,0 +1,31 @@
+name,figure,value
+rmc_estimator,bench_bin_interval_cycles,3
+rmc_estimator,bench_first_bin_latency_cycles,809
+rmc_estimator,bench_symbol_drain_cycles,13094
+rmc_estimator,cell_area_um2,4597.98
+rmc_estimator,core_area_um2,10561.6
+rmc_estimator,die_area_um2,11100
+rmc_estimator,excepted_endpoints,0
+rmc_estimator,exceptions,2
+rmc_estimator,hold_slack_ns,0.008065
+rmc_estimator,period_ns,0.941
+rmc_estimator,power_mw,17.2392
+rmc_estimator,setup_slack_ns,0.032143
+rmc_estimator,synth_cells,26081
+rmc_estimator,timed_endpoints,18340
+rmc_estimator,wire_length_um,155385
+rmc_lane,bench_bin_interval_cycles,3
+rmc_lane,bench_first_bin_latency_cycles,809
+rmc_lane,bench_symbol_drain_cycles,13094
+rmc_lane,cell_area_um2,3243.26
+rmc_lane,core_area_um2,31272
+rmc_lane,die_area_um2,32200
+rmc_lane,excepted_endpoints,0
+rmc_lane,exceptions,2
+rmc_lane,hold_slack_ns,0.007883
+rmc_lane,period_ns,0.941
+rmc_lane,power_mw,65.2017
+rmc_lane,setup_slack_ns,0.014469
+rmc_lane,synth_cells,16715
+rmc_lane,timed_endpoints,17238
+rmc_lane,wire_length_um,212715
