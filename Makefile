@@ -300,7 +300,7 @@ CI_STEPS := ci-tools test-model test-cases signoff-function signoff-coverage \
 	place-rmc_lane equiv-rmc_lane test-equiv-rmc_lane test-gate \
 	early-rmc_lane early-rmc_estimator early-rmc_top equiv-rmc_estimator equiv-rmc_top \
 	check-rmc_lane check-rmc_estimator check-rmc_top test-check test-bench xcheck test-xcheck test-xcheck-netlist \
-	gds-rmc_top targets-final test-targets test-check-final check-power-sources test-power-sources \
+	gds-rmc_top targets-final test-targets test-check-final check-power-sources test-power-sources test-top-ir \
 	flat-timing test-flat-timing scan-shift-rmc_lane scan-shift-rmc_estimator scan-shift-rmc_top test-scan-shift \
 	xcheck-final
 

@@ -2,10 +2,11 @@ Continuous integration
 ======================
 
 Every landing of the canceller is held to one list of checks: the reference model's
-tests, the sign-off's function checks of the top, the flow through placement of the three
-levels with its gate, the equivalence of each level's netlists with the RTL, the
-sign-off's early checks of each placed level and the floorplan targets. Most checks that
-we write also have a test that breaks their input and requires them to fail.
+tests, the sign-off's function and coverage checks, the flow of every level to GDS with
+its placement gate, the equivalence of each level's netlists with the RTL, the sign-off's
+early checks of each placed level, the floorplan and routed-layout targets, flat timing,
+the scan shift simulation and the four-state reset check. Every check that we write also
+has a test that breaks its input and requires it to fail.
 
 Running
 -------
@@ -29,9 +30,9 @@ line ``N passed, N failed``. It exits 0 only when every step passed. The full lo
 Steps
 -----
 
-The times are those of the trial run, one ``.ci/run`` on a fresh copy of the working
-tree with an empty ``HOME``, no terminal and no standard input, while the machine was
-otherwise lightly loaded. It took 488 s in all.
+The times are those of the trial run, one ``.ci/run`` on a fresh clone of the repository
+with an empty ``HOME``, no terminal and no standard input, while a sign-off run shared the
+machine. It took 952 s of steps in all.
 
 .. list-table::
    :header-rows: 1
@@ -59,16 +60,21 @@ otherwise lightly loaded. It took 488 s in all.
      - ``signoff run signoff/rmc_top.toml --only lock,design,bench,mutants,coverage``
        exits 0 with the verdict SIGNOFF PARTIAL or SIGNOFF OPEN.
      - pass
-     - 184
+     - 220
+   * - ``signoff-coverage``
+     - ``signoff run signoff/LEVEL.toml --only coverage`` of the lane and the estimator each
+       exit 0 with the verdict SIGNOFF PARTIAL.
+     - pass
+     - 36
    * - ``place-rmc_lane``
      - The lane is synthesized, floorplanned and placed from a clean build, and the
        placement gate passes.
      - pass
-     - 25
+     - 35
    * - ``equiv-rmc_lane``
      - The lane's synthesized and placed netlists are proved equal to the RTL.
      - pass
-     - 17
+     - 26
    * - ``test-equiv-rmc_lane``
      - A broken copy of the lane's netlist is proved different.
      - pass
@@ -76,27 +82,27 @@ otherwise lightly loaded. It took 488 s in all.
    * - ``test-gate``
      - The placement gate passes the placed lane and stops on each broken copy.
      - pass
-     - 8
+     - 11
    * - ``early-rmc_lane``
      - ``signoff run signoff/rmc_lane.toml --early build/rmc_lane/place.def`` exits 0.
      - pass
-     - 40
+     - 60
    * - ``early-rmc_estimator``
      - The same for the estimator, whose flow runs first.
      - pass
-     - 92
+     - 112
    * - ``early-rmc_top``
      - The same for the top, after the partitions' views and the top's own flow.
      - pass
-     - 62
+     - 159
    * - ``equiv-rmc_estimator``
      - As ``equiv-rmc_lane``, for the estimator.
      - pass
-     - 14
+     - 35
    * - ``equiv-rmc_top``
      - As ``equiv-rmc_lane``, for the top, with the partitions compared at their pins.
      - pass
-     - 4
+     - 7
    * - ``check-rmc_lane``, ``check-rmc_estimator``, ``check-rmc_top``
      - Each placed level meets its floorplan and scan targets.
      - pass
@@ -104,11 +110,11 @@ otherwise lightly loaded. It took 488 s in all.
    * - ``test-check``
      - The floorplan check fails on five broken copies of the lane's settings.
      - pass
-     - 3
+     - 5
    * - ``test-bench``
      - The bench script passes a run and fails it with a changed expected word.
      - pass
-     - 9
+     - 11
    * - ``xcheck``
      - The four-state reset check passes on the RTL and the synthesized netlist of every
        level.
@@ -118,12 +124,47 @@ otherwise lightly loaded. It took 488 s in all.
      - The reset check fails on a lane whose row valid has lost its reset, in RTL and in
        the netlist.
      - pass
-     - 2
+     - 1
+   * - ``gds-rmc_top``
+     - The partitions and the top are taken through scan, clock tree, routing and GDS, and
+       the router leaves no violation.
+     - pass
+     - 72
+   * - ``targets-final``
+     - Every routed level meets its floorplan, SLVT, channel, chain and keep-out targets.
+     - pass
+     - 22
+   * - ``test-targets``, ``test-check-final``
+     - The target and floorplan checks fail on their broken copies of the layouts.
+     - pass
+     - 46, 10
+   * - ``check-power-sources``, ``test-power-sources``
+     - The committed IR feed points equal those of the routed top, and a top without M7
+       straps is refused.
+     - pass
+     - 4, 3
+   * - ``test-top-ir``
+     - The solve of the top's grid fails with 2 W in the top's own cells and on a top without
+       its M9 straps.
+     - pass
+     - not in the trial
+   * - ``flat-timing``, ``test-flat-timing``
+     - The routed top timed flat meets setup at SS and hold at FF in both modes, and the
+       script fails on its bad inputs.
+     - pass
+     - 21, 9
+   * - ``scan-shift-LEVEL``, ``test-scan-shift``
+     - Every chain of every routed level shifts a pattern end to end, and six broken
+       copies of the lane fail.
+     - pass
+     - 1 to 5
+   * - ``xcheck-final``
+     - The reset check passes on the routed netlist of every level.
+     - pass
+     - 1
 
-The times are from a trial of ``.ci/run`` on a fresh clone of the repository, with an
-empty HOME and the locked limits beside it, which ended with every step passed in about
-8 minutes. Coverage and the reset check joined afterwards, and the times given for them
-are from runs in the working tree.
+The coverage step and the routed-layout steps joined the list in this pass, and their
+times are those of the trial run.
 
 A pass of ``signoff-function`` takes OPEN as well as PARTIAL, because OPEN means that
 every failure is on the pending list. The early steps fail on SIGNOFF FAIL, which exits 1.
@@ -178,10 +219,11 @@ case in CI because it is a plain ``diff -r``.
 Not covered
 -----------
 
-* Clock tree synthesis, routing and everything after it. CI runs no whole sign-off, only
-  the function checks of the top and the early checks of each level.
-* Coverage, gate-level simulation, the sign-off's own equivalence and RTL checks, timing
-  with parasitics, and all layout checks.
+* CI runs no whole sign-off, only the function and coverage checks and the early checks
+  of each level. Gate-level simulation, the sign-off's own equivalence and RTL checks,
+  timing with the sign-off's parasitics and its layout checks run in ``make signoff``.
+* The top's grid solve (``make top-ir``) needs the sign-off runs' powers and runs in
+  ``make signoff``; its bad-input test does not.
 * The lock, which the sign-off can't compare in a fresh clone.
 * The shift mode in the flow, which reads the functional constraints only.
 * The flow's second check for unmatched constraints, which searches the log of the

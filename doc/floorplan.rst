@@ -213,11 +213,16 @@ Power grid
      - 24
      - top
      - straps over the partitions, landing on their M6 pins
-   * - M8, M9
-     - 1.6
-     - 40
+   * - M8
+     - 2.0
+     - 20
      - top
-     - mesh, the top's supply pins on M9
+     - mesh
+   * - M9
+     - 2.0
+     - 20
+     - top
+     - mesh, the top's supply pins
 
 Partitions route signals up to M6 and the top up to M7. The M7 pitch keeps the straps at
 most 30 um apart over a partition, as *Design review* row R10 asks. The vias from M6 to
@@ -239,13 +244,26 @@ every 24 um along each of its 17 M6 pins of each supply, 238 points a supply in 
 points. The top is fed under its bumps on M9:
 
 * each supply's bumps stand on every one of its M9 straps, 50 um apart along the strap,
-  the other supply's 25 um further on,
+  the first VDD bump 12.5 um from the strap's end and the VSS bumps 25 um further on,
 * a bump pad is 16 um square and feeds its strap at points 2 um apart,
 * this gives 729 points a supply.
 
 ``scripts/power_sources.py`` writes these points from the routed top into the sign-off
 configurations, and ``make check-power-sources`` fails when the committed points differ
 from what the current layout gives.
+
+The sign-off's IR run of the top puts each partition's whole current on one node in the
+middle of the partition, where the top has no metal, and reads over 17% there. The top's
+own grid is therefore judged by ``make top-ir`` (``scripts/top_ir.py``), which solves the
+resistance network of the top's M7, M8 and M9 straps and the vias between them from the
+bump points to every landing point. Each landing point draws an equal share of its
+partition's power from the partition's own sign-off run, and the top's own cells draw
+their power, from the top's run, evenly at the M7 to M8 crossings. The M6 to M7 via at
+each landing point is counted. The sheet and cut resistances are those of the sign-off's
+IR check. With M8 straps 40 um apart and 1.6 um wide, and the first bump 25 um from the
+strap's end, the solve read 4.7% (VDD) and 6.1% (VSS). The M8 and M9 pitches, their
+widths (2 um, the widest that the layers take) and the first bump's place were set from
+it.
 
 Clocking
 --------

@@ -186,6 +186,11 @@ Further checks
      - ``make xcheck``, ``make xcheck-final``
      - no control output unknown after reset, on the RTL, synthesized and routed netlists
        (*Verification*)
+   * - Drop of the top's grid
+     - ``make top-ir``
+     - solves the top's M7 to M9 grid from the bumps to the partitions' landing points with
+       the powers of the sign-off runs, and fails over 1.5% (*Floorplan and clocking*, Power
+       feed)
    * - IR feed points
      - ``make check-power-sources``
      - the committed feed points equal those of the routed top (*Floorplan and clocking*,
@@ -193,6 +198,7 @@ Further checks
 
 Each is seen to fail on a bad input: ``make test-scan-shift``, ``make test-flat-timing``,
 ``make test-xcheck``, ``make test-xcheck-netlist``, ``make test-power-sources``,
+``make test-top-ir``,
 ``make test-targets``, ``make test-check`` and ``make test-check-final``.
 
 Flat timing reads the port budgets from the register that the top's own timing chose as

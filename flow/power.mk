@@ -38,3 +38,30 @@ test-power-sources: $(BUILD)/rmc_top/route.done
 		--out $(POWER)/bad/rmc_lane.sources.toml; then \
 		echo "a top without M7 straps gave feed points"; exit 1; fi
 	@echo "a top without M7 straps is refused"
+
+# TOP'S GRID
+# The sign-off's IR run puts a partition's whole current on one node in its middle, so the
+# top's grid from the bumps to the M7 landing points is solved by scripts/top_ir.py, with
+# each partition's power from its own sign-off run spread over its landing points and the
+# top's own from the top's run.
+SIGNOFF_REPORTS := $(BUILD)/signoff
+top_ir = $(PYTHON) scripts/top_ir.py --top-def $(1) \
+	$(foreach lane,0 1 2 3,--partition u_lane$(lane)=$(BUILD)/rmc_lane/final.def=$(2)) \
+	--partition u_estimator=$(BUILD)/rmc_estimator/final.def=$(3) --own-mw $(4) --limit-pct 1.5
+
+.PHONY: top-ir test-top-ir
+top-ir: $(addprefix $(BUILD)/,$(addsuffix /route.done,$(LEVELS)))
+	$(call top_ir,$(BUILD)/rmc_top/final.def,$(SIGNOFF_REPORTS)/rmc_lane/report.json,$(SIGNOFF_REPORTS)/rmc_estimator/report.json,$(SIGNOFF_REPORTS)/rmc_top/report.json)
+
+# The solve must fail with the top's own cells drawing 2 W, and on a top whose M9 straps
+# are gone; it takes the partitions' powers of run lane-r12 and est-r3 here, so that it
+# needs no sign-off run.
+test-top-ir: $(addprefix $(BUILD)/,$(addsuffix /route.done,$(LEVELS)))
+	@rm -rf $(POWER)/ir_bad
+	@mkdir -p $(POWER)/ir_bad
+	@if $(call top_ir,$(BUILD)/rmc_top/final.def,65.2,17.2,2000); then \
+		echo "2 W in the top's own cells passed"; exit 1; fi
+	sed -E '/^ *(\+ ROUTED|NEW) M9 /d' $(BUILD)/rmc_top/final.def > $(POWER)/ir_bad/no_m9.def
+	@if $(call top_ir,$(POWER)/ir_bad/no_m9.def,65.2,17.2,30); then \
+		echo "a top without M9 straps passed"; exit 1; fi
+	@echo "the grid solve fails on both"

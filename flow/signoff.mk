@@ -8,7 +8,7 @@ SIGNOFF_LOGS := $(BUILD)/signoff_steps
 SIGNOFF_THREADS := 4
 SIGNOFF_STEPS := gds-rmc_lane gds-rmc_estimator views-rmc_lane views-rmc_estimator gds-rmc_top \
 	signoff-rmc_lane signoff-rmc_estimator signoff-rmc_top \
-	targets-final check-power-sources flat-timing \
+	targets-final check-power-sources top-ir flat-timing \
 	scan-shift-rmc_lane scan-shift-rmc_estimator scan-shift-rmc_top xcheck xcheck-final
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))

@@ -11,8 +11,9 @@ COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-
 
 # BUMPS
 # Each rail's bumps stand on every one of its M9 straps, 50 um apart along it, and the
-# other rail's bumps sit half a pitch further on. A pad is 16 um square, and a bump feeds
-# the strap at points 2 um apart under its pad.
+# other rail's bumps sit half a pitch further on; the first VDD bump is a quarter pitch
+# from the strap's end. A pad is 16 um square, and a bump feeds the strap at points 2 um
+# apart under its pad.
 BUMP_PITCH = 50.0
 PAD = 16.0
 PAD_STEP = 2.0
@@ -106,7 +107,7 @@ def bump_points(top_stripes):
         straps = [(x1, y1, y2) for layer, x1, y1, x2, y2 in top_stripes[net] if layer == "M9"]
         found = set()
         for x, bottom, top in straps:
-            centre = bottom + BUMP_PITCH / 2 * (1 + index)
+            centre = bottom + BUMP_PITCH / 4 + BUMP_PITCH / 2 * index
             while centre + PAD / 2 <= top:
                 steps = int(PAD / PAD_STEP)
                 for step in range(steps + 1):

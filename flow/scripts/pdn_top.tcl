@@ -7,6 +7,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # The top's own cells get rails and M5/M6 straps as a partition does. M7 straps stand at most
 # 30 um apart over the partitions and land on their M6 supply pins; M8 and M9 carry the mesh.
+# M8 and M9 straps stand 20 um apart, so that no M7 strap carries a lane's current more than
+# 10 um, and are 2 um wide, the widest that the layers take: at 40 um and 1.6 um the grid
+# from the bumps to the landing points dropped 4.7% by the project's own solve
+# (make top-ir), against the top's 1.5%.
 # Via pitches on M6-M7 and M8-M9 keep the cuts at the deck's spacing.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -14,8 +18,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 24.0 -offset 6.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 40.0 -offset 10.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 40.0 -offset 10.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 20.0 -offset 10.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 20.0 -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
