@@ -295,11 +295,11 @@ way, gives 221 ps of mean latency at SS and 18 ps of skew (run ``est-r2``).
 
 The top's tree is built the same way, with the partitions' clock pins as sinks whose
 insertion delay their views give (about 330 ps for a lane at SS), so the tree reaches the
-partitions' pins early by that much. In run ``top-r18`` the tree builder reports latencies
-of 203 to 573 ps over all sinks, partition pins included, and 24 ps of skew, with 60 ps of
-slew at the registers. The row stations behind their clock gates are clocked later than the
-lanes' output registers at FF, so the top's hold repair puts about 7,400 buffers on the
-row stations' inputs and the port registers, most of them at global routing.
+partitions' pins early by that much. In run ``top-r19`` the tree builder reports latencies
+of 178 to 532 ps over all sinks, partition pins included, and 38 ps of skew, with 64 ps of
+slew at the registers at SS. The row stations behind their clock gates are clocked later
+than the lanes' output registers at FF, so the top's hold repair puts about 7,000 buffers
+on the row stations' inputs and the port registers, most of them at global routing.
 
 A clock gate is clocked up to 180 ps ahead of the registers that it feeds, because the
 tree below it is deeper. The kernel's valid and tag reach the taps' gates through two

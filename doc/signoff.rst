@@ -154,7 +154,7 @@ them, with the top's chain report:
      - pass
    * - ``rmc_top``
      - not limited
-     - 11.620% (2,208 of 19,001), whole design 9.212% (12,727 of 138,153)
+     - 1.925% (358 of 18,599), whole design 7.896% (10,877 of 137,751)
      - 274 of 400, 12 chains (ports 62 to 73)
      - 9.120 to 9.240 um between strips, 10.032 um west, 9.968 um east
      - no wire or via on M1 to M7 among the routed signal nets

@@ -480,28 +480,24 @@ entries neither partition's bench builds.
      - Lines
      - Branches
      - Points excluded
-     - Run
    * - ``rmc_lane``
-     - 97.6% (415 of 425)
-     - 96.7% (146 of 151)
+     - 98.8%
+     - 97.4%
      - none
-     - ``signoff run signoff/rmc_lane.toml --only coverage``
    * - ``rmc_estimator``
-     - 98.1% (669 of 682)
-     - 95.5% (278 of 291)
+     - 98.1%
+     - 95.5%
      - 15 of 372
-     - ``signoff run signoff/rmc_estimator.toml --only coverage``
    * - ``rmc_top``
-     - 98.2% (1,265 of 1,288)
-     - 96.2% (478 of 497)
+     - 98.6%
+     - 96.4%
      - 15 of 684
-     - ``signoff run signoff/rmc_top.toml --only coverage``
 
-The runs were made with sign-off 1.6d on the RTL and cases of the commit
-that adds the exclusions, and each ended with SIGNOFF PARTIAL and coverage
-passed. Before
-the exclusions the estimator had 97.5% of its lines and 93.1% of its
-branches, and the top 97.9% and 94.7%.
+The figures are those of the whole sign-off runs of ``lane-r12``, ``est-r3`` and
+``top-r19``, on the cases with the extended ``misaligned`` run. Before it, with the
+coverage check alone (``--only coverage``), the lane had 97.6% and 96.7%, the estimator
+98.1% and 95.5%, and the top 98.2% and 96.2%. Before the exclusions the estimator had 97.5%
+of its lines and 93.1% of its branches, and the top 97.9% and 94.7%.
 
 Exclusions
 ~~~~~~~~~~

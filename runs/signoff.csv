@@ -29,3 +29,18 @@ rmc_lane,setup_slack_ns,0.014469
 rmc_lane,synth_cells,16715
 rmc_lane,timed_endpoints,17238
 rmc_lane,wire_length_um,212715
+rmc_top,bench_bin_interval_cycles,3
+rmc_top,bench_first_bin_latency_cycles,809
+rmc_top,bench_symbol_drain_cycles,13094
+rmc_top,cell_area_um2,2493.37
+rmc_top,core_area_um2,173882
+rmc_top,die_area_um2,175750
+rmc_top,excepted_endpoints,0
+rmc_top,exceptions,2
+rmc_top,hold_slack_ns,0.004024
+rmc_top,period_ns,0.941
+rmc_top,power_mw,281.16
+rmc_top,setup_slack_ns,0.040131
+rmc_top,synth_cells,7601
+rmc_top,timed_endpoints,18452
+rmc_top,wire_length_um,372829
