@@ -214,4 +214,5 @@ Full run
 command on the lane, the estimator and the top in turn, and then every check above on the
 routed layouts. It goes on past a failed step and ends with a tally. A sign-off verdict of
 OPEN passes its step, since every failure in it is listed in ``signoff/pending``. The
-steps' logs are in ``build/signoff_steps``.
+steps' logs are in ``build/signoff_steps``. Each step has been run on its own; the target
+as a whole has not yet been run from a clean checkout.
