@@ -32,7 +32,8 @@ Steps
 
 The times are those of the trial run, one ``.ci/run`` on a fresh clone of the repository
 with an empty ``HOME``, no terminal and no standard input, while a sign-off run shared the
-machine. It took 952 s of steps in all.
+machine. It took 952 s of steps in all. A later trial, with ``test-top-ir`` added, passed
+all 36 steps in 787 s.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +148,7 @@ machine. It took 952 s of steps in all.
      - The solve of the top's grid fails with 2 W in the top's own cells and on a top without
        its M9 straps.
      - pass
-     - not in the trial
+     - 27, in a later trial
    * - ``flat-timing``, ``test-flat-timing``
      - The routed top timed flat meets setup at SS and hold at FF in both modes, and the
        script fails on its bad inputs.
