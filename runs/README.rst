@@ -469,6 +469,13 @@ repairs.
      - routed, 0 violations, 49.3%
      - 28.5
      - not counted
+   * - ``est-r4``
+     - ``rmc_estimator``
+     - a trial in a scratch tree, not kept: M5 straps 1.08 um apart over the register
+       files, fed every 24 um
+     - routed; sign-off IR 1.62%, worse than ``est-r3``'s 1.49%, so rejected
+     - not read
+     - not counted
    * - ``top-r8``
      - ``rmc_top``
      - the routed partitions' views, the top's own chains and tree
@@ -544,8 +551,15 @@ repairs.
      - routed, 0 violations, GDS; 99, 123 and 92 gcell edges over; the grid solve 1.31%
      - 22.6
      - 7,087
+   * - ``top-r20``
+     - ``rmc_top``
+     - a trial in a scratch tree, not kept: the tree's skew bound 20 ps in place of 30
+     - the same tree as ``top-r19`` (38.3 ps of skew, latencies 177.6 to 531.8 ps)
+     - not read
+     - 7,087
 
-``top-r14.rst`` gives the causes of the overflow and how each was taken out. Flat timing of
+Each run has a short record of its own in this folder (``LEVEL-rN.rst``), and
+``top-r14.rst`` gives the causes of the top's overflow and how each was taken out. Flat timing of
 ``top-r19`` (``make flat-timing``) reads +22.6 ps of setup at SS and +8.8 ps of hold at FF
 in functional mode, and passes in shift mode.
 
