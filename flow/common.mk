@@ -14,6 +14,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach macro,$(MACRO_NAMES),$(SR
 
 # FLOORPLAN
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+# Supply vias next to a block's signal pins come out after the grid is built.
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/pdn_pin_clearance.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export REMOVE_ABC_BUFFERS = 0

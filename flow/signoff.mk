@@ -5,7 +5,9 @@
 # goes on past a failed step and ends with a tally; a step's log is in build/signoff_steps.
 # A sign-off verdict of OPEN passes the step, since every failure in it is on the pending list.
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
-SIGNOFF_THREADS := 4
+SIGNOFF_THREADS ?= 12
+# make signoff SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_RECORD ?=
 SIGNOFF_STEPS := gds-rmc_lane gds-rmc_estimator views-rmc_lane views-rmc_estimator gds-rmc_top \
 	signoff-rmc_lane signoff-rmc_estimator signoff-rmc_top \
 	targets-final check-power-sources top-ir flat-timing \
@@ -33,7 +35,7 @@ signoff:
 define signoff_rules
 signoff-$(1): $(BUILD)/$(1)/gds.done
 	@mkdir -p $(SIGNOFF_LOGS)
-	@$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/$(1).run 2>&1; status=$$$$?; \
+	@$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/$(1).run 2>&1; status=$$$$?; \
 		cat $(SIGNOFF_LOGS)/$(1).run; \
 		verdict=$$$$(grep '^SIGNOFF ' $(SIGNOFF_LOGS)/$(1).run | tail -n 1); \
 		case "$$$$status $$$$verdict" in \

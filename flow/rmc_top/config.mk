@@ -51,3 +51,12 @@ export SCAN_MAX_FLOPS = 400
 # In layout mode the scan enable has no input delay (constraints), so the enable pins of the
 # scan flops and partitions are left untimed here, and sign-off holds them constant.
 export OPEN_ENDPOINTS = */SE */scan_en
+
+# PORT REGISTERS
+# Port registers that the tree leaves more than 10 ps before their mean get a weaker leaf
+# buffer or one more buffer ahead of them (scripts/port_clock.tcl, after the tree).
+export PORT_CLOCK_EARLY = 10
+export PORT_CLOCK_SLEW = 60
+export PORT_CLOCK_IGNORE = clk rst_n scan_en
+export PORT_CLOCK_CELLS = BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
+	BUFx5_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R

@@ -26,6 +26,11 @@ set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
+# PORT REGISTERS
+if {[info exists ::env(PORT_CLOCK_EARLY)]} {
+  source $::env(FLOW_DIR)/scripts/port_clock.tcl
+}
+
 # REPAIR
 repair_timing_helper
 detailed_placement
