@@ -234,6 +234,16 @@ a via. At 5.4 um a leaf clock buffer at the end of a short row between two of th
 SRAMs dropped 7.5 mV, and the lane read 1.07% fed over all of its M6 pins (run
 ``lane-r11``, against 1.0%).
 
+The SRAMs' signal pins are 24 nm squares on M4 at the macro's pin edge, level with the
+ends of its M4 supply bars and 24 nm from them. Where one of the lane's M5 straps crossed
+the bars just inside that edge, the via's M4 pad and the wire that reaches a pin ended
+38 nm apart, under M4's 40 nm, at two of the lane's eight buffer SRAMs (54 markers of rule
+M4.S.2 in the top's run of ``top-r19``). After the grid is built,
+``scripts/pdn_pin_clearance.tcl`` therefore takes out every supply via with a metal pad
+within 0.12 um of a block's signal pin on the same layer. In the lane that is the
+vias of three straps along three SRAMs' pin edges (300 vias); each bar keeps the vias of
+at least five other straps of its net. The estimator and the top lose none.
+
 Power feed
 ~~~~~~~~~~
 
@@ -253,17 +263,17 @@ configurations, and ``make check-power-sources`` fails when the committed points
 from what the current layout gives.
 
 The sign-off's IR run of the top puts each partition's whole current on one node in the
-middle of the partition, where the top has no metal, and reads over 17% there. The top's
-own grid is therefore judged by ``make top-ir`` (``scripts/top_ir.py``), which solves the
-resistance network of the top's M7, M8 and M9 straps and the vias between them from the
-bump points to every landing point. Each landing point draws an equal share of its
-partition's power from the partition's own sign-off run, and the top's own cells draw
-their power, from the top's run, evenly at the M7 to M8 crossings. The M6 to M7 via at
-each landing point is counted. The sheet and cut resistances are those of the sign-off's
-IR check. With M8 straps 40 um apart and 1.6 um wide, and the first bump 25 um from the
-strap's end, the solve read 4.7% (VDD) and 6.1% (VSS). The M8 and M9 pitches, their
-widths (2 um, the widest that the layers take) and the first bump's place were set from
-it.
+middle of the partition, where the top has no metal, and reads about 9% there (runs
+``top-r19`` and ``top-r21``). The top's own grid is therefore judged by ``make top-ir``
+(``scripts/top_ir.py``), which solves the resistance network of the top's M7, M8 and M9
+straps and the vias between them from the bump points to every landing point. Each
+landing point draws an equal share of its partition's power from the partition's own
+sign-off run, and the top's own cells draw their power, from the top's run, evenly at the
+M7 to M8 crossings. The M6 to M7 via at each landing point is counted. The sheet and cut
+resistances are those of the sign-off's IR check. With M8 straps 40 um apart and 1.6 um
+wide, and the first bump 25 um from the strap's end, the solve read 4.7% (VDD) and 6.1%
+(VSS). The M8 and M9 pitches, their widths (2 um, the widest that the layers take) and
+the first bump's place were set from it.
 
 Clocking
 --------
@@ -300,6 +310,17 @@ of 178 to 532 ps over all sinks, partition pins included, and 38 ps of skew, wit
 slew at the registers at SS. The row stations behind their clock gates are clocked later
 than the lanes' output registers at FF, so the top's hold repair puts about 7,000 buffers
 on the row stations' inputs and the port registers, most of them at global routing.
+
+Sign-off holds every register at a data or scan port within 5% of the period (47.05 ps) of
+the mean clock arrival of all of them. The tree builder balances all sinks alike, and in
+``top-r19`` the 16 output registers of one leaf came 47.9 ps early at SS. After the tree,
+``scripts/port_clock.tcl`` therefore looks at each leaf whose port registers average more
+than 10 ps before their mean, with wires estimated from placement, and gives it whichever
+lands them nearest the mean of another leaf buffer or one more buffer ahead of them, with
+their slew kept within 60 ps. In ``top-r19`` that estimate put the early leaf 20 ps before
+the mean, the flow's extracted layout 38 ps and sign-off 48 ps, so the threshold sits well
+inside the window. In ``top-r21`` three leaves took another buffer (from 11 ps early to
+within 2 ps at this stage), and port skew at SS fell to 34.5 ps.
 
 A clock gate is clocked up to 180 ps ahead of the registers that it feeds, because the
 tree below it is deeper. The kernel's valid and tag reach the taps' gates through two

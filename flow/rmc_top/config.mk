@@ -53,7 +53,7 @@ export SCAN_MAX_FLOPS = 400
 export OPEN_ENDPOINTS = */SE */scan_en
 
 # PORT REGISTERS
-# Port registers that the tree leaves more than 10 ps before their mean get a weaker leaf
+# Port registers that the tree leaves more than 10 ps before their mean get another leaf
 # buffer or one more buffer ahead of them (scripts/port_clock.tcl, after the tree).
 export PORT_CLOCK_EARLY = 10
 export PORT_CLOCK_SLEW = 60

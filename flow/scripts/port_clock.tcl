@@ -3,10 +3,10 @@
 # clock arrival of all of them. The tree builder balances all sinks alike, and in run top-r19
 # sixteen output registers on one leaf came 47.9 ps early at the slow corner, 0.9 ps past
 # the window; at this stage (placement wires) the same registers read 15 to 23 ps early.
-# So each leaf buffer whose port registers average more than PORT_CLOCK_EARLY ps before
-# the mean is given the cell of PORT_CLOCK_CELLS (weaker buffers with the same pins) that
-# brings them nearest the mean without passing it and with the sinks' slew within
-# PORT_CLOCK_SLEW ps.
+# So each leaf whose port registers average more than PORT_CLOCK_EARLY ps before the mean
+# gets whichever brings them nearest the mean, with the sinks' slew within PORT_CLOCK_SLEW
+# ps: another leaf buffer of PORT_CLOCK_CELLS, or one of them inserted ahead of the port
+# registers alone.
 set early_ps $::env(PORT_CLOCK_EARLY)
 set slew_ps $::env(PORT_CLOCK_SLEW)
 
@@ -58,7 +58,7 @@ set pins [port_clock_pins $::env(PORT_CLOCK_IGNORE)]
 if {[dict size $pins] == 0} { error "port_clock: no register at a data or scan port" }
 set mean [port_clock_spread $pins "before"]
 
-# Port registers by the leaf net that clocks them.
+# Port registers by leaf
 set leaves [dict create]
 dict for {name pin} $pins {
   dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
@@ -70,7 +70,7 @@ dict for {net_name loads} $leaves {
   set net [get_nets $net_name]
   set cell [get_cells -of_objects [lindex [get_pins -of_objects $net -filter "direction == output"] 0]]
   set original [get_property [get_lib_cells -of_objects $cell] name]
-  # Weaker leaf buffers.
+  # Other leaf buffers
   set best [list leaf $original]
   set best_gap [expr {abs($mean - $before)}]
   foreach candidate $::env(PORT_CLOCK_CELLS) {
@@ -83,7 +83,7 @@ dict for {net_name loads} $leaves {
     }
   }
   replace_cell $cell $original
-  # Or a buffer ahead of the port registers alone, in each of the same cells.
+  # Or one more buffer
   set added [insert_buffer -buffer_cell [lindex $::env(PORT_CLOCK_CELLS) end] -load_pins $loads \
     -buffer_name port_clock -net_name port_clock]
   set added [get_cells [get_full_name $added]]
