@@ -139,8 +139,8 @@ them, with the top's chain report:
      - Keep-out wires
      - Result
    * - ``rmc_lane``
-     - 51.8%
-     - 8.346% (1,828 of 21,902)
+     - 51.7%
+     - 9.882% (2,136 of 21,616)
      - 290 of 380, 12 chains
      - none inside
      - none at this level
@@ -154,7 +154,7 @@ them, with the top's chain report:
      - pass
    * - ``rmc_top``
      - not limited
-     - 1.925% (358 of 18,599), whole design 7.896% (10,877 of 137,751)
+     - 2.302% (429 of 18,634), whole design 8.914% (12,180 of 136,642)
      - 274 of 400, 12 chains (ports 62 to 73)
      - 9.120 to 9.240 um between strips, 10.032 um west, 9.968 um east
      - no wire or via on M1 to M7 among the routed signal nets
@@ -214,5 +214,15 @@ Full run
 command on the lane, the estimator and the top in turn, and then every check above on the
 routed layouts. It goes on past a failed step and ends with a tally. A sign-off verdict of
 OPEN passes its step, since every failure in it is listed in ``signoff/pending``. The
-steps' logs are in ``build/signoff_steps``. Each step has been run on its own; the target
-as a whole has not yet been run from a clean checkout.
+steps' logs are in ``build/signoff_steps``. The command runs on 12 cores
+(``SIGNOFF_THREADS``), and ``SIGNOFF_RECORD=--record`` writes the runs' figures to
+``runs/signoff.csv``.
+
+From a clean checkout of commit 7f9a98d, on 8 threads for the flow, the whole target took
+50 minutes: about 4 to build every level to GDS, 9 for each partition's run, 27 for the
+top's and under a minute for the project's checks. Every step passed. The lane and the
+estimator end SIGNOFF PASS and the top SIGNOFF OPEN, whose one failure is its IR run, the
+tool item in ``signoff/pending``. A run of the commit before, 42 minutes on a less loaded
+machine, recorded the same figures, and its only failure was that IR run, whose pending
+row had been taken off.
+The excerpts are in ``runs/signoff/`` and the run table in *Layout runs*.

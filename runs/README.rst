@@ -557,14 +557,30 @@ repairs.
      - the same tree as ``top-r19`` (38.3 ps of skew, latencies 177.6 to 531.8 ps)
      - not read
      - 7,087
+   * - ``lane-r13``
+     - ``rmc_lane``
+     - supply vias within 0.12 um of an SRAM's signal pins taken out (300, along three
+       SRAMs' pin edges)
+     - routed, 0 violations, 51.7%; drop 0.48%; no M4.S.2 marker in either sign-off's DRC
+     - 13.3
+     - not counted
+   * - ``top-r21``
+     - ``rmc_top``
+     - the partitions of ``lane-r13`` and ``est-r3`` (rebuilt with the same step, which took
+       no via out of the estimator, and every recorded figure the same); the port
+       registers' clock step after the tree
+     - routed, 0 violations, GDS; 44, 110 and 53 gcell edges over; port skew 34.5 ps at
+       sign-off
+     - 25.5
+     - 7,242
 
 Each run has a short record of its own in this folder (``LEVEL-rN.rst``), and
 ``top-r14.rst`` gives the causes of the top's overflow and how each was taken out. Flat timing of
-``top-r19`` (``make flat-timing``) reads +22.6 ps of setup at SS and +8.8 ps of hold at FF
-in functional mode, and passes in shift mode.
+``top-r21`` (``make flat-timing``) reads +25.5 ps of setup at SS and +9.3 ps of hold at FF
+in functional mode, and passes in shift mode (``top-r19``: +22.6 ps and +8.8 ps).
 
 ``rmc_top_route.png``, ``rmc_lane_route.png`` and ``rmc_estimator_route.png`` show
-``top-r19``, ``lane-r12`` and ``est-r3`` as routed, from ``make route-picture-LEVEL``, with
+``top-r21``, ``lane-r13`` and ``est-r3`` as routed, from ``make route-picture-LEVEL``, with
 the signal and clock wires and the macros, and without cells, fill or the supply grid. At
 the top the routes of the outer lanes cross the inner lanes on M7: the row links at the
 west end and the kernels at the east end.
@@ -636,3 +652,72 @@ lane's own run, drawing 70 of its 350 windows, did not reach.
                    u_status.out_bin[81]$_DFF_P_/CLK at 0.4339, mean 0.4818; 14 of 548 port registers over
     FAIL  drc      fail rule/M4.S.2: 54 of 'Min. horizontal spacing between M4 : 40nm' at (168.11, 295.88)
                    in rmc_top ... stock blocks have none
+
+Whole run from a clean checkout
+-------------------------------
+
+``make signoff SIGNOFF_RECORD=--record`` was run on a fresh clone of commit 7f9a98d, with
+the command on 12 cores. It builds every level from synthesis to GDS (``lane-r13``,
+``est-r3`` and ``top-r21``), runs the command on each level in turn and then the
+project's checks on the routed layouts. A first run, on a clone of the commit before, had
+ended with the top's IR run failing outside the pending list, because its row had been
+taken off after a run of that check alone, which leaves the partitions' current out (see
+``top-r21.rst``). The row was put back and the whole target run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rmc_lane``
+     - ``rmc_estimator``
+     - ``rmc_top``
+   * - verdict
+     - PASS
+     - PASS
+     - OPEN (IR, a tool item)
+   * - setup at SS, func (ps)
+     - +11.6
+     - +32.1
+     - +35.4
+   * - hold at FF (ps)
+     - +9.9
+     - +8.1
+     - +9.4
+   * - port skew at SS (ps, window 47.05)
+     - 11.7
+     - 9.2
+     - 34.5
+   * - static IR drop
+     - 0.48%
+     - 0.60%
+     - 8.97% in the command's run (a tool item), 1.29% by ``make top-ir``
+   * - DRC windows drawn
+     - 70 of 350
+     - 36 of 114
+     - 356 of 1,776
+   * - power (mW)
+     - 65.2
+     - 17.2
+     - 280.9
+   * - lines, branches
+     - 98.8%, 97.4%
+     - 98.1%, 95.5%
+     - 98.6%, 96.4%
+   * - mutants caught (all, control)
+     - 28 of 30, 18 of 20
+     - 26 of 30, 19 of 20
+     - 27 of 30, 20 of 20
+   * - run time
+     - 9 min
+     - 9 min
+     - 27 min, DRC on 356 windows
+
+The project's checks that follow (targets, feed points, the grid solve, flat timing, scan
+shift and the four-state checks) all passed, and the whole target took 50 minutes, 17
+steps passed and none failed. The first run recorded the same figures.
+
+Beyond the command's sampled DRC, the lane's routed GDS was also cut into all 350 windows
+of 10 um (with 1 um borders, interconnect layers only) and the flow's KLayout deck run on
+each, by a one-off script outside the project. Every marker in every window lies in a rule
+that stock blocks break too (the via-array rules V2, V4 and V5, M1.S.2, M4.S.3 to M4.S.5 and
+M5.S.5), and none in M4.S.2. The estimator and the top were not checked so.

@@ -17,30 +17,30 @@ rmc_estimator,wire_length_um,155385
 rmc_lane,bench_bin_interval_cycles,3
 rmc_lane,bench_first_bin_latency_cycles,809
 rmc_lane,bench_symbol_drain_cycles,13094
-rmc_lane,cell_area_um2,3243.26
+rmc_lane,cell_area_um2,3233.65
 rmc_lane,core_area_um2,31272
 rmc_lane,die_area_um2,32200
 rmc_lane,excepted_endpoints,0
 rmc_lane,exceptions,2
-rmc_lane,hold_slack_ns,0.007883
+rmc_lane,hold_slack_ns,0.009898
 rmc_lane,period_ns,0.941
-rmc_lane,power_mw,65.2017
-rmc_lane,setup_slack_ns,0.014469
+rmc_lane,power_mw,65.1702
+rmc_lane,setup_slack_ns,0.011578
 rmc_lane,synth_cells,16715
 rmc_lane,timed_endpoints,17238
-rmc_lane,wire_length_um,212715
+rmc_lane,wire_length_um,213738
 rmc_top,bench_bin_interval_cycles,3
 rmc_top,bench_first_bin_latency_cycles,809
 rmc_top,bench_symbol_drain_cycles,13094
-rmc_top,cell_area_um2,2493.37
+rmc_top,cell_area_um2,2463.54
 rmc_top,core_area_um2,173882
 rmc_top,die_area_um2,175750
 rmc_top,excepted_endpoints,0
 rmc_top,exceptions,2
-rmc_top,hold_slack_ns,0.004024
+rmc_top,hold_slack_ns,0.009385
 rmc_top,period_ns,0.941
-rmc_top,power_mw,281.16
-rmc_top,setup_slack_ns,0.040131
-rmc_top,synth_cells,7601
+rmc_top,power_mw,280.916
+rmc_top,setup_slack_ns,0.03538
+rmc_top,synth_cells,7609
 rmc_top,timed_endpoints,18452
-rmc_top,wire_length_um,372829
+rmc_top,wire_length_um,368400
