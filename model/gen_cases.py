@@ -570,10 +570,27 @@ def case_wrap():
     following = case.symbol(skewed(FIRST_START), first, bubbles={3: 900})
     case.symbol(following, second, bubbles={3: 900}, replace=replace)
 
+    # Once both halves are free again, a symbol on all four antennas is followed at once
+    # by one on antennas 0 to 2. Its early rows wait at the link heads through the solve
+    # of the tag before, so its own tag opens in the first idle cycle after that solve,
+    # and it closes by the deadline with no end from lane 3.
+    later_start = FIRST_START + 3 * SHORT_SPACING
+    full = synth_symbol(rng, layout(pilot_step=2), others + [Blocker(3001, 3, 10000.0)], LEAKAGE)
+    three = synth_symbol(rng, layout(pilot_step=2), [Blocker(5, 3, 11000.0)] + others, LEAKAGE)
+    following = case.symbol(skewed(later_start), full)
+    case.symbol(following[:3] + [None], three)
+
     def pairs(result):
         for lane in range(4):
-            earlier, later = [s for s in result.symbols if s.lane == lane]
+            earlier, later = [s for s in result.symbols if s.lane == lane][:2]
             yield earlier, later
+
+    def reopened_without_lane3(result):
+        before, after = result.kernels[-2:]
+        starts = [s.start_time for s in result.symbols if s.tag == after["tag"]]
+        return (before["status"] & 0xF8 == 0xF0 and after["status"] & 0xF8 == 0x78
+                and len(starts) == 3 and max(starts) < before["close"]
+                and (result.status_words[-1][2] >> 8) & 0xF8 == 0x78)
 
     case.check("row 2 last in the first symbol, rows 3 to 5 and 4092 in the second",
                lambda r: all(f.rows[-1][0] == 2 and f.rows_queued < rmc.ROW_CAP
@@ -582,6 +599,8 @@ def case_wrap():
                lambda r: all(s.start_time == f.last_bin_time + 1 for f, s in pairs(r)))
     case.check("a stale flag or type on bins 0 to 5 changes a row",
                lambda r: all(stale_start_shows(f, s) for f, s in pairs(r)))
+    case.check("the last tag starts before the one before closes, and lane 0's status word shows "
+               "only the ends of lanes 0 to 2", reopened_without_lane3)
     return case
 
 
