@@ -146,6 +146,7 @@ class Case:
         self.checks = []
         self.symbol_count = 0
         self.alternatives = True
+        self.held_links = []
 
     def symbol(self, starts, words, stop=None, bubbles=None, replace=None):
         """Send one symbol; starts[n] None skips antenna n, stop[n] cuts it after that many bins.
@@ -207,6 +208,73 @@ def case_workload():
     return case
 
 
+def rows_at(rng, positions):
+    """Words of a symbol of data bins with one row a position: a pilot with a blocker on the bin after it."""
+    types = np.full(rmc.BINS, rmc.TYPE_DATA)
+    types[0] = rmc.TYPE_NULL
+    types[positions] = rmc.TYPE_PILOT
+    return synth_symbol(rng, types, [Blocker(k + 1, 1, 10000.0) for k in positions], LEAKAGE)
+
+
+def full_queue(case, start):
+    """Lane 0 queues 64 rows and three ends while its link is held, so the last end finds its queue full.
+
+    Returns the start cycles of the parts, keyed by name, for the checks.
+    """
+    rng = case.rng
+    cycles = {}
+
+    # A symbol on all four antennas, which lane 0 is still sending when the two
+    # symbols that it drops come.
+    cycles["sending"] = start
+    case.symbol([start] * 4, synth_symbol(rng, layout(pilot_step=2), [Blocker(1750, 4, 11000.0),
+                                                                      Blocker(3001, 3, 9000.0)], LEAKAGE))
+
+    # Antennas 1 to 3 then keep the estimator on their own tag from their first bins to
+    # their ends, each lane in its own third of the symbol. A row comes every 20 to 22
+    # cycles, faster than a pass, so no cycle is idle.
+    held = start + 13500
+    cycles["held"] = held
+    lanes = [rows_at(rng, np.arange(64) * 22 + 10), rows_at(rng, np.arange(64) * 22 + 1410),
+             rows_at(rng, np.arange(64) * 20 + 2810)]
+    case.symbol([None, held, held, held], [None] + [lanes[n][n + 1] for n in range(3)])
+
+    # Lane 0 gets a tag of its own with its 64 rows in bins 3,997 to 4,081, so the first
+    # of them holds link 0 at its head. Its end and the ends of two dropped symbols
+    # follow, and the last of these finds the queue, the link register and the station full.
+    types = np.full(rmc.BINS, rmc.TYPE_DATA)
+    types[3997:] = rmc.TYPE_NULL
+    types[[4082, 4083]] = rmc.TYPE_DATA
+    dense = synth_symbol(rng, types, [Blocker(4000 + 8 * m, 1, 11000.0) for m in range(11)], LEAKAGE)
+    cycles["rows"] = held - 2095
+    last = case.symbol([cycles["rows"], None, None, None], dense)[0] - 1
+    case.held_links.append((0, last - 120, last))
+    cycles["dropped"] = last + 50
+    for offset in (50, 100):
+        case.symbol([last + offset, None, None, None], dense, stop={0: 1})
+    return cycles
+
+
+def queue_as_intended(result, cycles):
+    """Lane 0's 64 rows wait behind the held link, and its symbol leaves uncorrected by the lane deadline.
+
+    The estimator closes the held tag after both dropped starts, and the kernel of lane 0's tag comes
+    more than 500 cycles after the lane deadline.
+    """
+    held = started_at(result, 1, cycles["held"])
+    rows = started_at(result, 0, cycles["rows"])
+    dropped = [s for s in result.symbols if s.lane == 0 and s.start_time > rows.start_time]
+    other = tag_kernel(result, held)
+    own = tag_kernel(result, rows)
+    return (rows.rows_queued == 64 and rows.rows_dropped == 0 and len(dropped) == 2
+            and all(s.dropped for s in dropped) and rows.uncorrected
+            and other["status"] & 0xF8 == 0xE0 and 0 not in other["row_lanes"]
+            and other["close"] > dropped[-1].start_time + 2000
+            and own["rows"] == 64 and set(own["row_lanes"]) == {0}
+            and own["valid"] > rows.output_start + MARGIN
+            and rows.output_start >= rows.last_bin_time + rmc.KERNEL_WAIT)
+
+
 def case_full_scale():
     case = Case("full_scale", 202)
     rng = case.rng
@@ -218,9 +286,10 @@ def case_full_scale():
     for s in range(2):
         words = synth_symbol(rng, types, blockers + [extra], LEAKAGE)
         case.symbol(skewed(FIRST_START + s * SHORT_SPACING), words)
+    cycles = full_queue(case, FIRST_START + 2 * SHORT_SPACING)
 
     def rows_as_intended(result):
-        for symbol in result.symbols:
+        for symbol in result.symbols[:8]:
             candidates = len(symbol.rows)
             if symbol.lane == 2:
                 if not (candidates > 64 and symbol.rows_queued == 64):
@@ -231,10 +300,12 @@ def case_full_scale():
 
     case.check("64 rows a lane, lane 2 over the cap", rows_as_intended)
     case.check("status shows lane 2 dropped rows",
-               lambda r: all((w >> 20) & 0xF == 0x4 and w & 0x7F == 4 for _, _, w in r.status_words))
+               lambda r: all((w >> 20) & 0xF == 0x4 and w & 0x7F == 4 for _, _, w in r.status_words[:2]))
     case.check("Gram diagonal above 2^32",
                lambda r: all(max(k["sums"][rmc.GRAM_INDEX[(j, j)]][0] for j in range(7)) > (1 << 32)
-                             for k in r.kernels))
+                             for k in r.kernels[:2]))
+    case.check("lane 0's queue fills behind a held link, and its symbol leaves by the lane deadline",
+               lambda r: queue_as_intended(r, cycles))
     return case
 
 
@@ -844,9 +915,22 @@ ALTERNATIVE_TIMING = [
 ]
 
 
-def margin_problems(result):
+def margin_problems(case, result):
     problems = []
-    for kind, (margin, time) in sorted(result.worst_margins().items()):
+    margins = result.margins
+    # While a case holds a lane's link, no row of that lane leaves its queue, so the
+    # queue's room does not depend on latencies and one free entry is enough.
+    held = [(start, end) for _, start, end in case.held_links]
+    kept = [(kind, margin, time) for kind, margin, time in margins
+            if not (kind == "queue_room" and any(start <= time <= end for start, end in held))]
+    worst = {}
+    for kind, margin, time in kept:
+        if kind not in worst or margin < worst[kind][0]:
+            worst[kind] = (margin, time)
+    for kind, margin, time in margins:
+        if kind == "queue_room" and margin < 1:
+            problems.append(f"{kind} margin {margin} at cycle {time}")
+    for kind, (margin, time) in sorted(worst.items()):
         if kind.startswith("window"):
             need = MARGIN_WINDOW
         elif kind == "queue_room":
@@ -903,7 +987,7 @@ def build(factory):
         assert len(cycles) == len(set(cycles)), f"{case.name}: two words in one cycle"
         assert not cycles or cycles[0] >= 0
     result = rmc.Model().run(case.streams, case.resets)
-    problems = margin_problems(result)
+    problems = margin_problems(case, result)
     expected = result.expected()
     for timing in ALTERNATIVE_TIMING:
         other = rmc.Model(timing=timing).run(case.streams, case.resets)
