@@ -55,7 +55,9 @@ The review rows are those of *Design review*.
    * - ``full_scale``
      - R1: a full-scale blocker (``|b|^2`` near 2^28) with 64 rows in every
        lane. R13: one lane with more than 64 candidate rows, read back from
-       the status word.
+       the status word. Lane 0 then queues 64 rows and three ends while its
+       link is held by another tag, so the last end finds the queue full and
+       waits. Its symbol leaves uncorrected by the lane deadline.
    * - ``asymmetric``
      - R2: leakage on one side of the blocker only, so that a swap of the
        slot order shows. Two more symbols leak 0.85 into the next bin. On
@@ -90,7 +92,10 @@ The review rows are those of *Design review*.
        a symbol that starts in the cycle after the one before. The two
        symbols carry opposite masks and types on their first bins, so rows
        built from the earlier symbol's bins show. The first symbol's last
-       row meets its end.
+       row meets its end. A later pair repeats the start in the next cycle
+       without antenna 3, so the second tag opens in the first idle cycle
+       after the first one's solve and its status word shows the ends of
+       lanes 0 to 2 alone.
    * - ``config``
      - R14 and R18: a packet that changes the regularization to a large odd
        value while the previous symbol is still accumulated or solved, with
@@ -244,8 +249,9 @@ Not covered
   vectors keep their margins from every deadline and window. These include
   the deadline meeting the last end or the taps in one cycle, and a
   configuration word in the cycle in which a tag opens.
-* The vectors never raise the pivot flag, and never fill a row queue. The
-  reasons are given in *Testbench cases*, section Not covered. Only one symbol
+* The vectors never raise the pivot flag, and only ``full_scale`` fills a
+  row queue, with nothing but ends arriving while it is full. The reasons
+  are given in *Testbench cases*, section Not covered. Only one symbol
   leaves by the lane deadline, and it gets no kernel at all, and only lane 0
   drops a symbol. R19 is otherwise covered through lanes that had not started
   a symbol by its status word and through enable 0.
@@ -255,8 +261,9 @@ Not covered
   only (*Testbench cases*, section Timing margins).
 * Unknown values are only seen in the four-state simulator. Verilator
   runs start from zeros, apart from ``reset_mid``.
-* Three faults that the mutation check draws can change no output word, so
-  no run catches them (see Mutation check below).
+* Some faults that the mutation check draws change no output word, and one
+  changes only the time at which a kernel leaves, so no run catches them
+  (see Mutation check below).
 
 Results
 -------
@@ -319,13 +326,24 @@ pass in about 10 seconds together. ``reset_mid`` passes from a random start
 too (seed 1), because the bench now holds the design's assertions until the
 reset has acted. The team's simulator has not run the current vectors.
 
+With the extended ``wrap`` and ``full_scale`` cases, all twelve runs pass with
+``tests/run_bench.sh`` on the RTL at ``CONV_UNITS`` = 3 in about 7 seconds
+together, of which ``full_scale`` takes 0.6 and ``wrap`` 0.7. The sign-off
+command's bench check passes them in 8.4 seconds of simulation on the top,
+against the 40 seconds that the design files allow. ``wrap`` grows from 47,358 to 119,268
+cycles and ``full_scale`` from 54,847 to 95,324. At ``CONV_UNITS`` = 1 the
+extended ``full_scale`` gives other words, because the earlier symbols
+still hold both halves of every lane when the later ones start, so those are
+dropped. The team's simulator has not run these vectors.
+
 Mutation check
 ~~~~~~~~~~~~~~
 
-The sign-off command's mutation check (``--only mutants``, default draw) was
-run on every level with the committed cases and again with the extended
-``misaligned``. The partitions' mutants are observed at the top's ports,
-because the partition stands in the top's bench as ``u_lane0`` or
+The sign-off command's mutation check (default draw) was run on every level
+with the committed cases, again with the extended ``misaligned``, and again
+with the extended ``wrap`` and ``full_scale`` (``--only
+bench,mutants,coverage``). The partitions' mutants are observed at the top's
+ports, because the partition stands in the top's bench as ``u_lane0`` or
 ``u_estimator``.
 
 .. list-table::
@@ -334,31 +352,37 @@ because the partition stands in the top's bench as ``u_lane0`` or
    * - Level
      - Draw
      - Bar
-     - Caught before
-     - Caught after
+     - Committed cases
+     - Extended ``misaligned``
+     - Extended ``wrap`` and ``full_scale``
    * - ``rmc_lane``
      - all modules
      - 26 of 30
      - 23
+     - 28
      - 28
    * - ``rmc_lane``
      - control logic
      - 14 of 20
      - 17
      - 18
+     - 19
    * - ``rmc_estimator``
      - all modules
      - 26 of 30
      - 25
+     - 26
      - 26
    * - ``rmc_estimator``
      - control logic
      - 14 of 20
      - 18
      - 19
+     - 20
    * - ``rmc_top``
      - all modules
      - 26 of 30
+     - 27
      - 27
      - 27
    * - ``rmc_top``
@@ -366,11 +390,13 @@ because the partition stands in the top's bench as ``u_lane0`` or
      - 14 of 20
      - 20
      - 20
+     - 20
 
-The "before" figures of the lane come from its whole sign-off run, those of
-the estimator from a run on the committed cases, and those of the top from
-the earlier extension of the cases. Every check passes after the change. The
-estimator's "all modules" draw passes with no margin.
+For the committed cases, the lane's figures come from its whole sign-off
+run, the estimator's from a run on those cases, and the top's from the
+earlier extension of the cases. The figures for the extended ``misaligned``
+are those of the whole sign-off runs. Every check passes after each change. The estimator's
+"all modules" draw still passes with no margin.
 
 The extended ``misaligned`` catches these faults, which survived before.
 
@@ -396,6 +422,27 @@ The extended ``misaligned`` catches these faults, which survived before.
   (control draw). A tag without rows is solved at once, so the fault keeps
   the tag closed before it as the last closed tag, and the last symbol on
   lane 0 is then solved instead of discarded.
+
+The extended ``wrap`` and ``full_scale`` catch these faults, which survived
+before.
+
+* Estimator, the open flag inverted in the clearing of the taken ends
+  (control draw). In ``wrap`` the last symbol starts on antennas 0 to 2 in
+  the cycle after the one before, so its rows wait at the link heads through
+  the solve of the tag before, and its own tag opens in the first idle cycle
+  after that solve. The four ends of the earlier tag then carry over, and
+  lane 0's status word shows kernel status 0xF8 instead of 0x78. Lane 0's
+  tag in ``full_scale`` also opens in the first idle cycle after a solve, so
+  that run catches the fault too. The check's table names ``full_scale``,
+  because it runs first.
+* Lane, the full queue ignored when a waiting end is pushed (control draw).
+  In ``full_scale`` the waiting end then overwrites the oldest row in lane
+  0's queue and reaches the estimator after two rows. The estimator closes
+  lane 0's tag by the deadline with those two rows alone and sends a kernel
+  before the lane deadline, so lane 0's symbol leaves corrected instead of
+  uncorrected. The case needs an exception to the 16 free entries that the
+  generator keeps in every queue (*Testbench cases*, section Timing
+  margins).
 
 These survivors change no output word under any input, for the reasons below.
 
@@ -432,31 +479,40 @@ These survivors change no output word under any input, for the reasons below.
   one run, not a proof over every schedule.
 * The three survivors of the top are those argued in the earlier check.
 
-These survivors are not shown by any case and are not argued.
+One survivor changes only the time at which kernels leave, and no case shows
+it.
 
 * Estimator, bit 0 of the constant in the solver's next row index (``s.j +
-  1``). The same probe shows that the solver then computes one extra row per
-  column and writes it into the diagonal entry, which is not read again, so
-  the taps are the same and each solve takes about 65 cycles longer. Only a
-  case whose kernel meets a deadline within those cycles would show it, and
-  the cases keep 500 cycles from every deadline because the model's
-  latencies are nominal.
-* Estimator, the open flag inverted in the clearing of the taken ends
-  (control draw). The ends of one tag then carry into the kernel status of a
-  tag that opens in the first idle cycle after the solve. Only a status word of such a
-  tag, sent by lane 0, would show it, and no case has one.
-* Lane, the full queue ignored when a waiting end is pushed (control draw).
-  It needs lane 0's row queue full at an end, and the generator keeps 16
-  free entries in every queue, because the model's queue occupancy depends on
-  latencies that it does not model.
+  1``, all modules). The factor of each column then starts one row early, at
+  the diagonal entry, and writes that row's unscaled sum over the diagonal
+  entry. No later step reads a diagonal entry, because the pivot sum reads it
+  first and the other sums and scales read entries off the diagonal and the
+  cross entries. The taps are the same, and a solve with rows takes 810
+  cycles instead of 745. A probe of ``workload`` with this fault gave the
+  same words with every kernel 65 cycles later. The fault can only reach a
+  port where a kernel meets the lane deadline, a start or a status word
+  within those 65 cycles. Such an input is legal, but its words would follow
+  from the RTL's own solve latency, which the specification leaves open and
+  the model does not fix, so no case is built on it. The cases keep 500
+  cycles from each of these events, and the generator requires the same
+  words at solve latencies of 400 and 2,600 cycles. A bench check against
+  the limits of *Reciprocal-mixing canceller: specification*, section
+  Deadlines and latency, does not see the fault in the cases either, because
+  ``workload`` measures 809 and 13,094 cycles against limits of 7,000 and
+  37,946.
 
-Two catches depend on the RTL's latencies rather than on the cases' margins.
-The half-enable fault needs the start with enable 0 before the kernel of
-half 1, about 1,300 cycles apart in the RTL, and the read-select fault needs
-lane 0's reads of bank 0 to meet its writes of bank 3, which the generator
-checks only at the model's nominal latencies. A change of the estimator's or
-the lane's latencies can therefore lose these two catches without any run
-failing.
+Three catches depend on the RTL's latencies rather than on the cases'
+margins. The half-enable fault needs the start with enable 0 before the
+kernel of half 1, about 1,300 cycles apart in the RTL, and the read-select
+fault needs lane 0's reads of bank 0 to meet its writes of bank 3, which the
+generator checks only at the model's nominal latencies. The full-queue fault
+needs the kernel from two rows to reach lane 0 before its lane deadline,
+which it does by about 770 cycles at the RTL's solve of 745 cycles, while the
+generator checks only that the kernel from all 64 rows comes later. A change
+of the estimator's or the lane's latencies can therefore lose these three
+catches without any run failing. The catch in ``wrap`` does not depend on
+latencies, because the later rows reach the link heads before the earlier
+tag closes.
 
 Coverage
 --------
@@ -498,6 +554,27 @@ The figures are those of the whole sign-off runs of ``lane-r12``, ``est-r3`` and
 coverage check alone (``--only coverage``), the lane had 97.6% and 96.7%, the estimator
 98.1% and 95.5%, and the top 98.2% and 96.2%. Before the exclusions the estimator had 97.5%
 of its lines and 93.1% of its branches, and the top 97.9% and 94.7%.
+
+With the extended ``wrap`` and ``full_scale`` the coverage check (``--only
+bench,mutants,coverage`` on every level) gives these figures. The held link
+of ``full_scale`` reaches the waiting end of ``rmc_lane_rows`` and its
+flush, which no run reached before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+   * - ``rmc_lane``
+     - 99.5%
+     - 99.3%
+   * - ``rmc_estimator``
+     - 98.1%
+     - 95.5%
+   * - ``rmc_top``
+     - 98.8%
+     - 97.0%
 
 Exclusions
 ~~~~~~~~~~
@@ -548,8 +625,6 @@ needs a case of its own.
 
 * ``rmc_lane_input``: valid bins after a symbol's last bin and before the
   next start (``late_bins``).
-* ``rmc_lane_rows``: the end of a symbol dropped with both buffer halves
-  busy, and an end that finds the row queue full, waits and is flushed.
 * ``rmc_top_status``: the rows field of the status word saturating, which
   needs 128 or more rows dropped over the four lanes in one tag.
 * ``rmc_estimator_norm``: saturation of ``c'`` at 32 bits. This is reached
