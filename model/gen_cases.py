@@ -921,15 +921,13 @@ def margin_problems(case, result):
     # While a case holds a lane's link, no row of that lane leaves its queue, so the
     # queue's room does not depend on latencies and one free entry is enough.
     held = [(start, end) for _, start, end in case.held_links]
-    kept = [(kind, margin, time) for kind, margin, time in margins
-            if not (kind == "queue_room" and any(start <= time <= end for start, end in held))]
     worst = {}
-    for kind, margin, time in kept:
-        if kind not in worst or margin < worst[kind][0]:
-            worst[kind] = (margin, time)
     for kind, margin, time in margins:
-        if kind == "queue_room" and margin < 1:
-            problems.append(f"{kind} margin {margin} at cycle {time}")
+        if kind == "queue_room" and any(start <= time <= end for start, end in held):
+            if margin < 1:
+                problems.append(f"{kind} margin {margin} at cycle {time} on a held link")
+        elif kind not in worst or margin < worst[kind][0]:
+            worst[kind] = (margin, time)
     for kind, (margin, time) in sorted(worst.items()):
         if kind.startswith("window"):
             need = MARGIN_WINDOW
