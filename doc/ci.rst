@@ -33,7 +33,8 @@ Steps
 The times are those of the trial run, one ``.ci/run`` on a fresh clone of the repository
 with an empty ``HOME``, no terminal and no standard input, while a sign-off run shared the
 machine. It took 952 s of steps in all. A later trial, with ``test-top-ir`` added, passed
-all 36 steps in 787 s.
+all 36 steps in 787 s, and a trial of commit ddf4cd0 (the rebuilt layouts and the extended
+cases), made while a whole ``make signoff`` shared the machine, passed all 36 in 823 s.
 
 .. list-table::
    :header-rows: 1
