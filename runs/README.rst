@@ -656,6 +656,33 @@ lane's own run, drawing 70 of its 350 windows, did not reach.
 Whole run from a clean checkout
 -------------------------------
 
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What it ran
+     - Result
+   * - ``signoff-q1``
+     - cd88856, working tree
+     - ``--only clocks,timing`` and then ``--only ir`` on ``top-r21``
+     - port skew 34.5 ps; IR 0.41%, which led to the IR row being taken off
+   * - ``signoff-c1``
+     - 0c4b4eb
+     - ``make signoff`` from a clean clone
+     - 16 of 17 steps; the top FAIL on its IR run (8.97%), whose row had been taken off
+   * - ``signoff-c2``
+     - 7f9a98d
+     - ``make signoff`` from a clean clone, the IR row back
+     - 17 of 17 steps, 50 min; lane and estimator PASS, top OPEN
+   * - ``signoff-c3``
+     - ddf4cd0
+     - ``make signoff`` from a clean clone, with the extended ``wrap`` and ``full_scale``
+     - 17 of 17 steps, 44 min; the same verdicts and recorded figures
+
+The table below is of ``signoff-c2``; ``signoff-c3`` gave the same figures but for coverage
+and mutants, which are in *Verification*.
+
 ``make signoff SIGNOFF_RECORD=--record`` was run on a fresh clone of commit 7f9a98d, with
 the command on 12 cores. It builds every level from synthesis to GDS (``lane-r13``,
 ``est-r3`` and ``top-r21``), runs the command on each level in turn and then the
