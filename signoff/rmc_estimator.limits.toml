@@ -22,3 +22,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 11099
+max = 11100

@@ -23,3 +23,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 32199
+max = 32200

@@ -48,3 +48,9 @@ max = 7000
 [[goal]]
 figure = "bench_symbol_drain_cycles"
 max = 37946
+
+# Outline at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+min = 175749
+max = 175750
