@@ -32,3 +32,7 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 equiv_command = $(EQUIV_EXE) --config $(1)
 
 TOOL_VERSIONS := $(SYNTH_VERSION) / $(PNR_VERSION) / $(SIM_VERSION) / $(EQUIV_VERSION)
+
+# A random start state of every register and memory of one module.
+# $(1) seed, $(2) module
+sim_random_start = --two-state=random:$(1) --two-state-module $(2)
