@@ -299,7 +299,7 @@ CI := $(BUILD)/ci
 CI_STEPS := ci-tools test-model test-cases signoff-function signoff-coverage \
 	place-rmc_lane equiv-rmc_lane test-equiv-rmc_lane test-gate \
 	early-rmc_lane early-rmc_estimator early-rmc_top equiv-rmc_estimator equiv-rmc_top \
-	check-rmc_lane check-rmc_estimator check-rmc_top test-check test-bench xcheck test-xcheck test-xcheck-netlist \
+	check-rmc_lane check-rmc_estimator check-rmc_top test-check test-bench test-bench-sim xcheck test-xcheck test-xcheck-netlist \
 	gds-rmc_top targets-final test-targets test-check-final check-power-sources test-power-sources test-top-ir \
 	flat-timing test-flat-timing scan-shift-rmc_lane scan-shift-rmc_estimator scan-shift-rmc_top test-scan-shift \
 	xcheck-final
@@ -406,5 +406,29 @@ test-bench:
 		$(CI)/bench/project/tests/cases/$(BENCH_RUN)/expect_0.hex
 	@if $(bench_copy) $(BENCH_RUN); then echo "a changed expected word is not caught"; exit 1; fi
 	@grep -q "^MISMATCH" $(CI)/bench/build/logs/$(BENCH_RUN).log \
+		|| { echo "the run failed, but not on the changed word"; exit 1; }
+	@echo "a changed expected word is caught"
+
+# SIMULATOR BENCH
+# The twelve runs in the simulator, four at a time on one thread each.
+BENCH_SEED ?= 1
+BENCH_SIM_DIR ?= $(BUILD)/bench_sim
+bench_sim_env = BENCH_SIM_COMMAND="$(call sim_four_state_command,tb/rmc_tb.f,rmc_tb,$(BENCH_SEED),1)" \
+	BENCH_SIM_RANDOM_START="$(call sim_random_start,$(BENCH_SEED),rmc_top)" BENCH_JOBS=4
+.PHONY: bench-sim test-bench-sim
+bench-sim:
+	$(bench_sim_env) BENCH_BUILD_DIR=$(BENCH_SIM_DIR) tests/run_bench_sim.sh
+
+# The same changed expected word as test-bench, in the simulator.
+bench_sim_copy = $(bench_sim_env) BENCH_BUILD_DIR=$(CURDIR)/$(CI)/bench_sim/build $(CI)/bench_sim/project/tests/run_bench_sim.sh
+test-bench-sim:
+	@rm -rf $(CI)/bench_sim/project
+	@mkdir -p $(CI)/bench_sim/project
+	@cp -r rtl tb tests $(CI)/bench_sim/project/
+	$(bench_sim_copy) $(BENCH_RUN)
+	sed -i -E '2{h;s/.$$//;x;s/.*(.)$$/\1/;y/0123456789abcdef/123456789abcdef0/;H;x;s/\n//}' \
+		$(CI)/bench_sim/project/tests/cases/$(BENCH_RUN)/expect_0.hex
+	@if $(bench_sim_copy) $(BENCH_RUN); then echo "a changed expected word is not caught"; exit 1; fi
+	@grep -q "^MISMATCH" $(CI)/bench_sim/build/logs/$(BENCH_RUN).log \
 		|| { echo "the run failed, but not on the changed word"; exit 1; }
 	@echo "a changed expected word is caught"

@@ -17,23 +17,57 @@ Outline
    * - Level
      - Die (um)
      - Core (um)
-     - Utilization at placement
+     - Utilization placed
+     - Utilization routed
    * - ``rmc_top``
      - 370 x 475
      - 1.08 to 368.92 x 1.08 to 473.9
-     - 81.5% (run ``top-r6``), not limited
+     - 81.6%, not limited
+     - 82.0%, not limited
    * - ``rmc_lane``
      - 350 x 92
      - 1.08 to 348.92 x 1.08 to 90.99
-     - 50.8% with scan (run ``lane-r10``)
+     - 50.8%
+     - 51.7%
    * - ``rmc_estimator``
      - 185 x 60
      - 1.08 to 183.92 x 1.08 to 58.86
-     - 46.0% with scan (run ``est-r2``)
+     - 46.0%
+     - 49.3%
 
-Utilization counts cells, taps and macros over the core. The limit for a partition is
-53%. Every level keeps a 1.08 um ring, four rows deep, between its die edge and its core,
+Utilization counts standard cells, taps and macros over the core, and a partition counts
+as a macro at the top. The limit for a partition is 53%. Fill and decap cells are left
+out, because the routing stage puts them in every free site. The kit's LEFs give both the
+class ``CORE SPACER`` and its taps ``CORE WELLTAP``, and the floorplan check sorts every
+master by its class, so a placed and a routed DEF are counted alike. A master with no
+size or of another class fails the check. The figures above were read by that check from
+the DEFs of runs ``lane-r13``, ``est-r3`` and ``top-r21``.
+Every level keeps a 1.08 um ring, four rows deep, between its die edge and its core,
 for the pins.
+
+.. list-table:: Area counted on the routed DEFs (um2)
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Taps
+     - Macros
+     - Fill and decap, left out
+   * - ``rmc_top``
+     - 2,463.5 (18,634)
+     - 249.6 (8,558)
+     - 139,900.0 (5 partitions)
+     - 25,255.1 (97,933)
+   * - ``rmc_lane``
+     - 3,233.7 (21,616)
+     - 151.1 (5,182)
+     - 12,791.9 (9)
+     - 12,187.7 (56,247)
+   * - ``rmc_estimator``
+     - 4,598.0 (31,544)
+     - 44.9 (1,541)
+     - 561.8 (2)
+     - 4,979.7 (37,590)
 
 The top's height is the sum of its strips, from north to south:
 
@@ -110,6 +144,16 @@ on every layer from M1 to M7, and the rows under it are cut before the taps are 
 so that no tap lands inside. Between the estimator's east edge and the keep-out there are
 15 um. East of the keep-out the band holds the kernel station beside the estimator and
 part of the status logic.
+
+The routed DEF keeps the placement blockage but not the routing obstructions, so the
+keep-out is judged on the layout itself. The target check reads the routed top's
+components, its signal and supply wiring, vias and patches, and any metal fill, and fails
+on an instance of any class (fill, decap and taps included) whose outline enters the
+square, or a shape on M1 to M7 inside it. Shapes that only touch its edge do not count.
+M8 and M9 may cross it. The routed top of ``top-r21`` has none inside, although its wiring
+reaches within 0.5 um of the square on every layer from M1 to M7. Pins are not read,
+because the floorplan check already holds every signal pin to a die edge and the supply
+pins to M9.
 
 Channels
 --------

@@ -232,8 +232,20 @@ contents.
      - 1
      - seed of the random start state
 
-The same bench and file list run in the team's simulator. Its commands,
-including its random start state, are kept in ``tools/``.
+``tests/run_bench_sim.sh`` runs the same bench and file list in the team's
+simulator, in four states, so every register and memory starts unknown.
+``reset_mid`` starts the design from a random state instead. The script
+takes the same variables and run names, and ``BENCH_JOBS`` sets how many
+runs go side by side (4 by default, one thread each). The simulator's
+command line and the options of the random start are kept in ``tools/`` and
+reach the script as ``BENCH_SIM_COMMAND`` and ``BENCH_SIM_RANDOM_START``
+through ``make bench-sim``. The script fails without the command, and
+without the random start when ``reset_mid`` is to run. It prints one line
+per run with the simulated cycles (the run length of ``case.hex`` plus the
+20 reset cycles) and the wall time, and keeps the lines in ``summary.txt``
+beside the logs, in ``build/bench_sim`` unless ``BENCH_BUILD_DIR`` names
+another folder. The simulator compiles the bench in every run, so its wall
+time includes the build.
 
 Not covered
 -----------
@@ -297,7 +309,7 @@ design,bench`` on the top) passes all twelve runs in 8.9 seconds of
 simulation, ``misaligned`` 2.1 of them, against the 40 seconds that the design
 files allow. At ``CONV_UNITS`` = 1 the extended ``misaligned`` gives other
 words, like ``config``, ``no_rows`` and ``silent_antenna``. The team's
-simulator has not run the extended case.
+simulator ran the extended case later (In the simulator below).
 
 The ``workload`` run gave these figures.
 
@@ -324,7 +336,8 @@ The current vectors, with the extended ``asymmetric``, ``no_rows``,
 with ``tests/run_bench.sh`` on the RTL at ``CONV_UNITS`` = 3. All twelve runs
 pass in about 10 seconds together. ``reset_mid`` passes from a random start
 too (seed 1), because the bench now holds the design's assertions until the
-reset has acted. The team's simulator has not run the current vectors.
+reset has acted. The team's simulator ran these vectors later (In the
+simulator below).
 
 With the extended ``wrap`` and ``full_scale`` cases, all twelve runs pass with
 ``tests/run_bench.sh`` on the RTL at ``CONV_UNITS`` = 3 in about 7 seconds
@@ -334,7 +347,97 @@ against the 40 seconds that the design files allow. ``wrap`` grows from 47,358 t
 cycles and ``full_scale`` from 54,847 to 95,324. At ``CONV_UNITS`` = 1 the
 extended ``full_scale`` gives other words, because the earlier symbols
 still hold both halves of every lane when the later ones start, so those are
-dropped. The team's simulator has not run these vectors.
+dropped.
+
+In the simulator
+~~~~~~~~~~~~~~~~
+
+The twelve runs of these vectors were made in the team's simulator with
+``tests/run_bench_sim.sh`` on the frozen RTL and the bench and cases of
+commit 820931d, four runs at a time, and all pass. ``reset_mid`` started the
+design from random state with seed 1. Every output gave the same number of
+words as in Verilator, and ``workload`` printed the same figures (3, 809 and
+13,094 cycles). The Verilator times are those of ``tests/run_bench.sh`` on
+the same commit, one run at a time, without its build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated cycles
+     - Simulator
+     - Wall time (s)
+     - Verilator wall time (s)
+   * - ``workload``
+     - 144,705
+     - pass
+     - 0.6
+     - 0.8
+   * - ``full_scale``
+     - 95,344
+     - pass
+     - 0.5
+     - 0.6
+   * - ``asymmetric``
+     - 78,873
+     - pass
+     - 0.5
+     - 0.4
+   * - ``gaps``
+     - 54,867
+     - pass
+     - 0.5
+     - 0.4
+   * - ``no_rows``
+     - 78,867
+     - pass
+     - 0.4
+     - 0.5
+   * - ``reset_skew``
+     - 79,895
+     - pass
+     - 0.4
+     - 0.4
+   * - ``silent_antenna``
+     - 102,867
+     - pass
+     - 0.4
+     - 0.6
+   * - ``pivot``
+     - 54,867
+     - pass
+     - 0.3
+     - 0.5
+   * - ``wrap``
+     - 119,288
+     - pass
+     - 0.5
+     - 0.7
+   * - ``config``
+     - 102,895
+     - pass
+     - 0.4
+     - 0.9
+   * - ``reset_mid``
+     - 107,291
+     - pass
+     - 0.5
+     - 0.7
+   * - ``misaligned``
+     - 227,235
+     - pass
+     - 0.6
+     - 1.3
+
+The simulated cycles include the 20 reset cycles, and the simulator's own
+end time divided by the period gives the same counts. Because the
+simulator starts the other eleven runs from unknown values, the bench's
+Unknown values check was active in them and found no unknown output.
+``reset_mid`` also passes from unknown values and from random states with
+seeds 2 and 3. The script fails a run with a changed expected word, as
+``make test-bench`` does for Verilator (``MISMATCH cycle 6002 out0 word 1``
+in ``wrap``), and stops with no runs when the simulator's command is
+missing. Only one seed was used for the other eleven runs.
 
 Mutation check
 ~~~~~~~~~~~~~~

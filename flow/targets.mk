@@ -18,8 +18,8 @@ targets_flags = --root . --lefs $(CELL_LEFS) --tech-lef $(TECH_LEF) \
 targets: $(addprefix targets-,$(LEVELS))
 targets-final: $(addprefix targets-final-,$(LEVELS))
 
-# Utilization and the keep-out's cells come from the floorplan check; both scripts run
-# before the target fails.
+# Utilization and the keep-out's blockages come from the floorplan check, and the keep-out's
+# cells, wires and vias from the target check. Both scripts run before the target fails.
 # $(1) level, $(2) target, $(3) layout
 define target_rules
 .PHONY: $(2)
@@ -37,15 +37,16 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call target_rules,$(level),targets-$(level),$(TARGETS_LAYOUT))))
 $(foreach level,$(LEVELS),$(eval $(call target_rules,$(level),targets-final-$(level),final)))
 
-# The target check must pass the placed levels and fail on each broken copy.
+# The target check must pass the placed levels and the routed top, and fail on each broken copy.
 test-targets:
 	$(PYTHON) scripts/test_check_targets.py --root . --lefs $(CELL_LEFS) --tech-lef $(TECH_LEF) \
 		--lane-def $(call targets_def,rmc_lane,$(TARGETS_LAYOUT)) --lane-scan $(call targets_scan,rmc_lane) \
 		--estimator-def $(call targets_def,rmc_estimator,$(TARGETS_LAYOUT)) \
-		--top-def $(call targets_def,rmc_top,$(TARGETS_LAYOUT)) --top-scan $(call targets_scan,rmc_top)
+		--top-def $(call targets_def,rmc_top,$(TARGETS_LAYOUT)) --top-scan $(call targets_scan,rmc_top) \
+		--top-final-def $(call targets_def,rmc_top,final)
 
 # The floorplan check must pass the placed and the routed lane, and fail on each with extra
-# cells past the utilization limit.
+# cells or taps past the utilization limit, while as many decap cells change nothing.
 test-check-final:
 	$(PYTHON) scripts/test_check_floorplan.py --root . \
 		--def $(BUILD)/rmc_lane/place.def $(BUILD)/rmc_lane/final.def

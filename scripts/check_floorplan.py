@@ -15,7 +15,12 @@ from pathlib import Path
 ORIENTATIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
                 "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
 FLOP_PREFIXES = ("DFF", "SDF")
-FILL_CLASSES = ("CORE SPACER",)  # fill and decap cells
+
+# LEF classes of the kit's masters. Its fill and decap cells are both CORE SPACER.
+FILL_CLASSES = ("CORE SPACER",)
+TAP_CLASSES = ("CORE WELLTAP",)
+CELL_CLASS = "CORE"  # with its subclasses, such as CORE TIELOW
+MACRO_CLASS = "BLOCK"  # SRAMs and partitions
 
 
 def read_lefs(paths):
@@ -134,6 +139,7 @@ class Report:
     def __init__(self):
         self.failures = []
         self.passes = []
+        self.figures = []
 
     def check(self, condition, passed, failed):
         (self.passes if condition else self.failures).append(passed if condition else failed)
@@ -152,22 +158,45 @@ def check_level(root, level, def_path, targets, report, routed=False):
     components = layout["components"]
 
     # UTILIZATION
-    # Cells, taps and macros over the core, which the rows span. Fill and decap cells are left
-    # out, because the routing stage fills every free site with them.
+    # Standard cells, taps and macros over the core, which the rows span. Fill and decap cells
+    # are left out, because the routing stage fills every free site with them.
     core = (min(row[0] for row in layout["rows"]), min(row[1] for row in layout["rows"]),
             max(row[2] for row in layout["rows"]), max(row[3] for row in layout["rows"]) + 0.27)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     missing = sorted({c["master"] for c in components if c["master"] not in sizes})
     report.check(not missing, "every master has a size", f"no LEF size for {missing[:5]}")
-    fill = [c for c in components if classes.get(c["master"]) in FILL_CLASSES]
-    used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components
-               if c["master"] in sizes and classes.get(c["master"]) not in FILL_CLASSES)
+    groups = {"cells": [0, 0.0], "taps": [0, 0.0], "macros": [0, 0.0], "fill and decap": [0, 0.0]}
+    unknown = set()
+    for component in components:
+        master = component["master"]
+        kind = classes.get(master, "")
+        if kind in FILL_CLASSES:
+            group = "fill and decap"
+        elif kind in TAP_CLASSES:
+            group = "taps"
+        elif kind.split()[:1] == [CELL_CLASS]:
+            group = "cells"
+        elif kind.split()[:1] == [MACRO_CLASS]:
+            group = "macros"
+        else:
+            unknown.add(f"{master} ({kind or 'no class'})")
+            continue
+        groups[group][0] += 1
+        if master in sizes:
+            groups[group][1] += sizes[master][0] * sizes[master][1]
+    report.check(not unknown, "every master is a cell, tap, macro, fill or decap",
+                 f"masters of no class that utilization knows: {sorted(unknown)[:5]}")
+    used = sum(groups[group][1] for group in ("cells", "taps", "macros"))
     utilization = 100.0 * used / core_area
-    figures = f"{used:.3f} of {core_area:.3f} um2, {len(fill)} fill and decap cells left out"
+    report.figures.append(f"utilization {utilization:.1f}% ({used:.3f} of {core_area:.3f} um2; "
+                          + ", ".join(f"{groups[group][0]} {group} {groups[group][1]:.3f} um2"
+                                      for group in ("cells", "taps", "macros"))
+                          + f"; {groups['fill and decap'][0]} fill and decap cells"
+                            f" {groups['fill and decap'][1]:.3f} um2 left out)")
     limit = targets.get("utilization_max_pct")
     if limit is not None:
-        report.check(utilization <= limit, f"utilization {utilization:.1f}% ({figures}) <= {limit}%",
-                     f"utilization {utilization:.1f}% ({figures}) is over {limit}%")
+        report.check(utilization <= limit, f"utilization {utilization:.2f}% <= {limit}%",
+                     f"utilization {utilization:.2f}% is over {limit}%")
 
     # PLACEMENT
     unplaced = [c["name"] for c in components if c["status"] == "UNPLACED"]
@@ -235,7 +264,10 @@ def check_level(root, level, def_path, targets, report, routed=False):
                  f"supply pins on {sorted(supply_layers)}, expected {targets['supply_pin_layers']}")
 
     # KEEP-OUTS
-    for keepout in targets.get("keepouts", []):
+    # The placed DEF must carry the keep-out's blockages. The flow drops the routing ones from
+    # the routed DEF, so the cells, wires and vias in the square are judged by the keep-out
+    # check of check_targets.py, on either DEF.
+    for keepout in [] if routed else targets.get("keepouts", []):
         centre_x = (die[0] + die[2]) / 2 + keepout["east_of_centre_um"]
         centre_y = keepout["centre_y_um"]
         half = keepout["size_um"] / 2
@@ -243,17 +275,9 @@ def check_level(root, level, def_path, targets, report, routed=False):
         placement = [b for b in layout["blockages"] if b["placement"] and covers(b["box"], box)]
         report.check(placement, f"placement blockage over the keep-out at {box}",
                      f"no placement blockage covers the keep-out at {box}")
-        # The flow deletes routing obstructions when it writes the routed DEF, so there the
-        # wiring check of check_targets.py judges the keep-out's layers instead.
-        if routed:
-            report.passes.append("keep-out layers judged by the wiring check on a routed DEF")
-            continue
         for layer in keepout["layers"]:
             routing = [b for b in layout["blockages"] if b["layer"] == layer and covers(b["box"], box)]
             report.check(routing, f"{layer} blocked over the keep-out", f"{layer} not blocked over the keep-out")
-        inside = [c["name"] for c in components if c["master"] in sizes and c["x"] is not None
-                  and overlaps(component_box(c, sizes), box)]
-        report.check(not inside, "keep-out empty", f"{len(inside)} instances in the keep-out, first {inside[:3]}")
 
     # SCAN
     scan = targets["scan"]
@@ -288,6 +312,8 @@ def main():
     if arguments.verbose:
         for line in report.passes:
             print(f"pass: {line}")
+    for line in report.figures:
+        print(f"figure: {line}")
     for line in report.failures:
         print(f"FAIL: {line}")
     print(f"{arguments.level}: {len(report.passes)} passed, {len(report.failures)} failed")

@@ -12,7 +12,7 @@ import check_floorplan as floorplan
 CHECKS = ("slvt", "channels", "scan", "keepout")
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP_PREFIX = "SDF"
-UNCOUNTED_CLASSES = ("CORE WELLTAP", "CORE SPACER")  # taps, fill and decaps
+UNCOUNTED_CLASSES = floorplan.TAP_CLASSES + floorplan.FILL_CLASSES
 WIRING_STARTS = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
 WIRING_OPTIONS = ("SHAPE", "STYLE")
 ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
@@ -444,7 +444,7 @@ def check_scan(arguments, targets, layout, report):
                      f"chain {chain}: {length} flops is over {limit}")
 
 
-# KEEP-OUT ROUTING
+# KEEP-OUT
 def keepout_boxes(targets, die):
     boxes = []
     for keepout in targets.get("keepouts", []):
@@ -455,17 +455,55 @@ def keepout_boxes(targets, die):
     return boxes
 
 
+def read_fills(text):
+    shapes = []
+    for item in section_items(text, "FILLS") or []:
+        layer = re.search(r"- LAYER (\S+)", item)
+        for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item):
+            shapes.append((layer.group(1) if layer else None, tuple(int(value) for value in box)))
+        if "POLYGON" in item or not layer:
+            raise ValueError(f"fill '{item[:40]}' has shapes that this script does not read")
+    return shapes
+
+
+# Every instance counts, fill, decap and taps included, since the rows under the square are cut.
+def check_keepout_cells(arguments, targets, layout, box, report):
+    sizes, _ = floorplan.read_lefs(arguments.lefs)
+    blocks = dict(arguments.block)
+    for block in targets.get("blocks", {}):
+        if block in blocks and Path(blocks[block]).is_file():
+            die = floorplan.read_def(blocks[block])["die"]
+            sizes[block] = (die[2] - die[0], die[3] - die[1])
+    unsized = sorted({c["master"] for c in layout["components"] if c["master"] not in sizes})
+    unplaced = [c["name"] for c in layout["components"] if c["x"] is None]
+    report.check(not unsized, "every instance has an outline for the keep-out",
+                 f"no outline to judge the keep-out for {unsized[:5]}")
+    report.check(not unplaced, "every instance placed for the keep-out",
+                 f"{len(unplaced)} instances without a place, first {unplaced[:3]}")
+    inside = [c["name"] for c in layout["components"] if c["master"] in sizes and c["x"] is not None
+              and floorplan.overlaps(floorplan.component_box(c, sizes), box)]
+    report.check(not inside, f"no instance in the keep-out at {box} ({len(layout['components'])} read)",
+                 f"{len(inside)} instances in the keep-out at {box}, first {inside[:3]}")
+
+
 def check_keepout(arguments, targets, layout, report):
     text = Path(arguments.def_path).read_text()
+    if section_items(text, "COMPONENTS") is None:
+        report.fail("the DEF has no COMPONENTS section")
+        return
     dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     widths, vias = read_tech_lef(arguments.tech_lef, dbu)
     try:
         read_def_vias(text, vias)
+        fills = read_fills(text)
     except ValueError as error:
         report.fail(str(error))
         return
     wiring, routed = read_wiring(text, widths, vias, report)
+    if fills:
+        wiring["metal fill"] = fills
     for box, layers in keepout_boxes(targets, layout["die"]):
+        check_keepout_cells(arguments, targets, layout, box, report)
         box_dbu = tuple(value * dbu for value in box)
         for layer in layers:
             inside = sorted(net for net, shapes in wiring.items()

@@ -14,6 +14,9 @@ from pathlib import Path
 
 LEVEL = "rmc_lane"
 EXTRA_MASTER = "BUFx24_ASAP7_75t_R"
+DECAP_MASTER = "DECAPx10_ASAP7_75t_R"
+TAP_MASTER = "TAPCELL_ASAP7_75t_R"
+UNKNOWN_MASTER = "BUFx24_ASAP7_75t_XL"
 FIGURES = re.compile(r"utilization [\d.]+% \(([\d.]+) of ([\d.]+) um2.*")
 
 
@@ -56,13 +59,13 @@ def master_area(name):
 
 # The extra cells are stacked at the first row's origin, since the check does not judge overlaps
 # between standard cells.
-def add_cells(source, target, count):
+def add_cells(source, target, count, master=EXTRA_MASTER):
     text = source.read_text()
     row = re.search(r"^ROW \S+ \S+ (-?\d+) (-?\d+)", text, re.M)
     header = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
     assert row and header, f"no rows or components in {source}"
     end = text.index("\nEND COMPONENTS")
-    extra = "".join(f"\n    - extra_cell_{index} {EXTRA_MASTER} + PLACED ( {row.group(1)} {row.group(2)} ) N ;"
+    extra = "".join(f"\n    - extra_cell_{index} {master} + PLACED ( {row.group(1)} {row.group(2)} ) N ;"
                     for index in range(count))
     text = (text[:header.start()] + f"COMPONENTS {int(header.group(1)) + count} ;"
             + text[header.end():end] + extra + text[end:])
@@ -103,27 +106,40 @@ def main():
             print(f"FAIL: the lane as built ({def_path.name})\n{shown}{result.stderr}")
             continue
 
+        # Decap cells take the room of the over-limit case and more without changing the figure,
+        # taps are counted, and a master that no LEF holds can't be counted at all.
         room = limit / 100 * float(figures.group(2)) - float(figures.group(1))
         fitting = math.floor(room / area)
-        for name, count, must_pass in (("just under the limit", fitting - 1, True),
-                                       ("just over the limit", fitting + 2, False)):
+        built = figures.group(1, 2)
+        cases = (("just under the limit", EXTRA_MASTER, fitting - 1, None),
+                 ("just over the limit", EXTRA_MASTER, fitting + 2, "FAIL: utilization"),
+                 ("as decap past the limit", DECAP_MASTER, math.ceil(2 * room / master_area(DECAP_MASTER)), None),
+                 ("as taps past the limit", TAP_MASTER, math.ceil(1.01 * room / master_area(TAP_MASTER)),
+                  "FAIL: utilization"),
+                 ("of a master that no LEF holds", UNKNOWN_MASTER, 1, "FAIL: no LEF size"))
+        for name, master, count, expected in cases:
             if count < 0:
                 failed += 1
                 print(f"FAIL: {def_path.name} with extra cells {name}: the layout has no room for the case")
                 continue
             with tempfile.TemporaryDirectory() as folder:
                 copy = Path(folder) / def_path.name
-                add_cells(def_path, copy, count)
+                add_cells(def_path, copy, count, master)
                 result = run_check(root, copy)
-            shown = next((line for line in result.stdout.splitlines() if line.startswith("FAIL: utilization")), "")
-            good = result.returncode == 0 if must_pass else bool(shown) and result.returncode != 0
-            label = f"{def_path.name} with {count} x {EXTRA_MASTER} {name}"
+            label = f"{def_path.name} with {count} x {master} {name}"
+            if expected is None:
+                figure = FIGURES.search(result.stdout)
+                good = result.returncode == 0 and (master != DECAP_MASTER or (figure and figure.group(1, 2) == built))
+                shown = figure.group(0) if figure and master == DECAP_MASTER else ""
+            else:
+                shown = next((line for line in result.stdout.splitlines() if line.startswith(expected)), "")
+                good = bool(shown) and result.returncode != 0
             if good:
                 passed += 1
-                print(f"pass: {label} {'passes' if must_pass else 'is caught'}" + (f" ({shown})" if shown else ""))
+                print(f"pass: {label} {'passes' if expected is None else 'is caught'}" + (f" ({shown})" if shown else ""))
             else:
                 failed += 1
-                print(f"FAIL: {label} {'fails' if must_pass else 'is not caught'} (exit {result.returncode})\n"
+                print(f"FAIL: {label} {'fails' if expected is None else 'is not caught'} (exit {result.returncode})\n"
                       f"{result.stdout}{result.stderr}")
 
     # SETTINGS

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The target check passes the placed levels and fails on broken copies of their layouts and reports."""
+"""The target check passes the placed levels and the routed top, and fails on broken copies of their layouts and reports."""
 
 import argparse
 import math
@@ -141,6 +141,40 @@ def route_net(wiring):
     return apply
 
 
+# One more wire on the first routed signal net of the routed top.
+def extend_routed_net(wiring):
+    def apply(files):
+        path = files["top_final_def"]
+        text = path.read_text()
+        routed = text.index("+ ROUTED ", text.index("\nNETS "))
+        end = text.index(";", routed)
+        path.write_text(text[:end] + f"\n      NEW {wiring} " + text[end:])
+    return apply
+
+
+def add_fills(fills):
+    def apply(files):
+        path = files["top_final_def"]
+        text = path.read_text()
+        end = text.rindex("\nEND DESIGN")
+        path.write_text(text[:end] + f"\nFILLS {len(fills)} ;\n" + "".join(f"    - {fill} ;\n" for fill in fills)
+                        + "END FILLS" + text[end:])
+    return apply
+
+
+# The first placed instance of a master with the given prefix, moved into the keep-out.
+def move_into_keepout(key, prefix):
+    def apply(files):
+        path = files[key]
+        text = path.read_text()
+        start = text.index("\nCOMPONENTS ")
+        pattern = rf"(\n\s+- \S+ {prefix}\w*_ASAP7_75t_\w+ (?:\+ SOURCE \w+ )?\+ PLACED \( )(-?\d+) (-?\d+)( \))"
+        match = re.compile(pattern).search(text, start)
+        assert match, f"no placed {prefix} cell in {path}"
+        path.write_text(text[:match.start()] + f"{match.group(1)}220000 230000{match.group(4)}" + text[match.end():])
+    return apply
+
+
 def supply_wiring(wiring):
     def apply(files):
         replace_once(files["top_def"], "+ USE POWER\n      + ROUTED ", f"+ USE POWER\n      + ROUTED {wiring}\n      NEW ")
@@ -203,11 +237,34 @@ def cases(slvt_masters):
         "wire beside the keep-out": ("rmc_top", "keepout", route_net("M3 ( 205000 230000 ) ( 209900 * )"), None),
         "unreadable wiring": ("rmc_top", "keepout", route_net("M3 ( 1000 2000 ) ( 3000 * ) NOVIA"), "unread words"),
         "routed layout expected": ("rmc_top", "keepout --routed", keep, "no routed signal net"),
+        "cell in the keep-out": ("rmc_top", "keepout", move_into_keepout("top_def", "BUF"),
+                                 "1 instances in the keep-out"),
+        "signal wire in the routed keep-out": ("rmc_top final", "keepout --routed",
+                                               extend_routed_net("M3 ( 205000 230000 ) ( 211000 * )"),
+                                               "1 nets on M3 in the keep-out"),
+        "via in the routed keep-out": ("rmc_top final", "keepout --routed",
+                                       extend_routed_net("M8 ( 230000 230000 ) VIA78"), "1 nets on M7 in the keep-out"),
+        "wire beside the routed keep-out": ("rmc_top final", "keepout --routed",
+                                            extend_routed_net("M3 ( 205000 230000 ) ( 209900 * )"), None),
+        "cell in the routed keep-out": ("rmc_top final", "keepout --routed", move_into_keepout("top_final_def", "BUF"),
+                                        "1 instances in the keep-out"),
+        "decap cell in the routed keep-out": ("rmc_top final", "keepout --routed",
+                                              move_into_keepout("top_final_def", "DECAP"), "1 instances in the keep-out"),
+        "metal fill in the routed keep-out": ("rmc_top final", "keepout --routed",
+                                              add_fills(["LAYER M2 RECT ( 300000 20000 ) ( 301000 21000 )",
+                                                         "LAYER M2 RECT ( 220000 230000 ) ( 221000 231000 )"]),
+                                              "1 nets on M2 in the keep-out"),
+        "unreadable metal fill": ("rmc_top final", "keepout --routed",
+                                  add_fills(["LAYER M2 POLYGON ( 300000 20000 ) ( 301000 20000 ) ( 301000 21000 )"]),
+                                  "does not read"),
+        "partition outline missing for the keep-out": ("rmc_top", "keepout", delete("estimator_def"),
+                                                       "no outline to judge the keep-out for ['rmc_estimator']"),
     }
 
 
 def run_check(arguments, files, level, only):
     flags = only.split()
+    level, _, layout = level.partition(" ")
     command = [sys.executable, str(CHECK), "--level", level, "--root", str(arguments.root),
                "--targets", str(Path(arguments.root) / "flow" / level / "targets.json"),
                "--lefs", *arguments.lefs, "--tech-lef", arguments.tech_lef,
@@ -215,7 +272,8 @@ def run_check(arguments, files, level, only):
     if level == "rmc_lane":
         command += ["--def", str(files["lane_def"]), "--scan-report", str(files["lane_scan"])]
     else:
-        command += ["--def", str(files["top_def"]), "--scan-report", str(files["top_scan"]),
+        command += ["--def", str(files["top_final_def" if layout == "final" else "top_def"]),
+                    "--scan-report", str(files["top_scan"]),
                     "--block", f"rmc_lane={files['lane_def']}", "--block", f"rmc_estimator={files['estimator_def']}"]
     return subprocess.run(command, capture_output=True, text=True)
 
@@ -228,13 +286,14 @@ def main():
     parser.add_argument("--estimator-def", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--top-scan", required=True)
+    parser.add_argument("--top-final-def", required=True, help="the routed top, for the keep-out")
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--tech-lef", required=True)
     arguments = parser.parse_args()
     arguments.root = Path(arguments.root).resolve()
     sources = {"lane_def": arguments.lane_def, "lane_scan": arguments.lane_scan,
                "estimator_def": arguments.estimator_def, "top_def": arguments.top_def,
-               "top_scan": arguments.top_scan}
+               "top_scan": arguments.top_scan, "top_final_def": arguments.top_final_def}
     missing = [path for path in sources.values() if not Path(path).is_file()]
     if missing:
         print(f"FAIL: missing inputs {missing}")
@@ -244,7 +303,8 @@ def main():
 
     # The levels as built, for the targets that the cases break.
     files = {key: Path(path) for key, path in sources.items()}
-    for level, only in (("rmc_lane", "slvt,scan"), ("rmc_top", "slvt,channels,scan,keepout")):
+    for level, only in (("rmc_lane", "slvt,scan"), ("rmc_top", "slvt,channels,scan,keepout"),
+                        ("rmc_top final", "keepout --routed")):
         result = run_check(arguments, files, level, only)
         if result.returncode == 0:
             passed += 1
