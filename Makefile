@@ -288,6 +288,7 @@ include flow/targets.mk
 include flow/power.mk
 include flow/flat_timing.mk
 include flow/signoff.mk
+include eco/eco.mk
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
@@ -302,7 +303,7 @@ CI_STEPS := ci-tools test-model test-cases signoff-function signoff-coverage \
 	check-rmc_lane check-rmc_estimator check-rmc_top test-check test-bench test-bench-sim xcheck test-xcheck test-xcheck-netlist \
 	gds-rmc_top targets-final test-targets test-check-final check-power-sources test-power-sources test-top-ir \
 	flat-timing test-flat-timing scan-shift-rmc_lane scan-shift-rmc_estimator scan-shift-rmc_top test-scan-shift \
-	xcheck-final
+	xcheck-final test-eco-model test-eco-model-bad-input
 
 include tools/equiv.mk
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))

@@ -1,0 +1,38 @@
+ECO patches
+===========
+
+The widened blocker mask (*Revised lane: widened blocker mask*) is an ECO on
+the signed-off lane. The frozen RTL, model, testbench and cases stay as they
+are, and the change is kept here as patches against them:
+
+* ``model.patch`` gives the reference model and the case generator the
+  option ``--mask-widen`` (0 or 1, default 0), adds the model's tests of the
+  widened rule and folds the review cases of the widened mask into the twelve
+  runs. It also updates the note on the cases.
+* ``rtl.patch`` holds the change to the lane's RTL.
+
+Both are unified diffs from the repository root. ``make eco-src`` copies
+``rtl``, ``model``, ``tb``, ``tests``, ``designs`` and ``constraints`` to
+``build/eco/src``, applies every ``eco/*.patch`` in name order with
+``patch -p1 --fuzz=0``, and stops on any reject. It then generates the ECO's
+cases in that copy with ``--mask-widen 1``. The copy is made again whenever
+the content of its sources or of a patch changes. The ECO's case files are
+generated there and never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Does
+   * - ``eco-src``
+     - the patched copy and its cases in ``build/eco/src``
+   * - ``test-eco-model``
+     - the patched generator with the widening off must give every
+       committed case file for file, then the patched model's tests run on
+       the committed cases and on the ECO's cases
+   * - ``test-eco-model-bad-input``
+     - the comparison of ``test-eco-model`` must fail on a copy of the
+       committed cases with one expected word changed
+   * - ``eco-bench``
+     - the twelve runs of ``tests/run_bench.sh`` in the patched copy, on the
+       ECO's RTL and cases, built in ``build/eco/bench``
