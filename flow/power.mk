@@ -40,21 +40,31 @@ test-power-sources: $(BUILD)/rmc_top/route.done
 	@echo "a top without M7 straps is refused"
 
 # TOP'S GRID
-# The sign-off's IR run puts a partition's whole current on one node in its middle, so the
-# top's grid from the bumps to the M7 landing points is solved by scripts/top_ir.py, with
-# each partition's power from its own sign-off run spread over its landing points and the
-# top's own from the top's run.
+# The sign-off's IR run puts a partition's whole current on the centres of its M6 pins, so the
+# top's grid from the bumps down to the partitions' M6 pins, the M6 to M7 landing cuts
+# included, is solved by scripts/top_ir.py, with each partition's power from its own sign-off
+# run spread over its landing points and the top's own from the top's run. The top's drop at
+# each partition's landings plus the partition's own drop must stay within the 2.5% of the
+# specification, and the top's alone within its 1.5%.
 SIGNOFF_REPORTS := $(BUILD)/signoff
 top_ir = $(PYTHON) scripts/top_ir.py --top-def $(1) \
 	$(foreach lane,0 1 2 3,--partition u_lane$(lane)=$(BUILD)/rmc_lane/final.def=$(2)) \
 	--partition u_estimator=$(BUILD)/rmc_estimator/final.def=$(3) --own-mw $(4) --limit-pct 1.5
 
-.PHONY: top-ir test-top-ir
+.PHONY: top-ir test-top-ir ir-split
 top-ir: $(addprefix $(BUILD)/,$(addsuffix /route.done,$(LEVELS)))
-	$(call top_ir,$(BUILD)/rmc_top/final.def,$(SIGNOFF_REPORTS)/rmc_lane/report.json,$(SIGNOFF_REPORTS)/rmc_estimator/report.json,$(SIGNOFF_REPORTS)/rmc_top/report.json)
+	$(call top_ir,$(BUILD)/rmc_top/final.def,$(SIGNOFF_REPORTS)/rmc_lane/report.json,$(SIGNOFF_REPORTS)/rmc_estimator/report.json,$(SIGNOFF_REPORTS)/rmc_top/report.json) \
+		--total-limit-pct 2.5
 
-# The solve must fail with the top's own cells drawing 2 W, and on a top whose M9 straps
-# are gone; it takes the partitions' powers of run lane-r12 and est-r3 here, so that it
+# Where the top's sign-off IR run puts its drop at each partition: the top's metal down to the
+# M7 landings, the landing cuts and the partition's own M6 pins, from the run's current files.
+ir-split: $(addprefix $(BUILD)/,$(addsuffix /route.done,$(LEVELS)))
+	$(PYTHON) scripts/ir_split.py --ir-dir $(SIGNOFF_REPORTS)/rmc_top/ir --top-def $(BUILD)/rmc_top/final.def \
+		$(foreach lane,0 1 2 3,--partition u_lane$(lane)=$(BUILD)/rmc_lane/views/rmc_lane.lef) \
+		--partition u_estimator=$(BUILD)/rmc_estimator/views/rmc_estimator.lef
+
+# The solve must fail with the top's own cells drawing 2 W, on a top whose M9 straps are
+# gone, and on one with every other VDD M8 strap taken out; it takes the partitions' powers of run lane-r12 and est-r3 here, so that it
 # needs no sign-off run.
 test-top-ir: $(addprefix $(BUILD)/,$(addsuffix /route.done,$(LEVELS)))
 	@rm -rf $(POWER)/ir_bad
@@ -64,4 +74,8 @@ test-top-ir: $(addprefix $(BUILD)/,$(addsuffix /route.done,$(LEVELS)))
 	sed -E '/^ *(\+ ROUTED|NEW) M9 /d' $(BUILD)/rmc_top/final.def > $(POWER)/ir_bad/no_m9.def
 	@if $(call top_ir,$(POWER)/ir_bad/no_m9.def,65.2,17.2,30); then \
 		echo "a top without M9 straps passed"; exit 1; fi
-	@echo "the grid solve fails on both"
+	sed -E '/ M8 2000 \+ SHAPE STRIPE \( [0-9]+ (34080|74080|114080|154080|194080|234080|274080|314080|354080|394080|434080) \)/d' \
+		$(BUILD)/rmc_top/final.def > $(POWER)/ir_bad/few_m8.def
+	@if $(call top_ir,$(POWER)/ir_bad/few_m8.def,65.2,17.2,3); then \
+		echo "a top with half its M8 straps passed"; exit 1; fi
+	@echo "the grid solve fails on all three"

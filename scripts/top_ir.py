@@ -163,16 +163,61 @@ def milliwatts(text, own=False):
     return total - macros
 
 
+def own_drops(text):
+    """A partition's own drop on each rail, in percent, from its sign-off report.json."""
+    try:
+        with open(text) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise ValueError(f"can't read the sign-off report {text}: {error}")
+    items = {item.get("name"): item.get("text", "") for item in
+             (report.get("checks", {}).get("ir") or {}).get("items", [])}
+    drops = {}
+    for net in power_sources.NETS:
+        found = re.match(r"\s*([0-9.]+) %", items.get(f"drop/{net}", ""))
+        if not found:
+            raise ValueError(f"{text} has no IR drop of {net}")
+        drops[net] = float(found.group(1))
+    return drops
+
+
+def run_currents(folder, net, points):
+    """Current through the M6 to M7 cut at each landing point, from a sign-off IR run's current file."""
+    wanted = {(round(x, 3), round(y, 3)) for x, y in points}
+    found = {}
+    path = f"{folder}/{net}.current.csv"
+    try:
+        with open(path) as handle:
+            next(handle)
+            for line in handle:
+                fields = line.rstrip("\n").split(",")
+                if len(fields) != 7:
+                    raise ValueError(f"{path}: a line of {len(fields)} fields")
+                if {fields[0], fields[3]} != {"M6", "M7"}:
+                    continue
+                m6 = fields[0:3] if fields[0] == "M6" else fields[3:6]
+                point = (round(float(m6[1]), 3), round(float(m6[2]), 3))
+                if point in wanted:
+                    found[point] = found.get(point, 0.0) + float(fields[6])
+    except OSError as error:
+        raise ValueError(f"can't read {path}: {error.strerror}")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description="static drop of the top's M7 to M9 grid")
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--partition", action="append", default=[],
                         help="INSTANCE=DEF=POWER, one for each partition instance; POWER is in mW or "
-                             "names the partition's sign-off report.json")
+                             "names the partition's sign-off report.json, whose drops are then added")
     parser.add_argument("--own-mw", help="power of the top's own cells in mW, or the top's sign-off "
                                          "report.json, whose power less its macros' is taken")
     parser.add_argument("--volts", type=float, default=0.7)
     parser.add_argument("--limit-pct", type=float, default=1.5)
+    parser.add_argument("--total-limit-pct", type=float,
+                        help="limit of the top's drop at a partition's landings plus the partition's own")
+    parser.add_argument("--run-currents", help="a sign-off IR run's folder: take each landing's current "
+                                               "from its current files instead of spreading the power")
     args = parser.parse_args()
 
     try:
@@ -200,8 +245,11 @@ def main():
             raise ValueError("no partition given")
         bumps = power_sources.bump_points(stripes)
         worst = {}
+        at_partition = {}
         for net in power_sources.NETS:
             landings = []
+            owners = {}
+            own = {}
             for spec in args.partition:
                 instance, level_def, power = spec.split("=")
                 level_text, level_dbu = power_sources.read_def(level_def)
@@ -210,15 +258,28 @@ def main():
                 size = power_sources.die_size(level_text, level_def, level_dbu)
                 points = power_sources.landing_points(stripes, level_stripes, (x0, y0), size, orientation)[net]
                 amps = milliwatts(power) / 1000 / args.volts / len(points)
+                own[instance] = None if re.fullmatch(r"[0-9.]+", power) else own_drops(power)[net]
                 height = size[1]
+                placed = []
                 for x, y in points:
                     die_y = y0 + (y if orientation == "N" else height - y)
-                    landings.append(((round(x + x0, 3), round(die_y, 3)), amps))
+                    placed.append((round(x + x0, 3), round(die_y, 3)))
+                if args.run_currents:
+                    measured = run_currents(args.run_currents, net, placed)
+                    landings += [(point, measured.get(point, 0.0)) for point in placed]
+                else:
+                    landings += [(point, amps) for point in placed]
+                for point in placed:
+                    owners[point] = instance
             grid = build(net, stripes[net], widths, landings, bumps[net], via_ohms,
                          own_mw / 1000 / args.volts)
             drops = grid.solve(args.volts)
             key = max(drops, key=drops.get)
             worst[net] = (drops[key], key, len(grid.index), len(landings))
+            for (x, y), instance in owners.items():
+                drop = drops[("M6", x, y)]
+                if drop > at_partition.get((net, instance), (0.0,))[0]:
+                    at_partition[(net, instance)] = (drop, (x, y), own[instance])
     except (power_sources.DefError, ValueError) as error:
         print(f"top_ir: {error}", file=sys.stderr)
         return 1
@@ -231,6 +292,25 @@ def main():
             status = 1
         print(f"{verdict}: {net} drops {percent:.3f}% ({drop * 1000:.2f} mV) at {key[0]} ({key[1]}, {key[2]}), "
               f"limit {args.limit_pct}%; {nodes} nodes, {landings} landing points, top's own cells {own_mw:.1f} mW")
+
+    # The top's drop at each partition's M6 landings, the cuts included, plus the partition's own.
+    for (net, instance), (drop, point, own) in sorted(at_partition.items()):
+        percent = 100 * drop / args.volts
+        line = f"{net} {instance}: top {percent:.3f}% ({drop * 1000:.2f} mV) at its landing ({point[0]}, {point[1]})"
+        if own is None:
+            if args.total_limit_pct is not None:
+                print(f"FAIL: {line}, and no sign-off report gives the partition's own drop")
+                status = 1
+            else:
+                print(f"note: {line}; the partition's own drop is not known here")
+            continue
+        total = percent + own
+        limit = args.total_limit_pct
+        verdict = "pass" if limit is None or total <= limit else "FAIL"
+        if verdict == "FAIL":
+            status = 1
+        print(f"{verdict}: {line} + partition {own:.3f}% = {total:.3f}%"
+              + (f", limit {limit}%" if limit is not None else ""))
     return status
 
 
