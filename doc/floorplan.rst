@@ -300,15 +300,16 @@ points. The top is fed under its bumps on M9:
 * each supply's bumps stand on every one of its M9 straps, 50 um apart along the strap,
   the first VDD bump 12.5 um from the strap's end and the VSS bumps 25 um further on,
 * a bump pad is 16 um square and feeds its strap at points 2 um apart,
-* this gives 729 points a supply.
+* this gives 180 VDD bumps (1,620 points) and 162 VSS bumps (1,458 points).
 
 ``scripts/power_sources.py`` writes these points from the routed top into the sign-off
 configurations, and ``make check-power-sources`` fails when the committed points differ
 from what the current layout gives.
 
-The sign-off's IR run of the top puts each partition's whole current on one node in the
-middle of the partition, where the top has no metal, and reads about 9% there (runs
-``top-r19`` and ``top-r21``). The top's own grid is therefore judged by ``make top-ir``
+The sign-off's IR run of the top feeds each partition's whole current into the centres of
+its M6 supply pins and reads about 9% there (runs ``top-r19`` and ``top-r21``). Most of
+that drop lies on the partition's own pins between the two landings beside the centre and
+the centre, where no layout draws current (run record ``ir-top-r21``). The top's own grid is therefore judged by ``make top-ir``
 (``scripts/top_ir.py``), which solves the resistance network of the top's M7, M8 and M9
 straps and the vias between them from the bump points to every landing point. Each
 landing point draws an equal share of its partition's power from the partition's own
@@ -317,7 +318,9 @@ M7 to M8 crossings. The M6 to M7 via at each landing point is counted. The sheet
 resistances are those of the sign-off's IR check. With M8 straps 40 um apart and 1.6 um
 wide, and the first bump 25 um from the strap's end, the solve read 4.7% (VDD) and 6.1%
 (VSS). The M8 and M9 pitches, their widths (2 um, the widest that the layers take) and
-the first bump's place were set from it.
+the first bump's place were set from it. The solve also gives the top's drop at each
+partition's landings, which with the partition's own drop must stay within the 2.5% of
+the specification (README, Results).
 
 Clocking
 --------

@@ -34,8 +34,8 @@ Project checks
      - the chain report that scan stitching writes, and the level's DEF
    * - No cells in the keep-out
      - 40 x 40 um at the top
-     - ``scripts/check_floorplan.py``
-     - the top's DEF and blockages, the partitions' LEFs
+     - ``scripts/check_targets.py``
+     - the top's components and fill, and each partition's DEF for its outline
    * - No wires or vias on M1 to M7 in the keep-out
      - 40 x 40 um at the top
      - ``scripts/check_targets.py``
@@ -71,6 +71,11 @@ What is counted
   unless the DEF gives an extension. A via counts with its shapes on both metal layers.
   A placed DEF holds only the supply grid's wires, and the check then reports signal
   routing as not judged. With a routed layout it fails if no signal net is routed.
+  Instances of every class (cells, taps, fill and decap) and metal fill count too, so the
+  routed layout itself is judged, not its obstructions.
+* Utilization. Standard cells, taps and macros are counted over the core, by the master's
+  LEF class. Fill and decap cells (``CORE SPACER``) are left out, and a master of any other
+  class fails the check. Placed and routed DEFs are counted alike.
 
 Running
 ~~~~~~~
@@ -118,6 +123,14 @@ their DEFs and of the lane's chain report, and requires the expected failure fro
    * - Beside the keep-out
      - an M3 signal wire ending 0.09 um west of it
      - pass
+   * - Routed keep-out
+     - on the routed top: an M3 signal wire, an M7 via, a cell, a decap cell and a metal
+       fill shape put inside it, fill that can't be read, a partition outline missing
+     - fail
+   * - Utilization classes
+     - on the lane's placed and routed DEFs: buffers or taps past 53%, decap past it, a
+       master that no LEF holds
+     - fail, except decap, which passes
    * - Routed layout
      - the placed top judged as routed
      - fail
@@ -157,13 +170,14 @@ them, with the top's chain report:
      - 2.302% (429 of 18,634), whole design 8.914% (12,180 of 136,642)
      - 274 of 400, 12 chains (ports 62 to 73)
      - 9.120 to 9.240 um between strips, 10.032 um west, 9.968 um east
-     - no wire or via on M1 to M7 among the routed signal nets
+     - no cell, wire or via on M1 to M7
      - pass
 
 Utilization leaves out the fill and decap cells that the routing stage puts in every free
 site. The flow deletes routing obstructions when it writes the routed DEF, so on a routed
-top the keep-out's layers are judged by the wiring check alone, while the placed DEF
-must still carry an obstruction on each of M1 to M7.
+top the keep-out is judged from the cells, wires, vias and fill themselves. The top's
+abstract for hand-off carries the keep-out as an obstruction on M1 to M7 (*Integration
+notes*).
 
 Further checks
 --------------
