@@ -1,0 +1,305 @@
+Integration notes
+=================
+
+``rmc_top`` is a hardened ASAP7 block of 370 x 475 um with one clock (``clk``, 941 ps),
+one supply pair (``VDD`` and ``VSS``, on M9) and 551 signal pins on its four edges. Inside
+it stand four lane partitions (``rmc_lane``) and one estimator partition
+(``rmc_estimator``), each hardened on its own. These notes are for the team that places the
+block on a chip. The function behind the pins is given in *Reciprocal-mixing canceller:
+specification* and *Interface*.
+
+The figures below come from the layouts of runs ``lane-r13``, ``est-r3`` and ``top-r21``
+and from the sign-off run ``signoff-c2`` on them (*Layout runs*). The sources that build
+those layouts have not changed since, so ``make handoff`` hands off the same layouts.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every level through the project's own rules to GDS and then writes
+its views into ``build/handoff/frozen/LEVEL``. Each level is written again only when the
+content of what it reads changes. A ``manifest.csv`` beside the level folders lists every
+file with its size in bytes and its SHA-256, and it is written only when every expected file
+is there, not empty, and no other file is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Written from
+   * - ``LEVEL.gds``
+     - the layout, with the partitions merged in at the top
+     - the flow's GDS of the routed level
+   * - ``LEVEL.v``
+     - the routed netlist, without fill, decap and tap cells
+     - the flow's final netlist
+   * - ``LEVEL.lef``
+     - the abstract: pins, and an obstruction over the whole die on every layer in use
+     - the routed database, at the slow corner
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - the timing model at each corner
+     - one session a corner, from the routed layout's constraints (the flow's layout
+       mode) less ``set_driving_cell``
+   * - ``LEVEL.spef``
+     - the extracted parasitics
+     - the flow's extraction
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the level's constraints in each mode, with the port budgets' reference register
+       resolved
+     - the committed constraints, read on the routed layout at the slow and fast corners
+   * - ``LEVEL_pins.csv``
+     - pin, direction, edge, order along the edge, layer and the centre of the pin shape
+     - the routed DEF
+   * - ``LEVEL_budgets.csv``
+     - each port's delay limits in each mode, its share inside the level, driver and load
+     - the level's sign-off configuration
+
+The partitions' timing models and abstracts are those that the top was built and signed
+off with. The top's own are written by the hand-off, with the partitions' models of the
+same corner loaded. Before a set is listed, three checks must pass: the top's abstract must
+carry the keep-out (see Keep-out), each written constraint file must hold ``scan_en`` at
+the mode's value and name a reference register, and the partition cells inside the top's
+GDS must equal the handed-off partition GDS, shape for shape and instance for instance.
+``make test-handoff`` shows each check refusing a broken input.
+
+The ECO's set is written by ``make handoff-eco`` into ``build/handoff/eco``. It takes the
+lane from ``build/eco/rmc_lane``, which has the same layout of files as ``build/rmc_lane``,
+the estimator and the top's netlist, parasitics and constraints from the frozen design,
+and the top's GDS from ``build/eco/rmc_top/final.gds``, which must hold the ECO's lanes.
+``HANDOFF_ECO_BUILT`` names the ECO's stamps, so that make builds them first, and
+``HANDOFF_FROM_eco_LEVEL`` or ``HANDOFF_GDS_eco_LEVEL`` point a level elsewhere.
+
+Outline and pins
+----------------
+
+The die is 370 x 475 um and the core runs from 1.08 to 368.92 um in x and from 1.08 to
+473.9 um in y (*Floorplan and clocking*, Outline). Lane 0 is the northern strip, lanes 0
+and 1 stand above the middle band and lanes 2 and 3 below it. Every signal pin is on M4 on
+the west and east edges and on M5 on the north and south edges, at least two tracks apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Count
+   * - west
+     - M4
+     - ``ant<n>_*`` beside lane n, ``clk`` and ``rst_n`` beside the band (y = 237.1 um)
+     - 266
+   * - east
+     - M4
+     - ``out<n>_*`` beside lane n
+     - 136
+   * - north
+     - M5
+     - ``scan_en``, then ``scan_in[0]`` to ``scan_in[73]``
+     - 75
+   * - south
+     - M5
+     - ``scan_out[0]`` to ``scan_out[73]``
+     - 74
+
+The order of every pin is in ``rmc_top_pins.csv``. West and east edges are counted from
+the south and the north and south edges from the west, and the position is the centre of
+the pin shape in um from the die's lower left corner. The partitions' pin files give the
+same for each partition's own outline.
+
+Supply hook-up
+--------------
+
+The top's supply pins are its M9 straps, 2 um wide, which run the height of the die. Each
+supply has 18 straps, ``VDD`` centred at x = 14.08 + 20k um and ``VSS`` at
+x = 11.08 + 20k um (k = 0 to 17). Under them lies an M8 mesh of the same width and pitch,
+and M7 straps at 24 um land on the partitions' M6 supply pins (*Floorplan and clocking*,
+Power grid).
+
+The bumps are the feed of the sign-off's IR runs, written into the top's sign-off
+configuration from the routed top. Each 16 um pad stands on one strap and feeds it at nine
+points 2 um apart along it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Bump centres in y (um)
+     - Bumps a strap
+     - Bumps
+     - Feed points
+   * - ``VDD``
+     - 13.571 + 50j, j = 0 to 9
+     - 10
+     - 180
+     - 1,620
+   * - ``VSS``
+     - 38.571 + 50j, j = 0 to 8
+     - 9
+     - 162
+     - 1,458
+
+The static drop limit is shared as 1.0% inside each partition and 1.5% in the top's grid
+from the bumps to the partitions' landing points. In ``signoff-c2`` the lane read 0.48% and
+the estimator 0.60%. The sign-off's IR run of the top reads 8.97%, because it puts each
+partition's whole current on one node where the top has no metal, and is kept open as a
+tool item. ``make top-ir`` solves the top's M7 to M9 grid from the bumps instead and read
+1.29% on ``VDD`` and 0.93% on ``VSS`` (``top-r21``). The block drew 280.9 mW in the
+sign-off's power figure of that run. The drop from the chip's supply to the bumps is not
+in these shares.
+
+Keep-out
+--------
+
+The band holds a keep-out for the process and temperature monitor, a 40 um square centred
+45 um east of the die's centre line, from (210, 217.5) to (250, 257.5) um. It has no cells
+and no wires or vias on M1 to M7, which ``make targets-final`` checks on the routed top
+(*Sign-off*, Project checks). The top's M8 and M9 mesh runs over it.
+
+The top's abstract blocks every layer over the whole die, as the partitions' abstracts do,
+so the keep-out adds no obstruction there. It is still written as its own rectangle on
+each of M1 to M7, so that the chip's tools can find it. ``scripts/handoff_keepout.py``
+places it from the top's targets and fails on an abstract that lacks it on any of those
+layers or has it elsewhere.
+
+Clock and port budgets
+----------------------
+
+``clk`` enters on the west edge beside the band. Setup uncertainty is 28 ps and hold
+uncertainty 8 ps. Each partition builds its own tree, and the top's tree drives the
+partitions' clock pins early by their own insertion delay, which their timing models
+carry. In ``top-r19`` the tree builder reported latencies of 178 to 532 ps over all sinks,
+and in ``top-r21`` the top's 548 port registers had a mean clock arrival of 637.1 ps, as
+the flow estimated it from placement after the tree.
+
+Every port budget counts from the mean clock arrival at the top's registers, not from the
+clock pin. The chip must therefore launch into and capture from the block as if its own
+registers were clocked at that mean. Sign-off holds every port register within 5% of the
+period (47.05 ps) of the mean, and the widest was 34.5 ps at SS in ``signoff-c2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Outside, max (ps)
+     - Outside, min (ps)
+     - Inside (ps)
+   * - inputs (``ant<n>_*``, ``rst_n``, ``scan_en``, ``scan_in``)
+     - func
+     - 425
+     - 0
+     - 488
+   * - outputs (``out<n>_*``, ``scan_out``)
+     - func
+     - 470
+     - 0
+     - 443
+   * - every port but ``clk``
+     - shift
+     - 4,000
+     - 0
+     - 5,972
+
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 4 fF. The inside share is the
+period less setup uncertainty less the outside delay (*Port budgets*, Top ports and Scan
+ports). The handed-off constraints name the register whose clock arrival is nearest the
+mean on the routed layout, as ``-reference_pin``. Sign-off finds that register afresh from
+its own extraction, so it can name another one.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - ``scan_en``
+     - Use
+   * - func
+     - 941 ps
+     - 0
+     - normal operation, and capture in test
+   * - shift
+     - 10 ns
+     - 1
+     - shifting the chains at 100 MHz
+
+``scan_en`` is active high and also drives the test enable of every clock gate. Each mode
+holds it constant, so no path from it is timed, and its change between shift and capture
+is judged by neither mode. The flow's own layout mode, which leaves ``scan_en`` free,
+gives the timing models but is not handed off as constraints.
+
+The 74 chains enter on ``scan_in`` and leave on ``scan_out`` with the same index. Every
+scan flop is an ``SDFH`` cell with ``QN`` only, so a chain with an odd number of flops
+returns its stream inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chains
+     - Longest at the top's ports (cycles)
+   * - 12n to 12n + 11
+     - lane n, one register of the top at each end
+     - 292
+   * - 48 to 61
+     - the estimator, one register of the top at each end
+     - 317
+   * - 62 to 73
+     - the top's own flops
+     - 274
+
+``make scan-shift-rmc_top`` shifts a random stream through all 74 chains of the routed
+netlists and passes (*Verification*, Scan shift). Shift timing and capture are not
+simulated.
+
+Views and corners
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - SS (0.63 V, 100 C)
+     - TT (0.70 V, 25 C)
+     - FF (0.77 V, 0 C)
+   * - timing model
+     - ``LEVEL_SS.lib``
+     - ``LEVEL_TT.lib``
+     - ``LEVEL_FF.lib``
+   * - parasitics
+     - ``LEVEL.spef``
+     - ``LEVEL.spef``
+     - ``LEVEL.spef``
+   * - constraints, abstract, netlist, GDS
+     - one for every corner
+     - one for every corner
+     - one for every corner
+
+The kit has one set of extraction rules, so each level has one SPEF and it serves all three
+corners. Sign-off also extracts with that one set.
+
+The SRAMs and register files come with a typical view only. The slow and fast views are
+scaled from it by the kit's own cell delays, 1.50 times slower at SS and 0.71 times as fast
+at FF, and the constraints add 10% on every SRAM arc at each corner (*Design review*, R17).
+These figures therefore rest on the scaled views: the lanes' and the estimator's timing
+models at SS and FF, the sign-off setup at SS and hold at FF of every level (lane +11.6 ps
+and +9.9 ps, estimator +32.1 ps and +8.1 ps, top +35.4 ps and +9.4 ps in ``signoff-c2``),
+and flat timing of the top (+25.5 ps setup at SS, +9.3 ps hold at FF in ``top-r21``). The
+timing models at TT use the kit's typical views unscaled.
+
+Open
+----
+
+* The top's IR run in sign-off is a tool item. The grid solve stands in for it.
+* The SRAMs and register files have no layout in the kit, so they are empty cells in
+  every GDS. Their layout and its checks are outside this hand-off.
+* Sign-off's DRC drew a fifth of each level's windows (the top 356 of 1,776).
+* Bump pitch, pad and feed points are the top's own assumption for its IR runs, and have
+  to be matched by the chip's bump map.
+* The monitor that goes into the keep-out, and how its wiring reaches it, are not part of
+  this block.
+* The drop from the chip's supply to the bumps.
+* How long ``scan_en`` must settle between shift and capture.
+* The ECO's set has not been written.
