@@ -164,3 +164,138 @@ row says so.
      - The lane reports ``out_uncorrected`` and ``out_tag`` with
        ``out_sos``, and the top merges the four into the status word.
      - ``silent_antenna``
+
+Widened blocker mask
+--------------------
+
+The revised lane (*Revised lane: widened blocker mask*) was read against the
+requirements and both specifications, with concrete cases worked through its
+rules for the mask, the edge and gap bins, the rows and the figures. There
+was no major finding. For each row below, the behaviour that the
+specification now states was taken from the revised RTL and the reference
+model, which agree on all twelve runs. A run named here is a run of the
+revised lane (``make eco-bench``), and a model test is a test of the
+reference model with the widening on (``make test-eco-model``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R20
+     - With the last input bin at cycle t, the last row moves from t+6 to
+       t+8, but row building was derived as three cycles later, counting
+       the wait for bin k+4 twice. The measured 9 cycles (809 to 818) did
+       not follow from the stated parts.
+     - minor
+     - Rows end two cycles later. The output adds two bin reads (6 cycles)
+       and one cycle because the convolution window moves a cycle after
+       each read, since a bin's mask bit needs the next bin's flag. That
+       gives 9 cycles at ``CONV_UNITS`` = 3 and 17 at 1.
+     - ``workload`` (first-bin latency 818 and drain 13,103 against 809 and
+       13,094 on the frozen lane)
+   * - R21
+     - The next symbol starts in the cycle after bin 4095, one bin a cycle.
+       Its first bins arrive while the eight held rows still need the kept
+       bins, and its first row falls due next to the end of the symbol
+       before. No rule said whether one kept set is enough, or in which
+       order the end and the next row are queued.
+     - minor
+     - One kept set serves both symbols, because the held rows are built
+       without a stall and the items of bin j are read no later than the
+       cycle in which the next symbol's bin j is kept. The queue holds the
+       symbol's rows, its end, then the next symbol's rows, whose first
+       row comes at the earliest in the cycle after the end.
+     - ``wrap``: a symbol with bins 4093 and 0 alone whose row 3 merges with
+       its end, followed at once by one with bins 4095 and 7 alone whose
+       row 4 is its first row and is queued right behind that end. In the
+       first pair every kept flag and type of the symbol before would
+       change a row.
+   * - R22
+     - A row is dropped for a full queue and later rows of the symbol find
+       room, with 66 candidates: the cap could be read on queued rows (64
+       queued, 2 dropped) or on the first 64 candidates (63 queued, 3
+       dropped). An end-of-symbol transfer that finds the queue full had no
+       rule.
+     - minor
+     - The cap counts queued rows, so a row dropped for a full queue does
+       not use up one of the 64. An end that finds the queue full waits in
+       its own register for the first free entry, and rows that come while
+       it waits are dropped and counted. A second end that comes while one
+       waits is lost.
+     - Model test of the widened row cap with a full queue, on the model
+       only. The bench fills a queue only behind a held link, where no row
+       leaves, so no run has a later row find room. ``full_scale``: an end
+       finds lane 0's queue full and waits. A second end while one waits is
+       not covered. The model queues it, so model and RTL differ there, and
+       no run reaches the case.
+   * - R23
+     - The revised lane's minimum reset, skew window, close deadline, lane
+       deadline, kernel acceptance for each half, output start condition
+       and ``out_uncorrected`` could be read as replaced by the amendment,
+       which named whole sections of the frozen specification.
+     - minor
+     - The amendment lists the rules that it replaces and states that every
+       other rule and figure holds unchanged, naming these.
+     - ``reset_skew`` (skew window), ``silent_antenna`` (close deadline,
+       lane deadline, ``out_uncorrected``), ``reset_mid`` (minimum reset),
+       ``misaligned`` (tags of their own, kernels for each buffer half with
+       two tags solved out of order, output with enable 0)
+   * - R24
+     - The end was said to follow the row of bin 3, which does not exist
+       for a symbol without a blocker near bin 3, a symbol cut short at
+       c = 1,000 or a dropped symbol. A start right after bin c-1 could
+       leave the row of bin c-5 behind the end.
+     - minor
+     - The end of a complete symbol is queued at the last position of the
+       row order, with the row of bin 3 when that row is queued. A symbol
+       cut short gives rows 4 to c-5, and all of them are queued or counted
+       before its end, also when the start comes in the cycle after bin
+       c-1. A dropped symbol's end is queued at its start.
+     - ``wrap``: a symbol stops after bin 4094 and the next starts in the
+       following cycle, so row 4090 is built with the last bin and no held
+       row is built. Every run has symbols without a row of bin 3.
+       ``full_scale`` and ``misaligned`` drop symbols.
+   * - R25
+     - A silent antenna leaves a symbol without a kernel, which leaves by
+       the lane deadline. Its drain at ``CONV_UNITS`` = 1 is about 35,140
+       cycles, about 2,800 under the limit, but only the healthy drain was
+       given. The first-bin figure left out the 64 cycles of start skew.
+     - minor
+     - The figures table gives the first bin and the drain through the lane
+       deadline at both ``CONV_UNITS`` values, and the healthy first-bin
+       figure includes the start skew (about 3,120).
+     - Derived only. The testbench prints figures for ``workload`` alone
+       and the block is built with ``CONV_UNITS`` = 3, so these figures are
+       not measured by a run. ``full_scale`` sends lane 0's symbol by the
+       lane deadline and checks its words.
+   * - R26
+     - The row of bin 4092 uses no kept value, but the kept-items table
+       listed it among the rows that use the kept values of bins 0 to 6.
+     - editorial
+     - The table states what the lane keeps for the held rows (bin 0 with
+       value and residual, bins 1 to 6 as one word with their mask bits,
+       the flags of bins 1 and 4095) and which rows use each.
+     - ``wrap``: every kept flag and type of the symbol before would change
+       a row, and the seam rows carry bin 4095's value in row 2 and bin 0's
+       in row 1.
+   * - R27
+     - Blockers on bins 100 and 102 (u = 1) merge into one mask, but the
+       text gave a gap of u - 2 bins, which is -1.
+     - editorial
+     - The gap of u - 2 bins is stated for u of 2 or more, and the text
+       says that the masks merge for u = 1.
+     - ``gaps``: pairs with 1, 2, 3, 7 and 9 unflagged bins between them.
+       Model tests of masks that touch or leave gaps.
+   * - R28
+     - With pilots on even bins, one flagged even bin gives one pilot a
+       side in the frozen lane and two in the revised lane, and an odd one
+       the reverse. The sentence on parity did not say which.
+     - editorial
+     - The text says that a side that held one pilot now holds two, and
+       the reverse.
+     - Model test of pilot rows by parity

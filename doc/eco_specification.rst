@@ -8,18 +8,27 @@ their own values enter the rows and the correction as blocker values. The
 change is made in ``rmc_lane`` only, and all four lane instances use the
 revised lane.
 
-Everything in *Reciprocal-mixing canceller: specification* holds for the
-revised lane except its sections Blocker detector and mask, Observation rows
-(row order and the circular wrap) and Lane output (which bins are corrected),
-which this note replaces, and the figures of its section Deadlines and
-latency, which are given again below. The following do not change:
+Only these rules of *Reciprocal-mixing canceller: specification* change for
+the revised lane, and this note gives them again below:
 
-* the detector's flag, ``i*i + q*q > threshold`` with the symbol's committed
-  threshold;
-* the row and kernel formats, the slot order and the end-of-symbol record;
-* the row cap of 64, the row queue and ``rows_dropped``;
-* tags, ports, the configuration registers and the status word;
-* the estimator and the top, which are not touched.
+* the mask and the edge and gap bins (its section Blocker detector and
+  mask);
+* the row order, the circular wrap and the kept bins (its section
+  Observation rows);
+* the set of corrected bins and the output window (its section Lane
+  output);
+* the first-bin and drain figures (its section Deadlines and latency).
+
+Every other rule and figure of that specification holds unchanged for the
+revised lane. Among them are the detector's flag, ``i*i + q*q > threshold``
+with the symbol's committed threshold, the row and kernel formats, the slot
+order, the end-of-symbol record, the row cap of 64, the row queue and
+``rows_dropped``, the tags, ports, configuration registers and status word,
+the kernel acceptance for each buffer half, the condition for starting a
+half's output, ``out_uncorrected``, the skew window of 64 cycles, the
+estimator's close deadline of 1,024 cycles, the lane deadline of 6,400
+cycles and the minimum reset length of 16 cycles. The estimator and the top
+are not touched.
 
 Mask
 ----
@@ -60,8 +69,10 @@ bins 0 to 3 and those of bins 4092 to 4095 wait for the last bin, and are
 built after it in the order 4092, 4093, 4094, 4095, 0, 1, 2, 3. The frozen
 lane built rows 3 to 4092 in the stream and six rows after it.
 
-For the eight rows built after the last bin, the lane must keep these items
-of the symbol's first bins until its last row:
+The row of bin 4091 is built with the last bin, as the row of bin 4092 was in
+the frozen lane. The eight rows after it are built in the eight following
+cycles, one a cycle, without a stall. For them the lane keeps these items of
+the symbol's first bins:
 
 .. list-table::
    :header-rows: 1
@@ -69,34 +80,58 @@ of the symbol's first bins until its last row:
    * - Item
      - Bins
      - Used as
-   * - value ``(i, q)``
-     - 0 to 6
-     - blocker values of rows 0 to 3 and 4092 to 4095
-   * - type and expected pilot
-     - 0 to 3
-     - residuals of rows 0 to 3
+   * - value ``(i, q)`` and residual, type (null or pilot) and flag
+     - 0
+     - blocker value of rows 4093 to 4095 and 1 to 3, or residual of row 0
+   * - one word, the blocker value when the bin is in W and the residual
+       otherwise, with its mask bit W and type (null or pilot)
+     - 1 to 6
+     - blocker values of rows 4094, 4095 and 0 to 3, residuals of rows 1
+       to 3, and the first row window, whose centres are bins 4 to 6
    * - flag F
-     - 0 to 7
-     - ``W(4095)`` to ``W(6)``
+     - 1 and 4095
+     - ``W(0)``, with the flag of bin 0
 
-Bins 4088 to 4095 are still in the row window when bin 4095 arrives. Note
-that the mask bit of bin 0 is not known until ``F(4095)`` arrives, so bin 0
-must be kept in a form that gives either its blocker value or its residual.
-A lane that loads its first window from the kept bins, as the frozen lane
-does, also keeps the types and pilots of bins 4 to 6, which are the centres
-of rows 4 to 6.
+The mask bit of bin 0 is not known until ``F(4095)`` arrives, so bin 0 is
+kept with both its value and its residual. The mask bits of bins 1 to 6 need
+the flags of bins 0 to 7 and are formed as those bins arrive. Bins 4088 to
+4095 are still in the row window when the last bin has arrived, and the
+mask bit of bin 4095 takes the kept flag of bin 0.
 
-Row cap. At most 64 rows a symbol are queued, the first 64 in the row order
-above, so the eight rows built after the last bin are the first to be dropped.
-A row beyond the cap, or one that finds the queue full, is dropped and
-counted in ``rows_dropped`` as before.
+Row cap. A row is queued when fewer than 64 rows of its symbol are queued,
+the queue has a free entry and no end-of-symbol transfer is waiting. Any
+other row is dropped and counted in ``rows_dropped``. The cap counts queued
+rows, so a row dropped for a full queue does not use up one of the 64, and a
+later row of the symbol can still be queued. While the queue has room, the
+queued rows are the first 64 in the row order above, so the eight rows built
+after the last bin are the first to be dropped by the cap.
 
-End of symbol. The end-of-symbol transfer follows the symbol's last row, that
-is the row of bin 3.
+End of symbol. The end-of-symbol transfer of a complete symbol is queued in
+the cycle of the last position of the row order, that of bin 3, whether bin
+3 gives a row or not. When the row of bin 3 is queued, the end goes in the
+same queue entry. An end that finds the queue full waits in a register of its
+own and takes the first free entry, and rows that come while it waits are
+dropped and counted. A second end that comes while one is waiting is lost.
+These rules for a full queue are those of the frozen lane.
+
+A start right after the last bin. The next symbol may start in the cycle
+after bin 4095. One set of kept items serves both symbols, because the eight
+rows are built without a stall. The items of bin j are read for them no later
+than the cycle in which the next symbol's bin j is kept, which is when that
+symbol's bin j + 1 arrives, and the write takes effect only after that
+cycle. The queue then holds the symbol's rows, its end, and the next symbol's
+rows, in that order. The next symbol's first row, that of bin 4, comes at the
+earliest in the cycle after the end, so the two never meet and no row is
+dropped for it.
 
 A symbol cut short. A symbol cut short after bins 0 to c-1 gives the rows of
-bins 4 to c-5 only. Rows that wait for bin 4095 are never built, and the kept
-bins are discarded with the symbol.
+bins 4 to c-5 only, and none when c is 8 or less. The row of bin c-5 is built
+with bin c-1. The end with ``cut_short`` reaches the queue several cycles
+after the new start, behind that row, so every row from 4 to c-5 is queued or
+counted before the end, also when the start comes in the cycle after bin
+c-1. Rows that wait for bin 4095 are never built, and the kept items are
+discarded with the symbol. A symbol dropped at its start has no rows, and its
+end is queued at its start as in the frozen lane.
 
 Lane output
 -----------
@@ -130,11 +165,11 @@ A blocker's flagged run of w bins becomes a mask run of w + 2 bins. An
 isolated blocker still has six edge bins, three on each side, now at
 distances 2 to 4 from its flagged bins instead of 1 to 3, and so at most six
 rows. Which of them give rows depends on the types there. With pilots on
-every other bin, a side holds one or two pilots in either lane, but on the
-other parity.
+every other bin, a side that held one pilot now holds two, and the reverse.
 
 Two blockers with u unflagged bins between them leave a gap in the mask of
-u - 2 bins, against u bins in the frozen lane:
+u - 2 bins for u of 2 or more, against u bins in the frozen lane. For u = 1
+the masks merge:
 
 .. list-table::
    :header-rows: 1
@@ -174,17 +209,33 @@ frozen lane).
 Latency
 -------
 
-The figures below are derived from the rule and the frozen lane's budget in
-*Reciprocal-mixing canceller: specification*, section Deadlines and latency.
+The figures below are derived from the revised lane's pipeline and the
+frozen lane's budget in *Reciprocal-mixing canceller: specification*,
+section Deadlines and latency. They change in three places:
 
-* Row building ends three cycles later: one cycle because the row of bin k
-  waits for bin k+4, and two for the two extra rows after the last bin. The
-  last rows then take about 28 cycles after the last input bin instead of
-  about 25.
-* The output reads two more bins before bin 0 can leave, which adds two bin
-  intervals (6 cycles at ``CONV_UNITS`` = 3, 14 at 1) to the lane's read and
-  multiply pipeline.
-* Passes, solve and broadcast do not change, because the row cap does not.
+* Row building ends two cycles later. The row of bin 4091 is built with the
+  last bin, as the row of bin 4092 was, and eight rows follow it instead of
+  six. The last row and the end then come about 27 cycles after the last
+  input bin instead of about 25.
+* The output reads two more bins before bin 0 can leave, bins 4092 to 4
+  instead of 4093 to 3, which adds two bin intervals (6 cycles at
+  ``CONV_UNITS`` = 3, 14 at 1).
+* The convolution window moves one cycle after each read, because a bin's
+  mask bit needs the flag of the bin after it, which is registered with
+  that read. This adds one cycle.
+
+The lane's read and multiply pipeline is therefore about 42 cycles at
+``CONV_UNITS`` = 3 instead of about 35, and about 78 at 1 instead of about
+63. The first bin leaves 9 cycles later at ``CONV_UNITS`` = 3 and 17 later at
+1. Passes, solve and broadcast do not change, because the row cap does not.
+
+The worst case for healthy antennas adds up the last rows, 2,240 cycles for
+64 passes, 745 for normalization, factor and substitution, 3 for the
+broadcast, the read and multiply pipeline, and up to 64 cycles of start skew
+inside a tag, by which a lane's last bin can precede the last of its tag. The
+worst case through the lane deadline is 6,400 cycles plus the read and
+multiply pipeline. A drain is the first-bin figure plus 4,095 bin
+intervals.
 
 .. list-table::
    :header-rows: 1
@@ -194,25 +245,37 @@ The figures below are derived from the rule and the frozen lane's budget in
      - Revised lane, cycles
      - Limit, cycles
    * - first corrected bin, worst case for healthy antennas
-     - about 3,100
      - about 3,110
+     - about 3,120
      - 7,000
-   * - first output bin, by the lane deadline
-     - 6,400 plus about 35
-     - 6,400 plus about 41
+   * - first output bin through the lane deadline, ``CONV_UNITS`` = 3
+     - about 6,435
+     - about 6,442
      - 7,000
-   * - symbol drain at ``CONV_UNITS`` = 3
+   * - first output bin through the lane deadline, ``CONV_UNITS`` = 1
+     - about 6,463
+     - about 6,478
+     - 7,000
+   * - symbol drain for healthy antennas, ``CONV_UNITS`` = 3
      - about 15,400
      - about 15,410
      - 37,946
-   * - symbol drain at ``CONV_UNITS`` = 1
-     - about 31,800
+   * - symbol drain for healthy antennas, ``CONV_UNITS`` = 1
+     - about 31,810
      - about 31,820
+     - 37,946
+   * - symbol drain through the lane deadline, ``CONV_UNITS`` = 3
+     - about 18,720
+     - about 18,730
+     - 37,946
+   * - symbol drain through the lane deadline, ``CONV_UNITS`` = 1
+     - about 35,130
+     - about 35,140
      - 37,946
    * - output engine busy a symbol at ``CONV_UNITS`` = 3
      - 12,306
      - 12,312
-     - 37,946
+     -
    * - rows built after the last input bin
      - 6
      - 8
@@ -222,11 +285,20 @@ The figures below are derived from the rule and the frozen lane's budget in
      - 4,088 candidates (bins 4 to 4091)
      -
 
-The ``workload`` run of the testbench at ``CONV_UNITS`` = 3 agrees with the
-nine cycles derived above. On the frozen lane (``tests/run_bench.sh
-workload``) it gave a first bin latency of 809 cycles and a symbol drain of
-13,094. On the revised lane (``make eco-bench``, with the RTL patch of this
-revision) it gave 818 and 13,103.
+The drain through the lane deadline at ``CONV_UNITS`` = 1 is the tightest
+figure, about 2,800 cycles under its limit. *Reciprocal-mixing canceller:
+specification* gives about 3,100 for the first corrected bin, which leaves
+out the start skew.
+
+The ``workload`` run of the testbench at ``CONV_UNITS`` = 3 measures the
+first-bin latency and the drain at the block's outputs. On the frozen lane
+(``tests/run_bench.sh workload``) it gave 809 and 13,094 cycles, and on the
+revised lane (``make eco-bench``, with the RTL patch of this revision) 818
+and 13,103. The difference of 9 cycles is the 2 + 6 + 1 derived above, and
+the drain moves by the same amount because the bin rate does not change. The
+testbench prints these figures for ``workload`` only, and the block is
+built with ``CONV_UNITS`` = 3, so the figures through the lane deadline and
+those at ``CONV_UNITS`` = 1 are derived and not measured by a run.
 
 Verification
 ------------
