@@ -66,6 +66,33 @@ flow_scripts = $(sort flow/common.mk flow/$(1)/config.mk $(call named_scripts,fl
 # A later stage's settings and the hooks that they name.
 stage_scripts = $(sort $(1) $(call named_scripts,$(1)))
 
+# HOLD ON THE ROUTED LAYOUT
+# At the levels listed, hold is repaired once more after routing, at the fast corner alone with
+# extracted parasitics (flow/scripts/hold_route.tcl), before the final report. The margin is
+# in ps.
+ROUTE_HOLD := rmc_top
+ROUTE_HOLD_MARGIN := 15
+ROUTE_HOLD_SCRIPTS := flow/scripts/hold_route.tcl flow/scripts/final_rc.tcl
+route_hold = cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_route_before_hold.odb && \
+	env HOLD_THREADS=$(THREADS) HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) FLOW_DIR=$(CURDIR)/flow \
+	HOLD_LIBS="$(FAST_LIBS) $(call sram_fast,$(MACROS_$(1))) $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block)_fast.lib)" \
+	HOLD_IN_DB=$(call results,$(1))/5_route_before_hold.odb HOLD_OUT_DB=$(call results,$(1))/5_route.odb \
+	HOLD_SDC=constraints/$(1).sdc HOLD_WIRE_RC=$(WIRE_RC) HOLD_RCX=$(PLATFORM_DIR)/rcx_patterns.rules \
+	HOLD_REPORTS=$(BUILD)/$(1) $(PNR_EXE) -exit flow/scripts/hold_route.tcl > $(BUILD)/$(1)/hold_route.log 2>&1 \
+	|| { tail -30 $(BUILD)/$(1)/hold_route.log; exit 1; }
+
+# Hold buffers of the top by path class, and the hold slack of the endpoints that they lead
+# to, at FF with the sign-off run's parasitics and its reference register for the port budgets.
+.PHONY: hold-report
+hold-report: $(BUILD)/rmc_top/route.done
+	@reference=$$(grep -rho 'reference_pin \[get_pins {[^}]*}' $(SIGNOFF_REPORTS)/rmc_top/timing/func/FF | head -n 1 \
+		| sed 's/.*{//; s/}$$//'); \
+	[ -n "$$reference" ] || { echo "no sign-off run of rmc_top to take the reference register from"; exit 1; }; \
+	env HOLD_THREADS=$(THREADS) HOLD_REFERENCE="$$reference" HOLD_DB=$(BUILD)/rmc_top/final.odb \
+		HOLD_LIBS="$(FAST_LIBS) $(foreach block,$(BLOCKS_rmc_top),$(BUILD)/$(block)/views/$(block)_fast.lib)" \
+		HOLD_SDC=constraints/rmc_top.sdc HOLD_SPEF=$(SIGNOFF_REPORTS)/rmc_top/parasitics/FF.spef \
+		$(PNR_EXE) -exit flow/scripts/hold_report.tcl | grep '^hold_report'
+
 define level_rules
 
 # SYNTHESIS
@@ -193,7 +220,7 @@ grt-$(1): $(BUILD)/$(1)/grt.done
 # DETAILED ROUTE
 # Routing, fill cells and the final report, which writes the DEF and netlist for sign-off.
 $(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/grt.done FORCE
-	$$(call update_stamp,$$@,$(BUILD)/$(1)/grt.hash,$(PNR_VERSION))
+	$$(call update_stamp,$$@,$(BUILD)/$(1)/grt.hash $(if $(filter $(1),$(ROUTE_HOLD)),$(ROUTE_HOLD_SCRIPTS)),$(PNR_VERSION) $(if $(filter $(1),$(ROUTE_HOLD)),$(ROUTE_HOLD_MARGIN)))
 
 $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.hash
 	@echo "detailed route of $(1)"
@@ -203,6 +230,7 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.hash
 		if [ "$$$$violations" != 0 ]; then \
 			grep -A1 "^Violations left" $(BUILD)/$(1)/route.log; \
 			echo "$$$$violations router violations left in $(1)"; exit 1; fi
+	$(if $(filter $(1),$(ROUTE_HOLD)),@$$(call route_hold,$(1)))
 	@$$(call orfs,$(1)) do-finish > $(BUILD)/$(1)/final.log 2>&1 \
 		|| { tail -30 $(BUILD)/$(1)/final.log; exit 1; }
 	ln -sf orfs/results/asap7/$(1)/base/6_final.odb $(BUILD)/$(1)/final.odb
@@ -289,6 +317,7 @@ include flow/power.mk
 include flow/flat_timing.mk
 include flow/signoff.mk
 include eco/eco.mk
+include flow/handoff.mk
 .PHONY: clean
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
@@ -303,12 +332,13 @@ CI_STEPS := ci-tools test-model test-cases signoff-function signoff-coverage \
 	check-rmc_lane check-rmc_estimator check-rmc_top test-check test-bench test-bench-sim xcheck test-xcheck test-xcheck-netlist \
 	gds-rmc_top targets-final test-targets test-check-final check-power-sources test-power-sources test-top-ir \
 	flat-timing test-flat-timing scan-shift-rmc_lane scan-shift-rmc_estimator scan-shift-rmc_top test-scan-shift \
-	xcheck-final test-eco-model test-eco-model-bad-input
+	xcheck-final test-eco-model test-eco-model-bad-input handoff test-handoff
 
 include tools/equiv.mk
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 include tests/reset_x/reset_x.mk
 include tests/scan_shift/scan_shift.mk
+include flow/eco.mk
 
 .PHONY: ci ci-tools test-model test-cases signoff-function signoff-coverage test-gate test-bench
 ci:

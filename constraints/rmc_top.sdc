@@ -86,14 +86,9 @@ if {$mode eq "layout"} {
 }
 set scan_outputs [get_ports {scan_out[*]}]
 
-# The flow's repairs pick their reference register from estimated wires, and sign-off's
-# from extracted ones; at the top the two stood 60 to 75 ps apart at SS, and ten inputs that
-# the flow held with 10 ps to spare missed hold at sign-off by up to 19 ps (run top-r15).
-# Layout mode therefore asks 60 ps more hold of every input.
-set input_hold [expr {$mode eq "layout" ? -60 : 0}]
 foreach group [list $reset_inputs $stream_inputs $scan_inputs] {
   set_input_delay {*}$outside -max $input_budget $group
-  set_input_delay {*}$outside -min $input_hold $group
+  set_input_delay {*}$outside -min 0 $group
 }
 foreach group [list $stream_outputs $scan_outputs] {
   set_output_delay {*}$outside -max $output_budget $group
