@@ -46,6 +46,24 @@ filled: scan, the clock trees, hold buffers and timing repair add to these
 counts at layout, and no logic is added to reach a size. The run that made
 these counts is recorded under *Runs* (first synthesis).
 
+Size at layout
+--------------
+
+The routed design is 131,225 placed cells without taps (layouts ``lane-r13``, ``est-r3``
+and ``top-r22``), 10% above the planned 119,000. We correct the plan to about 131,000,
+because what the layout adds is needed and is not logic:
+
+* each lane is 21,616 cells against 16,724 at first synthesis, with its clock tree, timing
+  repair and the SRAM inputs' hold buffers (50 ps at every corner);
+* the estimator is 31,544 against 26,083, for the same reasons;
+* the top is 13,217 against 7,614 of own logic, with 1,837 hold buffers (1,409 of them on
+  the input ports, whose hold budget is 0 ps against registers within 25 ps of the mean
+  clock arrival) and the setup buffers of its long wires across the partitions.
+
+Hold at the top is repaired once the layout is routed, at the fast corner with extracted
+parasitics, so these buffers are the paths' need (run record ``top-r22``). Before that
+change the top had 7,242 hold buffers and the design 136,642 cells.
+
 Outline at RTL freeze
 ---------------------
 
