@@ -62,6 +62,8 @@ ECO_SCRIPTS := scripts/eco_patch.py flow/scripts/eco_dump.tcl flow/scripts/eco_e
 # The flow's margins from the clock tree on, and its tree settings (flow/clock.mk).
 ECO_SETUP_MARGIN := 20
 ECO_HOLD_MARGIN := 10
+ECO_LEAF_SINKS := 20
+ECO_LEAF_BUFFER := BUFx6f_ASAP7_75t_R
 ECO_CTS_ARGS := $(shell sed -n 's/^export CTS_ARGS = //p' flow/clock.mk)
 # The platform's fill and decap cells in every flavour, as the flow's fill step places them.
 ECO_FILL_CELLS := $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
@@ -74,7 +76,7 @@ ECO_ROUNDS := 6
 eco_edit_env = env ECO_THREADS=$(ECO_THREADS) ECO_START=$(ECO_WORK)/patch/start.odb ECO_EDITS=$(ECO_WORK)/patch/edits.tcl \
 	ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" ECO_RC=$(WIRE_RC) ECO_SDC=$(eco_sdc) \
 	ECO_SCAN_SWAP=flow/scripts/scan_swap.tcl ECO_SCAN_ORDER=$(lastword $(ECO_FROZEN_FILES)) \
-	ECO_SCAN_LIMIT=$(ECO_SCAN_LIMIT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SCAN_LIMIT=$(ECO_SCAN_LIMIT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_LEAF_SINKS=$(ECO_LEAF_SINKS) ECO_LEAF_BUFFER=$(ECO_LEAF_BUFFER) \
 	ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
 	ECO_CTS_ARGS="$(ECO_CTS_ARGS)" \
 	ECO_REPORTS=$(ECO_WORK)/patch ECO_OUT_DB=$(ECO_RESULTS)/5_route.odb ECO_OUT_SDC=$(ECO_RESULTS)/5_route.sdc
@@ -84,7 +86,7 @@ $(ECO_WORK)/patch.hash: $(ECO_WORK)/synth.done $(ECO_WORK)/diff.done FORCE
 		test -f $$file || { echo "no frozen lane: $$file is missing"; exit 1; }; done
 	$(call update_stamp,$@,$(ECO_WORK)/synth.hash $(ECO_WORK)/synth/$(ECO_LEVEL).v $(ECO_DIFF)/changed.txt $(ECO_FROZEN_FILES) \
 		$(ECO_SCRIPTS) $(eco_sdc) $(call sram_slow,$(ECO_MACROS)) $(call sram_fast,$(ECO_MACROS)),\
-		$(PNR_VERSION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_FILL_CELLS) $(FLOW_DONT_USE) $(ECO_PORT_BUFFER) $(ECO_CTS_ARGS) $(ECO_SCAN_LIMIT))
+		$(PNR_VERSION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_LEAF_SINKS) $(ECO_LEAF_BUFFER) $(ECO_FILL_CELLS) $(FLOW_DONT_USE) $(ECO_PORT_BUFFER) $(ECO_CTS_ARGS) $(ECO_SCAN_LIMIT))
 
 $(ECO_WORK)/patch.done: $(ECO_WORK)/patch.hash
 	@echo "patch of $(ECO_LEVEL)"

@@ -381,6 +381,9 @@ proc distance {a b} {
   expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
+# New flops go on leaf buffers of their own, so that no frozen leaf takes more load: one
+# frozen leaf that took 32 new flops beside its 13 had a clock slew of 179 ps at TT.
+set overflow [dict create]
 foreach entry $clock_pins {
   lassign $entry name pin leaves
   set inst [find_inst $name]
@@ -400,8 +403,53 @@ foreach entry $clock_pins {
   if {$best eq ""} {
     fail "no driven clock leaf for $name"
   }
-  [$inst findITerm $pin] connect $best
-  touch $best
+  dict lappend overflow [$best getName] [list $inst $pin]
+}
+
+# NEW LEAF BUFFERS
+# The new flops nearest one frozen leaf get leaf buffers of their own on that leaf's parent
+# net, at most ECO_LEAF_SINKS flops each, placed among their flops.
+set added_leaves 0
+dict for {leaf flops} $overflow {
+  set net [find_net $leaf]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  set parent ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set parent [$iterm getNet] }
+  }
+  if {$parent eq ""} { fail "the leaf buffer of $leaf has no parent net" }
+  for {set first 0} {$first < [llength $flops]} {incr first $::env(ECO_LEAF_SINKS)} {
+    set group [lrange $flops $first [expr {$first + $::env(ECO_LEAF_SINKS) - 1}]]
+    set name eco_clkbuf_$added_leaves
+    set buffer [odb::dbInst_create $block [$::db findMaster $::env(ECO_LEAF_BUFFER)] $name]
+    set leaf_net [odb::dbNet_create $block eco_clknet_$added_leaves]
+    $leaf_net setSigType CLOCK
+    incr added_leaves
+    set x 0
+    set y 0
+    foreach entry $group {
+      lassign $entry inst pin
+      lassign [$inst getLocation] ix iy
+      incr x $ix
+      incr y $iy
+      [$inst findITerm $pin] connect $leaf_net
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect $parent }
+      if {[$iterm isOutputSignal]} { $iterm connect $leaf_net }
+    }
+    touch $parent
+    touch $leaf_net
+  }
+}
+if {$added_leaves > 0} {
+  puts "eco_edit: $added_leaves new leaf buffers"
+  legalize [movable_cells]
 }
 
 proc nearest_chain_flop {inst limit} {
