@@ -1,8 +1,9 @@
 # SIGN-OFF
 # make signoff builds every level to GDS from the committed sources, runs the sign-off
 # command on each level in turn, the partitions first because the top's check of its levels
-# reads their runs, and then the project's checks of what the command does not measure. It
-# goes on past a failed step and ends with a tally; a step's log is in build/signoff_steps.
+# reads their runs, and then the project's checks of what the command does not measure. The
+# ECO follows in the same way, and last the hand-off of both. It goes on past a failed step
+# and ends with a tally; a step's log is in build/signoff_steps.
 # A sign-off verdict of OPEN passes the step, since every failure in it is on the pending list.
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 SIGNOFF_THREADS ?= 12
@@ -12,12 +13,15 @@ SIGNOFF_STEPS := gds-rmc_lane gds-rmc_estimator views-rmc_lane views-rmc_estimat
 	signoff-rmc_lane signoff-rmc_estimator signoff-rmc_top \
 	targets-final check-power-sources top-ir flat-timing \
 	scan-shift-rmc_lane scan-shift-rmc_estimator scan-shift-rmc_top xcheck xcheck-final
+# The ECO comes after the frozen design, whose estimator run and top layout it reads.
+SIGNOFF_ECO_STEPS := eco-lane eco-designs eco-top-gds check-eco-top test-check-eco-top \
+	signoff-rmc_lane_eco signoff-rmc_top_eco flat-timing-eco top-ir-eco handoff handoff-eco
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(SIGNOFF_ECO_STEPS); do \
 		start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
 			result=PASS; passed=$$((passed + 1)); \
@@ -31,9 +35,9 @@ signoff:
 	echo "$$passed passed, $$failed failed" | tee $(SIGNOFF_LOGS)/tally; \
 	[ $$failed -eq 0 ]
 
-# $(1) level
+# $(1) configuration, $(2) what it reads when that is not the level's own GDS
 define signoff_rules
-signoff-$(1): $(BUILD)/$(1)/gds.done
+signoff-$(1): $(or $(2),$(BUILD)/$(1)/gds.done)
 	@mkdir -p $(SIGNOFF_LOGS)
 	@$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/$(1).run 2>&1; status=$$$$?; \
 		cat $(SIGNOFF_LOGS)/$(1).run; \

@@ -573,6 +573,23 @@ repairs.
        sign-off
      - 25.5
      - 7,242
+   * - ``top-r22``
+     - ``rmc_top``
+     - hold repaired after routing at FF with extracted parasitics (15 ps margin), none at
+       global route, no extra input hold in layout mode
+     - routed, 0 violations, GDS; sign-off setup +163.7 ps, hold +2.3 ps, port skew 25.3 ps
+     - 163.7 at sign-off
+     - 1,837
+   * - ``lane-eco-1``
+     - ``rmc_lane``
+     - the widened-mask ECO on the routed ``lane-r13`` (record ``lane-eco-1.rst``)
+     - routed, 0 violations, 52.1%, outline, pins and macros unchanged
+     - 9.0 at sign-off
+     - not counted
+
+Records of other studies in this pass: ``ir-top-r21.rst`` splits the top's sign-off IR
+reading at each partition, and ``drc-seeds.rst`` runs the sign-off DRC with two further
+seeds at every level.
 
 Each run has a short record of its own in this folder (``LEVEL-rN.rst``), and
 ``top-r14.rst`` gives the causes of the top's overflow and how each was taken out. Flat timing of
