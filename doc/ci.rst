@@ -35,6 +35,10 @@ with an empty ``HOME``, no terminal and no standard input, while a sign-off run 
 machine. It took 952 s of steps in all. A later trial, with ``test-top-ir`` added, passed
 all 36 steps in 787 s, and a trial of commit ddf4cd0 (the rebuilt layouts and the extended
 cases), made while a whole ``make signoff`` shared the machine, passed all 36 in 823 s.
+With the simulator's bench, the ECO's model and bench checks and the hand-off added, a
+trial of commit 299938c, made while ``make signoff`` (run ``signoff-c4``) shared the
+machine, passed all 42 steps in 1,326 s (22 minutes with the installs). The trial before
+it failed only ``test-gate``, whose copy of the project lacked ``eco/``.
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +121,10 @@ cases), made while a whole ``make signoff`` shared the machine, passed all 36 in
      - The bench script passes a run and fails it with a changed expected word.
      - pass
      - 11
+   * - ``test-bench-sim``
+     - The simulator's bench passes a run and fails it with a changed expected word.
+     - pass
+     - 1
    * - ``xcheck``
      - The four-state reset check passes on the RTL and the synthesized netlist of every
        level.
@@ -164,6 +172,22 @@ cases), made while a whole ``make signoff`` shared the machine, passed all 36 in
      - The reset check passes on the routed netlist of every level.
      - pass
      - 1
+   * - ``test-eco-model``, ``test-eco-model-bad-input``
+     - The ECO's patched generator, with the widening off, gives every committed case file
+       for file, the model's tests pass with the widening off and on, and the comparison
+       fails on a case with one expected word changed.
+     - pass
+     - 64, 25
+   * - ``signoff-eco-function``
+     - Lock, design and bench of the ECO top's configuration, on the patched sources and
+       the twelve widened runs.
+     - pass
+     - 24
+   * - ``handoff``, ``test-handoff``
+     - The frozen design's hand-off views are written with their manifest, and every check
+       of the hand-off refuses its broken inputs.
+     - pass
+     - 33, 14
 
 The coverage step and the routed-layout steps joined the list in this pass, and their
 times are those of the trial run.

@@ -981,3 +981,36 @@ Results
 Each run takes about a second. Every bad input fails as required.
 Shift timing and capture (``scan_en`` falling) are not simulated, and one
 seed is used.
+
+Widened blocker mask (ECO)
+--------------------------
+
+The revised lane (*Revised lane: widened blocker mask*) is verified with the same testbench
+on the patched RTL. ``make eco-src`` generates the twelve runs from the reference model with
+``--mask-widen 1``, and the review's cases are folded into them, since the bench takes no
+thirteenth run (*Design review*, R20 to R28). ``make test-eco-model`` checks that the
+patched generator with the widening off gives every frozen case file for file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run ``signoff-c4``)
+     - ``rmc_lane_eco``
+     - ``rmc_top_eco``
+   * - bench runs passing
+     - 12 of 12
+     - 12 of 12
+   * - coverage, lines / branches
+     - 99.6% / 99.4%
+     - ECOTOPCOV
+   * - mutants caught, all / control
+     - 26 of 30 / 19 of 20
+     - ECOTOPMUT
+   * - first bin latency / drain, workload
+     - 818 / 13,103 cycles
+     - 818 / 13,103 cycles
+
+The frozen RTL fails all twelve widened runs, so the runs tell the two lanes apart. A second
+end-of-symbol transfer that meets a full queue while one end already waits is lost by the
+lane and kept by the model; no run reaches that case (R22). The widened runs were run in
+Verilator through the sign-off's bench only, not in the team's simulator.

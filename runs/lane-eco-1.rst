@@ -21,50 +21,64 @@ were routed again incrementally and the router ended with no violation. The 215 
 went into chains 3, 4, 5, 7, 8 and 9, and no chain holds more than 330 flops. The chains
 shifted a pattern through in the scan shift simulation (``make eco-scan-shift``).
 
+New flops go on leaf buffers of their own (six ``BUFx6f``, at most 20 flops each, on the
+parent net of the frozen leaf nearest them), so that no frozen leaf takes more load.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - frozen lane
-     - ``lane-eco-1``
-   * - instances without taps, fill and decap (macros in)
-     - 21,625
-     - 22,488
+     - frozen lane (``signoff-c4``)
+     - ``lane-eco-1`` (``signoff-c4``)
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, [frozen] included
+   * - placed cells
+     - 21,616
+     - 22,426
+   * - cells added, removed, resized, frozen cells moved (sign-off's frozen check)
+     - 
+     - 1,870, 1,060, 0, 0
    * - utilization
      - 51.73%
      - 52.10% (limit 53%)
-   * - setup at SS, sign-off (slack group only)
-     - +11.6 ps
-     - +9.0 ps
-   * - hold at FF, sign-off (slack group only)
-     - +9.9 ps
-     - +6.3 ps
-   * - setup at SS, the stage's own timing
-     - +11.8 ps
-     - +11.1 ps
-   * - hold at FF, the stage's own timing
-     - -6.8 ps (17 ports)
-     - -4.9 ps (6 ports)
+   * - setup at SS / hold at FF, func
+     - +11.6 / +9.9 ps
+     - +7.2 / +3.9 ps
+   * - static IR drop
+     - 0.48%
+     - 0.48%
+   * - coverage, lines / branches
+     - 99.5 / 99.3%
+     - 99.6 / 99.4%
+   * - mutants caught, all / control
+     - 28 of 30 / 19 of 20
+     - 26 of 30 / 19 of 20
    * - longest scan chain
      - 290 flops
      - 330 flops
+   * - first bin latency / drain, workload
+     - 809 / 13,094 cycles
+     - 818 / 13,103 cycles
 
 The stage's own timing reads each database with its extracted SPEF and the lane's SDC. It
 counts the 50 ps output hold of the SDC at the ports and finds ``row_eos`` and its
-neighbours short by a few picoseconds on the frozen lane too, where sign-off passes them.
-At the patch's own endpoints setup is +40.4 ps and hold +26.0 ps. The frozen lane's
-sign-off figures are those of ``signoff-c2``.
+neighbours short by a few picoseconds on the frozen lane too (-6.8 ps), where sign-off
+passes them; on the ECO lane it reads -3.9 ps there. At the patch's own endpoints setup is
++50.3 ps and hold +23.4 ps.
 
 Lines from the record (``build/eco/lane/eco_report.txt``)::
 
-    added 1923, removed 1060, resized 0, moved 0
-    rerouted 1244 of 25095, new 1977, removed 1118
-    of the rerouted, 191 were not touched by the patch (moved by the router to make way)
+    added 1870, removed 1060, resized 0, moved 0
+    rerouted 1238 of 25095, new 1906, removed 1118
+    of the rerouted, 185 were not touched by the patch (moved by the router to make way)
     PASS  pins: names, nets, layers and shapes (653 pins, 0 differ)
     PASS  pin order on each edge (east 37, inside 2, north 25, south 488, west 101)
     PASS  macros: names, places, orientations (9 macros in the frozen lane, 0 differ)
 
-A second run of the stage from the patch on gave the same DEF and netlist byte for byte.
+The stage counts the nets whose wires it destroyed and the router's neighbours, 1,238;
+sign-off's frozen check counts every net whose wiring differs from the frozen lane's,
+4,262.
 
 What failed on the way
 ----------------------
@@ -77,6 +91,10 @@ What failed on the way
   flops. Taken as the state, they missed every difference, until they were inverted.
 * The timing repairs placed their buffers by shifting six frozen neighbours by up to
   0.16 um. The frozen cells are now locked through the repairs too.
+* The first runs put new flops on the nearest frozen leaf. One leaf went from 13 to 45
+  sinks and read 179 ps of clock slew at TT (limit 60), and a cap of 20 sinks a leaf still
+  left 168 ps on a weak leaf far from its new flops. New flops now get leaf buffers of
+  their own.
 * Hold repair padded the output path of ``row_valid`` after new logic had tapped a net
   behind a hold buffer, and setup at that port went to -5.6 ps. The patch now takes the
   head of a buffer chain, and hold repair keeps the setup margin.
@@ -84,8 +102,7 @@ What failed on the way
 Not checked
 -----------
 
-* Sign-off was run on the ECO lane with its slack and electrical groups only, from a scratch
-  configuration whose files point at ``build/eco/rmc_lane`` (``SIGNOFF PARTIAL``). DRC, LVS,
-  antennas, the bench, the RTL and equivalence checks and the frozen-layout check of
-  sign-off were not run on it.
-* The top was not rebuilt on the ECO lane's views.
+* The ECO lane's DRC in ``signoff-c4`` drew a fifth of its windows, as for the frozen lane,
+  and no further seed was run on it.
+* The stage's own timing still reads the output ports' 50 ps hold a few picoseconds short,
+  as it does on the frozen lane; only sign-off's reading (+3.9 ps) was used to judge it.
