@@ -1002,10 +1002,10 @@ patched generator with the widening off gives every frozen case file for file.
      - 12 of 12
    * - coverage, lines / branches
      - 99.6% / 99.4%
-     - ECOTOPCOV
+     - 98.9% / 97.1%
    * - mutants caught, all / control
      - 26 of 30 / 19 of 20
-     - ECOTOPMUT
+     - 26 of 30 / 20 of 20
    * - first bin latency / drain, workload
      - 818 / 13,103 cycles
      - 818 / 13,103 cycles

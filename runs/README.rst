@@ -696,6 +696,11 @@ Whole run from a clean checkout
      - ddf4cd0
      - ``make signoff`` from a clean clone, with the extended ``wrap`` and ``full_scale``
      - 17 of 17 steps, 44 min; the same verdicts and recorded figures
+   * - ``signoff-c4``
+     - 69ce8c0
+     - ``make signoff SIGNOFF_RECORD=--record`` from a clean clone, the frozen design and
+       the ECO (record ``signoff-c4.rst``)
+     - 28 of 28 steps, 95 min; lane, estimator and lane ECO PASS, top and top ECO OPEN
 
 The table below is of ``signoff-c2``; ``signoff-c3`` gave the same figures but for coverage
 and mutants, which are in *Verification*.
