@@ -696,6 +696,15 @@ Whole run from a clean checkout
      - ddf4cd0
      - ``make signoff`` from a clean clone, with the extended ``wrap`` and ``full_scale``
      - 17 of 17 steps, 44 min; the same verdicts and recorded figures
+   * - ``signoff-q2``
+     - 8af654a, working tree
+     - the command on ``rmc_top`` alone (``top-r22``), whole, ``-j 8``, record ``signoff-q2.rst``
+     - FAIL on ``levels`` and ``record`` only, as a run without its partitions' runs must;
+       DRC and LVS pass with the new hold buffers
+   * - ``signoff-q3``
+     - 69ce8c0, working tree
+     - the command on ``rmc_lane_eco`` alone, whole, on the first ECO lane, record ``signoff-q3.rst``
+     - FAIL on ``clocks`` (leaf slew 179 ps at TT) and ``record``; led to the ECO's own leaf buffers
    * - ``signoff-c4``
      - 69ce8c0
      - ``make signoff SIGNOFF_RECORD=--record`` from a clean clone, the frozen design and
