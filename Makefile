@@ -40,7 +40,9 @@ endef
 
 # THE FLOW
 # $(1) level
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# One job: the flow's targets named together depend on each other's results, which its
+# Makefile does not declare, so a parallel make copies a database before it is written.
+orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	PROJECT_DIR=$(CURDIR) \
 	WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs \
@@ -66,20 +68,56 @@ flow_scripts = $(sort flow/common.mk flow/$(1)/config.mk $(call named_scripts,fl
 # A later stage's settings and the hooks that they name.
 stage_scripts = $(sort $(1) $(call named_scripts,$(1)))
 
+# EXTRACTION
+# The router's own extraction reads other capacitances than sign-off's from the same routed
+# DEF: 7.5% more at the median net, 7% less on the clock root, and up to 60% apart (run record
+# top-r23). Routed layouts are therefore extracted as sign-off does it, from the DEF, and every
+# later step reads that SPEF.
+EXTRACT_EXE ?= openroad
+EXTRACT_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+EXTRACT_SCRIPTS := flow/scripts/extract.tcl flow/scripts/write_def.tcl flow/scripts/port_reference.tcl
+extract_lefs = $(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block).lef)
+# $(1) level, $(2) DEF, $(3) SPEF, $(4) log
+extract_run = env EXTRACT_LIBS=$(firstword $(FAST_LIBS)) EXTRACT_LEFS="$(call extract_lefs,$(1))" \
+	EXTRACT_DEF=$(2) EXTRACT_RC=$(WIRE_RC) EXTRACT_RULES=$(EXTRACT_RULES) EXTRACT_SPEF=$(3) \
+	$(EXTRACT_EXE) -exit flow/scripts/extract.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+# The port budgets' reference register as sign-off's timer picks it at one corner.
+# $(1) level, $(2) DEF, $(3) SPEF, $(4) libraries, $(5) mode, $(6) SDC, $(7) output, $(8) log
+reference_run = env REFERENCE_LIBS="$(4)" REFERENCE_LEFS="$(call extract_lefs,$(1))" REFERENCE_DEF=$(2) \
+	REFERENCE_SPEF=$(3) REFERENCE_MODE=$(5) REFERENCE_SDC=$(6) REFERENCE_OUT=$(7) \
+	$(EXTRACT_EXE) -exit flow/scripts/port_reference.tcl > $(8) 2>&1 || { tail -20 $(8); exit 1; }
+# $(1) database, $(2) DEF, $(3) log
+def_run = env DEF_DB=$(1) DEF_OUT=$(2) $(PNR_EXE) -exit flow/scripts/write_def.tcl > $(3) 2>&1 \
+	|| { tail -20 $(3); exit 1; }
+# The final report's SPEF is replaced by this extraction of the final DEF.
+final_extract = $(call extract_run,$(1),$(2)/6_final.def,$(2)/6_final.spef,$(3))
+
 # HOLD ON THE ROUTED LAYOUT
-# At the levels listed, hold is repaired once more after routing, at the fast corner alone with
-# extracted parasitics (flow/scripts/hold_route.tcl), before the final report. The margin is
-# in ps.
+# At the levels listed, hold is repaired once more after routing, on the routed layout's
+# extracted parasitics (flow/scripts/hold_route.tcl), before the final report: a round at each
+# corner, in a session of its own, each extracted afresh. The margin is in ps (Floorplan and
+# clocking, Hold after routing).
 ROUTE_HOLD := rmc_top
-ROUTE_HOLD_MARGIN := 15
-ROUTE_HOLD_SCRIPTS := flow/scripts/hold_route.tcl flow/scripts/final_rc.tcl
-route_hold = cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_route_before_hold.odb && \
-	env HOLD_THREADS=$(THREADS) HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) FLOW_DIR=$(CURDIR)/flow \
-	HOLD_LIBS="$(FAST_LIBS) $(call sram_fast,$(MACROS_$(1))) $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block)_fast.lib)" \
-	HOLD_IN_DB=$(call results,$(1))/5_route_before_hold.odb HOLD_OUT_DB=$(call results,$(1))/5_route.odb \
-	HOLD_SDC=constraints/$(1).sdc HOLD_WIRE_RC=$(WIRE_RC) HOLD_RCX=$(PLATFORM_DIR)/rcx_patterns.rules \
-	HOLD_REPORTS=$(BUILD)/$(1) $(PNR_EXE) -exit flow/scripts/hold_route.tcl > $(BUILD)/$(1)/hold_route.log 2>&1 \
-	|| { tail -30 $(BUILD)/$(1)/hold_route.log; exit 1; }
+ROUTE_HOLD_MARGIN := 1
+ROUTE_HOLD_CORNERS := fast slow
+ROUTE_HOLD_SCRIPTS := flow/scripts/hold_route.tcl flow/scripts/final_rc.tcl $(EXTRACT_SCRIPTS)
+hold_libs_fast = $(FAST_LIBS) $(call sram_fast,$(MACROS_$(1))) $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block)_fast.lib)
+hold_libs_slow = $(SLOW_LIBS) $(call sram_slow,$(MACROS_$(1))) $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block)_slow.lib)
+# $(1) level, $(2) corner, $(3) database in, $(4) database out
+hold_round = $(call def_run,$(3),$(BUILD)/$(1)/hold_$(2).def,$(BUILD)/$(1)/hold_$(2)_def.log) && \
+	$(call extract_run,$(1),$(BUILD)/$(1)/hold_$(2).def,$(BUILD)/$(1)/hold_$(2).spef,$(BUILD)/$(1)/hold_$(2)_extract.log) && \
+	$(call reference_run,$(1),$(BUILD)/$(1)/hold_$(2).def,$(BUILD)/$(1)/hold_$(2).spef,$(call hold_libs_$(2),$(1)),layout,constraints/$(1).sdc,$(BUILD)/$(1)/hold_$(2).reference,$(BUILD)/$(1)/hold_$(2)_reference.log) && \
+	env HOLD_THREADS=$(THREADS) HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) HOLD_REPAIR_ARGS="$(PNR_ROUTE_HOLD_ARGS)" \
+	FLOW_DIR=$(CURDIR)/flow HOLD_CORNER=$(2) HOLD_LIBS="$(call hold_libs_$(2),$(1))" \
+	HOLD_IN_DB=$(3) HOLD_OUT_DB=$(4) HOLD_SDC=constraints/$(1).sdc HOLD_WIRE_RC=$(WIRE_RC) \
+	HOLD_SPEF=$(BUILD)/$(1)/hold_$(2).spef HOLD_REFERENCE=$(BUILD)/$(1)/hold_$(2).reference HOLD_REPORTS=$(BUILD)/$(1) \
+	$(PNR_EXE) -exit flow/scripts/hold_route.tcl > $(BUILD)/$(1)/hold_route_$(2).log 2>&1 \
+	|| { tail -30 $(BUILD)/$(1)/hold_route_$(2).log; exit 1; }
+route_hold = cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_route_hold_in.odb && \
+	$(foreach corner,$(ROUTE_HOLD_CORNERS),cp $(call results,$(1))/5_route.odb $(call results,$(1))/5_route_before_$(corner).odb && \
+	$(call hold_round,$(1),$(corner),$(call results,$(1))/5_route_before_$(corner).odb,$(call results,$(1))/5_route.odb) && ) \
+	cat $(foreach corner,$(ROUTE_HOLD_CORNERS),$(BUILD)/$(1)/hold_route_$(corner).log) | grep '^hold_route'
 
 # Hold buffers of the top by path class, and the hold slack of the endpoints that they lead
 # to, at FF with the sign-off run's parasitics and its reference register for the port budgets.
@@ -220,7 +258,7 @@ grt-$(1): $(BUILD)/$(1)/grt.done
 # DETAILED ROUTE
 # Routing, fill cells and the final report, which writes the DEF and netlist for sign-off.
 $(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/grt.done FORCE
-	$$(call update_stamp,$$@,$(BUILD)/$(1)/grt.hash $(if $(filter $(1),$(ROUTE_HOLD)),$(ROUTE_HOLD_SCRIPTS)),$(PNR_VERSION) $(if $(filter $(1),$(ROUTE_HOLD)),$(ROUTE_HOLD_MARGIN)))
+	$$(call update_stamp,$$@,$(BUILD)/$(1)/grt.hash $(EXTRACT_SCRIPTS) $(if $(filter $(1),$(ROUTE_HOLD)),$(ROUTE_HOLD_SCRIPTS)),$(PNR_VERSION) $(EXTRACT_EXE) $(if $(filter $(1),$(ROUTE_HOLD)),$(ROUTE_HOLD_MARGIN) $(ROUTE_HOLD_CORNERS) $(PNR_ROUTE_HOLD_ARGS)))
 
 $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.hash
 	@echo "detailed route of $(1)"
@@ -233,6 +271,7 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.hash
 	$(if $(filter $(1),$(ROUTE_HOLD)),@$$(call route_hold,$(1)))
 	@$$(call orfs,$(1)) do-finish > $(BUILD)/$(1)/final.log 2>&1 \
 		|| { tail -30 $(BUILD)/$(1)/final.log; exit 1; }
+	@$$(call final_extract,$(1),$(call results,$(1)),$(BUILD)/$(1)/extract.log)
 	ln -sf orfs/results/asap7/$(1)/base/6_final.odb $(BUILD)/$(1)/final.odb
 	ln -sf orfs/results/asap7/$(1)/base/6_final.def $(BUILD)/$(1)/final.def
 	ln -sf orfs/results/asap7/$(1)/base/6_final.v $(BUILD)/$(1)/final.v
@@ -332,7 +371,7 @@ CI_STEPS := ci-tools test-model test-cases signoff-function signoff-coverage \
 	check-rmc_lane check-rmc_estimator check-rmc_top test-check test-bench test-bench-sim xcheck test-xcheck test-xcheck-netlist \
 	gds-rmc_top targets-final test-targets test-check-final check-power-sources test-power-sources test-top-ir \
 	flat-timing test-flat-timing scan-shift-rmc_lane scan-shift-rmc_estimator scan-shift-rmc_top test-scan-shift \
-	xcheck-final test-eco-model test-eco-model-bad-input signoff-eco-function handoff test-handoff
+	xcheck-final test-compare test-extract test-eco-model eco-bench-sim test-eco-model-bad-input signoff-eco-function handoff test-handoff
 
 include tools/equiv.mk
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
@@ -340,6 +379,7 @@ include tests/reset_x/reset_x.mk
 include tests/scan_shift/scan_shift.mk
 include flow/eco.mk
 include flow/eco_top.mk
+include flow/correlation.mk
 
 .PHONY: ci ci-tools test-model test-cases signoff-function signoff-coverage test-gate test-bench
 ci:
@@ -442,7 +482,7 @@ test-bench:
 	@echo "a changed expected word is caught"
 
 # SIMULATOR BENCH
-# The twelve runs in the simulator, four at a time on one thread each.
+# The bench script's runs in the simulator, four at a time on one thread each.
 BENCH_SEED ?= 1
 BENCH_SIM_DIR ?= $(BUILD)/bench_sim
 bench_sim_env = BENCH_SIM_COMMAND="$(call sim_four_state_command,tb/rmc_tb.f,rmc_tb,$(BENCH_SEED),1)" \

@@ -48,7 +48,13 @@ set_load 4.0 [all_outputs]
 # Every port is a register-to-register crossing of the top. The estimator keeps 274 ps of
 # the 913 ps left after uncertainty, the rest is outside (Port budgets). Shift takes 4 ns.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[info exists ::port_reference]} {
+  # The flow's timing after routing names the register that sign-off's timer picks, since the
+  # router's own timer can pick another one behind a clock gate.
+  set outside [list -clock clk -reference_pin [get_pins $::port_reference]]
+} else {
+  set outside [at_mean_arrival clk]
+}
 if {$mode ne "shift"} {
   set input_budget 639
   set output_budget 639

@@ -53,7 +53,8 @@ set_load 4.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 if {[info exists ::port_reference]} {
   # Flat timing names the register that the top's own timing chose, so that the ports are
-  # judged as at the top and the partitions' registers do not move the mean.
+  # judged as at the top and the partitions' registers do not move the mean. The flow's
+  # timing after routing names the one that sign-off's timer picks.
   set outside [list -clock clk -reference_pin [get_pins $::port_reference]]
 } else {
   set outside [at_mean_arrival clk]

@@ -122,21 +122,25 @@ $(ECO_WORK)/patch.done: $(ECO_WORK)/patch.hash
 		|| { tail -30 $(ECO_WORK)/patch/edit.log; exit 1; }
 	@grep -h "^eco_edit:" $(ECO_WORK)/patch/edit.log
 	@cp $(ECO_WORK)/patch/scan_order.txt $(ECO_WORK)/patch/scan_chains.rpt $(ECO_REPORTS)/
+	@cp $(ECO_WORK)/patch/frozen_except.toml $(ECO_OUT)/frozen_except.toml
+	@echo "frozen cells that the patch removes: $$(grep -c '^  "' $(ECO_OUT)/frozen_except.toml), in $(ECO_OUT)/frozen_except.toml"
 	@touch $@
 
 eco-patch: $(ECO_WORK)/patch.done
 
 # FINAL REPORT AND GDS
 # The flow's own last steps on the patched database: density fill, the final report with its
-# extraction, DEF and netlist, and the GDS merge.
+# DEF and netlist, the extraction as for every routed level (Makefile, EXTRACTION), and the GDS
+# merge.
 eco_orfs = $(call orfs,$(ECO_LEVEL)) WORK_HOME=$(CURDIR)/$(ECO_OUT)/orfs NUM_CORES=$(ECO_THREADS)
 
 $(ECO_WORK)/finish.hash: $(ECO_WORK)/patch.done FORCE
-	$(call update_stamp,$@,$(ECO_WORK)/patch.hash $(call flow_scripts,$(ECO_LEVEL)),$(PNR_VERSION) $(ECO_THREADS))
+	$(call update_stamp,$@,$(ECO_WORK)/patch.hash $(call flow_scripts,$(ECO_LEVEL)) $(EXTRACT_SCRIPTS),$(PNR_VERSION) $(ECO_THREADS) $(EXTRACT_EXE))
 
 $(ECO_WORK)/finish.done: $(ECO_WORK)/finish.hash
 	@echo "final report and GDS of the patched $(ECO_LEVEL)"
 	@$(eco_orfs) do-finish > $(ECO_WORK)/finish.log 2>&1 || { tail -30 $(ECO_WORK)/finish.log; exit 1; }
+	@$(call final_extract,$(ECO_LEVEL),$(ECO_RESULTS),$(ECO_WORK)/extract.log)
 	@$(eco_orfs) do-gds > $(ECO_WORK)/gds.log 2>&1 || { tail -30 $(ECO_WORK)/gds.log; exit 1; }
 	@mkdir -p $(ECO_OUT)/synth
 	@cp $(ECO_WORK)/synth/$(ECO_LEVEL).v $(ECO_OUT)/synth/

@@ -10,12 +10,12 @@ SIGNOFF_THREADS ?= 12
 # make signoff SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
 SIGNOFF_STEPS := gds-rmc_lane gds-rmc_estimator views-rmc_lane views-rmc_estimator gds-rmc_top \
-	signoff-rmc_lane signoff-rmc_estimator signoff-rmc_top \
+	signoff-rmc_lane signoff-rmc_estimator signoff-rmc_top route-timing \
 	targets-final check-power-sources top-ir flat-timing \
 	scan-shift-rmc_lane scan-shift-rmc_estimator scan-shift-rmc_top xcheck xcheck-final
 # The ECO comes after the frozen design, whose estimator run and top layout it reads.
 SIGNOFF_ECO_STEPS := eco-lane eco-designs eco-top-gds check-eco-top test-check-eco-top \
-	signoff-rmc_lane_eco signoff-rmc_top_eco flat-timing-eco top-ir-eco handoff handoff-eco
+	signoff-rmc_lane_eco signoff-rmc_top_eco route-timing-rmc_lane_eco route-timing-rmc_top_eco flat-timing-eco top-ir-eco handoff handoff-eco
 
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 signoff:

@@ -36,7 +36,7 @@ export HELD_PINS = u_estimator/row0_* u_estimator/row3_* u_lane0/kernel_* u_lane
 # the port budgets' reference register that sign-off picks there (Makefile, ROUTE_HOLD). Before
 # routing, the tree's repair keeps no margin, and the global route's none at all, since its
 # estimates read the row stations' inputs up to 60 ps worse than extraction (run top-r22).
-export HOLD_SLACK_MARGIN = $(if $(filter do-5_%,$(MAKECMDGOALS)),-1000,0)
+export HOLD_SLACK_MARGIN = $(if $(filter do-4_% do-5_%,$(MAKECMDGOALS)),-1000,0)
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

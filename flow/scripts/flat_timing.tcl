@@ -95,6 +95,9 @@ set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+# The constraints' port loads reach the timer only once the level's parasitics are read again,
+# since asking for the mean arrival has already reduced each net.
+read_spef $::env(FLAT_SPEF)
 
 # ANNOTATION
 # Drivers with no parasitics, or parasitics for only some of their loads. One whose net has

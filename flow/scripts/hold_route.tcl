@@ -1,5 +1,6 @@
-# Hold repair on the routed layout, at the fast corner alone and with extracted parasitics, so
-# that the port budgets count from the register that sign-off picks at that corner.
+# Hold repair on the routed layout, at one corner and on the parasitics extracted from its DEF
+# as sign-off extracts them, so that the port budgets count from the register that sign-off
+# picks at that corner.
 set_thread_count $::env(HOLD_THREADS)
 foreach lib $::env(HOLD_LIBS) { read_liberty $lib }
 read_db $::env(HOLD_IN_DB)
@@ -14,14 +15,18 @@ proc fail {message} {
 }
 
 # TIMING ON THE EXTRACTED LAYOUT
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(HOLD_RCX)
+read_spef $::env(HOLD_SPEF)
 set ::SIGNOFF_MODE layout
 set ::clock_tree_built 1
+set channel [open $::env(HOLD_REFERENCE)]
+set ::port_reference [string trim [read $channel]]
+close $channel
 read_sdc $::env(HOLD_SDC)
 set_propagated_clock [all_clocks]
+# The constraints' port loads reach the timer only once the parasitics are read again.
+read_spef $::env(HOLD_SPEF)
 set before_hold [sta::worst_slack_cmd min]
-puts "hold_route: before: worst hold [sta::format_time $before_hold 1] ps"
+puts "hold_route: $::env(HOLD_CORNER): before: worst hold [sta::format_time $before_hold 1] ps"
 
 # FILL
 # The fill goes, and comes back after the router, in the masters that it had.
@@ -48,7 +53,7 @@ set names_before [dict create]
 foreach inst [$block getInsts] { dict set names_before [$inst getName] 1 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves -verbose {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
@@ -63,7 +68,7 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
   }
 }
-puts "hold_route: [llength $added] buffers added on [dict size $touched] nets"
+puts "hold_route: $::env(HOLD_CORNER): [llength $added] buffers added on [dict size $touched] nets"
 
 # ROUTING
 foreach name [dict keys $touched] {
@@ -71,7 +76,7 @@ foreach name [dict keys $touched] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
-set drc_report $::env(HOLD_REPORTS)/hold_route_drc.rpt
+set drc_report $::env(HOLD_REPORTS)/hold_route_drc_$::env(HOLD_CORNER).rpt
 detailed_route -output_drc $drc_report -verbose 1
 if {[file exists $drc_report] && [file size $drc_report] > 0} {
   set count [llength [regexp -all -inline {violation type} [read [open $drc_report]]]]
@@ -81,10 +86,9 @@ filler_placement $fill_masters
 global_connect
 
 # RESULT
-extract_parasitics -ext_model_file $::env(HOLD_RCX)
-set after_hold [sta::worst_slack_cmd min]
-puts "hold_route: after: worst hold [sta::format_time $after_hold 1] ps"
-set record [open $::env(HOLD_REPORTS)/hold_route_added.txt w]
+# The new nets carry estimates until the final layout is extracted, so the slack after repair
+# is read from that (make route-timing).
+set record [open $::env(HOLD_REPORTS)/hold_route_added_$::env(HOLD_CORNER).txt w]
 foreach name [lsort $added] { puts $record $name }
 close $record
 write_db $::env(HOLD_OUT_DB)

@@ -1,0 +1,2 @@
+read_db $::env(DEF_DB)
+write_def $::env(DEF_OUT)
