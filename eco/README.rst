@@ -10,6 +10,9 @@ are, and the change is kept here as patches against them:
   widened rule and folds the review cases of the widened mask into the twelve
   runs. It also updates the note on the cases.
 * ``rtl.patch`` holds the change to the lane's RTL.
+* ``tb.patch`` sets the steps of the testbench's kernel latency check to the
+  revised lane's (19 cycles to the close, 12 + 9 x ``BIN_INTERVAL`` from the
+  taps).
 
 Both are unified diffs from the repository root. ``make eco-src`` copies
 ``rtl``, ``model``, ``tb``, ``tests``, ``designs`` and ``constraints`` to
@@ -34,5 +37,9 @@ generated there and never committed.
      - the comparison of ``test-eco-model`` must fail on a copy of the
        committed cases with one expected word changed
    * - ``eco-bench``
-     - the twelve runs of ``tests/run_bench.sh`` in the patched copy, on the
-       ECO's RTL and cases, built in ``build/eco/bench``
+     - the runs of ``tests/run_bench.sh`` in the patched copy, on the ECO's
+       RTL and cases, built in ``build/eco/bench``
+   * - ``eco-bench-sim``
+     - the runs of ``tests/run_bench_sim.sh`` in the patched copy, in the
+       simulator as ``make bench-sim`` runs them, with the logs and summary
+       in ``build/eco/bench_sim``

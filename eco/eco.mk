@@ -71,6 +71,12 @@ test-eco-model-bad-input: eco-frozen-cases
 	@echo "a changed expected word is caught"
 
 # BENCH
-# The twelve runs on the ECO's RTL and cases, from the patched copy.
+# The bench script's runs on the ECO's RTL and cases, from the patched copy.
 eco-bench: $(ECO)/src.done
 	BENCH_BUILD_DIR=$(CURDIR)/$(ECO)/bench BENCH_JOBS=$(THREADS) $(ECO_SRC)/tests/run_bench.sh
+
+# The same in the simulator, as make bench-sim runs the frozen ones. The script works from the
+# patched copy, so its file list, RTL and cases are the ECO's.
+.PHONY: eco-bench-sim
+eco-bench-sim: $(ECO)/src.done
+	$(bench_sim_env) BENCH_BUILD_DIR=$(CURDIR)/$(ECO)/bench_sim $(ECO_SRC)/tests/run_bench_sim.sh

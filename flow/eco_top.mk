@@ -158,6 +158,17 @@ top-ir-eco: $(ECO_TOP_BUILT)
 		--partition u_estimator=$(BUILD)/rmc_estimator/final.def=$(SIGNOFF_REPORTS)/rmc_estimator/report.json \
 		--own-mw $(SIGNOFF_REPORTS)/rmc_top_eco/report.json --limit-pct 1.5 --total-limit-pct 2.5
 
+# PROJECT TARGETS
+# The targets of make targets-final, by its own rules and scripts, on the ECO's routed layouts:
+# the patched lane at its own level and as the top's four lanes, in the frozen top's own layout
+# and chains. As in targets-final, the frozen layouts are read as they stand and never built
+# from here. The top's floorplan check sizes the lanes by the frozen lane's abstract, whose
+# outline the ECO keeps.
+.PHONY: targets-final-eco
+targets-final-eco: $(ECO_WORK)/finish.done
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k targets-final \
+		TARGETS_DEF_$(ECO_LEVEL)=$(ECO_OUT)/final.def TARGETS_SCAN_$(ECO_LEVEL)=$(ECO_OUT)/scan_chains.rpt
+
 # HAND-OFF
 # The ECO's set reads the patched lane and the ECO's top GDS, so both are built first.
 $(foreach level,$(LEVELS),$(HANDOFF_WORK)/eco/$(level)/inputs.hash): $(ECO_WORK)/views.done $(ECO_TOP)/gds.done
@@ -167,6 +178,9 @@ $(foreach level,$(LEVELS),$(HANDOFF_WORK)/eco/$(level)/inputs.hash): $(ECO_WORK)
 .PHONY: signoff-rmc_lane_eco signoff-rmc_top_eco
 $(eval $(call signoff_rules,rmc_lane_eco,$(ECO_WORK)/views.done $(ECO_DESIGNS)/designs.done))
 $(eval $(call signoff_rules,rmc_top_eco,$(ECO_TOP)/gds.done $(ECO_DESIGNS)/designs.done))
+
+# The ECO's project targets close the sequence.
+SIGNOFF_ECO_STEPS += targets-final-eco
 
 # CONTINUOUS INTEGRATION
 # Lock, design and bench of the ECO's top need only the patched sources. With --only the best

@@ -256,6 +256,7 @@ foreach name $removed_cells {
 # SWEEP
 # Cells whose outputs now drive nothing go, until none is left.
 set swept {}
+set swept_names {}
 set pending 1
 while {$pending} {
   set pending 0
@@ -268,6 +269,7 @@ while {$pending} {
       touch [$iterm getNet]
     }
     lappend swept "[$inst getName] [$master getName]"
+    lappend swept_names [$inst getName]
     odb::dbInst_destroy $inst
     set pending 1
   }
@@ -282,6 +284,28 @@ foreach name [dict keys $touched_nets] {
   }
 }
 puts "eco_edit: [llength $swept] cells swept"
+
+# FROZEN EXCEPTIONS
+# The start's cells that the patch removes, decided here before anything is placed, are the
+# only ones that sign-off's frozen check of the ECO lane lets go (signoff/rmc_lane_eco.toml
+# includes this file). Names lose the database's escapes, as sign-off prints them.
+set removed_start {}
+foreach name [concat $removed_cells $swept_names] {
+  if {[dict exists $start_masters $name]} {
+    lappend removed_start [string map {\\ {}} $name]
+  }
+}
+set except [open $reports/frozen_except.toml w]
+puts $except "# Written by flow/scripts/eco_edit.tcl (make eco-patch): the frozen lane's cells that the patch"
+puts $except "# removes, the registers and clock gates that the new netlist lacks and the cells swept after them."
+puts $except "\[frozen\]"
+puts $except "except = \["
+foreach name [lsort -unique $removed_start] {
+  puts $except "  \"$name\","
+}
+puts $except "\]"
+close $except
+puts "eco_edit: [llength [lsort -unique $removed_start]] cells of the start removed"
 
 # INITIAL PLACES
 # Each new cell starts at the mean place of the placed cells on its nets; a few passes let
@@ -505,27 +529,6 @@ foreach name $added_flops {
   lappend stitched "$name $chain [$neighbour getName]"
 }
 
-set listing [open $reports/scan_order.txt w]
-set summary [open $reports/scan_chains.rpt w]
-puts $summary "scan chains of [$block getName] after the ECO: [dict size $chain_of] flops on [dict size $chains] chains, limit $limit"
-puts $summary [format "%-6s %6s  %-40s %s" chain flops first last]
-foreach chain [lsort -integer [dict keys $chains]] {
-  set members [dict get $chains $chain]
-  set position 0
-  foreach name $members {
-    puts $listing "$chain $position $name"
-    incr position
-  }
-  puts $summary [format "%-6d %6d  %-40s %s" $chain [llength $members] [lindex $members 0] [lindex $members end]]
-}
-close $listing
-close $summary
-set record [open $reports/stitched.txt w]
-foreach line $stitched {
-  puts $record $line
-}
-close $record
-
 # SUPPLIES
 global_connect
 
@@ -647,6 +650,47 @@ global_connect
 
 write_db $::env(ECO_OUT_DB)
 write_sdc -no_timestamp $::env(ECO_OUT_SDC)
+
+# SCAN REPORTS
+# In the layout of the flow's own report, so that the project's target check reads either. The
+# wire is the distance from the scan input port through the flops' centres to the output port.
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc span {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set listing [open $reports/scan_order.txt w]
+set summary [open $reports/scan_chains.rpt w]
+puts $summary "scan chains of [$block getName]: [dict size $chain_of] flops on [dict size $chains] chains, limit $limit, after the ECO with its new flops stitched in"
+puts $summary [format "%-6s %6s %10s  %-40s %s" chain flops "wire (um)" first last]
+foreach chain [lsort -integer [dict keys $chains]] {
+  set members [dict get $chains $chain]
+  set previous [centre [[$block findBTerm "scan_in\[$chain\]"] getBBox]]
+  set wire 0
+  set position 0
+  foreach name $members {
+    puts $listing "$chain $position $name"
+    incr position
+    set place [centre [[find_inst $name] getBBox]]
+    incr wire [span $previous $place]
+    set previous $place
+  }
+  incr wire [span $previous [centre [[$block findBTerm "scan_out\[$chain\]"] getBBox]]]
+  puts $summary [format "%-6d %6d %10.1f  %-40s %s" $chain [llength $members] [expr {double($wire) / $dbu}] \
+    [lindex $members 0] [lindex $members end]]
+}
+close $listing
+close $summary
+set record [open $reports/stitched.txt w]
+foreach line $stitched {
+  puts $record $line
+}
+close $record
+
 set record [open $reports/added.txt w]
 foreach name $added_cells {
   puts $record $name
