@@ -226,13 +226,23 @@ reference model with the widening on (``make test-eco-model``).
        not use up one of the 64. An end that finds the queue full waits in
        its own register for the first free entry, and rows that come while
        it waits are dropped and counted. A second end that comes while one
-       waits is lost.
+       waits is lost. Worked through the estimator's close rules, a lost end
+       leaves the lane silent for that symbol, because all its rows were
+       dropped behind the waiting end. Its tag closes without the lane's end
+       or, used by no other lane, never opens. Nothing waits for the end, so
+       the rule costs status bits and not a hang. *Reciprocal-mixing
+       canceller: specification*, section Observation rows, now gives the
+       rule and what the ports show, and the reference model loses the end
+       too.
      - Model test of the widened row cap with a full queue, on the model
        only. The bench fills a queue only behind a held link, where no row
        leaves, so no run has a later row find room. ``full_scale``: an end
-       finds lane 0's queue full and waits. A second end while one waits is
-       not covered. The model queues it, so model and RTL differ there, and
-       no run reaches the case.
+       finds lane 0's queue full and waits, and the end of a symbol that
+       lane 0 drops next is lost, in the frozen and the revised lane. The
+       words of that run are the same whether the end is lost or kept, so
+       the run shows no hang and no change to later kernels but does not
+       tell the two rules apart. Model test of a second end while one
+       waits.
    * - R23
      - The revised lane's minimum reset, skew window, close deadline, lane
        deadline, kernel acceptance for each half, output start condition

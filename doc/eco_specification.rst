@@ -285,6 +285,14 @@ intervals.
      - 4,088 candidates (bins 4 to 4091)
      -
 
+The exact first-bin timing of *Reciprocal-mixing canceller: specification*,
+section Deadlines and latency, changes in two of its steps. The close comes 19
+cycles after the last input bin of the tag's latest antenna instead of 17,
+and the first bin reaches ``out<n>`` 12 + 9 x ``BIN_INTERVAL`` cycles after
+the taps are written instead of 11 + 7 x ``BIN_INTERVAL``. The solve and the
+broadcast do not change, so the first bin leaves exactly 806 cycles after the
+latest antenna's last bin at ``CONV_UNITS`` = 3.
+
 The drain through the lane deadline at ``CONV_UNITS`` = 1 is the tightest
 figure, about 2,800 cycles under its limit. *Reciprocal-mixing canceller:
 specification* gives about 3,100 for the first corrected bin, which leaves

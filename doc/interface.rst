@@ -276,7 +276,8 @@ Meeting requests
    * - lane row queue
      - a row finds the queue full
      - the row is dropped and counted in ``rows_dropped``; an end-of-symbol
-       transfer waits for room, and input bins are still taken
+       transfer waits for room, and input bins are still taken; a second end
+       that comes while one waits is lost
    * - the estimator's four links
      - rows of the open tag at several heads
      - all are taken together at the start of the next pass; the order in

@@ -159,6 +159,26 @@ bits zero):
      - ``late_bins``: valid bins outside a symbol were dropped between the
        previous symbol's end and this symbol's start
 
+Full queue. An end that finds the queue full waits in a register of its own
+and takes the first free entry. Rows that come while it waits are dropped and
+counted. A second end that comes while one waits is lost. Every row of the
+lost end's symbol came after the waiting end and was dropped, so the lane
+sends nothing at all for that symbol, and the estimator sees it as a lane that
+never started it (Tags, closing and the deadline):
+
+* If other lanes share the tag, the lane's link ends when a transfer of
+  another tag reaches its head, or the tag closes by the deadline, with the
+  lane's bit of ``kernel_status`` bits 7:4 clear. The kernel comes from the
+  other lanes' rows.
+* If no other lane has the tag, the estimator never opens it and no kernel
+  comes. A symbol kept in a buffer half then leaves uncorrected by the lane
+  deadline.
+* The status word of the symbol shows the lane's end as not seen (bits
+  19:16), and its dropped rows are missing from bits 23:20 and 6:0.
+
+Nothing waits for the lost end, so the estimator neither hangs nor mixes the
+symbol into another tag.
+
 Estimator
 ---------
 
@@ -327,6 +347,18 @@ Kernel status
      - links whose end-of-symbol transfer of the tag was taken (bit 4 is
        link 0)
 
+Solve time
+~~~~~~~~~~
+
+The solver's order of steps and its stalls do not depend on the data, so a
+solve has a fixed length. ``kernel_valid`` rises exactly 745 cycles after the
+close for a tag with rows, whatever the number of rows, their values, the
+regularization or the way that the tag closed. A tag without rows gives its
+zero kernel 2 cycles after the close. A failed pivot ends the solve early,
+once the steps in flight have drained, so that solve takes less than 745
+cycles. With the broadcast below, the taps are written 748 cycles after the
+close of a tag with rows.
+
 Kernel broadcast
 ~~~~~~~~~~~~~~~~
 
@@ -396,6 +428,28 @@ deadline adds at most 1,024 idle cycles, and the lane deadline bounds
 everything at 6,400 plus the pipeline. The symbol drain is the first bin
 latency plus 4,095 bin intervals, about 15,400 cycles at ``CONV_UNITS`` = 3
 and 31,800 at 1.
+
+Without a backlog the first bin is timed exactly. Take a tag that closes on
+its four ends, with no row built after the last input bin and no pass running
+when the last end comes, and a symbol that waits only for its kernel (its
+input complete, the output engine idle and any older half finished). Then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - last input bin of the tag's latest antenna to the close
+     - 17
+   * - close to ``kernel_valid`` (Solve time)
+     - 745
+   * - ``kernel_valid`` to the taps written
+     - 3
+   * - taps written to the first bin at ``out<n>``
+     - 11 + 7 x ``BIN_INTERVAL``
+
+At ``CONV_UNITS`` = 3 the first bin leaves exactly 797 cycles after the last
+input bin of the tag's latest antenna, 804 at 2 and 825 at 1.
 
 Symbol sequencer and tags
 -------------------------

@@ -57,7 +57,9 @@ The review rows are those of *Design review*.
        lane. R13: one lane with more than 64 candidate rows, read back from
        the status word. Lane 0 then queues 64 rows and three ends while its
        link is held by another tag, so the last end finds the queue full and
-       waits. Its symbol leaves uncorrected by the lane deadline.
+       waits. Its symbol leaves uncorrected by the lane deadline. R22: lane
+       0 drops one more symbol while that end waits, and the new end is
+       lost.
    * - ``asymmetric``
      - R2: leakage on one side of the blocker only, so that a swap of the
        slot order shows. Two more symbols leak 0.85 into the next bin. On
@@ -151,6 +153,15 @@ Checks
    * - Bin interval
      - Consecutive bins of one symbol are at most ``BIN_INTERVAL`` cycles
        apart (``ceil(7 / CONV_UNITS)`` from the package).
+   * - Kernel latency
+     - In the run that prints the figures, the first bin of the k-th symbol
+       on every output comes exactly the time of *Reciprocal-mixing
+       canceller: specification*, section Deadlines and latency, after the
+       last bin of the k-th symbol on the latest antenna: 797 cycles at
+       ``CONV_UNITS`` = 3. The run is built for that timing, with every tag
+       closed on its four ends and no row after a symbol's last bin. The
+       bench holds the four steps as constants, the last one in
+       ``BIN_INTERVAL``.
    * - Status word
      - A type-3 word without sos takes the first cycle after lane 0's
        4,096th bin in which ``out0`` carries no bin. Only the next symbol's
@@ -197,7 +208,8 @@ symbol on ``out<n>`` is paired with the k-th symbol on antenna n.
 
 Their limits are those of the specification, sections Lane output and
 Deadlines and latency. The bench prints the figures but does not judge
-them.
+them. It does judge the exact kernel latency of the same symbols (Checks
+above) and prints the required value after the figures.
 
 Running
 -------
@@ -256,25 +268,30 @@ Not covered
   ``scan_out``. Scan shift is checked on the routed netlists by a
   testbench of its own (Scan shift below).
 * The row links, the kernel broadcast and the configuration commit are
-  seen only through the output words that they produce.
+  seen only through the output words that they produce, and the time of a
+  kernel only through the kernel latency of ``workload``.
 * Outcomes that hinge on a single cycle are not exercised, because the
   vectors keep their margins from every deadline and window. These include
   the deadline meeting the last end or the taps in one cycle, and a
   configuration word in the cycle in which a tag opens.
-* The vectors never raise the pivot flag, and only ``full_scale`` fills a
-  row queue, with nothing but ends arriving while it is full. The reasons
-  are given in *Testbench cases*, section Not covered. Only one symbol
-  leaves by the lane deadline, and it gets no kernel at all, and only lane 0
-  drops a symbol. R19 is otherwise covered through lanes that had not started
-  a symbol by its status word and through enable 0.
+* The vectors never raise the pivot flag, and only ``full_scale`` fills a row
+  queue, with nothing but ends arriving while it is full. The end that it
+  loses there (R22) gives the same words as an end that was kept, so the
+  comparison does not check that rule. The reasons are given in *Testbench
+  cases*, section Not covered. Only one symbol leaves by the lane deadline,
+  and it gets no kernel at all, and only lane 0 drops a symbol. R19 is
+  otherwise covered through lanes that had not started a symbol by its status
+  word and through enable 0.
 * No run is built around valid bins outside a symbol (``late_bins``).
-* Only the ``workload`` run is measured.
+* Only the ``workload`` run is measured, and only its four kernels are
+  timed. The other runs' kernels come after backlogs, deadlines or other
+  tags, where the first bin is not timed exactly.
 * Each run uses the package's ``CONV_UNITS``. The vectors hold for 2 and 3
   only (*Testbench cases*, section Timing margins).
 * Unknown values are only seen in the four-state simulator. Verilator
   runs start from zeros, apart from ``reset_mid``.
-* Some faults that the mutation check draws change no output word, and one
-  changes only the time at which a kernel leaves, so no run catches them
+* Some faults that the mutation check draws change no output word, or
+  change only a lane port that no top port shows, so no run catches them
   (see Mutation check below).
 
 Results
@@ -348,6 +365,18 @@ cycles and ``full_scale`` from 54,847 to 95,324. At ``CONV_UNITS`` = 1 the
 extended ``full_scale`` gives other words, because the earlier symbols
 still hold both halves of every lane when the later ones start, so those are
 dropped.
+
+With the lost end in ``full_scale`` (R22) and the kernel latency check, all
+twelve runs pass with ``tests/run_bench.sh`` on the RTL at ``CONV_UNITS`` = 3,
+in about 7 seconds together. ``full_scale`` keeps its 95,324 cycles. A probe
+of the RTL, outside the bench, showed the held tag closing at cycle 67,394 and
+its kernel 745 cycles later, so the third dropped start (cycle 67,605) comes
+about 530 cycles before link 0 moves again, and no tag is opened for its end
+afterwards. All sixteen first bins of ``workload`` come 797 cycles after the
+latest last bin. The sign-off's mutation check on the estimator and the top
+passed all twelve with no fault before drawing (about 15 seconds of simulation
+on the top). Its bench check alone, the frozen lane's mutation check and the
+team's simulator were not run on these vectors.
 
 In the simulator
 ~~~~~~~~~~~~~~~~
@@ -582,27 +611,60 @@ These survivors change no output word under any input, for the reasons below.
   one run, not a proof over every schedule.
 * The three survivors of the top are those argued in the earlier check.
 
-One survivor changes only the time at which kernels leave, and no case shows
-it.
+The kernel latency check of ``workload`` (Checks above) now catches the one
+survivor that changed only the time at which kernels leave: bit 0 of the
+constant in the estimator's next row index (``s.j + 1``, all modules). The
+factor of each column then starts one row early, at the diagonal entry, and
+writes that row's unscaled sum over the diagonal entry, which no later step
+reads. The taps are the same, and a solve with rows takes 810 cycles instead
+of the 745 of *Reciprocal-mixing canceller: specification*, section Solve
+time. The bench reports ``out0 symbol 0: first bin 862 cycles after the latest
+last bin, not 797`` on every output and symbol of ``workload``.
 
-* Estimator, bit 0 of the constant in the solver's next row index (``s.j +
-  1``, all modules). The factor of each column then starts one row early, at
-  the diagonal entry, and writes that row's unscaled sum over the diagonal
-  entry. No later step reads a diagonal entry, because the pivot sum reads it
-  first and the other sums and scales read entries off the diagonal and the
-  cross entries. The taps are the same, and a solve with rows takes 810
-  cycles instead of 745. A probe of ``workload`` with this fault gave the
-  same words with every kernel 65 cycles later. The fault can only reach a
-  port where a kernel meets the lane deadline, a start or a status word
-  within those 65 cycles. Such an input is legal, but its words would follow
-  from the RTL's own solve latency, which the specification leaves open and
-  the model does not fix, so no case is built on it. The cases keep 500
-  cycles from each of these events, and the generator requires the same
-  words at solve latencies of 400 and 2,600 cycles. A bench check against
-  the limits of *Reciprocal-mixing canceller: specification*, section
-  Deadlines and latency, does not see the fault in the cases either, because
-  ``workload`` measures 809 and 13,094 cycles against limits of 7,000 and
-  37,946.
+The mutation check alone (``--only mutants``) on the estimator and the top,
+with the lost end in ``full_scale`` and the kernel latency check, gave these
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``rmc_estimator``
+     - 27 of 30 (2 proved equivalent)
+     - 20 of 20 (1 proved equivalent)
+     - the clock gate's test pin, the store address base and the root unit's
+       bit length, argued above
+   * - ``rmc_top``
+     - 27 of 30 (1 proved equivalent, 1 set aside)
+     - 20 of 20
+     - the three below
+
+The estimator's kernel latency fault is caught by ``workload``. The top's
+draw also holds the multiplier fault of the widened top's list below (number
+24), which ``gaps`` catches in the frozen top. The top's three survivors
+change no output word:
+
+* The imaginary store's write clock inverted, so a write lands on the falling
+  edge half a cycle early. This shows only when a read and a write of one
+  address fall in one cycle, where the read returns the old word. A probe of
+  the store's ports in the twelve runs, on both stores, found no such cycle.
+  The passes and the solve run fixed schedules, so other inputs move them in
+  time but do not make them meet. This is an argument from the schedules and
+  one probe, not a proof.
+* The valid register of the estimator's regularization table stuck at 1. The
+  table entry of the tag that the top last committed is then written in
+  every cycle with the committed value, which is what the opening wrote
+  already. The only other value that it can write is the top's stale commit
+  after a reset, into the entry of a tag that the top has not opened since,
+  and no transfer of that tag can reach the estimator before the top opens
+  it and the entry is written again.
+* Bit 4 of the corrected q stuck at 0 in the comparison with -16,384 of lane
+  2's saturation. The threshold is a multiple of 2^14, so no bit below 14
+  can change the comparison, and the output takes its bits from the value
+  itself.
 
 Three catches depend on the RTL's latencies rather than on the cases'
 margins. The half-enable fault needs the start with enable 0 before the
@@ -1010,7 +1072,90 @@ patched generator with the widening off gives every frozen case file for file.
      - 818 / 13,103 cycles
      - 818 / 13,103 cycles
 
-The frozen RTL fails all twelve widened runs, so the runs tell the two lanes apart. A second
-end-of-symbol transfer that meets a full queue while one end already waits is lost by the
-lane and kept by the model; no run reaches that case (R22). The widened runs were run in
-Verilator through the sign-off's bench only, not in the team's simulator.
+The frozen RTL fails all twelve widened runs, so the runs tell the two lanes apart. The
+widened runs were run in Verilator only, through the sign-off's checks and
+``tests/run_bench.sh``, not in the team's simulator.
+
+The revised lane loses a second end that meets a full queue while one end already waits, as
+the frozen lane does (R22). The model now loses it too, and the widened ``full_scale`` reaches
+the case as the frozen one does. A probe of the revised RTL showed no tag opened for the lost
+end there either. ``eco/tb.patch`` sets the steps of the kernel latency check
+to those of the revised lane (*Revised lane: widened blocker mask*, section Latency), 806
+cycles at ``CONV_UNITS`` = 3. The twelve widened runs pass with ``tests/run_bench.sh`` in a
+patched copy of this revision, and ``workload`` prints 818 and 13,103 cycles as before.
+
+Mutation check
+~~~~~~~~~~~~~~
+
+The mutation check alone (``--only mutants``) was run on the ECO's lane and top before and
+after the changes of this revision: the lost end, the kernel latency check and a fourth symbol
+in the widened ``reset_skew``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before, all / control
+     - After, all / control
+   * - ``rmc_lane_eco``
+     - 27 of 30 (1 set aside) / 19 of 20
+     - 28 of 30 (1 set aside) / 19 of 20
+   * - ``rmc_top_eco``
+     - 26 of 30 (1 proved equivalent) / 20 of 20
+     - 27 of 30 (1 proved equivalent) / 20 of 20
+
+These are the survivors before this revision, with what catches them now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Level, number
+     - Fault
+     - Catch, or reason for none
+   * - lane, 2
+     - The feed phase loaded at a start with bit 1 of its constant
+       inverted, so every feed of the symbol comes one cycle early.
+     - Caught by the kernel latency check of ``workload``: the first bin
+       comes 805 cycles after the latest last bin instead of 806. The words
+       do not change, because the first word is at the mouth in time.
+   * - lane, 7
+     - The buffer's mouth load stuck at 1.
+     - Not caught. The mouth then copies its bank's read data in every
+       cycle. A bank's read data changes only with a read of that bank, and
+       every read also reloads the mouth's bank and half, so the mouth holds
+       the same word in every cycle in which it is used (Mutation check
+       above). The command's proof cuts the macros out, so it cannot show
+       this.
+   * - lane, 21
+     - The enable-off flag of a start stuck at 0.
+     - Not caught. It clears only bit 21 of the end-of-symbol transfer,
+       which the top's status merge does not read, so no top port shows it.
+       Only a testbench of the lane's own ports can catch it.
+   * - lane, 91 (control)
+     - The row queue's tag register loaded in every cycle.
+     - Not caught. It differs from the loaded tag only before the queue's
+       first read after power-up and only from a start state other than
+       zeros, while ``row_valid`` is low, and the top's station takes a tag
+       only with a transfer.
+   * - top, 24
+     - Bit 1 of the low operand of the solver's multiplier stuck at 0.
+     - Caught by the fourth symbol of the widened ``reset_skew``: tap 2 of
+       its kernel moves from -3,193 to -3,194 in q, and word 9,700 of
+       ``out1`` changes. The fault moves a product by twice its other
+       operand, so a tap changes only when it lies on a rounding edge. The
+       frozen ``gaps`` has such a kernel, and the widened cases had none.
+   * - top, 25
+     - The imaginary store's write clock inverted.
+     - Not caught, as for the frozen top (Mutation check above).
+   * - top, 29
+     - The valid register of the regularization table stuck at 1.
+     - Not caught, as for the frozen top.
+   * - top, 30
+     - Bit 4 of lane 2's corrected q stuck at 0 in its comparison with
+       -16,384.
+     - Not caught, as for the frozen top. The comparison cannot depend on a
+       bit below 14.
+
+Lane 7, 21 and 91 were argued the same way for the frozen lane. None of the six that are not
+caught was shown by the command's own proof to change no output, so they remain survivors.

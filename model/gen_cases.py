@@ -217,7 +217,8 @@ def rows_at(rng, positions):
 
 
 def full_queue(case, start):
-    """Lane 0 queues 64 rows and three ends while its link is held, so the last end finds its queue full.
+    """Lane 0 queues 64 rows and three ends while its link is held, so the last end finds its queue full
+    and waits, and the end of a fourth symbol is lost.
 
     Returns the start cycles of the parts, keyed by name, for the checks.
     """
@@ -231,45 +232,58 @@ def full_queue(case, start):
                                                                       Blocker(3001, 3, 9000.0)], LEAKAGE))
 
     # Antennas 1 to 3 then keep the estimator on their own tag from their first bins to
-    # their ends, each lane in its own third of the symbol. A row comes every 20 to 22
-    # cycles, faster than a pass, so no cycle is idle.
-    held = start + 13500
+    # their ends, each lane in its own third of the symbol. Three idle cycles follow every
+    # fourth bin, so the tag stays open for about 7,200 cycles. The rows of lane 3 come a
+    # pass apart, and those of lanes 1 and 2 leave 3 or 4 idle cycles each.
+    held = start + 11205
     cycles["held"] = held
     lanes = [rows_at(rng, np.arange(64) * 22 + 10), rows_at(rng, np.arange(64) * 22 + 1410),
              rows_at(rng, np.arange(64) * 20 + 2810)]
-    case.symbol([None, held, held, held], [None] + [lanes[n][n + 1] for n in range(3)])
+    case.symbol([None, held, held, held], [None] + [lanes[n][n + 1] for n in range(3)],
+                bubbles={1: 4, 2: 4, 3: 4})
 
-    # Lane 0 gets a tag of its own with its 64 rows in bins 3,997 to 4,081, so the first
-    # of them holds link 0 at its head. Its end and the ends of two dropped symbols
-    # follow, and the last of these finds the queue, the link register and the station full.
+    # Lane 0 gets a tag of its own, the next one, with its 64 rows in bins 3,997 to 4,081,
+    # so the first of them holds link 0 at its head. Its end and the ends of two dropped
+    # symbols follow, and the last of these finds the queue, the link register and the
+    # station full.
     types = np.full(rmc.BINS, rmc.TYPE_DATA)
     types[3997:] = rmc.TYPE_NULL
     types[[4082, 4083]] = rmc.TYPE_DATA
     dense = synth_symbol(rng, types, [Blocker(4000 + 8 * m, 1, 11000.0) for m in range(11)], LEAKAGE)
-    cycles["rows"] = held - 2095
+    cycles["rows"] = held + 200
     last = case.symbol([cycles["rows"], None, None, None], dense)[0] - 1
-    case.held_links.append((0, last - 120, last))
     cycles["dropped"] = last + 50
     for offset in (50, 100):
         case.symbol([last + offset, None, None, None], dense, stop={0: 1})
+
+    # The held tag closes on the ends of lanes 1 to 3, and link 0 stays held through its
+    # solve. A third dropped symbol comes in between, and its end is lost behind the one
+    # that waits. It takes the held tag's number, whose ends have all been taken by then.
+    cycles["lost"] = held + 7400
+    case.symbol([cycles["lost"], None, None, None], dense, stop={0: 1})
+    case.held_links.append((0, last - 120, cycles["lost"] + 20))
     return cycles
 
 
 def queue_as_intended(result, cycles):
     """Lane 0's 64 rows wait behind the held link, and its symbol leaves uncorrected by the lane deadline.
 
-    The estimator closes the held tag after both dropped starts, and the kernel of lane 0's tag comes
-    more than 500 cycles after the lane deadline.
+    The estimator closes the held tag after the first two dropped starts and before the third, whose
+    end is lost, and the kernel of lane 0's tag comes more than 500 cycles after the lane deadline.
     """
     held = started_at(result, 1, cycles["held"])
     rows = started_at(result, 0, cycles["rows"])
     dropped = [s for s in result.symbols if s.lane == 0 and s.start_time > rows.start_time]
     other = tag_kernel(result, held)
     own = tag_kernel(result, rows)
-    return (rows.rows_queued == 64 and rows.rows_dropped == 0 and len(dropped) == 2
+    lost = dropped[-1]
+    return (rows.rows_queued == 64 and rows.rows_dropped == 0 and len(dropped) == 3
             and all(s.dropped for s in dropped) and rows.uncorrected
+            and [s.end_lost for s in dropped] == [False, False, True] and lost.tag == held.tag
+            and lost.start_time > other["close"] + 100
+            and not any(k["tag"] == lost.tag and k["close"] > lost.start_time for k in result.kernels)
             and other["status"] & 0xF8 == 0xE0 and 0 not in other["row_lanes"]
-            and other["close"] > dropped[-1].start_time + 2000
+            and other["close"] > dropped[1].start_time + 2000
             and own["rows"] == 64 and set(own["row_lanes"]) == {0}
             and own["valid"] > rows.output_start + MARGIN
             and rows.output_start >= rows.last_bin_time + rmc.KERNEL_WAIT)
@@ -918,20 +932,21 @@ ALTERNATIVE_TIMING = [
 def margin_problems(case, result):
     problems = []
     margins = result.margins
-    # While a case holds a lane's link, no row of that lane leaves its queue, so the
-    # queue's room does not depend on latencies and one free entry is enough.
+    # While a case holds a lane's link, no entry leaves that lane's queue, so the queue's
+    # room does not depend on latencies. One free entry is enough for a row, and an end
+    # may wait or be lost.
     held = [(start, end) for _, start, end in case.held_links]
     worst = {}
     for kind, margin, time in margins:
-        if kind == "queue_room" and any(start <= time <= end for start, end in held):
-            if margin < 1:
+        if kind in ("queue_room", "end_room") and any(start <= time <= end for start, end in held):
+            if kind == "queue_room" and margin < 1:
                 problems.append(f"{kind} margin {margin} at cycle {time} on a held link")
         elif kind not in worst or margin < worst[kind][0]:
             worst[kind] = (margin, time)
     for kind, (margin, time) in sorted(worst.items()):
         if kind.startswith("window"):
             need = MARGIN_WINDOW
-        elif kind == "queue_room":
+        elif kind in ("queue_room", "end_room"):
             need = MARGIN_QUEUE
         else:
             need = MARGIN

@@ -6,6 +6,7 @@ BINS = 4096
 TAPS = 7
 ROW_CAP = 64
 QUEUE_DEPTH = 64
+LINK_ENTRIES = 2   # the lane's link register and the top's station
 ENTRIES = 35
 SUM_WIDTH = 40
 TYPE_DATA, TYPE_PILOT, TYPE_NULL, TYPE_CONFIG = 0, 1, 2, 3
@@ -24,8 +25,9 @@ ENABLE_RESET = 1
 
 SEED = {2: 7502999, 3: 6341192, 4: 5592405, 5: 5058521, 6: 4653163, 7: 4331859}
 
-# Latencies that the specification leaves to the implementation. Outcomes must
-# not depend on them, which the case generator checks by running other sets.
+# Latencies that the cases must not depend on, which the case generator checks by
+# running other sets. The specification fixes the solve at 745 cycles, but the cases
+# hold from 400 to 2,600, so only the bench's kernel latency check relies on it.
 NOMINAL_TIMING = {
     "input": 2,        # port to lane
     "row": 3,          # last bin of a row's window to the queue
@@ -323,6 +325,7 @@ class Symbol:
         self.cut_short = False
         self.dropped = False
         self.late_bins = False
+        self.end_lost = False
         self.complete_time = None
         self.last_bin_time = None
         self.taps = None
@@ -450,6 +453,13 @@ class Lane:
         self.push(Transfer(self.index, symbol.tag, False, row, None, t + self.model.timing["link"], symbol))
 
     def push_end(self, t, symbol):
+        # An end that finds the queue, the link register and the station full waits in a
+        # register of its own, and a second end that comes while one waits is lost.
+        room = QUEUE_DEPTH + LINK_ENTRIES - len(self.queue)
+        self.model.margin("end_room", room, t)
+        if room < 0:
+            symbol.end_lost = True
+            return
         self.push(Transfer(self.index, symbol.tag, True, None, symbol.end_fields(),
                            t + self.model.timing["link"], symbol))
 

@@ -163,6 +163,36 @@ def test_row_cap_counts_and_reaches_the_status_word():
     assert (word >> 20) & 0xF == 0xF and word & 0x7F == 32
 
 
+class HeldLink:
+    """An estimator that never takes a lane's head."""
+
+    def head_arrived(self, lane, transfer):
+        pass
+
+
+def test_second_end_while_one_waits_is_lost():
+    # The estimator holds the link. 64 rows and two ends fill the queue, the lane's link
+    # register and the station, so the third end waits and the fourth is lost.
+    model = rmc.Model()
+    model.margins = []
+    model.estimator = HeldLink()
+    lane = rmc.Lane(model, 0)
+    row = rmc.Transfer(0, 0, False, [(0, 0)] * 8, None, 0, None)
+    lane.queue.extend([row] * rmc.QUEUE_DEPTH)
+    symbols = [rmc.Symbol(0, tag, rmc.THRESHOLD_RESET, True, 0, tag) for tag in range(4)]
+    for t, symbol in enumerate(symbols, 10):
+        symbol.dropped = True
+        lane.push_end(t, symbol)
+    assert [s.end_lost for s in symbols] == [False, False, False, True]
+    assert [transfer.symbol for transfer in list(lane.queue)[rmc.QUEUE_DEPTH:]] == symbols[:3]
+
+    # Once an entry leaves, the waiting end takes it, and the next end waits again.
+    lane.queue.popleft()
+    later = rmc.Symbol(0, 0, rmc.THRESHOLD_RESET, True, 20, 5)
+    lane.push_end(20, later)
+    assert not later.end_lost and lane.queue[-1].symbol is later
+
+
 def test_lone_antenna_closes_by_deadline():
     bins = null_symbol([(2000, 4)])
     streams = [[], [], [], stream(bins, 100)]

@@ -24,6 +24,18 @@ module rmc_tb;
   // stages, then the lane's and the top's output registers.
   localparam int RESET_SETTLE = 5;
 
+  // KERNEL LATENCY
+  // From the last bin of a tag's latest antenna to each lane's first output bin, when the
+  // tag closes on four ends with no row after the last bin and the symbol waits only for
+  // its kernel: to the close, the solve, the broadcast, then the lane's read and multiply
+  // pipeline with the top's output register.
+  localparam int END_TO_CLOSE = 17;
+  localparam int SOLVE_CYCLES = 745;
+  localparam int BROADCAST_CYCLES = 3;
+  localparam int OUTPUT_PIPELINE = 11 + 7 * BIN_INTERVAL;
+  localparam int KERNEL_FIRST_BIN = END_TO_CLOSE + SOLVE_CYCLES + BROADCAST_CYCLES
+                                    + OUTPUT_PIPELINE;
+
   // PORTS
   logic              clk = 1'b0;
   logic              rst_n = 1'b0;
@@ -551,6 +563,27 @@ module rmc_tb;
     $display("FIGURE bin_interval_cycles %0d", widest_gap);
     $display("FIGURE first_bin_latency_cycles %0d", first_latency);
     $display("FIGURE symbol_drain_cycles %0d", drain);
+
+    // Every symbol of the figures run gets its kernel from a tag that closes on four ends,
+    // so each first bin is timed exactly from the latest antenna's last bin.
+    for (int k = 0; k < output_symbols[0]; k++) begin
+      int latest = 0;
+      for (int n = 0; n < LANES; n++) begin
+        if (k >= output_symbols[n]) begin
+          fail(run_cycles, $sformatf("figures: out%0d sent fewer symbols than out0", n));
+          return;
+        end
+        if (input_last[n][k] > latest)
+          latest = input_last[n][k];
+      end
+      for (int n = 0; n < LANES; n++)
+        assert (output_first[n][k] - latest == KERNEL_FIRST_BIN)
+        else fail(output_first[n][k], $sformatf(
+          "out%0d symbol %0d: first bin %0d cycles after the latest last bin, not %0d",
+          n, k, output_first[n][k] - latest, KERNEL_FIRST_BIN));
+    end
+    $display("kernel first bin %0d cycles after the latest last bin, %0d symbols checked",
+             KERNEL_FIRST_BIN, output_symbols[0]);
   endtask
 
   // RUN
