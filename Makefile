@@ -101,6 +101,11 @@ final_extract = $(call extract_run,$(1),$(2)/6_final.def,$(2)/6_final.spef,$(3))
 ROUTE_HOLD := rmc_top
 ROUTE_HOLD_MARGIN := 1
 ROUTE_HOLD_CORNERS := fast slow
+# The platform bars its fractional-drive cells, whose pins are hard to reach in a crowded
+# placement. The repair after routing adds its cells one by one beside cells that stay put, and
+# the router reaches them, so the delay cells are freed for it (Floorplan and clocking, Hold
+# after routing).
+ROUTE_HOLD_DELAY_CELLS := HB*xp67_ASAP7_75t_*
 ROUTE_HOLD_SCRIPTS := flow/scripts/hold_route.tcl flow/scripts/final_rc.tcl $(EXTRACT_SCRIPTS)
 hold_libs_fast = $(FAST_LIBS) $(call sram_fast,$(MACROS_$(1))) $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block)_fast.lib)
 hold_libs_slow = $(SLOW_LIBS) $(call sram_slow,$(MACROS_$(1))) $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block)_slow.lib)
@@ -110,6 +115,7 @@ hold_round = $(call def_run,$(3),$(BUILD)/$(1)/hold_$(2).def,$(BUILD)/$(1)/hold_
 	$(call reference_run,$(1),$(BUILD)/$(1)/hold_$(2).def,$(BUILD)/$(1)/hold_$(2).spef,$(call hold_libs_$(2),$(1)),layout,constraints/$(1).sdc,$(BUILD)/$(1)/hold_$(2).reference,$(BUILD)/$(1)/hold_$(2)_reference.log) && \
 	env HOLD_THREADS=$(THREADS) HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) HOLD_REPAIR_ARGS="$(PNR_ROUTE_HOLD_ARGS)" \
 	FLOW_DIR=$(CURDIR)/flow HOLD_CORNER=$(2) HOLD_LIBS="$(call hold_libs_$(2),$(1))" \
+	HOLD_DONT_USE="$(FLOW_DONT_USE)" HOLD_DELAY_CELLS="$(ROUTE_HOLD_DELAY_CELLS)" \
 	HOLD_IN_DB=$(3) HOLD_OUT_DB=$(4) HOLD_SDC=constraints/$(1).sdc HOLD_WIRE_RC=$(WIRE_RC) \
 	HOLD_SPEF=$(BUILD)/$(1)/hold_$(2).spef HOLD_REFERENCE=$(BUILD)/$(1)/hold_$(2).reference HOLD_REPORTS=$(BUILD)/$(1) \
 	$(PNR_EXE) -exit flow/scripts/hold_route.tcl > $(BUILD)/$(1)/hold_route_$(2).log 2>&1 \
@@ -258,7 +264,7 @@ grt-$(1): $(BUILD)/$(1)/grt.done
 # DETAILED ROUTE
 # Routing, fill cells and the final report, which writes the DEF and netlist for sign-off.
 $(BUILD)/$(1)/route.hash: $(BUILD)/$(1)/grt.done FORCE
-	$$(call update_stamp,$$@,$(BUILD)/$(1)/grt.hash $(EXTRACT_SCRIPTS) $(if $(filter $(1),$(ROUTE_HOLD)),$(ROUTE_HOLD_SCRIPTS)),$(PNR_VERSION) $(EXTRACT_EXE) $(if $(filter $(1),$(ROUTE_HOLD)),$(ROUTE_HOLD_MARGIN) $(ROUTE_HOLD_CORNERS) $(PNR_ROUTE_HOLD_ARGS)))
+	$$(call update_stamp,$$@,$(BUILD)/$(1)/grt.hash $(EXTRACT_SCRIPTS) $(if $(filter $(1),$(ROUTE_HOLD)),$(ROUTE_HOLD_SCRIPTS)),$(PNR_VERSION) $(EXTRACT_EXE) $(if $(filter $(1),$(ROUTE_HOLD)),$(ROUTE_HOLD_MARGIN) $(ROUTE_HOLD_CORNERS) $(PNR_ROUTE_HOLD_ARGS) $(FLOW_DONT_USE) $(ROUTE_HOLD_DELAY_CELLS)))
 
 $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/route.hash
 	@echo "detailed route of $(1)"

@@ -9,6 +9,10 @@ source $::env(HOLD_WIRE_RC)
 set_wire_rc -clock -layer M5
 source $::env(FLOW_DIR)/scripts/final_rc.tcl
 
+# The flow's barred cells, less the delay cells that this repair may use.
+set_dont_use $::env(HOLD_DONT_USE)
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+
 proc fail {message} {
   puts stderr "hold_route: $message"
   exit 1
