@@ -1129,9 +1129,10 @@ These are the survivors before this revision, with what catches them now.
        this.
    * - lane, 21
      - The enable-off flag of a start stuck at 0.
-     - Not caught. It clears only bit 21 of the end-of-symbol transfer,
-       which the top's status merge does not read, so no top port shows it.
-       Only a testbench of the lane's own ports can catch it.
+     - Caught by the lane testbench below. It clears only bit 21 of the
+       end-of-symbol transfer, which the top's status merge does not read,
+       so no top port shows it. The end of the symbol started with enable 0
+       comes with fields 0x000006 instead of 0x200006.
    * - lane, 91 (control)
      - The row queue's tag register loaded in every cycle.
      - Not caught. It differs from the loaded tag only before the queue's
@@ -1157,5 +1158,83 @@ These are the survivors before this revision, with what catches them now.
      - Not caught, as for the frozen top. The comparison cannot depend on a
        bit below 14.
 
-Lane 7, 21 and 91 were argued the same way for the frozen lane. None of the six that are not
+Lane 7 and 91 were argued the same way for the frozen lane, and lane 21 remains a survivor
+there, because the lane testbench is part of the ECO alone. None of the five that are not
 caught was shown by the command's own proof to change no output, so they remain survivors.
+
+Lane testbench
+~~~~~~~~~~~~~~
+
+``eco/lane_tb.patch`` adds a testbench of the revised lane alone to the patched copy
+(``tests/lane_bench/rmc_lane_tb.sv``), and the lane's ECO configuration runs it as an extra
+bench in the bench and mutation checks. It drives the lane's ports directly, holds the reset
+for 20 cycles and sends four symbols. Every bin is a null bin with a small value, and only bin
+100 is above the reset threshold, so the widened mask is bins 99 to 101 and each complete
+symbol gives the six rows of bins 96 to 98 and 102 to 104.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag
+     - Enable at the start
+     - Symbol
+     - Expected end fields
+   * - 1
+     - 1
+     - complete, then waits 6,400 cycles for a kernel that never comes
+     - 0x000006
+   * - 2
+     - 0
+     - complete, waits behind tag 1
+     - 0x200006
+   * - 3
+     - 0
+     - a start alone, dropped because both halves are busy
+     - 0x300000
+   * - 0
+     - 1
+     - a start alone, dropped
+     - 0x100000
+
+The enable is inverted in every cycle but the start, because the lane samples it there.
+``row_ready`` drops for the cycle after every transfer, as the top's station does, and is
+also low in every fifth cycle, so that transfers have to wait. The bench compares every
+transfer with the expected one, all 256 bits of ``row_data`` included, checks that the link
+holds while ``row_ready`` is low, and fails when a transfer is missing or one more comes in
+the 64 cycles after the last. The rows agree with those of the reference model for the same
+symbol. A run takes about 8,400 cycles, 8 us of simulation. It passes in Verilator and in the
+team's simulator in four states, and also from random starts (seeds 1 to 5 and all ones in
+Verilator, seed 2 in the team's simulator). The lane's own assertions are off until the reset
+has acted, as in the top's bench.
+
+``make test-eco-lane-bench`` inverts the flag at the start (``event_enable_off``) in a copy of
+the patched RTL and requires the bench to fail on the end of tag 1. Verilator stops there with
+``transfer 7 is eos 1 tag 1 data ...200006, expected ... 000006``, and the team's simulator
+fails all four ends.
+
+The mutation check on the ECO's lane gave these figures without the lane testbench (``--only
+mutants``) and with it (``--only bench,mutants``), with three threads in both runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane testbench
+     - All modules
+     - Control logic
+     - Survivors
+   * - without
+     - 27 of 30
+     - 19 of 20
+     - 7, 18, 21 and 91 (control)
+   * - with
+     - 28 of 30
+     - 19 of 20
+     - 7, 18 and 91 (control)
+
+Mutant 21 is caught by the lane testbench, on the end of tag 2. The bench check lists the
+twelve runs of the top's bench, which pass, and the lane testbench passes in the mutation
+check's run with no mutant. The command reports that at a release only the design's own bench
+counts, which gives 27 of 30 and 19 of 20, still within the bars. Mutant 18 (the context load
+of the row builder stuck at 1) was set aside in the earlier runs of this section, but its
+analysis did not finish in either of these two runs, so it counts as a survivor here. These
+runs went beside another sign-off on the same machine.

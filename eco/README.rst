@@ -13,8 +13,13 @@ are, and the change is kept here as patches against them:
 * ``tb.patch`` sets the steps of the testbench's kernel latency check to the
   revised lane's (19 cycles to the close, 12 + 9 x ``BIN_INTERVAL`` from the
   taps).
+* ``lane_tb.patch`` adds a testbench of the revised lane alone,
+  ``tests/lane_bench/rmc_lane_tb.sv``, with its file list. It checks every
+  row and end-of-symbol transfer on the row link, the enable-off bit among
+  them, which no port of the top shows. The lane's sign-off configuration runs
+  it as an extra bench.
 
-Both are unified diffs from the repository root. ``make eco-src`` copies
+All are unified diffs from the repository root. ``make eco-src`` copies
 ``rtl``, ``model``, ``tb``, ``tests``, ``designs`` and ``constraints`` to
 ``build/eco/src``, applies every ``eco/*.patch`` in name order with
 ``patch -p1 --fuzz=0``, and stops on any reject. It then generates the ECO's
@@ -43,3 +48,9 @@ generated there and never committed.
      - the runs of ``tests/run_bench_sim.sh`` in the patched copy, in the
        simulator as ``make bench-sim`` runs them, with the logs and summary
        in ``build/eco/bench_sim``
+   * - ``eco-lane-bench``
+     - the lane's own testbench in Verilator on the patched RTL, built in
+       ``build/eco/lane_bench``
+   * - ``test-eco-lane-bench``
+     - the lane's testbench must fail, on the end of its first symbol, on a
+       copy of the patched RTL with the enable-off flag inverted at the start

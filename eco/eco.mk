@@ -80,3 +80,46 @@ eco-bench: $(ECO)/src.done
 .PHONY: eco-bench-sim
 eco-bench-sim: $(ECO)/src.done
 	$(bench_sim_env) BENCH_BUILD_DIR=$(CURDIR)/$(ECO)/bench_sim $(ECO_SRC)/tests/run_bench_sim.sh
+
+# LANE BENCH
+# The revised lane alone on its row link, from the patched copy. The sign-off also runs this
+# bench as an extra bench of the lane.
+ECO_LANE_BENCH := $(CURDIR)/$(ECO)/lane_bench
+ECO_LANE_BENCH_LIST := tests/lane_bench/rmc_lane_tb.f
+
+# $(1) folder with rtl and tests, $(2) build folder
+eco_lane_bench = rm -rf $(2) && mkdir -p $(2) && cd $(1) && \
+	{ verilator --binary --timing -Wno-fatal --top-module rmc_lane_tb --build-jobs $(THREADS) \
+		--Mdir $(2)/obj -f $(ECO_LANE_BENCH_LIST) > $(2)/build.log 2>&1 \
+		|| { grep -m 5 '%Error' $(2)/build.log; echo "the lane bench does not build"; exit 1; }; } && \
+	{ $(2)/obj/Vrmc_lane_tb +period_ns=0.941 > $(2)/run.log 2>&1; echo $$? > $(2)/status; }
+
+# A run passes when it exits cleanly and its last own line is BENCH PASS.
+# $(1) build folder
+eco_lane_bench_passed = [ "$$(cat $(1)/status)" = 0 ] && ! grep -q 'BENCH FAIL' $(1)/run.log && \
+	[ "$$(grep -v '^- ' $(1)/run.log | tail -n 1)" = "BENCH PASS" ]
+
+.PHONY: eco-lane-bench test-eco-lane-bench
+eco-lane-bench: $(ECO)/src.done
+	@$(call eco_lane_bench,$(ECO_SRC),$(ECO_LANE_BENCH)/rtl)
+	@if $(call eco_lane_bench_passed,$(ECO_LANE_BENCH)/rtl); then echo "the lane bench passes"; \
+		else tail -n 5 $(ECO_LANE_BENCH)/rtl/run.log; echo "the lane bench fails"; exit 1; fi
+
+# The bench must fail, on the end of the first symbol, once the lane's enable-off flag is
+# inverted at the start in a copy of the patched RTL.
+ECO_LANE_BAD := $(ECO_LANE_BENCH)/bad_input
+test-eco-lane-bench: $(ECO)/src.done
+	@rm -rf $(ECO_LANE_BAD)
+	@mkdir -p $(ECO_LANE_BAD)/src/tests
+	@cp -r $(ECO_SRC)/rtl $(ECO_LANE_BAD)/src/
+	@cp -r $(ECO_SRC)/tests/lane_bench $(ECO_LANE_BAD)/src/tests/
+	@sed -i 's/event_enable_off <= !port_enable;/event_enable_off <= port_enable;/' \
+		$(ECO_LANE_BAD)/src/rtl/rmc_lane_input.sv
+	@if cmp -s $(ECO_SRC)/rtl/rmc_lane_input.sv $(ECO_LANE_BAD)/src/rtl/rmc_lane_input.sv; then \
+		echo "the RTL was not changed"; exit 1; fi
+	@$(call eco_lane_bench,$(ECO_LANE_BAD)/src,$(ECO_LANE_BAD)/build)
+	@if $(call eco_lane_bench_passed,$(ECO_LANE_BAD)/build); then \
+		echo "an inverted enable-off flag is not caught"; exit 1; fi
+	@grep -m 1 'is eos 1 tag 1 ' $(ECO_LANE_BAD)/build/run.log \
+		|| { tail -n 5 $(ECO_LANE_BAD)/build/run.log; echo "the lane bench failed, but not on the first end"; exit 1; }
+	@echo "an inverted enable-off flag is caught"
