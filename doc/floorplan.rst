@@ -354,9 +354,7 @@ The top's tree is built the same way, with the partitions' clock pins as sinks w
 insertion delay their views give (about 330 ps for a lane at SS), so the tree reaches the
 partitions' pins early by that much. In run ``top-r19`` the tree builder reports latencies
 of 178 to 532 ps over all sinks, partition pins included, and 38 ps of skew, with 64 ps of
-slew at the registers at SS. The row stations behind their clock gates are clocked later
-than the lanes' output registers at FF, so the top's hold repair puts about 7,000 buffers
-on the row stations' inputs and the port registers, most of them at global routing.
+slew at the registers at SS.
 
 Sign-off holds every register at a data or scan port within 5% of the period (47.05 ps) of
 the mean clock arrival of all of them. The tree builder balances all sinks alike, and in
@@ -368,6 +366,43 @@ their slew kept within 60 ps. In ``top-r19`` that estimate put the early leaf 20
 the mean, the flow's extracted layout 38 ps and sign-off 48 ps, so the threshold sits well
 inside the window. In ``top-r21`` three leaves took another buffer (from 11 ps early to
 within 2 ps at this stage), and port skew at SS fell to 34.5 ps.
+
+Hold after routing
+~~~~~~~~~~~~~~~~~~
+
+The top repairs hold once, after detailed routing, and not before. Estimates from placement
+or global routes read the row stations' inputs up to 60 ps short (run ``top-r22``), and
+every buffer that a repair put in on them was later found needless. The repair after
+routing runs one round at each corner, FF first and then SS, each in a session of its own
+on the parasitics extracted from the routed DEF as sign-off extracts them, with sign-off's
+reference register for the port budgets. It pads only the ends that miss the margin, and it
+may use the library's delay cells (``HB1xp67`` to ``HB4xp67``), which the platform bars
+elsewhere for pin access in crowded rows. Here each one is placed beside cells that stay
+put, and the router has reached every one of them without a violation.
+
+The margin is what remains between the repair's reading and sign-off's, with nothing kept
+for estimates. Each term was measured on the top of run ``top-r23`` (run record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ps
+   * - The flow's hold at FF better than sign-off's, worst of sign-off's 20 worst endpoints
+     - 0.07
+   * - Loss between the repair's aim and the extracted final layout (the final layout read
+       3.4 ps at a 3 ps margin, and 1.2 ps at 1 ps)
+     - 0
+   * - Top paths read flat, with the partitions' netlists, against the top alone (1.2 both)
+     - 0
+   * - The ECO's lanes in place of the frozen ones, top paths read flat (1.2 both)
+     - 0
+   * - Sum, rounded up to a whole ps
+     - 1
+
+The margin is therefore 1 ps (``ROUTE_HOLD_MARGIN`` in the Makefile). Hold inside a
+partition reads the same flat as alone (9.9 ps in a lane at FF), so the partitions keep their
+own margins.
 
 A clock gate is clocked up to 180 ps ahead of the registers that it feeds, because the
 tree below it is deeper. The kernel's valid and tag reach the taps' gates through two

@@ -209,11 +209,21 @@ Further checks
      - ``make check-power-sources``
      - the committed feed points equal those of the routed top (*Floorplan and clocking*,
        Power feed)
+   * - Timing after routing
+     - ``make route-timing``, ``make route-timing-rmc_lane_eco``, ``make route-timing-rmc_top_eco``
+     - times each routed level in the flow's own session on its final SPEF, sets sign-off's 20
+       worst endpoints at SS (setup) and FF (hold) beside the flow's slack for them, and fails
+       where the flow reads one more than 2 ps better than sign-off (run record ``top-r23``)
+   * - The ECO's targets
+     - ``make targets-final-eco``
+     - the targets of ``make targets-final`` on the ECO's routed lane and the ECO's top
 
 Each is seen to fail on a bad input: ``make test-scan-shift``, ``make test-flat-timing``,
 ``make test-xcheck``, ``make test-xcheck-netlist``, ``make test-power-sources``,
 ``make test-top-ir``,
-``make test-targets``, ``make test-check`` and ``make test-check-final``.
+``make test-targets``, ``make test-check``, ``make test-check-final``, ``make test-compare``
+(the SPEF and endpoint comparisons) and ``make test-extract`` (an extraction without cut
+resistances).
 
 Flat timing reads the port budgets from the register that the top's own timing chose as
 nearest the mean clock arrival of the top's registers. Read flat, the mean would count

@@ -49,20 +49,22 @@ these counts is recorded under *Runs* (first synthesis).
 Size at layout
 --------------
 
-The routed design is 131,225 placed cells without taps (layouts ``lane-r13``, ``est-r3``
-and ``top-r22``), 10% above the planned 119,000. We correct the plan to about 131,000,
-because what the layout adds is needed and is not logic:
+The routed design is 129,920 placed cells without taps (layouts ``lane-r13``, ``est-r3``
+and ``top-r23``, counted by ``make targets-final``), 9% above the planned 119,000. We correct
+the plan to about 130,000, because what the layout adds is needed and is not logic:
 
 * each lane is 21,616 cells against 16,724 at first synthesis, with its clock tree, timing
   repair and the SRAM inputs' hold buffers (50 ps at every corner);
 * the estimator is 31,544 against 26,083, for the same reasons;
-* the top is 13,217 against 7,614 of own logic, with 1,837 hold buffers (1,409 of them on
-  the input ports, whose hold budget is 0 ps against registers within 25 ps of the mean
-  clock arrival) and the setup buffers of its long wires across the partitions.
+* the top is 11,912 against 7,614 of own logic, with 585 hold delay cells (477 of them on
+  the input ports, whose hold budget is 0 ps against registers clocked up to 45 ps after
+  the reference register at FF) and the setup buffers of its long wires across the
+  partitions.
 
-Hold at the top is repaired once the layout is routed, at the fast corner with extracted
-parasitics, so these buffers are the paths' need (run record ``top-r22``). Before that
-change the top had 7,242 hold buffers and the design 136,642 cells.
+Hold at the top is repaired once, after routing, on the routed layout's extraction and with
+the library's delay cells, so these cells are the paths' need (run record ``top-r23``).
+Before, the top had 7,242 hold buffers (``top-r21``) and then 1,837 (``top-r22``), and the
+design 136,642 and 131,261 cells.
 
 Outline at RTL freeze
 ---------------------

@@ -586,6 +586,14 @@ repairs.
      - routed, 0 violations, 52.1%, outline, pins and macros unchanged
      - 9.0 at sign-off
      - not counted
+   * - ``top-r23``
+     - ``rmc_top``
+     - every routed layout extracted from its DEF as sign-off extracts it; the top's hold
+       repaired only after routing, a round at FF and at SS against sign-off's reference
+       register, failing ends only, delay cells allowed, 1 ps margin (record ``top-r23.rst``)
+     - routed, 0 violations, GDS; sign-off setup +137.0 ps, hold +1.2 ps, port skew 26.2 ps
+     - 137.0 at sign-off
+     - 585
 
 Records of other studies in this pass: ``ir-top-r21.rst`` splits the top's sign-off IR
 reading at each partition, and ``drc-seeds.rst`` runs the sign-off DRC with two further
