@@ -38,7 +38,11 @@ cases), made while a whole ``make signoff`` shared the machine, passed all 36 in
 With the simulator's bench, the ECO's model and bench checks and the hand-off added, a
 trial of commit 299938c, made while ``make signoff`` (run ``signoff-c4``) shared the
 machine, passed all 42 steps in 1,326 s (22 minutes with the installs). The trial before
-it failed only ``test-gate``, whose copy of the project lacked ``eco/``.
+it failed only ``test-gate``, whose copy of the project lacked ``eco/``. With the comparisons
+of timing after routing, the ECO's bench in the simulator and its lane bench added, a trial of
+commit 2220972, made while ``make signoff`` (the release run) shared the machine, passed all
+47 steps in 1,367 s of steps (23 minutes with the installs); the times below of the new steps
+are from it.
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +176,25 @@ it failed only ``test-gate``, whose copy of the project lacked ``eco/``.
      - The reset check passes on the routed netlist of every level.
      - pass
      - 1
+   * - ``test-compare``
+     - The comparisons of SPEF files and of endpoint slack pass agreeing inputs and fail on
+       a clock net 10% heavier, an endpoint that the flow reads 3 ps better than sign-off,
+       a missing endpoint and unreadable lines.
+     - pass
+     - 0
+   * - ``test-extract``
+     - The extraction of the routed lane stops when the cuts have no resistance.
+     - pass
+     - 4
+   * - ``eco-bench-sim``
+     - The ECO's bench runs, on its RTL and cases, pass in the simulator.
+     - pass
+     - 3
+   * - ``eco-lane-bench``, ``test-eco-lane-bench``
+     - The revised lane alone passes its lane bench, and a copy with the enable-off flag
+       inverted fails it on the first end.
+     - pass
+     - 8, 6
    * - ``test-eco-model``, ``test-eco-model-bad-input``
      - The ECO's patched generator, with the widening off, gives every committed case file
        for file, the model's tests pass with the widening off and on, and the comparison

@@ -8,9 +8,9 @@ it stand four lane partitions (``rmc_lane``) and one estimator partition
 block on a chip. The function behind the pins is given in *Reciprocal-mixing canceller:
 specification* and *Interface*.
 
-The figures below come from the layouts of runs ``lane-r13``, ``est-r3`` and ``top-r21``
-and from the sign-off run ``signoff-c2`` on them (*Layout runs*). The sources that build
-those layouts have not changed since, so ``make handoff`` hands off the same layouts.
+The figures below come from the layouts of runs ``lane-r13``, ``est-r3`` and ``top-r23``
+and from the release run ``signoff-c5`` on them (*Layout runs*), which built them from a
+clean checkout of release 1.1, so ``make handoff`` hands off the same layouts.
 
 Hand-off views
 --------------
@@ -42,7 +42,7 @@ is there, not empty, and no other file is.
        mode) less ``set_driving_cell``
    * - ``LEVEL.spef``
      - the extracted parasitics
-     - the flow's extraction
+     - the routed DEF extracted as sign-off extracts it (equal to sign-off's SPEF)
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - the level's constraints in each mode, with the port budgets' reference register
        resolved
@@ -139,12 +139,12 @@ points 2 um apart along it.
      - 1,458
 
 The static drop limit is shared as 1.0% inside each partition and 1.5% in the top's grid
-from the bumps to the partitions' landing points. In ``signoff-c2`` the lane read 0.48% and
+from the bumps to the partitions' landing points. In ``signoff-c5`` the lane read 0.48% and
 the estimator 0.60%. The sign-off's IR run of the top reads 8.97%, because it puts each
-partition's whole current on one node where the top has no metal, and is kept open as a
-tool item. ``make top-ir`` solves the top's M7 to M9 grid from the bumps instead and read
-1.29% on ``VDD`` and 0.93% on ``VSS`` (``top-r21``). The block drew 280.9 mW in the
-sign-off's power figure of that run. The drop from the chip's supply to the bumps is not
+partition's whole current into the centres of its supply pins, and is kept open as a tool
+item. ``make top-ir`` solves the top's M7 to M9 grid from the bumps instead and read 1.29% on
+``VDD`` and 0.93% on ``VSS``, and with each partition's own drop at most 1.77% against
+2.5% (``signoff-c5``). The block drew 280.8 mW in the sign-off's power figure of that run. The drop from the chip's supply to the bumps is not
 in these shares.
 
 Keep-out
@@ -167,14 +167,13 @@ Clock and port budgets
 ``clk`` enters on the west edge beside the band. Setup uncertainty is 28 ps and hold
 uncertainty 8 ps. Each partition builds its own tree, and the top's tree drives the
 partitions' clock pins early by their own insertion delay, which their timing models
-carry. In ``top-r19`` the tree builder reported latencies of 178 to 532 ps over all sinks,
-and in ``top-r21`` the top's 548 port registers had a mean clock arrival of 637.1 ps, as
-the flow estimated it from placement after the tree.
+carry. In ``signoff-c5`` the top's port registers had a mean clock arrival of 468.8 ps at
+SS, with 54.0 ps of clock skew over the top's registers.
 
 Every port budget counts from the mean clock arrival at the top's registers, not from the
 clock pin. The chip must therefore launch into and capture from the block as if its own
 registers were clocked at that mean. Sign-off holds every port register within 5% of the
-period (47.05 ps) of the mean, and the widest was 34.5 ps at SS in ``signoff-c2``.
+period (47.05 ps) of the mean, and the widest was 26.2 ps at SS in ``signoff-c5``.
 
 .. list-table::
    :header-rows: 1
@@ -285,9 +284,9 @@ scaled from it by the kit's own cell delays, 1.50 times slower at SS and 0.71 ti
 at FF, and the constraints add 10% on every SRAM arc at each corner (*Design review*, R17).
 These figures therefore rest on the scaled views: the lanes' and the estimator's timing
 models at SS and FF, the sign-off setup at SS and hold at FF of every level (lane +11.6 ps
-and +9.9 ps, estimator +32.1 ps and +8.1 ps, top +35.4 ps and +9.4 ps in ``signoff-c2``),
-and flat timing of the top (+25.5 ps setup at SS, +9.3 ps hold at FF in ``top-r21``). The
-timing models at TT use the kit's typical views unscaled.
+and +9.9 ps, estimator +32.1 ps and +8.1 ps, top +137.0 ps and +1.2 ps in ``signoff-c5``),
+and flat timing of the top (+39.6 ps setup at SS, +1.2 ps hold at FF in ``signoff-c5``). The timing models at TT use the
+kit's typical views unscaled.
 
 Open
 ----
@@ -295,11 +294,13 @@ Open
 * The top's IR run in sign-off is a tool item. The grid solve stands in for it.
 * The SRAMs and register files have no layout in the kit, so they are empty cells in
   every GDS. Their layout and its checks are outside this hand-off.
-* Sign-off's DRC drew a fifth of each level's windows (the top 356 of 1,776).
+* Sign-off's DRC draws a fifth of each level's windows. With further seeds on the release
+  layouts it has seen 725 of the top's 1,776 windows (run record ``drc-seeds-2``).
 * Bump pitch, pad and feed points are the top's own assumption for its IR runs, and have
   to be matched by the chip's bump map.
 * The monitor that goes into the keep-out, and how its wiring reaches it, are not part of
   this block.
 * The drop from the chip's supply to the bumps.
 * How long ``scan_en`` must settle between shift and capture.
-* The ECO's set has not been written.
+* The ECO's set is written by ``make handoff-eco`` and checked as the frozen one is; its
+  figures are those of the ECO column of the README (``signoff-c5``).

@@ -375,8 +375,10 @@ about 530 cycles before link 0 moves again, and no tag is opened for its end
 afterwards. All sixteen first bins of ``workload`` come 797 cycles after the
 latest last bin. The sign-off's mutation check on the estimator and the top
 passed all twelve with no fault before drawing (about 15 seconds of simulation
-on the top). Its bench check alone, the frozen lane's mutation check and the
-team's simulator were not run on these vectors.
+on the top). The release run (``signoff-c5``) then ran every level's bench,
+coverage and mutation checks on these vectors, and all twelve runs passed in
+the team's simulator on commit 2220972 (``make bench-sim``; ``make
+eco-bench-sim`` in its CI trial for the ECO's).
 
 In the simulator
 ~~~~~~~~~~~~~~~~
@@ -1056,25 +1058,26 @@ patched generator with the widening off gives every frozen case file for file.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run ``signoff-c4``)
+   * - Figure (run ``signoff-c5``)
      - ``rmc_lane_eco``
      - ``rmc_top_eco``
    * - bench runs passing
-     - 12 of 12
+     - 12 of 12, and the lane bench
      - 12 of 12
    * - coverage, lines / branches
      - 99.6% / 99.4%
      - 98.9% / 97.1%
    * - mutants caught, all / control
-     - 26 of 30 / 19 of 20
-     - 26 of 30 / 20 of 20
+     - 28 of 30 / 19 of 20 (27 of 30 by the top bench alone)
+     - 27 of 30 / 20 of 20
    * - first bin latency / drain, workload
      - 818 / 13,103 cycles
      - 818 / 13,103 cycles
 
 The frozen RTL fails all twelve widened runs, so the runs tell the two lanes apart. The
-widened runs were run in Verilator only, through the sign-off's checks and
-``tests/run_bench.sh``, not in the team's simulator.
+widened runs pass in Verilator, through the sign-off's checks and ``tests/run_bench.sh``, and
+in the team's simulator (``make eco-bench-sim``, in CI; the CI trial of commit 2220972
+passed all twelve).
 
 The revised lane loses a second end that meets a full queue while one end already waits, as
 the frozen lane does (R22). The model now loses it too, and the widened ``full_scale`` reaches

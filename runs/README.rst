@@ -586,6 +586,13 @@ repairs.
      - routed, 0 violations, 52.1%, outline, pins and macros unchanged
      - 9.0 at sign-off
      - not counted
+   * - ``lane-eco-2``
+     - ``rmc_lane``
+     - the ECO again on ``lane-r13``, with the exact list of removed cells for the [frozen]
+       check and the new extraction (record ``lane-eco-2.rst``)
+     - routed, 0 violations, 52.1%; sign-off PASS in ``signoff-c5``
+     - 7.2 at sign-off
+     - not counted
    * - ``top-r23``
      - ``rmc_top``
      - every routed layout extracted from its DEF as sign-off extracts it; the top's hold
@@ -596,16 +603,18 @@ repairs.
      - 585
 
 Records of other studies in this pass: ``ir-top-r21.rst`` splits the top's sign-off IR
-reading at each partition, and ``drc-seeds.rst`` runs the sign-off DRC with two further
-seeds at every level.
+reading at each partition, ``drc-seeds.rst`` runs the sign-off DRC with two further seeds at
+every level, and ``drc-seeds-2.rst`` with seeds 2 and 3 at the top and 4 to 7 at the lane,
+the ECO lane and the estimator on the layouts of release 1.1.
 
 Each run has a short record of its own in this folder (``LEVEL-rN.rst``), and
 ``top-r14.rst`` gives the causes of the top's overflow and how each was taken out. Flat timing of
 ``top-r21`` (``make flat-timing``) reads +25.5 ps of setup at SS and +9.3 ps of hold at FF
-in functional mode, and passes in shift mode (``top-r19``: +22.6 ps and +8.8 ps).
+in functional mode, and passes in shift mode (``top-r19``: +22.6 ps and +8.8 ps). Flat timing
+of ``top-r23`` in the release run reads +39.6 ps and +1.2 ps (``signoff-c5``).
 
 ``rmc_top_route.png``, ``rmc_lane_route.png`` and ``rmc_estimator_route.png`` show
-``top-r21``, ``lane-r13`` and ``est-r3`` as routed, from ``make route-picture-LEVEL``, with
+``top-r23``, ``lane-r13`` and ``est-r3`` as routed, from ``make route-picture-LEVEL``, with
 the signal and clock wires and the macros, and without cells, fill or the supply grid. At
 the top the routes of the outer lanes cross the inner lanes on M7: the row links at the
 west end and the kernels at the east end.
@@ -718,6 +727,23 @@ Whole run from a clean checkout
      - ``make signoff SIGNOFF_RECORD=--record`` from a clean clone, the frozen design and
        the ECO (record ``signoff-c4.rst``)
      - 28 of 28 steps, 95 min; lane, estimator and lane ECO PASS, top and top ECO OPEN
+   * - ``signoff-q4``
+     - a0218c6
+     - ``make signoff`` from a clean clone, stopped in the lane's run (record ``signoff-c5.rst``)
+     - led to the explicit bar of the hold repair after routing
+   * - ``signoff-q5``
+     - c71017c
+     - ``make signoff`` from a clean clone, stopped after the lane and the estimator passed
+     - led to the ECO lane's bench
+   * - ``signoff-q6``
+     - 2220972
+     - ``make signoff`` from a clean clone, stopped in the ECO's steps
+     - the top's run refused its folder, into which a process of ``signoff-q5`` had written
+   * - ``signoff-c5``
+     - 2220972
+     - ``make signoff SIGNOFF_RECORD=--record`` from a clean clone, the frozen design and
+       the ECO, release 1.1 (record ``signoff-c5.rst``)
+     - 32 of 32 steps, 128 min; lane, estimator and lane ECO PASS, top and top ECO OPEN
 
 The table below is of ``signoff-c2``; ``signoff-c3`` gave the same figures but for coverage
 and mutants, which are in *Verification*.

@@ -47,30 +47,30 @@ rmc_lane_eco,wire_length_um,260790
 rmc_top,bench_bin_interval_cycles,3
 rmc_top,bench_first_bin_latency_cycles,809
 rmc_top,bench_symbol_drain_cycles,13094
-rmc_top,cell_area_um2,1971.68
+rmc_top,cell_area_um2,1922.9
 rmc_top,core_area_um2,173882
 rmc_top,die_area_um2,175750
 rmc_top,excepted_endpoints,0
 rmc_top,exceptions,2
-rmc_top,hold_slack_ns,0.002315
+rmc_top,hold_slack_ns,0.00121
 rmc_top,period_ns,0.941
-rmc_top,power_mw,280.851
-rmc_top,setup_slack_ns,0.163715
-rmc_top,synth_cells,7609
+rmc_top,power_mw,280.828
+rmc_top,setup_slack_ns,0.137007
+rmc_top,synth_cells,7606
 rmc_top,timed_endpoints,18452
-rmc_top,wire_length_um,359517
+rmc_top,wire_length_um,367391
 rmc_top_eco,bench_bin_interval_cycles,3
 rmc_top_eco,bench_first_bin_latency_cycles,818
 rmc_top_eco,bench_symbol_drain_cycles,13103
-rmc_top_eco,cell_area_um2,1971.68
+rmc_top_eco,cell_area_um2,1922.9
 rmc_top_eco,core_area_um2,173882
 rmc_top_eco,die_area_um2,175750
 rmc_top_eco,excepted_endpoints,0
 rmc_top_eco,exceptions,2
-rmc_top_eco,hold_slack_ns,0.002315
+rmc_top_eco,hold_slack_ns,0.00121
 rmc_top_eco,period_ns,0.941
-rmc_top_eco,power_mw,281.879
-rmc_top_eco,setup_slack_ns,0.163715
-rmc_top_eco,synth_cells,7609
+rmc_top_eco,power_mw,281.856
+rmc_top_eco,setup_slack_ns,0.137007
+rmc_top_eco,synth_cells,7606
 rmc_top_eco,timed_endpoints,18452
-rmc_top_eco,wire_length_um,359517
+rmc_top_eco,wire_length_um,367391

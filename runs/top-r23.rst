@@ -241,7 +241,7 @@ Results
      - 26.2
    * - Flat timing, func: setup SS / hold FF (ps)
      - +32.8 / +4.9
-     - +133.3 / +1.2 at the top's own paths
+     - +39.6 / +1.2 (setup inside the lanes, hold at the top's own paths)
    * - Flat timing of the ECO top, func: hold FF at the top's own paths (ps)
      - +3.1
      - +1.2
