@@ -586,6 +586,13 @@ repairs.
      - routed, 0 violations, 52.1%, outline, pins and macros unchanged
      - 9.0 at sign-off
      - not counted
+   * - ``top-r23-t1`` to ``t5``
+     - ``rmc_top``
+     - trials toward ``top-r23``: repair padding, an SS round, no repair at the tree, the
+       margin (record ``top-r23.rst``, Trials on the way)
+     - ``t2`` failed sign-off hold at SS by 4.1 ps; the others passed
+     - 137.0 at sign-off
+     - 2,920 to 585
    * - ``lane-eco-2``
      - ``rmc_lane``
      - the ECO again on ``lane-r13``, with the exact list of removed cells for the [frozen]
@@ -739,6 +746,15 @@ Whole run from a clean checkout
      - 2220972
      - ``make signoff`` from a clean clone, stopped in the ECO's steps
      - the top's run refused its folder, into which a process of ``signoff-q5`` had written
+   * - ``signoff-q7``
+     - 16526cd to c71017c, working trees
+     - ``--only slack,clocks`` (and ``electrical``) on the top trials and ``--only slack`` on the
+       lane, the estimator and the ECO, for ``make route-timing``
+     - ``top-r23-t2`` FAIL on hold at SS; the rest pass (record ``top-r23.rst``)
+   * - ``drc-s2`` to ``drc-s7``
+     - 2220972, layouts of the release run
+     - ``--only drc --seed S`` at every level (record ``drc-seeds-2.rst``)
+     - 14 runs, all pass, no marker beyond the stock rules
    * - ``signoff-c5``
      - 2220972
      - ``make signoff SIGNOFF_RECORD=--record`` from a clean clone, the frozen design and

@@ -253,6 +253,46 @@ level. The figures of ``top-r23`` are from ``--only`` runs of the slack, clocks 
 checks, which passed, and from the flow's own targets; the whole sign-off run of this layout
 is in *Layout runs*.
 
+Trials on the way
+-----------------
+
+Each trial rebuilt the top on the new extraction and was judged by ``--only`` runs of the
+command's slack and clocks checks (``signoff-q7`` in *Layout runs*). The first failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change from the one before
+     - Hold cells
+     - Sign-off hold (ps)
+   * - ``top-r23-t1``
+     - extraction as sign-off's, repair after routing at FF only, 3 ps margin, repair at the
+       tree kept
+     - 2,920 (1,645 after routing)
+     - +12.3 (the repair padded ends that already met)
+   * - ``top-r23-t2``
+     - failing ends only
+     - 1,383 (108 after routing)
+     - FAIL, -4.1 at SS (``scan_in[50]`` to ``chain_in[50]``), which no FF round sees
+   * - ``top-r23-t3``
+     - a round at SS after the FF round
+     - 1,385
+     - +3.1
+   * - ``top-r23-t4``
+     - no hold repair at the tree
+     - 598
+     - +3.4
+   * - ``top-r23-t5``
+     - margin 1 ps (derived)
+     - 585
+     - +1.2
+   * - ``top-r23``
+     - the flow's bar applied in the repair, delay cells freed by name (``t5`` had taken them
+       with no bar at all); other delay cells chosen on a few paths
+     - 585
+     - +1.2
+
 What remains
 ------------
 
