@@ -747,7 +747,7 @@ Whole run from a clean checkout
      - ``make signoff`` from a clean clone, stopped in the ECO's steps
      - the top's run refused its folder, into which a process of ``signoff-q5`` had written
    * - ``signoff-q7``
-     - 16526cd to c71017c, working trees
+     - working trees before 16526cd and c71017c
      - ``--only slack,clocks`` (and ``electrical``) on the top trials and ``--only slack`` on the
        lane, the estimator and the ECO, for ``make route-timing``
      - ``top-r23-t2`` FAIL on hold at SS; the rest pass (record ``top-r23.rst``)
