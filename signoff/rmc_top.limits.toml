@@ -9,6 +9,12 @@ ir_drop_pct = 1.5
 top_layer = "M7"
 top_supply_layer = "M9"
 
+[power]
+# Power is read in functional mode at the typical corner, on the workload run, over its whole length
+mode = "func"
+corner = "TT"
+workload = "test=workload"
+
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
@@ -54,3 +60,16 @@ max = 37946
 figure = "die_area_um2"
 min = 175749
 max = 175750
+
+# Power of the whole block, each partition counted at its own run: four lanes at 45.0 mW, the
+# estimator at 12.0 mW and the top's own cells at 3.0 mW give at most 195.0 mW, against 280.83 mW
+# in release 1.1
+[[goal]]
+figure = "power_mw"
+max = 195.0
+
+# The top's own cells, partitions left out: at most 3.0 mW (at most 2.91 mW in release 1.1)
+[[goal]]
+figure = "top_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 3.0
