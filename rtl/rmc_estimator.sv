@@ -102,6 +102,7 @@ module rmc_estimator (
 
   rmc_sram_128x64 u_store_re (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read          (st_read),
     .read_address  ({1'b0, st_read_address}),
     .read_data     (st_read_re),
@@ -112,6 +113,7 @@ module rmc_estimator (
 
   rmc_sram_128x64 u_store_im (
     .clk           (clk),
+    .test_enable   (scan_en),
     .read          (st_read),
     .read_address  ({1'b0, st_read_address}),
     .read_data     (st_read_im),

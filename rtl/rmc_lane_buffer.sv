@@ -30,6 +30,7 @@ module rmc_lane_buffer (
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
       rmc_sram_256x128 u_bank (
         .clk        (clk),
+        .test_enable(scan_en),
         .enable     ((half_write & (write_bank == bank)) | (half_read & (read_bank == bank))),
         .write      (half_write),
         .address    (address),

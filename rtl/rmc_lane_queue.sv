@@ -68,6 +68,7 @@ module rmc_lane_queue
 
   rmc_sram_64x256 u_store (
     .clk        (clk),
+    .test_enable(scan_en),
     .enable     (push | pop),
     .write      (push),
     .address    (push ? write_pointer[ADDRESS_BITS-1:0] : read_pointer[ADDRESS_BITS-1:0]),

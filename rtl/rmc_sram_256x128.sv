@@ -1,6 +1,7 @@
 // Buffer bank: one 256 x 128 single-port macro.
 module rmc_sram_256x128 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -8,8 +9,20 @@ module rmc_sram_256x128 (
   output logic [127:0] read_data
 );
 
+  // The macro's clock pin draws the same energy on every edge whether or not the
+  // macro is enabled, so its clock runs only in the cycles in which it is enabled.
+  // The gate opens in scan shift.
+  logic macro_clk;
+
+  rmc_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
