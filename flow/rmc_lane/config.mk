@@ -29,3 +29,8 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 12
 export SCAN_MAX_FLOPS = 380
+
+# The taps' clock gates one buffer later than the tree puts them (flow/scripts/clock_repair.tcl,
+# Late clock gates): their enable comes from the kernel port.
+export CLOCK_DELAY_PINS = u_taps.g_half*.u_gate.u_cell/CLK
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_R
