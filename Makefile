@@ -359,6 +359,7 @@ test-check: $(BUILD)/rmc_lane/place.done
 
 include flow/targets.mk
 include flow/power.mk
+include flow/power_table.mk
 include flow/flat_timing.mk
 include flow/signoff.mk
 include eco/eco.mk
@@ -377,7 +378,7 @@ CI_STEPS := ci-tools test-model test-cases signoff-function signoff-coverage \
 	check-rmc_lane check-rmc_estimator check-rmc_top test-check test-bench test-bench-sim xcheck test-xcheck test-xcheck-netlist \
 	gds-rmc_top targets-final test-targets test-check-final check-power-sources test-power-sources test-top-ir \
 	flat-timing test-flat-timing scan-shift-rmc_lane scan-shift-rmc_estimator scan-shift-rmc_top test-scan-shift \
-	xcheck-final test-compare test-extract test-eco-model eco-bench-sim eco-lane-bench test-eco-lane-bench test-eco-model-bad-input signoff-eco-function handoff test-handoff
+	xcheck-final test-compare test-extract test-power-table test-eco-model eco-bench-sim eco-lane-bench test-eco-lane-bench test-eco-model-bad-input signoff-eco-function handoff test-handoff
 
 include tools/equiv.mk
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
