@@ -75,6 +75,7 @@ module rmc_top
   rmc_top_sequencer u_sequencer (
     .clk           (clk),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .antenna_valid ({ant3_valid, ant2_valid, ant1_valid, ant0_valid}),
     .antenna_sos   ({ant3_sos, ant2_sos, ant1_sos, ant0_sos}),
     .antenna_bin   ({ant3_bin, ant2_bin, ant1_bin, ant0_bin}),

@@ -4,6 +4,7 @@ module rmc_top_sequencer
 (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             scan_en,
 
   // ANTENNA PORTS
   input  logic [3:0]       antenna_valid,
@@ -97,10 +98,27 @@ module rmc_top_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     lane_tag <= {4{tag}};
-    lane_bin <= bin_q;
-    lane_pilot <= pilot_q;
+
+  // A lane reads its bin and pilot only in a cycle in which its valid is high, and lane_valid
+  // is high only after a cycle in which valid_q was, so each lane's data registers are
+  // clocked only then: they held a word every cycle for a lane that is busy one cycle in
+  // nine (run record power-1.1).
+  for (genvar a = 0; a < 4; a++) begin : g_lane
+    logic data_clk;
+
+    rmc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (valid_q[a]),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      lane_bin[a] <= bin_q[a];
+      lane_pilot[a] <= pilot_q[a];
+    end
   end
 
 endmodule
