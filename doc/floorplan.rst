@@ -339,7 +339,10 @@ files.
 * Port budgets count from the mean clock arrival at the registers (*Port budgets*), so
   they follow each tree once it is built.
 * Clock gates are only those of the RTL, each an ``ICGx1`` with ``scan_en`` on its test
-  enable. The flow adds none.
+  enable. The flow adds none. Since release 1.2 every SRAM has one in its wrapper, enabled
+  by the macro's own chip enable, and each register-file port one enabled by that port's
+  enable, so a macro's clock pin sees an edge only in a cycle in which the macro works
+  (run record *power-1.1* gives the idle edges' cost).
 
 The lane's tree is built with a skew bound of 30 ps and a slew aim of 60 ps at the slow
 corner. Its registers see 347 ps of mean latency at SS and 33 ps of skew, and its clock
@@ -349,6 +352,16 @@ clocked with their registers. Taking their clock pins off before the tree and ha
 them on the nearest register leaf after it clocked them up to 500 ps late (run
 ``lane-r3``), so the flow leaves them on the tree. The estimator's tree, built the same
 way, gives 221 ps of mean latency at SS and 18 ps of skew (run ``est-r2``).
+
+Since release 1.2 the tree builder clocks each SRAM's gate from a register leaf, and the
+gate's own net, with a buffer where the builder adds one, reaches the macro's clock pin;
+``flow/scripts/clock_repair.tcl`` stops the flow if an SRAM clock pin is not behind its gate
+or a gate is not on a leaf. The taps' two clock gates take their enable from the kernel port,
+whose budget counts from the mean arrival at the registers, while the tree clocks a gate
+about 150 ps ahead of its registers. In run ``lane-p1`` that path missed setup at SS by
+3.3 ps, with at least 455 ps to spare on every path from the taps' registers, so the same
+script puts one ``BUFx2`` ahead of the two gates' clock pins (``CLOCK_DELAY_PINS`` in the
+lane's configuration). Run ``lane-p2`` then closed at +17.9 ps of setup and +7.9 ps of hold.
 
 The top's tree is built the same way, with the partitions' clock pins as sinks whose
 insertion delay their views give (about 330 ps for a lane at SS), so the tree reaches the
