@@ -599,7 +599,14 @@ report_checks -path_delay min -group_path_count 5 -format end
 # The repairs place their new cells as they go, which would shift held neighbours too.
 set locked [lock_others $movable]
 repair_design
+# Setup is repaired with hold set aside, and the constraints are then read again for the hold
+# repair that follows: the router takes a setup repair back whole once it costs any hold
+# slack, even where the hold repair after it would mend that, which left the first ECO of the
+# gated lane 826 ps short of setup (run lane-eco-3).
+set_clock_uncertainty -hold -1000 [all_clocks]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -verbose
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -verbose
 release $locked
 foreach object $held {
