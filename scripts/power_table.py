@@ -30,10 +30,11 @@ ENABLE_PIN_NAMES = ("ce_in", "ren_in", "wen_in", "ENA")
 
 # CELLS ADDED BY THE FLOW
 # The tree builder names its buffers clkbuf*, clkload* or CTS*, the port clock buffer of
-# flow/scripts/port_clock.tcl is port_clock* and the ECO stage's leaf buffers are
+# flow/scripts/port_clock.tcl is port_clock*, the buffers that flow/scripts/clock_repair.tcl
+# puts ahead of late clock gates are clock_delay*, and the ECO stage's leaf buffers are
 # eco_clkbuf*. Repair names its buffers after the step that added them. Scan port buffers
 # come from the scan stitch.
-CLOCK_TREE = re.compile(r"^(clkbuf|clkload|CTS|port_clock|eco_clkbuf)")
+CLOCK_TREE = re.compile(r"^(clkbuf|clkload|CTS|port_clock|clock_delay|eco_clkbuf)")
 REPAIR = re.compile(r"^(rebuffer|split|clone|load_slew|wire|max_length|input|output|port_buffer)\d+$")
 HOLD = re.compile(r"^hold\d+$")
 SCAN_PORT = re.compile(r"^scan_(input|output)\d+$")
