@@ -378,12 +378,13 @@ CI_STEPS := ci-tools test-model test-cases signoff-function signoff-coverage \
 	check-rmc_lane check-rmc_estimator check-rmc_top test-check test-bench test-bench-sim xcheck test-xcheck test-xcheck-netlist \
 	gds-rmc_top targets-final test-targets test-check-final check-power-sources test-power-sources test-top-ir \
 	flat-timing test-flat-timing scan-shift-rmc_lane scan-shift-rmc_estimator scan-shift-rmc_top test-scan-shift \
-	xcheck-final test-compare test-extract test-power-table test-eco-model eco-bench-sim eco-lane-bench test-eco-lane-bench test-eco-model-bad-input signoff-eco-function handoff test-handoff
+	xcheck-final test-compare test-extract test-power-table test-eco-model eco-bench-sim lane-rows-bench test-lane-rows-bench eco-lane-bench test-eco-lane-bench test-eco-model-bad-input signoff-eco-function handoff test-handoff
 
 include tools/equiv.mk
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 include tests/reset_x/reset_x.mk
 include tests/scan_shift/scan_shift.mk
+include tests/lane_rows/lane_rows.mk
 include flow/eco.mk
 include flow/eco_top.mk
 include flow/correlation.mk

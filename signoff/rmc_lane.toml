@@ -49,6 +49,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# The top's station takes rows as fast as the lane gives them, so no end of symbol in the
+# top's bench finds the row queue full, and losing such an end (mutant 109 of release 1.2's
+# draw) changes no top port. This bench drives the lane alone with its row link held back and
+# checks that every symbol's end comes out and counts its rows.
+[[extra_bench]]
+top = "rmc_lane_rows_tb"
+files = ["tests/lane_rows/rmc_lane_rows_tb.sv"]
+plusargs = ["+test=queue_full_ends"]    # names the run; the bench reads no plusarg but the period
+
 # The estimator's store, which the top's bench needs around the lane.
 [[macro]]
 name = "fakeregfile_128x64"
