@@ -450,3 +450,22 @@ def test_bad_instance_fails(tmp_path, case):
     result = run_instances(tmp_path, instance)
     assert result.returncode != 0, f"{case}: passed"
     assert words in result.stderr, f"{case}: {result.stderr}"
+
+
+# POWER COMPARE
+def test_power_compare_refuses_a_file_without_its_tables(tmp_path):
+    import subprocess
+    good = tmp_path / "good.csv"
+    good.write_text("table,row,column,value\nfigures,power_mw,Value,1.0\nunits,total,Total,1.0\n"
+                    "macros,total,Total,0.5\n")
+    bad = tmp_path / "bad.csv"
+    bad.write_text("table,row,column,value\nfigures,power_mw,Value,1.0\n")
+    script = Path(__file__).with_name("power_compare.py")
+    ok = subprocess.run([sys.executable, str(script), str(good), str(good), "--level", "x",
+                         "--runs", "a", "b"], capture_output=True, text=True)
+    assert ok.returncode == 0, ok.stderr
+    assert '"power_mw", "1.000", "1.000", "+0.000"' in ok.stdout
+    refused = subprocess.run([sys.executable, str(script), str(good), str(bad), "--level", "x",
+                              "--runs", "a", "b"], capture_output=True, text=True)
+    assert refused.returncode == 1
+    assert "no units table" in refused.stderr
