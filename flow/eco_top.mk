@@ -121,6 +121,10 @@ test-check-eco-top: $(ECO_TOP)/gds.done
 ECO_FLAT := $(ECO)/flat_timing
 eco_flat_netlists = $(ECO_TOP_FROZEN)/final.v $(foreach block,$(ECO_TOP_BLOCKS),$(call eco_block_dir,$(block))/final.v)
 eco_flat_block_spefs = $(foreach block,$(ECO_TOP_BLOCKS),$(block)=$(call eco_block_spef,$(block)))
+# The port budgets' reference register, found as sign-off finds it on the frozen top's layout
+# with the patched lane's views (flow/flat_timing.mk).
+eco_flat_reference_libs_slow = $(SLOW_LIBS) $(foreach block,$(ECO_TOP_BLOCKS),$(call eco_block_dir,$(block))/views/$(block)_slow.lib)
+eco_flat_reference_libs_fast = $(FAST_LIBS) $(foreach block,$(ECO_TOP_BLOCKS),$(call eco_block_dir,$(block))/views/$(block)_fast.lib)
 
 # $(1) mode, $(2) corner
 define eco_flat_session_rules
@@ -128,11 +132,16 @@ define eco_flat_session_rules
 $(ECO_FLAT)/$(1)_$(2)/session.hash: FORCE
 	$$(call update_stamp,$$@,$$(wildcard $(flat_libs_$(2)) $(eco_flat_netlists) $(ECO_TOP_FROZEN_RESULTS)/6_final.spef \
 		$(foreach block,$(ECO_TOP_BLOCKS),$(call eco_block_spef,$(block))) constraints/$(ECO_TOP_LEVEL).sdc \
-		$(ECO_TOP_FROZEN_RESULTS)/6_final.sdc $(FLAT_SCRIPT) flow/flat_timing.mk flow/eco_top.mk),\
+		$(ECO_TOP_FROZEN_RESULTS)/6_final.def $(eco_flat_reference_libs_$(2)) $(call extract_lefs,$(ECO_TOP_LEVEL)) \
+		flow/scripts/port_reference.tcl $(FLAT_SCRIPT) flow/flat_timing.mk flow/eco_top.mk),\
 		$(PNR_VERSION) $(1) $(2) $(FLAT_UNANNOTATED_LIMIT) $(flat_libs_$(2)) $(eco_flat_netlists) $(eco_flat_block_spefs))
 
 $(ECO_FLAT)/$(1)_$(2)/session.done: $(ECO_FLAT)/$(1)_$(2)/session.hash
 	@echo "flat timing of the ECO's $(ECO_TOP_LEVEL), $(1) mode, $(2) corner"
+	@mkdir -p $(ECO_FLAT)/$(1)_$(2) && rm -f $(ECO_FLAT)/$(1)_$(2)/reference.txt && \
+		$$(call reference_run,$(ECO_TOP_LEVEL),$(ECO_TOP_FROZEN_RESULTS)/6_final.def,$(ECO_TOP_FROZEN_RESULTS)/6_final.spef,\
+		$(eco_flat_reference_libs_$(2)),func,constraints/$(ECO_TOP_LEVEL).sdc,$(ECO_FLAT)/$(1)_$(2)/reference.txt,\
+		$(ECO_FLAT)/$(1)_$(2)/reference.log)
 	@$$(call flat_session,$(ECO_FLAT)/$(1)_$(2),$(1),$(2),$(eco_flat_netlists),$(ECO_TOP_FROZEN_RESULTS)/6_final.spef,\
 		$(eco_flat_block_spefs)) || { tail -n 5 $(ECO_FLAT)/$(1)_$(2)/session.log; exit 1; }
 	@grep "^flat_timing:" $(ECO_FLAT)/$(1)_$(2)/session.log

@@ -16,6 +16,18 @@ flat_macros = $(foreach level,$(FLAT_LEVEL) $(flat_blocks),$(MACROS_$(level)))
 flat_libs_slow = $(SLOW_LIBS) $(call sram_slow,$(flat_macros))
 flat_libs_fast = $(FAST_LIBS) $(call sram_fast,$(flat_macros))
 flat_netlists = $(foreach level,$(FLAT_LEVEL) $(flat_blocks),$(BUILD)/$(level)/final.v)
+# Port budgets count from the register at the mean clock arrival of the level's own registers,
+# which sign-off finds on the level's own layout with its partitions as their views, one
+# corner at a time, in functional mode for both modes (the effective constraints of run
+# signoff-q9 name one register a corner in func and shift). Flat, the partitions' registers
+# would move that mean, so each session first finds that register as sign-off does
+# (flow/scripts/port_reference.tcl). The
+# router's pick in its routed constraints is another register behind a clock gate (run
+# signoff-q9: 22.9 ps of hold at the top's input ports that sign-off does not see).
+flat_reference_libs_slow = $(SLOW_LIBS) $(call sram_slow,$(MACROS_$(FLAT_LEVEL))) \
+	$(foreach block,$(flat_blocks),$(BUILD)/$(block)/views/$(block)_slow.lib)
+flat_reference_libs_fast = $(FAST_LIBS) $(call sram_fast,$(MACROS_$(FLAT_LEVEL))) \
+	$(foreach block,$(flat_blocks),$(BUILD)/$(block)/views/$(block)_fast.lib)
 flat_spef = $(call results,$(1))/6_final.spef
 # The level's SPEF and the partitions' block=SPEF pairs, with $(1)'s SPEF replaced by $(2)
 flat_level_spef = $(if $(filter $(1),$(FLAT_LEVEL)),$(2),$(call flat_spef,$(FLAT_LEVEL)))
@@ -27,7 +39,7 @@ flat_session = mkdir -p $(1) && rm -f $(1)/figures.txt $(1)/report.txt && \
 	env FLAT_LEVEL=$(FLAT_LEVEL) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_DIR=$(1) \
 		FLAT_LIBS="$(flat_libs_$(3))" FLAT_NETLISTS="$(4)" FLAT_SPEF=$(5) FLAT_BLOCK_SPEFS="$(6)" \
 		FLAT_SDC=$(or $(7),constraints/$(FLAT_LEVEL).sdc) FLAT_THREADS=$(FLAT_THREADS) \
-		FLAT_REFERENCE=$(if $(flat_blocks),$(call results,$(FLAT_LEVEL))/6_final.sdc) \
+		FLAT_REFERENCE=$(if $(flat_blocks),$(1)/reference.txt) \
 		FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
 		$(PNR_EXE) -exit $(FLAT_SCRIPT) > $(1)/session.log 2>&1
 
@@ -39,12 +51,17 @@ define flat_session_rules
 $(FLAT_RUN)/$(1)_$(2)/session.hash: FORCE
 	$$(call update_stamp,$$@,$$(wildcard $(flat_libs_$(2)) $(flat_netlists) $(call flat_spef,$(FLAT_LEVEL)) \
 		$(foreach block,$(flat_blocks),$(call flat_spef,$(block))) constraints/$(FLAT_LEVEL).sdc \
-		$(if $(flat_blocks),$(call results,$(FLAT_LEVEL))/6_final.sdc) \
+		$(if $(flat_blocks),$(call results,$(FLAT_LEVEL))/6_final.def $(flat_reference_libs_$(2)) \
+			$(call extract_lefs,$(FLAT_LEVEL)) flow/scripts/port_reference.tcl) \
 		$(FLAT_SCRIPT) flow/flat_timing.mk),\
 		$(PNR_VERSION) $(FLAT_LEVEL) $(1) $(2) $(FLAT_UNANNOTATED_LIMIT) $(flat_libs_$(2)) $(flat_netlists))
 
 $(FLAT_RUN)/$(1)_$(2)/session.done: $(FLAT_RUN)/$(1)_$(2)/session.hash
 	@echo "flat timing of $(FLAT_LEVEL), $(1) mode, $(2) corner"
+	$(if $(flat_blocks),@mkdir -p $(FLAT_RUN)/$(1)_$(2) && rm -f $(FLAT_RUN)/$(1)_$(2)/reference.txt && \
+		$$(call reference_run,$(FLAT_LEVEL),$(call results,$(FLAT_LEVEL))/6_final.def,$(call flat_spef,$(FLAT_LEVEL)),\
+		$(flat_reference_libs_$(2)),func,constraints/$(FLAT_LEVEL).sdc,$(FLAT_RUN)/$(1)_$(2)/reference.txt,\
+		$(FLAT_RUN)/$(1)_$(2)/reference.log))
 	@$$(call flat_session,$(FLAT_RUN)/$(1)_$(2),$(1),$(2),$(flat_netlists),$(call flat_spef,$(FLAT_LEVEL)),\
 		$(call flat_block_spefs,,)) || { tail -n 5 $(FLAT_RUN)/$(1)_$(2)/session.log; exit 1; }
 	@grep "^flat_timing:" $(FLAT_RUN)/$(1)_$(2)/session.log
@@ -118,6 +135,8 @@ flat_cut_spef = $(FLAT_TEST)/inputs/$(flat_victim)_cut.spef
 # $(5) constraints in place of the level's
 define flat_bad_case
 	@echo "bad input: $(1)"
+	$(if $(flat_blocks),@mkdir -p $(FLAT_TEST)/$(1) && \
+		$(if $(filter missing_reference,$(1)),rm -f,cp $(FLAT_RUN)/func_fast/reference.txt) $(FLAT_TEST)/$(1)/reference.txt)
 	@if $(call flat_session,$(FLAT_TEST)/$(1),func,fast,$(2),$(call flat_level_spef,$(if $(3),$(flat_victim)),$(3)),\
 		$(call flat_block_spefs,$(if $(3),$(flat_victim)),$(3)),$(5)); then echo "the session passed on $(1)"; exit 1; fi
 	@grep -E "^flat_timing: .*$(4)" $(FLAT_TEST)/$(1)/session.log || { tail -n 5 $(FLAT_TEST)/$(1)/session.log; \
@@ -152,6 +171,7 @@ test-flat-timing: $(FLAT_RUN)/func_slow/session.done $(FLAT_RUN)/func_fast/sessi
 	@echo "# No clock" > $(FLAT_TEST)/inputs/no_clock.sdc
 	$(call flat_bad_case,no_clock,$(flat_netlists),,no constrained path,$(FLAT_TEST)/inputs/no_clock.sdc)
 ifneq ($(flat_blocks),)
+	$(call flat_bad_case,missing_reference,$(flat_netlists),,reference register file .* is missing)
 	$(call flat_bad_case,unresolved,$(firstword $(flat_netlists)) $(wordlist 3,100,$(flat_netlists)),,unresolved)
 else
 	@sed -E '0,/^ [A-Za-z0-9]+_ASAP7_75t_(R|L|SL) /s// MISSING_ASAP7_75t_\1 /' $(firstword $(flat_netlists)) \

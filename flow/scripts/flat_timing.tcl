@@ -79,14 +79,14 @@ dict for {block spef} $spefs {
 
 # CONSTRAINTS
 # Port budgets count from the mean clock arrival at the level's own registers. Flat, the
-# partitions' registers would move that mean, so the register that the level's own routed
-# constraints name is taken instead.
+# partitions' registers would move that mean, so the register that sign-off takes on the
+# level's own layout, found before the session (flow/flat_timing.mk), is named instead.
 if {$::env(FLAT_REFERENCE) ne ""} {
-  if {![file isfile $::env(FLAT_REFERENCE)]} { fail "constraints $::env(FLAT_REFERENCE) are missing" }
+  if {![file isfile $::env(FLAT_REFERENCE)]} { fail "reference register file $::env(FLAT_REFERENCE) is missing" }
   set channel [open $::env(FLAT_REFERENCE)]
-  set routed [read $channel]
+  set ::port_reference [string trim [read $channel]]
   close $channel
-  if {![regexp -- {-reference_pin \[get_pins \{([^\}]+)\}\]} $routed -> ::port_reference]} {
+  if {$::port_reference eq "" || [llength $::port_reference] != 1} {
     fail "$::env(FLAT_REFERENCE) names no reference register for the port budgets"
   }
   if {[get_pins -quiet $::port_reference] eq ""} { fail "reference register $::port_reference is not in the netlist" }
