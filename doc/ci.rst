@@ -41,8 +41,13 @@ machine, passed all 42 steps in 1,326 s (22 minutes with the installs). The tria
 it failed only ``test-gate``, whose copy of the project lacked ``eco/``. With the comparisons
 of timing after routing, the ECO's bench in the simulator and its lane bench added, a trial of
 commit 2220972, made while ``make signoff`` (the release run) shared the machine, passed all
-47 steps in 1,367 s of steps (23 minutes with the installs); the times below of the new steps
-are from it.
+47 steps in 1,367 s of steps (23 minutes with the installs). With the power tables' test
+and the lane's row-link bench added (release 1.2), a trial of commit 5f95e4b, made while
+``make signoff`` (run ``signoff-c6``) shared the machine, passed 49 of 50 steps and failed
+``test-gate``, whose copy of the project lacked the new bench's folder; a trial of commit
+ec93176, which adds it, made while the same run shared the machine, passed all 50 steps in
+1,656 s of steps (28 minutes with the installs). The times below of the new steps are
+from these trials.
 
 .. list-table::
    :header-rows: 1
@@ -190,6 +195,17 @@ are from it.
      - The ECO's bench runs, on its RTL and cases, pass in the simulator.
      - pass
      - 3
+   * - ``test-power-table``
+     - The power tables sum a synthetic run correctly and refuse a missing power file, a
+       macro whose parts do not add up, an unreadable activity line and a comparison input
+       without its tables.
+     - pass
+     - 5
+   * - ``lane-rows-bench``, ``test-lane-rows-bench``
+     - The lane alone passes its row-link bench, in which an end finds the row queue full,
+       and a copy in which such an end is lost fails it on the missing end.
+     - pass
+     - 7, 5
    * - ``eco-lane-bench``, ``test-eco-lane-bench``
      - The revised lane alone passes its lane bench, and a copy with the enable-off flag
        inverted fails it on the first end.
