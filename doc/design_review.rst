@@ -5,7 +5,8 @@ The plan was read against the requirements by reviewers who had no part in
 it, each working concrete cases through it. Every row below is a fault that
 they could show, with the fix that the specification now carries and the
 test or run that covers it. Rows R15 to R19 come from a second reading of the
-plan. A test named here is a run of the top-level testbench (*Verification*)
+plan, and rows P1 to P5 from the review of the plan for release 1.2, the same block at
+lower power. A test named here is a run of the top-level testbench (*Verification*)
 unless it says otherwise. Where the covering run has not been made yet, the
 row says so.
 
@@ -309,3 +310,50 @@ reference model with the widening on (``make test-eco-model``).
      - The text says that a side that held one pilot now holds two, and
        the reverse.
      - Model test of pilot rows by parity
+   * - P1
+     - The locked list of open items admits any row, so a check that passed
+       in release 1.1 could slip to OPEN unnoticed.
+     - serious
+     - ``signoff/pending`` holds rows only for a power goal not yet met,
+       with its latest figure, and for release 1.1's tool rows. The
+       release run must end SIGNOFF PASS at the lane, the estimator and the
+       ECO lane, as in 1.1.
+     - The release run of 1.2 (README, Release 1.2): rmc_lane, rmc_estimator
+       and rmc_lane_eco SIGNOFF PASS; ``signoff/pending`` holds the three
+       tool rows of 1.1 and no other.
+   * - P2
+     - A goal on the top's total alone lets the top's own cells grow while
+       the lanes fall.
+     - moderate
+     - The top's limits bound ``top_cell_power_mw`` at 3.0 mW, and the
+       total's goal is the sum of the level goals (4 x 45.0 + 12.0 + 3.0).
+       The top's own cells came to 2.99 mW in run ``top-p1``, so the lane
+       input registers of the sequencer are clocked only after a valid word
+       (run record *power-1.2*).
+     - The release run's goals check at the top and the ECO's top.
+   * - P3
+     - Most of the power that is not stated is macro clock edges in idle
+       cycles, so a goal on logic alone would be met by gating a few banks.
+     - serious
+     - Goals are on total power, sized for gated macro clocks, and
+       ``cell_power_mw`` is recorded at the partitions. Every SRAM and each
+       register-file port has its own clock gate.
+     - Run record *power-1.1* (the idle edges measured) and *power-1.2*
+       (after the gates); the release run's ``cell_power_mw``.
+   * - P4
+     - The reading could drop without a real saving, through another corner,
+       a slower workload clock, or a macro view of the project's own.
+     - serious
+     - Mode, corner and workload are locked; the clock period in the
+       designs stays 0.941 ns, the SRAMs' typical Liberty is the kit's own
+       file, no window is set, and the stated macro power is unchanged.
+     - The sign-off command's power check (workload clock within 1% of the
+       period) in the release run; the limits files equal the locked ones
+       (``signoff lock``).
+   * - P5
+     - Only lane 0 is measured, and the top counts it four times.
+     - moderate
+     - Lanes 1 to 3 are measured each on its own bench instance
+       (``make power-lanes``) and the spread is recorded.
+     - Run records *power-1.1* (lanes within 0.0032 mW of lane 0) and
+       *power-1.2*.

@@ -8,9 +8,12 @@ it stand four lane partitions (``rmc_lane``) and one estimator partition
 block on a chip. The function behind the pins is given in *Reciprocal-mixing canceller:
 specification* and *Interface*.
 
-The figures below come from the layouts of runs ``lane-r13``, ``est-r3`` and ``top-r23``
-and from the release run ``signoff-c5`` on them (*Layout runs*), which built them from a
-clean checkout of release 1.1, so ``make handoff`` hands off the same layouts.
+The figures below come from the layouts of runs ``lane-r14``, ``est-r5`` and ``top-r24``
+and from the release run ``signoff-c6`` on them (*Layout runs*), which built them from a
+clean checkout of release 1.2, so ``make handoff`` hands off the same layouts. Release 1.2
+is release 1.1 with every SRAM and register-file port clocked only when it is enabled and
+the sequencer's lane data registers clocked only after a valid word; pins, outline,
+budgets and function are unchanged.
 
 Hand-off views
 --------------
@@ -139,13 +142,18 @@ points 2 um apart along it.
      - 1,458
 
 The static drop limit is shared as 1.0% inside each partition and 1.5% in the top's grid
-from the bumps to the partitions' landing points. In ``signoff-c5`` the lane read 0.48% and
-the estimator 0.60%. The sign-off's IR run of the top reads 8.97%, because it puts each
+from the bumps to the partitions' landing points. In ``signoff-c6`` the lane read 0.33% and
+the estimator 0.17%. The sign-off's IR run of the top reads 5.44%, because it puts each
 partition's whole current into the centres of its supply pins, and is kept open as a tool
-item. ``make top-ir`` solves the top's M7 to M9 grid from the bumps instead and read 1.29% on
-``VDD`` and 0.93% on ``VSS``, and with each partition's own drop at most 1.77% against
-2.5% (``signoff-c5``). The block drew 280.8 mW in the sign-off's power figure of that run. The drop from the chip's supply to the bumps is not
-in these shares.
+item. ``make top-ir`` solves the top's M7 to M9 grid from the bumps instead and read 0.78% on
+``VDD`` and 0.57% on ``VSS``, and with each partition's own drop at most 1.11% against
+2.5% (``signoff-c6``). The drop from the chip's supply to the bumps is not in these shares.
+
+Power on the sign-off's workload (functional mode, TT, the workload run at 941 ps, with the
+SRAMs' stated power) is 166.7 mW for the block in ``signoff-c6``: 39.52 mW in each lane,
+6.12 mW in the estimator and 2.48 mW in the top's own cells, against 280.8 mW in release
+1.1. Lanes 1 to 3, each measured on its own bench instance, read within 0.003 mW of lane 0
+(run record ``power-1.2``). The ECO's lane draws 39.76 mW.
 
 Keep-out
 --------
@@ -167,13 +175,13 @@ Clock and port budgets
 ``clk`` enters on the west edge beside the band. Setup uncertainty is 28 ps and hold
 uncertainty 8 ps. Each partition builds its own tree, and the top's tree drives the
 partitions' clock pins early by their own insertion delay, which their timing models
-carry. In ``signoff-c5`` the top's port registers had a mean clock arrival of 468.8 ps at
-SS, with 54.0 ps of clock skew over the top's registers.
+carry. In ``signoff-c6`` the top's registers had a mean clock arrival of 473.7 ps at SS,
+with 74.4 ps of clock skew over them.
 
 Every port budget counts from the mean clock arrival at the top's registers, not from the
 clock pin. The chip must therefore launch into and capture from the block as if its own
 registers were clocked at that mean. Sign-off holds every port register within 5% of the
-period (47.05 ps) of the mean, and the widest was 26.2 ps at SS in ``signoff-c5``.
+period (47.05 ps) of the mean, and the widest was 36.0 ps at SS in ``signoff-c6``.
 
 .. list-table::
    :header-rows: 1
@@ -283,10 +291,10 @@ The SRAMs and register files come with a typical view only. The slow and fast vi
 scaled from it by the kit's own cell delays, 1.50 times slower at SS and 0.71 times as fast
 at FF, and the constraints add 10% on every SRAM arc at each corner (*Design review*, R17).
 These figures therefore rest on the scaled views: the lanes' and the estimator's timing
-models at SS and FF, the sign-off setup at SS and hold at FF of every level (lane +11.6 ps
-and +9.9 ps, estimator +32.1 ps and +8.1 ps, top +137.0 ps and +1.2 ps in ``signoff-c5``),
-and flat timing of the top (+39.6 ps setup at SS, +1.2 ps hold at FF in ``signoff-c5``). The timing models at TT use the
-kit's typical views unscaled.
+models at SS and FF, the sign-off setup at SS and hold at FF of every level (lane +17.9 ps
+and +7.9 ps, estimator +34.1 ps and +6.8 ps, top +126.5 ps and +1.1 ps in ``signoff-c6``),
+and flat timing of the top (+33.7 ps setup at SS, +1.1 ps hold at FF in ``signoff-c6``). The
+timing models at TT use the kit's typical views unscaled.
 
 Open
 ----
@@ -295,7 +303,8 @@ Open
 * The SRAMs and register files have no layout in the kit, so they are empty cells in
   every GDS. Their layout and its checks are outside this hand-off.
 * Sign-off's DRC draws a fifth of each level's windows. With further seeds on the release
-  layouts it has seen 725 of the top's 1,776 windows (run record ``drc-seeds-2``).
+  layouts of release 1.1 it had seen 725 of the top's 1,776 windows (run record
+  ``drc-seeds-2``); release 1.2's layouts were judged with the release run's seed alone.
 * Bump pitch, pad and feed points are the top's own assumption for its IR runs, and have
   to be matched by the chip's bump map.
 * The monitor that goes into the keep-out, and how its wiring reaches it, are not part of
@@ -303,4 +312,4 @@ Open
 * The drop from the chip's supply to the bumps.
 * How long ``scan_en`` must settle between shift and capture.
 * The ECO's set is written by ``make handoff-eco`` and checked as the frozen one is; its
-  figures are those of the ECO column of the README (``signoff-c5``).
+  figures are those of the ECO column of the README (``signoff-c6``).

@@ -138,8 +138,8 @@ their DEFs and of the lane's chain report, and requires the expected failure fro
 Results on the routed design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make targets-final`` on the routed layouts of the commit that the README names for
-them, with the top's chain report:
+``make targets-final`` on the routed layouts of release 1.2 (``lane-r14``, ``est-r5`` and
+``top-r24``, run ``signoff-c6``), with the top's chain report:
 
 .. list-table::
    :header-rows: 1
@@ -152,22 +152,22 @@ them, with the top's chain report:
      - Keep-out wires
      - Result
    * - ``rmc_lane``
-     - 51.7%
-     - 9.882% (2,136 of 21,616)
+     - 51.9%
+     - 8.066% (1,791 of 22,203)
      - 290 of 380, 12 chains
      - none inside
      - none at this level
      - pass
    * - ``rmc_estimator``
-     - 49.3%
-     - 10.167% (3,207 of 31,544)
+     - 49.8%
+     - 11.374% (3,696 of 32,496)
      - 315 of 400, 14 chains
      - none inside
      - none at this level
      - pass
    * - ``rmc_top``
      - not limited
-     - 2.302% (429 of 18,634), whole design 8.914% (12,180 of 136,642)
+     - 1.261% (154 of 12,210), whole design 8.249% (11,014 of 133,518)
      - 274 of 400, 12 chains (ports 62 to 73)
      - 9.120 to 9.240 um between strips, 10.032 um west, 9.968 um east
      - no cell, wire or via on M1 to M7
@@ -217,19 +217,28 @@ Further checks
    * - The ECO's targets
      - ``make targets-final-eco``
      - the targets of ``make targets-final`` on the ECO's routed lane and the ECO's top
+   * - Power split
+     - ``make power-table LEVEL=... DIR=...``, ``make power-lanes``
+     - splits a sign-off run's power by unit, class and macro pin, and fails unless the parts
+       add up to the command's figures within 1%; measures lanes 1 to 3 each on its own
+       bench instance (run records ``power-1.1`` and ``power-1.2``)
 
 Each is seen to fail on a bad input: ``make test-scan-shift``, ``make test-flat-timing``,
 ``make test-xcheck``, ``make test-xcheck-netlist``, ``make test-power-sources``,
-``make test-top-ir``,
+``make test-top-ir``, ``make test-power-table``,
 ``make test-targets``, ``make test-check``, ``make test-check-final``, ``make test-compare``
 (the SPEF and endpoint comparisons) and ``make test-extract`` (an extraction without cut
 resistances).
 
-Flat timing reads the port budgets from the register that the top's own timing chose as
-nearest the mean clock arrival of the top's registers. Read flat, the mean would count
-the partitions' registers too, which stand about 60 ps later at SS than the top's, and
+Flat timing reads the port budgets from the register that sign-off's timing of the top takes
+as nearest the mean clock arrival of the top's registers, found before each session by
+OpenROAD on the top's own layout with the partitions' views, one corner at a time, in
+functional mode (sign-off names the same register in shift mode). Read flat, the mean would
+count the partitions' registers too, which stand about 60 ps later at SS than the top's, and
 the top's port paths would be judged against a reference that its own sign-off does not
-use.
+use. Until release 1.2 the register came from the router's routed constraints; with the
+sequencer's clock gates the router picked a register behind a gate, and flat timing read
+22.9 ps of hold at the top's input ports that sign-off does not see (run ``signoff-q9``).
 
 Full run
 --------

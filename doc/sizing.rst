@@ -66,6 +66,13 @@ the library's delay cells, so these cells are the paths' need (run record ``top-
 Before, the top had 7,242 hold buffers (``top-r21``) and then 1,837 (``top-r22``), and the
 design 136,642 and 131,261 cells.
 
+Release 1.2 (layouts ``lane-r14``, ``est-r5`` and ``top-r24``, run ``signoff-c6``) adds a
+clock gate at each SRAM and register-file port and four at the sequencer. Its routed design
+is 133,518 placed cells: each lane 22,203 (16,720 at synthesis), the estimator 32,496
+(26,208) and the top 12,210 (7,623), with 429 hold delay cells. The RTL adds 44 clock
+gates over the whole design; the rest of the growth over release 1.1 lies in the trees and
+the repair of the new layouts, and the plan's figure of about 130,000 stands.
+
 Outline at RTL freeze
 ---------------------
 
