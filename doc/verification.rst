@@ -1241,3 +1241,108 @@ counts, which gives 27 of 30 and 19 of 20, still within the bars. Mutant 18 (the
 of the row builder stuck at 1) was set aside in the earlier runs of this section, but its
 analysis did not finish in either of these two runs, so it counts as a survivor here. These
 runs went beside another sign-off on the same machine.
+
+Power revision (release 1.2)
+----------------------------
+
+Release 1.2 changes no function. Three kinds of clock gate were added, each an ``ICGx1``
+of ``rmc_clock_gate`` with ``scan_en`` on its test pin (*Floorplan and clocking*, Clocking).
+
+* Each SRAM's wrapper gates the macro's clock with the macro's own chip enable, and each
+  register-file port's with that port's enable. The ICG latches its enable while the clock
+  is low, so the macro sees a rising edge exactly in the cycles in which its enable is high
+  at that edge. The macros' models (the project's, as the sign-off command simulates them)
+  act only at such an edge, and their read data hold between reads either way, so every
+  read, write and read word is the same as with the free clock.
+* The sequencer's lane bin and pilot registers of each antenna are clocked only when that
+  antenna's port register holds a valid word. A lane's ``lane_valid`` is high only after
+  such a cycle, so in every cycle in which a lane's ``in_valid`` is high its ``in_bin`` and
+  ``in_pilot`` are the words that the free clock would have loaded. The lane reads its port
+  registers only behind gates enabled by ``accept``, which needs its registered valid
+  (``rmc_lane_input``: the element, detector and position registers), so its rows, words
+  and status are unchanged. In other cycles the lanes' inputs now hold the last valid word.
+
+The reference model, the cases and the main bench are those of release 1.1 (the sign-off
+command's lock check compares them). The twelve runs pass in Verilator through the sign-off
+command (release run) and in the team's simulator (``make bench-sim``), with the same figures
+as in 1.1 (3 cycles, 809 and 13,094 cycles; first bin 797 cycles after the latest last bin).
+Every level's synthesized and routed netlists were proved equal to the RTL by the sign-off
+command's equivalence check in the release run, and every run passes on the final netlists
+in its gate-level simulation.
+
+Lane row-link testbench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The new RTL moved the mutation check's draw, which now holds a control fault of the row
+builder that no top port shows: an end of symbol that finds the row queue full is lost
+instead of waiting for the first free entry (mutant 109 of the lane's draw). The top's row
+stations take every row as the lane offers it, so no end in the top's bench finds the queue
+full. ``tests/lane_rows/rmc_lane_rows_tb.sv`` drives the lane alone. Its row link's ready
+stays low while two symbols with twelve blockers each come in, so the first keeps 64 rows
+and its end takes the last free entry, and the second's end finds the queue full. Ready then
+follows the top's station. The bench checks the link's handshake, that each symbol gives
+exactly one end, in order, that each end counts the rows that went out under its tag, and
+that both symbols dropped rows, so that the case it stands for was reached. It reads no
+model: the row words are judged by count only.
+
+It runs as an extra bench of the lane's and the ECO lane's sign-off (``+test=queue_full_ends``),
+and in CI as ``make lane-rows-bench``, where the first symbol's end counts 64 rows with 8
+dropped and the second's none with 72 dropped. ``make test-lane-rows-bench`` takes the waiting
+out of a copy of the RTL and requires the bench to fail on the missing end; it does. The
+bench passes on the ECO's lane as well. Like every extra bench, it does not count in a run
+with ``--release``, where the lane's control draw would be 18 of 20.
+
+Mutation check and coverage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants, all modules (1.1 / 1.2)
+     - Control logic (1.1 / 1.2)
+     - Lines and branches (1.1 / 1.2)
+     - Survivors of 1.2
+   * - ``rmc_lane``
+     - 28 / 28 of 30
+     - 19 / 19 of 20
+     - 99.5, 99.3 / 99.5, 99.3%
+     - 6, 22; 92 (control)
+   * - ``rmc_estimator``
+     - 27 / 28 of 30
+     - 20 / 20 of 20
+     - 98.1, 95.5 / 98.1, 95.5%
+     - 27, 31
+   * - ``rmc_top``
+     - 27 / 28 of 30
+     - 20 / 20 of 20
+     - 98.8, 97.0 / 98.8, 97.0%
+     - 29, 30
+   * - ``rmc_lane_eco``
+     - 28 / 29 of 30
+     - 19 / 19 of 20
+     - 99.6, 99.4 / 99.6, 99.4%
+     - 6; 91 (control)
+
+The 1.1 figures are those of run ``signoff-c5`` and the 1.2 figures those of the release
+run ``signoff-c6``, whose lane and ECO lane count the row-link bench. The ECO's top, drawn on
+the patched sources, catches 28 of 30 and 20 of 20, with survivors 29 and 30 as in the frozen
+top (``signoff-c6``).
+
+Survivors 22 and 92 of the lane (91 of the ECO lane), 27 and 31 of the estimator and 29 and
+30 of the top are the faults argued above for release 1.1. The draw no longer holds the
+estimator's clock-gate test pin or the top's inverted write clock. One survivor is new.
+
+* Lane and ECO lane, mutant 6: the read term of the enable of bank 1 of half 0 stuck at 1
+  (``read_bank == bank``), which enables that bank, and its clock gate, in every read of
+  half 0. The bank then also reads the word that another bank of its half reads. The mouth
+  register loads a bank's read data only in the cycle after a read of that bank, through its
+  own gate, and an extra read of bank 1 happens only in a cycle in which another bank is read,
+  whose data the mouth takes next. A write could reach bank 1 only in a cycle in which half 0
+  is written and read at once. That rests on the buffer's protocol, in which a half holding
+  a symbol that is being read is not written until it is released, and in such a cycle the
+  unmutated lane would already read the write's address, since the half's banks share it; no
+  check of the project asserts it. Within that protocol the fault costs power and changes no
+  output word. It changes the macro's and its gate's pins while no output uses them, which the
+  command sets aside for a RAM alone, not when a clock gate shares the enable. This is an
+  argument, not a proof by the command.

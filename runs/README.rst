@@ -621,7 +621,7 @@ in functional mode, and passes in shift mode (``top-r19``: +22.6 ps and +8.8 ps)
 of ``top-r23`` in the release run reads +39.6 ps and +1.2 ps (``signoff-c5``).
 
 ``rmc_top_route.png``, ``rmc_lane_route.png`` and ``rmc_estimator_route.png`` show
-``top-r23``, ``lane-r13`` and ``est-r3`` as routed, from ``make route-picture-LEVEL``, with
+``top-r24``, ``lane-r14`` and ``est-r5`` (release 1.2) as routed, from ``make route-picture-LEVEL``, with
 the signal and clock wires and the macros, and without cells, fill or the supply grid. At
 the top the routes of the outer lanes cross the inner lanes on M7: the row links at the
 west end and the kernels at the east end.
@@ -760,6 +760,24 @@ Whole run from a clean checkout
      - ``make signoff SIGNOFF_RECORD=--record`` from a clean clone, the frozen design and
        the ECO, release 1.1 (record ``signoff-c5.rst``)
      - 32 of 32 steps, 128 min; lane, estimator and lane ECO PASS, top and top ECO OPEN
+   * - ``signoff-q8``
+     - 6529f15
+     - ``make signoff SIGNOFF_RECORD=--record`` from a clean clone, release 1.2's first
+       attempt, stopped in the top's run
+     - lane and estimator PASS; the lane's control draw 18 of 20 (mutant 109), which led to
+       the lane's row-link bench
+   * - ``signoff-q9``
+     - 7ad66ec
+     - ``make signoff SIGNOFF_RECORD=--record`` from a clean clone, stopped in the ECO top's run
+     - lane, estimator and ECO lane PASS, top OPEN on ir; ``flat-timing`` FAIL on 22.9 ps of
+       hold at the top's input ports, read against the router's reference register, which
+       led to the flat sessions finding sign-off's (*Sign-off*, Further checks)
+   * - ``signoff-c6``
+     - 5f95e4b
+     - ``make signoff SIGNOFF_RECORD=--record`` from a clean clone, the frozen design and
+       the ECO, release 1.2 (record ``signoff-c6.rst``)
+     - 32 of 32 steps, 107 min; lane, estimator and lane ECO PASS, top and top ECO OPEN on
+       tool rows only; every power goal met
 
 The table below is of ``signoff-c2``; ``signoff-c3`` gave the same figures but for coverage
 and mutants, which are in *Verification*.
@@ -829,3 +847,81 @@ of 10 um (with 1 um borders, interconnect layers only) and the flow's KLayout de
 each, by a one-off script outside the project. Every marker in every window lies in a rule
 that stock blocks break too (the via-array rules V2, V4 and V5, M1.S.2, M4.S.3 to M4.S.5 and
 M5.S.5), and none in M4.S.2. The estimator and the top were not checked so.
+
+Power pass (release 1.2)
+------------------------
+
+These runs take the block from release 1.1's power to release 1.2's: every SRAM and each
+register-file port clocked only in the cycles in which it is enabled, and the sequencer's lane
+data registers clocked only after a valid word (run record ``power-1.2.rst``). Each layout was
+judged by the sign-off command with ``--only timing,power`` (and ``clocks`` at the top), each
+run in a folder of its own; the release run ``signoff-c6`` then built and judged everything
+again from a clean clone. Power is the command's figure on the workload at TT; at the top, in
+these ``--only`` runs, the partitions had no runs of their own to count, so the figure there
+is the top's own cells alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - What changed
+     - Judged by
+     - Result
+   * - ``power11-lane0`` to ``lane3``
+     - ``rmc_lane``
+     - release 1.1's lane measured at each of the four bench instances (record ``power-1.1.rst``)
+     - ``--only power`` on the layouts of ``signoff-c5``
+     - 65.170, 65.169, 65.167, 65.168 mW
+   * - ``lane-r14-t1``
+     - ``rmc_lane``
+     - a clock gate at each SRAM, enabled by its chip enable
+     - ``lane-p1``
+     - FAIL: setup -3.3 ps at SS from ``kernel_tag[0]`` to a taps clock gate; 39.52 mW
+   * - ``lane-r14``
+     - ``rmc_lane``
+     - the taps' two clock gates one ``BUFx2`` after the tree (*Floorplan and clocking*)
+     - ``lane-p2``
+     - setup +17.9 ps, hold +7.9 ps; 39.52 mW
+   * - ``est-r5``
+     - ``rmc_estimator``
+     - a clock gate at each register-file port, enabled by the port's enable
+     - ``est-p1``
+     - setup +34.1 ps, hold +6.8 ps; 6.12 mW
+   * - ``top-r24-t1``
+     - ``rmc_top``
+     - the gated partitions' views; the top as in 1.1
+     - ``top-p1``
+     - setup +144.9 ps, hold +1.1 ps, 568 hold cells; own cells 2.995 mW against 3.0
+   * - ``top-r24``
+     - ``rmc_top``
+     - the sequencer's lane bin and pilot registers behind a clock gate for each antenna
+     - ``top-p2``
+     - setup +126.5 ps, hold +1.1 ps, port skew 36.0 ps, 429 hold cells; own cells 2.481 mW
+   * - ``lane-eco-3``
+     - ``rmc_lane``
+     - the ECO on ``lane-r14`` (record ``lane-eco-3.rst``)
+     - ``lane-eco-p1``
+     - FAIL: setup -698 ps at SS, slew on two new cells; the router took its setup repair back
+   * - ``lane-eco-4``
+     - ``rmc_lane``
+     - the ECO's setup repair with hold set aside, then the hold repair (record ``lane-eco-3.rst``)
+     - ``lane-eco-p2``
+     - setup +16.1 ps, hold +6.4 ps; 39.76 mW
+   * - ``power-lanes``
+     - ``rmc_lane``
+     - ``make power-lanes`` on ``lane-r14``, lanes 1 to 3 each on its own bench instance
+     - ``--only power``, three runs
+     - 39.518, 39.517, 39.518 mW
+   * - ``function-1``, ``function-2``
+     - ``rmc_top``
+     - ``make signoff-function`` (lock, design, bench, mutants, coverage) after the SRAM
+       gates, and again after the sequencer's gates
+     - the command's function checks
+     - both pass; ``function-2``: mutants 28 of 30 and 20 of 20, lines 98.8%, branches 97.0%
+   * - ``lane-m1``, ``lane-eco-m1``
+     - ``rmc_lane``
+     - the lane's row-link bench added to the lane's and the ECO lane's configurations
+     - ``--only bench,mutants,coverage``
+     - lane 28 of 30 and 19 of 20 (18 of 20 without the bench, in ``signoff-q8``); ECO lane
+       29 of 30 and 19 of 20
