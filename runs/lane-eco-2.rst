@@ -36,7 +36,7 @@ patched RTL. Four things changed around it.
      - 1,870, 1,060, 0, 0
    * - placed cells, SLVT share
      - 22,426, not counted
-     - ECO_LANE_TARGETS
+     - 22,426, 10.7% (``make targets-final-eco``)
    * - utilization
      - 52.10%
      - 52.10% (limit 53%)
