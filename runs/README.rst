@@ -763,12 +763,13 @@ Whole run from a clean checkout
    * - ``signoff-q8``
      - 6529f15
      - ``make signoff SIGNOFF_RECORD=--record`` from a clean clone, release 1.2's first
-       attempt, stopped in the top's run
+       attempt, stopped in the top's run (record ``signoff-q8.rst``)
      - lane and estimator PASS; the lane's control draw 18 of 20 (mutant 109), which led to
        the lane's row-link bench
    * - ``signoff-q9``
      - 7ad66ec
      - ``make signoff SIGNOFF_RECORD=--record`` from a clean clone, stopped in the ECO top's run
+       (record ``signoff-q9.rst``)
      - lane, estimator and ECO lane PASS, top OPEN on ir; ``flat-timing`` FAIL on 22.9 ps of
        hold at the top's input ports, read against the router's reference register, which
        led to the flat sessions finding sign-off's (*Sign-off*, Further checks)
@@ -875,27 +876,29 @@ is the top's own cells alone.
      - 65.170, 65.169, 65.167, 65.168 mW
    * - ``lane-r14-t1``
      - ``rmc_lane``
-     - a clock gate at each SRAM, enabled by its chip enable
+     - a clock gate at each SRAM, enabled by its chip enable (record ``lane-r14.rst``)
      - ``lane-p1``
      - FAIL: setup -3.3 ps at SS from ``kernel_tag[0]`` to a taps clock gate; 39.52 mW
    * - ``lane-r14``
      - ``rmc_lane``
-     - the taps' two clock gates one ``BUFx2`` after the tree (*Floorplan and clocking*)
+     - the taps' two clock gates one ``BUFx2`` after the tree (record ``lane-r14.rst``)
      - ``lane-p2``
      - setup +17.9 ps, hold +7.9 ps; 39.52 mW
    * - ``est-r5``
      - ``rmc_estimator``
-     - a clock gate at each register-file port, enabled by the port's enable
+     - a clock gate at each register-file port, enabled by the port's enable (record
+       ``est-r5.rst``)
      - ``est-p1``
      - setup +34.1 ps, hold +6.8 ps; 6.12 mW
    * - ``top-r24-t1``
      - ``rmc_top``
-     - the gated partitions' views; the top as in 1.1
+     - the gated partitions' views; the top as in 1.1 (record ``top-r24.rst``)
      - ``top-p1``
      - setup +144.9 ps, hold +1.1 ps, 568 hold cells; own cells 2.995 mW against 3.0
    * - ``top-r24``
      - ``rmc_top``
      - the sequencer's lane bin and pilot registers behind a clock gate for each antenna
+       (record ``top-r24.rst``)
      - ``top-p2``
      - setup +126.5 ps, hold +1.1 ps, port skew 36.0 ps, 429 hold cells; own cells 2.481 mW
    * - ``lane-eco-3``
@@ -916,12 +919,18 @@ is the top's own cells alone.
    * - ``function-1``, ``function-2``
      - ``rmc_top``
      - ``make signoff-function`` (lock, design, bench, mutants, coverage) after the SRAM
-       gates, and again after the sequencer's gates
+       gates, and again after the sequencer's gates (record ``mutants-1.2.rst``)
      - the command's function checks
      - both pass; ``function-2``: mutants 28 of 30 and 20 of 20, lines 98.8%, branches 97.0%
    * - ``lane-m1``, ``lane-eco-m1``
      - ``rmc_lane``
      - the lane's row-link bench added to the lane's and the ECO lane's configurations
+       (record ``mutants-1.2.rst``)
      - ``--only bench,mutants,coverage``
      - lane 28 of 30 and 19 of 20 (18 of 20 without the bench, in ``signoff-q8``); ECO lane
        29 of 30 and 19 of 20
+   * - ``top-eco-m1``
+     - ``rmc_top``
+     - the ECO top's function checks on the patched sources (record ``mutants-1.2.rst``)
+     - ``--only bench,mutants,coverage``
+     - 28 of 30 and 20 of 20
