@@ -363,6 +363,17 @@ about 150 ps ahead of its registers. In run ``lane-p1`` that path missed setup a
 script puts one ``BUFx2`` ahead of the two gates' clock pins (``CLOCK_DELAY_PINS`` in the
 lane's configuration). Run ``lane-p2`` then closed at +17.9 ps of setup and +7.9 ps of hold.
 
+That buffer also clocks the 448 tap registers behind the two gates 48 ps late, and they take
+the kernel port's data, so they were the lane's port registers farthest from the mean: in
+release 1.2 (run ``lane-r14``) all of them stood 33 to 36 ps after it at SS, which made the
+lane's port skew 35.9 ps and its clock skew 55.2 ps, against 11.7 and 22.8 ps in release 1.1
+(run record ``skew-1.3``). Moving the buffer only trades the gate's enable slack against
+these registers, so from release 1.3 each delayed gate drives its leaf buffers itself, the
+buffer that the tree builder put between them taken out, and takes whichever size of
+``CLOCK_DELAY_GATES`` (``ICGx2`` to ``ICGx5``) brings its registers nearest the mean
+arrival with 60 ps of slew at most at its leaves. The script stops the flow if a gate does
+not drive exactly one buffer of the tree, or if taking it out removes any other cell.
+
 The top's tree is built the same way, with the partitions' clock pins as sinks whose
 insertion delay their views give (about 330 ps for a lane at SS), so the tree reaches the
 partitions' pins early by that much. In run ``top-r19`` the tree builder reports latencies
@@ -466,3 +477,36 @@ partitions' 62 chains stay plain flops and join no chain of the top, since a sca
 there would take its shift data from another chain. ``make scan-shift-LEVEL`` shifts a
 pattern through every chain of a routed level and checks it at the far end
 (*Verification*).
+
+Spare cells
+-----------
+
+Spare clusters (*Sizing*, Spare cells) are put down after global placement, before the
+chains are stitched, by ``flow/scripts/spares.tcl``. Each cluster is a row of its cells
+beside an anchor, and detailed placement legalizes them with the rest. The anchors are
+found by query on the placed design:
+
+* beside the control logic, a set's registers (by name, for example ``u_rows.*`` in the
+  lane) are sorted along the axis in which they spread most and cut into equal runs, and
+  each run's median place anchors one cluster;
+* the remaining clusters go, one at a time, to the placed cell farthest from every anchor
+  so far, so that every standard-cell region (each channel at the top) gets one before
+  any gets two.
+
+Only places of placed standard cells are candidates, so no spare lands in the keep-out or
+under a macro. Places within 6 um of a macro's or a partition's edge (pin access and
+halo), within 15 um of a partition's corner (the channel mouths at the top) or within
+6 um of the die's edge (the pins) are left out.
+
+Every spare is named ``spare_SET_N`` (``spare_rows1_7``, say) and every input but the
+flop's clock and scan pins is tied low through the cluster's own ``TIELOx1``. Outputs stay
+open. The gates and tie cells are marked do-not-touch, so that no repair sizes or removes
+them. The flop is an ``SDFHx1`` on the functional clock, with its scan enable on
+``scan_en`` and only D tied, so the tree takes it as a sink and the stitcher puts it on a
+chain like any other flop. The tree builder stops on a do-not-touch sink, so the flops are
+left free.
+
+At the metal revision a spare leaves its tie for the patch's nets (*Metal revision:
+correction disabled per antenna*), and ``flow/scripts/metal_edit.tcl`` takes for each gate
+of the patch the nearest free spare of its kind.
+

@@ -117,3 +117,73 @@ The RTL is frozen with this outline. The first full pass called for no change to
 fix that its runs asked for was in the constraints, the flow or the testbench. From here
 on every change to ``rtl/`` needs a reason from a report, a review or a failing test, and
 its commit names that reason.
+
+Spare cells
+-----------
+
+From release 1.3 every level carries spare cells in its base, so that a late fix needs new
+metal and via masks only. We size them from the first change that is to use them, the
+per-antenna disable of *Metal revision: correction disabled per antenna*, and from the two
+usual sizes of fix in the other units:
+
+* a register field with its decode: four flops, an address decode of three or four gates,
+  and a hold-or-load term of two gates a bit, some 15 gates;
+* a changed constant or condition: two or three gates;
+* a buffer for timing: one or two buffers.
+
+The revision's own patches (``metal/``) need the cells below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flops
+     - Gates
+     - Gates by kind
+   * - ``rmc_top``
+     - 8
+     - 27
+     - 9 AND2, 8 OAI22, 3 INV, 2 NAND3, 2 NOR3, 1 NAND2, 1 NOR2, 1 OR2
+   * - ``rmc_lane``
+     - 0
+     - 2
+     - 1 INV, 1 OR2
+
+The spares come in clusters of 13 cells and one tie cell: a scan flop (``SDFHx1``), two
+inverters, NAND2, NOR2, NAND3, NOR3, AOI22, OAI22, AND2, OR2 and XOR2 at the smallest
+drive that the platform allows, all RVT like the flops and the bulk of the logic, and one
+``BUFx4`` in LVT for timing. A cluster is 1.74 um2 and 6.4 um wide. The flop is the
+binding kind. At the top the revision's 8 flops and a further field's 4 make 12, and 18
+clusters leave half again in hand. The revision's committed registers and lane enables
+belong beside each lane's ``cfg_enable`` pin, which the sequencer's lane registers also
+feed, so the configuration and the sequencer get four clusters each. In the partitions a field of four flops should find its
+flops beside the unit that it changes, so each control unit gets clusters of its own
+(three in the lane, two in the estimator) and a few more are spread over the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Need (flops)
+     - Clusters
+     - Cells
+     - Area (um2)
+   * - ``rmc_top``
+     - 8 for the revision, 4 for a further field
+     - 18 (4 configuration, 4 sequencer, 2 status, 4 stations, 4 spread)
+     - 252
+     - 31.2
+   * - ``rmc_lane``
+     - 4 for a field
+     - 12 (3 each for input and detector, row builder, output engine; 3 spread)
+     - 168
+     - 20.8
+   * - ``rmc_estimator``
+     - 4 for a field
+     - 8 (2 each for intake, solver control, kernel out; 2 spread)
+     - 112
+     - 13.9
+
+At the top the revision then leaves 10 flops and at least 9 of each gate kind. In the lane
+the 20.8 um2 take 0.07 points of utilization out of the ECO's reserve above. The spares are
+counted apart from the function cells in every record from release 1.3 on.

@@ -24,6 +24,19 @@ export REMOVE_ABC_BUFFERS = 0
 # Buffer at each scan port, where the stitching leaves a port wired straight to a flop.
 export SCAN_BUFFER = BUFx2_ASAP7_75t_R
 
+# SPARE CELLS
+# Clusters for metal-only fixes, placed after global placement (Floorplan and clocking, Spare
+# cells). The flop is a scan flop on the tree and the chains, with only D tied.
+export SPARE_PREFIX = spare_
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_CELLS = SDFHx1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
+	NOR2x1_ASAP7_75t_R NAND3x1_ASAP7_75t_R NOR3x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R \
+	AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R XOR2x1_ASAP7_75t_R BUFx4_ASAP7_75t_L
+export SPARE_CLOCK = clk
+export SPARE_MACRO_CLEAR = 6
+export SPARE_MOUTH_CLEAR = 15
+export SPARE_EDGE_CLEAR = 6
+
 # PLACEMENT
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -23,9 +23,14 @@ export MAX_ROUTING_LAYER = M6
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 
+# SPARE CELLS
+# Clusters beside the control logic, then spread over the rest (Sizing, Spare cells).
+export SPARE_SETS = intake:2:u_intake.* solver:2:u_solver.*,-u_solver.u_mul.*,-u_solver.u_norm.*,-u_solver.u_rsqrt.* kernel:2:u_kernel_out.*
+export SPARE_SPREAD = 2
+
 # SCAN
 # Flops become scan flops after the floorplan and are stitched by location after global placement.
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_hook.tcl
 export SCAN_CHAINS = 14
 export SCAN_MAX_FLOPS = 400

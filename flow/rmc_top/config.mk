@@ -45,11 +45,19 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PLACE_DENSITY = 0.50
 
+# SPARE CELLS
+# Clusters beside the control logic, then spread over the rest (Sizing, Spare cells).
+export SPARE_SETS = config:4:u_config.* sequencer:4:u_sequencer.* status:2:u_status.* stations:4:u_row_station*,u_kernel_station*
+export SPARE_SPREAD = 4
+# The channels are 9 to 10 um wide, so only the halo and the pins' own strip are kept clear.
+export SPARE_MACRO_CLEAR = 1.5
+export SPARE_EDGE_CLEAR = 3
+
 # SCAN
 # The top's own flops form chains 62 to 73. The registers at both ends of the partitions'
 # chains stay plain flops on those chains.
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/top_floorplan.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_hook.tcl
 export SCAN_REGIONS = 1
 export SCAN_KEEP = chain_in* chain_out_q*
 export SCAN_FIRST_CHAIN = 62
