@@ -1292,6 +1292,81 @@ out of a copy of the RTL and requires the bench to fail on the missing end; it d
 bench passes on the ECO's lane as well. Like every extra bench, it does not count in a run
 with ``--release``, where the lane's control draw would be 18 of 20.
 
+Lane clock testbench
+~~~~~~~~~~~~~~~~~~~~
+
+Each buffer bank's enable is both the macro's chip enable and its clock gate's enable. A
+gate that opens in more cycles than its bank is accessed costs power but changes no output
+word, so no port of the top or of the lane shows it. Mutant 6 of the lane's draw (the read
+term of bank 1 of half 0 stuck at 1, argued below) is such a fault.
+``tests/lane_clock/rmc_lane_clock_tb.sv`` drives the lane alone and judges the macro clock of
+every bank in every cycle.
+
+The bench sends three symbols with the enable off and the threshold at its maximum, so no
+output waits for a kernel and every bin leaves unchanged. The second symbol comes in while
+the first is read, and the third, into the first's half, while the second is read. The last
+two have a gap after every seventh bin, so that writes fall in cycles with a read of the
+other half. Each bin carries its own number in I and its symbol's in Q, so a written word
+tells which bank and word it belongs to.
+
+A probe is bound to every instance of the 256 x 128 macro and counts the edges of its clock.
+It takes its bank from its instance path, because the mutation check simulates the lane
+flattened, where only the macro instances keep their names. The rules are these:
+
+* In a cycle in which a half is written, exactly the bank of the written bins is clocked
+  (bin n goes to bank ``n[11:10]``), at word ``n[9:2]``, and the word holds bins n to n+3
+  of the symbol being sent.
+* In a half that is not written, at most one bank is clocked, and that is a read. A symbol
+  is read in word order through its window, from the word of bin 4093 round to the word of
+  bin 2 (1,026 reads), so every read must be of the next word and none may come after the
+  last.
+* The two halves are never written in the same cycle, and no bank is clocked twice in a
+  cycle.
+* Every bin leaves in order and unchanged, and every symbol gives one end on the row link,
+  neither dropped nor cut short. Every bank is written and read, and both halves see cycles
+  in which they are written while the other is read.
+
+The rules hold from the fourth cycle of the reset on. A run takes 41,114 cycles and gives
+3,072 writes and 3,078 read cycles, of which 49 and 98 share the cycle with a write of half
+0 and of half 1. The ECO's widened window (bins 4092 to 3) ends on the last bin of a word,
+so one more word is read at the end of each symbol. The ECO lane's configuration therefore
+runs the bench with ``+window=9`` and 1,027 reads. It passes on a patched copy of the
+sources with that setting and fails without it.
+
+The bench runs as an extra bench of the lane's and the ECO lane's sign-off
+(``+test=bank_clocks``), and in CI as ``make lane-clock-bench``. ``make
+test-lane-clock-bench`` opens the gate of bank 1 of half 0 in every read of its half, in a
+copy of the RTL, and requires the bench to fail on that read. Verilator stops at the first
+read of half 0 with ``cycle 4104: 2 banks of half 0 clocked in one read: 1010``.
+
+The mutation check alone (``signoff run signoff/rmc_lane.toml --only mutants``, three
+threads) was run on the frozen lane without the clock bench and with it. Mutant 6 is caught
+by the clock bench on the same read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock bench
+     - All modules
+     - Control logic
+     - Survivors
+   * - without
+     - 27 of 30
+     - 19 of 20
+     - 6, 19, 22; 92 (control)
+   * - with
+     - 28 of 30
+     - 19 of 20
+     - 19, 22; 92 (control)
+
+Mutant 19 (the context load of the row builder stuck at 1) is not a survivor of the release
+run. The command's proof finds that it changes an output, and its set-aside analysis ran out
+of time in both runs here, so it counts as a survivor, as the same fault did in the ECO's
+runs above. At a release only the design's own bench counts, which gives 27 of 30 and 18 of
+20 with or without this bench. The ECO lane's mutation check was not run, because its sources
+and layout under ``build/eco`` were not built at the time. Its buffer is that of the frozen
+lane.
+
 Mutation check and coverage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1345,4 +1420,207 @@ estimator's clock-gate test pin or the top's inverted write clock. One survivor 
   check of the project asserts it. Within that protocol the fault costs power and changes no
   output word. It changes the macro's and its gate's pins while no output uses them, which the
   command sets aside for a RAM alone, not when a clock gate shares the enable. This is an
-  argument, not a proof by the command.
+  argument, not a proof by the command. The lane clock testbench (*Lane clock testbench*)
+  now catches it, on the first read of half 0.
+
+Metal revision
+--------------
+
+The metal revision (*Metal revision: correction disabled per antenna*) is verified with the
+top's testbench on the patched RTL, and with a testbench of the lane alone for the rows and
+ends, which no port of the top shows. The patches, the patched copy and the make targets are
+described in *Metal revision patches*.
+
+The reference model and the case generator take the revision as an option
+(``--lane-disable``, 0 or 1). With 1 the model decodes address 4 between symbols into a staged
+``lane_disable``, commits it with the other registers when a tag opens, gives lane n the
+enable ``enable and not lane_disable[n]`` at its start, and builds no rows for a symbol that
+started with the enable 0. With 0 the patched generator gives the twelve committed runs file
+for file. The model's own tests of the revision cover the rules one by one: rows and wrap rows
+of a disabled lane, a disabled symbol over the row cap, enable 0 with and without the
+revision, address 4 with the revision off, errors around address 4, a word in the opening
+cycle, the enable taken at the lane's start, and the reset.
+
+Runs
+~~~~
+
+``make metal-src`` generates the twelve runs of the frozen design and six more with the
+option on. No frozen run writes address 4, but ``config`` and ``misaligned`` hold symbols
+with enable 0, which now queue no rows. Each of the two changes in one status word, whose
+kernel status gains the no-rows and zero flags: word 12,291 of ``out0`` in ``config`` (0xF0
+to 0xF3) and word 20,485 in ``misaligned`` (0x18 to 0x1B). The other ten runs give the same
+files as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 76
+
+   * - Run
+     - Symbols
+     - What it shows
+   * - ``lane_off``
+     - 3
+     - Lane 2 is off in the middle symbol (0b0100 written after the first, 0 after the
+       second). Antenna 2 carries a calibration tone with leakage of its own there. Lane 2
+       sends the symbol uncorrected and queues no rows, and the kernel holds exactly the rows
+       of lanes 0, 1 and 3. The generator checks that lane 2's rows, had they been queued,
+       would change the words of the three corrected lanes.
+   * - ``disable_at_open``
+     - 3
+     - Antenna 1 opens every tag five cycles before antenna 0 starts. A write of 0b0001 in
+       the opening cycle of the first tag counts for the second, and a write of 0 in the
+       cycle before the third tag opens counts for the third, so lane 0 is off in the second
+       symbol only.
+   * - ``disable_all``
+     - 5
+     - Lanes 1 and 3 off (the kernel from lanes 0 and 2), all four off through
+       ``lane_disable`` and then through ``enable`` = 0 (the zero kernel with the no-rows
+       flag, kernel status 0xF3), all four on, then lanes 1 and 2 off. No status word shows
+       ``cfg_error``.
+   * - ``disable_reset``
+     - 3
+     - Lanes 0 and 2 are off in the first symbol, and 0b0101 and a regularization of 5,000
+       are still staged when a 16-cycle reset comes 500 cycles after its last bin. The next
+       symbol has every lane on and a regularization of 256. A write of 0b1000 then turns
+       lane 3 off.
+   * - ``disable_error``
+     - 4
+     - Address 4 before the first symbol turns lane 1 off without ``cfg_error``. Addresses 5
+       and 12 with data 0xF, written after a 0 to address 4, set ``cfg_error`` and write
+       nothing (12 differs from 4 only in the top address bit). A write of 0b1000 is the
+       only word before the second status word, which shows no error. A type-3 word to
+       address 4 with data 0xF at bin 100 of antenna 0 and bin 200 of antenna 1 in the third
+       symbol is a bin to its lane, sets ``cfg_error`` through antenna 0 and writes nothing,
+       so the fourth symbol still has lane 3 alone off.
+   * - ``disable_skew``
+     - 4
+     - In the second and third symbols antenna 3 starts 100 cycles before antennas 0 to 2
+       and takes a tag of its own, with its blockers in the first 430 bins. Antenna 0
+       writes address 4 40 cycles after antenna 3's start, and the tag of antennas 0 to 2
+       commits the write while lane 3's symbol arrives. In the second symbol lane 3 started
+       with the enable on and keeps it although 0b1000 is committed: its rows are queued,
+       its own tag is solved from them by the deadline, and its symbol is corrected. In the
+       third it started off and stays off after 0 is committed. The first and last symbols
+       start on all four antennas together.
+
+Every run has pilots on every other bin and starts its symbols 24,000 cycles apart. The
+generator checks the intent of each run, listed above, and requires the same words at its two
+other latency sets and at ``CONV_UNITS`` = 3. At ``CONV_UNITS`` = 1 ``disable_error`` gives
+other words, like ``config``. The configuration words that ``disable_at_open`` and
+``disable_skew`` place at an opening on purpose are exempt from the 500-cycle margin to an
+opening (*Testbench cases*, section Timing margins), because the specification fixes the
+commit to the port cycle. Every other margin holds.
+
+Lane testbench
+~~~~~~~~~~~~~~
+
+``metal/lane_tb.patch`` adds ``tests/lane_enable/rmc_lane_enable_tb.sv``, which drives the
+lane's ports directly, as the ECO's lane testbench does. Every bin is a null bin with a small
+value, and only the blocker bins are above the reset threshold. A sparse symbol has blockers
+on bins 100 and 4094, so 12 rows, four of them built after the last bin. A dense symbol has
+blockers on bin 1 and on bins 100, 400 to 3,400, so 78 candidate rows, four of them after the
+last bin. No kernel comes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag
+     - Enable at the start
+     - Enable inverted from
+     - Symbol
+     - Expected end fields
+   * - 1
+     - 0
+     - bin 1
+     - sparse
+     - 0x200000
+   * - 2
+     - 1
+     - bin 2,048
+     - dense
+     - 0x000740 (64 rows queued, 14 dropped by the cap)
+   * - 3
+     - 0
+     - bin 2,048
+     - dense
+     - 0x200000
+   * - 0
+     - 0
+     - bin 1
+     - dense, cut short after 2,000 bins
+     - 0x280000
+   * - 1
+     - 1
+     - bin 1
+     - sparse, started in the cycle after the cut
+     - 0x00000C
+
+The enable stays inverted after each symbol. ``row_ready`` drops for the cycle after every
+transfer and in every fifth cycle. The bench compares every transfer with the expected one,
+all 256 bits of ``row_data`` included, checks that the link holds while ``row_ready`` is low,
+and fails when a transfer is missing or one more comes in the 64 cycles after the last. The
+bench waits 9,000 cycles before the symbols of tags 3 and 0, so that a buffer half is free
+and no symbol is dropped.
+
+Running
+~~~~~~~
+
+The targets are those of *Metal revision patches*: ``make metal-src``, ``test-metal-model``,
+``test-metal-model-bad-input``, ``metal-bench``, ``metal-lane-bench`` and
+``test-metal-lane-bench``. ``make metal-bench`` runs the eighteen runs with
+``tests/run_bench.sh`` in the patched copy, in Verilator.
+
+Results
+~~~~~~~
+
+These runs were made on the RTL patch of the revision, with ``BUILD`` in a folder of its
+own and four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make test-metal-model``
+     - The patched generator with the revision off gives the twelve committed runs file for
+       file. The model's tests pass, 32 on the committed cases with the revision off and 38
+       on the revision's cases with it on.
+   * - ``make test-metal-model-bad-input``
+     - Fails as required, on ``config/expect_0.hex``.
+   * - ``make metal-bench``
+     - 18 of 18 runs pass, in 20 to 28 seconds together over two runs. ``workload`` prints
+       3, 809 and 13,094 cycles, and every first bin comes 797 cycles after the latest last
+       bin, as in the frozen design.
+   * - ``make metal-lane-bench``
+     - Passes with 81 transfers in about 36,500 cycles (34 us of simulation). It also passes
+       from random starts (seeds 1 to 5 and all ones).
+   * - ``make test-metal-lane-bench``
+     - Fails as required, on the first transfer: ``transfer 1 is eos 0 tag 1 data ...0030fff8,
+       expected eos 1 tag 1 data ...200000``.
+
+The eighteen runs were also made by hand, with ``tests/run_bench.sh``, on two copies of the
+patched sources with other RTL. The frozen RTL fails eight of them: the six new runs,
+``config`` and ``misaligned``. The patched RTL with the row gate removed, as in
+``test-metal-lane-bench``, fails the same eight, so the top's runs also see the rows of a
+disabled lane, through the kernel of the other lanes or through the kernel status. No run
+showed a disagreement between the reference model and the RTL patch.
+
+Not covered
+~~~~~~~~~~~
+
+* The team's simulator was not run on the revision's cases or on its lane testbench, so
+  there is no four-state run of the revision. The sign-off's mutation and coverage checks
+  were not run on it either.
+* At the top's ports only one direction of the enable taken at the start shows. A lane that
+  started with the enable on and sees 0 committed later (``disable_skew``, second symbol)
+  shows through its corrected words. A lane that started off and sees 1 committed later
+  sends its words uncorrected either way, and its own tag's kernel status reaches no status
+  word. The lane testbench covers that direction, but no fault that samples the enable after
+  the start was tried against it.
+* The lane testbench has no dropped symbol, so a symbol dropped with the enable off (end
+  fields 0x300000) is checked in the ECO's lane testbench on the widened lane only.
+* No run holds a disabled symbol with more than 64 candidate rows at the top. The model's
+  tests and the lane testbench cover it.
+* The revision's runs hold for ``CONV_UNITS`` = 2 and 3 only, like the frozen ones.
+* The revision is verified on the frozen lane. Its patches are not combined with those of the
+  widened blocker mask.
