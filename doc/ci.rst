@@ -47,7 +47,8 @@ and the lane's row-link bench added (release 1.2), a trial of commit 5f95e4b, ma
 ``test-gate``, whose copy of the project lacked the new bench's folder; a trial of commit
 ec93176, which adds it, made while the same run shared the machine, passed all 50 steps in
 1,656 s of steps (28 minutes with the installs). The times below of the new steps are
-from these trials.
+from these trials. The lane's clock bench was added later, and its two steps were timed
+alone with ``THREADS=2``, not in a trial of the whole list.
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +207,12 @@ from these trials.
        and a copy in which such an end is lost fails it on the missing end.
      - pass
      - 7, 5
+   * - ``lane-clock-bench``, ``test-lane-clock-bench``
+     - The lane alone passes its clock bench, in which every buffer bank is clocked only
+       when it is written or read, and a copy whose bank 1 of half 0 is clocked in every
+       read of its half fails it on that read.
+     - pass
+     - 21, 21
    * - ``eco-lane-bench``, ``test-eco-lane-bench``
      - The revised lane alone passes its lane bench, and a copy with the enable-off flag
        inverted fails it on the first end.

@@ -58,6 +58,14 @@ top = "rmc_lane_rows_tb"
 files = ["tests/lane_rows/rmc_lane_rows_tb.sv"]
 plusargs = ["+test=queue_full_ends"]    # names the run; the bench reads no plusarg but the period
 
+# A buffer bank's clock gate that also opens in every read of its half (mutant 6 of release
+# 1.2's draw) changes no output word, so no port shows it. This bench drives the lane alone
+# through writes and reads of both halves and checks every bank's macro clock in every cycle.
+[[extra_bench]]
+top = "rmc_lane_clock_tb"
+files = ["tests/lane_clock/rmc_lane_clock_tb.sv"]
+plusargs = ["+test=bank_clocks"]        # names the run; the read window is the default 7 bins
+
 # The estimator's store, which the top's bench needs around the lane.
 [[macro]]
 name = "fakeregfile_128x64"
