@@ -327,6 +327,21 @@ $(BUILD)/$(1)/route.png: $(BUILD)/$(1)/route.done flow/scripts/route_picture.tcl
 .PHONY: route-picture-$(1)
 route-picture-$(1): $(BUILD)/$(1)/route.png
 
+# The routed level's macros and partitions with its spare clusters alone.
+$(BUILD)/$(1)/spares.png: $(BUILD)/$(1)/route.done flow/scripts/spare_picture.tcl scripts/spare_def.py
+	@$(PYTHON) scripts/spare_def.py --def $(BUILD)/$(1)/final.def --prefix spare_ \
+		--blocks 'fake.*' $(BLOCKS_$(1)) --out $(BUILD)/$(1)/spares.def
+	@env QT_QPA_PLATFORM=offscreen PICTURE_TECH_LEF=$(TECH_LEF) PICTURE_RESOLUTION=0.25 \
+		PICTURE_LEFS="$(CELL_LEFS) $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef) \
+			$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block).lef)" \
+		PICTURE_DEF=$(BUILD)/$(1)/spares.def PICTURE_FILE=$$@ \
+		openroad -no_init -no_splash -exit flow/scripts/spare_picture.tcl > $(BUILD)/$(1)/spare_picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/spare_picture.log; exit 1; }
+	@test -s $$@ || { echo "no spare picture of $(1), see $(BUILD)/$(1)/spare_picture.log"; exit 1; }
+
+.PHONY: spare-picture-$(1)
+spare-picture-$(1): $(BUILD)/$(1)/spares.png
+
 # CHECKS
 .PHONY: check-$(1) early-$(1)
 check-$(1): $(BUILD)/$(1)/place.done
@@ -363,6 +378,7 @@ include flow/power_table.mk
 include flow/flat_timing.mk
 include flow/signoff.mk
 include eco/eco.mk
+include metal/metal.mk
 include flow/handoff.mk
 .PHONY: clean
 clean:
@@ -376,17 +392,20 @@ CI_STEPS := ci-tools test-model test-cases signoff-function signoff-coverage \
 	place-rmc_lane equiv-rmc_lane test-equiv-rmc_lane test-gate \
 	early-rmc_lane early-rmc_estimator early-rmc_top equiv-rmc_estimator equiv-rmc_top \
 	check-rmc_lane check-rmc_estimator check-rmc_top test-check test-bench test-bench-sim xcheck test-xcheck test-xcheck-netlist \
-	gds-rmc_top targets-final test-targets test-check-final check-power-sources test-power-sources test-top-ir \
+	gds-rmc_top check-base test-check-base test-metal-edit targets-final test-targets test-check-final check-power-sources test-power-sources test-top-ir \
 	flat-timing test-flat-timing scan-shift-rmc_lane scan-shift-rmc_estimator scan-shift-rmc_top test-scan-shift \
-	xcheck-final test-compare test-extract test-power-table test-eco-model eco-bench-sim lane-rows-bench test-lane-rows-bench eco-lane-bench test-eco-lane-bench test-eco-model-bad-input signoff-eco-function handoff test-handoff
+	xcheck-final test-compare test-extract test-power-table test-eco-model eco-bench-sim lane-rows-bench test-lane-rows-bench lane-clock-bench test-lane-clock-bench eco-lane-bench test-eco-lane-bench test-eco-model-bad-input signoff-eco-function test-metal-model test-metal-model-bad-input metal-bench metal-lane-bench test-metal-lane-bench handoff test-handoff
 
 include tools/equiv.mk
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 include tests/reset_x/reset_x.mk
 include tests/scan_shift/scan_shift.mk
 include tests/lane_rows/lane_rows.mk
+include tests/lane_clock/lane_clock.mk
 include flow/eco.mk
 include flow/eco_top.mk
+include flow/base.mk
+include flow/metal.mk
 include flow/correlation.mk
 
 .PHONY: ci ci-tools test-model test-cases signoff-function signoff-coverage test-gate test-bench

@@ -2,14 +2,15 @@
 # make signoff builds every level to GDS from the committed sources, runs the sign-off
 # command on each level in turn, the partitions first because the top's check of its levels
 # reads their runs, and then the project's checks of what the command does not measure. The
-# ECO follows in the same way, and last the hand-off of both. It goes on past a failed step
+# ECO follows in the same way, then the hand-off of both, and last the metal revision on the
+# released base. It goes on past a failed step
 # and ends with a tally; a step's log is in build/signoff_steps.
 # A sign-off verdict of OPEN passes the step, since every failure in it is on the pending list.
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 SIGNOFF_THREADS ?= 12
 # make signoff SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_RECORD ?=
-SIGNOFF_STEPS := gds-rmc_lane gds-rmc_estimator views-rmc_lane views-rmc_estimator gds-rmc_top \
+SIGNOFF_STEPS := gds-rmc_lane gds-rmc_estimator views-rmc_lane views-rmc_estimator gds-rmc_top check-base \
 	signoff-rmc_lane signoff-rmc_estimator signoff-rmc_top route-timing \
 	targets-final check-power-sources top-ir flat-timing \
 	scan-shift-rmc_lane scan-shift-rmc_estimator scan-shift-rmc_top xcheck xcheck-final
@@ -21,7 +22,7 @@ SIGNOFF_ECO_STEPS := eco-lane eco-designs eco-top-gds check-eco-top test-check-e
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS) $(SIGNOFF_ECO_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(SIGNOFF_ECO_STEPS) $(SIGNOFF_METAL_STEPS); do \
 		start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
 			result=PASS; passed=$$((passed + 1)); \
