@@ -5,8 +5,9 @@ The plan was read against the requirements by reviewers who had no part in
 it, each working concrete cases through it. Every row below is a fault that
 they could show, with the fix that the specification now carries and the
 test or run that covers it. Rows R15 to R19 come from a second reading of the
-plan, and rows P1 to P5 from the review of the plan for release 1.2, the same block at
-lower power. A test named here is a run of the top-level testbench (*Verification*)
+plan, rows P1 to P5 from the review of the plan for release 1.2, the same block at
+lower power, and rows M1 to M5 from the review of the plan for release 1.3, spare cells
+in the base and a metal revision that disables correction per antenna. A test named here is a run of the top-level testbench (*Verification*)
 unless it says otherwise. Where the covering run has not been made yet, the
 row says so.
 
@@ -357,3 +358,46 @@ reference model with the widening on (``make test-eco-model``).
        (``make power-lanes``) and the spread is recorded.
      - Run records *power-1.1* (lanes within 0.0032 mW of lane 0) and
        *power-1.2*.
+   * - M1
+     - A lane kernel deadline of 5,120 cycles, planned first as the lane's change, loses
+       correction on healthy antennas: with antenna 3 starting 100 cycles early, its own
+       tag is solved first, and the healthy tag's kernel lands about 5,400 cycles after its
+       last bin.
+     - serious
+     - The deadline stays 6,400 cycles. The lane's change is the row gating of the
+       per-antenna disable.
+     - the revision's case ``disable_skew`` (antenna 3 out of step), *Verification*,
+       Metal revision
+   * - M2
+     - The case generator refuses a case whose outcome changes at its other latency sets,
+       and every case keeps 500 cycles from each deadline, so no case could show a
+       deadline's margin.
+     - moderate
+     - No deadline changes.
+     - ``make metal-src``: every case of the revision gives the same words at both other
+       latency sets
+   * - M3
+     - Read literally, "address 4 no longer sets ``cfg_error``" drops the error for a type-3
+       word to address 4 inside a symbol, and RTL, model and cases would agree on it.
+     - serious
+     - The rule holds between symbols only (*Metal revision: correction disabled per
+       antenna*, Configuration).
+     - the revision's case ``disable_error`` (address 4 inside a symbol, address 5 and 12
+       between symbols)
+   * - M4
+     - The target check counts every scan flop in the layout on a chain and no plain flop in
+       a partition, so a spare flop off the chains, or with its clock and scan pins tied,
+       fails it at every level and stops the shift simulation.
+     - serious
+     - Spare flops are scan flops on the tree and the chains, with only D tied
+       (*Floorplan and clocking*, Spare cells).
+     - ``make targets-final`` and ``make scan-shift-LEVEL`` on the layouts of release 1.3
+   * - M5
+     - The frozen check compares the revision with whatever base the same run rebuilt, so a
+       later change to a base input would move the base, remap the revision onto other
+       spares and still pass, while its masks no longer fit the released wafers.
+     - serious
+     - A digest of each level's released base is committed (``signoff/base``), and the
+       metal stage and ``make signoff`` check the rebuilt base against it.
+     - ``make check-base``, and ``make test-check-base`` (a cell moved by one site fails)
+
