@@ -327,17 +327,14 @@ $(BUILD)/$(1)/route.png: $(BUILD)/$(1)/route.done flow/scripts/route_picture.tcl
 .PHONY: route-picture-$(1)
 route-picture-$(1): $(BUILD)/$(1)/route.png
 
-# The routed level's macros and partitions with its spare clusters alone.
-$(BUILD)/$(1)/spares.png: $(BUILD)/$(1)/route.done flow/scripts/spare_picture.tcl scripts/spare_def.py
+# The routed level's macros and partitions with its spare clusters marked, drawn by KLayout.
+spare_picture_lefs_$(1) := $(TECH_LEF) $(CELL_LEFS) $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block).lef)
+$(BUILD)/$(1)/spares.png: $(BUILD)/$(1)/route.done scripts/spare_picture.py scripts/spare_def.py
 	@$(PYTHON) scripts/spare_def.py --def $(BUILD)/$(1)/final.def --prefix spare_ \
-		--blocks 'fake.*' $(BLOCKS_$(1)) --out $(BUILD)/$(1)/spares.def
-	@env QT_QPA_PLATFORM=offscreen PICTURE_TECH_LEF=$(TECH_LEF) PICTURE_RESOLUTION=0.25 \
-		PICTURE_LEFS="$(CELL_LEFS) $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef) \
-			$(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block).lef)" \
-		PICTURE_DEF=$(BUILD)/$(1)/spares.def PICTURE_FILE=$$@ \
-		openroad -no_init -no_splash -exit flow/scripts/spare_picture.tcl > $(BUILD)/$(1)/spare_picture.log 2>&1 \
-		|| { tail -20 $(BUILD)/$(1)/spare_picture.log; exit 1; }
-	@test -s $$@ || { echo "no spare picture of $(1), see $(BUILD)/$(1)/spare_picture.log"; exit 1; }
+		--blocks 'fake.*' $(BLOCKS_$(1)) --lefs $$(spare_picture_lefs_$(1)) --out $(BUILD)/$(1)/spares.def
+	@$(PYTHON) scripts/spare_picture.py --def $(BUILD)/$(1)/spares.def --lefs $$(spare_picture_lefs_$(1)) \
+		--out $$@
 
 .PHONY: spare-picture-$(1)
 spare-picture-$(1): $(BUILD)/$(1)/spares.png

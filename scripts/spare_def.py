@@ -1,5 +1,5 @@
 """Writes a copy of a placed or routed DEF that keeps only the macros, the partitions and the
-spare cells, with no nets, for a picture of where the spares lie."""
+spare cells, with no nets or groups, for a picture of where the spares lie."""
 import argparse
 import re
 import sys
@@ -8,6 +8,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--prefix", required=True)
 parser.add_argument("--blocks", nargs="*", default=[], help="masters kept besides the spares")
+parser.add_argument("--margin-um", type=float, default=5.0, help="margin of each cluster's marker box")
+parser.add_argument("--lefs", nargs="*", default=[], help="LEF files that size the kept blocks")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -33,10 +35,53 @@ for record in records:
 if spares == 0:
     sys.exit(f"{args.def_file}: no cell is named {args.prefix}*")
 
+# A placement blockage around each cluster marks it, since a single spare is a few pixels wide.
+units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+if not units:
+    sys.exit(f"{args.def_file}: no UNITS line")
+margin = int(args.margin_um * int(units.group(1)))
+clusters = {}
+for record in kept:
+    fields = record.split()
+    if not fields[1].startswith(args.prefix):
+        continue
+    place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", record)
+    if not place:
+        sys.exit(f"{args.def_file}: spare {fields[1]} is not placed")
+    x, y = int(place.group(1)), int(place.group(2))
+    cluster = re.sub(r"_(\d+|tie)$", "", fields[1])
+    box = clusters.setdefault(cluster, [x, y, x, y])
+    clusters[cluster] = [min(box[0], x), min(box[1], y), max(box[2], x), max(box[3], y)]
+markers = [f"   - PLACEMENT RECT ( {box[0] - margin} {box[1] - margin} ) ( {box[2] + margin} {box[3] + margin} ) ;"
+           for box in clusters.values()]
+
+# Each kept block is outlined by a routing blockage on the top metal, since a macro without a
+# layout draws as a name alone.
+sizes = {}
+for lef in args.lefs:
+    for match in re.finditer(r"\nMACRO (\S+)\n(.*?)\nEND \1", open(lef).read(), flags=re.S):
+        size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
+        if size:
+            sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+scale = int(units.group(1))
+for record in kept:
+    fields = record.split()
+    if fields[1].startswith(args.prefix):
+        continue
+    if fields[2] not in sizes:
+        sys.exit(f"{args.def_file}: no LEF gives the size of {fields[2]}")
+    place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", record)
+    width, height = (round(value * scale) for value in sizes[fields[2]])
+    if place.group(3) in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = int(place.group(1)), int(place.group(2))
+    markers.append(f"   - LAYER M9 RECT ( {x} {y} ) ( {x + width} {y + height} ) ;")
+
 head = text[:start + 1]
 tail = text[end + len("\nEND COMPONENTS"):]
-for section in ("NETS", "SPECIALNETS"):
-    tail = re.sub(rf"\n{section} \d+ ;.*?\nEND {section}", "", tail, flags=re.S)
+# The design's own blockages would read as markers, so they are left out.
+tail = re.sub(r"\nBLOCKAGES \d+ ;.*?\nEND BLOCKAGES", "", tail, flags=re.S)
+tail = f"\nBLOCKAGES {len(markers)} ;\n" + "\n".join(markers) + "\nEND BLOCKAGES" + tail
 with open(args.out, "w") as out:
     out.write(head)
     out.write(f"COMPONENTS {len(kept)} ;\n")
@@ -44,4 +89,5 @@ with open(args.out, "w") as out:
         out.write(f"   {record} ;\n")
     out.write("END COMPONENTS")
     out.write(tail)
-print(f"spare_def: {spares} spare cells and {len(kept) - spares} blocks of {len(records)} components")
+print(f"spare_def: {spares} spare cells in {len(clusters)} clusters and {len(kept) - spares} blocks "
+      f"of {len(records)} components")
