@@ -290,3 +290,33 @@ $(eval $(call handoff_set_rules,metal))
 # digests first.
 SIGNOFF_METAL_STEPS := metal-lane metal-designs signoff-rmc_lane_metal metal-top signoff-rmc_top_metal \
 	flat-timing-metal targets-final-metal top-ir-metal handoff-metal
+
+# TIMING BEFORE AND AFTER
+# The stage's record takes the whole level's worst slack, total negative slack and failing
+# endpoints from each layout's database and extracted SPEF, base and revision, one session a
+# mode and corner (flow/scripts/eco_timing.tcl, as the ECO's record does).
+METAL_TIMING_SESSIONS := func_slow func_fast shift_slow shift_fast
+metal_mode = $(word 1,$(subst _, ,$(1)))
+metal_corner = $(word 2,$(subst _, ,$(1)))
+# $(1) level, $(2) before or after, $(3) results folder, $(4) mode, $(5) corner
+metal_timing_run = touch $(METAL)/$(1)/timing/endpoints.txt && \
+	env ECO_THREADS=$(METAL_THREADS) ECO_LIBS="$(call metal_libs_$(5),$(1))" \
+	ECO_DB=$(3)/6_final.odb ECO_SPEF=$(3)/6_final.spef ECO_MODE=$(4) ECO_CORNER=$(5) ECO_SDC=constraints/$(1).sdc \
+	ECO_ENDPOINTS=$(METAL)/$(1)/timing/endpoints.txt ECO_TIMING_OUT=$(METAL)/$(1)/timing/$(2)_$(4)_$(5).txt \
+	$(PNR_EXE) -exit flow/scripts/eco_timing.tcl > $(METAL)/$(1)/timing/$(2)_$(4)_$(5).log 2>&1 \
+	|| { tail -20 $(METAL)/$(1)/timing/$(2)_$(4)_$(5).log; exit 1; }
+
+define metal_timing_rules
+.PHONY: metal-timing-$(1)
+metal-timing-$(1): $(METAL)/$(1)/finish.done
+	@rm -rf $(METAL)/$(1)/timing
+	@mkdir -p $(METAL)/$(1)/timing
+	@$(foreach session,$(METAL_TIMING_SESSIONS),\
+		$(call metal_timing_run,$(1),before,$(call results,$(1)),$(call metal_mode,$(session)),$(call metal_corner,$(session))) && \
+		$(call metal_timing_run,$(1),after,$(call metal_results,$(1)),$(call metal_mode,$(session)),$(call metal_corner,$(session))) &&) true
+	@for session in $(METAL_TIMING_SESSIONS); do \
+		echo "$(1) $$$$session before: $$$$(grep -h '^setup\|^hold' $(METAL)/$(1)/timing/before_$$$$session.txt | tr '\n' ' ')"; \
+		echo "$(1) $$$$session after:  $$$$(grep -h '^setup\|^hold' $(METAL)/$(1)/timing/after_$$$$session.txt | tr '\n' ' ')"; \
+	done
+endef
+$(foreach level,$(METAL_LEVELS),$(eval $(call metal_timing_rules,$(level))))
