@@ -288,7 +288,7 @@ $(eval $(call handoff_set_rules,metal))
 
 # The revision comes after the base, whose rebuilt layouts it checks against the released
 # digests first.
-SIGNOFF_METAL_STEPS := metal-lane metal-designs signoff-rmc_lane_metal metal-top signoff-rmc_top_metal \
+SIGNOFF_METAL_STEPS := metal-lane metal-timing-rmc_lane metal-designs signoff-rmc_lane_metal metal-top metal-timing-rmc_top signoff-rmc_top_metal \
 	flat-timing-metal targets-final-metal top-ir-metal handoff-metal
 
 # TIMING BEFORE AND AFTER
