@@ -196,7 +196,7 @@ proc place_of {spec} {
 # metal_gate NAME KIND {PIN SOURCE ...} ?NEAR?: a spare gate of the kind, its inputs on the
 # sources, its output on a new net. It is taken nearest NEAR, or else nearest its inputs'
 # drivers.
-proc metal_gate {name kind inputs {near {}}} {
+proc metal_gate {name kind inputs {near {}} {tied {}}} {
   set nets {}
   dict for {pin spec} $inputs {
     dict set nets $pin [source_net $spec]
@@ -207,9 +207,10 @@ proc metal_gate {name kind inputs {near {}}} {
     rewire [pin_of $inst $pin] $net
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![dict exists $nets [[$iterm getMTerm] getName]]} {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![dict exists $nets $pin] && $pin ni $tied} {
       if {[string match "$::env(METAL_PREFIX)*_tie_lo" [[$iterm getNet] getName]]} {
-        fail "input [[$iterm getMTerm] getName] of $name is left on its tie"
+        fail "input $pin of $name is left on its tie"
       }
     }
   }
@@ -225,6 +226,18 @@ proc metal_gate {name kind inputs {near {}}} {
   $inst setDoNotTouch 1
   touch $net
   dict set ::outputs $name $net
+}
+
+# metal_buffer NAME KIND SOURCE NEAR: a spare OR2 or XOR2 as a buffer, its input A on the source
+# and B left on its tie (x or 0, x xor 0), or a spare buffer.
+proc metal_buffer {name kind spec near} {
+  if {$kind eq "BUFx4"} {
+    metal_gate $name $kind [list A $spec] $near
+  } elseif {$kind in {OR2x2 XOR2x1}} {
+    metal_gate $name $kind [list A $spec] $near B
+  } else {
+    fail "$kind can't stand as a buffer for $name"
+  }
 }
 
 # metal_register NAME NEAR: the spare scan flop nearest NEAR. Its output net is the one that
