@@ -50,7 +50,7 @@ $(BUILD)/$(1)/equiv/place.done: $(BUILD)/$(1)/equiv/place.hash
 	@$$(call equiv_reference,$(1),$(BUILD)/$(1)/equiv/place,$(EQUIV_SCAN_OUTPUTS)) \
 		> $(BUILD)/$(1)/equiv/place/ref.log 2>&1 || { tail -20 $(BUILD)/$(1)/equiv/place/ref.log; exit 1; }
 	@env NETLIST_DB=$(call results,$(1))/3_place.odb NETLIST_OUT=$(BUILD)/$(1)/equiv/place/in/net.v \
-		NETLIST_DROP="$(addsuffix *,$(EQUIV_SCAN_OUTPUTS))" \
+		NETLIST_DROP="$(addsuffix *,$(EQUIV_SCAN_OUTPUTS))" NETLIST_SPARES="spare_*" \
 		$(PNR_EXE) -exit flow/scripts/equiv_netlist.tcl > $(BUILD)/$(1)/equiv/place/netlist.log 2>&1 \
 		|| { tail -20 $(BUILD)/$(1)/equiv/place/netlist.log; exit 1; }
 	@$$(call equiv_job,$(1),$(BUILD)/$(1)/equiv/place,$(EQUIV_SCAN_HOLD))
