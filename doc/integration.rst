@@ -72,6 +72,24 @@ and the top's GDS from ``build/eco/rmc_top/final.gds``, which must hold the ECO'
 ``HANDOFF_ECO_BUILT`` names the ECO's stamps, so that make builds them first, and
 ``HANDOFF_FROM_eco_LEVEL`` or ``HANDOFF_GDS_eco_LEVEL`` point a level elsewhere.
 
+The metal revision's set (*Metal revision: correction disabled per antenna*) is written by
+``make handoff-metal`` into ``build/handoff/metal``. It takes the revised lane and top from
+``build/metal/rmc_lane`` and ``build/metal/rmc_top`` and the estimator from the base. The
+revision keeps every mask of the base but M2 to M9 and V1 to V9 (``make metal-lane`` and
+``metal-top`` list the GDS layers that differ), so it fits wafers of release 1.3 held before
+V1.
+
+Spare cells
+-----------
+
+From release 1.3 every level carries spare clusters (*Floorplan and clocking*, Spare cells),
+named ``spare_*``. They are in the netlists, the GDS and the timing views like any cell,
+their inputs on tie cells and their outputs open, and their flops on the scan chains. A
+metal revision uses them. The base of each level is pinned by a digest in
+``signoff/base``: every instance with its master, place and orientation, and every GDS layer
+but M2 to M9 and V1 to V9. ``make check-base`` fails when a rebuilt level differs from it, so the
+base that a revision is made on is the released one.
+
 Outline and pins
 ----------------
 

@@ -259,3 +259,13 @@ tool item in ``signoff/pending``. A run of the commit before, 42 minutes on a le
 machine, recorded the same figures, and its only failure was that IR run, whose pending
 row had been taken off.
 The excerpts are in ``runs/signoff/`` and the run table in *Layout runs*.
+
+From release 1.3 the sequence checks each rebuilt level's base against its committed digest
+(``check-base``, after the top's GDS) and ends with the metal revision: the stage on the lane
+and on the top with its timing before and after, the sign-off of ``rmc_lane_metal`` and
+``rmc_top_metal``, the revised top's flat timing, the project's targets on the revised
+layouts, the top's grid and the revision's hand-off set. The revision's configurations keep
+``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and
+``outline`` in [frozen] against the base's routed DEF, and prove the revised netlist equal to
+the synthesis of the patched RTL. They leave out ``netlist`` and ``logic``, which the
+revision changes by design.

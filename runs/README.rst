@@ -934,3 +934,66 @@ is the top's own cells alone.
      - the ECO top's function checks on the patched sources (record ``mutants-1.2.rst``)
      - ``--only bench,mutants,coverage``
      - 28 of 30 and 20 of 20
+
+Spares and metal revision (release 1.3)
+---------------------------------------
+
+These runs put spare clusters into every level's base (record ``spares-1.3.rst``), mended the
+lane's port skew (record ``skew-1.3.rst``), and mapped the metal revision onto the spares
+(record ``metal-1.3.rst``). Each trial was built in a folder of its own and judged with the
+sign-off command, each run with its own output folder; the release run then built and judged
+everything again from a clean clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - What changed
+     - Judged by
+     - Result
+   * - ``lane-t1``
+     - ``rmc_lane``
+     - first spare placement, anchors sorted along x
+     - ``lane-s1``, a whole run
+     - PASS; setup +9.3 ps, hold +4.7 ps, port skew 39.0 ps, 39.49 mW, drop 0.26%
+   * - ``top-t1``
+     - ``rmc_top``
+     - on ``lane-t1``; three clusters by the configuration
+     - ``metal-t1``
+     - no cell clear of a 6 um margin in the 9 um channels; with 1.5 um, a short on M6
+       from the revision's stage
+   * - ``lane-t2``, ``top-t2``
+     - ``rmc_lane``, ``rmc_top``
+     - anchors sorted along a set's longer axis; four clusters each by the top's
+       configuration and sequencer
+     - ``metal-t2``; ``lane-metal-s1``, a whole run of the revised lane
+     - routed clean; the revised lane passed every check but the record, which needs a row
+   * - ``lane-f1``
+     - ``rmc_lane``
+     - release 1.2's placement with the delayed tap gates on leaves of their own
+     - ``--only clocks,slack`` and ``--only electrical,equiv,structure,placement``
+     - port skew 17.3 ps (35.9), clock skew 33.6 ps (55.2); setup +16.3 ps, hold +9.9 ps
+   * - ``lane-r16``
+     - ``rmc_lane``
+     - spares and the lane's skew fix: the release base
+     - ``lane-s2``, a whole run
+     - every check passed but the record, whose rows were release 1.2's; setup +21.0 ps,
+       hold +6.7 ps, 39.46 mW
+   * - ``est-r6``
+     - ``rmc_estimator``
+     - spares: the release base
+     - ``est-s1``, a whole run
+     - stopped in its timing checks, whose processes were ended with their folder's; the
+       release run judged it
+   * - ``top-r26``
+     - ``rmc_top``
+     - spares, on ``lane-r16`` and ``est-r6``: the release base
+     - ``top-s1``, ``--only timing,layout``
+     - setup +107.9 ps, hold +1.3 ps, port skew 29.8 ps (36.0), clock skew 64.0 ps (74.4),
+       own cells 2.66 mW, drop 0.37%: the command's IR run passes
+   * - ``metal-t3`` to ``metal-t14``
+     - ``rmc_top``
+     - the revision's stage on ``top-r26`` (record ``metal-1.3.rst``)
+     - the stage's timing session; ``--only timing``
+     - from -721 ps of setup to a pass of the timing group with 61 spares
