@@ -75,10 +75,14 @@ test-scan-shift: $(BUILD)/rmc_lane/route.done $(XCHECK)/cells.done
 	@$(call scan_failing,floating,1) || { echo "the floating SI must fail chain 2 alone"; exit 1; }
 
 	@$(scan_bad) move-flop --order $(LANE_ORDER) --out $(SCAN_SHIFT_BAD)/inputs/moved.txt 3 4
-	@$(call scan_must_fail,moved,sim.log,^ +3 +289 .* FAIL .* fits length 290,a flop moved from chain 3 to chain 4 in the order file,\
+	@$(call scan_must_fail,moved,sim.log,^ +3 +[0-9]+ .* FAIL .* fits length,a flop moved from chain 3 to chain 4 in the order file,\
 		$(BUILD)/rmc_lane/final.v,$(SCAN_SHIFT_BAD)/inputs/moved.txt)
-	@grep -qE '^ +4 +291 .* FAIL .* fits length 290' $(SCAN_SHIFT_BAD)/moved/sim.log && $(call scan_failing,moved,2) \
-		|| { echo "the moved flop must fail chains 3 and 4 alone"; exit 1; }
+	@# Each chain must fit the length that the true order file gives it, one more or one less than listed.
+	@three=$$(awk '$$1 == 3' $(LANE_ORDER) | wc -l); four=$$(awk '$$1 == 4' $(LANE_ORDER) | wc -l); \
+		grep -qE "^ +3 +$$((three - 1)) .* FAIL .* fits length $$three" $(SCAN_SHIFT_BAD)/moved/sim.log \
+		&& grep -qE "^ +4 +$$((four + 1)) .* FAIL .* fits length $$four" $(SCAN_SHIFT_BAD)/moved/sim.log \
+		&& $(call scan_failing,moved,2) \
+		|| { echo "the moved flop must fail chains 3 and 4 alone, each at its true length"; exit 1; }
 
 	@$(call scan_must_fail,missing,bench.log,^ERROR no scan order file,a missing order file,\
 		$(BUILD)/rmc_lane/final.v,$(SCAN_SHIFT_BAD)/inputs/missing.txt)
