@@ -47,8 +47,13 @@ and the lane's row-link bench added (release 1.2), a trial of commit 5f95e4b, ma
 ``test-gate``, whose copy of the project lacked the new bench's folder; a trial of commit
 ec93176, which adds it, made while the same run shared the machine, passed all 50 steps in
 1,656 s of steps (28 minutes with the installs). The times below of the new steps are
-from these trials. The lane's clock bench was added later, and its two steps were timed
-alone with ``THREADS=2``, not in a trial of the whole list.
+from these trials. With the base check, the metal stage's test, the lane's clock bench and
+the metal revision's model and bench checks added (release 1.3), a trial of commit 13f9953,
+made while ``make signoff`` (run ``signoff-c7``) shared the machine, passed 59 of 60 steps in
+53 minutes and failed ``test-scan-shift``, whose moved-flop case expected release 1.2's chain
+lengths; the times of the new steps are from that trial. ``test-scan-shift`` of commit
+a67de97, which mends the case, passed when run alone in that trial's clone. A trial of a67de97
+was stopped after its first 9 steps, all passed, to leave the machine to the release run.
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +155,17 @@ alone with ``THREADS=2``, not in a trial of the whole list.
        the router leaves no violation.
      - pass
      - 72
+   * - ``check-base``, ``test-check-base``
+     - Every rebuilt level's base (instances and the GDS layers other than M2 to M9 and V1 to
+       V9) equals its committed digest, and the check fails on a cell moved by one site in
+       the DEF and in the GDS and on a via landing where no M1 is drawn.
+     - pass
+     - 54, 81
+   * - ``test-metal-edit``
+     - The metal stage refuses a patch that leaves a gate input on its tie and one that moves
+       a cell of the base.
+     - pass
+     - 9
    * - ``targets-final``
      - Every routed level meets its floorplan, SLVT, channel, chain and keep-out targets.
      - pass
@@ -212,7 +228,17 @@ alone with ``THREADS=2``, not in a trial of the whole list.
        when it is written or read, and a copy whose bank 1 of half 0 is clocked in every
        read of its half fails it on that read.
      - pass
-     - 21, 21
+     - 12, 12
+   * - ``test-metal-model``, ``test-metal-model-bad-input``
+     - The metal revision's patched generator gives the committed cases with the revision
+       off, its model tests pass, and the comparison fails on a changed expected word.
+     - pass
+     - 135, 46
+   * - ``metal-bench``, ``metal-lane-bench``, ``test-metal-lane-bench``
+     - The revision's eighteen runs pass on its RTL, its lane bench passes, and a copy whose
+       row gate ignores the enable fails it.
+     - pass
+     - 41, 12, 12
    * - ``eco-lane-bench``, ``test-eco-lane-bench``
      - The revised lane alone passes its lane bench, and a copy with the enable-off flag
        inverted fails it on the first end.
