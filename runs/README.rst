@@ -997,3 +997,15 @@ everything again from a clean clone.
      - the revision's stage on ``top-r26`` (record ``metal-1.3.rst``)
      - the stage's timing session; ``--only timing``
      - from -721 ps of setup to a pass of the timing group with 61 spares
+   * - ``signoff-c7``
+     - all
+     - ``make signoff SIGNOFF_RECORD=--record`` from a clean clone of 38c4473, release 1.3
+       (record ``signoff-c7.rst``)
+     - stopped after 36 steps at the revised lane's sign-off; lane and estimator PASS, top FAIL
+       on its IR tool item alone, whose row had been taken out; the ECO's steps FAIL at its
+       first comparison
+   * - ``metal-s1``, ``metal-s2``
+     - ``rmc_lane``, ``rmc_top``
+     - whole runs of ``rmc_lane_metal`` and ``rmc_top_metal`` with ``--record`` on layouts
+       identical to the release run's (record ``metal-1.3.rst``)
+     - see the README
