@@ -1598,6 +1598,12 @@ own and four threads.
      - Fails as required, on the first transfer: ``transfer 1 is eos 0 tag 1 data ...0030fff8,
        expected eos 1 tag 1 data ...200000``.
 
+The sign-off of the revised lane (run ``metal-s1``, a whole run on the revised layout)
+catches 29 of 30 mutants and 19 of 20 in control logic, with its lane bench and the lane's
+row-link and clock benches as extra benches, and covers 99.5% of lines and 99.3% of branches.
+The revised top's run (``metal-s2``) caught 28 of 30 mutants and 20 of 20 in control
+logic, and its coverage check passed; the run was stopped in its DRC for the landing.
+
 The eighteen runs were also made by hand, with ``tests/run_bench.sh``, on two copies of the
 patched sources with other RTL. The frozen RTL fails eight of them: the six new runs,
 ``config`` and ``misaligned``. The patched RTL with the row gate removed, as in
@@ -1608,9 +1614,9 @@ showed a disagreement between the reference model and the RTL patch.
 Not covered
 ~~~~~~~~~~~
 
-* The team's simulator was not run on the revision's cases or on its lane testbench, so
-  there is no four-state run of the revision. The sign-off's mutation and coverage checks
-  were not run on it either.
+* The simulator ran the eighteen runs on the revision (``make metal-bench-sim``, 18 of 18
+  passed); its lane testbench runs in
+  Verilator only.
 * At the top's ports only one direction of the enable taken at the start shows. A lane that
   started with the enable on and sees 0 committed later (``disable_skew``, second symbol)
   shows through its corrected words. A lane that started off and sees 1 committed later

@@ -1008,4 +1008,6 @@ everything again from a clean clone.
      - ``rmc_lane``, ``rmc_top``
      - whole runs of ``rmc_lane_metal`` and ``rmc_top_metal`` with ``--record`` on layouts
        identical to the release run's (record ``metal-1.3.rst``)
-     - see the README
+     - ``rmc_lane_metal`` PASS (setup +20.7 ps, hold +7.0 ps, mutants 29 and 19, 7 nets
+       rerouted, no cell changed); ``rmc_top_metal`` stopped in its DRC for the landing, every
+       check that had ended passed

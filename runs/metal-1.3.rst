@@ -82,4 +82,20 @@ Each trial ran the stage on the base's routed top, then the stage's own timing s
      - the reset's way up to lane 1 through a spare ``XOR2x1`` in the band
      - sign-off's timing group passes, 61 spares used and 96 nets rerouted
 
-The release run's figures follow.
+Sign-off
+--------
+
+The release run (``signoff-c7``) ran the stage on the lane with the same spares and nets as
+above, and its lane's timing before and after is the same at every mode and corner (setup
++21.2 ps at SS in the stage's session). ``metal-s1``, a whole run of ``rmc_lane_metal`` on the
+same layout, ends SIGNOFF PASS: setup +20.7 ps, hold +7.0 ps, 39.46 mW, drop 0.34%, the
+[frozen] check with no cell added, removed, resized or moved and 7 nets rerouted, and the
+netlist proved equal to the synthesis of the patched RTL. The revised lane's GDS differs from
+the base's on M2 to M6 and V1 to V5 only; M1 is drawn with two more via landings, which
+leave its mask unchanged.
+
+``metal-s2``, the whole run of ``rmc_top_metal``, was stopped in its DRC for the landing. The
+26 checks that had ended passed, among them [frozen] with ``base_layers``, equivalence, slack
+(+59.1 ps and +0.9 ps in ``metal-t14``), LVS and mutants. Its IR check counted no partition's
+current, since the revised lane's run did not exist yet, so it says nothing of the top's
+drop. The top's flat timing, targets, grid and hand-off set were not run.
