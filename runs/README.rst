@@ -997,6 +997,12 @@ everything again from a clean clone.
      - the revision's stage on ``top-r26`` (record ``metal-1.3.rst``)
      - the stage's timing session; ``--only timing``
      - from -721 ps of setup to a pass of the timing group with 61 spares
+   * - ``signoff-q10``
+     - all
+     - ``make signoff SIGNOFF_RECORD=--record`` from a clean clone of a4076b6, stopped after
+       ``check-base`` (record ``signoff-c7.rst``)
+     - base rebuilt and equal to its digests; stopped because the top's revision then missed
+       setup by 721 ps (``metal-t3``)
    * - ``signoff-c7``
      - all
      - ``make signoff SIGNOFF_RECORD=--record`` from a clean clone of 38c4473, release 1.3

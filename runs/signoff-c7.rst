@@ -93,3 +93,72 @@ Figures
 Flat timing of the top: setup +39.9 ps at SS, hold +1.4 ps at FF. Timing after routing: the
 flow reads no endpoint more than 0.35 ps better than sign-off. The whole design has 131,713
 placed cells, 8.2% SLVT. The excerpts are in ``runs/signoff/``.
+
+Release 1.2 against 1.3
+-----------------------
+
+Release 1.2's figures are those of ``signoff-c6``; release 1.3's of this run, and of
+``metal-s1`` for the revised lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane 1.2
+     - lane 1.3
+     - estimator 1.2
+     - estimator 1.3
+     - top 1.2
+     - top 1.3
+   * - placed cells (spares)
+     - 22,203
+     - 21,703 (168)
+     - 32,496
+     - 32,890 (112)
+     - 12,210
+     - 12,011 (252)
+   * - cell area (um2)
+     - 3,280.3
+     - 3,236.5
+     - 4,652.5
+     - 4,680.1
+     - 1,892.9
+     - 1,949.4
+   * - utilization
+     - 51.9%
+     - 51.7%
+     - 49.8%
+     - 50.1%
+     - 
+     - 
+   * - setup / hold (ps)
+     - +17.9 / +7.9
+     - +21.0 / +6.7
+     - +34.1 / +6.8
+     - +42.8 / +7.9
+     - +126.5 / +1.1
+     - +107.9 / +1.3
+   * - port skew / clock skew (ps)
+     - 35.9 / 55.2
+     - 17.4 / 38.8
+     - 12.7 / not recorded
+     - 11.0 / 16.0
+     - 36.0 / 74.4
+     - 29.8 / 64.0
+   * - power (mW)
+     - 39.52
+     - 39.46
+     - 6.12
+     - 6.13
+     - 166.68 (own 2.48)
+     - 166.64 (own 2.66)
+   * - static drop
+     - 0.33%
+     - 0.34%
+     - 0.17%
+     - 0.17%
+     - grid 0.78% / 0.57%
+     - grid 0.78% / 0.57%
+
+The revised lane (``metal-s1``) reads the base lane's figures but setup +20.7 ps and hold
++7.0 ps. The estimator's 1.2 port skew is from run record ``skew-1.3``.
