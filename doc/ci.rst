@@ -250,6 +250,12 @@ was stopped after its first 9 steps, all passed, to leave the machine to the rel
        fails on a case with one expected word changed.
      - pass
      - 64, 25
+   * - ``test-eco-compare``
+     - The ECO's comparison of two netlists, point by point with every point decided,
+       finds no point on the patched lane's synthesis against itself and lists points on a
+       copy with one inverter made a buffer.
+     - pass (in a trial folder, not yet in a CI run)
+     - 103
    * - ``signoff-eco-function``
      - Lock, design and bench of the ECO top's configuration, on the patched sources and
        the twelve widened runs.

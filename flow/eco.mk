@@ -71,6 +71,22 @@ ECO_PORT_BUFFER := BUFx4_ASAP7_75t_SL
 ECO_SLOW_LIBS := $(SLOW_LIBS) $(call sram_slow,$(ECO_MACROS))
 ECO_FAST_LIBS := $(FAST_LIBS) $(call sram_fast,$(ECO_MACROS))
 
+# POINT-BY-POINT COMPARISON
+# The points at which two netlists of the lane differ, registers paired by name and scan_en
+# held at 0, every point decided by Yosys and ABC (scripts/eco_points.py). The comparison in
+# tools/eco.mk takes its list of points from here. $(1) folder, $(2) golden, $(3) candidate.
+YOSYS ?= yosys
+ABC ?= yosys-abc
+ECO_POINTS_SCRIPTS := scripts/eco_points.py scripts/eco_cut.py flow/scripts/eco_miter.tcl
+ECO_POINTS_VERSION := $(shell $(YOSYS) -V 2>/dev/null)
+ECO_LOGIC_LIBS := $(filter-out %_SEQ_%,$(SLOW_LIBS))
+# The base's spare cells (flow/common.mk), left out of the netlists that the proofs read.
+ECO_SPARE_PREFIX := $(shell sed -n 's/^export SPARE_PREFIX = //p' flow/common.mk)
+eco_points = env TMPDIR=/tmp $(PYTHON) scripts/eco_points.py --golden $(2) --candidate $(3) --top $(ECO_LEVEL) \
+	--libs $(ECO_LOGIC_LIBS) --macro-libs $(call sram_slow,$(ECO_MACROS)) --const scan_en=0 \
+	--folder $(1) --yosys $(YOSYS) --abc $(ABC) --miter-script flow/scripts/eco_miter.tcl --out $(1)/points.txt \
+	> $(1).log 2>&1 || { tail -5 $(1).log; false; }
+
 # Rounds of patch and proof: each proof's witnesses sharpen the next round's matching of nets.
 ECO_ROUNDS := 6
 eco_edit_env = env ECO_THREADS=$(ECO_THREADS) ECO_START=$(ECO_WORK)/patch/start.odb ECO_EDITS=$(ECO_WORK)/patch/edits.tcl \
@@ -85,8 +101,8 @@ $(ECO_WORK)/patch.hash: $(ECO_WORK)/synth.done $(ECO_WORK)/diff.done FORCE
 	@for file in $(ECO_FROZEN_FILES); do \
 		test -f $$file || { echo "no frozen lane: $$file is missing"; exit 1; }; done
 	$(call update_stamp,$@,$(ECO_WORK)/synth.hash $(ECO_WORK)/synth/$(ECO_LEVEL).v $(ECO_DIFF)/changed.txt $(ECO_FROZEN_FILES) \
-		$(ECO_SCRIPTS) $(eco_sdc) $(call sram_slow,$(ECO_MACROS)) $(call sram_fast,$(ECO_MACROS)),\
-		$(PNR_VERSION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_LEAF_SINKS) $(ECO_LEAF_BUFFER) $(ECO_FILL_CELLS) $(FLOW_DONT_USE) $(ECO_PORT_BUFFER) $(ECO_CTS_ARGS) $(ECO_SCAN_LIMIT))
+		$(ECO_SCRIPTS) $(ECO_POINTS_SCRIPTS) $(eco_sdc) $(call sram_slow,$(ECO_MACROS)) $(call sram_fast,$(ECO_MACROS)),\
+		$(PNR_VERSION) $(ECO_POINTS_VERSION) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_LEAF_SINKS) $(ECO_LEAF_BUFFER) $(ECO_FILL_CELLS) $(FLOW_DONT_USE) $(ECO_PORT_BUFFER) $(ECO_CTS_ARGS) $(ECO_SCAN_LIMIT))
 
 $(ECO_WORK)/patch.done: $(ECO_WORK)/patch.hash
 	@echo "patch of $(ECO_LEVEL)"
@@ -107,7 +123,7 @@ $(ECO_WORK)/patch.done: $(ECO_WORK)/patch.hash
 			--changed $(ECO_DIFF)/changed.txt --witnesses $$witnesses --libs $(ECO_SLOW_LIBS) \
 			--edits $(ECO_WORK)/patch/edits.tcl --summary $(ECO_WORK)/patch/summary.txt \
 			--endpoints $(ECO_WORK)/patch/endpoints.txt || exit 1; \
-		$(eco_edit_env) ECO_NETLIST_OUT=$(ECO_WORK)/patch/patched_$$rounds.v \
+		$(eco_edit_env) ECO_NETLIST_OUT=$(ECO_WORK)/patch/patched_$$rounds.v ECO_SPARES="$(ECO_SPARE_PREFIX)*" \
 			$(PNR_EXE) -exit flow/scripts/eco_edit.tcl > $(ECO_WORK)/patch/netlist_$$rounds.log 2>&1 \
 			|| { tail -30 $(ECO_WORK)/patch/netlist_$$rounds.log; exit 1; }; \
 		$(call eco_compare,$(ECO_WORK)/patch/proof_$$rounds,$(ECO_WORK)/synth/$(ECO_LEVEL).v,$(ECO_WORK)/patch/patched_$$rounds.v) \

@@ -532,8 +532,33 @@ foreach name $added_flops {
 # SUPPLIES
 global_connect
 
-# A netlist-only run ends here, with the patched and stitched netlist for its proof.
+# A netlist-only run ends here, with the patched and stitched netlist for its proof. Spare
+# cells are no function and have no partner in the new synthesis: the copy leaves them out,
+# as the proof of the placed lane does, and bridges a spare flop's place in its chain.
 if {[info exists ::env(ECO_NETLIST_OUT)]} {
+  if {[info exists ::env(ECO_SPARES)]} {
+    set spares 0
+    foreach inst [$block getInsts] {
+      if {![string match $::env(ECO_SPARES) [$inst getName]]} {
+        continue
+      }
+      set si [$inst findITerm SI]
+      set qn [$inst findITerm QN]
+      if {$si ne "NULL" && $qn ne "NULL" && [$si getNet] ne "NULL" && [$qn getNet] ne "NULL"} {
+        set through [$si getNet]
+        foreach iterm [[$qn getNet] getITerms] {
+          if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $through
+          }
+        }
+      }
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      incr spares
+    }
+    puts "eco_edit: $spares spare cells left out of the netlist for the proof"
+  }
   write_verilog $::env(ECO_NETLIST_OUT)
   exit
 }
