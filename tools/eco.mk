@@ -1,8 +1,13 @@
 # ECO COMPARISON
 # Two netlists of the lane, register by register with registers paired by name and scan_en
 # held at 0. Every point that differs is listed in differences.txt with the values that show
-# it, one line a point, for scripts/eco_patch.py. eqcheck refuses paths through links and
-# inputs in its own folder, so it runs in the real folder with the inputs in in/.
+# it where the equivalence checker keeps them, one line a point, for scripts/eco_patch.py.
+# The points themselves come from the open tools' comparison (eco_points in flow/eco.mk),
+# which decides every point: on this machine the checker stops at the first frame that
+# differs and leaves most points undecided (README, ECO comparison on this machine). The
+# checker runs beside it for its witnesses, and each point that it names must be in the list.
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real
+# folder with the inputs in in/.
 ECO_DIFF_WALL := 900
 ECO_DIFF := $(ECO_WORK)/diff
 comma := ,
@@ -21,25 +26,27 @@ eco_compare_job = printf '%s\n' \
 	"report_json: out/report.json" \
 	"log_file: out/eqcheck.log"
 
-# Point, then leaf=value for each leaf of its witness where the report keeps one. The report
-# keeps a witness for only part of a long list, so the points come from the log, whose count
-# must equal the report's.
+# Point, then leaf=value for each leaf of its witness where the report keeps one. The points
+# are the open tools' list; the report keeps a witness for only part of a long list.
 define eco_compare_points
 import json, re, sys
 report = json.load(open(sys.argv[1]))
 diagnosis = report.get("diagnosis") or {}
 if report["exit_code"] not in (0, 1):
     sys.exit(f"eco comparison: no answer ({report['verdict']})")
-if diagnosis.get("undecided"):
-    sys.exit("eco comparison: undecided points")
-points = []
+points = [line.strip() for line in open(sys.argv[4]) if line.strip()]
+named = []
 for line in open(sys.argv[2]):
     match = re.search(r"Found difference for PO: (\S+) \(index \d+\)", line)
     if match:
-        points.append(match.group(1))
-expected = diagnosis.get("failing_found", 0) if report["exit_code"] == 1 else 0
-if len(points) != len(set(points)) or len(points) != expected:
-    sys.exit(f"eco comparison: {len(points)} points in the log, {expected} in the report")
+        named.append(match.group(1))
+if report["exit_code"] == 0 and points:
+    sys.exit(f"eco comparison: the checker finds the netlists equal, the open tools {len(points)} points that differ")
+if report["exit_code"] == 1 and not points:
+    sys.exit("eco comparison: the checker finds a difference, the open tools none")
+missing = sorted(set(named) - set(points))
+if missing:
+    sys.exit(f"eco comparison: the checker names {len(missing)} points that the open tools find equal, such as {missing[:3]}")
 witnesses = {}
 for difference in report["comparison"]["differences"]:
     if difference["golden"] != difference["candidate"]:
@@ -56,15 +63,16 @@ export eco_compare_points
 
 # $(1) folder, $(2) golden netlist, $(3) candidate netlist
 eco_compare = rm -rf $(1) && mkdir -p $(1)/in $(1)/out && cp $(2) $(1)/in/golden.v && cp $(3) $(1)/in/candidate.v && \
+	$(call eco_points,$(1)/points,$(2),$(3)) && \
 	$(eco_compare_job) > $(1)/job.yaml && \
 	{ (cd "$$(realpath $(1))" && $(call equiv_command,job.yaml) > eqcheck.log 2>&1); \
 		test $$? -le 1 || { tail -5 $(1)/eqcheck.log; echo "eco comparison: no answer"; false; }; } && \
-	$(PYTHON) -c "$$eco_compare_points" $(1)/out/report.json $(1)/out/eqcheck.log $(1)/differences.txt
+	$(PYTHON) -c "$$eco_compare_points" $(1)/out/report.json $(1)/out/eqcheck.log $(1)/differences.txt $(1)/points/points.txt
 
 $(ECO_WORK)/diff.hash: $(ECO_WORK)/synth.done FORCE
 	$(call update_stamp,$@,$(ECO_WORK)/synth.hash $(ECO_FROZEN)/synth/$(ECO_LEVEL).v \
-		$(ECO_WORK)/synth/$(ECO_LEVEL).v scripts/eco_pair.py tools/eco.mk,\
-		$(EQUIV_VERSION) $(ECO_DIFF_WALL) $(ECO_SLOW_LIBS))
+		$(ECO_WORK)/synth/$(ECO_LEVEL).v scripts/eco_pair.py tools/eco.mk $(ECO_POINTS_SCRIPTS),\
+		$(EQUIV_VERSION) $(ECO_DIFF_WALL) $(ECO_SLOW_LIBS) $(ECO_POINTS_VERSION))
 
 $(ECO_WORK)/diff.done: $(ECO_WORK)/diff.hash
 	@echo "comparison of the frozen and the patched $(ECO_LEVEL)"
@@ -95,7 +103,7 @@ $(ECO_WORK)/equiv.done: $(ECO_WORK)/equiv.hash
 		-o $(ECO_EQUIV)/in/ref.v $(call eco_files) > $(ECO_EQUIV)/ref.log 2>&1 \
 		|| { tail -20 $(ECO_EQUIV)/ref.log; exit 1; }
 	@env NETLIST_DB=$(ECO_RESULTS)/6_final.odb NETLIST_OUT=$(ECO_EQUIV)/in/net.v \
-		NETLIST_DROP="$(addsuffix *,$(EQUIV_SCAN_OUTPUTS))" \
+		NETLIST_DROP="$(addsuffix *,$(EQUIV_SCAN_OUTPUTS))" NETLIST_SPARES="$(ECO_SPARE_PREFIX)*" \
 		$(PNR_EXE) -exit flow/scripts/equiv_netlist.tcl > $(ECO_EQUIV)/netlist.log 2>&1 \
 		|| { tail -20 $(ECO_EQUIV)/netlist.log; exit 1; }
 	@$(PYTHON) tools/equiv_job.py --design $(ECO_SRC)/designs/$(ECO_LEVEL).json --folder $(ECO_EQUIV) \
