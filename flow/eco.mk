@@ -122,7 +122,7 @@ $(ECO_WORK)/patch.done: $(ECO_WORK)/patch.hash
 		$(PYTHON) scripts/eco_patch.py --frozen $(ECO_WORK)/patch/start.dump --new $(ECO_WORK)/patch/new.dump \
 			--changed $(ECO_DIFF)/changed.txt --witnesses $$witnesses --libs $(ECO_SLOW_LIBS) \
 			--edits $(ECO_WORK)/patch/edits.tcl --summary $(ECO_WORK)/patch/summary.txt \
-			--endpoints $(ECO_WORK)/patch/endpoints.txt || exit 1; \
+			--endpoints $(ECO_WORK)/patch/endpoints.txt --spares "$(ECO_SPARE_PREFIX)*" || exit 1; \
 		$(eco_edit_env) ECO_NETLIST_OUT=$(ECO_WORK)/patch/patched_$$rounds.v ECO_SPARES="$(ECO_SPARE_PREFIX)*" \
 			$(PNR_EXE) -exit flow/scripts/eco_edit.tcl > $(ECO_WORK)/patch/netlist_$$rounds.log 2>&1 \
 			|| { tail -30 $(ECO_WORK)/patch/netlist_$$rounds.log; exit 1; }; \

@@ -10,6 +10,7 @@ flow/scripts/eco_edit.tcl and a summary of what changed.
 """
 
 import argparse
+import fnmatch
 import gzip
 import random
 import re
@@ -425,10 +426,13 @@ def live_nets(netlist, points, changed):
     return live
 
 
-def endpoints(netlist):
-    """Pins and ports whose values the patch must keep or change: key to (cell, pin, net)."""
+def endpoints(netlist, spares=None):
+    """Pins and ports whose values the patch must keep or change: key to (cell, pin, net).
+    Spare cells are no function: the patch neither keeps nor removes them."""
     points = {}
     for name, cell in netlist.cells.items():
+        if spares and fnmatch.fnmatchcase(name, spares):
+            continue
         role = cell_role(cell["master"], cell["kind"])
         pins = netlist.pins[name]
         if role == "register":
@@ -630,6 +634,7 @@ def main():
     parser.add_argument("--witnesses", nargs="*", default=[],
                         help="differences found by earlier proofs of the patch, whose witnesses become patterns")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spares", default=None, help="name pattern of the base's spare cells, left as they are")
     args = parser.parse_args()
 
     frozen = Netlist(args.frozen)
@@ -651,8 +656,8 @@ def main():
     if frozen_macros != new_macros:
         fail(f"the macros differ: {sorted(frozen_macros ^ new_macros)}")
 
-    frozen_points = endpoints(frozen)
-    new_points = endpoints(new)
+    frozen_points = endpoints(frozen, args.spares)
+    new_points = endpoints(new, args.spares)
     added = sorted(key for key in new_points if key not in frozen_points)
     removed = sorted(key for key in frozen_points if key not in new_points)
     listed = read_changed(args.changed, frozen, new, leaves)

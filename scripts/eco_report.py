@@ -185,7 +185,7 @@ def main():
     per_chain = {}
     for name, chain, neighbour in stitched:
         per_chain[int(chain)] = per_chain.get(int(chain), 0) + 1
-    lines.append(f"  {len(stitched)} new flops stitched, each after its nearest chain flop: "
+    lines.append(f"  {len(stitched)} new flops stitched, each after its nearest chain flop, or before it where that flop ends its chain: "
                  + (", ".join(f"chain {chain} +{count}" for chain, count in sorted(per_chain.items())) or "none"))
     lines += ["  " + line for line in Path(args.scan_report).read_text().splitlines()]
     lines += ["", "Utilization (cells, taps and macros over the core)",

@@ -219,7 +219,8 @@ proc chain_successor {flop} {
         lappend found $iterm
       } elseif {[string match scan_output* [$inst getName]]} {
         lappend found $iterm
-      } elseif {[string match BUF* $master] || [string match HB* $master]} {
+      } elseif {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]} {
+        # Timing repair may have split the net that a chain runs on with inverters.
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
@@ -511,8 +512,20 @@ foreach name $added_flops {
   $enable connect [[$neighbour findITerm SE] getNet]
   touch [$enable getNet]
 
-  # The new flop goes in after its neighbour.
-  set successor [chain_successor $neighbour]
+  # The new flop goes in after its neighbour, or before it where the neighbour ends its
+  # chain: a chain's last flop drives a scan output, which makes it a port register in the
+  # functional mode, and the flow balanced the frozen one's clock arrival; on 1.3's lane,
+  # new flops at chain ends arrived up to 63 ps before the registers' mean at SS.
+  set chain [dict get $chain_of [$neighbour getName]]
+  set members [dict get $chains $chain]
+  set index [lsearch -exact $members [$neighbour getName]]
+  if {$index == [llength $members] - 1} {
+    set successor [$neighbour findITerm SI]
+    set place $index
+  } else {
+    set successor [chain_successor $neighbour]
+    set place [expr {$index + 1}]
+  }
   set scan_net [$successor getNet]
   $successor disconnect
   [$inst findITerm SI] connect $scan_net
@@ -521,10 +534,7 @@ foreach name $added_flops {
   touch $scan_net
   touch $output
 
-  set chain [dict get $chain_of [$neighbour getName]]
-  set members [dict get $chains $chain]
-  set index [lsearch -exact $members [$neighbour getName]]
-  dict set chains $chain [linsert $members [expr {$index + 1}] $name]
+  dict set chains $chain [linsert $members $place $name]
   dict set chain_of $name $chain
   lappend stitched "$name $chain [$neighbour getName]"
 }
