@@ -47,6 +47,22 @@ rmc_lane_eco,setup_slack_ns,0.016142
 rmc_lane_eco,synth_cells,16975
 rmc_lane_eco,timed_endpoints,17984
 rmc_lane_eco,wire_length_um,266414
+rmc_lane_metal,bench_bin_interval_cycles,3
+rmc_lane_metal,bench_first_bin_latency_cycles,809
+rmc_lane_metal,bench_symbol_drain_cycles,13094
+rmc_lane_metal,cell_area_um2,3236.51
+rmc_lane_metal,cell_power_mw,3.12936
+rmc_lane_metal,core_area_um2,31272
+rmc_lane_metal,die_area_um2,32200
+rmc_lane_metal,excepted_endpoints,0
+rmc_lane_metal,exceptions,2
+rmc_lane_metal,hold_slack_ns,0.006987
+rmc_lane_metal,period_ns,0.941
+rmc_lane_metal,power_mw,39.4624
+rmc_lane_metal,setup_slack_ns,0.020725
+rmc_lane_metal,synth_cells,16719
+rmc_lane_metal,timed_endpoints,17280
+rmc_lane_metal,wire_length_um,213439
 rmc_top,bench_bin_interval_cycles,3
 rmc_top,bench_first_bin_latency_cycles,809
 rmc_top,bench_symbol_drain_cycles,13094
@@ -79,3 +95,19 @@ rmc_top_eco,synth_cells,7623
 rmc_top_eco,timed_endpoints,18460
 rmc_top_eco,top_cell_power_mw,2.48125
 rmc_top_eco,wire_length_um,371289
+rmc_top_metal,bench_bin_interval_cycles,3
+rmc_top_metal,bench_first_bin_latency_cycles,809
+rmc_top_metal,bench_symbol_drain_cycles,13094
+rmc_top_metal,cell_area_um2,1949.4
+rmc_top_metal,core_area_um2,173882
+rmc_top_metal,die_area_um2,175750
+rmc_top_metal,excepted_endpoints,0
+rmc_top_metal,exceptions,2
+rmc_top_metal,hold_slack_ns,0.000903
+rmc_top_metal,period_ns,0.941
+rmc_top_metal,power_mw,166.64
+rmc_top_metal,setup_slack_ns,0.059064
+rmc_top_metal,synth_cells,7624
+rmc_top_metal,timed_endpoints,18512
+rmc_top_metal,top_cell_power_mw,2.66184
+rmc_top_metal,wire_length_um,372814
