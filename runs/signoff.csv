@@ -34,19 +34,19 @@ rmc_lane,wire_length_um,213248
 rmc_lane_eco,bench_bin_interval_cycles,3
 rmc_lane_eco,bench_first_bin_latency_cycles,818
 rmc_lane_eco,bench_symbol_drain_cycles,13103
-rmc_lane_eco,cell_area_um2,3381.74
-rmc_lane_eco,cell_power_mw,3.42356
+rmc_lane_eco,cell_area_um2,3337.99
+rmc_lane_eco,cell_power_mw,3.37474
 rmc_lane_eco,core_area_um2,31272
 rmc_lane_eco,die_area_um2,32200
 rmc_lane_eco,excepted_endpoints,0
 rmc_lane_eco,exceptions,2
-rmc_lane_eco,hold_slack_ns,0.00636
+rmc_lane_eco,hold_slack_ns,0.004874
 rmc_lane_eco,period_ns,0.941
-rmc_lane_eco,power_mw,39.757
-rmc_lane_eco,setup_slack_ns,0.016142
+rmc_lane_eco,power_mw,39.7081
+rmc_lane_eco,setup_slack_ns,0.016525
 rmc_lane_eco,synth_cells,16975
-rmc_lane_eco,timed_endpoints,17984
-rmc_lane_eco,wire_length_um,266414
+rmc_lane_eco,timed_endpoints,18008
+rmc_lane_eco,wire_length_um,256820
 rmc_lane_metal,bench_bin_interval_cycles,3
 rmc_lane_metal,bench_first_bin_latency_cycles,809
 rmc_lane_metal,bench_symbol_drain_cycles,13094
