@@ -254,7 +254,7 @@ was stopped after its first 9 steps, all passed, to leave the machine to the rel
      - The ECO's comparison of two netlists, point by point with every point decided,
        finds no point on the patched lane's synthesis against itself and lists points on a
        copy with one inverter made a buffer.
-     - pass (in a trial folder, not yet in a CI run)
+     - pass (alone, in a clean clone with an empty environment; not yet in a CI run)
      - 103
    * - ``signoff-eco-function``
      - Lock, design and bench of the ECO top's configuration, on the patched sources and

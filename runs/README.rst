@@ -1017,3 +1017,39 @@ everything again from a clean clone.
      - ``rmc_lane_metal`` PASS (setup +20.7 ps, hold +7.0 ps, mutants 29 and 19, 7 nets
        rerouted, no cell changed); ``rmc_top_metal`` stopped in its DRC for the landing, every
        check that had ended passed
+   * - ``signoff-d1``
+     - all
+     - ``make signoff SIGNOFF_RECORD=--record`` from a clean clone of 6ceacbb, end to end
+       (record ``signoff-d1.rst``)
+     - 32 steps passed, 12 failed, the ECO's, at its first comparison before its repair;
+       ``rmc_lane``, ``rmc_estimator`` and ``rmc_lane_metal`` PASS, ``rmc_top`` and
+       ``rmc_top_metal`` OPEN on ir alone; the revised top's flat timing, targets, grid and
+       hand-off set built and passed
+   * - ``lane-eco-2a``
+     - ``rmc_lane``
+     - the ECO on 1.3's lane, points from the open tools' comparison (record
+       ``lane-eco-1.3.rst``)
+     - ``--only frozen,placement,slack,clocks,electrical``
+     - port skew 62.6 ps at SS (limit 47.05): new flops had become chain ends; the patch had
+       removed the 12 spare flops
+   * - ``lane-eco-2b``
+     - ``rmc_lane``
+     - new flops never end a chain
+     - the same groups
+     - every group passed; port skew 19.4 ps at SS, setup +16.2 ps, hold +5.6 ps
+   * - ``lane-eco-2``
+     - ``rmc_lane``
+     - the spare cells kept; chain tracing through inverters (59566e3)
+     - ``eco-s1``, a whole run of ``rmc_lane_eco``; ``eco-s2``, a whole run of
+       ``rmc_top_eco``
+     - ``rmc_lane_eco`` PASS (setup +16.5 ps, hold +4.9 ps, port skew 15.3 ps, 52.06%);
+       ``rmc_top_eco`` FAIL on levels alone besides its tool rows, the folder's estimator GDS
+       having no whole run there
+   * - ``drc-seeds-1.3``
+     - all
+     - ``--only drc`` with further seeds on 1.3's layouts and the revision's (record
+       ``drc-seeds-1.3.rst``)
+     - the drc check alone
+     - lane seeds 4 to 7, estimator and revised lane seeds 4 and 5: every run passed (42%, 61%
+       and 34% of the windows seen with the whole run's draw); the tops' seed 2 stopped
+       unfinished
