@@ -1001,12 +1001,14 @@ everything again from a clean clone.
      - all
      - ``make signoff SIGNOFF_RECORD=--record`` from a clean clone of a4076b6, stopped after
        ``check-base`` (record ``signoff-c7.rst``)
+     - the run itself
      - base rebuilt and equal to its digests; stopped because the top's revision then missed
        setup by 721 ps (``metal-t3``)
    * - ``signoff-c7``
      - all
      - ``make signoff SIGNOFF_RECORD=--record`` from a clean clone of 38c4473, release 1.3
        (record ``signoff-c7.rst``)
+     - the run itself
      - stopped after 36 steps at the revised lane's sign-off; lane and estimator PASS, top FAIL
        on its IR tool item alone, whose row had been taken out; the ECO's steps FAIL at its
        first comparison
@@ -1014,6 +1016,7 @@ everything again from a clean clone.
      - ``rmc_lane``, ``rmc_top``
      - whole runs of ``rmc_lane_metal`` and ``rmc_top_metal`` with ``--record`` on layouts
        identical to the release run's (record ``metal-1.3.rst``)
+     - the runs themselves
      - ``rmc_lane_metal`` PASS (setup +20.7 ps, hold +7.0 ps, mutants 29 and 19, 7 nets
        rerouted, no cell changed); ``rmc_top_metal`` stopped in its DRC for the landing, every
        check that had ended passed
@@ -1021,6 +1024,7 @@ everything again from a clean clone.
      - all
      - ``make signoff SIGNOFF_RECORD=--record`` from a clean clone of 6ceacbb, end to end
        (record ``signoff-d1.rst``)
+     - the run itself
      - 32 steps passed, 12 failed, the ECO's, at its first comparison before its repair;
        ``rmc_lane``, ``rmc_estimator`` and ``rmc_lane_metal`` PASS, ``rmc_top`` and
        ``rmc_top_metal`` OPEN on ir alone; the revised top's flat timing, targets, grid and
@@ -1053,3 +1057,11 @@ everything again from a clean clone.
      - lane seeds 4 to 7, estimator and revised lane seeds 4 and 5: every run passed (42%, 61%
        and 34% of the windows seen with the whole run's draw); the tops' seed 2 stopped
        unfinished
+   * - ``signoff-e1``
+     - all
+     - ``make signoff SIGNOFF_RECORD=--record SIGNOFF_THREADS=15`` from a clean clone of
+       35b7acd, end to end, release 1.3 (record ``signoff-e1.rst``)
+     - the run itself
+     - 44 steps passed, 0 failed, in 2 h 14 min; ``rmc_lane``, ``rmc_estimator``,
+       ``rmc_lane_eco`` and ``rmc_lane_metal`` PASS, ``rmc_top`` and ``rmc_top_metal`` OPEN on
+       ir alone, ``rmc_top_eco`` OPEN on frozen and ir alone

@@ -114,7 +114,27 @@ folder, whose code equals commit 59566e3 (run ``eco-s1``; excerpt in
      - 
      - 99.6% / 99.4%
 
-The clock skew of the ECO lane reads 96.3 ps against the base lane's 38.8; its cause was not
-analysed (the new clock gates' trees, which the stage builds on their own, are the likely
-place). Clock skew is a figure, not a limit; port skew, which is limited, reads 15.3 ps.
+The clock skew of the ECO lane reads 96.3 ps against the base lane's 38.8. Its cause was
+found on the ECO lane of release run ``signoff-e1`` (the same layout as ``eco-s1``), from the
+``sink`` arrivals of sign-off's timing at SS (3,672 clock pins, mean 350.9 ps, 302.8 to
+399.1 ps), each traced up the tree in the routed netlist. It lies where the stage hangs the
+new clock loads on the frozen tree:
+
+* The three new clock gates (``u_rows.g_held[6]``, ``u_rows.u_first_gate``,
+  ``u_rows.u_lead_gate``) hang through one added ``BUFx6f`` on ``clknet_2_0__f_clk``, a net
+  two buffer levels above the leaves that feed the frozen slots' gates (``g_held[5]``'s gate
+  sits below ``clkbuf_3_0__f_clk``, ``clkbuf_leaf_4_clk`` and ``clkbuf_leaf_9_clk``). Their
+  163 registers arrive at 302.8 to 321.4 ps, up to 48 ps before the mean.
+* The 32 new ``u_output.u_convolver.lead_bin`` registers hang on two added ``BUFx6f`` (20 and
+  12 loads) on the root net of the window gate's subtree, beside that subtree's own leaf
+  buffers, and arrive at 394.1 to 399.1 ps. The added load makes the whole subtree about
+  20 ps later than in the base; its latest frozen register, ``window_blocker[0]``, moves from
+  351.1 to 389.5 ps.
+
+The 3,457 registers that both lanes have arrive 1.6 to 38.5 ps later than in the base, 7.7 ps
+on average. Without the three gates' registers, the new ``lead_bin`` registers and the 14
+``window_blocker`` registers (209 in all) the spread is 47.3 ps. The port registers lie within 15.3 ps of their mean, which is port
+skew, the limited figure; setup and hold pass. Clock skew is a figure, not a
+limit, and the stage's clock attachment (new gates on leaf-level nets, new registers on the
+leaf buffers of their gate's subtree) was not changed for it.
 Release 1.2's run did not record the ECO lane's skew, drop, mutants or coverage in this form.

@@ -89,6 +89,7 @@ partition's current at the centres of its supply pins (8.97% and 9.01%), and the
     PASS  handoff                        51 s
     PASS  handoff-eco                    61 s
     PASS  targets-final-eco              29 s
+
 Project checks of the run, in short:
 
 * ``route-timing``: on sign-off's 20 worst endpoints of each level the flow reads at most

@@ -82,19 +82,19 @@ rmc_top,wire_length_um,369795
 rmc_top_eco,bench_bin_interval_cycles,3
 rmc_top_eco,bench_first_bin_latency_cycles,818
 rmc_top_eco,bench_symbol_drain_cycles,13103
-rmc_top_eco,cell_area_um2,1892.91
+rmc_top_eco,cell_area_um2,1949.4
 rmc_top_eco,core_area_um2,173882
 rmc_top_eco,die_area_um2,175750
 rmc_top_eco,excepted_endpoints,0
 rmc_top_eco,exceptions,2
-rmc_top_eco,hold_slack_ns,0.001055
+rmc_top_eco,hold_slack_ns,0.001337
 rmc_top_eco,period_ns,0.941
-rmc_top_eco,power_mw,167.63
-rmc_top_eco,setup_slack_ns,0.126511
-rmc_top_eco,synth_cells,7623
-rmc_top_eco,timed_endpoints,18460
-rmc_top_eco,top_cell_power_mw,2.48125
-rmc_top_eco,wire_length_um,371289
+rmc_top_eco,power_mw,167.62
+rmc_top_eco,setup_slack_ns,0.107858
+rmc_top_eco,synth_cells,7618
+rmc_top_eco,timed_endpoints,18496
+rmc_top_eco,top_cell_power_mw,2.65954
+rmc_top_eco,wire_length_um,369795
 rmc_top_metal,bench_bin_interval_cycles,3
 rmc_top_metal,bench_first_bin_latency_cycles,809
 rmc_top_metal,bench_symbol_drain_cycles,13094
