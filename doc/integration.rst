@@ -8,12 +8,13 @@ it stand four lane partitions (``rmc_lane``) and one estimator partition
 block on a chip. The function behind the pins is given in *Reciprocal-mixing canceller:
 specification* and *Interface*.
 
-The figures below come from the layouts of runs ``lane-r14``, ``est-r5`` and ``top-r24``
-and from the release run ``signoff-c6`` on them (*Layout runs*), which built them from a
-clean checkout of release 1.2, so ``make handoff`` hands off the same layouts. Release 1.2
-is release 1.1 with every SRAM and register-file port clocked only when it is enabled and
-the sequencer's lane data registers clocked only after a valid word; pins, outline,
-budgets and function are unchanged.
+The figures below come from the layouts of runs ``lane-r16``, ``est-r6`` and ``top-r26``
+and from the release run ``signoff-e1`` on them (*Layout runs*), which built them from a
+clean checkout of release 1.3, so ``make handoff`` hands off the same layouts. Release 1.3
+is release 1.2 with spare cells in every level's base (see Spare cells) and the lane's tap
+gates driving their own clock leaves; pins, outline, budgets and function are unchanged.
+Its metal revision adds a per-antenna disable of the correction, in metal only (see
+Hand-off views).
 
 Hand-off views
 --------------
@@ -160,18 +161,19 @@ points 2 um apart along it.
      - 1,458
 
 The static drop limit is shared as 1.0% inside each partition and 1.5% in the top's grid
-from the bumps to the partitions' landing points. In ``signoff-c6`` the lane read 0.33% and
-the estimator 0.17%. The sign-off's IR run of the top reads 5.44%, because it puts each
+from the bumps to the partitions' landing points. In ``signoff-e1`` the lane read 0.34% and
+the estimator 0.17%. The sign-off's IR run of the top reads 5.43%, because it puts each
 partition's whole current into the centres of its supply pins, and is kept open as a tool
 item. ``make top-ir`` solves the top's M7 to M9 grid from the bumps instead and read 0.78% on
-``VDD`` and 0.57% on ``VSS``, and with each partition's own drop at most 1.11% against
-2.5% (``signoff-c6``). The drop from the chip's supply to the bumps is not in these shares.
+``VDD`` and 0.57% on ``VSS``, and with each partition's own drop at most 1.13% against
+2.5% (``signoff-e1``; the metal revision reads the same). The drop from the chip's supply to the bumps is not in these shares.
 
 Power on the sign-off's workload (functional mode, TT, the workload run at 941 ps, with the
-SRAMs' stated power) is 166.7 mW for the block in ``signoff-c6``: 39.52 mW in each lane,
-6.12 mW in the estimator and 2.48 mW in the top's own cells, against 280.8 mW in release
-1.1. Lanes 1 to 3, each measured on its own bench instance, read within 0.003 mW of lane 0
-(run record ``power-1.2``). The ECO's lane draws 39.76 mW.
+SRAMs' stated power) is 166.6 mW for the block in ``signoff-e1``: 39.46 mW in each lane,
+6.13 mW in the estimator and 2.66 mW in the top's own cells, against 166.7 mW in release 1.2
+and 280.8 mW in release 1.1; the metal revision draws the same. Lanes 1 to 3, each measured
+on its own bench instance, read within 0.003 mW of lane 0 in release 1.2 (run record
+``power-1.2``). The ECO's lane draws 39.71 mW.
 
 Keep-out
 --------
@@ -193,13 +195,14 @@ Clock and port budgets
 ``clk`` enters on the west edge beside the band. Setup uncertainty is 28 ps and hold
 uncertainty 8 ps. Each partition builds its own tree, and the top's tree drives the
 partitions' clock pins early by their own insertion delay, which their timing models
-carry. In ``signoff-c6`` the top's registers had a mean clock arrival of 473.7 ps at SS,
-with 74.4 ps of clock skew over them.
+carry. In ``signoff-e1`` the top's registers had a mean clock arrival of 481.1 ps at SS,
+with 64.0 ps of clock skew over them.
 
 Every port budget counts from the mean clock arrival at the top's registers, not from the
 clock pin. The chip must therefore launch into and capture from the block as if its own
 registers were clocked at that mean. Sign-off holds every port register within 5% of the
-period (47.05 ps) of the mean, and the widest was 36.0 ps at SS in ``signoff-c6``.
+period (47.05 ps) of the mean, and the widest was 29.8 ps at SS in ``signoff-e1`` (30.3 ps
+in the metal revision).
 
 .. list-table::
    :header-rows: 1
@@ -309,9 +312,10 @@ The SRAMs and register files come with a typical view only. The slow and fast vi
 scaled from it by the kit's own cell delays, 1.50 times slower at SS and 0.71 times as fast
 at FF, and the constraints add 10% on every SRAM arc at each corner (*Design review*, R17).
 These figures therefore rest on the scaled views: the lanes' and the estimator's timing
-models at SS and FF, the sign-off setup at SS and hold at FF of every level (lane +17.9 ps
-and +7.9 ps, estimator +34.1 ps and +6.8 ps, top +126.5 ps and +1.1 ps in ``signoff-c6``),
-and flat timing of the top (+33.7 ps setup at SS, +1.1 ps hold at FF in ``signoff-c6``). The
+models at SS and FF, the sign-off setup at SS and hold at FF of every level (lane +21.0 ps
+and +6.7 ps, estimator +42.8 ps and +7.9 ps, top +107.9 ps and +1.3 ps in ``signoff-e1``),
+and flat timing of the top (+39.9 ps setup at SS, +1.4 ps hold at FF in ``signoff-e1``; the
+metal revision +21.3 ps and +0.9 ps). The
 timing models at TT use the kit's typical views unscaled.
 
 Open
@@ -329,5 +333,6 @@ Open
   this block.
 * The drop from the chip's supply to the bumps.
 * How long ``scan_en`` must settle between shift and capture.
-* The ECO's set is written by ``make handoff-eco`` and checked as the frozen one is; its
-  figures are those of the ECO column of the README (``signoff-c6``).
+* The ECO's set is written by ``make handoff-eco`` and checked as the frozen one is, and
+  the metal revision's by ``make handoff-metal``; their figures are those of the README
+  (``signoff-e1``).

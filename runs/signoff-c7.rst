@@ -43,8 +43,9 @@ The top's IR failure is release 1.1's tool item: its row had been taken out of
 command said that nothing failed under the row, but such a run counts no partition's current.
 The row is back (commit f7713a1), with this run's figures; with it the top's verdict would be
 OPEN, which this run does not show. ``make top-ir`` stands in: the top's grid 0.78% (VDD) and
-0.57% (VSS) against 1.5%, and at most 0.86% (VDD) and 0.89% (VSS) with a partition's own drop
-against 2.5%.
+0.57% (VSS) against 1.5%, and at most 1.13% (VDD, at ``u_lane0``) and 0.89% (VSS) with a
+partition's own drop against 2.5% (corrected from run ``signoff-e1`` on the same layouts; this
+record first gave 0.86% for VDD, the second-largest partition's line).
 
 The revised lane's and the revised top's layouts are identical to those of the trial folder in
 which their sign-off runs were made (the lane's routed DEF, the base top's and the base lane's

@@ -123,9 +123,11 @@ The revised top, measured as the ECO's top is:
 * flat timing (``make flat-timing-metal``): setup +21.3 ps at SS, hold +0.9 ps at FF in the
   functional mode; shift passes (hold +0.9 ps);
 * targets (``make targets-final-metal``): 49 passed, 0 failed;
-* the top's grid (``make top-ir-metal``, the stand-in of ``rmc_top_metal:ir``): at most
-  0.566% at a landing and 0.888% with the partition's own drop (VSS at ``u_lane0``),
-  against 1.5% and 2.5%;
+* the top's grid (``make top-ir-metal``, the stand-in of ``rmc_top_metal:ir``): 0.781%
+  (VDD) and 0.566% (VSS) at a landing, at most 1.125% (VDD) and 0.888% (VSS) with the
+  partition's own drop, both at ``u_lane0``, against 1.5% and 2.5% (the VDD figures
+  corrected from run ``signoff-e1`` on the same layouts: this record first gave the VSS
+  lines alone);
 * the stage's timing before and after (``make metal-timing-rmc_top``): setup +68.7 to
   +59.9 ps at SS; hold at FF -3.0 to -2.9 ps on the stage's own reading of the top's port
   paths, the known difference from sign-off, which reads +0.9 ps (run record ``top-r23``);

@@ -159,9 +159,10 @@ The project's own checks in the same run:
   +36.6 / +1.4 ps, metal revision +21.3 / +0.9 ps; the shift mode passes in each;
 * targets of the routed top (``targets-final``, ``-eco``, ``-metal``): 49 passed, 0 failed in
   each;
-* the top's grid, the stand-in of the IR tool rows: base and metal revision at most 0.566%
-  at a landing and 0.888% with the partition's own drop (VSS at ``u_lane0``), the ECO 0.570%
-  and 0.922%, against 1.5% and 2.5%;
+* the top's grid, the stand-in of the IR tool rows: base and metal revision 0.781% (VDD) and
+  0.566% (VSS) at a landing, and at most 1.125% (VDD) and 0.888% (VSS) with the partition's
+  own drop, both at ``u_lane0``; the ECO 0.786% and 0.570%, and 1.162% and 0.922%; against
+  1.5% and 2.5%;
 * timing after routing, the flow beside sign-off on sign-off's 20 worst endpoints: the flow
   at most 0.35 ps better at the base's levels, 0.11 ps in the ECO's lane and 0.09 ps in the
   ECO's top, against 2 ps;
