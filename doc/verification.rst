@@ -1404,6 +1404,13 @@ run ``signoff-c6``, whose lane and ECO lane count the row-link bench. The ECO's 
 the patched sources, catches 28 of 30 and 20 of 20, with survivors 29 and 30 as in the frozen
 top (``signoff-c6``).
 
+In the release run of 1.3 (``signoff-e1``) the lane caught 29 of 30 and 19 of 20 (survivors
+22 and 92; 28 and 18 by the top's bench alone), the estimator 28 of 30 and 20 of 20 (27 and
+31), the top 28 of 30 and 20 of 20 (29 and 30), the ECO lane 29 of 30 and 19 of 20 (18, the
+context load whose analysis does not finish, as in Lane testbench above, and 91) and the ECO
+top 28 of 30 and 20 of 20 (29 and 30); lines and branches as in 1.2 but the ECO top, 98.9% and
+97.1%.
+
 Survivors 22 and 92 of the lane (91 of the ECO lane), 27 and 31 of the estimator and 29 and
 30 of the top are the faults argued above for release 1.1. The draw no longer holds the
 estimator's clock-gate test pin or the top's inverted write clock. One survivor is new.
@@ -1603,6 +1610,11 @@ catches 29 of 30 mutants and 19 of 20 in control logic, with its lane bench and 
 row-link and clock benches as extra benches, and covers 99.5% of lines and 99.3% of branches.
 The revised top's run (``metal-s2``) caught 28 of 30 mutants and 20 of 20 in control
 logic, and its coverage check passed; the run was stopped in its DRC for the landing.
+
+In the release run of 1.3 (``signoff-e1``) the revised lane caught 30 of 30 and 19 of 20
+(survivor 92, the queue's read term, argued for the frozen lane above), 29 of 30 and 19 of 20
+by its own bench alone, with 99.5% of lines and 99.3% of branches; the revised top caught 28
+of 30 and 20 of 20 (survivors 30 and 31), with 98.7% and 96.8%.
 
 The eighteen runs were also made by hand, with ``tests/run_bench.sh``, on two copies of the
 patched sources with other RTL. The frozen RTL fails eight of them: the six new runs,
