@@ -54,6 +54,9 @@ made while ``make signoff`` (run ``signoff-c7``) shared the machine, passed 59 o
 lengths; the times of the new steps are from that trial. ``test-scan-shift`` of commit
 a67de97, which mends the case, passed when run alone in that trial's clone. A trial of a67de97
 was stopped after its first 9 steps, all passed, to leave the machine to the release run.
+With the ECO's comparison test added, a trial of commit 35b7acd (release 1.3), made while two
+DRC runs of the tops shared the machine, passed all 61 steps in 1,735 s of steps (29 minutes
+with the installs).
 
 .. list-table::
    :header-rows: 1
@@ -254,8 +257,8 @@ was stopped after its first 9 steps, all passed, to leave the machine to the rel
      - The ECO's comparison of two netlists, point by point with every point decided,
        finds no point on the patched lane's synthesis against itself and lists points on a
        copy with one inverter made a buffer.
-     - pass (alone, in a clean clone with an empty environment; not yet in a CI run)
-     - 103
+     - pass (trial of 35b7acd)
+     - 58
    * - ``signoff-eco-function``
      - Lock, design and bench of the ECO top's configuration, on the patched sources and
        the twelve widened runs.
