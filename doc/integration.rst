@@ -326,7 +326,9 @@ Open
   every GDS. Their layout and its checks are outside this hand-off.
 * Sign-off's DRC draws a fifth of each level's windows. With further seeds on the release
   layouts of release 1.1 it had seen 725 of the top's 1,776 windows (run record
-  ``drc-seeds-2``); release 1.2's layouts were judged with the release run's seed alone.
+  ``drc-seeds-2``); release 1.2's layouts were judged with the release run's seed alone, and
+  release 1.3's had seen 732 of the top's windows, 147 of the lane's 350 and 70 of the
+  estimator's 114, every run passing (run record ``drc-seeds-1.3``).
 * Bump pitch, pad and feed points are the top's own assumption for its IR runs, and have
   to be matched by the chip's bump map.
 * The monitor that goes into the keep-out, and how its wiring reaches it, are not part of

@@ -1055,8 +1055,9 @@ everything again from a clean clone.
        ``drc-seeds-1.3.rst``)
      - the drc check alone
      - lane seeds 4 to 7, estimator and revised lane seeds 4 and 5: every run passed (42%, 61%
-       and 34% of the windows seen with the whole run's draw); the tops' seed 2 stopped
-       unfinished
+       and 34% of the windows seen with the whole run's draw); the tops' seed 2 first stopped
+       unfinished, then seeds 2 and 3 of the top and the revised top on ``signoff-e1``'s
+       layouts passed (41% each)
    * - ``signoff-e1``
      - all
      - ``make signoff SIGNOFF_RECORD=--record SIGNOFF_THREADS=15`` from a clean clone of

@@ -51,16 +51,52 @@ rules that stock blocks break too.
      - 0
      - 661 to 1,100
 
-The revised lane's die is the base lane's, so a seed draws nearly the same windows on both;
-the revision's own wiring, 7 rerouted nets, was checked by the router's own DRC, which ended
-its last round with no violation (the stage's log in ``signoff-d1``), not by a draw aimed at
-those nets.
+The revised lane's die is the base lane's, so a seed draws nearly the same windows on both.
 
-Not run to the end
-------------------
+The tops were run afterwards on the layouts of the release run ``signoff-e1`` (whose base
+check passed, so they are the release layouts), with the machine to themselves, two runs side
+by side on 4 cores each for seed 2 and on 7 cores each for seed 3, from the release clone::
 
-Seed 2 of ``rmc_top`` and of ``rmc_top_metal`` (356 of 1,776 windows each) were started on
-3 cores each beside the ECO's sign-offs and stopped for the landing after about 80 minutes,
-with 87 and 82 windows done; a stopped run gives no verdict, so the tops are judged by their
-whole runs' own draw alone (``signoff-d1``). At about 80 minutes for a fifth of a top's draw
-under that load, each top seed needs a machine to itself.
+    signoff run signoff/LEVEL.toml --only drc --seed S -j 7 --out build/signoff_drc/LEVEL_sS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Seeds
+     - Windows drawn each
+     - Windows seen, all seeds
+     - Stock markers a run
+     - Other markers
+     - Time a run (s)
+   * - ``rmc_top``
+     - 1 (``signoff-e1``), 2, 3
+     - 356 of 1,776
+     - 732 (41%): 356, then 214 and 162 new
+     - 151,960 to 157,195
+     - 0
+     - 3,514 (seed 2), 2,143 (seed 3)
+   * - ``rmc_top_metal``
+     - 1 (``signoff-e1``), 2, 3
+     - 356 of 1,776
+     - 732 (41%), the same windows as the base top's
+     - 152,101 to 157,337
+     - 0
+     - 3,522 (seed 2), 2,141 (seed 3)
+
+Every run passed: the GDS matched the database (no wire, via, pin or cell missing or
+different) and no marker lay outside the stock rules. The revised top's die is the base
+top's, and each seed drew windows at the same places on both (placed by
+``scripts/drc_windows.py`` and compared).
+
+The revisions' own wiring (the lane's rerouted nets, and the top's 96) was checked by the
+router's own DRC, which ended its last round with no violation at both levels (the stage's
+logs in ``signoff-d1`` and ``signoff-e1``), not by a draw aimed at those nets.
+
+Earlier, unfinished
+-------------------
+
+Seed 2 of ``rmc_top`` and of ``rmc_top_metal`` had first been started on 3 cores each beside
+the ECO's sign-offs, on a trial folder's layouts, and stopped for a landing after about 80
+minutes with 87 and 82 windows done; those stopped runs gave no verdict and are not counted
+above.
