@@ -13,6 +13,8 @@ package rmc_pkg;
   localparam int ROW_CAP = 64;
   localparam int QUEUE_DEPTH = 64;
   localparam int ENTRIES = 35;                                    // 28 Gram and 7 cross entries
+  localparam int TAG_BITS = 3;
+  localparam int TAGS = 8;
 
   // WORD FORMATS
   localparam int BIN_WIDTH = 32;
