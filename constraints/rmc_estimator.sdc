@@ -74,6 +74,9 @@ set reset_inputs [get_ports rst_n]
 set row_inputs [get_ports {row*_valid row*_eos row*_tag[*] row*_data[*]}]
 set row_outputs [get_ports {row*_ready}]
 
+# Starts and bins from the sequencer
+set sequencer_inputs [get_ports {seq_open seq_start[*] seq_tag[*] seq_bin[*]}]
+
 # Configuration
 set config_inputs [get_ports {cfg_lambda_valid cfg_lambda_tag[*] cfg_lambda[*]}]
 
@@ -91,7 +94,7 @@ if {$mode eq "layout"} {
 }
 set scan_outputs [get_ports {scan_out[*]}]
 
-foreach group [list $reset_inputs $row_inputs $config_inputs $scan_inputs] {
+foreach group [list $reset_inputs $row_inputs $sequencer_inputs $config_inputs $scan_inputs] {
   set_input_delay {*}$outside -max $input_budget $group
   set_input_delay {*}$outside -min 0 $group
 }
