@@ -7,34 +7,40 @@ module rmc_estimator (
   input  logic         row0_valid,
   output logic         row0_ready,
   input  logic         row0_eos,
-  input  logic [1:0]   row0_tag,
+  input  logic [rmc_pkg::TAG_BITS-1:0] row0_tag,
   input  logic [255:0] row0_data,
   input  logic         row1_valid,
   output logic         row1_ready,
   input  logic         row1_eos,
-  input  logic [1:0]   row1_tag,
+  input  logic [rmc_pkg::TAG_BITS-1:0] row1_tag,
   input  logic [255:0] row1_data,
   input  logic         row2_valid,
   output logic         row2_ready,
   input  logic         row2_eos,
-  input  logic [1:0]   row2_tag,
+  input  logic [rmc_pkg::TAG_BITS-1:0] row2_tag,
   input  logic [255:0] row2_data,
   input  logic         row3_valid,
   output logic         row3_ready,
   input  logic         row3_eos,
-  input  logic [1:0]   row3_tag,
+  input  logic [rmc_pkg::TAG_BITS-1:0] row3_tag,
   input  logic [255:0] row3_data,
 
   // KERNEL
   output logic         kernel_valid,
-  output logic [1:0]   kernel_tag,
+  output logic [rmc_pkg::TAG_BITS-1:0] kernel_tag,
   output logic [223:0] kernel_data,
   output logic [7:0]   kernel_status,
 
   // REGULARIZATION
   input  logic         cfg_lambda_valid,
-  input  logic [1:0]   cfg_lambda_tag,
+  input  logic [rmc_pkg::TAG_BITS-1:0] cfg_lambda_tag,
   input  logic [15:0]  cfg_lambda,
+
+  // SEQUENCER
+  input  logic         seq_open,
+  input  logic [3:0]   seq_start,
+  input  logic [rmc_pkg::TAG_BITS-1:0] seq_tag,
+  input  logic [3:0]   seq_bin,
 
   // SCAN
   input  logic         scan_en,
@@ -59,7 +65,7 @@ module rmc_estimator (
   logic [3:0]   pass_mask, ready, eos_taken;
   logic [255:0] head0, head1, head2, head3;
   logic         solve_start, solve_done, by_deadline;
-  logic [1:0]   open_tag;
+  logic [rmc_pkg::TAG_BITS-1:0] open_tag;
 
   rmc_estimator_intake u_intake (
     .clk          (clk),
@@ -73,6 +79,10 @@ module rmc_estimator (
     .row_data1    (row1_data),
     .row_data2    (row2_data),
     .row_data3    (row3_data),
+    .seq_open     (seq_open),
+    .seq_start    (seq_start),
+    .seq_tag      (seq_tag),
+    .seq_bin      (seq_bin),
     .pass_start   (pass_start),
     .pass_mask    (pass_mask),
     .head0        (head0),

@@ -8,11 +8,17 @@ module rmc_estimator_intake (
   input  logic [3:0]   row_valid,
   output logic [3:0]   row_ready,
   input  logic [3:0]   row_eos,
-  input  logic [7:0]   row_tag,      // link n at [2n+1:2n]
+  input  logic [4*rmc_pkg::TAG_BITS-1:0] row_tag,  // link n at [3n+2:3n]
   input  logic [255:0] row_data0,
   input  logic [255:0] row_data1,
   input  logic [255:0] row_data2,
   input  logic [255:0] row_data3,
+
+  // SEQUENCER
+  input  logic         seq_open,
+  input  logic [3:0]   seq_start,
+  input  logic [rmc_pkg::TAG_BITS-1:0] seq_tag,
+  input  logic [3:0]   seq_bin,
 
   // ACCUMULATION ENGINE
   output logic         pass_start,   // rows taken this cycle
@@ -28,70 +34,97 @@ module rmc_estimator_intake (
   // SOLVER AND KERNEL
   output logic         solve_start,  // one cycle at the close
   input  logic         solve_done,   // one cycle as the kernel leaves
-  output logic [1:0]   open_tag,
+  output logic [rmc_pkg::TAG_BITS-1:0] open_tag,
   output logic [3:0]   eos_taken,
   output logic         by_deadline
 );
 
+  localparam int TAG_BITS = rmc_pkg::TAG_BITS;
+  localparam int TAGS = rmc_pkg::TAGS;
   localparam logic [10:0] CLOSE_WAIT = 11'(rmc_pkg::CLOSE_WAIT);
+  localparam logic [6:0] SKEW_WINDOW = 7'(rmc_pkg::SKEW_WINDOW);
+
+  typedef logic [TAG_BITS-1:0] tag_t;
 
   typedef enum logic [1:0] {ST_IDLE, ST_OPEN, ST_SOLVE} state_t;
   state_t state;
 
   // REGISTERED VIEWS
   logic [3:0] view_valid, view_eos, ready_q, took_q, row_take_q;
-  logic [1:0] view_tag [4];
+  tag_t       view_tag [4];
+  logic       seq_open_q;
+  logic [3:0] seq_start_q, seq_bin_q;
+  tag_t       seq_tag_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      view_valid <= '0;
-      view_eos   <= '0;
+      view_valid  <= '0;
+      view_eos    <= '0;
       for (int n = 0; n < 4; n++) view_tag[n] <= '0;
+      seq_open_q  <= 1'b0;
+      seq_start_q <= '0;
+      seq_tag_q   <= '0;
+      seq_bin_q   <= '0;
     end else begin
-      view_valid <= row_valid;
-      view_eos   <= row_eos;
-      for (int n = 0; n < 4; n++) view_tag[n] <= row_tag[2 * n +: 2];
+      view_valid  <= row_valid;
+      view_eos    <= row_eos;
+      for (int n = 0; n < 4; n++) view_tag[n] <= row_tag[TAG_BITS * n +: TAG_BITS];
+      seq_open_q  <= seq_open;
+      seq_start_q <= seq_start;
+      seq_tag_q   <= seq_tag;
+      seq_bin_q   <= seq_bin;
     end
   end
 
+  // OPENINGS
+  logic [TAGS-1:0] outstanding;
+  logic [3:0]      members [TAGS];
+  tag_t            antenna_tag [4];
+  tag_t            newest;
+  logic [6:0]      window_age;     // cycles since the newest opening, up to SKEW_WINDOW
+  tag_t            order [TAGS];   // outstanding tags in the order they opened
+  tag_t            order_head;
+  logic [TAG_BITS:0] order_count;
+  logic [3:0]      owe_valid;      // the link still owes the end of a closed tag
+  tag_t            owe_tag [4];
+
   // TAG STATE
-  logic [1:0]  tag_q, last_tag;
-  logic        last_valid;
+  tag_t        tag_q;
   logic [3:0]  ended;
-  logic        dl_run;
   logic [10:0] dl_count;
   logic        pass_pending;   // pass_start this cycle
 
-  logic [3:0] fresh, discard, of_tag, eos_of_tag, row_of_tag, other;
-  logic [3:0] ended_next, take, row_take;
-  logic       close_now, pass_go, open_go, all_ended;
-  logic       waiting;
-  logic [1:0] open_new;
+  logic [3:0] fresh, owed, stale, of_tag, later, live, eos_of_tag, row_of_tag, lost, debt_lost;
+  logic [3:0] ended_next, take, row_take, bin_of_tag;
+  logic       close_now, pass_go, open_go, ends_close, window_over;
+  logic       waiting, restart;
 
   always_comb begin
     // A view is stale in the cycle of its link's ready pulse and in the cycle after it.
     // The link is skipped until the view shows what the link presents after the transfer.
     for (int n = 0; n < 4; n++) begin
       fresh[n]      = view_valid[n] && !ready_q[n] && !took_q[n];
-      discard[n]    = fresh[n] && last_valid && view_tag[n] == last_tag;
-      of_tag[n]     = fresh[n] && !discard[n] && view_tag[n] == tag_q;
-      eos_of_tag[n] = of_tag[n] && view_eos[n];
-      row_of_tag[n] = of_tag[n] && !view_eos[n] && !ended[n];
-      other[n]      = fresh[n] && !discard[n] && view_tag[n] != tag_q;
+      owed[n]       = fresh[n] && owe_valid[n] && view_tag[n] == owe_tag[n];
+      stale[n]      = owed[n] || fresh[n] && !outstanding[view_tag[n]];
+      debt_lost[n]  = fresh[n] && owe_valid[n] && !stale[n];
+      of_tag[n]     = fresh[n] && !stale[n] && view_tag[n] == tag_q;
+      later[n]      = fresh[n] && !stale[n] && view_tag[n] != tag_q;
+      live[n]       = members[tag_q][n] && !ended[n];
+      eos_of_tag[n] = of_tag[n] && live[n] && view_eos[n];
+      row_of_tag[n] = of_tag[n] && live[n] && !view_eos[n];
+      lost[n]       = later[n] && live[n];
+      bin_of_tag[n] = seq_bin_q[n] && antenna_tag[n] == tag_q && live[n];
     end
 
-    // Lowest link opens its tag
-    open_go  = 1'b0;
-    open_new = '0;
-    for (int n = 3; n >= 0; n--) begin
-      if (fresh[n] && !discard[n]) begin
-        open_go  = 1'b1;
-        open_new = view_tag[n];
-      end
-    end
+    // Tags are worked on in the order in which they opened.
+    open_go = order_count != '0;
 
-    // The deadline counts only idle cycles, so a backlog of rows on a healthy
-    // link is never cut off by another link's early end.
+    // Skew window of the open tag
+    window_over = newest != tag_q || window_age == SKEW_WINDOW;
+
+    // A bin of a live member restarts the deadline. Otherwise it counts idle cycles only,
+    // so a backlog of rows on a healthy link is never cut off.
+    restart = |bin_of_tag;
     waiting = !pass_busy && !pass_pending && !(|row_of_tag);
 
     ended_next = ended;
@@ -99,40 +132,82 @@ module rmc_estimator_intake (
     row_take   = '0;
     close_now  = 1'b0;
     pass_go    = 1'b0;
-    all_ended  = 1'b0;
+    ends_close = 1'b0;
     case (state)
       ST_IDLE: begin
-        take = discard;
+        take = stale;
       end
       ST_OPEN: begin
-        // A transfer of another tag stays at the head but still ends its link.
-        ended_next = ended | eos_of_tag | other;
-        all_ended  = &ended_next;
+        // A transfer of a later tag stays at the head but ends a live member, whose end was lost.
+        ended_next = ended | eos_of_tag | lost;
+        ends_close = (members[tag_q] & ~ended_next) == '0 && window_over;
         // A due close waits for the running pass, and no new pass starts meanwhile.
         // An end seen in the closing cycle still counts, so a last end that meets the deadline closes by the ends.
-        if (all_ended || (dl_run && dl_count >= CLOSE_WAIT)) begin
+        if (ends_close || dl_count >= CLOSE_WAIT) begin
           close_now = !pass_busy && !pass_pending;
         end else begin
           pass_go = |row_of_tag && !pass_pending && pass_next_ok;
         end
         row_take = pass_go ? row_of_tag : 4'b0000;
-        take     = discard | eos_of_tag | row_take;
+        take     = stale | eos_of_tag | row_take;
       end
       // Nothing is taken during the solve
       default: ;
     endcase
   end
 
+  // SEQUENCER STATE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      outstanding <= '0;
+      for (int t = 0; t < TAGS; t++) members[t] <= '0;
+      for (int a = 0; a < 4; a++) antenna_tag[a] <= '0;
+      newest      <= '0;
+      window_age  <= '0;
+      order_head  <= '0;
+      order_count <= '0;
+      owe_valid   <= '0;
+      for (int t = 0; t < TAGS; t++) order[t] <= '0;
+      for (int a = 0; a < 4; a++) owe_tag[a] <= '0;
+    end else begin
+      if (close_now) outstanding[tag_q] <= 1'b0;
+      if (seq_open_q) order[TAG_BITS'(order_head + order_count)] <= seq_tag_q;
+      order_head  <= order_head + TAG_BITS'(close_now);
+      order_count <= order_count + (TAG_BITS + 1)'(seq_open_q) - (TAG_BITS + 1)'(close_now);
+
+      // A member that has not ended at the close owes its end, which is discarded when it comes.
+      for (int a = 0; a < 4; a++) begin
+        if (close_now && members[tag_q][a] && !ended_next[a]) begin
+          owe_valid[a] <= 1'b1;
+          owe_tag[a]   <= tag_q;
+        end else if (owed[a] && view_eos[a] && take[a] || debt_lost[a]) begin
+          owe_valid[a] <= 1'b0;
+        end
+      end
+
+      if (seq_open_q) begin
+        outstanding[seq_tag_q] <= 1'b1;
+        members[seq_tag_q]     <= seq_start_q;
+        newest                 <= seq_tag_q;
+        window_age             <= 7'd1;
+      end else begin
+        if (outstanding[seq_tag_q]) members[seq_tag_q] <= members[seq_tag_q] | seq_start_q;
+        if (window_age != SKEW_WINDOW) window_age <= window_age + 7'd1;
+      end
+      for (int a = 0; a < 4; a++) begin
+        if (seq_start_q[a]) antenna_tag[a] <= seq_tag_q;
+      end
+    end
+  end
+
+  // TAG CONTROL
   always_ff @(posedge clk) begin
     if (rst) begin
       state        <= ST_IDLE;
       tag_q        <= '0;
-      last_tag     <= '0;
-      last_valid   <= 1'b0;
       ended        <= '0;
       eos_taken    <= '0;
       by_deadline  <= 1'b0;
-      dl_run       <= 1'b0;
       dl_count     <= '0;
       ready_q      <= '0;
       took_q       <= '0;
@@ -149,34 +224,25 @@ module rmc_estimator_intake (
         ST_IDLE: begin
           if (open_go) begin
             state       <= ST_OPEN;
-            tag_q       <= open_new;
+            tag_q       <= order[order_head];
             ended       <= '0;
             eos_taken   <= '0;
             by_deadline <= 1'b0;
-            dl_run      <= 1'b0;
             dl_count    <= '0;
           end
         end
         ST_OPEN: begin
           ended     <= ended_next;
           eos_taken <= eos_taken | eos_of_tag;
-          if (dl_run) begin
-            if (dl_count < CLOSE_WAIT && waiting) dl_count <= dl_count + 11'd1;
-          end else if (|ended_next) begin
-            dl_run   <= 1'b1;
-            dl_count <= '0;
-          end
+          if (restart) dl_count <= '0;
+          else if (dl_count < CLOSE_WAIT && waiting) dl_count <= dl_count + 11'd1;
           if (close_now) begin
             state       <= ST_SOLVE;
-            by_deadline <= !all_ended;
+            by_deadline <= !ends_close;
           end
         end
         ST_SOLVE: begin
-          if (solve_done) begin
-            state      <= ST_IDLE;
-            last_tag   <= tag_q;
-            last_valid <= 1'b1;
-          end
+          if (solve_done) state <= ST_IDLE;
         end
         default: state <= ST_IDLE;
       endcase

@@ -3,11 +3,11 @@ module rmc_estimator_kernel_out (
   input  logic         clk,
   input  logic         rst,          // synchronous, active high
   input  logic         load,
-  input  logic [1:0]   tag,
+  input  logic [rmc_pkg::TAG_BITS-1:0] tag,
   input  logic [223:0] data,
   input  logic [7:0]   status,
   output logic         kernel_valid,
-  output logic [1:0]   kernel_tag,
+  output logic [rmc_pkg::TAG_BITS-1:0] kernel_tag,
   output logic [223:0] kernel_data,
   output logic [7:0]   kernel_status
 );
