@@ -81,21 +81,21 @@ module rmc_lane_clock_tb;
   logic                    rst_n = 1'b0;
   logic                    in_valid = 1'b0;
   logic                    in_sos = 1'b0;
-  logic [1:0]              in_tag = '0;
+  logic [2:0]              in_tag = '0;
   logic [BIN_WIDTH-1:0]    in_bin = '0;
   logic [BIN_WIDTH-1:0]    in_pilot = '0;
   logic                    out_valid;
   logic                    out_sos;
-  logic [1:0]              out_tag;
+  logic [2:0]              out_tag;
   logic                    out_uncorrected;
   logic [BIN_WIDTH-1:0]    out_bin;
   logic                    row_valid;
   logic                    row_ready = 1'b0;
   logic                    row_eos;
-  logic [1:0]              row_tag;
+  logic [2:0]              row_tag;
   logic [ROW_WIDTH-1:0]    row_data;
   logic                    kernel_valid = 1'b0;
-  logic [1:0]              kernel_tag = '0;
+  logic [2:0]              kernel_tag = '0;
   logic [KERNEL_WIDTH-1:0] kernel_data = '0;
   logic [29:0]             cfg_threshold = '1;   // no blockers, so every bin leaves unchanged
   logic                    cfg_enable = 1'b0;    // output starts without waiting for a kernel

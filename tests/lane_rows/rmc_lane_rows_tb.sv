@@ -24,21 +24,21 @@ module rmc_lane_rows_tb;
   logic                    rst_n = 1'b0;
   logic                    in_valid = 1'b0;
   logic                    in_sos = 1'b0;
-  logic [1:0]              in_tag = '0;
+  logic [2:0]              in_tag = '0;
   logic [BIN_WIDTH-1:0]    in_bin = '0;
   logic [BIN_WIDTH-1:0]    in_pilot = '0;
   logic                    out_valid;
   logic                    out_sos;
-  logic [1:0]              out_tag;
+  logic [2:0]              out_tag;
   logic                    out_uncorrected;
   logic [BIN_WIDTH-1:0]    out_bin;
   logic                    row_valid;
   logic                    row_ready = 1'b0;
   logic                    row_eos;
-  logic [1:0]              row_tag;
+  logic [2:0]              row_tag;
   logic [ROW_WIDTH-1:0]    row_data;
   logic                    kernel_valid = 1'b0;
-  logic [1:0]              kernel_tag = '0;
+  logic [2:0]              kernel_tag = '0;
   logic [KERNEL_WIDTH-1:0] kernel_data = '0;
   logic [29:0]             cfg_threshold = THRESHOLD_RESET;
   logic                    cfg_enable = 1'b1;
@@ -121,7 +121,7 @@ module rmc_lane_rows_tb;
   int        dropped_seen [4] = '{default: -1};
   logic [1:0] ends_expected [$];
   int        ends_received = 0;
-  logic [1:0] want_tag;
+  logic [2:0] want_tag;
   int        queued;
   int        dropped;
 
@@ -172,7 +172,7 @@ module rmc_lane_rows_tb;
   end
 
   // STIMULUS
-  task automatic send_symbol(logic [1:0] tag, int count);
+  task automatic send_symbol(logic [2:0] tag, int count);
     for (int n = 0; n < BINS; n++) begin
       in_valid <= 1'b1;
       in_sos <= n == 0;

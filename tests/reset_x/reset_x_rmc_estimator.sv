@@ -10,15 +10,19 @@ module reset_x_rmc_estimator;
   logic [3:0]   row_valid = '0;
   logic [3:0]   row_ready;
   logic [3:0]   row_eos = '0;
-  logic [1:0]   row_tag [4] = '{default: '0};
+  logic [2:0]   row_tag [4] = '{default: '0};
   logic [255:0] row_data [4] = '{default: '0};
   logic         kernel_valid;
-  logic [1:0]   kernel_tag;
+  logic [2:0]   kernel_tag;
   logic [223:0] kernel_data;
   logic [7:0]   kernel_status;
   logic         cfg_lambda_valid = 1'b0;
-  logic [1:0]   cfg_lambda_tag = '0;
+  logic [2:0]   cfg_lambda_tag = '0;
   logic [15:0]  cfg_lambda = '0;
+  logic         seq_open = 1'b0;
+  logic [3:0]   seq_start = '0;
+  logic [2:0]   seq_tag = '0;
+  logic [3:0]   seq_bin = '0;
   logic         scan_en = 1'b0;
   logic [13:0]  scan_in = '0;
   logic [13:0]  scan_out;
@@ -60,6 +64,10 @@ module reset_x_rmc_estimator;
     .cfg_lambda_valid (cfg_lambda_valid),
     .cfg_lambda_tag   (cfg_lambda_tag),
     .cfg_lambda       (cfg_lambda),
+    .seq_open         (seq_open),
+    .seq_start        (seq_start),
+    .seq_tag          (seq_tag),
+    .seq_bin          (seq_bin),
     .scan_en          (scan_en),
     .scan_in          (scan_in),
     .scan_out         (scan_out)
