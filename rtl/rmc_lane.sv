@@ -6,21 +6,21 @@ module rmc_lane
   input  logic                    rst_n,
   input  logic                    in_valid,
   input  logic                    in_sos,
-  input  logic [1:0]              in_tag,
+  input  logic [TAG_BITS-1:0]     in_tag,
   input  logic [BIN_WIDTH-1:0]    in_bin,
   input  logic [BIN_WIDTH-1:0]    in_pilot,
   output logic                    out_valid,
   output logic                    out_sos,
-  output logic [1:0]              out_tag,
+  output logic [TAG_BITS-1:0]     out_tag,
   output logic                    out_uncorrected,
   output logic [BIN_WIDTH-1:0]    out_bin,
   output logic                    row_valid,
   input  logic                    row_ready,
   output logic                    row_eos,
-  output logic [1:0]              row_tag,
+  output logic [TAG_BITS-1:0]     row_tag,
   output logic [ROW_WIDTH-1:0]    row_data,
   input  logic                    kernel_valid,
-  input  logic [1:0]              kernel_tag,
+  input  logic [TAG_BITS-1:0]     kernel_tag,
   input  logic [KERNEL_WIDTH-1:0] kernel_data,
   input  logic [29:0]             cfg_threshold,
   input  logic                    cfg_enable,
@@ -47,7 +47,7 @@ module rmc_lane
   logic                         take_half;
   logic                         complete;
   logic                         complete_half;
-  logic [1:0][1:0]              half_tag;
+  logic [1:0][TAG_BITS-1:0]     half_tag;
   logic [1:0][29:0]             half_threshold;
   logic [1:0]                   half_enable;
   logic                         element_valid;
@@ -62,7 +62,7 @@ module rmc_lane
   logic                         event_take;
   logic                         event_cut;
   logic                         event_dropped;
-  logic [1:0]                   event_tag;
+  logic [TAG_BITS-1:0]          event_tag;
   logic                         event_enable_off;
   logic                         event_late;
   logic                         write;
@@ -118,7 +118,7 @@ module rmc_lane
   logic                 push;
   logic                 push_row;
   logic                 push_end;
-  logic [1:0]           push_tag;
+  logic [TAG_BITS-1:0]  push_tag;
   logic [22:0]          push_fields;
   logic [ROW_WIDTH-1:0] push_data;
 

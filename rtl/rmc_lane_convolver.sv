@@ -13,11 +13,11 @@ module rmc_lane_convolver
   input  logic                    shift_last,    // the window centre is bin 4095
   input  logic [KERNEL_WIDTH-1:0] taps,
   input  logic                    use_taps,
-  input  logic [1:0]              tag,
+  input  logic [TAG_BITS-1:0]     tag,
   output logic                    done,
   output logic                    out_valid,
   output logic                    out_sos,
-  output logic [1:0]              out_tag,
+  output logic [TAG_BITS-1:0]     out_tag,
   output logic                    out_uncorrected,
   output logic [BIN_WIDTH-1:0]    out_bin
 );

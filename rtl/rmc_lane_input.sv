@@ -2,51 +2,51 @@
 module rmc_lane_input
   import rmc_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 reset_n,
-  input  logic                 port_reset_n,       // the lane's rst_n port
-  input  logic                 scan_en,
-  input  logic                 in_valid,
-  input  logic                 in_sos,
-  input  logic [1:0]           in_tag,
-  input  logic [BIN_WIDTH-1:0] in_bin,
-  input  logic [BIN_WIDTH-1:0] in_pilot,
-  input  logic [29:0]          cfg_threshold,
-  input  logic                 cfg_enable,
-  input  logic [1:0]           half_free,
-  output logic                 take,
-  output logic                 take_half,
-  output logic                 complete,
-  output logic                 complete_half,
-  output logic [1:0][1:0]      half_tag,
-  output logic [1:0][29:0]     half_threshold,
-  output logic [1:0]           half_enable,
-  output logic                 element_valid,
-  output logic                 element_held,       // bins 0 to 5
-  output logic [2:0]           element_slot,
-  output logic                 element_load,       // bin 6
-  output logic                 element_last,       // bin 4095
-  output logic [29:0]          element_bin,
-  output logic [31:0]          element_residual,
-  output logic                 element_observed,
-  output logic                 element_blocker,
-  output logic                 event_take,
-  output logic                 event_cut,
-  output logic                 event_dropped,
-  output logic [1:0]           event_tag,
-  output logic                 event_enable_off,
-  output logic                 event_late,
-  output logic                 write,
-  output logic                 write_half,
-  output logic [1:0]           write_bank,
-  output logic [7:0]           write_word,
-  output logic [127:0]         write_data
+  input  logic                     clk,
+  input  logic                     reset_n,
+  input  logic                     port_reset_n,       // the lane's rst_n port
+  input  logic                     scan_en,
+  input  logic                     in_valid,
+  input  logic                     in_sos,
+  input  logic [TAG_BITS-1:0]      in_tag,
+  input  logic [BIN_WIDTH-1:0]     in_bin,
+  input  logic [BIN_WIDTH-1:0]     in_pilot,
+  input  logic [29:0]              cfg_threshold,
+  input  logic                     cfg_enable,
+  input  logic [1:0]               half_free,
+  output logic                     take,
+  output logic                     take_half,
+  output logic                     complete,
+  output logic                     complete_half,
+  output logic [1:0][TAG_BITS-1:0] half_tag,
+  output logic [1:0][29:0]         half_threshold,
+  output logic [1:0]               half_enable,
+  output logic                     element_valid,
+  output logic                     element_held,       // bins 0 to 5
+  output logic [2:0]               element_slot,
+  output logic                     element_load,       // bin 6
+  output logic                     element_last,       // bin 4095
+  output logic [29:0]              element_bin,
+  output logic [31:0]              element_residual,
+  output logic                     element_observed,
+  output logic                     element_blocker,
+  output logic                     event_take,
+  output logic                     event_cut,
+  output logic                     event_dropped,
+  output logic [TAG_BITS-1:0]      event_tag,
+  output logic                     event_enable_off,
+  output logic                     event_late,
+  output logic                     write,
+  output logic                     write_half,
+  output logic [1:0]               write_bank,
+  output logic [7:0]               write_word,
+  output logic [127:0]             write_data
 );
 
   // PORT REGISTERS
   logic                 port_valid;
   logic                 port_sos;
-  logic [1:0]           port_tag;
+  logic [TAG_BITS-1:0]  port_tag;
   logic [BIN_WIDTH-1:0] port_bin;
   logic [BIN_WIDTH-1:0] port_pilot;
   logic [29:0]          port_threshold;

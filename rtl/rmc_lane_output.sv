@@ -9,7 +9,7 @@ module rmc_lane_output
   input  logic                         take_half,
   input  logic                         complete,
   input  logic                         complete_half,
-  input  logic [1:0][1:0]              half_tag,
+  input  logic [1:0][TAG_BITS-1:0]     half_tag,
   input  logic [1:0][29:0]             half_threshold,
   input  logic [1:0]                   half_enable,
   input  logic [1:0]                   tap_write,
@@ -23,7 +23,7 @@ module rmc_lane_output
   input  logic [127:0]                 buffer_word,
   output logic                         out_valid,
   output logic                         out_sos,
-  output logic [1:0]                   out_tag,
+  output logic [TAG_BITS-1:0]          out_tag,
   output logic                         out_uncorrected,
   output logic [BIN_WIDTH-1:0]         out_bin
 );
@@ -60,7 +60,8 @@ module rmc_lane_output
     logic first_in_line;
 
     assign half_free[half] = half_state[half] == FREE;
-    assign half_open[half] = (half_state[half] == FILLING) | (half_state[half] == WAITING);
+    assign half_open[half] = (half_state[half] == FILLING)
+                           | ((half_state[half] == WAITING) & !taps_written[half]);
     assign ready = taps_written[half] | !half_enable[half] | expired[half];
     assign first_in_line = (half_state[1-half] != WAITING) | (last_complete != half);
     assign start[half] = !sending & (half_state[half] == WAITING) & ready & first_in_line;

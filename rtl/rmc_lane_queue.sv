@@ -8,14 +8,14 @@ module rmc_lane_queue
   input  logic                 push,
   input  logic                 push_row,
   input  logic                 push_end,
-  input  logic [1:0]           push_tag,
+  input  logic [TAG_BITS-1:0]  push_tag,
   input  logic [22:0]          push_fields,
   input  logic [ROW_WIDTH-1:0] push_data,
   output logic                 full,
   output logic                 row_valid,
   input  logic                 row_ready,
   output logic                 row_eos,
-  output logic [1:0]           row_tag,
+  output logic [TAG_BITS-1:0]  row_tag,
   output logic [ROW_WIDTH-1:0] row_data
 );
 
@@ -24,14 +24,14 @@ module rmc_lane_queue
   // An entry holds a row, an end, or a row followed by its symbol's end.
   localparam int INFO_LSB = 128;
   localparam int INFO_TAG = INFO_LSB + 23;
-  localparam int INFO_END = INFO_LSB + 25;
-  localparam int INFO_ROW = INFO_LSB + 26;
+  localparam int INFO_END = INFO_TAG + TAG_BITS;
+  localparam int INFO_ROW = INFO_END + 1;
 
   logic [ROW_WIDTH-1:0] write_data;
 
   always_comb begin
     write_data = push_data;
-    write_data[INFO_LSB +: 32] = {5'b0, push_row, push_end, push_tag, push_fields};
+    write_data[INFO_LSB +: 32] = {4'b0, push_row, push_end, push_tag, push_fields};
   end
 
   // POINTERS
@@ -77,17 +77,17 @@ module rmc_lane_queue
   );
 
   // LINK REGISTER
-  logic        entry_row;
-  logic        entry_end;
-  logic [1:0]  entry_tag;
-  logic [22:0] entry_fields;
-  logic [22:0] end_fields;
-  logic        handshake;
-  logic        data_clk;
+  logic                entry_row;
+  logic                entry_end;
+  logic [TAG_BITS-1:0] entry_tag;
+  logic [22:0]         entry_fields;
+  logic [22:0]         end_fields;
+  logic                handshake;
+  logic                data_clk;
 
   assign entry_row = read_data[INFO_ROW];
   assign entry_end = read_data[INFO_END];
-  assign entry_tag = read_data[INFO_TAG +: 2];
+  assign entry_tag = read_data[INFO_TAG +: TAG_BITS];
   assign entry_fields = read_data[INFO_LSB +: 23];
   assign handshake = row_valid & row_ready;
 

@@ -17,14 +17,14 @@ module rmc_lane_rows
   input  logic                 event_take,
   input  logic                 event_cut,
   input  logic                 event_dropped,
-  input  logic [1:0]           event_tag,
+  input  logic [TAG_BITS-1:0]  event_tag,
   input  logic                 event_enable_off,
   input  logic                 event_late,
   input  logic                 queue_full,
   output logic                 push,
   output logic                 push_row,
   output logic                 push_end,
-  output logic [1:0]           push_tag,
+  output logic [TAG_BITS-1:0]  push_tag,
   output logic [22:0]          push_fields,
   output logic [ROW_WIDTH-1:0] push_data
 );
@@ -187,10 +187,10 @@ module rmc_lane_rows
   // start waits one cycle more to keep its end clear of a wrap that ends then.
   localparam int EVENT_DELAY = 7;
 
-  logic [EVENT_DELAY-1:0][2:0] event_kind;   // {take, cut, dropped}
-  logic [EVENT_DELAY-1:0][3:0] event_info;   // {tag, enable off, late}
-  logic                        drop_marker;
-  logic [3:0]                  drop_info;
+  logic [EVENT_DELAY-1:0][2:0]          event_kind;   // {take, cut, dropped}
+  logic [EVENT_DELAY-1:0][TAG_BITS+1:0] event_info;   // {tag, enable off, late}
+  logic                                 drop_marker;
+  logic [TAG_BITS+1:0]                  drop_info;
 
   always_ff @(posedge clk)
     if (!reset_n) begin
@@ -206,11 +206,11 @@ module rmc_lane_rows
     drop_info <= event_info[EVENT_DELAY-1];
   end
 
-  logic       context_load;
-  logic       cut_marker;
-  logic [1:0] context_tag;
-  logic       context_enable_off;
-  logic       context_late;
+  logic                context_load;
+  logic                cut_marker;
+  logic [TAG_BITS-1:0] context_tag;
+  logic                context_enable_off;
+  logic                context_late;
 
   assign context_load = event_kind[EVENT_DELAY-1][2];
   assign cut_marker = event_kind[EVENT_DELAY-1][1];
@@ -238,24 +238,24 @@ module rmc_lane_rows
   end
 
   // COUNTS AND ENDS
-  logic [6:0]  rows_queued;
-  logic [11:0] rows_dropped;
-  logic        end_waiting;
-  logic [1:0]  waiting_tag;
-  logic [22:0] waiting_fields;
+  logic [6:0]          rows_queued;
+  logic [11:0]         rows_dropped;
+  logic                end_waiting;
+  logic [TAG_BITS-1:0] waiting_tag;
+  logic [22:0]         waiting_fields;
 
-  logic        room;
-  logic        take_row;
-  logic        count_drop;
-  logic [6:0]  queued_next;
-  logic [11:0] dropped_next;
-  logic        end_event;
-  logic [1:0]  end_tag;
-  logic [22:0] end_fields;
-  logic        flush_end;
-  logic        merge_end;
-  logic        alone_end;
-  logic        park_end;
+  logic                room;
+  logic                take_row;
+  logic                count_drop;
+  logic [6:0]          queued_next;
+  logic [11:0]         dropped_next;
+  logic                end_event;
+  logic [TAG_BITS-1:0] end_tag;
+  logic [22:0]         end_fields;
+  logic                flush_end;
+  logic                merge_end;
+  logic                alone_end;
+  logic                park_end;
 
   assign room = !queue_full & !end_waiting;
   assign take_row = candidate & room & (rows_queued != 7'(ROW_CAP));
@@ -267,7 +267,7 @@ module rmc_lane_rows
   always_comb begin
     end_fields = '0;
     if (drop_marker) begin
-      end_tag = drop_info[3:2];
+      end_tag = drop_info[TAG_BITS+1:2];
       end_fields[EOS_SYMBOL_DROPPED] = 1'b1;
       end_fields[EOS_ENABLE_OFF] = drop_info[1];
       end_fields[EOS_LATE_BINS] = drop_info[0];

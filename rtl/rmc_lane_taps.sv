@@ -5,10 +5,10 @@ module rmc_lane_taps
   input  logic                         clk,
   input  logic                         scan_en,
   input  logic                         kernel_valid,
-  input  logic [1:0]                   kernel_tag,
+  input  logic [TAG_BITS-1:0]          kernel_tag,
   input  logic [KERNEL_WIDTH-1:0]      kernel_data,
-  input  logic [1:0]                   half_open,   // filling or waiting for its kernel
-  input  logic [1:0][1:0]              half_tag,
+  input  logic [1:0]                   half_open,   // filling, or waiting without taps
+  input  logic [1:0][TAG_BITS-1:0]     half_tag,
   output logic [1:0]                   tap_write,
   output logic [1:0][KERNEL_WIDTH-1:0] taps
 );

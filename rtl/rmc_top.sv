@@ -60,17 +60,19 @@ module rmc_top
   );
 
   // SYMBOL SEQUENCER
-  logic             config_valid;
-  logic             config_sos;
-  logic [31:0]      config_word;
-  logic             config_taken;
-  logic             tag_open;
-  logic [1:0]       open_tag;
-  logic [3:0]       lane_in_valid;
-  logic [3:0]       lane_in_sos;
-  logic [3:0][1:0]  lane_in_tag;
-  logic [3:0][31:0] lane_in_bin;
-  logic [3:0][31:0] lane_in_pilot;
+  logic                     config_valid;
+  logic                     config_sos;
+  logic [31:0]              config_word;
+  logic                     config_taken;
+  logic                     tag_open;
+  logic [TAG_BITS-1:0]      open_tag;
+  logic [TAGS-1:0]          tag_busy;
+  logic [3:0]               lane_in_valid;
+  logic [3:0]               lane_in_sos;
+  logic                     lane_in_open;
+  logic [3:0][TAG_BITS-1:0] lane_in_tag;
+  logic [3:0][31:0]         lane_in_bin;
+  logic [3:0][31:0]         lane_in_pilot;
 
   rmc_top_sequencer u_sequencer (
     .clk           (clk),
@@ -86,21 +88,23 @@ module rmc_top
     .config_taken  (config_taken),
     .tag_open      (tag_open),
     .open_tag      (open_tag),
+    .tag_busy      (tag_busy),
     .lane_valid    (lane_in_valid),
     .lane_sos      (lane_in_sos),
+    .lane_open     (lane_in_open),
     .lane_tag      (lane_in_tag),
     .lane_bin      (lane_in_bin),
     .lane_pilot    (lane_in_pilot)
   );
 
   // CONFIGURATION
-  logic [3:0][29:0] cfg_threshold;
-  logic [3:0]       cfg_enable;
-  logic             cfg_lambda_valid;
-  logic [1:0]       cfg_lambda_tag;
-  logic [15:0]      cfg_lambda;
-  logic             cfg_error;
-  logic             cfg_error_clear;
+  logic [3:0][29:0]    cfg_threshold;
+  logic [3:0]          cfg_enable;
+  logic                cfg_lambda_valid;
+  logic [TAG_BITS-1:0] cfg_lambda_tag;
+  logic [15:0]         cfg_lambda;
+  logic                cfg_error;
+  logic                cfg_error_clear;
 
   rmc_top_config u_config (
     .clk            (clk),
@@ -136,18 +140,18 @@ module rmc_top
   assign scan_out[61:0] = chain_out_q;
 
   // LANES
-  logic [3:0]        lane_out_valid;
-  logic [3:0]        lane_out_sos;
-  logic [3:0][1:0]   lane_out_tag;
-  logic [3:0]        lane_out_uncorrected;
-  logic [3:0][31:0]  lane_out_bin;
-  logic [3:0]        lane_row_valid;
-  logic [3:0]        lane_row_ready;
-  logic [3:0]        lane_row_eos;
-  logic [3:0][1:0]   lane_row_tag;
-  logic [3:0][255:0] lane_row_data;
-  logic [3:0]        lane_kernel_valid;
-  logic [3:0][225:0] lane_kernel;        // tag and taps
+  logic [3:0]               lane_out_valid;
+  logic [3:0]               lane_out_sos;
+  logic [3:0][TAG_BITS-1:0] lane_out_tag;
+  logic [3:0]               lane_out_uncorrected;
+  logic [3:0][31:0]         lane_out_bin;
+  logic [3:0]               lane_row_valid;
+  logic [3:0]               lane_row_ready;
+  logic [3:0]               lane_row_eos;
+  logic [3:0][TAG_BITS-1:0] lane_row_tag;
+  logic [3:0][255:0]        lane_row_data;
+  logic [3:0]               lane_kernel_valid;
+  logic [3:0][226:0]        lane_kernel;        // tag and taps
 
   rmc_lane u_lane0 (
     .clk             (clk),
@@ -168,7 +172,7 @@ module rmc_top
     .row_tag         (lane_row_tag[0]),
     .row_data        (lane_row_data[0]),
     .kernel_valid    (lane_kernel_valid[0]),
-    .kernel_tag      (lane_kernel[0][225:224]),
+    .kernel_tag      (lane_kernel[0][226:224]),
     .kernel_data     (lane_kernel[0][223:0]),
     .cfg_threshold   (cfg_threshold[0]),
     .cfg_enable      (cfg_enable[0]),
@@ -196,7 +200,7 @@ module rmc_top
     .row_tag         (lane_row_tag[1]),
     .row_data        (lane_row_data[1]),
     .kernel_valid    (lane_kernel_valid[1]),
-    .kernel_tag      (lane_kernel[1][225:224]),
+    .kernel_tag      (lane_kernel[1][226:224]),
     .kernel_data     (lane_kernel[1][223:0]),
     .cfg_threshold   (cfg_threshold[1]),
     .cfg_enable      (cfg_enable[1]),
@@ -224,7 +228,7 @@ module rmc_top
     .row_tag         (lane_row_tag[2]),
     .row_data        (lane_row_data[2]),
     .kernel_valid    (lane_kernel_valid[2]),
-    .kernel_tag      (lane_kernel[2][225:224]),
+    .kernel_tag      (lane_kernel[2][226:224]),
     .kernel_data     (lane_kernel[2][223:0]),
     .cfg_threshold   (cfg_threshold[2]),
     .cfg_enable      (cfg_enable[2]),
@@ -252,7 +256,7 @@ module rmc_top
     .row_tag         (lane_row_tag[3]),
     .row_data        (lane_row_data[3]),
     .kernel_valid    (lane_kernel_valid[3]),
-    .kernel_tag      (lane_kernel[3][225:224]),
+    .kernel_tag      (lane_kernel[3][226:224]),
     .kernel_data     (lane_kernel[3][223:0]),
     .cfg_threshold   (cfg_threshold[3]),
     .cfg_enable      (cfg_enable[3]),
@@ -262,12 +266,12 @@ module rmc_top
   );
 
   // ROW LINK STATIONS
-  logic [3:0]        row_valid;
-  logic [3:0]        row_ready;
-  logic [3:0]        row_eos;
-  logic [3:0][1:0]   row_tag;
-  logic [3:0][255:0] row_data;
-  logic [3:0]        row_arrived;
+  logic [3:0]               row_valid;
+  logic [3:0]               row_ready;
+  logic [3:0]               row_eos;
+  logic [3:0][TAG_BITS-1:0] row_tag;
+  logic [3:0][255:0]        row_data;
+  logic [3:0]               row_arrived;
 
   rmc_top_row_station u_row_station0 (
     .clk             (clk),
@@ -338,10 +342,10 @@ module rmc_top
   );
 
   // ESTIMATOR
-  logic         kernel_valid;
-  logic [1:0]   kernel_tag;
-  logic [223:0] kernel_data;
-  logic [7:0]   kernel_status;
+  logic                kernel_valid;
+  logic [TAG_BITS-1:0] kernel_tag;
+  logic [223:0]        kernel_data;
+  logic [7:0]          kernel_status;
 
   rmc_estimator u_estimator (
     .clk              (clk),
@@ -373,6 +377,10 @@ module rmc_top
     .cfg_lambda_valid (cfg_lambda_valid),
     .cfg_lambda_tag   (cfg_lambda_tag),
     .cfg_lambda       (cfg_lambda),
+    .seq_open         (lane_in_open),
+    .seq_start        (lane_in_sos),
+    .seq_tag          (lane_in_tag[0]),
+    .seq_bin          (lane_in_valid),
     .scan_en          (scan_en),
     .scan_in          (chain_in[61:48]),
     .scan_out         (chain_out[61:48])
@@ -380,10 +388,10 @@ module rmc_top
 
   // KERNEL BROADCAST
   logic         broadcast_valid;
-  logic [233:0] broadcast_payload;    // status, tag and taps
+  logic [234:0] broadcast_payload;    // status, tag and taps
 
   rmc_top_kernel_station #(
-    .WIDTH (234)
+    .WIDTH (235)
   ) u_kernel_station (
     .clk         (clk),
     .reset_n     (reset_n),
@@ -395,49 +403,49 @@ module rmc_top
   );
 
   rmc_top_kernel_station #(
-    .WIDTH (226)
+    .WIDTH (227)
   ) u_kernel_station0 (
     .clk         (clk),
     .reset_n     (reset_n),
     .scan_en     (scan_en),
     .in_valid    (broadcast_valid),
-    .in_payload  (broadcast_payload[225:0]),
+    .in_payload  (broadcast_payload[226:0]),
     .out_valid   (lane_kernel_valid[0]),
     .out_payload (lane_kernel[0])
   );
 
   rmc_top_kernel_station #(
-    .WIDTH (226)
+    .WIDTH (227)
   ) u_kernel_station1 (
     .clk         (clk),
     .reset_n     (reset_n),
     .scan_en     (scan_en),
     .in_valid    (broadcast_valid),
-    .in_payload  (broadcast_payload[225:0]),
+    .in_payload  (broadcast_payload[226:0]),
     .out_valid   (lane_kernel_valid[1]),
     .out_payload (lane_kernel[1])
   );
 
   rmc_top_kernel_station #(
-    .WIDTH (226)
+    .WIDTH (227)
   ) u_kernel_station2 (
     .clk         (clk),
     .reset_n     (reset_n),
     .scan_en     (scan_en),
     .in_valid    (broadcast_valid),
-    .in_payload  (broadcast_payload[225:0]),
+    .in_payload  (broadcast_payload[226:0]),
     .out_valid   (lane_kernel_valid[2]),
     .out_payload (lane_kernel[2])
   );
 
   rmc_top_kernel_station #(
-    .WIDTH (226)
+    .WIDTH (227)
   ) u_kernel_station3 (
     .clk         (clk),
     .reset_n     (reset_n),
     .scan_en     (scan_en),
     .in_valid    (broadcast_valid),
-    .in_payload  (broadcast_payload[225:0]),
+    .in_payload  (broadcast_payload[226:0]),
     .out_valid   (lane_kernel_valid[3]),
     .out_payload (lane_kernel[3])
   );
@@ -463,6 +471,9 @@ module rmc_top
     .reset_n            (reset_n),
     .tag_open           (tag_open),
     .open_tag           (open_tag),
+    .tag_busy           (tag_busy),
+    .lane_in_sos        (lane_in_sos),
+    .lane_in_tag        (lane_in_tag),
     .end_arrived        (row_arrived),
     .end_eos            (row_eos),
     .end_tag            (row_tag),
@@ -470,8 +481,8 @@ module rmc_top
     .end_cut_short      (end_cut_short),
     .end_symbol_dropped (end_symbol_dropped),
     .kernel_valid       (broadcast_valid),
-    .kernel_tag         (broadcast_payload[225:224]),
-    .kernel_status      (broadcast_payload[233:226]),
+    .kernel_tag         (broadcast_payload[226:224]),
+    .kernel_status      (broadcast_payload[234:227]),
     .cfg_error          (cfg_error),
     .error_clear        (cfg_error_clear),
     .lane_valid         (lane_out_valid),

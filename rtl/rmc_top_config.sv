@@ -2,31 +2,31 @@
 module rmc_top_config
   import rmc_pkg::*;
 (
-  input  logic             clk,
-  input  logic             reset_n,
-  input  logic             scan_en,
+  input  logic                clk,
+  input  logic                reset_n,
+  input  logic                scan_en,
 
   // ANTENNA 0 WORDS
-  input  logic             word_valid,
-  input  logic             word_sos,
+  input  logic                word_valid,
+  input  logic                word_sos,
   // Bits 25:16 of a configuration word are reserved.
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [31:0]      word,
+  input  logic [31:0]         word,
   // verilator lint_on UNUSEDSIGNAL
-  output logic             word_taken,
+  output logic                word_taken,
 
   // COMMIT
-  input  logic             tag_open,
-  input  logic [1:0]       open_tag,
-  output logic [3:0][29:0] lane_threshold,
-  output logic [3:0]       lane_enable,
-  output logic             lambda_valid,
-  output logic [1:0]       lambda_tag,
-  output logic [15:0]      lambda,
+  input  logic                tag_open,
+  input  logic [TAG_BITS-1:0] open_tag,
+  output logic [3:0][29:0]    lane_threshold,
+  output logic [3:0]          lane_enable,
+  output logic                lambda_valid,
+  output logic [TAG_BITS-1:0] lambda_tag,
+  output logic [15:0]         lambda,
 
   // ERRORS
-  input  logic             error_clear,
-  output logic             cfg_error
+  input  logic                error_clear,
+  output logic                cfg_error
 );
 
   localparam logic [11:0] LAST_BIN = 12'(BINS - 1);

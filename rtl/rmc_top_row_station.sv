@@ -1,24 +1,26 @@
 // Single-entry register slice on one row link, with a registered ready.
-module rmc_top_row_station (
-  input  logic         clk,
-  input  logic         reset_n,
-  input  logic         scan_en,
+module rmc_top_row_station
+  import rmc_pkg::*;
+(
+  input  logic                clk,
+  input  logic                reset_n,
+  input  logic                scan_en,
 
   // LANE SIDE
-  input  logic         lane_valid,
-  output logic         lane_ready,
-  input  logic         lane_eos,
-  input  logic [1:0]   lane_tag,
-  input  logic [255:0] lane_data,
+  input  logic                lane_valid,
+  output logic                lane_ready,
+  input  logic                lane_eos,
+  input  logic [TAG_BITS-1:0] lane_tag,
+  input  logic [255:0]        lane_data,
 
   // ESTIMATOR SIDE
-  output logic         estimator_valid,
-  input  logic         estimator_ready,
-  output logic         estimator_eos,
-  output logic [1:0]   estimator_tag,
-  output logic [255:0] estimator_data,
+  output logic                estimator_valid,
+  input  logic                estimator_ready,
+  output logic                estimator_eos,
+  output logic [TAG_BITS-1:0] estimator_tag,
+  output logic [255:0]        estimator_data,
 
-  output logic         arrived            // the slice took a transfer in the previous cycle
+  output logic                arrived            // the slice took a transfer in the previous cycle
 );
 
   // HANDSHAKE

@@ -2,30 +2,32 @@
 module rmc_top_sequencer
   import rmc_pkg::*;
 (
-  input  logic             clk,
-  input  logic             reset_n,
-  input  logic             scan_en,
+  input  logic                     clk,
+  input  logic                     reset_n,
+  input  logic                     scan_en,
 
   // ANTENNA PORTS
-  input  logic [3:0]       antenna_valid,
-  input  logic [3:0]       antenna_sos,
-  input  logic [3:0][31:0] antenna_bin,
-  input  logic [3:0][31:0] antenna_pilot,
+  input  logic [3:0]               antenna_valid,
+  input  logic [3:0]               antenna_sos,
+  input  logic [3:0][31:0]         antenna_bin,
+  input  logic [3:0][31:0]         antenna_pilot,
 
   // CONFIGURATION
-  output logic             config_valid,     // antenna 0 after the port register
-  output logic             config_sos,
-  output logic [31:0]      config_word,
-  input  logic             config_taken,
-  output logic             tag_open,
-  output logic [1:0]       open_tag,
+  output logic                     config_valid,     // antenna 0 after the port register
+  output logic                     config_sos,
+  output logic [31:0]              config_word,
+  input  logic                     config_taken,
+  output logic                     tag_open,
+  output logic [TAG_BITS-1:0]      open_tag,
+  input  logic [TAGS-1:0]          tag_busy,
 
   // LANE INPUTS
-  output logic [3:0]       lane_valid,
-  output logic [3:0]       lane_sos,
-  output logic [3:0][1:0]  lane_tag,
-  output logic [3:0][31:0] lane_bin,
-  output logic [3:0][31:0] lane_pilot
+  output logic [3:0]               lane_valid,
+  output logic [3:0]               lane_sos,
+  output logic                     lane_open,        // a tag opened for these starts
+  output logic [3:0][TAG_BITS-1:0] lane_tag,
+  output logic [3:0][31:0]         lane_bin,
+  output logic [3:0][31:0]         lane_pilot
 );
 
   localparam logic [5:0] LAST_AGE = 6'(SKEW_WINDOW - 1);
@@ -50,22 +52,43 @@ module rmc_top_sequencer
   assign config_word = bin_q[0];
 
   // SKEW WINDOW
-  logic       window_open_q;
-  logic [5:0] window_age_q;    // cycles since the opening start
-  logic [3:0] joined_q;
-  logic [1:0] window_tag_q;
-  logic [1:0] next_tag_q;
-  logic [3:0] start;
-  logic       restart;
-  logic [1:0] tag;
+  logic                window_open_q;
+  logic [5:0]          window_age_q;    // cycles since the opening start
+  logic [3:0]          joined_q;
+  logic [TAG_BITS-1:0] window_tag_q;    // the newest tag opened
+  logic [TAG_BITS-1:0] next_tag_q;
+  logic [3:0]          start;
+  logic                restart;
+  logic                open_wanted;
+  logic                free_found;
+  logic [TAG_BITS-1:0] free_tag;        // first free tag from next_tag_q on
+  logic [TAG_BITS-1:0] tag;
+
+  always_comb begin
+    free_found = 1'b0;
+    free_tag = next_tag_q;
+    for (int step = 0; step < TAGS; step++) begin
+      logic [TAG_BITS-1:0] candidate;
+
+      candidate = next_tag_q + TAG_BITS'(step);
+      if (!free_found && !tag_busy[candidate]) begin
+        free_found = 1'b1;
+        free_tag = candidate;
+      end
+    end
+  end
 
   assign start = valid_q & sos_q;
   assign restart = window_open_q && (start & joined_q) != '0;
-  assign tag_open = start != '0 && (!window_open_q || restart);
-  assign open_tag = next_tag_q;
-  assign tag = tag_open ? next_tag_q : window_tag_q;
+  assign open_wanted = start != '0 && (!window_open_q || restart);
+  assign tag_open = open_wanted && free_found;
+  assign open_tag = free_tag;
+  assign tag = tag_open ? free_tag : window_tag_q;
 
   // Every start in the cycle of a restart joins the new window, like starts that open one together.
+  // A busy tag is skipped, so tags need not open in turn. Only with every tag busy does a start
+  // open nothing and take the newest tag: an open window counts it as joined, and a closed one
+  // stays closed.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       window_open_q <= 1'b0;
@@ -77,8 +100,8 @@ module rmc_top_sequencer
       window_open_q <= 1'b1;
       window_age_q <= 6'd1;
       joined_q <= start;
-      window_tag_q <= next_tag_q;
-      next_tag_q <= next_tag_q + 2'd1;
+      window_tag_q <= free_tag;
+      next_tag_q <= free_tag + 1'b1;
     end else if (window_open_q) begin
       window_open_q <= window_age_q != LAST_AGE;
       window_age_q <= window_age_q + 6'd1;
@@ -92,9 +115,11 @@ module rmc_top_sequencer
     if (!reset_n) begin
       lane_valid <= '0;
       lane_sos <= '0;
+      lane_open <= 1'b0;
     end else begin
       lane_valid <= {valid_q[3:1], valid_q[0] && !config_taken};
       lane_sos <= start;
+      lane_open <= tag_open;
     end
   end
 

@@ -1,51 +1,56 @@
-// Status word store and merge on out0, and the output registers of all four lanes.
+// Status word store and merge on out0, the tags' busy flags, and the output registers of all four lanes.
 module rmc_top_status
   import rmc_pkg::*;
 (
-  input  logic             clk,
-  input  logic             reset_n,
+  input  logic                     clk,
+  input  logic                     reset_n,
 
   // TAGS
-  input  logic             tag_open,
-  input  logic [1:0]       open_tag,
+  input  logic                     tag_open,
+  input  logic [TAG_BITS-1:0]      open_tag,
+  output logic [TAGS-1:0]          tag_busy,
+
+  // LANE INPUT STARTS
+  input  logic [3:0]               lane_in_sos,
+  input  logic [3:0][TAG_BITS-1:0] lane_in_tag,
 
   // END-OF-SYMBOL TRANSFERS
-  input  logic [3:0]       end_arrived,
-  input  logic [3:0]       end_eos,
-  input  logic [3:0][1:0]  end_tag,
-  input  logic [3:0][11:0] end_rows_dropped,
-  input  logic [3:0]       end_cut_short,
-  input  logic [3:0]       end_symbol_dropped,
+  input  logic [3:0]               end_arrived,
+  input  logic [3:0]               end_eos,
+  input  logic [3:0][TAG_BITS-1:0] end_tag,
+  input  logic [3:0][11:0]         end_rows_dropped,
+  input  logic [3:0]               end_cut_short,
+  input  logic [3:0]               end_symbol_dropped,
 
   // KERNEL
-  input  logic             kernel_valid,
-  input  logic [1:0]       kernel_tag,
-  input  logic [7:0]       kernel_status,
+  input  logic                     kernel_valid,
+  input  logic [TAG_BITS-1:0]      kernel_tag,
+  input  logic [7:0]               kernel_status,
 
   // CONFIGURATION ERROR
-  input  logic             cfg_error,
-  output logic             error_clear,
+  input  logic                     cfg_error,
+  output logic                     error_clear,
 
   // LANE OUTPUTS
-  input  logic [3:0]       lane_valid,
-  input  logic [3:0]       lane_sos,
-  input  logic [3:0][1:0]  lane_tag,
-  input  logic [3:0]       lane_uncorrected,
-  input  logic [3:0][31:0] lane_bin,
+  input  logic [3:0]               lane_valid,
+  input  logic [3:0]               lane_sos,
+  input  logic [3:0][TAG_BITS-1:0] lane_tag,
+  input  logic [3:0]               lane_uncorrected,
+  input  logic [3:0][31:0]         lane_bin,
 
   // OUTPUT PORTS
-  output logic [3:0]       out_valid,
-  output logic [3:0]       out_sos,
-  output logic [3:0][31:0] out_bin
+  output logic [3:0]               out_valid,
+  output logic [3:0]               out_sos,
+  output logic [3:0][31:0]         out_bin
 );
 
   localparam logic [11:0] LAST_BIN = 12'(BINS - 1);
 
   // LANE STARTS
   // The store keeps its own copy of each start, so that out_sos drives only its port.
-  logic [3:0]      start_q;
-  logic [3:0][1:0] start_tag_q;
-  logic [3:0]      start_uncorrected_q;
+  logic [3:0]               start_q;
+  logic [3:0][TAG_BITS-1:0] start_tag_q;
+  logic [3:0]               start_uncorrected_q;
 
   always_ff @(posedge clk)
     if (!reset_n)
@@ -68,25 +73,35 @@ module rmc_top_status
 
   // TAG CLEAR
   // The store takes its reset through these registers too, one cycle late, to keep the reset tree off its enables.
-  logic [3:0] clear_q;    // tags that opened in the previous cycle
+  logic [TAGS-1:0] clear_q;    // tags that opened in the previous cycle
 
   always_ff @(posedge clk) begin
-    for (int t = 0; t < 4; t++)
-      clear_q[t] <= !reset_n || (tag_open && open_tag == 2'(t));
+    for (int t = 0; t < TAGS; t++)
+      clear_q[t] <= !reset_n || (tag_open && open_tag == TAG_BITS'(t));
   end
 
   // STORE
   // Entries are indexed [tag][lane] and cleared when their tag opens again.
   // The clear wins over a late transfer of the tag's previous use in the same cycle.
-  logic [3:0][3:0]      end_seen_q;
-  logic [3:0][3:0]      end_faulty_q;       // cut short or dropped
-  logic [3:0][3:0][6:0] end_rows_q;         // rows dropped, saturated
-  logic [3:0][3:0]      started_q;
-  logic [3:0][3:0]      uncorrected_q;
-  logic [3:0][7:0]      kernel_status_q;
+  // An end counts only from a lane that started a symbol of the tag since it opened, so that
+  // the late end of a stopped lane's earlier symbol never lands in the new record. The starts
+  // of an opening come in the cycle of its clear, and win over it.
+  logic [TAGS-1:0][3:0]      member_q;           // lanes that started a symbol of the tag
+  logic [TAGS-1:0][3:0]      end_seen_q;
+  logic [TAGS-1:0][3:0]      end_faulty_q;       // cut short or dropped
+  logic [TAGS-1:0][3:0][6:0] end_rows_q;         // rows dropped, saturated
+  logic [TAGS-1:0][3:0]      started_q;
+  logic [TAGS-1:0][3:0]      uncorrected_q;
+  logic [TAGS-1:0][7:0]      kernel_status_q;
 
   always_ff @(posedge clk) begin
-    for (int t = 0; t < 4; t++) begin
+    for (int t = 0; t < TAGS; t++) begin
+      for (int n = 0; n < 4; n++)
+        if (lane_in_sos[n] && lane_in_tag[n] == TAG_BITS'(t))
+          member_q[t][n] <= 1'b1;
+        else if (clear_q[t])
+          member_q[t][n] <= 1'b0;
+
       if (clear_q[t]) begin
         end_seen_q[t] <= '0;
         end_faulty_q[t] <= '0;
@@ -96,28 +111,28 @@ module rmc_top_status
         kernel_status_q[t] <= '0;
       end else begin
         for (int n = 0; n < 4; n++) begin
-          if (end_arrived[n] && end_eos[n] && end_tag[n] == 2'(t)) begin
+          if (end_arrived[n] && end_eos[n] && end_tag[n] == TAG_BITS'(t) && member_q[t][n]) begin
             end_seen_q[t][n] <= 1'b1;
             end_faulty_q[t][n] <= end_cut_short[n] || end_symbol_dropped[n];
             end_rows_q[t][n] <= end_rows[n];
           end
-          if (start_q[n] && start_tag_q[n] == 2'(t)) begin
+          if (start_q[n] && start_tag_q[n] == TAG_BITS'(t)) begin
             started_q[t][n] <= 1'b1;
             uncorrected_q[t][n] <= start_uncorrected_q[n];
           end
         end
-        if (kernel_valid && kernel_tag == 2'(t))
+        if (kernel_valid && kernel_tag == TAG_BITS'(t))
           kernel_status_q[t] <= kernel_status;
       end
     end
   end
 
   // LANE 0 SYMBOL
-  logic        lane0_inside_q;
-  logic [11:0] lane0_next_bin_q;
-  logic        lane0_final_q;      // the next bin is bin 4095
-  logic [1:0]  status_tag_q;
-  logic        last_bin;
+  logic                lane0_inside_q;
+  logic [11:0]         lane0_next_bin_q;
+  logic                lane0_final_q;      // the next bin is bin 4095
+  logic [TAG_BITS-1:0] status_tag_q;
+  logic                last_bin;
 
   assign last_bin = lane_valid[0] && !lane_sos[0] && lane0_inside_q && lane0_final_q;
 
@@ -143,13 +158,13 @@ module rmc_top_status
   end
 
   // SELECTION
-  logic [1:0]      select_tag_q;
-  logic [3:0]      select_seen_q;
-  logic [3:0]      select_faulty_q;
-  logic [3:0][6:0] select_rows_q;
-  logic [3:0]      select_started_q;
-  logic [3:0]      select_uncorrected_q;
-  logic [7:0]      select_kernel_q;
+  logic [TAG_BITS-1:0] select_tag_q;
+  logic [3:0]          select_seen_q;
+  logic [3:0]          select_faulty_q;
+  logic [3:0][6:0]     select_rows_q;
+  logic [3:0]          select_started_q;
+  logic [3:0]          select_uncorrected_q;
+  logic [7:0]          select_kernel_q;
 
   always_ff @(posedge clk) begin
     select_tag_q <= status_tag_q;
@@ -181,7 +196,7 @@ module rmc_top_status
 
   always_ff @(posedge clk) begin
     if (!pending_q) begin
-      status_fields_q <= {select_tag_q,
+      status_fields_q <= {select_tag_q[1:0],
                           ~select_started_q | select_uncorrected_q,
                           rows_flag,
                           ~select_seen_q | select_faulty_q,
@@ -210,6 +225,41 @@ module rmc_top_status
   always_ff @(posedge clk) begin
     out_bin[3:1] <= lane_bin[3:1];
     out_bin[0] <= lane_valid[0] ? lane_bin[0] : {TYPE_CONFIG, status_fields_q, cfg_error, status_rows_q};
+  end
+
+  // TAG BUSY
+  // A tag is busy while its kernel or lane 0's status word for it is still to come. The
+  // sequencer opens a tag only when it is free.
+  logic [TAGS-1:0] kernel_due_q;
+  logic [TAGS-1:0] word_due_q;
+  logic [TAGS-1:0] kernel_due_next;
+  logic [TAGS-1:0] word_due_next;
+  logic            word_lost;
+
+  // A lane 0 symbol that was cut short or dropped is never sent, so its word never comes.
+  assign word_lost = end_arrived[0] && end_eos[0] && (end_cut_short[0] || end_symbol_dropped[0]);
+
+  always_comb begin
+    for (int t = 0; t < TAGS; t++) begin
+      kernel_due_next[t] = (tag_open && open_tag == TAG_BITS'(t))
+                         || (kernel_due_q[t] && !(kernel_valid && kernel_tag == TAG_BITS'(t)));
+      word_due_next[t] = (lane_in_sos[0] && lane_in_tag[0] == TAG_BITS'(t))
+                       || (word_due_q[t]
+                           && !(last_bin && select_tag_q == TAG_BITS'(t))
+                           && !(word_lost && end_tag[0] == TAG_BITS'(t)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      kernel_due_q <= '0;
+      word_due_q <= '0;
+      tag_busy <= '0;
+    end else begin
+      kernel_due_q <= kernel_due_next;
+      word_due_q <= word_due_next;
+      tag_busy <= kernel_due_next | word_due_next;
+    end
   end
 
 endmodule
