@@ -70,6 +70,7 @@ module rmc_estimator (
   rmc_estimator_intake u_intake (
     .clk          (clk),
     .rst          (rst),
+    .port_rst     (!rst_n),
     .scan_en      (scan_en),
     .row_valid    ({row3_valid, row2_valid, row1_valid, row0_valid}),
     .row_ready    (ready),

@@ -2,6 +2,7 @@
 module rmc_estimator_intake (
   input  logic         clk,
   input  logic         rst,          // synchronous, active high
+  input  logic         port_rst,     // the partition's reset pin, a cycle ahead of rst
   input  logic         scan_en,
 
   // ROW LINKS
@@ -61,14 +62,22 @@ module rmc_estimator_intake (
       view_valid  <= '0;
       view_eos    <= '0;
       for (int n = 0; n < 4; n++) view_tag[n] <= '0;
+    end else begin
+      view_valid  <= row_valid;
+      view_eos    <= row_eos;
+      for (int n = 0; n < 4; n++) view_tag[n] <= row_tag[TAG_BITS * n +: TAG_BITS];
+    end
+  end
+
+  // A start in the first cycle after a reset reaches this register while rst is still high,
+  // so the register takes the reset pin, as a lane's input register does.
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
       seq_open_q  <= 1'b0;
       seq_start_q <= '0;
       seq_tag_q   <= '0;
       seq_bin_q   <= '0;
     end else begin
-      view_valid  <= row_valid;
-      view_eos    <= row_eos;
-      for (int n = 0; n < 4; n++) view_tag[n] <= row_tag[TAG_BITS * n +: TAG_BITS];
       seq_open_q  <= seq_open;
       seq_start_q <= seq_start;
       seq_tag_q   <= seq_tag;
