@@ -93,7 +93,7 @@ Lane partition (``rmc_lane``)
      - bin valid; start of symbol
    * - ``in_tag``
      - in
-     - 2
+     - 3
      - the symbol's tag, valid with ``in_sos``
    * - ``in_bin``, ``in_pilot``
      - in
@@ -105,7 +105,7 @@ Lane partition (``rmc_lane``)
      - output bin valid; start of symbol
    * - ``out_tag``
      - out
-     - 2
+     - 3
      - the tag of the symbol, valid with ``out_sos``
    * - ``out_uncorrected``
      - out
@@ -126,7 +126,7 @@ Lane partition (``rmc_lane``)
        ``row_data``
    * - ``row_tag``
      - out
-     - 2
+     - 3
      - the transfer's tag
    * - ``row_data``
      - out
@@ -138,7 +138,7 @@ Lane partition (``rmc_lane``)
      - one cycle, from the top's last broadcast station
    * - ``kernel_tag``
      - in
-     - 2
+     - 3
      - the kernel's tag
    * - ``kernel_data``
      - in
@@ -185,7 +185,7 @@ Estimator partition (``rmc_estimator``)
      - end of symbol
    * - ``row<n>_tag``
      - in
-     - 2
+     - 3
      - the transfer's tag
    * - ``row<n>_data``
      - in
@@ -197,7 +197,7 @@ Estimator partition (``rmc_estimator``)
      - one cycle per closed tag
    * - ``kernel_tag``
      - out
-     - 2
+     - 3
      - the closed tag
    * - ``kernel_data``
      - out
@@ -213,12 +213,31 @@ Estimator partition (``rmc_estimator``)
      - one cycle when a tag opens at the top
    * - ``cfg_lambda_tag``
      - in
-     - 2
+     - 3
      - the tag that opened
    * - ``cfg_lambda``
      - in
      - 16
      - the regularization committed for that tag
+   * - ``seq_open``
+     - in
+     - 1
+     - the sequencer opened ``seq_tag`` in the cycle in which the starts in
+       ``seq_start`` were taken
+   * - ``seq_start``
+     - in
+     - 4
+     - antennas whose start was taken, bit n for antenna n (the lanes'
+       ``in_valid`` with ``in_sos``)
+   * - ``seq_tag``
+     - in
+     - 3
+     - the tag that those starts took (the lanes' ``in_tag``)
+   * - ``seq_bin``
+     - in
+     - 4
+     - antennas that passed a bin to their lane, starts included (the lanes'
+       ``in_valid``)
    * - ``scan_en``
      - in
      - 1
@@ -228,10 +247,13 @@ Estimator partition (``rmc_estimator``)
      - 14
      - scan chains
 
-Every partition port other than ``clk`` and ``rst_n`` is driven by a
-register or captured by one, so each crossing of the top is a
-register-to-register path. ``kernel_data``, ``kernel_tag`` and
-``kernel_status`` hold their values until the next ``kernel_valid``.
+The ``seq_*`` inputs come from the sequencer's lane-input registers, the
+same registers that drive the lanes' ``in_*`` ports, with the sequencer's
+tag opening registered once more to line up with the starts. Every
+partition port other than ``clk`` and ``rst_n`` is driven by a register or
+captured by one, so each crossing of the top is a register-to-register
+path. ``kernel_data``, ``kernel_tag`` and ``kernel_status`` hold their values
+until the next ``kernel_valid``.
 
 Row link
 --------
@@ -283,14 +305,29 @@ Meeting requests
      - all are taken together at the start of the next pass; the order in
        the sums does not matter
    * - the estimator's four links
-     - no tag open, heads of different tags
-     - the lowest-numbered link's tag opens
+     - heads of different tags
+     - tags are handled in the order in which they opened at the sequencer.
+       A transfer of a tag that is not pending is discarded, and one of a
+       later pending tag waits at its head. Transfers never open a tag
+   * - the estimator's four links
+     - a later pending tag at the head of a member link of the open tag that
+       has not ended
+     - the link counts as ended, and the transfer waits at its head
+   * - the estimator's four links
+     - a transfer of a tag whose end its link owes from a closed opening,
+       the tag being pending again or not
+     - the transfer is discarded. Discarding the owed end ends the debt
+   * - the estimator's four links
+     - a transfer of another pending tag at the head of a link that owes an
+       end
+     - the debt ends (the end was lost), and the transfer is handled as
+       usual
    * - the estimator's close
-     - the last end and the deadline in one cycle
+     - the last member's end and the deadline in one cycle
      - closed by the ends; ``kernel_status`` bit 3 clear
    * - configuration against a symbol start
      - a configuration word in the cycle in which a tag opens
-     - the word counts for the next tag
+     - the word counts for the next tag to open
    * - configuration against a symbol
      - a type-3 word on antenna 0 inside a symbol
      - an ordinary bin; ``cfg_error`` is set
@@ -304,9 +341,26 @@ Meeting requests
      - the next symbol's kernel during the current symbol's output
      - written into the other half's taps; the output in progress keeps
        its own
+   * - kernel against a half's taps
+     - a kernel of the half's tag while the half waits with its taps written
+     - the kernel is ignored; the half keeps its taps
    * - sequencer
      - starts on several antennas in one cycle with no window open
-     - all join the window that opens
+     - all share one tag, that of the window that opens or, when all eight
+       tags are busy, that of the newest window
+   * - sequencer
+     - a start that needs a new window while the tag after the last one
+       opened is busy
+     - the window takes the first free tag in cyclic order from there
+   * - sequencer
+     - a start that needs a new window while all eight tags are busy
+     - no window opens and nothing is committed; the start takes the newest
+       window's tag and configuration
+   * - status record against a tag opening
+     - a tag opens again
+     - the tag is free (*Specification*, Symbol sequencer and tags), so
+       lane 0's word of its earlier opening, if any, has been captured; the
+       record is then cleared
    * - ``out0``
      - the status word and a lane bin in one cycle
      - the bin wins; the status word takes the next free cycle

@@ -163,21 +163,20 @@ Full queue. An end that finds the queue full waits in a register of its own
 and takes the first free entry. Rows that come while it waits are dropped and
 counted. A second end that comes while one waits is lost. Every row of the
 lost end's symbol came after the waiting end and was dropped, so the lane
-sends nothing at all for that symbol, and the estimator sees it as a lane that
-never started it (Tags, closing and the deadline):
+sends nothing at all for that symbol. The estimator (Tags, closing and the
+deadline) and the status word treat it as follows:
 
-* If other lanes share the tag, the lane's link ends when a transfer of
-  another tag reaches its head, or the tag closes by the deadline, with the
-  lane's bit of ``kernel_status`` bits 7:4 clear. The kernel comes from the
-  other lanes' rows.
-* If no other lane has the tag, the estimator never opens it and no kernel
-  comes. A symbol kept in a buffer half then leaves uncorrected by the lane
-  deadline.
+* The lane is still a member of the symbol's tag. Its link counts as ended
+  when a transfer of a later tag reaches its head, and otherwise the tag
+  closes by the deadline. Either way the lane's bit of ``kernel_status`` bits
+  7:4 is clear.
+* The kernel comes from the other members' rows. A tag whose only member is
+  this lane gets the zero kernel with the no-rows flag.
 * The status word of the symbol shows the lane's end as not seen (bits
   19:16), and its dropped rows are missing from bits 23:20 and 6:0.
 
-Nothing waits for the lost end, so the estimator neither hangs nor mixes the
-symbol into another tag.
+The estimator does not wait for the lost end, so it neither hangs nor mixes
+the symbol into another tag.
 
 Estimator
 ---------
@@ -200,41 +199,69 @@ An entry whose flag is clear reads as zero.
 
 A pass walks the 35 entries, one a cycle, and adds to each the products of
 up to four rows, one from each lane. A pass starts when no pass runs and at
-least one link has a row of the open tag at its head that has not ended; it
-takes the head row of every such link at once. Rows that arrive during a pass
-wait for the next one. The order in which rows meet in passes does not change
-the sums.
+least one member link of the open tag that has not ended has a row of that
+tag at its head. It takes the head row of every such link at once. Rows that
+arrive during a pass wait for the next one. The order in which rows meet in
+passes does not change the sums.
 
 Tags, closing and the deadline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The estimator handles one tag at a time and remembers the last tag that it
-closed. At a link's head:
+The sequencer tells the estimator of every start that it takes, with the
+start's tag, and of every bin that it passes to a lane (``seq_open``,
+``seq_start``, ``seq_tag`` and ``seq_bin`` in *Interface*). The lanes whose
+starts took a tag before the tag closed are its *members*, so the estimator
+knows each tag's members whether or not their transfers have come.
 
-* a transfer whose tag equals the last closed tag is taken and discarded;
-* with no tag open, any other transfer opens its tag (the lowest-numbered
-  link wins if several differ);
-* with tag T open, a row of T joins a pass and an end-of-symbol transfer of
-  T is taken and marks the link *ended*;
-* with tag T open, a transfer of any other tag is not taken, and marks the
-  link *ended*. This covers a lane whose symbol was cut short before it could
-  send its end, and antennas whose FFT restarted together.
+A tag is *pending* from its opening at the sequencer until the estimator
+closes it. The estimator keeps the pending tags, up to eight, in the order in
+which the sequencer opened them, and handles them one at a time in that
+order. It opens the oldest, T, as soon as no solve runs, and clears the
+first-write flags, the ended marks and the deadline count. At a link's head a
+transfer is handled by its tag:
 
-The estimator closes T when all four links have ended, or when 1,024 idle
-cycles have passed since the first link ended, whichever comes first, and
-only between passes. A cycle is idle when no pass runs and no link that has
-not ended holds a row of T at its head, so a backlog of rows on a healthy
-link is never cut off by another link's early end. Rows of T that arrive later are discarded as rows of the last
-closed tag. It then solves and sends the kernel, and only then takes the next
-transfer.
+* A transfer of a tag that is not pending, or of a tag whose end the link
+  owes (below), is taken and discarded.
+* A row of T on a member link that has not ended joins a pass. An
+  end-of-symbol transfer of T there is taken and marks the link *ended*. A
+  transfer of T on any other link waits at the head.
+* A transfer of a later pending tag waits at the head. On a member link of T
+  that has not ended it also marks the link ended. This happens when the
+  lane's end of T was lost (Full queue).
+
+The estimator closes T, only between passes, in either of two ways:
+
+* By its members' ends, once every member has ended and T's window is over,
+  that is when a later tag has opened or 64 cycles have passed since T
+  opened.
+* By the deadline, when the deadline count reaches 1,024. The count restarts
+  at 0 whenever a member that has not ended passes a bin of its symbol of T,
+  and otherwise counts only idle cycles. A cycle is idle when no pass runs or
+  waits to start and no member that has not ended holds a row of T at its
+  head.
+
+A link that is not a member never holds T open, and a backlog of rows on a
+healthy link is never cut off by another link's early end. The estimator
+then solves and sends the kernel, and only then takes the next transfer.
+Transfers never open a tag, only the sequencer does.
+
+Owed ends. At the close, every member link of T that has not ended owes T's
+end. While a link owes it, every transfer of T at the link's head is
+discarded, even if T has opened again since, until the owed end itself has
+been discarded. A transfer of another pending tag at the head ends the debt,
+because the end was lost, and is then handled as above. A transfer of a tag
+that is not pending is discarded and leaves the debt in place. A link owes
+at most one end, and a new debt replaces the old one.
 
 Regularization
 ~~~~~~~~~~~~~~
 
 ``lambda`` is the 16-bit regularization that was committed when T opened
-(see Configuration). ``lambda_eff = lambda << 16`` is added to the real part
-of every diagonal entry. The decoder never commits a value below 16, so the
-centre pivot, which is lambda_eff alone, is never zero.
+(see Configuration). T cannot open again before its kernel has left the
+estimator, so this value is still in place when T is solved.
+``lambda_eff = lambda << 16`` is added to the real part of every diagonal
+entry. The decoder never commits a value below 16, so the centre pivot,
+which is lambda_eff alone, is never zero.
 
 Normalization
 ~~~~~~~~~~~~~
@@ -319,8 +346,7 @@ fraction bits. Kernel slot j carries ``tap[j]``, the tap for offset
 ``m = j - 3``, which multiplies the same ``b(k - m)`` as row slot 1 + j.
 
 Zero kernel. A tag with no rows (every first-write flag clear) or a failed
-pivot gives a kernel of zeros, which the lanes apply like any other. The
-solve uses the regularization that the table holds for T when T closes.
+pivot gives a kernel of zeros, which the lanes apply like any other.
 
 The pivot test is a guard. The Schur complement of a Gram matrix plus
 ``lambda_eff`` on its diagonal is at least ``lambda_eff``, so with exact
@@ -342,7 +368,7 @@ Kernel status
    * - 2
      - a pivot fell below the threshold
    * - 3
-     - the tag was closed by the deadline, not by four ends
+     - the tag was closed by the deadline, not by its members' ends
    * - 7:4
      - links whose end-of-symbol transfer of the tag was taken (bit 4 is
        link 0)
@@ -371,8 +397,9 @@ Lane output
 
 The lane applies only the kernel whose tag equals the symbol's tag. It keeps
 one tap set for each buffer half. A kernel is written into a half's taps when
-that half holds the kernel's tag and is still filling or waiting for its
-kernel; any other kernel is ignored.
+that half holds the kernel's tag and is either still filling or waiting
+without taps. Any other kernel is ignored, so a waiting half keeps the taps
+that it has.
 
 A half's output starts when all of these hold: its input is complete, the
 output engine is idle, any older half has finished, and either its taps are
@@ -409,7 +436,8 @@ Deadlines and latency
      - Value, cycles
    * - skew window of the symbol sequencer
      - 64
-   * - estimator close deadline, idle cycles after the first link ended
+   * - estimator close deadline, idle cycles after the tag opened or a
+       member that has not ended last passed a bin
      - 1,024
    * - lane kernel deadline, after the symbol's last input bin
      - 6,400
@@ -423,16 +451,18 @@ Deadlines and latency
 The worst case for healthy antennas is about 3,100 cycles to the first bin:
 about 25 for the last rows, 2,240 for 64 passes of 35 cycles, 745 for
 normalization, factor and substitution, 3 for the broadcast and about 35 for
-the lane's read and multiply pipeline. With a silent antenna the estimator's
-deadline adds at most 1,024 idle cycles, and the lane deadline bounds
-everything at 6,400 plus the pipeline. The symbol drain is the first bin
-latency plus 4,095 bin intervals, about 15,400 cycles at ``CONV_UNITS`` = 3
-and 31,800 at 1.
+the lane's read and multiply pipeline. An antenna that stops mid-symbol adds
+at most 1,024 idle cycles after its last bin, through the estimator's
+deadline. An antenna that never starts the symbol is not a member of its tag
+and adds nothing. The lane deadline bounds everything at 6,400 plus the
+pipeline. The symbol drain is the first bin latency plus 4,095 bin
+intervals, about 15,400 cycles at ``CONV_UNITS`` = 3 and 31,800 at 1.
 
 Without a backlog the first bin is timed exactly. Take a tag that closes on
-its four ends, with no row built after the last input bin and no pass running
-when the last end comes, and a symbol that waits only for its kernel (its
-input complete, the output engine idle and any older half finished). Then:
+its members' ends and is open when its last end comes, with no row built
+after the last input bin and no pass running when the last end comes, and a
+symbol that waits only for its kernel (its input complete, the output engine
+idle and any older half finished). Then:
 
 .. list-table::
    :header-rows: 1
@@ -454,16 +484,39 @@ input bin of the tag's latest antenna, 804 at 2 and 825 at 1.
 Symbol sequencer and tags
 -------------------------
 
-The top gives each lane's start a 2-bit tag (``in_tag``). A start on any
-antenna while no window is open opens a window of 64 cycles and takes the
-next tag. Every other antenna that starts inside the window joins that tag.
-A second start of an antenna that already joined ends the window at once and
-opens a new one with the next tag. Starts in one cycle always share one tag,
-so when one of them opens a new window, the others join it. So antennas whose starts lie within 64
-cycles always share one tag, after any reset, and an antenna whose FFT runs
-out of step gets tags of its own instead of shutting out the others. The
-estimator then solves the out-of-step antenna's symbols from its own rows,
-and the status word shows it missing from the others' symbols.
+The top gives each lane's start a 3-bit tag (``in_tag``), 0 to 7. A start
+on any antenna while no window is open opens a window of 64 cycles with a
+new tag. A start up to 63 cycles after the start that opened the window
+joins it. One 64 or more cycles after opens a new window. A second start of
+an antenna that already joined ends the window at once and opens a new one.
+Starts in one cycle always share one tag, so when one of them opens a new
+window, the others join it. An antenna whose FFT runs out of step therefore
+gets tags of its own instead of shutting out the others. The estimator then
+solves the out-of-step antenna's symbols from its own rows, and the status
+word shows it missing from the others' symbols.
+
+A window that opens takes the first free tag after the last one opened,
+searching in cyclic order from the tag after it, and commits the
+configuration (Configuration). After reset every tag is free and the search
+starts at tag 0. Tags therefore open in cyclic order while they are free, and
+skip the busy ones otherwise. A tag is busy while either of these holds:
+
+* its kernel has not left the estimator;
+* lane 0 has started a symbol with the tag, its status word has not been
+  captured, and its end with ``cut_short`` or ``dropped`` set has not
+  reached the top. A symbol cut short or dropped is never sent, so its end
+  stands in for the status word.
+
+When all eight tags are busy, no window opens and nothing is committed. Every
+start then takes the tag of the newest window and the configuration
+committed for it, and joins that window if it is still open.
+
+Overload. While all eight tags stay busy, starts keep joining the newest
+window, so their symbols share its kernel or, once it has left, leave
+uncorrected by the lane deadline. A lane 0 that stops mid-symbol keeps one
+tag busy until its next start cuts the symbol short, and the other seven
+tags rotate. An antenna other than antenna 0 that stops keeps no tag busy
+beyond the close of its tag by the estimator's deadline.
 
 Configuration
 -------------
@@ -521,10 +574,10 @@ The staged values are committed when a tag opens. The threshold and enable
 go to the lanes on ``cfg_threshold`` and ``cfg_enable``, and each lane
 samples them with its start. The regularization goes to the estimator with
 the tag (``cfg_lambda_valid``, ``cfg_lambda_tag``, ``cfg_lambda``), and the
-estimator keeps one value for each of the four tags. Every unit therefore
+estimator keeps one value for each of the eight tags. Every unit therefore
 uses the values committed for a symbol's tag, through to its output, and a
 packet never splits a symbol whatever the skew. A word written in the cycle
-in which a tag opens counts for the next tag.
+in which a tag opens counts for the next tag to open.
 
 Status word
 -----------
@@ -532,8 +585,11 @@ Status word
 After lane 0 sends the last bin of a symbol, the top sends one status word on
 ``out0`` (type 3) in the next free cycle. The top collects each lane's
 end-of-symbol transfer from the row-link stations, each lane's
-``out_uncorrected`` with its ``out_sos``, and ``kernel_status``, for each
-of the four tags.
+``out_uncorrected`` with its ``out_sos``, and ``kernel_status``, into one
+record for each of the eight tags. Each record is kept until its tag opens
+again, which happens only when the tag is free (Symbol sequencer and tags),
+so lane 0's word for it, if there is one, has been captured by then. The
+word's tag field carries the tag's low two bits.
 
 .. list-table::
    :header-rows: 1
@@ -543,7 +599,7 @@ of the four tags.
    * - 31:30
      - 3
    * - 29:28
-     - tag
+     - tag, bits 1:0
    * - 27:24
      - lanes that sent the symbol uncorrected, or had not started it
    * - 23:20
@@ -592,9 +648,9 @@ registers are not. While in reset:
 * every valid output is low, ``row_ready`` is low and input bins are
   dropped;
 * the configuration returns to its reset values, the sequencer closes its
-  window and restarts at tag 0;
-* the estimator forgets its open and last closed tags, and lanes empty both
-  buffer halves and the row queue.
+  window and restarts at tag 0, and every tag is free;
+* the estimator forgets its pending tags, their members and every owed end;
+* lanes empty both buffer halves and the row queue.
 
 The minimum reset length is 16 cycles: three for the reset pipeline, two for
 a row-link handshake in flight, and margin for the estimator's solver
@@ -613,13 +669,18 @@ Errors
    * - More than 64 candidate rows, or a full queue
      - rows dropped and counted; status bits 23:20 and 6:0
    * - Antenna stops mid-symbol
-     - estimator closes by its deadline; other lanes proceed; the stopped
-       lane's symbol is cut short at its next start
+     - estimator closes by its deadline, 1,024 idle cycles after the
+       antenna's last bin; other lanes proceed; the stopped lane's symbol is
+       cut short at its next start. A stopped lane 0 keeps the symbol's tag
+       busy until then, and the other seven tags rotate. Another stopped
+       antenna keeps no tag busy beyond the close of its tag
    * - All antennas cut a symbol short together
-     - each lane sends an end with ``cut_short``; newer tags at the link
-       heads also end the open tag
+     - each lane sends an end with ``cut_short``; a later tag at a member
+       link's head also ends that link
    * - Start outside the skew window
      - the antenna gets a tag of its own
+   * - All eight tags busy when a start needs a new window
+     - the start takes the newest window's tag (Overload)
    * - Both buffer halves busy at a start
      - symbol dropped and flagged
    * - No kernel by the lane deadline
