@@ -1,3 +1,6 @@
+diff --git a/tests/lane_bench/rmc_lane_tb.f b/tests/lane_bench/rmc_lane_tb.f
+new file mode 100644
+index 0000000..b246178
 --- /dev/null
 +++ b/tests/lane_bench/rmc_lane_tb.f
 @@ -0,0 +1,18 @@
@@ -19,6 +22,9 @@
 +rtl/macros/fakeram7_64x256.sv
 +rtl/macros/fakeram_256x128.sv
 +tests/lane_bench/rmc_lane_tb.sv
+diff --git a/tests/lane_bench/rmc_lane_tb.sv b/tests/lane_bench/rmc_lane_tb.sv
+new file mode 100644
+index 0000000..799b512
 --- /dev/null
 +++ b/tests/lane_bench/rmc_lane_tb.sv
 @@ -0,0 +1,251 @@
@@ -40,21 +46,21 @@
 +  logic                    rst_n = 1'b0;
 +  logic                    in_valid = 1'b0;
 +  logic                    in_sos = 1'b0;
-+  logic [1:0]              in_tag = '0;
++  logic [2:0]              in_tag = '0;
 +  logic [BIN_WIDTH-1:0]    in_bin = '0;
 +  logic [BIN_WIDTH-1:0]    in_pilot = '0;
 +  logic                    out_valid;
 +  logic                    out_sos;
-+  logic [1:0]              out_tag;
++  logic [2:0]              out_tag;
 +  logic                    out_uncorrected;
 +  logic [BIN_WIDTH-1:0]    out_bin;
 +  logic                    row_valid;
 +  logic                    row_ready = 1'b0;
 +  logic                    row_eos;
-+  logic [1:0]              row_tag;
++  logic [2:0]              row_tag;
 +  logic [ROW_WIDTH-1:0]    row_data;
 +  logic                    kernel_valid = 1'b0;
-+  logic [1:0]              kernel_tag = '0;
++  logic [2:0]              kernel_tag = '0;
 +  logic [KERNEL_WIDTH-1:0] kernel_data = '0;
 +  logic [29:0]             cfg_threshold = THRESHOLD_RESET;
 +  logic                    cfg_enable = 1'b1;
@@ -147,7 +153,7 @@
 +  // EXPECTED TRANSFERS
 +  typedef struct packed {
 +    logic                 eos;
-+    logic [1:0]           tag;
++    logic [2:0]           tag;
 +    logic [ROW_WIDTH-1:0] data;
 +  } transfer_t;
 +
@@ -155,14 +161,14 @@
 +  int        errors = 0;
 +  int        received = 0;
 +
-+  function automatic void expect_symbol(logic [1:0] tag, bit enable);
++  function automatic void expect_symbol(logic [2:0] tag, bit enable);
 +    for (int k = BLOCKER_BIN - 4; k <= BLOCKER_BIN + 4; k++)
 +      if (!widened(k))
 +        expected.push_back('{eos: 1'b0, tag: tag, data: row_word(k)});
 +    expected.push_back('{eos: 1'b1, tag: tag, data: end_word(ROWS_PER_SYMBOL, 1'b0, enable)});
 +  endfunction
 +
-+  function automatic void expect_dropped(logic [1:0] tag, bit enable);
++  function automatic void expect_dropped(logic [2:0] tag, bit enable);
 +    expected.push_back('{eos: 1'b1, tag: tag, data: end_word(0, 1'b1, enable)});
 +  endfunction
 +
@@ -209,7 +215,7 @@
 +  // STIMULUS
 +  // The lane samples the enable with the start, so the enable is inverted in the symbol's
 +  // later cycles and between symbols.
-+  task automatic send_symbol(logic [1:0] tag, bit enable, int length);
++  task automatic send_symbol(logic [2:0] tag, bit enable, int length);
 +    for (int n = 0; n < length; n++) begin
 +      in_valid <= 1'b1;
 +      in_sos <= n == 0;

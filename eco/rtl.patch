@@ -1,5 +1,5 @@
 diff --git a/rtl/rmc_lane_convolver.sv b/rtl/rmc_lane_convolver.sv
-index 24bd677..af720f3 100644
+index a7ab487..b89075a 100644
 --- a/rtl/rmc_lane_convolver.sv
 +++ b/rtl/rmc_lane_convolver.sv
 @@ -27,25 +27,43 @@ module rmc_lane_convolver
@@ -61,21 +61,21 @@ index 24bd677..af720f3 100644
        group <= '0;
      end else if (running) begin
 diff --git a/rtl/rmc_lane_input.sv b/rtl/rmc_lane_input.sv
-index 7402d08..c73f2ba 100644
+index 8d68243..c1cb4c3 100644
 --- a/rtl/rmc_lane_input.sv
 +++ b/rtl/rmc_lane_input.sv
 @@ -22,9 +22,9 @@ module rmc_lane_input
-   output logic [1:0][29:0]     half_threshold,
-   output logic [1:0]           half_enable,
-   output logic                 element_valid,
--  output logic                 element_held,       // bins 0 to 5
-+  output logic                 element_held,       // bins 0 to 7
-   output logic [2:0]           element_slot,
--  output logic                 element_load,       // bin 6
-+  output logic                 element_load,       // bin 8
-   output logic                 element_last,       // bin 4095
-   output logic [29:0]          element_bin,
-   output logic [31:0]          element_residual,
+   output logic [1:0][29:0]         half_threshold,
+   output logic [1:0]               half_enable,
+   output logic                     element_valid,
+-  output logic                     element_held,       // bins 0 to 5
++  output logic                     element_held,       // bins 0 to 7
+   output logic [2:0]               element_slot,
+-  output logic                     element_load,       // bin 6
++  output logic                     element_load,       // bin 8
+   output logic                     element_last,       // bin 4095
+   output logic [29:0]              element_bin,
+   output logic [31:0]              element_residual,
 @@ -199,9 +199,9 @@ module rmc_lane_input
    );
  
@@ -89,7 +89,7 @@ index 7402d08..c73f2ba 100644
      element_bin <= port_bin[29:0];
      element_residual <= residual;
 diff --git a/rtl/rmc_lane_output.sv b/rtl/rmc_lane_output.sv
-index fc8c5b0..e4c3363 100644
+index 8b571ca..cca4b22 100644
 --- a/rtl/rmc_lane_output.sv
 +++ b/rtl/rmc_lane_output.sv
 @@ -32,7 +32,7 @@ module rmc_lane_output
@@ -101,7 +101,7 @@ index fc8c5b0..e4c3363 100644
    localparam int FEED_BITS = $clog2(FEED_BINS);
    localparam int PHASE_BITS = $clog2(BIN_INTERVAL);
    localparam int DEADLINE_BITS = $clog2(KERNEL_WAIT);
-@@ -103,7 +103,7 @@ module rmc_lane_output
+@@ -104,7 +104,7 @@ module rmc_lane_output
        last_complete <= complete_half;
  
    // FEED SCHEDULE
@@ -110,7 +110,7 @@ index fc8c5b0..e4c3363 100644
    logic                  issuing;
    logic                  use_taps;
    logic [PHASE_BITS-1:0] phase;
-@@ -114,7 +114,7 @@ module rmc_lane_output
+@@ -115,7 +115,7 @@ module rmc_lane_output
  
    assign start_any = |start;
    assign select = issuing & (phase == '0);
@@ -119,7 +119,7 @@ index fc8c5b0..e4c3363 100644
  
    always_ff @(posedge clk)
      if (!reset_n) begin
-@@ -175,8 +175,8 @@ module rmc_lane_output
+@@ -176,8 +176,8 @@ module rmc_lane_output
  
    always_ff @(posedge feed_clk) begin
      feed_bin <= buffer_word[32*feed_index[1:0] +: 32];
@@ -131,7 +131,7 @@ index fc8c5b0..e4c3363 100644
    end
  
 diff --git a/rtl/rmc_lane_rows.sv b/rtl/rmc_lane_rows.sv
-index 81625b0..578a9f4 100644
+index 1503cbe..9358d2a 100644
 --- a/rtl/rmc_lane_rows.sv
 +++ b/rtl/rmc_lane_rows.sv
 @@ -29,7 +29,7 @@ module rmc_lane_rows
@@ -354,5 +354,5 @@ index 81625b0..578a9f4 100644
 -  localparam int EVENT_DELAY = 7;
 +  localparam int EVENT_DELAY = 9;
  
-   logic [EVENT_DELAY-1:0][2:0] event_kind;   // {take, cut, dropped}
-   logic [EVENT_DELAY-1:0][3:0] event_info;   // {tag, enable off, late}
+   logic [EVENT_DELAY-1:0][2:0]          event_kind;   // {take, cut, dropped}
+   logic [EVENT_DELAY-1:0][TAG_BITS+1:0] event_info;   // {tag, enable off, late}
