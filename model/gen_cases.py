@@ -233,14 +233,13 @@ def full_queue(case, start):
 
     # Antennas 1 to 3 then keep the estimator on their own tag from their first bins to
     # their ends, each lane in its own third of the symbol. Three idle cycles follow every
-    # fourth bin, so the tag stays open for about 7,200 cycles. The rows of lane 3 come a
-    # pass apart, and those of lanes 1 and 2 leave 3 or 4 idle cycles each.
+    # third bin, so the tag stays open for about 8,200 cycles.
     held = start + 11205
     cycles["held"] = held
     lanes = [rows_at(rng, np.arange(64) * 22 + 10), rows_at(rng, np.arange(64) * 22 + 1410),
              rows_at(rng, np.arange(64) * 20 + 2810)]
     case.symbol([None, held, held, held], [None] + [lanes[n][n + 1] for n in range(3)],
-                bubbles={1: 4, 2: 4, 3: 4})
+                bubbles={1: 3, 2: 3, 3: 3})
 
     # Lane 0 gets a tag of its own, the next one, with its 64 rows in bins 3,997 to 4,081,
     # so the first of them holds link 0 at its head. Its end and the ends of two dropped
@@ -258,8 +257,8 @@ def full_queue(case, start):
 
     # The held tag closes on the ends of lanes 1 to 3, and link 0 stays held through its
     # solve. A third dropped symbol comes in between, and its end is lost behind the one
-    # that waits. It takes the held tag's number, whose ends have all been taken by then.
-    cycles["lost"] = held + 7400
+    # that waits. Its tag then closes by the deadline, without an end or a row.
+    cycles["lost"] = held + 8400
     case.symbol([cycles["lost"], None, None, None], dense, stop={0: 1})
     case.held_links.append((0, last - 120, cycles["lost"] + 20))
     return cycles
@@ -269,7 +268,8 @@ def queue_as_intended(result, cycles):
     """Lane 0's 64 rows wait behind the held link, and its symbol leaves uncorrected by the lane deadline.
 
     The estimator closes the held tag after the first two dropped starts and before the third, whose
-    end is lost, and the kernel of lane 0's tag comes more than 500 cycles after the lane deadline.
+    end is lost and whose tag closes by the deadline with no end taken. The kernel of lane 0's tag
+    comes more than 500 cycles after the lane deadline.
     """
     held = started_at(result, 1, cycles["held"])
     rows = started_at(result, 0, cycles["rows"])
@@ -279,9 +279,8 @@ def queue_as_intended(result, cycles):
     lost = dropped[-1]
     return (rows.rows_queued == 64 and rows.rows_dropped == 0 and len(dropped) == 3
             and all(s.dropped for s in dropped) and rows.uncorrected
-            and [s.end_lost for s in dropped] == [False, False, True] and lost.tag == held.tag
-            and lost.start_time > other["close"] + 100
-            and not any(k["tag"] == lost.tag and k["close"] > lost.start_time for k in result.kernels)
+            and [s.end_lost for s in dropped] == [False, False, True]
+            and lost.start_time > other["close"] + 100 and tag_kernel(result, lost)["status"] == 0x0B
             and other["status"] & 0xF8 == 0xE0 and 0 not in other["row_lanes"]
             and other["close"] > dropped[1].start_time + 2000
             and own["rows"] == 64 and set(own["row_lanes"]) == {0}
@@ -499,9 +498,7 @@ def short_symbols(case, symbol_start):
     """Four short symbols without blockers on antennas 1 and 2, the last one left unfinished.
 
     Started from 6,500 cycles after a symbol on all four antennas, they open the next four
-    tags while lane 0 sends that symbol, so its own tag opens again before its status word.
-    Antennas 0 and 3 must stay silent until then, so that links 0 and 3 still hold the
-    symbol's ends.
+    tags while lane 0 sends that symbol, whose own tag stays busy until its status word.
     """
     for restart in range(4):
         words = synth_symbol(case.rng, layout(), [], LEAKAGE)
@@ -518,20 +515,21 @@ def case_no_rows():
         words = synth_symbol(rng, types, blockers, LEAKAGE)
         case.symbol(skewed(starts[s]), words)
 
-    # While lane 0 sends the second symbol (tag 1), tag 1 opens again.
+    # While lane 0 sends the second symbol (tag 1), the next four tags open.
     short_symbols(case, starts[1])
 
-    # The early blocker puts a row of tag 2 on links 0 and 3 soon after the last short symbol is
-    # cut, so that tag 1 closes on its ends and well clear of the deadline.
+    # The last short symbol's tag has closed by the deadline long before this symbol cuts
+    # it short, so the ends of links 1 and 2 that follow are stale.
     words = synth_symbol(rng, layout(pilot_step=2), [Blocker(101, 3, 10000.0)] + blockers, LEAKAGE)
     case.symbol(skewed(starts[2]), words)
 
-    case.check("second symbol has no rows, the short symbols close by the deadline",
-               lambda r: [k["status"] & 0xF for k in r.kernels] == [0, 3, 0xB, 0xB, 0xB, 3, 0])
+    case.check("second symbol has no rows, the short symbols close on the ends of links 1 and 2, "
+               "the unfinished one by the deadline with no end",
+               lambda r: [k["status"] for k in r.kernels] == [0xF0, 0xF3, 0x63, 0x63, 0x63, 0x0B, 0xF0])
     case.check("tags of the short symbols",
-               lambda r: [s.tag for s in r.symbols if s.lane == 1] == [0, 1, 2, 3, 0, 1, 2])
-    case.check("status of the second symbol after tag 1 opened again",
-               lambda r: [(w >> 8) & 0x3FFFFF for _, _, w in r.status_words][1] == 0x1F0F00)
+               lambda r: [s.tag for s in r.symbols if s.lane == 1] == [0, 1, 2, 3, 4, 5, 6])
+    case.check("status of the second symbol kept while the next four tags open",
+               lambda r: [(w >> 8) & 0x3FFFFF for _, _, w in r.status_words][1] == 0x1000F3)
     case.check("halves reused", lambda r: [s.half for s in r.symbols if s.lane == 0] == [0, 1, 0])
     return case
 
@@ -550,7 +548,7 @@ def case_reset_skew():
         case.symbol(skewed(first + s * SHORT_SPACING, skew), words)
     case.check("lane 3 alone on tag 0, then all lanes together",
                lambda r: [(s.lane, s.tag) for s in r.symbols[:5]] == [(3, 0), (0, 1), (1, 1), (2, 1), (3, 1)])
-    case.check("tag 0 closed by the deadline", lambda r: r.kernels[0]["status"] & 0x8)
+    case.check("tag 0 closed on lane 3's end alone", lambda r: r.kernels[0]["status"] & 0xF8 == 0x80)
     case.check("reset values used", lambda r: all(k["regularization"] == 256 for k in r.kernels))
     return case
 
@@ -570,13 +568,14 @@ def case_silent_antenna():
             starts[2] = None
         case.symbol(starts, words, stop=stop)
 
-    # Tag 3 of the last symbol opens again while lane 0 sends it.
+    # The next four tags open while lane 0 sends the last symbol.
     short_symbols(case, FIRST_START + 3 * SHORT_SPACING)
 
-    case.check("status shows lane 2 missing in symbols 1 and 2, then tag 3 opened again",
+    case.check("status shows lane 2 missing in symbols 1 and 2, and the last symbol's record kept",
                lambda r: [((w >> 24) & 0xF, (w >> 16) & 0xF) for _, _, w in r.status_words]
-               == [(0, 0), (4, 4), (4, 4), (0xF, 0xF)])
-    case.check("last status word without a kernel status", lambda r: (r.status_words[-1][2] >> 8) & 0xFF == 0)
+               == [(0, 0), (4, 4), (4, 4), (0, 0)])
+    case.check("last status word with its own kernel status",
+               lambda r: (r.status_words[-1][2] >> 8) & 0xFF == 0xF0 and r.status_words[-1][1] == 3)
     return case
 
 
@@ -658,7 +657,7 @@ def case_wrap():
     # Once both halves are free again, a symbol on all four antennas is followed at once
     # by one on antennas 0 to 2. Its early rows wait at the link heads through the solve
     # of the tag before, so its own tag opens in the first idle cycle after that solve,
-    # and it closes by the deadline with no end from lane 3.
+    # and it closes on the ends of its three members.
     later_start = FIRST_START + 3 * SHORT_SPACING
     full = synth_symbol(rng, layout(pilot_step=2), others + [Blocker(3001, 3, 10000.0)], LEAKAGE)
     three = synth_symbol(rng, layout(pilot_step=2), [Blocker(5, 3, 11000.0)] + others, LEAKAGE)
@@ -673,9 +672,9 @@ def case_wrap():
     def reopened_without_lane3(result):
         before, after = result.kernels[-2:]
         starts = [s.start_time for s in result.symbols if s.tag == after["tag"]]
-        return (before["status"] & 0xF8 == 0xF0 and after["status"] & 0xF8 == 0x78
+        return (before["status"] & 0xF8 == 0xF0 and after["status"] & 0xF8 == 0x70
                 and len(starts) == 3 and max(starts) < before["close"]
-                and (result.status_words[-1][2] >> 8) & 0xF8 == 0x78)
+                and (result.status_words[-1][2] >> 8) & 0xF8 == 0x70)
 
     case.check("row 2 last in the first symbol, rows 3 to 5 and 4092 in the second",
                lambda r: all(f.rows[-1][0] == 2 and f.rows_queued < rmc.ROW_CAP
@@ -744,8 +743,8 @@ def case_reset_mid():
 
 
 def antenna0_ahead(case, start):
-    """Antenna 0 runs ahead until lane 0 drops a symbol, then two tags are solved out of order
-    and a symbol on lane 0 never gets a kernel.
+    """Antenna 0 runs ahead until lane 0 drops a symbol, then a later tag's rows wait for an
+    earlier tag, and a symbol on lane 0 waits for the tags of three stopped antennas.
 
     Returns the start cycles of the parts, keyed by name, for the checks.
     """
@@ -776,34 +775,34 @@ def antenna0_ahead(case, start):
     case.config(disabled + rmc.BINS + 300, [(3, 1)])
 
     # All four start again while both of lane 0's halves are busy, so lane 0 drops the
-    # symbol. Its end then closes the tag by the deadline on the early rows of lanes 1 to 3,
-    # more than 1,000 cycles before their later rows come.
+    # symbol and its end comes at once. The tag stays open for the later rows of lanes 1
+    # to 3, which come more than 1,000 cycles after their early ones.
     cycles["dropped"] = disabled + 7300
     spread = [Blocker(12, 3, 11000.0), Blocker(40, 3, 10000.0), Blocker(2300, 5, 9000.0),
               Blocker(3001, 3, 10000.0), Blocker(3501, 3, 9000.0)]
     case.symbol([cycles["dropped"]] * 4, synth_symbol(rng, types, spread, LEAKAGE))
 
-    # Antennas 1 and 2 take tag 0 with rows from bin 2,297 on, and antenna 3 takes tag 1
-    # 100 cycles later with rows from bin 9 on. The estimator opens tag 1 first, closes it
-    # by the deadline before antenna 3's end, and solves tag 0 after it.
+    # Antennas 1 and 2 take a tag with rows from bin 2,297 on, and antenna 3 takes the next
+    # one 100 cycles later with rows from bin 9 on. Antenna 3's rows wait at its link's head
+    # until the estimator has closed the earlier tag.
     swapped = cycles["dropped"] + 30500
     cycles["swapped"] = swapped
     late = synth_symbol(rng, types, spread[2:], LEAKAGE)
     early = synth_symbol(rng, types, spread[:2], LEAKAGE)
     case.symbol([None, swapped, swapped, swapped + 100], late[:3] + early[3:])
 
-    # Antenna 3 sends one bin and starts again 1,000 cycles later, so its end closes a tag
-    # without rows. That second start and one bin each on antennas 1 and 2, all left
-    # unfinished, take three tags with nothing sent to the estimator. Antenna 0 gets the tag
-    # without rows, which the estimator closed last, so its rows and end are discarded and
-    # no kernel comes for it.
+    # Antenna 3 sends one bin and starts again 400 cycles later, so its end closes a tag
+    # without rows well before the deadline. That second start and one bin each on
+    # antennas 1 and 2, all left unfinished, take three tags with nothing sent to the
+    # estimator, and each closes by the deadline in turn. Antenna 0 then gets the next
+    # tag, late enough for its kernel to come before the lane deadline.
     stopped = swapped + 27000
     cycles["stopped"] = stopped
-    cycles["orphan"] = stopped + 5300
+    cycles["waiting"] = stopped + 8000
     words = synth_symbol(rng, types, blockers, LEAKAGE)
     case.symbol([None, None, None, stopped], words, stop={3: 1})
-    case.symbol([None, stopped + 1100, stopped + 1200, stopped + 1000], words, stop={1: 1, 2: 1, 3: 1})
-    case.symbol([cycles["orphan"], None, None, None], words)
+    case.symbol([None, stopped + 1100, stopped + 1200, stopped + 400], words, stop={1: 1, 2: 1, 3: 1})
+    case.symbol([cycles["waiting"], None, None, None], words)
     return cycles
 
 
@@ -848,37 +847,48 @@ def write_meets_read(result, cycles):
 
 
 def dropped_as_intended(result, cycles):
-    """Lane 0 drops the symbol, and its tag closes on lane 0's end before the later rows."""
+    """Lane 0 drops the symbol, and its early end leaves the tag open until the ends of lanes 1 to 3.
+
+    A kernel from the rows of the first 100 bins alone would change their words.
+    """
     symbols = [started_at(result, n, cycles["dropped"]) for n in range(4)]
     if not symbols[0].dropped or any(s.dropped for s in symbols[1:]):
         return False
     kernel = tag_kernel(result, symbols[0])
-    if kernel["status"] & 0xF8 != 0x18 or kernel["rows"] >= sum(len(s.rows) for s in symbols[1:]):
+    if kernel["status"] & 0xF8 != 0xF0 or kernel["rows"] != sum(s.rows_queued for s in symbols[1:]):
         return False
-    taps, _ = rmc.solve(sum_rows(row for s in symbols[1:] for _, row in s.rows), kernel["regularization"])
-    return all(rmc.correct_symbol(s.bins, s.flags, taps) != s.output for s in symbols[1:])
+    early = [row for s in symbols[1:] for k, row in s.rows if k < 100]
+    taps, _ = rmc.solve(sum_rows(early), kernel["regularization"])
+    return (all(not s.uncorrected for s in symbols[1:])
+            and all(rmc.correct_symbol(s.bins, s.flags, taps) != s.output for s in symbols[1:]))
 
 
-def swapped_as_intended(result, cycles):
-    """Tag 1 closes by the deadline and is solved before tag 0, whose kernel reaches lanes 1 and 2 in time."""
+def in_order_as_intended(result, cycles):
+    """Antenna 3's tag opens after that of lanes 1 and 2, and its early rows wait until that tag closes.
+
+    The two tags close on their own ends, and every one of the three symbols is corrected.
+    """
     ahead = started_at(result, 3, cycles["swapped"] + 100)
     behind = [started_at(result, n, cycles["swapped"]) for n in (1, 2)]
-    odd, even = tag_kernel(result, ahead), tag_kernel(result, behind[0])
-    return ((ahead.tag, behind[0].tag) == (1, 0) and odd["close"] < even["close"]
-            and odd["status"] & 0xF8 == 0x08 and odd["close"] < ahead.last_bin_time
-            and all(not s.uncorrected and s.output != s.words for s in behind))
+    first, second = tag_kernel(result, behind[0]), tag_kernel(result, ahead)
+    return (ahead.tag == (behind[0].tag + 1) % rmc.TAGS and max(k for k, _ in ahead.rows) < 100
+            and second["open"] > first["close"] > ahead.start_time + 2000
+            and first["status"] & 0xF8 == 0x60 and second["status"] & 0xF8 == 0x80
+            and second["rows"] == ahead.rows_queued
+            and all(not s.uncorrected and s.output != s.words for s in behind + [ahead]))
 
 
-def orphan_as_intended(result, cycles):
-    """The last symbol on lane 0 is in half 1, gets no kernel and leaves by the lane deadline."""
-    symbol = started_at(result, 0, cycles["orphan"])
-    solved = [(k["tag"], k["rows"]) for k in result.kernels if k["close"] > cycles["stopped"]]
+def stopped_as_intended(result, cycles):
+    """The tags of the stopped antennas close by the deadline in turn, then lane 0's tag on its end.
+
+    Lane 0's symbol waits in half 1 and gets its kernel before the lane deadline.
+    """
+    symbol = started_at(result, 0, cycles["waiting"])
+    solved = [(k["tag"], k["status"]) for k in result.kernels if k["close"] > cycles["stopped"]]
     tags = [s.tag for s in result.symbols if s.start_time >= cycles["stopped"]]
-    taps, _ = rmc.solve(sum_rows(row for _, row in symbol.rows), rmc.LAMBDA_RESET)
-    return (symbol.half == 1 and symbol.uncorrected and symbol.taps is None
-            and solved == [(symbol.tag, 0)] and tags == [2, 3, 0, 1, 2]
-            and symbol.output_start == symbol.last_bin_time + rmc.KERNEL_WAIT
-            and rmc.correct_symbol(symbol.bins, symbol.flags, taps) != symbol.output)
+    return (symbol.half == 1 and not symbol.uncorrected and symbol.output != symbol.words
+            and tags == [6, 7, 0, 1, 2]
+            and solved == [(6, 0x83), (7, 0x0B), (0, 0x0B), (1, 0x0B), (2, 0x10)])
 
 
 def case_misaligned():
@@ -900,21 +910,23 @@ def case_misaligned():
     ahead = cut + 2500 + SHORT_SPACING
     cycles = antenna0_ahead(case, ahead)
     case.check("lane 2 on tags of its own",
-               lambda r: [s.tag for s in r.symbols if s.lane == 2][:3] == [0, 2, 0]
-               and [s.tag for s in r.symbols if s.lane == 0][:3] == [1, 3, 1])
+               lambda r: [s.tag for s in r.symbols if s.lane == 2][:3] == [0, 2, 4]
+               and [s.tag for s in r.symbols if s.lane == 0][:3] == [1, 3, 5])
     case.check("all four cut short together, the next symbol corrected",
-               lambda r: (r.status_words[3][2] >> 8) & 0xFFFFF == 0xF0 and r.status_words[3][1] == 3)
+               lambda r: (r.status_words[3][2] >> 8) & 0xFFFFF == 0xF0 and r.status_words[3][1] == 7
+               and (r.status_words[3][2] >> 28) & 3 == 3)
     case.check("misaligned symbols corrected on every lane",
                lambda r: not [t for _, _, t in r.uncorrected_starts if t < ahead])
-    case.check("lane 0 drops a symbol, and its end closes the tag before the later rows",
+    case.check("lane 0 drops a symbol, and its early end leaves the tag open for the later rows",
                lambda r: dropped_as_intended(r, cycles))
     case.check("half 0 taken with enable 0 while half 1 waits for its kernel",
                lambda r: half_enable_shows(r, cycles))
     case.check("bin 0 corrected from bin 4093 alone", lambda r: wrap_edge_shows(r, cycles))
     case.check("half 0 written while half 1 is sent", lambda r: write_meets_read(r, cycles))
-    case.check("tag 1 solved before tag 0", lambda r: swapped_as_intended(r, cycles))
-    case.check("no kernel for the last symbol, sent from half 1 by the lane deadline",
-               lambda r: orphan_as_intended(r, cycles))
+    case.check("tags solved in the order they opened, the later tag's rows waiting",
+               lambda r: in_order_as_intended(r, cycles))
+    case.check("stopped antennas' tags close by the deadline in turn, and the last symbol waits in half 1 "
+               "for its kernel", lambda r: stopped_as_intended(r, cycles))
     return case
 
 
@@ -924,8 +936,8 @@ CASES = [case_workload, case_full_scale, case_asymmetric, case_gaps, case_no_row
 
 # CHECKS AND FILES
 ALTERNATIVE_TIMING = [
-    {"solve": 400, "output": 20, "link": 2, "row": 2},
-    {"solve": 2600, "output": 90, "link": 8, "row": 6, "station": 3},
+    {"solve": 400, "output": 20, "link": 2, "row": 2, "start_view": 2, "bin_view": 2, "busy": 0},
+    {"solve": 2600, "output": 90, "link": 8, "row": 6, "station": 3, "start_view": 6, "bin_view": 7, "busy": 5},
 ]
 
 

@@ -1,4 +1,6 @@
+import heapq
 import math
+from bisect import bisect_right
 from collections import deque
 
 # SYMBOL AND FORMATS
@@ -10,6 +12,8 @@ LINK_ENTRIES = 2   # the lane's link register and the top's station
 ENTRIES = 35
 SUM_WIDTH = 40
 TYPE_DATA, TYPE_PILOT, TYPE_NULL, TYPE_CONFIG = 0, 1, 2, 3
+TAG_BITS = 3
+TAGS = 1 << TAG_BITS
 
 # DEADLINES AND WINDOWS
 SKEW_WINDOW = 64
@@ -36,6 +40,9 @@ NOMINAL_TIMING = {
     "solve": 1300,     # close to kernel_valid
     "broadcast": 3,    # kernel_valid to the tap registers
     "output": 40,      # start of output to the first bin at the lane
+    "start_view": 3,   # port to the estimator's view of a start and its tag
+    "bin_view": 3,     # port to the estimator's view of a bin
+    "busy": 1,         # a busy bit's set or clear to the sequencer
 }
 
 
@@ -330,6 +337,7 @@ class Symbol:
         self.last_bin_time = None
         self.taps = None
         self.taps_time = None
+        self.ignored_kernels = 0
         self.output_start = None
         self.free_time = None
         self.uncorrected = None
@@ -485,13 +493,18 @@ class Lane:
         for symbol in self.halves:
             if symbol is None or symbol.tag != tag:
                 continue
-            # A second kernel of the same tag leaves written taps alone.
-            if symbol.state in ("filling", "waiting") and symbol.taps is None:
+            # A half that is still filling takes every kernel of its tag, and a
+            # waiting half only its first, so later kernels leave written taps alone.
+            if symbol.state == "filling" or (symbol.state == "waiting" and symbol.taps is None):
                 symbol.taps = taps
                 symbol.taps_time = t
                 if symbol.enable and symbol.state == "waiting":
                     model.margin("kernel_vs_deadline", symbol.last_bin_time + KERNEL_WAIT - t, t)
-            elif symbol.state == "sending":
+            elif symbol.state == "waiting":
+                symbol.ignored_kernels += 1
+                model.margin("kernel_vs_last_bin", t - symbol.complete_time, t)
+            elif symbol.state == "sending" and symbol.enable:
+                # A symbol with enable 0 leaves unchanged whenever its kernel comes.
                 model.margin("kernel_vs_output", abs(t - symbol.output_start), t)
 
     # OUTPUT
@@ -546,35 +559,98 @@ class Lane:
         port = model.outputs[self.index]
         for n, word in enumerate(words):
             port.append((first + n * interval + 1, n == 0, word))
-        model.record_output_start(self.index, symbol, first + 1)
+        model.pending_starts.append((first + 1, self.index, symbol))
         if self.index == 0:
             model.schedule_status(symbol.free_time + 2, symbol)
 
 
 class Estimator:
+    """Row intake, tag order, passes, closes and solves.
+
+    The estimator learns of starts, joins and bins from the sequencer's lane-input
+    registers, `start_view` and `bin_view` cycles after the port.
+    """
+
     def __init__(self, model):
         self.model = model
-        self.regularization = [LAMBDA_RESET] * 4
+        self.regularization = [LAMBDA_RESET] * TAGS
         self.reset()
 
     def reset(self):
-        self.open = None
-        self.last_closed = None
+        # SEQUENCER VIEW
+        self.announcements = deque()
+        self.order = deque()                  # outstanding tags in the order they opened
+        self.outstanding = set()
+        self.members = [set() for _ in range(TAGS)]
+        self.opened_at = [None] * TAGS
+        self.newest = None
+        self.bins = [[] for _ in range(4)]    # (tag, view times) for each start
+
+        # WORK ON ONE TAG
+        self.current = None
+        self.is_open = False
+        self.open_time = None
         self.ended = [False] * 4
         self.end_times = [None] * 4
-        self.first_end = None
+        self.count_from = None
         self.credit = 0
         self.idle_since = None
         self.end_mask = 0
         self.has_rows = False
         self.sums = empty_sums()
+        self.open_rows = []
         self.pass_end = -1
         self.solving = None
         self.time = -1
         self.watch = [None] * 4
+        self.last_closed = None
         self.close_time = None
-        self.open_rows = []
+        self.owed = [None] * 4                # the tag whose end each link still owes
 
+    # SEQUENCER INPUTS
+    def announce(self, view, antennas, tag, opened):
+        self.announcements.append((view, tuple(antennas), tag, opened))
+        for antenna in antennas:
+            self.bins[antenna].append((tag, []))
+
+    def bin_seen(self, antenna, view):
+        if self.bins[antenna]:
+            self.bins[antenna][-1][1].append(view)
+
+    def take_announcements(self, t):
+        while self.announcements and self.announcements[0][0] <= t:
+            view, antennas, tag, opened = self.announcements.popleft()
+            if opened:
+                self.order.append(tag)
+                self.outstanding.add(tag)
+                self.members[tag] = set(antennas)
+                self.opened_at[tag] = view
+                self.newest = tag
+            elif tag in self.outstanding:
+                self.members[tag] |= set(antennas)
+
+    def last_member_bin(self, low, high):
+        """Latest view time in (low, high] of a bin that restarts the deadline of the open tag."""
+        tag = self.current
+        best = None
+        for antenna in self.members[tag]:
+            limit = high
+            if self.ended[antenna]:
+                limit = min(high, self.end_times[antenna] - 1)
+            for symbol_tag, times in reversed(self.bins[antenna]):
+                if not times:
+                    continue
+                if times[-1] <= low:
+                    break
+                if symbol_tag != tag:
+                    continue
+                index = bisect_right(times, limit) - 1
+                if index >= 0 and times[index] > low:
+                    best = times[index] if best is None else max(best, times[index])
+                    break
+        return best
+
+    # LINK HEADS
     def head(self, n, t):
         queue = self.model.lanes[n].queue
         if queue and queue[0].head <= t:
@@ -583,63 +659,91 @@ class Estimator:
 
     def head_arrived(self, n, transfer):
         model = self.model
+        model.busy.arrival(n, transfer)
         if transfer.eos:
-            model.record_end(n, transfer)
+            model.pending_ends.append((transfer.head, n, transfer))
         if self.watch[n] is not None:
             model.margin("close_vs_late_link", transfer.head - self.watch[n], transfer.head)
             self.watch[n] = None
 
+    # EVENTS
     def next_time(self):
         if self.solving is not None:
             return self.solving[0]
         candidates = [math.inf]
+        if self.announcements:
+            candidates.append(self.announcements[0][0])
         if self.pass_end > self.time:
             candidates.append(self.pass_end)
-        if self.open is not None and self.first_end is not None and self.idle_since is not None:
-            candidates.append(self.idle_since + CLOSE_WAIT - self.credit)
+        if self.is_open:
+            if self.idle_since is not None:
+                deadline = self.idle_since + CLOSE_WAIT - self.credit
+                restart = self.last_member_bin(max(self.count_from, self.time), deadline)
+                candidates.append(max(self.time + 1, deadline if restart is None else restart))
+            window_end = self.opened_at[self.current] + SKEW_WINDOW
+            if window_end > self.time:
+                candidates.append(window_end)
         for lane in self.model.lanes:
             if lane.queue and lane.queue[0].head > self.time:
                 candidates.append(lane.queue[0].head)
         return min(candidates)
 
+    def count(self, t):
+        # The deadline count restarts on every bin that a member which has not ended
+        # passes to its lane, and otherwise counts idle cycles.
+        restart = self.last_member_bin(self.count_from, t)
+        if restart is not None:
+            self.count_from = restart
+            self.credit = 0 if self.idle_since is None else t - max(self.idle_since, restart)
+        elif self.idle_since is not None:
+            self.credit += t - self.idle_since
+        self.idle_since = None
+
     def step(self, t):
         model = self.model
         self.time = t
-        if self.idle_since is not None:
-            self.credit += t - self.idle_since
-            self.idle_since = None
+        self.take_announcements(t)
+        if self.is_open:
+            self.count(t)
         if self.solving is not None:
             if t < self.solving[0]:
                 return
             _, tag, taps, status = self.solving
             self.solving = None
             model.kernel_out(t, tag, taps, status)
+            self.is_open = False
 
-        # DISCARDS
+        # STALE TRANSFERS
+        # A link that owes the end of a closed tag has its transfers of that tag discarded,
+        # even once the tag is open again, until that end comes or a transfer of another
+        # outstanding tag shows that it was lost.
         for n in range(4):
             transfer = self.head(n, t)
-            if transfer is not None and transfer.tag == self.last_closed:
+            if transfer is None:
+                continue
+            owed = transfer.tag == self.owed[n]
+            if owed or transfer.tag not in self.outstanding:
                 model.lanes[n].pop(t)
-                if self.close_time is not None and transfer.symbol.tag == self.last_closed:
+                if owed and transfer.eos:
+                    self.owed[n] = None
+                if self.close_time is not None and transfer.tag == self.last_closed:
                     model.margin("close_vs_discard", transfer.head - self.close_time, t)
+            else:
+                self.owed[n] = None
 
         # OPEN
-        # The end of a cut-short symbol whose tag is not the last closed one
-        # opens that tag again and gives a kernel without rows, which no lane
-        # takes.
-        if self.open is None:
-            for n in range(4):
-                transfer = self.head(n, t)
-                if transfer is not None:
-                    self.open_tag(transfer.tag, t, n)
-                    break
-        if self.open is None:
-            return
-        tag = self.open
+        # Tags are worked on in the order in which they opened, whatever reaches the links first.
+        if not self.is_open:
+            if not self.order:
+                return
+            self.open_tag(self.order[0], t)
+        tag = self.current
+        members = self.members[tag]
 
         # ENDS
+        # A transfer of a later tag at a member's head means that its end of this tag was lost.
         for n in range(4):
-            if self.ended[n]:
+            if self.ended[n] or n not in members:
                 continue
             transfer = self.head(n, t)
             if transfer is None:
@@ -653,15 +757,19 @@ class Estimator:
 
         # CLOSE
         if self.pass_end <= t:
-            all_ended = all(self.ended)
-            if all_ended or (self.first_end is not None and self.credit >= CLOSE_WAIT):
-                self.close(t, not all_ended)
+            all_ended = all(self.ended[n] for n in members)
+            window_end = self.opened_at[tag] + SKEW_WINDOW
+            if all_ended and (tag != self.newest or t >= window_end):
+                self.close(t, False)
+                return
+            if self.credit >= CLOSE_WAIT:
+                self.close(t, True)
                 return
 
         # PASS
         if self.pass_end <= t:
             taken = []
-            for n in range(4):
+            for n in sorted(members):
                 if self.ended[n]:
                     continue
                 transfer = self.head(n, t)
@@ -675,38 +783,31 @@ class Estimator:
                 self.pass_end = t + PASS_CYCLES
 
         # IDLE
-        # The close deadline counts only cycles with no pass and no row of the
-        # open tag waiting, so a healthy backlog is never cut off.
-        if self.first_end is not None and self.pass_end <= t and not self.row_waiting(t):
+        # The deadline counts only cycles with no pass and no row of the open tag
+        # waiting, so a healthy backlog is never cut off.
+        if self.pass_end <= t and not self.row_waiting(t):
             self.idle_since = t
 
     def row_waiting(self, t):
-        for n in range(4):
+        for n in self.members[self.current]:
             if self.ended[n]:
                 continue
             transfer = self.head(n, t)
-            if transfer is not None and transfer.tag == self.open and not transfer.eos:
+            if transfer is not None and transfer.tag == self.current and not transfer.eos:
                 return True
         return False
 
     def mark_ended(self, n, t):
         self.ended[n] = True
         self.end_times[n] = t
-        if self.first_end is None:
-            self.first_end = t
 
-    def open_tag(self, tag, t, n):
-        model = self.model
-        for m in range(4):
-            if m == n:
-                continue
-            queue = model.lanes[m].queue
-            if queue and queue[0].tag not in (tag, self.last_closed):
-                model.margin("open_competition", abs(queue[0].head - t), t)
-        self.open = tag
+    def open_tag(self, tag, t):
+        self.current = tag
+        self.is_open = True
+        self.open_time = t
         self.ended = [False] * 4
         self.end_times = [None] * 4
-        self.first_end = None
+        self.count_from = t
         self.credit = 0
         self.idle_since = None
         self.end_mask = 0
@@ -717,12 +818,13 @@ class Estimator:
 
     def close(self, t, by_deadline):
         model = self.model
-        tag = self.open
+        tag = self.current
         if by_deadline:
             for transfer in self.open_rows:
                 model.margin("close_vs_row", t - transfer.taken, t)
-            for n in range(4):
+            for n in self.members[tag]:
                 if not self.ended[n]:
+                    self.owed[n] = tag
                     queue = model.lanes[n].queue
                     if queue and queue[0].head is not None and queue[0].head <= t:
                         model.margin("close_vs_late_link", 0, t)
@@ -740,18 +842,94 @@ class Estimator:
         model.kernels.append({
             "tag": tag, "close": t, "taps": taps, "status": status, "rows": len(self.open_rows),
             "regularization": self.regularization[tag], "trace": trace, "sums": [list(e) for e in self.sums],
-            "row_lanes": [r.lane for r in self.open_rows],
+            "row_lanes": [r.lane for r in self.open_rows], "members": sorted(self.members[tag]),
+            "open": self.open_time,
         })
+        self.outstanding.discard(tag)
+        self.order.popleft()
         self.last_closed = tag
         self.close_time = t
-        self.open = None
         self.idle_since = None
         self.solving = (t + model.timing["solve"], tag, taps, status)
+
+
+class TagBusy:
+    """The status unit's busy bits of each tag, as the sequencer sees them.
+
+    Events are logged with the cycle in which they act and replayed in time
+    order up to each decision, `busy` cycles late.
+    """
+
+    def __init__(self, model):
+        self.model = model
+        self.reset()
+
+    def reset(self):
+        self.events = []
+        self.order = 0
+        self.kernel_due = [False] * TAGS
+        self.word_due = [False] * TAGS
+        self.free_at = [-math.inf] * TAGS
+        self.refused = [[] for _ in range(TAGS)]
+
+    def busy(self, tag):
+        return self.kernel_due[tag] or self.word_due[tag]
+
+    def log(self, time, setting, action, tag):
+        # A set wins over a clear in the same cycle, so clears are replayed first.
+        self.order += 1
+        heapq.heappush(self.events, (time + self.model.timing["busy"], setting, self.order, action, tag))
+
+    # EVENTS
+    def opened(self, time, tag):
+        self.log(time, 1, "kernel_due", tag)
+
+    def started(self, time, lane, tag):
+        if lane == 0:
+            self.log(time, 1, "word_due", tag)
+
+    def kernel(self, time, tag):
+        self.log(time, 0, "kernel_due", tag)
+
+    def arrival(self, lane, transfer):
+        # Lane 0's symbols that are cut short or dropped never get a status word.
+        if lane == 0 and transfer.eos and transfer.fields & (3 << 19):
+            self.log(transfer.head, 0, "word_due", transfer.tag)
+
+    def captured(self, time, tag):
+        self.log(time, 0, "word_due", tag)
+
+    def apply(self, time, setting, bit, tag):
+        was_busy = self.busy(tag)
+        getattr(self, bit)[tag] = bool(setting)
+        if was_busy and not self.busy(tag):
+            self.free_at[tag] = time
+            for refused in self.refused[tag]:
+                self.model.margin("tag_busy", time - refused, time)
+            self.refused[tag] = []
+        elif self.busy(tag) and not was_busy:
+            self.free_at[tag] = None
+
+    def first_free(self, first, time):
+        """The first free tag from `first` on, for a start that the sequencer takes at this time."""
+        while self.events and self.events[0][0] <= time:
+            when, setting, _, bit, tag = heapq.heappop(self.events)
+            self.apply(when, setting, bit, tag)
+        for offset in range(TAGS):
+            tag = (first + offset) % TAGS
+            if self.busy(tag):
+                self.refused[tag].append(time)
+                continue
+            if self.free_at[tag] != -math.inf:
+                self.model.margin("tag_free", time - self.free_at[tag], time)
+            return tag
+        return None
 
 
 class TagRecord:
     def __init__(self, open_time):
         self.open_time = open_time
+        self.members = set()
         self.ends = [None] * 4
         self.kernel_status = None
         self.started = [None] * 4
@@ -766,6 +944,8 @@ class Result:
         self.margins = model.margins
         self.last_release = model.last_release
         self.uncorrected_starts = model.uncorrected_starts
+        self.open_tags = model.open_tags
+        self.refusals = model.refusals
 
     def expected(self):
         """Words of each output from its first sos after the last reset release."""
@@ -790,8 +970,8 @@ class Result:
 class Model:
     """The whole block at the top's ports.
 
-    Every decision that depends on a deadline, a window or the queue's room is
-    logged in `margins` as (kind, distance from the threshold, cycle).
+    Every decision that depends on a deadline, a window, a busy tag or the queue's
+    room is logged in `margins` as (kind, distance from the threshold, cycle).
     """
 
     def __init__(self, conv_units=2, timing=None):
@@ -812,13 +992,16 @@ class Model:
         self.window_start = None
         self.joined = set()
         self.next_tag = 0
+        self.window_tag = 0
         self.ant0_inside = False
         self.ant0_count = 0
-        self.records = [None] * 4
+        self.records = [None] * TAGS
         self.cfg_error_times = []
         self.last_status_time = -math.inf
         self.pending_status = []
         self.pending_kernels = []
+        self.pending_ends = []
+        self.pending_starts = []
 
     def run(self, stimulus, resets=()):
         self.outputs = [[] for _ in range(4)]
@@ -828,11 +1011,14 @@ class Model:
         self.margins = []
         self.deliveries = {}
         self.opens = []
+        self.open_tags = []
+        self.refusals = []
         self.config_times = []
         self.uncorrected_starts = []
         self.last_release = 0
         self.lanes = [Lane(self, n) for n in range(4)]
         self.estimator = Estimator(self)
+        self.busy = TagBusy(self)
         self.reset_top()
 
         words = sorted((cycle, antenna, sos, word, pilot)
@@ -874,6 +1060,7 @@ class Model:
         for lane in self.lanes:
             lane.reset()
         self.estimator.reset()
+        self.busy.reset()
         self.reset_top()
         self.last_release = cycle + length
 
@@ -889,6 +1076,10 @@ class Model:
                 times.append(min(entry[0] for entry in self.pending_kernels))
             if self.pending_status:
                 times.append(min(entry[0] for entry in self.pending_status))
+            if self.pending_ends:
+                times.append(min(entry[0] for entry in self.pending_ends))
+            if self.pending_starts:
+                times.append(min(entry[0] for entry in self.pending_starts))
             now = min(times)
             if now > t or now == math.inf:
                 return
@@ -900,6 +1091,14 @@ class Model:
                     lane.take_kernel(when, tag, taps)
             for lane in self.lanes:
                 lane.step(now)
+            due = [entry for entry in self.pending_ends if entry[0] <= now]
+            self.pending_ends = [entry for entry in self.pending_ends if entry[0] > now]
+            for _, n, transfer in due:
+                self.record_end(n, transfer)
+            due = [entry for entry in self.pending_starts if entry[0] <= now]
+            self.pending_starts = [entry for entry in self.pending_starts if entry[0] > now]
+            for when, n, symbol in due:
+                self.record_output_start(n, symbol, when)
             due = [entry for entry in self.pending_status if entry[0] <= now]
             self.pending_status = [entry for entry in self.pending_status if entry[0] > now]
             for when, symbol in due:
@@ -927,6 +1126,10 @@ class Model:
         t = cycle + self.timing["input"]
         if sos:
             lane.start(t, tag, self.threshold, self.enable)
+            self.busy.started(t, antenna, tag)
+            if self.records[tag] is not None:
+                self.records[tag].members.add(antenna)
+        self.estimator.bin_seen(antenna, cycle + self.timing["bin_view"])
         lane.take_bin(t, word, pilot)
 
     def write_config(self, cycle, word):
@@ -946,31 +1149,50 @@ class Model:
 
     def sequence(self, cycle, antennas):
         start = self.window_start
+        view = cycle + self.timing["start_view"]
         # Starts 0 to 63 cycles after the opening start join its window, unless
         # one of them starts a second time, which opens a new window for all.
-        if start is not None and cycle < start + SKEW_WINDOW and not self.joined & set(antennas):
+        window_open = start is not None and cycle < start + SKEW_WINDOW
+        if window_open and not self.joined & set(antennas):
             self.joined |= set(antennas)
             self.margin("window_join", start + SKEW_WINDOW - cycle, cycle)
+            self.estimator.announce(view, antennas, self.window_tag, False)
             return self.window_tag
         if start is not None and cycle >= start + SKEW_WINDOW:
             self.margin("window_expired", cycle - start - SKEW_WINDOW, cycle)
-        tag = self.next_tag
-        self.next_tag = (tag + 1) % 4
+
+        # A new window takes the first free tag from next_tag on. A start that finds every
+        # tag busy opens nothing and commits nothing, and takes the newest tag with the
+        # configuration committed for it.
+        tag = self.busy.first_free(self.next_tag, cycle + 1)
+        if tag != self.next_tag:
+            taken = self.window_tag if tag is None else tag
+            self.refusals.append((cycle, self.next_tag, taken, tag is not None))
+        if tag is None:
+            if window_open:
+                self.joined |= set(antennas)
+            self.estimator.announce(view, antennas, self.window_tag, False)
+            return self.window_tag
+        self.next_tag = (tag + 1) % TAGS
+        self.busy.opened(cycle + 1, tag)
+        self.estimator.announce(view, antennas, tag, True)
         self.window_start = cycle
         self.window_tag = tag
         self.joined = set(antennas)
         self.threshold = (self.staged_threshold_high << 16) | self.staged_threshold_low
         self.enable = self.staged_enable
         self.estimator.regularization[tag] = self.staged_lambda
-        # The status record of a tag starts again when the tag opens, so an end
-        # that arrives after its tag was reused counts for the new symbol.
+        # The status record of a tag starts again when the tag opens, and counts only
+        # the ends of lanes that start a symbol with the tag from then on.
         self.records[tag] = TagRecord(cycle)
         self.opens.append(cycle)
+        self.open_tags.append((cycle, tag))
         return tag
 
     # KERNELS AND STATUS
     def kernel_out(self, t, tag, taps, status):
         self.kernels[-1]["valid"] = t
+        self.busy.kernel(t + 1, tag)
         delivery = t + self.timing["broadcast"]
         self.pending_kernels.append((delivery, tag, taps))
         self.deliveries.setdefault(tag, []).append(delivery)
@@ -982,20 +1204,29 @@ class Model:
             record.kernel_status = (t + 1, status)
 
     def record_end(self, n, transfer):
+        # Only the ends of lanes that started a symbol with the tag since it opened count,
+        # so a late end of an earlier use of the tag is left out.
         record = self.records[transfer.tag]
-        if record is None:
+        if record is None or n not in record.members:
             return
         if transfer.symbol.start_time < record.open_time:
             self.margin("stale_end", 0, transfer.head)
         record.ends[n] = (transfer.head, transfer.fields, transfer)
 
     def record_output_start(self, n, symbol, time):
+        # An output start counts for the record that its tag holds when the start reaches
+        # the store, which may be a later use of the tag than the symbol's own.
         record = self.records[symbol.tag]
-        if record is not None:
-            record.started[n] = (time, symbol.uncorrected)
+        if record is None:
+            return
+        if symbol.start_time < record.open_time:
+            self.margin("stale_output_start", 0, time)
+        record.started[n] = (time, symbol.uncorrected)
 
     def schedule_status(self, time, symbol):
         self.pending_status.append((time, symbol))
+        # The word is captured in the cycle of lane 0's last bin at the lane's output.
+        self.busy.captured(time - 2, symbol.tag)
 
     def send_status(self, time, symbol):
         record = self.records[symbol.tag]
@@ -1022,6 +1253,12 @@ class Model:
             if rows_dropped:
                 dropped_lanes |= 1 << n
             dropped_total += rows_dropped
+        for when, n, transfer in self.pending_ends:
+            if transfer.tag == symbol.tag:
+                self.margin("status_vs_end", when - time, time)
+        for when, n, started in self.pending_starts:
+            if started.tag == symbol.tag:
+                self.margin("status_vs_output_start", when - time, time)
         kernel_status = 0
         if record.kernel_status is not None:
             self.margin("status_vs_kernel", abs(time - record.kernel_status[0]), time)
@@ -1030,7 +1267,8 @@ class Model:
         errors = [t for t in self.cfg_error_times if self.last_status_time < t <= time]
         for t in self.cfg_error_times:
             self.margin("status_vs_cfg_error", abs(t - time), time)
-        word = (TYPE_CONFIG << 30) | (symbol.tag << 28) | (uncorrected << 24)
+        # The word has room for the tag's two low bits only.
+        word = (TYPE_CONFIG << 30) | ((symbol.tag & 3) << 28) | (uncorrected << 24)
         word |= (dropped_lanes << 20) | (ends_bad << 16) | (kernel_status << 8)
         word |= bool(errors) << 7
         word |= min(dropped_total, 127)

@@ -193,12 +193,173 @@ def test_second_end_while_one_waits_is_lost():
     assert not later.end_lost and lane.queue[-1].symbol is later
 
 
-def test_lone_antenna_closes_by_deadline():
+def test_lone_antenna_closes_on_its_end():
     bins = null_symbol([(2000, 4)])
     streams = [[], [], [], stream(bins, 100)]
     result = rmc.Model().run(streams)
-    assert result.kernels[0]["status"] & 0xF8 == 0x88
+    assert result.kernels[0]["status"] & 0xF8 == 0x80
     assert len(result.expected()[3]) == rmc.BINS and not result.expected()[0]
+
+
+def test_waiting_half_with_taps_ignores_a_later_kernel():
+    model = rmc.Model()
+    model.margins = []
+    lane = rmc.Lane(model, 1)
+    first, second = [(100, 0)] * rmc.TAPS, [(200, 0)] * rmc.TAPS
+    symbol = rmc.Symbol(1, 5, rmc.THRESHOLD_RESET, True, 0, 1)
+    symbol.half = 0
+    lane.halves[0] = symbol
+
+    # A filling half takes every kernel of its tag, and the last one stays.
+    lane.take_kernel(10, 5, first)
+    lane.take_kernel(20, 5, second)
+    assert symbol.taps == second
+
+    # Once it waits with taps, it keeps them.
+    symbol.state = "waiting"
+    symbol.complete_time = symbol.last_bin_time = 30
+    lane.take_kernel(40, 5, first)
+    lane.take_kernel(50, 3, first)
+    assert symbol.taps == second and symbol.taps_time == 20 and symbol.ignored_kernels == 1
+
+    # A waiting half without taps takes the first kernel of its tag.
+    symbol.taps = symbol.taps_time = None
+    lane.take_kernel(60, 5, first)
+    lane.take_kernel(70, 5, second)
+    assert symbol.taps == first and symbol.ignored_kernels == 2
+
+
+def one_bin(antenna, cycle):
+    word = rmc.make_bin(rmc.TYPE_NULL, 3, -2)
+    return (antenna, [(cycle, True, word, 0)])
+
+
+def run_streams(parts, resets=()):
+    streams = [[] for _ in range(4)]
+    for antenna, words in parts:
+        streams[antenna] += words
+    for words in streams:
+        words.sort()
+    return rmc.Model().run(streams, resets)
+
+
+def test_later_tag_waits_for_the_earlier_one():
+    # Antennas 1 and 2 open tag 0 with rows late in the symbol, and antenna 3 opens
+    # tag 1 100 cycles later with rows early in its symbol.
+    late = null_symbol([(3000, 4)])
+    early = null_symbol([(20, 4)])
+    result = run_streams([(1, stream(late, 100)), (2, stream(late, 100)), (3, stream(early, 200))])
+    zero, one = result.kernels
+    assert (zero["tag"], one["tag"]) == (0, 1)
+    assert zero["status"] & 0xF8 == 0x60 and one["status"] & 0xF8 == 0x80
+    assert one["open"] == zero["valid"] and one["rows"] == 6 and set(one["row_lanes"]) == {3}
+    assert all(not s.uncorrected for s in result.symbols)
+
+
+def test_deadline_restarts_on_a_members_bin():
+    # Antenna 3 pauses twice for 900 cycles: each pause is shorter than the deadline,
+    # their sum is not. Its tag closes on its end.
+    bins = null_symbol([(2000, 4)])
+    words = stream(bins, 100)
+    words = words[:1000] + [(c + 900, s, w, p) for c, s, w, p in words[1000:]]
+    words = words[:1100] + [(c + 900, s, w, p) for c, s, w, p in words[1100:]]
+    result = run_streams([(3, words)])
+    assert [k["status"] & 0xF8 for k in result.kernels] == [0x80]
+
+    # A pause of 1,100 cycles closes it by the deadline, whatever another tag's
+    # antenna sends meanwhile, and the rest of the symbol is discarded.
+    words = stream(bins, 100)
+    words = words[:1000] + [(c + 1100, s, w, p) for c, s, w, p in words[1000:]]
+    result = run_streams([(3, words), (2, stream(bins, 400))])
+    three = next(k for k in result.kernels if k["members"] == [3])
+    last = words[999][0] + rmc.NOMINAL_TIMING["bin_view"]
+    assert three["status"] & 0xF8 == 0x08 and three["rows"] == 0
+    assert rmc.CLOSE_WAIT <= three["close"] - last <= rmc.CLOSE_WAIT + 2
+
+
+def test_stale_end_never_opens_a_tag():
+    # Antenna 3 stops after 100 bins, so its tag closes by the deadline. Its end comes
+    # with its next start and is discarded.
+    bins = null_symbol([(50, 4)])
+    result = run_streams([(3, stream(bins, 100)[:100]), (3, stream(bins, 5000))])
+    assert [(k["tag"], k["status"]) for k in result.kernels] == [(0, 0x08), (1, 0x80)]
+    assert result.kernels[0]["rows"] == 6
+    assert [s.cut_short for s in result.symbols] == [True, False]
+
+
+def test_owed_end_is_discarded_after_its_tag_opens_again():
+    # Antenna 3 stops in a symbol of tag 0, which closes by the deadline, and one-bin
+    # symbols on antenna 1 take tags 1 to 7. Tag 0 then opens again for antennas 2 and 3.
+    # Link 3's end of the earlier tag 0 must not count as its end of the later one.
+    bins = null_symbol([(50, 4)])
+    parts = [(3, stream(bins, 100)[:200])]
+    parts += [one_bin(1, 3000 + 100 * n) for n in range(7)]
+    parts += [(2, stream(bins, 12000)), (3, stream(bins, 12010))]
+    result = run_streams(parts)
+    first, *_, again = result.kernels
+    assert (first["tag"], first["status"] & 0xF8) == (0, 0x08)
+    assert [k["tag"] for k in result.kernels] == [0, 1, 2, 3, 4, 5, 6, 7, 0]
+    assert again["members"] == [2, 3] and again["status"] & 0xF8 == 0xC0
+    assert again["rows"] == 12 and sorted(set(again["row_lanes"])) == [2, 3]
+
+
+def test_close_waits_for_the_skew_window():
+    # Lane 0 drops its third symbol, whose end comes at once, and antenna 1 joins that
+    # tag 40 cycles later. The tag must not close on lane 0's end alone.
+    bins = null_symbol([(2000, 4)])
+    parts = [(0, stream(bins, 100)), (0, stream(bins, 100 + rmc.BINS)), (0, stream(bins, 10000)),
+             (1, stream(bins, 10040))]
+    result = run_streams(parts)
+    dropped = result.symbols[2]
+    joined = result.symbols[3]
+    kernel = next(k for k in result.kernels if k["tag"] == dropped.tag)
+    assert dropped.dropped and joined.tag == dropped.tag
+    assert kernel["members"] == [0, 1] and kernel["status"] & 0xF8 == 0x30
+    assert not joined.uncorrected
+
+
+def test_status_record_keeps_its_own_lanes():
+    # Antenna 3 stops after 72 rows of tag 0, eight of them dropped, and its tag closes by
+    # the deadline. One-bin symbols on antenna 1 take tags 1 to 7, and tag 0 opens again
+    # for antenna 0. Antenna 3 then starts again, and its end of the earlier tag 0 must
+    # stay out of lane 0's status word.
+    capped = null_symbol([(1000 + 60 * n, 3) for n in range(12)])
+    bins = null_symbol([(2000, 4)])
+    parts = [(3, stream(capped, 100)[:2000])]
+    parts += [one_bin(1, 5000 + 100 * n) for n in range(7)]
+    parts += [(0, stream(bins, 12000)), one_bin(3, 12200)]
+    result = run_streams(parts)
+    assert result.symbols[0].rows_dropped == 8
+    (_, tag, word), = result.status_words
+    assert tag == 0 and (word >> 16) & 0xFF == 0x0E and word & 0x7F == 0
+
+
+def test_tag_is_not_reused_while_busy():
+    # Lane 0's symbol of tag 0 keeps its tag busy until its status word. One-bin symbols
+    # on antenna 1 take tags 1 to 7, and the next start finds every tag busy, so it takes
+    # the newest tag without a new window.
+    bins = null_symbol([(2000, 4)])
+    parts = [(0, stream(bins, 100))]
+    parts += [one_bin(1, 5000 + 100 * n) for n in range(8)]
+
+    # Later, tags 1 to 7 are free again and tag 0 is not: a start skips it.
+    parts += [one_bin(1, 20000), one_bin(1, 40000)]
+    result = run_streams(parts)
+    tags = [(s.lane, s.tag) for s in result.symbols]
+    assert tags == [(0, 0)] + [(1, n) for n in range(1, 8)] + [(1, 7), (1, 1), (1, 2)]
+    assert result.refusals == [(5700, 0, 7, False), (20000, 0, 1, True)]
+    status_time = result.status_words[0][0]
+    assert 20000 < status_time < 40000
+    assert [cycle for cycle, _ in result.open_tags] == [100] + [5000 + 100 * n for n in range(7)] + [20000, 40000]
+
+
+def test_status_word_carries_two_tag_bits():
+    # Four one-bin symbols on antenna 1 take tags 0 to 3, so lane 0's symbol gets tag 4.
+    bins = null_symbol([(2000, 4)])
+    parts = [one_bin(1, 100 + 100 * n) for n in range(4)] + [(0, stream(bins, 1000))]
+    result = run_streams(parts)
+    (_, tag, word), = result.status_words
+    assert tag == 4 and (word >> 28) & 3 == 0
 
 
 def test_enable_off_and_floor_through_configuration():
