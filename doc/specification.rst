@@ -590,9 +590,9 @@ record for each of the eight tags. Each record is kept until its tag opens
 again, which happens only when the tag is free (Symbol sequencer and tags),
 so lane 0's word for it, if there is one, has been captured by then. A
 record also keeps the lanes that started a symbol with its tag since it
-opened, and an end-of-symbol transfer updates the record only when its lane
-is one of them, so a late end of the tag's earlier use (a stopped lane's end
-with ``cut_short``) never lands in the new record. The word's tag field
+opened, and an end-of-symbol transfer or a lane's output start updates the
+record only when its lane is one of them, so a late end or output of the
+tag's earlier use never lands in the new record. The word's tag field
 carries the tag's low two bits.
 
 .. list-table::

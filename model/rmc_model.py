@@ -1215,9 +1215,9 @@ class Model:
 
     def record_output_start(self, n, symbol, time):
         # An output start counts for the record that its tag holds when the start reaches
-        # the store, which may be a later use of the tag than the symbol's own.
+        # the store, and only from one of that record's member lanes.
         record = self.records[symbol.tag]
-        if record is None:
+        if record is None or n not in record.members:
             return
         if symbol.start_time < record.open_time:
             self.margin("stale_output_start", 0, time)

@@ -83,8 +83,9 @@ module rmc_top_status
   // STORE
   // Entries are indexed [tag][lane] and cleared when their tag opens again.
   // The clear wins over a late transfer of the tag's previous use in the same cycle.
-  // An end counts only from a lane that started a symbol of the tag since it opened, so that
-  // the late end of a stopped lane's earlier symbol never lands in the new record. The starts
+  // An end or an output start counts only from a lane that started a symbol of the tag since
+  // it opened, so that a late end or output of the tag's earlier use never lands in the new
+  // record. The starts
   // of an opening come in the cycle of its clear, and win over it.
   logic [TAGS-1:0][3:0]      member_q;           // lanes that started a symbol of the tag
   logic [TAGS-1:0][3:0]      end_seen_q;
@@ -116,7 +117,7 @@ module rmc_top_status
             end_faulty_q[t][n] <= end_cut_short[n] || end_symbol_dropped[n];
             end_rows_q[t][n] <= end_rows[n];
           end
-          if (start_q[n] && start_tag_q[n] == TAG_BITS'(t)) begin
+          if (start_q[n] && start_tag_q[n] == TAG_BITS'(t) && member_q[t][n]) begin
             started_q[t][n] <= 1'b1;
             uncorrected_q[t][n] <= start_uncorrected_q[n];
           end
