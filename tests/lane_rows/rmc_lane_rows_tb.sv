@@ -114,7 +114,7 @@ module rmc_lane_rows_tb;
   bit        held = 1'b1;
   bit        taken = 1'b0;
   bit        holding = 1'b0;
-  logic [ROW_WIDTH+2:0] last_word;
+  logic [ROW_WIDTH+3:0] last_word;
   int        errors = 0;
   int        received = 0;
   int        rows_seen [8] = '{default: 0};
