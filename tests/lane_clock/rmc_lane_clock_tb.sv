@@ -323,7 +323,7 @@ module rmc_lane_clock_tb;
         report("output bin with no symbol sent");
       end else begin
         if (out_bin !== bin_word(out_bins, sent_symbols[0]) || out_sos !== (out_bins == 0)
-            || out_tag !== 2'(sent_tags[0]))
+            || out_tag !== 3'(sent_tags[0]))
           report($sformatf("output bin %0d of symbol %0d is %h sos %b tag %0d", out_bins,
                            sent_symbols[0], out_bin, out_sos, out_tag));
         out_bins++;
@@ -354,7 +354,7 @@ module rmc_lane_clock_tb;
     for (int n = 0; n < BINS; n++) begin
       in_valid <= 1'b1;
       in_sos <= n == 0;
-      in_tag <= 2'(tag);
+      in_tag <= 3'(tag);
       in_bin <= bin_word(n, symbol);
       @(negedge clk);
       if (gap != 0 && n % gap == gap - 1) begin
