@@ -69,7 +69,12 @@
       "+test=wrap",
       "+test=config",
       "+test=reset_mid",
-      "+test=misaligned"
+      "+test=misaligned",
+      "+test=tag_reuse",
+      "+test=tag_reuse_short",
+      "+test=late_rows",
+      "+test=kept_taps",
+      "+test=status_record"
     ],
     "instance": "dut.u_lane0"
   },

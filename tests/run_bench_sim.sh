@@ -19,7 +19,7 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 else
   runs=(workload full_scale asymmetric gaps no_rows reset_skew silent_antenna pivot wrap config
-        reset_mid misaligned)
+        reset_mid misaligned tag_reuse tag_reuse_short late_rows kept_taps status_record)
 fi
 
 if [ -z "$command_line" ]; then
