@@ -238,8 +238,8 @@ with the installs).
      - pass
      - 135, 46
    * - ``metal-bench``, ``metal-lane-bench``, ``test-metal-lane-bench``
-     - The revision's eighteen runs pass on its RTL, its lane bench passes, and a copy whose
-       row gate ignores the enable fails it.
+     - The revision's twenty-three runs pass on its RTL, its lane bench passes, and a copy
+       whose row gate ignores the enable fails it.
      - pass
      - 41, 12, 12
    * - ``eco-lane-bench``, ``test-eco-lane-bench``
@@ -261,7 +261,7 @@ with the installs).
      - 58
    * - ``signoff-eco-function``
      - Lock, design and bench of the ECO top's configuration, on the patched sources and
-       the twelve widened runs.
+       the widened runs that the top's design file lists.
      - pass
      - 24
    * - ``handoff``, ``test-handoff``

@@ -74,8 +74,9 @@ The review rows are those of *Design review*.
      - R4: at least three symbols, so a buffer half is rewritten. R5: a
        symbol with rows followed by one without, which gives a zero kernel
        and the no-rows flag. While lane 0 sends the second symbol, short
-       symbols on antennas 1 and 2 open its tag again, and its status word
-       must show no lane started or ended.
+       symbols on antennas 1 and 2 take the next four tags. The second
+       symbol's tag stays busy until its status word, which must show the
+       symbol's own record.
    * - ``reset_skew``
      - R6: reset released between the starts of antenna 0 and antenna 3.
        The lanes must agree from the next symbol on.
@@ -83,8 +84,8 @@ The review rows are those of *Design review*.
      - R7: antenna 2 stops after bin 2,000 of a symbol and resumes two
        symbols later. The other lanes keep their timing and output, and the
        status word shows lane 2. R19 in part: the status word marks lane 2
-       for the symbols that it never started. The last symbol's tag is opened
-       again as in ``no_rows``.
+       for the symbols that it never started. The last symbol's tag is kept
+       busy as in ``no_rows``.
    * - ``pivot``
      - R8: the regularization written as 0 (floored to 16) with a rank-1
        Gram from one pilot, then a full-scale rank-1 Gram at the largest
@@ -96,8 +97,8 @@ The review rows are those of *Design review*.
        built from the earlier symbol's bins show. The first symbol's last
        row meets its end. A later pair repeats the start in the next cycle
        without antenna 3, so the second tag opens in the first idle cycle
-       after the first one's solve and its status word shows the ends of
-       lanes 0 to 2 alone.
+       after the first one's solve. It closes on the ends of lanes 0 to 2,
+       its only members, and its status word shows those three ends alone.
    * - ``config``
      - R14 and R18: a packet that changes the regularization to a large odd
        value while the previous symbol is still accumulated or solved, with
@@ -115,15 +116,94 @@ The review rows are those of *Design review*.
        next symbol must still be corrected. Then antenna 0 runs ahead of the
        others. Lane 0 takes a symbol with enable 0 into half 0 while half 1
        waits for its kernel, writes half 0 while it sends half 1, and drops a
-       symbol that lanes 1 to 3 take, whose tag closes on lane 0's end by the
-       estimator's deadline. Two tags are then solved in the reverse order of
-       their windows, and a last symbol on lane 0 gets the tag that the
-       estimator closed last, so no kernel comes and it leaves by the lane
-       deadline (R7).
+       symbol that lanes 1 to 3 take, whose tag stays open after lane 0's end
+       for their later rows. The rows of a later tag then wait at their
+       link's head until the tag before it closes. Last, a symbol on lane 0
+       waits in half 1 while the tags of three stopped antennas close by the
+       deadline, and its kernel still comes before the lane deadline.
+   * - ``tag_reuse``, ``tag_reuse_short``, ``late_rows``, ``kept_taps``,
+       ``status_record``
+     - Four faults of the earlier tag and close rules, with two runs for a
+       reused tag and one for each of the others (Runs of the tag and close
+       rules below).
 
 Every run also exercises the checks below, the resets and the
 configuration defaults. The vector files, their formats and their timing
 margins are described in *Testbench cases*.
+
+Runs of the tag and close rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four faults of the tag and close rules were found at the top's ports, and the
+rules were repaired (*Reciprocal-mixing canceller: specification*, sections
+Tags, closing and the deadline, Lane output, Symbol sequencer and tags, and
+Status word). We added five runs for them. Each fails on the RTL of commit
+1a566c5, before the repair, and passes on the repaired RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Run
+     - Fault before the repair
+     - Stimulus and check
+   * - ``tag_reuse``
+     - A tag value used again made the estimator discard the rows of a new
+       symbol.
+     - Four antennas start 100 cycles apart at the period of ``workload``
+       (37,946 cycles) for two periods, so every start opens a tag of its
+       own. Each symbol has eight rows, all before bin 210. Every symbol must
+       be corrected with the kernel of its own rows.
+   * - ``tag_reuse_short``
+     - The same fault, after two antennas stop in mid-symbol.
+     - Antenna 3 stops after 300 bins and antenna 0 after 50, then antennas
+       1, 2 and 0 start full symbols 100 cycles apart. Antenna 0's symbol
+       must be corrected with the kernel of all its 13 rows.
+   * - ``late_rows``
+     - The close deadline started when any link ended, and cut off rows that
+       lanes in step built later.
+     - Antennas 0 to 2 start within 10 cycles and share a tag, with rows near
+       bin 10 and from bin 2,500 on, and antenna 3 starts 100 cycles later on
+       a tag of its own. In a later symbol on all four, with rows from bin
+       3,000 on, antenna 1 stops after 500 bins and starts again while the
+       others are still sending. Antennas 0 to 2 must be corrected with all
+       the rows of their tag and antenna 3 with its own, and in the later
+       symbol antennas 0, 2 and 3 with all their 80 rows.
+   * - ``kept_taps``
+     - A later kernel overwrote the taps of a waiting half that already had
+       its kernel.
+     - Symbol W on antenna 0 alone, then symbol X on antenna 0 in the cycle
+       after W's last bin, joined by antennas 1 to 3. Antenna 2 stops after
+       2,000 bins, and antennas 1 and 2 start new symbols while X waits
+       behind W with its taps. X must be corrected with the taps solved from
+       the rows of its own tag.
+   * - ``status_record``
+     - Lane 0's status word reported another symbol when the tag value of
+       lane 0's symbol opened again before the word.
+     - Antenna 0 sends a symbol alone. While lane 0 still sends it, antennas
+       1 (stopping after 3,000 bins), 2, 3 and 1 again start symbols, each on
+       a new tag. Lane 0's status word must be 0xCE0E1000, with lanes 1 to 3
+       missing and the kernel status of its own tag (0x10).
+
+The generator requires every case to give the same words at a short and a
+long set of latencies (*Testbench cases*, section Timing margins). In
+``tag_reuse`` and ``tag_reuse_short`` every symbol has a tag of its own, and
+the estimator solves the tags in turn, in the order in which they opened, so
+the last antenna's kernel comes only after the solves of all the tags before
+it. At the long set's solve of 2,600 cycles, antennas 2 and 3 of
+``tag_reuse`` and antennas 2 and 0 of ``tag_reuse_short`` would leave
+uncorrected. The generator therefore holds these two runs to solves of at
+most 1,400 and 1,600 cycles, leaves out the long set for them and prints a
+note. The design solves a tag with rows in 745 cycles (*Reciprocal-mixing
+canceller: specification*, section Solve time).
+
+The repaired rules change the outcome of five earlier runs, which were
+regenerated. In ``no_rows``, ``silent_antenna`` and ``wrap`` only lane 0's
+status words change (Runs above). ``full_scale`` and ``misaligned`` also
+changed their stimulus, so that each still reaches its purpose (*Testbench
+cases*, sections Full row queue and Antenna 0 ahead). ``reset_skew`` keeps
+its files, and its check now requires its first tag to close on lane 3's end
+alone instead of by the deadline.
 
 Checks
 ------
@@ -215,7 +295,7 @@ Running
 -------
 
 ``tests/run_bench.sh`` builds the bench once in Verilator and runs the
-twelve runs, or the runs named on its command line. It prints one line per
+seventeen runs, or the runs named on its command line. It prints one line per
 run and a closing count, and exits with a non-zero status if the build
 fails, a source is missing or any run fails. The build is redone when the
 content of a source, of the file list or of the options changes. The
@@ -279,10 +359,13 @@ Not covered
   loses there (R22) gives the same words as an end that was kept, so the
   comparison does not check that rule. The reasons are given in *Testbench
   cases*, section Not covered. Only one symbol leaves by the lane deadline,
-  and it gets no kernel at all, and only lane 0 drops a symbol. R19 is
-  otherwise covered through lanes that had not started a symbol by its status
-  word and through enable 0.
+  lane 0's in ``full_scale``, whose kernel comes later, and only lane 0
+  drops a symbol. R19 is otherwise covered through lanes that had not
+  started a symbol by its status word and through enable 0.
 * No run is built around valid bins outside a symbol (``late_bins``).
+* No start finds its next tag busy, so the search for a free tag, and the
+  start that takes the newest tag when all eight are busy, are covered only
+  by the model's own tests.
 * Only the ``workload`` run is measured, and only its four kernels are
   timed. The other runs' kernels come after backlogs, deadlines or other
   tags, where the first bin is not timed exactly.
@@ -296,6 +379,9 @@ Not covered
 
 Results
 -------
+
+The results in this section were made on the twelve runs that the bench had
+before the runs of the tag and close rules.
 
 The twelve runs were made in Verilator with ``tests/run_bench.sh`` and in
 the team's simulator (four-state), on the RTL and
@@ -348,7 +434,7 @@ are checked before the reset has acted, while the design's state is still
 random. With the design's own assertions left out, the bench's checks and
 every word pass from three random starts in the simulator.
 
-The current vectors, with the extended ``asymmetric``, ``no_rows``,
+The vectors with the extended ``asymmetric``, ``no_rows``,
 ``silent_antenna``, ``wrap`` and ``config`` cases, were run in Verilator only,
 with ``tests/run_bench.sh`` on the RTL at ``CONV_UNITS`` = 3. All twelve runs
 pass in about 10 seconds together. ``reset_mid`` passes from a random start
@@ -685,9 +771,9 @@ Coverage
 --------
 
 The sign-off command measures the line and branch coverage of the RTL over
-the twelve runs of the top's testbench. A partition is measured inside that
-bench at the instance that its design file names, and the four lanes count
-as one module. Every level must reach 90% of its lines and 90% of its
+the runs of the top's testbench that the top's design file lists. A
+partition is measured inside that bench at the instance that its design file
+names, and the four lanes count as one module. Every level must reach 90% of its lines and 90% of its
 branches. ``make signoff-coverage`` runs the two partitions in CI, and the
 top's coverage runs in ``signoff-function``.
 
@@ -1050,10 +1136,10 @@ Widened blocker mask (ECO)
 --------------------------
 
 The revised lane (*Revised lane: widened blocker mask*) is verified with the same testbench
-on the patched RTL. ``make eco-src`` generates the twelve runs from the reference model with
-``--mask-widen 1``, and the review's cases are folded into them, since the bench takes no
-thirteenth run (*Design review*, R20 to R28). ``make test-eco-model`` checks that the
-patched generator with the widening off gives every frozen case file for file.
+on the patched RTL. ``make eco-src`` generates the seventeen runs from the reference model
+with ``--mask-widen 1``, and the review's cases are folded into them, since the ECO adds no
+run of its own to the bench (*Design review*, R20 to R28). ``make test-eco-model`` checks
+that the patched generator with the widening off gives every frozen case file for file.
 
 .. list-table::
    :header-rows: 1
@@ -1074,18 +1160,19 @@ patched generator with the widening off gives every frozen case file for file.
      - 818 / 13,103 cycles
      - 818 / 13,103 cycles
 
-The frozen RTL fails all twelve widened runs, so the runs tell the two lanes apart. The
-widened runs pass in Verilator, through the sign-off's checks and ``tests/run_bench.sh``, and
-in the team's simulator (``make eco-bench-sim``, in CI; the CI trial of commit 2220972
-passed all twelve).
+In release 1.1 the frozen RTL failed all twelve widened runs, so the runs told the two lanes
+apart. The widened runs passed in Verilator, through the sign-off's checks and
+``tests/run_bench.sh``, and in the team's simulator (``make eco-bench-sim``, in CI; the CI
+trial of commit 2220972 passed all twelve).
 
 The revised lane loses a second end that meets a full queue while one end already waits, as
 the frozen lane does (R22). The model now loses it too, and the widened ``full_scale`` reaches
 the case as the frozen one does. A probe of the revised RTL showed no tag opened for the lost
 end there either. ``eco/tb.patch`` sets the steps of the kernel latency check
 to those of the revised lane (*Revised lane: widened blocker mask*, section Latency), 806
-cycles at ``CONV_UNITS`` = 3. The twelve widened runs pass with ``tests/run_bench.sh`` in a
-patched copy of this revision, and ``workload`` prints 818 and 13,103 cycles as before.
+cycles at ``CONV_UNITS`` = 3. In release 1.1 the twelve widened runs passed with
+``tests/run_bench.sh`` in a patched copy, and ``workload`` printed 818 and 13,103 cycles as
+before.
 
 Mutation check
 ~~~~~~~~~~~~~~
@@ -1442,21 +1529,21 @@ The reference model and the case generator take the revision as an option
 (``--lane-disable``, 0 or 1). With 1 the model decodes address 4 between symbols into a staged
 ``lane_disable``, commits it with the other registers when a tag opens, gives lane n the
 enable ``enable and not lane_disable[n]`` at its start, and builds no rows for a symbol that
-started with the enable 0. With 0 the patched generator gives the twelve committed runs file
-for file. The model's own tests of the revision cover the rules one by one: rows and wrap rows
-of a disabled lane, a disabled symbol over the row cap, enable 0 with and without the
+started with the enable 0. With 0 the patched generator gives the seventeen committed runs
+file for file. The model's own tests of the revision cover the rules one by one: rows and
+wrap rows of a disabled lane, a disabled symbol over the row cap, enable 0 with and without the
 revision, address 4 with the revision off, errors around address 4, a word in the opening
 cycle, the enable taken at the lane's start, and the reset.
 
 Runs
 ~~~~
 
-``make metal-src`` generates the twelve runs of the frozen design and six more with the
+``make metal-src`` generates the seventeen runs of the frozen design and six more with the
 option on. No frozen run writes address 4, but ``config`` and ``misaligned`` hold symbols
 with enable 0, which now queue no rows. Each of the two changes in one status word, whose
 kernel status gains the no-rows and zero flags: word 12,291 of ``out0`` in ``config`` (0xF0
-to 0xF3) and word 20,485 in ``misaligned`` (0x18 to 0x1B). The other ten runs give the same
-files as before.
+to 0xF3) and word 20,485 in ``misaligned`` (0x10 to 0x13). The other fifteen runs give the
+same files as before.
 
 .. list-table::
    :header-rows: 1
@@ -1506,12 +1593,15 @@ files as before.
        writes address 4 40 cycles after antenna 3's start, and the tag of antennas 0 to 2
        commits the write while lane 3's symbol arrives. In the second symbol lane 3 started
        with the enable on and keeps it although 0b1000 is committed: its rows are queued,
-       its own tag is solved from them by the deadline, and its symbol is corrected. In the
-       third it started off and stays off after 0 is committed. The first and last symbols
+       its own tag closes on lane 3's end and is solved from them, and its symbol is
+       corrected. In the third it started off and stays off after 0 is committed. The first and last symbols
        start on all four antennas together.
 
-Every run has pilots on every other bin and starts its symbols 24,000 cycles apart. The
-generator checks the intent of each run, listed above, and requires the same words at its two
+Every run has pilots on every other bin and starts its symbols 24,000 cycles apart, except
+``disable_skew``, whose groups are 25,000 cycles apart. Each lone tag of lane 3 holds the
+estimator until lane 3's end, so the two tags of a group are solved one after the other, and
+the wider spacing keeps every start clear of the half that frees before it. The generator
+checks the intent of each run, listed above, and requires the same words at its two
 other latency sets and at ``CONV_UNITS`` = 3. At ``CONV_UNITS`` = 1 ``disable_error`` gives
 other words, like ``config``. The configuration words that ``disable_at_open`` and
 ``disable_skew`` place at an opening on purpose are exempt from the 500-cycle margin to an
@@ -1574,14 +1664,14 @@ Running
 
 The targets are those of *Metal revision patches*: ``make metal-src``, ``test-metal-model``,
 ``test-metal-model-bad-input``, ``metal-bench``, ``metal-lane-bench`` and
-``test-metal-lane-bench``. ``make metal-bench`` runs the eighteen runs with
+``test-metal-lane-bench``. ``make metal-bench`` runs the twenty-three runs with
 ``tests/run_bench.sh`` in the patched copy, in Verilator.
 
 Results
 ~~~~~~~
 
-These runs were made on the RTL patch of the revision, with ``BUILD`` in a folder of its
-own and four threads.
+These runs were made in release 1.3, on the RTL patch of the revision, with ``BUILD`` in a
+folder of its own and four threads.
 
 .. list-table::
    :header-rows: 1
@@ -1616,19 +1706,18 @@ In the release run of 1.3 (``signoff-e1``) the revised lane caught 30 of 30 and 
 by its own bench alone, with 99.5% of lines and 99.3% of branches; the revised top caught 28
 of 30 and 20 of 20 (survivors 30 and 31), with 98.7% and 96.8%.
 
-The eighteen runs were also made by hand, with ``tests/run_bench.sh``, on two copies of the
-patched sources with other RTL. The frozen RTL fails eight of them: the six new runs,
-``config`` and ``misaligned``. The patched RTL with the row gate removed, as in
-``test-metal-lane-bench``, fails the same eight, so the top's runs also see the rows of a
+In release 1.3 the eighteen runs were also made by hand, with ``tests/run_bench.sh``, on two
+copies of the patched sources with other RTL. The frozen RTL failed eight of them: the six
+new runs, ``config`` and ``misaligned``. The patched RTL with the row gate removed, as in
+``test-metal-lane-bench``, failed the same eight, so the top's runs also see the rows of a
 disabled lane, through the kernel of the other lanes or through the kernel status. No run
 showed a disagreement between the reference model and the RTL patch.
 
 Not covered
 ~~~~~~~~~~~
 
-* The simulator ran the eighteen runs on the revision (``make metal-bench-sim``, 18 of 18
-  passed); its lane testbench runs in
-  Verilator only.
+* In release 1.3 the simulator ran the eighteen runs on the revision
+  (``make metal-bench-sim``, 18 of 18 passed). The lane testbench runs in Verilator only.
 * At the top's ports only one direction of the enable taken at the start shows. A lane that
   started with the enable on and sees 0 committed later (``disable_skew``, second symbol)
   shows through its corrected words. A lane that started off and sees 1 committed later

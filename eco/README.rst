@@ -7,8 +7,8 @@ are, and the change is kept here as patches against them:
 
 * ``model.patch`` gives the reference model and the case generator the
   option ``--mask-widen`` (0 or 1, default 0), adds the model's tests of the
-  widened rule and folds the review cases of the widened mask into the twelve
-  runs. It also updates the note on the cases.
+  widened rule and folds the review cases of the widened mask into the frozen
+  design's runs. It also updates the note on the cases.
 * ``rtl.patch`` holds the change to the lane's RTL.
 * ``tb.patch`` sets the steps of the testbench's kernel latency check to the
   revised lane's (19 cycles to the close, 12 + 9 x ``BIN_INTERVAL`` from the
@@ -22,8 +22,8 @@ are, and the change is kept here as patches against them:
 All are unified diffs from the repository root. ``make eco-src`` copies
 ``rtl``, ``model``, ``tb``, ``tests``, ``designs`` and ``constraints`` to
 ``build/eco/src``, applies every ``eco/*.patch`` in name order with
-``patch -p1 --fuzz=0``, and stops on any reject. It then generates the ECO's
-cases in that copy with ``--mask-widen 1``. The copy is made again whenever
+``patch -p1 --fuzz=0``, and stops on any reject. It then generates all
+seventeen runs in that copy with ``--mask-widen 1``. The copy is made again whenever
 the content of its sources or of a patch changes. The ECO's case files are
 generated there and never committed.
 
