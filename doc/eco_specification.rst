@@ -131,7 +131,8 @@ after the new start, behind that row, so every row from 4 to c-5 is queued or
 counted before the end, also when the start comes in the cycle after bin
 c-1. Rows that wait for bin 4095 are never built, and the kept items are
 discarded with the symbol. A symbol dropped at its start has no rows, and its
-end is queued at its start as in the frozen lane.
+end is queued at its start as in the frozen lane. Its end is queued after any
+rows and end of the symbol before it.
 
 Lane output
 -----------
@@ -272,9 +273,16 @@ intervals.
      - about 35,130
      - about 35,140
      - 37,946
-   * - output engine busy a symbol at ``CONV_UNITS`` = 3
+   * - output engine busy a symbol at ``CONV_UNITS`` = 3, from its start to
+       its last read of the buffer (the feed's bins times the bin interval)
      - 12,306
      - 12,312
+     -
+   * - first bins of two symbols of one lane at ``CONV_UNITS`` = 3, the
+       second waiting only for the output engine (the above, the read and
+       multiply drain and one cycle to the next start)
+     - 12,316
+     - 12,323
      -
    * - rows built after the last input bin
      - 6

@@ -449,19 +449,19 @@ by location after global placement, as laid out below.
      - Longest chain
      - Limit, less 15%
    * - ``rmc_lane``
-     - 3,479
+     - 3,507
      - 12
-     - 290
+     - 293
      - 330
    * - ``rmc_estimator``
-     - 4,402
+     - 4,598
      - 14
-     - 315
+     - 329
      - 347
    * - ``rmc_top``
-     - 3,288
+     - 3,597
      - 12 (ports 62 to 73)
-     - 274
+     - 300
      - 347
 
 The first and last flop of each chain are the free flops nearest its ``scan_in`` and

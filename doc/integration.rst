@@ -259,8 +259,11 @@ is judged by neither mode. The flow's own layout mode, which leaves ``scan_en`` 
 gives the timing models but is not handed off as constraints.
 
 The 74 chains enter on ``scan_in`` and leave on ``scan_out`` with the same index. Every
-scan flop is an ``SDFH`` cell with ``QN`` only, so a chain with an odd number of flops
-returns its stream inverted.
+scan flop is an ``SDFH`` cell with ``QN`` only, so a chain with an odd number of scan flops
+returns its stream inverted. The top's register at each end of a partition's chain is a
+plain flop and does not invert, so for ports 0 to 61 the parity of the figure below less 2
+decides. The lengths vary by one within a level (lane 292 and 293, estimator 328 and 329,
+top 299 and 300 scan flops).
 
 .. list-table::
    :header-rows: 1
@@ -270,13 +273,13 @@ returns its stream inverted.
      - Longest at the top's ports (cycles)
    * - 12n to 12n + 11
      - lane n, one register of the top at each end
-     - 292
+     - 295
    * - 48 to 61
      - the estimator, one register of the top at each end
-     - 317
+     - 331
    * - 62 to 73
      - the top's own flops
-     - 274
+     - 300
 
 ``make scan-shift-rmc_top`` shifts a random stream through all 74 chains of the routed
 netlists and passes (*Verification*, Scan shift). Shift timing and capture are not

@@ -367,4 +367,6 @@ Meeting requests
    * - lane buffer half
      - a start while the half is still being sent
      - the start takes the other half if it is free, else the symbol is
-       dropped
+       dropped. A half being sent is free for a start that reaches
+       ``ant<n>`` no earlier than 4 cycles before the half's last bin at
+       ``out<n>``

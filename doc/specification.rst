@@ -133,7 +133,8 @@ bins 0 to 2 and 4093 to 4095 see the far end of the symbol, as above.
 
 Row cap. A lane queues at most 64 rows a symbol, the first 64 in row order.
 A row beyond the cap, or a row that finds the queue full, is dropped and
-counted in ``rows_dropped`` (12 bits, saturating at 4,095).
+counted in ``rows_dropped`` (12 bits, saturating at 4,095). The cap counts
+queued rows, so a row dropped for a full queue does not use up one of the 64.
 
 End of symbol. After a symbol's last row the lane queues one end-of-symbol
 transfer (``row_eos`` = 1) with the symbol's tag and this data field (other
@@ -459,8 +460,9 @@ pipeline. The symbol drain is the first bin latency plus 4,095 bin
 intervals, about 15,400 cycles at ``CONV_UNITS`` = 3 and 31,800 at 1.
 
 Without a backlog the first bin is timed exactly. Take a tag that closes on
-its members' ends and is open when its last end comes, with no row built
-after the last input bin and no pass running when the last end comes, and a
+its members' ends and is open when its last end comes, with no row or end
+other than the tag's own ends queued in its lanes after the latest antenna's
+last input bin and no pass running when the last end comes, and a
 symbol that waits only for its kernel (its input complete, the output engine
 idle and any older half finished). Then:
 
@@ -556,7 +558,7 @@ register:
      - 0x0100
      - data[13:0]
    * - 2
-     - ``lambda``
+     - ``lambda``, unsigned
      - 256
      - data, raised to 16 if below 16
    * - 3
@@ -629,7 +631,8 @@ bank never sees a read and a write in one cycle.
 
 * A start takes the half that is free, the one other than the last symbol's
   when both are. If none is free the symbol is dropped: its bins are ignored,
-  and the lane queues an end-of-symbol transfer with ``dropped`` set.
+  and the lane queues an end-of-symbol transfer with ``dropped`` set. Its end
+  is queued after any rows and end of the symbol before it.
 * A start that comes before bin 4095 of the current symbol cuts that symbol
   short: its bins are discarded, it is never sent, and its end-of-symbol
   transfer (after any rows already queued) has ``cut_short`` set. The new
@@ -649,8 +652,8 @@ high in its own cycle, so a start in the first cycle after a reset ends is
 taken, and one in the last cycle of a reset is not. Control registers are reset and datapath
 registers are not. While in reset:
 
-* every valid output is low, ``row_ready`` is low and input bins are
-  dropped;
+* valid outputs are low from the third cycle in which ``rst_n`` is low,
+  ``row_ready`` is low and input bins are dropped;
 * the configuration returns to its reset values, the sequencer closes its
   window and restarts at tag 0, and every tag is free;
 * the estimator forgets its pending tags, their members and every owed end;
