@@ -65,16 +65,11 @@
       "+test=no_rows",
       "+test=reset_skew",
       "+test=silent_antenna",
-      "+test=pivot",
       "+test=wrap",
       "+test=config",
       "+test=reset_mid",
       "+test=misaligned",
-      "+test=tag_reuse",
-      "+test=tag_reuse_short",
-      "+test=late_rows",
-      "+test=kept_taps",
-      "+test=status_record"
+      "+test=tag_rules"
     ],
     "instance": "dut.u_estimator"
   },

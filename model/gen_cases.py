@@ -1,4 +1,5 @@
 import cmath
+import copy
 import math
 import os
 import sys
@@ -471,6 +472,29 @@ def case_asymmetric():
     return case
 
 
+def rank_one(case, start):
+    """Two symbols whose Grams have rank 1, under a regularization written as 0.
+
+    Returns a function that picks their kernels from a result.
+    """
+    # The seed of the run that these symbols once had keeps their words.
+    rng = np.random.default_rng(808)
+    sparse = layout(pilot_step=12, pilot_phase=0)
+    pilots = [int(k) for k in USED if sparse[k] == rmc.TYPE_PILOT]
+    case.config(start - 800, [(2, 0)])
+    beside = next(k for k in pilots if k > 1200)
+    words = synth_symbol(rng, sparse, [Blocker(beside + 1, 3, 12000.0, gains=[1.0] * 4)], LEAKAGE, alike=True)
+    case.symbol(skewed(start), words)
+
+    # Clipped tones after every fourth pilot, alike on all antennas, give a
+    # rank-1 Gram whose largest diagonal entry is exactly 2^37.
+    clipped = [complex(-30000, -30000), complex(30000, -30000), complex(-30000, 30000)]
+    comb = [Blocker(k + 1, 3, 0.0, gains=[1.0] * 4, values=clipped) for k in pilots[2::4][:64]]
+    words = synth_symbol(rng, sparse, comb, LEAKAGE, alike=True)
+    case.symbol(skewed(start + SHORT_SPACING), words)
+    return lambda result: [k for k in result.kernels if k["close"] > start]
+
+
 def case_gaps():
     case = Case("gaps", 404)
     rng = case.rng
@@ -483,15 +507,31 @@ def case_gaps():
         words = synth_symbol(rng, types, blockers, LEAKAGE)
         case.symbol(skewed(FIRST_START + s * SHORT_SPACING), words, bubbles={0: 1000})
 
+    # The two symbols of rank-1 Grams follow in the same run, because the bench takes twelve
+    # runs at most.
+    pivot_start = FIRST_START + 2 * SHORT_SPACING
+    pivot_kernels = rank_one(case, pivot_start)
+
     def has_gaps(result):
-        for symbol in result.symbols:
+        symbols = [s for s in result.symbols if s.start_time < pivot_start]
+        for symbol in symbols:
             kinds = [symbol.bins[k][0] for k in range(rmc.BINS) if rmc.neighbour_class(symbol.flags, k) == "gap"]
             if not any(kind in (rmc.TYPE_NULL, rmc.TYPE_PILOT) for kind in kinds):
                 return False
         return any(rmc.neighbour_class(symbol.flags, k) == "gap" and symbol.bins[k][0] == rmc.TYPE_DATA
-                   for symbol in result.symbols for k in range(rmc.BINS))
+                   for symbol in symbols for k in range(rmc.BINS))
+
+    def floor_solves(result):
+        kernel = pivot_kernels(result)[0]
+        return kernel["regularization"] == 16 and kernel["status"] & 0x7 == 0 and kernel["rows"] == 4
+
+    def largest_shift_solves(result):
+        kernel = pivot_kernels(result)[1]
+        return kernel["trace"]["shift"] == 14 and kernel["status"] & 0x7 == 0 and kernel["rows"] == 256
 
     case.check("null, pilot and data gap bins", has_gaps)
+    case.check("rank-1 Gram with the floor solves", floor_solves)
+    case.check("full-scale rank-1 Gram at the largest shift solves", largest_shift_solves)
     return case
 
 
@@ -577,31 +617,6 @@ def case_silent_antenna():
                == [(0, 0), (4, 4), (4, 4), (0, 0)])
     case.check("last status word with its own kernel status",
                lambda r: (r.status_words[-1][2] >> 8) & 0xFF == 0xF0 and r.status_words[-1][1] == 3)
-    return case
-
-
-def case_pivot():
-    case = Case("pivot", 808)
-    rng = case.rng
-    sparse = layout(pilot_step=12, pilot_phase=0)
-    pilots = [int(k) for k in USED if sparse[k] == rmc.TYPE_PILOT]
-    case.config(200, [(2, 0)])
-    beside = next(k for k in pilots if k > 1200)
-    words = synth_symbol(rng, sparse, [Blocker(beside + 1, 3, 12000.0, gains=[1.0] * 4)], LEAKAGE, alike=True)
-    case.symbol(skewed(FIRST_START), words)
-
-    # Clipped tones after every fourth pilot, alike on all antennas, give a
-    # rank-1 Gram whose largest diagonal entry is exactly 2^37.
-    clipped = [complex(-30000, -30000), complex(30000, -30000), complex(-30000, 30000)]
-    comb = [Blocker(k + 1, 3, 0.0, gains=[1.0] * 4, values=clipped) for k in pilots[2::4][:64]]
-    words = synth_symbol(rng, sparse, comb, LEAKAGE, alike=True)
-    case.symbol(skewed(FIRST_START + SHORT_SPACING), words)
-    case.check("rank-1 Gram with the floor solves",
-               lambda r: r.kernels[0]["regularization"] == 16 and r.kernels[0]["status"] & 0x7 == 0
-               and r.kernels[0]["rows"] == 4)
-    case.check("full-scale rank-1 Gram at the largest shift solves",
-               lambda r: r.kernels[1]["trace"]["shift"] == 14 and r.kernels[1]["status"] & 0x7 == 0
-               and r.kernels[1]["rows"] == 256)
     return case
 
 
@@ -932,7 +947,7 @@ def case_misaligned():
 
 
 CASES = [case_workload, case_full_scale, case_asymmetric, case_gaps, case_no_rows, case_reset_skew,
-         case_silent_antenna, case_pivot, case_wrap, case_config, case_reset_mid, case_misaligned]
+         case_silent_antenna, case_wrap, case_config, case_reset_mid, case_misaligned]
 
 
 # CHECKS AND FILES
@@ -1061,8 +1076,10 @@ def main(names=None):
 
 
 # CASES OF THE TAG AND CLOSE RULES
-# These cases reproduce stimulus that was found at the ports, whose cycles count from the
-# first cycle of the 20-cycle power-up reset. The vectors count from its release instead.
+# One run plays the scenarios of the tag and close rules in turn, with no reset between them,
+# because the bench takes twelve runs at most. The scenarios of the faults before the repair
+# reproduce stimulus that was found at the ports, whose cycles count from the first cycle of
+# the 20-cycle power-up reset. The vectors count from its release instead.
 POWER_UP = 20
 
 
@@ -1112,10 +1129,89 @@ def own_rows_everywhere(result):
     return len(symbols) == 8 and all(corrected_from(result, s, queued_rows([s])) for s in symbols)
 
 
-def case_tag_reuse():
-    case = Case("tag_reuse", 1301)
+def both_halves_busy(case, antenna, start, blockers):
+    """Two symbols back to back on one antenna, so that its lane sends the first while the
+    second waits for the output engine. Returns the cycle after the second symbol's last bin.
+    """
+    following = [None] * 4
+    for symbol in range(2):
+        starts = [None] * 4
+        starts[antenna] = start if symbol == 0 else following[antenna]
+        words = flanked(case.rng, blockers)
+        following = case.symbol(starts, [words[n] if n == antenna else None for n in range(4)])
+    return following[antenna]
+
+
+def tag_opened_by(result, symbol):
+    """The symbol's start opened its tag at the sequencer."""
+    return (symbol.start_time - rmc.NOMINAL_TIMING["input"], symbol.tag) in result.open_tags
+
+
+# SCENARIOS
+# Each scenario places its stimulus from cycle `base` on and adds its own checks.
+def owed_end(case, base):
     rng = case.rng
 
+    # The estimator must discard the end that a link owes for a tag closed by the deadline,
+    # even once that tag is open again. With bit 1 of the link's view_tag stuck at 0 where
+    # `owed` compares it (drawn on link 2, and links 1 and 3 fail alike), the estimator takes
+    # the stale end as the link's end of tag 1 and leaves its rows out. The scenario plays
+    # first, because it needs the stopped tag to be tag 2.
+    #
+    # Short symbols on antenna 0 take tags 0 and 1, antennas 1 to 3 open tag 2 with 300 bins
+    # each and stop, and more short symbols on antenna 0 take tags 3 to 7 and 0. Each short
+    # symbol is cut by the next, and the last comes once tag 0 is free at every solve time.
+    # Tag 2 closes by the deadline, so links 1 to 3 owe its end.
+    stopped = [base + 1000, base + 1010, base + 1020]
+    case.symbol([None] + stopped, flanked(rng, []), stop={1: 300, 2: 300, 3: 300})
+    for start in (600, 900, 1300, 1600, 1900, 2200, 2500, 5000):
+        case.symbol([base + start, None, None, None], flanked(rng, []), stop={0: 250})
+
+    # Antenna 0 opens tag 1 again, which antennas 1 to 3 join, so their starts cut the stopped
+    # symbols short. Antenna 0 starts again a cycle later and opens tag 2 again before the cut
+    # ends reach the links, where they are still owed.
+    #
+    # The model solves the tags in turn, the ones without rows too, so tag 1 waits for the
+    # nine solves before it. At the longest solve that the generator tries, its kernel still
+    # comes more than 900 cycles before the lane deadline of the symbols that joined it.
+    reopen = base + 19000
+    blockers = [(400, 5), (1300, 4), (2500, 5), (3600, 5)]
+    case.symbol([reopen] + [reopen + 30] * 3, flanked(rng, blockers), stop={0: 31})
+    case.symbol([reopen + 31, None, None, None], flanked(rng, []), stop={0: 250})
+
+    def owed_ends_discarded(result):
+        first = [started_at(result, n, s) for n, s in zip((1, 2, 3), stopped)]
+        joined = [started_at(result, n, reopen + 30) for n in (1, 2, 3)]
+        opener = started_at(result, 0, reopen)
+        reopened = started_at(result, 0, reopen + 31)
+        kernel = tag_kernel(result, joined[0])
+        rows = queued_rows(joined)
+        if not (first[0].tag in (2, 3, 6, 7) and all(s.tag == first[0].tag and s.cut_short for s in first)
+                and tag_kernel(result, first[0])["status"] == 0x0B
+                and reopened.tag == first[0].tag and tag_opened_by(result, reopened)
+                and all(s.tag == opener.tag for s in joined) and kernel["status"] == 0xF0
+                and not result.refusals and all(corrected_from(result, s, rows) for s in joined)):
+            return False
+
+        # A kernel without the rows of any one of these links changes the words.
+        for n in (1, 2, 3):
+            others = queued_rows([s for s in joined if s.lane != n])
+            taps, _ = rmc.solve(sum_rows(others), kernel["regularization"])
+            if all(rmc.correct_symbol(s.bins, s.flags, taps) == s.output for s in joined):
+                return False
+        return True
+
+    case.check("antennas 1 to 3 stop on a tag with bit 1 set, which closes by the deadline and opens again a "
+               "cycle after they join the tag before, with no tag found busy, and they are corrected with the "
+               "kernel of all their rows, each link's rows showing in the words", owed_ends_discarded)
+
+
+def tag_reuse(case, base):
+    rng = case.rng
+
+    # Before the repair the estimator told openings apart by a two-bit tag alone, and a tag
+    # value used again made it discard the rows of a new symbol.
+    #
     # Four antennas out of step at the nominal period, each on a tag of its own. The rows
     # of every symbol are built before bin 210.
     #
@@ -1125,55 +1221,56 @@ def case_tag_reuse():
     # latencies. With five, as in the stimulus found at the ports, the model would send
     # antenna 3 uncorrected and the lanes would not. No row count holds a solve of 2,600
     # cycles, so the long set of latencies, which would send antennas 2 and 3 uncorrected,
-    # is left out; the words hold up to a solve of 1,400 cycles, against the design's 745.
-    case.longest_solve = 1400
+    # is left out. The words hold up to a solve of 1,400 cycles, against the design's 745.
     for period in range(2):
         for n in range(4):
             starts = [None] * 4
-            starts[n] = port(600 + 100 * n + period * SYMBOL_SPACING)
+            starts[n] = port(base + 600 + 100 * n + period * SYMBOL_SPACING)
             case.symbol(starts, flanked(rng, [(20, 2), (80, 2), (140, 2), (200, 2)]))
     case.check("every symbol corrected with the kernel of its own rows", own_rows_everywhere)
-    return case
 
 
-def case_tag_reuse_short():
-    case = Case("tag_reuse_short", 1302)
+def tag_reuse_short(case, base):
     rng = case.rng
 
+    # The fault of tag_reuse, after two antennas stop in mid-symbol.
+    #
     # Antenna 3 stops after 300 bins and 11 rows, antenna 0 after 50 bins. Antennas 1 and 2
     # start full symbols, then antenna 0 starts one with 13 rows. Each tag waits for the
     # solve of the one before, so a solve of 2,600 cycles would send antennas 2 and 0
-    # uncorrected; the words hold up to 1,600.
-    case.longest_solve = 1600
+    # uncorrected. The words hold up to 1,600. Antenna 3's symbol stays unfinished until the
+    # next scenario cuts it short, long after its tag has closed by the deadline.
     stopped = flanked(rng, [(60, 4), (150, 4), (240, 3)])
-    case.symbol([None, None, None, port(600)], [None] * 3 + stopped[3:], stop={3: 300})
-    case.symbol([port(1100), None, None, None], flanked(rng, []), stop={0: 50})
-    case.symbol([None, port(1200), port(1300), None], flanked(rng, [(1000, 5), (2000, 5), (3000, 5)]))
-    case.symbol([port(1400), None, None, None], flanked(rng, [(400, 5), (1500, 4), (3200, 4)]))
+    case.symbol([None, None, None, port(base + 600)], [None] * 3 + stopped[3:], stop={3: 300})
+    case.symbol([port(base + 1100), None, None, None], flanked(rng, []), stop={0: 50})
+    case.symbol([None, port(base + 1200), port(base + 1300), None],
+                flanked(rng, [(1000, 5), (2000, 5), (3000, 5)]))
+    case.symbol([port(base + 1400), None, None, None], flanked(rng, [(400, 5), (1500, 4), (3200, 4)]))
 
     def healthy_antenna0(result):
-        symbol = started_at(result, 0, port(1400))
+        symbol = started_at(result, 0, port(base + 1400))
         rows = queued_rows([symbol])
         return len(rows) == 13 and corrected_from(result, symbol, rows)
 
     case.check("antenna 0's full symbol corrected with the kernel of all its 13 rows", healthy_antenna0)
-    return case
 
 
-def case_late_rows():
-    case = Case("late_rows", 1303)
+def late_rows(case, base):
     rng = case.rng
 
+    # Before the repair the close deadline started when any link ended, and it cut off rows
+    # that lanes in step built later.
+    #
     # Antennas 0 to 2 share a tag whose rows come from one blocker near bin 10 and five
     # from bin 2,500 on. Antenna 3 follows out of step, with rows before bin 210.
     spread = [(10, 6)] + [(2500 + 120 * m, 5) for m in range(5)]
-    case.symbol([port(600), port(605), port(610), None], flanked(rng, spread))
-    case.symbol([None, None, None, port(700)], flanked(rng, [(20, 5), (80, 5), (140, 5), (200, 5)]))
+    case.symbol([port(base + 600), port(base + 605), port(base + 610), None], flanked(rng, spread))
+    case.symbol([None, None, None, port(base + 700)], flanked(rng, [(20, 5), (80, 5), (140, 5), (200, 5)]))
 
     # Later, antenna 1 stops after 500 bins of a symbol whose rows all lie from bin 3,000 on,
     # and starts again while the others are still sending theirs. The other three symbols
     # have 27, 27 and 26 rows.
-    later = 28000
+    later = base + 28000
     tail = [(3000 + 120 * m, 5) for m in range(5)]
     words = [flanked(rng, [(k, rows + (m < extra)) for m, (k, rows) in enumerate(tail)])[n]
              for n, extra in enumerate((2, 0, 2, 1))]
@@ -1187,62 +1284,180 @@ def case_late_rows():
         return all(corrected_from(result, s, rows) for s in symbols)
 
     case.check("antennas 0 to 2 corrected with all the rows of their tag, antenna 3 with its own",
-               lambda r: all_rows(r, (600, 605, 610), (0, 1, 2)) and all_rows(r, (700,), (3,)))
+               lambda r: all_rows(r, (base + 600, base + 605, base + 610), (0, 1, 2))
+               and all_rows(r, (base + 700,), (3,)))
     case.check("antennas 0, 2 and 3 corrected with all their 80 rows though antenna 1 stopped",
                lambda r: all_rows(r, (later + 600, later + 620, later + 630), (0, 2, 3))
                and len(queued_rows([started_at(r, n, port(later + 600 + 10 * n)) for n in (0, 2, 3)])) == 80)
-    return case
 
 
-def case_kept_taps():
-    case = Case("kept_taps", 1304)
+def kept_taps(case, base):
     rng = case.rng
 
+    # Before the repair a later kernel overwrote the taps of a waiting half that already had
+    # its kernel.
+    #
     # Symbol W on antenna 0 alone, then X in the cycle after W's bin 4095, which antennas 1
     # to 3 join. Antenna 2 stops after 2,000 bins.
-    case.symbol([port(600), None, None, None], flanked(rng, [(300, 5), (1200, 5), (2900, 5)]))
-    x_start = port(4696)
+    case.symbol([port(base + 600), None, None, None], flanked(rng, [(300, 5), (1200, 5), (2900, 5)]))
+    x_start = port(base + 4696)
     x_blockers = [(300, 5), (900, 4), (1500, 5), (2500, 4), (3500, 4)]
-    case.symbol([x_start, port(4706), port(4706), port(4716)], flanked(rng, x_blockers), stop={2: 2000})
+    case.symbol([x_start, port(base + 4706), port(base + 4706), port(base + 4716)], flanked(rng, x_blockers),
+                stop={2: 2000})
 
     # Antenna 1 restarts within its own skew window, and antenna 2 starts again while X
     # still waits for lane 0's output engine.
-    case.symbol([None, port(10596), None, None], flanked(rng, []), stop={1: 50})
-    case.symbol([None, port(10646), None, None], flanked(rng, [(700, 5), (2200, 5)]))
-    case.symbol([None, None, port(12596), None], flanked(rng, [(700, 5), (2200, 5)]))
+    case.symbol([None, port(base + 10596), None, None], flanked(rng, []), stop={1: 50})
+    case.symbol([None, port(base + 10646), None, None], flanked(rng, [(700, 5), (2200, 5)]))
+    case.symbol([None, None, port(base + 12596), None], flanked(rng, [(700, 5), (2200, 5)]))
 
     def kept(result):
         symbol = started_at(result, 0, x_start)
         return corrected_from(result, symbol, queued_rows(opening(result, symbol)))
 
     case.check("X corrected with the taps solved from the rows of its own tag", kept)
-    return case
 
 
-def case_status_record():
-    case = Case("status_record", 1305)
+def status_record(case, base):
     rng = case.rng
     blockers = [(300, 5), (1200, 5), (2900, 5)]
 
+    # Before the repair lane 0's status word reported another symbol when the tag value of
+    # lane 0's symbol opened again before the word.
+    #
     # Antenna 0 sends one symbol alone. Antenna 1 stops after 3,000 bins, and the later
     # starts take new tags while lane 0 still sends its symbol.
-    case.symbol([port(600), None, None, None], flanked(rng, blockers))
-    case.symbol([None, port(4900), None, None], flanked(rng, blockers), stop={1: 3000})
-    case.symbol([None, None, port(9200), None], flanked(rng, blockers))
-    case.symbol([None, None, None, port(13500)], flanked(rng, blockers))
-    case.symbol([None, port(14600), None, None], flanked(rng, blockers))
+    case.symbol([port(base + 600), None, None, None], flanked(rng, blockers))
+    case.symbol([None, port(base + 4900), None, None], flanked(rng, blockers), stop={1: 3000})
+    case.symbol([None, None, port(base + 9200), None], flanked(rng, blockers))
+    case.symbol([None, None, None, port(base + 13500)], flanked(rng, blockers))
+    case.symbol([None, port(base + 14600), None, None], flanked(rng, blockers))
 
+    # The word carries the tag's two low bits, which depend on where the scenario plays.
     def own_record(result):
-        kernel = tag_kernel(result, started_at(result, 0, port(600)))
+        symbol = started_at(result, 0, port(base + 600))
+        kernel = tag_kernel(result, symbol)
         return (kernel["status"] == 0x10
-                and [w for _, _, w in result.status_words] == [0xCE0E0000 | kernel["status"] << 8])
+                and [w for _, _, w in result.status_words]
+                == [0xCE0E0000 | (symbol.tag & 3) << 28 | kernel["status"] << 8])
 
-    case.check("lane 0's status word is ce0e1000, with lanes 1 to 3 missing and its own tag's kernel status",
+    case.check("lane 0's status word shows lanes 1 to 3 missing and the kernel status of its own tag (0x10)",
                own_record)
+
+
+def join_dropped(case, base):
+    rng = case.rng
+    blockers = [(300, 5), (1200, 5), (2900, 5)]
+
+    # The tag that a dropped symbol's start opens must wait for its 64-cycle window. A
+    # window that is always over ('window_age == SKEW_WINDOW' stuck at 1 in window_over)
+    # closes the tag on lane 0's end before antenna 1 joins, and antenna 1 leaves with
+    # other words.
+    #
+    # Lane 0 sends one symbol while the next waits, so it drops the third at its start and
+    # queues its end at once. That start opens a tag, which antenna 1 joins 30 cycles later.
+    # It comes 3,000 cycles after the second symbol, so that the estimator has solved that
+    # symbol's tag and takes the new one as soon as it opens, at every solve time.
+    dropped_start = both_halves_busy(case, 0, base + 600, blockers) + 3000
+    joined_start = dropped_start + 30
+    words = flanked(rng, [(500, 5), (1700, 4), (2600, 5), (3400, 4)])
+    case.symbol([dropped_start, joined_start, None, None], words)
+
+    def joined(result):
+        dropped = started_at(result, 0, dropped_start)
+        symbol = started_at(result, 1, joined_start)
+        kernel = tag_kernel(result, symbol)
+        return (dropped.dropped and tag_opened_by(result, dropped) and symbol.tag == dropped.tag
+                and kernel["status"] == 0x30 and kernel["open"] < symbol.start_time
+                and corrected_from(result, symbol, queued_rows([symbol])))
+
+    case.check("lane 0 drops the symbol whose start opens a tag, the estimator opens the tag before antenna 1 "
+               "joins it 30 cycles later, and the tag closes on both ends with antenna 1 corrected with the "
+               "kernel of its own rows", joined)
+
+
+def member_dropped(case, base):
+    rng = case.rng
+    blockers = [(300, 5), (1200, 5), (2900, 5)]
+
+    # A lane that drops a symbol must still send its end. With the lane's event_dropped
+    # stuck at 0 no end comes, the tag closes by the deadline and lane 0's status word shows
+    # kernel status 0xD8 instead of 0xF0.
+    #
+    # Lane 1 sends one symbol while the next waits, so it drops the symbol that all four
+    # antennas start next. The other three lanes take it.
+    start = both_halves_busy(case, 1, base + 600, blockers) + 500
+    case.symbol(skewed(start), flanked(rng, [(500, 5), (1700, 4), (2600, 5), (3400, 4)]))
+
+    def dropped_shown(result):
+        symbols = [started_at(result, n, s) for n, s in enumerate(skewed(start))]
+        kernel = tag_kernel(result, symbols[0])
+        rows = queued_rows(symbols)
+        word = next(w for _, tag, w in result.status_words if tag == symbols[0].tag)
+        return ([s.dropped for s in symbols] == [False, True, False, False]
+                and kernel["status"] == 0xF0 and (word >> 16) & 0xF == 0x2 and (word >> 8) & 0xFF == 0xF0
+                and all(corrected_from(result, symbols[n], rows) for n in (0, 2, 3)))
+
+    case.check("lane 1 drops a symbol of lane 0's tag, its end is taken, and lane 0's status word shows "
+               "the drop with the kernel status of all four ends", dropped_shown)
+
+
+# COMPOSITE RUN
+# Scenarios start 80,000 cycles apart. The longest, tag_reuse, sends its last word about
+# 65,000 cycles after its start, and about 77,000 at CONV_UNITS = 1.
+SCENARIO_SPACING = 80000
+SCENARIOS = [(owed_end, 1308), (tag_reuse, 1301), (tag_reuse_short, 1302), (late_rows, 1303),
+             (kept_taps, 1304), (status_record, 1305), (join_dropped, 1306), (member_dropped, 1307)]
+
+
+def within(result, low, high):
+    """The result with only the symbols, kernels, status words and openings from cycle low to high."""
+    part = copy.copy(result)
+    part.symbols = [s for s in result.symbols if low <= s.start_time < high]
+    part.kernels = [k for k in result.kernels if low <= k["close"] < high]
+    part.status_words = [w for w in result.status_words if low <= w[0] < high]
+    part.open_tags = [o for o in result.open_tags if low <= o[0] < high]
+    part.refusals = [r for r in result.refusals if low <= r[0] < high]
+    part.uncorrected_starts = [u for u in result.uncorrected_starts if low <= u[2] < high]
+    return part
+
+
+def finished(result, low, high):
+    """Every tag opened from cycle low on has its kernel, and every symbol started then has left
+    with its status word, before cycle high.
+    """
+    kernels = [k for k in result.kernels if low <= k["open"] < high]
+    if any("valid" not in k or k["valid"] + rmc.NOMINAL_TIMING["broadcast"] >= high for k in kernels):
+        return False
+    opened = [tag for cycle, tag in result.open_tags if low <= cycle < high]
+    if sorted(opened) != sorted(k["tag"] for k in kernels):
+        return False
+    symbols = [s for s in result.symbols if low <= s.start_time < high]
+    return all(s.free_time is None or s.free_time + 2 < high for s in symbols)
+
+
+def case_tag_rules():
+    case = Case("tag_rules", SCENARIOS[0][1])
+
+    # Each scenario keeps the seed of the run that it once was, so its words stay the same.
+    # tag_reuse and tag_reuse_short hold their words up to solves of 1,400 and 1,600 cycles,
+    # so the run is held to the smaller.
+    case.longest_solve = 1400
+    for slot, (scenario, seed) in enumerate(SCENARIOS):
+        low = slot * SCENARIO_SPACING
+        high = low + SCENARIO_SPACING
+        case.rng = np.random.default_rng(seed)
+        first = len(case.checks)
+        scenario(case, low)
+        name = scenario.__name__
+        case.checks[first:] = [(f"{name}: {text}", lambda r, p=predicate, a=low, b=high: p(within(r, a, b)))
+                               for text, predicate in case.checks[first:]]
+        case.check(f"{name}: kernels, words and status words over before cycle {high}",
+                   lambda r, a=low, b=high: finished(r, a, b))
     return case
 
 
-CASES += [case_tag_reuse, case_tag_reuse_short, case_late_rows, case_kept_taps, case_status_record]
+CASES += [case_tag_rules]
 
 
 if __name__ == "__main__":

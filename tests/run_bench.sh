@@ -15,8 +15,8 @@ random_start_runs=" reset_mid "
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
-  runs=(workload full_scale asymmetric gaps no_rows reset_skew silent_antenna pivot wrap config
-        reset_mid misaligned tag_reuse tag_reuse_short late_rows kept_taps status_record)
+  runs=(workload full_scale asymmetric gaps no_rows reset_skew silent_antenna wrap config
+        reset_mid misaligned tag_rules)
 fi
 
 # BUILD

@@ -18,8 +18,8 @@ reset_cycles=20   # RESET_CYCLES of the bench
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
-  runs=(workload full_scale asymmetric gaps no_rows reset_skew silent_antenna pivot wrap config
-        reset_mid misaligned tag_reuse tag_reuse_short late_rows kept_taps status_record)
+  runs=(workload full_scale asymmetric gaps no_rows reset_skew silent_antenna wrap config
+        reset_mid misaligned tag_rules)
 fi
 
 if [ -z "$command_line" ]; then
