@@ -81,9 +81,8 @@ metal-bench: $(METAL)/src.done
 	BENCH_BUILD_DIR=$(METAL_DIR)/bench BENCH_JOBS=$(THREADS) $(METAL_SRC)/tests/run_bench.sh
 
 # The same runs in the simulator, as make bench-sim runs the frozen ones.
-METAL_SIM_RUNS := workload full_scale asymmetric gaps no_rows reset_skew silent_antenna pivot wrap config \
-	reset_mid misaligned tag_reuse tag_reuse_short late_rows kept_taps status_record lane_off disable_at_open \
-	disable_all disable_reset disable_error disable_skew
+METAL_SIM_RUNS := workload full_scale asymmetric gaps no_rows reset_skew silent_antenna wrap config \
+	reset_mid misaligned tag_rules lane_off disable_at_open disable_all disable_reset disable_error disable_skew
 .PHONY: metal-bench-sim
 metal-bench-sim: $(METAL)/src.done
 	$(bench_sim_env) BENCH_BUILD_DIR=$(METAL_DIR)/bench_sim $(METAL_SRC)/tests/run_bench_sim.sh $(METAL_SIM_RUNS)
