@@ -238,7 +238,7 @@ with the installs).
      - pass
      - 135, 46
    * - ``metal-bench``, ``metal-lane-bench``, ``test-metal-lane-bench``
-     - The revision's twenty-three runs pass on its RTL, its lane bench passes, and a copy
+     - The revision's eighteen runs pass on its RTL, its lane bench passes, and a copy
        whose row gate ignores the enable fails it.
      - pass
      - 41, 12, 12

@@ -80,7 +80,7 @@ row says so.
      - serious
      - The regularization has a reset value of 256 and a floor of 16. A
        pivot below half the regularization gives a zero kernel and a flag.
-     - ``pivot``
+     - ``gaps``
    * - R9
      - Bins 4095 and 0 are neighbours, but linear windows miss it, so a
        blocker across them leaves leakage on bins 1 to 3 and 4092 to 4094.

@@ -321,6 +321,6 @@ Verification
 
 The reference model and the case generator take the widening as an option
 (``--mask-widen``, 0 or 1). With 0 they give the frozen design's cases bit
-for bit, and with 1 the revised lane's seventeen runs. The cases that each run
+for bit, and with 1 the revised lane's twelve runs. The cases that each run
 adds for the revised lane are listed in *Testbench cases*, section Widened
 mask, which the ECO's model patch adds to that note.

@@ -69,7 +69,9 @@ The review rows are those of *Design review*.
        changes the words.
    * - ``gaps``
      - R3: a wide blocker whose gap bins must be neither observed nor
-       corrected.
+       corrected. R8: then the regularization written as 0 (floored to 16)
+       with a rank-1 Gram from one pilot, and a full-scale rank-1 Gram at the
+       largest normalization shift.
    * - ``no_rows``
      - R4: at least three symbols, so a buffer half is rewritten. R5: a
        symbol with rows followed by one without, which gives a zero kernel
@@ -86,10 +88,6 @@ The review rows are those of *Design review*.
        status word shows lane 2. R19 in part: the status word marks lane 2
        for the symbols that it never started. The last symbol's tag is kept
        busy as in ``no_rows``.
-   * - ``pivot``
-     - R8: the regularization written as 0 (floored to 16) with a rank-1
-       Gram from one pilot, then a full-scale rank-1 Gram at the largest
-       normalization shift.
    * - ``wrap``
      - R9: a blocker across bins 4095 and 0, with pilots on both sides, in
        a symbol that starts in the cycle after the one before. The two
@@ -121,32 +119,45 @@ The review rows are those of *Design review*.
        link's head until the tag before it closes. Last, a symbol on lane 0
        waits in half 1 while the tags of three stopped antennas close by the
        deadline, and its kernel still comes before the lane deadline.
-   * - ``tag_reuse``, ``tag_reuse_short``, ``late_rows``, ``kept_taps``,
-       ``status_record``
-     - Four faults of the earlier tag and close rules, with two runs for a
-       reused tag and one for each of the others (Runs of the tag and close
-       rules below).
+   * - ``tag_rules``
+     - Eight scenarios in one run: one or two for each of four faults of the
+       earlier tag and close rules, and three for mutants of the repaired
+       rules (The run of the tag and close rules below).
 
 Every run also exercises the checks below, the resets and the
 configuration defaults. The vector files, their formats and their timing
 margins are described in *Testbench cases*.
 
-Runs of the tag and close rules
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The run of the tag and close rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Four faults of the tag and close rules were found at the top's ports, and the
 rules were repaired (*Reciprocal-mixing canceller: specification*, sections
 Tags, closing and the deadline, Lane output, Symbol sequencer and tags, and
-Status word). We added five runs for them. Each fails on the RTL of commit
-1a566c5, before the repair, and passes on the repaired RTL.
+Status word). The run ``tag_rules`` plays a scenario for each of them, and
+three for mutants of the repaired RTL that the mutation check left alive, one
+after another, 80,000 cycles apart and with no reset between them, because
+the sign-off's bench takes twelve runs at most. Each scenario's checks look
+at its own symbols, kernels and status words, and the generator checks that
+each scenario's words are over before the next one starts. The run fails on
+the RTL of commit 1a566c5, before the repair, in every scenario's words, and
+passes on the repaired RTL.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 28 56
 
-   * - Run
-     - Fault before the repair
+   * - Scenario
+     - Fault before the repair, or mutant
      - Stimulus and check
+   * - ``owed_end``
+     - The estimator's mutant 16: bit 1 of a link's tag view stuck at 0
+       where the link's owed end is recognised.
+     - Antennas 1 to 3 stop after 300 bins on tag 2, which closes by the
+       deadline, and short symbols on antenna 0 take the other seven tags.
+       Antennas 1 to 3 then join a new tag, and tag 2 opens again a cycle
+       later, before their cut ends arrive. They must be corrected with the
+       kernel of all their rows. It plays first, since it needs tag 2.
    * - ``tag_reuse``
      - A tag value used again made the estimator discard the rows of a new
        symbol.
@@ -184,17 +195,26 @@ Status word). We added five runs for them. Each fails on the RTL of commit
        1 (stopping after 3,000 bins), 2, 3 and 1 again start symbols, each on
        a new tag. Lane 0's status word must be 0xCE0E1000, with lanes 1 to 3
        missing and the kernel status of its own tag (0x10).
+   * - ``join_dropped``
+     - The estimator's mutant 31: the tag's window taken as over at once.
+     - Lane 0 drops a symbol at its start, which opens a tag, and antenna 1
+       starts 30 cycles later and joins it. Antenna 1 must be corrected with
+       the kernel of its own rows.
+   * - ``member_dropped``
+     - The lane's mutant 14: a dropped symbol not flagged.
+     - Lane 1 drops a symbol of a tag that all four antennas start. Lane 0's
+       status word must show the drop and the tag's four ends.
 
 The generator requires every case to give the same words at a short and a
-long set of latencies (*Testbench cases*, section Timing margins). In
-``tag_reuse`` and ``tag_reuse_short`` every symbol has a tag of its own, and
+long set of latencies (*Testbench cases*, section Timing margins). In the
+scenarios ``tag_reuse`` and ``tag_reuse_short`` every symbol has a tag of its own, and
 the estimator solves the tags in turn, in the order in which they opened, so
 the last antenna's kernel comes only after the solves of all the tags before
 it. At the long set's solve of 2,600 cycles, antennas 2 and 3 of
 ``tag_reuse`` and antennas 2 and 0 of ``tag_reuse_short`` would leave
-uncorrected. The generator therefore holds these two runs to solves of at
-most 1,400 and 1,600 cycles, leaves out the long set for them and prints a
-note. The design solves a tag with rows in 745 cycles (*Reciprocal-mixing
+uncorrected. Their words hold up to solves of 1,400 and 1,600 cycles, so the
+generator holds ``tag_rules`` to solves of at most 1,400, leaves out the long
+set for it and prints a note. The design solves a tag with rows in 745 cycles (*Reciprocal-mixing
 canceller: specification*, section Solve time).
 
 The repaired rules change the outcome of five earlier runs, which were
@@ -295,7 +315,7 @@ Running
 -------
 
 ``tests/run_bench.sh`` builds the bench once in Verilator and runs the
-seventeen runs, or the runs named on its command line. It prints one line per
+twelve runs, or the runs named on its command line. It prints one line per
 run and a closing count, and exits with a non-zero status if the build
 fails, a source is missing or any run fails. The build is redone when the
 content of a source, of the file list or of the options changes. The
@@ -1136,7 +1156,7 @@ Widened blocker mask (ECO)
 --------------------------
 
 The revised lane (*Revised lane: widened blocker mask*) is verified with the same testbench
-on the patched RTL. ``make eco-src`` generates the seventeen runs from the reference model
+on the patched RTL. ``make eco-src`` generates the twelve runs from the reference model
 with ``--mask-widen 1``, and the review's cases are folded into them, since the ECO adds no
 run of its own to the bench (*Design review*, R20 to R28). ``make test-eco-model`` checks
 that the patched generator with the widening off gives every frozen case file for file.
@@ -1529,7 +1549,7 @@ The reference model and the case generator take the revision as an option
 (``--lane-disable``, 0 or 1). With 1 the model decodes address 4 between symbols into a staged
 ``lane_disable``, commits it with the other registers when a tag opens, gives lane n the
 enable ``enable and not lane_disable[n]`` at its start, and builds no rows for a symbol that
-started with the enable 0. With 0 the patched generator gives the seventeen committed runs
+started with the enable 0. With 0 the patched generator gives the twelve committed runs
 file for file. The model's own tests of the revision cover the rules one by one: rows and
 wrap rows of a disabled lane, a disabled symbol over the row cap, enable 0 with and without the
 revision, address 4 with the revision off, errors around address 4, a word in the opening
@@ -1538,7 +1558,7 @@ cycle, the enable taken at the lane's start, and the reset.
 Runs
 ~~~~
 
-``make metal-src`` generates the seventeen runs of the frozen design and six more with the
+``make metal-src`` generates the twelve runs of the frozen design and six more with the
 option on. No frozen run writes address 4, but ``config`` and ``misaligned`` hold symbols
 with enable 0, which now queue no rows. Each of the two changes in one status word, whose
 kernel status gains the no-rows and zero flags: word 12,291 of ``out0`` in ``config`` (0xF0
@@ -1664,7 +1684,7 @@ Running
 
 The targets are those of *Metal revision patches*: ``make metal-src``, ``test-metal-model``,
 ``test-metal-model-bad-input``, ``metal-bench``, ``metal-lane-bench`` and
-``test-metal-lane-bench``. ``make metal-bench`` runs the twenty-three runs with
+``test-metal-lane-bench``. ``make metal-bench`` runs the eighteen runs with
 ``tests/run_bench.sh`` in the patched copy, in Verilator.
 
 Results

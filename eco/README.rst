@@ -23,7 +23,7 @@ All are unified diffs from the repository root. ``make eco-src`` copies
 ``rtl``, ``model``, ``tb``, ``tests``, ``designs`` and ``constraints`` to
 ``build/eco/src``, applies every ``eco/*.patch`` in name order with
 ``patch -p1 --fuzz=0``, and stops on any reject. It then generates all
-seventeen runs in that copy with ``--mask-widen 1``. The copy is made again whenever
+twelve runs in that copy with ``--mask-widen 1``. The copy is made again whenever
 the content of its sources or of a patch changes. The ECO's case files are
 generated there and never committed.
 
