@@ -469,6 +469,7 @@ module rmc_top
   rmc_top_status u_status (
     .clk                (clk),
     .reset_n            (reset_n),
+    .scan_en            (scan_en),
     .tag_open           (tag_open),
     .open_tag           (open_tag),
     .tag_busy           (tag_busy),

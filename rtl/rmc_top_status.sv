@@ -4,6 +4,7 @@ module rmc_top_status
 (
   input  logic                     clk,
   input  logic                     reset_n,
+  input  logic                     scan_en,
 
   // TAGS
   input  logic                     tag_open,
@@ -85,8 +86,7 @@ module rmc_top_status
   // The clear wins over a late transfer of the tag's previous use in the same cycle.
   // An end or an output start counts only from a lane that started a symbol of the tag since
   // it opened, so that a late end or output of the tag's earlier use never lands in the new
-  // record. The starts
-  // of an opening come in the cycle of its clear, and win over it.
+  // record. The starts of an opening come in the cycle of its clear, and win over it.
   logic [TAGS-1:0][3:0]      member_q;           // lanes that started a symbol of the tag
   logic [TAGS-1:0][3:0]      end_seen_q;
   logic [TAGS-1:0][3:0]      end_faulty_q;       // cut short or dropped
@@ -95,8 +95,28 @@ module rmc_top_status
   logic [TAGS-1:0][3:0]      uncorrected_q;
   logic [TAGS-1:0][7:0]      kernel_status_q;
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < TAGS; t++) begin
+  // Each record is clocked only in a cycle that can change it, since the eight records hold
+  // 448 flops that change a few times a symbol.
+  for (genvar t = 0; t < TAGS; t++) begin : g_record
+    logic record_clk;
+    logic touched;
+
+    always_comb begin
+      touched = clear_q[t] || (kernel_valid && kernel_tag == TAG_BITS'(t));
+      for (int n = 0; n < 4; n++)
+        touched = touched || (lane_in_sos[n] && lane_in_tag[n] == TAG_BITS'(t))
+                  || (end_arrived[n] && end_eos[n] && end_tag[n] == TAG_BITS'(t))
+                  || (start_q[n] && start_tag_q[n] == TAG_BITS'(t));
+    end
+
+    rmc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (touched),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
       for (int n = 0; n < 4; n++)
         if (lane_in_sos[n] && lane_in_tag[n] == TAG_BITS'(t))
           member_q[t][n] <= 1'b1;
