@@ -73,5 +73,10 @@ export OPEN_ENDPOINTS = */SE */scan_en
 export PORT_CLOCK_EARLY = 10
 export PORT_CLOCK_SLEW = 60
 export PORT_CLOCK_IGNORE = clk rst_n scan_en
+# The status unit's output registers came 30 to 58 ps before the mean at sign-off (run
+# signoff-f1), where this step's estimate had every port register within 20 ps of it, so
+# their leaves aim 40 ps after the mean.
+export PORT_CLOCK_LATE = u_status.out_*
+export PORT_CLOCK_LATE_PS = 40
 export PORT_CLOCK_CELLS = BUFx12f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
 	BUFx5_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R

@@ -10,6 +10,11 @@
 set early_ps $::env(PORT_CLOCK_EARLY)
 set slew_ps $::env(PORT_CLOCK_SLEW)
 
+# Leaves whose port registers match PORT_CLOCK_LATE aim PORT_CLOCK_LATE_PS after the mean,
+# where routing is known to bring them earlier than this stage's estimate.
+set late_patterns $::env(PORT_CLOCK_LATE)
+set late_ps $::env(PORT_CLOCK_LATE_PS)
+
 proc port_clock_pins {ignored} {
   set inputs {}
   foreach port [all_inputs] {
@@ -66,17 +71,23 @@ dict for {name pin} $pins {
 set changed 0
 dict for {net_name loads} $leaves {
   set before [port_clock_mean $loads]
-  if {$before >= $mean - $early_ps} continue
+  set target $mean
+  foreach pin $loads {
+    foreach pattern $late_patterns {
+      if {[string match $pattern [get_full_name $pin]]} { set target [expr {$mean + $late_ps}] }
+    }
+  }
+  if {$before >= $target - $early_ps} continue
   set net [get_nets $net_name]
   set cell [get_cells -of_objects [lindex [get_pins -of_objects $net -filter "direction == output"] 0]]
   set original [get_property [get_lib_cells -of_objects $cell] name]
   # Other leaf buffers
   set best [list leaf $original]
-  set best_gap [expr {abs($mean - $before)}]
+  set best_gap [expr {abs($target - $before)}]
   foreach candidate $::env(PORT_CLOCK_CELLS) {
     if {![replace_cell $cell $candidate]} { error "port_clock: [get_full_name $cell] can't take $candidate" }
     estimate_parasitics -placement
-    set gap [expr {abs($mean - [port_clock_mean $loads])}]
+    set gap [expr {abs($target - [port_clock_mean $loads])}]
     if {$gap < $best_gap && [port_clock_slew $net] <= $slew_ps} {
       set best [list leaf $candidate]
       set best_gap $gap
@@ -91,7 +102,7 @@ dict for {net_name loads} $leaves {
   foreach candidate $::env(PORT_CLOCK_CELLS) {
     replace_cell $added $candidate
     estimate_parasitics -placement
-    set gap [expr {abs($mean - [port_clock_mean $loads])}]
+    set gap [expr {abs($target - [port_clock_mean $loads])}]
     if {$gap < $best_gap && [port_clock_slew $added_net] <= $slew_ps && [port_clock_slew $net] <= $slew_ps} {
       set best [list added $candidate]
       set best_gap $gap
@@ -113,8 +124,8 @@ dict for {net_name loads} $leaves {
     if {$choice ne $original} { incr changed }
   }
   estimate_parasitics -placement
-  puts [format "port_clock: %s, %d port registers: %s, from %+.1f to %+.1f ps" $net_name [llength $loads] \
-    $what [expr {$before - $mean}] [expr {[port_clock_mean $loads] - $mean}]]
+  puts [format "port_clock: %s, %d port registers: %s, from %+.1f to %+.1f ps, aimed at %+.1f ps" $net_name \
+    [llength $loads] $what [expr {$before - $mean}] [expr {[port_clock_mean $loads] - $mean}] [expr {$target - $mean}]]
 }
 puts "port_clock: $changed leaves changed"
 port_clock_spread $pins "after"
