@@ -99,7 +99,10 @@ final_extract = $(call extract_run,$(1),$(2)/6_final.def,$(2)/6_final.spef,$(3))
 # corner, in a session of its own, each extracted afresh. The margin is in ps (Floorplan and
 # clocking, Hold after routing).
 ROUTE_HOLD := rmc_top
-ROUTE_HOLD_MARGIN := 1
+# The lanes' outputs into the top's status registers held 1 ps by the lanes' views and came
+# up to 0.74 ps short in flat timing once those registers were clocked later (port skew), so
+# the repair keeps 5 ps.
+ROUTE_HOLD_MARGIN := 5
 ROUTE_HOLD_CORNERS := fast slow
 # The platform bars its fractional-drive cells, whose pins are hard to reach in a crowded
 # placement. The repair after routing adds its cells one by one beside cells that stay put, and
