@@ -391,6 +391,12 @@ the mean, the flow's extracted layout 38 ps and sign-off 48 ps, so the threshold
 inside the window. In ``top-r21`` three leaves took another buffer (from 11 ps early to
 within 2 ps at this stage), and port skew at SS fell to 34.5 ps.
 
+The status store's output registers need more. With the eight status records of the
+repaired tag rules, sign-off read them 30 to 58 ps before the mean (run ``signoff-f1``,
+first part, 49.0 ps of port skew), where this step's estimate had every port register
+within 20 ps of it. Their leaves (``PORT_CLOCK_LATE``, ``u_status.out_*``) therefore aim 40 ps
+after the mean (``PORT_CLOCK_LATE_PS``), and port skew at SS reads 31.8 ps.
+
 Hold after routing
 ~~~~~~~~~~~~~~~~~~
 
@@ -424,7 +430,10 @@ for estimates. Each term was measured on the top of run ``top-r23`` (run record)
    * - Sum, rounded up to a whole ps
      - 1
 
-The margin is therefore 1 ps (``ROUTE_HOLD_MARGIN`` in the Makefile). Hold inside a
+The margin was therefore 1 ps. Once the status store's output registers were clocked later
+for port skew (above), the lanes' outputs into them held by 1 ps on the lanes' views and
+came up to 0.74 ps short in flat timing at FF, so the margin is now 5 ps
+(``ROUTE_HOLD_MARGIN`` in the Makefile), and flat hold reads +3.0 ps. Hold inside a
 partition reads the same flat as alone (9.9 ps in a lane at FF), so the partitions keep their
 own margins.
 
