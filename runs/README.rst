@@ -1066,3 +1066,19 @@ everything again from a clean clone.
      - 44 steps passed, 0 failed, in 2 h 14 min; ``rmc_lane``, ``rmc_estimator``,
        ``rmc_lane_eco`` and ``rmc_lane_metal`` PASS, ``rmc_top`` and ``rmc_top_metal`` OPEN on
        ir alone, ``rmc_top_eco`` OPEN on frozen and ir alone
+   * - ``tags-1.4``
+     - all
+     - the tag and close rules repaired and every level laid out again (record
+       ``tags-1.4.rst``)
+     - the run ``tag_rules`` on the RTL before and after the repair
+     - ``tag_rules`` fails on 1a566c5 in every scenario and passes on 1.4, in the frozen design
+       and both patched copies
+   * - ``signoff-f1``
+     - all
+     - ``make signoff SIGNOFF_RECORD=--record SIGNOFF_THREADS=15`` from a clean clone of
+       7a7c567, then the steps that read the top again at a5622e0 (record ``signoff-f1.rst``)
+     - the run itself
+     - ``rmc_lane``, ``rmc_estimator`` and ``rmc_lane_metal`` PASS; ``rmc_top`` and
+       ``rmc_top_eco`` FAIL on their levels check alone (partitions' runs older than the tops'
+       sources), IR passing at both; ``rmc_lane_eco`` FAIL on 0.024 ps of output hold;
+       ``rmc_top_metal`` FAIL on slack and slew through the revision's spares
