@@ -1082,3 +1082,30 @@ everything again from a clean clone.
        ``rmc_top_eco`` FAIL on their levels check alone (partitions' runs older than the tops'
        sources), IR passing at both; ``rmc_lane_eco`` FAIL on 0.024 ps of output hold;
        ``rmc_top_metal`` FAIL on slack and slew through the revision's spares
+   * - ``bench-limit-1.4``
+     - ``rmc_lane``
+     - the first ``make signoff`` of the repaired RTL, seventeen runs (record
+       ``bench-limit-1.4.rst``)
+     - the design check
+     - FAIL on bench/runs (at most 12); led to the run ``tag_rules``
+   * - ``mutants-1.4``
+     - all
+     - ``--only`` function groups on the repaired RTL (record ``mutants-1.4.rst``)
+     - mutation, coverage, bench
+     - every bar passed; survivors 31, 16 and 14 later caught by ``tag_rules``
+   * - ``top-p1``
+     - ``rmc_top``
+     - gated status records, status outputs clocked 40 ps late (record ``top-p1.rst``)
+     - ``--only clocks,slack,power,goals``
+     - port skew 31.8 ps, own cell power 2.47 mW
+   * - ``top-p2``
+     - ``rmc_top``
+     - hold margin after routing 5 ps (record ``top-p2.rst``)
+     - flat timing, ``--only clocks,slack,power``
+     - flat hold +3.0 ps, hold +4.7 ps, all pass
+   * - ``ci-1.4``
+     - all
+     - CI trials of 7a7c567, 24b9f83, a5622e0 and a235cd0 (record ``ci-1.4.rst``)
+     - ``.ci/run``
+     - the first failed on the estimator's pin sides, the second on flat hold; the last two
+       passed 61 of 61

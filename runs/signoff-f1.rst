@@ -115,6 +115,9 @@ spares (``spare_stations0_13``, ``spare_sequencer0_11`` and an ``INVx1`` spare w
 slew) to the spare flop ``spare_stations1_1``: the stage took the nearest free spares of its
 unchanged patch, and on the new top they lie further apart.
 
+The clone had no copy of the locked limits beside it, so the command's lock check was not
+applicable in either pass; ``signoff lock`` in the working copy passed.
+
 Causes and fixes
 ----------------
 
