@@ -139,6 +139,7 @@ $(ECO_WORK)/patch.done: $(ECO_WORK)/patch.hash
 	@grep -h "^eco_edit:" $(ECO_WORK)/patch/edit.log
 	@cp $(ECO_WORK)/patch/scan_order.txt $(ECO_WORK)/patch/scan_chains.rpt $(ECO_REPORTS)/
 	@cp $(ECO_WORK)/patch/frozen_except.toml $(ECO_OUT)/frozen_except.toml
+	@cp $(ECO_RESULTS)/5_route.odb $(ECO_WORK)/patch/5_route.odb
 	@echo "frozen cells that the patch removes: $$(grep -c '^  "' $(ECO_OUT)/frozen_except.toml), in $(ECO_OUT)/frozen_except.toml"
 	@touch $@
 
@@ -150,10 +151,25 @@ eco-patch: $(ECO_WORK)/patch.done
 # merge.
 eco_orfs = $(call orfs,$(ECO_LEVEL)) WORK_HOME=$(CURDIR)/$(ECO_OUT)/orfs NUM_CORES=$(ECO_THREADS)
 
+# Hold is repaired once more on the routed patch, as at the levels of ROUTE_HOLD (Makefile, HOLD
+# ON THE ROUTED LAYOUT): the patch's own hold repair can't take setup at the ports, whose
+# budgets its timer reads a few ps short, and left out_bin[18] 0.024 ps short of hold at FF in
+# sign-off (run signoff-f1). The margin is in ps.
+ECO_ROUTE_HOLD_MARGIN := 2
+# Each run starts from the patch's routed database, which the patch stage keeps a copy of.
+eco_route_hold = mkdir -p $(ECO_WORK)/hold && cp $(ECO_WORK)/patch/5_route.odb $(ECO_RESULTS)/5_route.odb && \
+	$(foreach corner,$(ROUTE_HOLD_CORNERS),cp $(ECO_RESULTS)/5_route.odb $(ECO_WORK)/hold/5_route_before_$(corner).odb && \
+	$(call hold_round,$(ECO_LEVEL),$(corner),$(ECO_WORK)/hold/5_route_before_$(corner).odb,$(ECO_RESULTS)/5_route.odb,$(ECO_WORK)/hold,$(eco_sdc),$(ECO_ROUTE_HOLD_MARGIN)) && ) \
+	cat $(foreach corner,$(ROUTE_HOLD_CORNERS),$(ECO_WORK)/hold/hold_route_$(corner).log) | grep '^hold_route'
+
 $(ECO_WORK)/finish.hash: $(ECO_WORK)/patch.done FORCE
-	$(call update_stamp,$@,$(ECO_WORK)/patch.hash $(call flow_scripts,$(ECO_LEVEL)) $(EXTRACT_SCRIPTS),$(PNR_VERSION) $(ECO_THREADS) $(EXTRACT_EXE))
+	$(call update_stamp,$@,$(ECO_WORK)/patch.hash $(call flow_scripts,$(ECO_LEVEL)) $(EXTRACT_SCRIPTS) $(ROUTE_HOLD_SCRIPTS) $(eco_sdc),\
+		$(PNR_VERSION) $(ECO_THREADS) $(EXTRACT_EXE) $(ECO_ROUTE_HOLD_MARGIN) $(ROUTE_HOLD_CORNERS) $(PNR_ROUTE_HOLD_ARGS) $(FLOW_DONT_USE) $(ROUTE_HOLD_DELAY_CELLS))
 
 $(ECO_WORK)/finish.done: $(ECO_WORK)/finish.hash
+	@echo "hold after routing of the patched $(ECO_LEVEL)"
+	@rm -rf $(ECO_WORK)/hold
+	@$(eco_route_hold)
 	@echo "final report and GDS of the patched $(ECO_LEVEL)"
 	@$(eco_orfs) do-finish > $(ECO_WORK)/finish.log 2>&1 || { tail -30 $(ECO_WORK)/finish.log; exit 1; }
 	@$(call final_extract,$(ECO_LEVEL),$(ECO_RESULTS),$(ECO_WORK)/extract.log)
