@@ -27,6 +27,11 @@ twelve runs in that copy with ``--mask-widen 1``. The copy is made again wheneve
 the content of its sources or of a patch changes. The ECO's case files are
 generated there and never committed.
 
+Release 1.3's patches, which apply to that release's sources only (two-bit
+tags), stay in ``release-1.3/`` with ``tb.patch`` unchanged since then. The
+build and CI read none of them; they run at commit 35b7acd, release 1.3,
+where they are ``eco/*.patch``.
+
 .. list-table::
    :header-rows: 1
 
