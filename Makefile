@@ -114,14 +114,15 @@ hold_libs_fast = $(FAST_LIBS) $(call sram_fast,$(MACROS_$(1))) $(foreach block,$
 hold_libs_slow = $(SLOW_LIBS) $(call sram_slow,$(MACROS_$(1))) $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block)_slow.lib)
 # $(1) level, $(2) corner, $(3) database in, $(4) database out, $(5) folder of the round's files
 # (the level's build folder if empty), $(6) constraints (the level's if empty), $(7) margin in ps
-# (ROUTE_HOLD_MARGIN if empty)
+# (ROUTE_HOLD_MARGIN if empty), $(8) the cells that the repair may use beyond the flow's own
+# (ROUTE_HOLD_DELAY_CELLS if empty)
 hold_dir = $(or $(5),$(BUILD)/$(1))
 hold_round = $(call def_run,$(3),$(hold_dir)/hold_$(2).def,$(hold_dir)/hold_$(2)_def.log) && \
 	$(call extract_run,$(1),$(hold_dir)/hold_$(2).def,$(hold_dir)/hold_$(2).spef,$(hold_dir)/hold_$(2)_extract.log) && \
 	$(call reference_run,$(1),$(hold_dir)/hold_$(2).def,$(hold_dir)/hold_$(2).spef,$(call hold_libs_$(2),$(1)),layout,$(or $(6),constraints/$(1).sdc),$(hold_dir)/hold_$(2).reference,$(hold_dir)/hold_$(2)_reference.log) && \
 	env HOLD_THREADS=$(THREADS) HOLD_MARGIN=$(or $(7),$(ROUTE_HOLD_MARGIN)) HOLD_REPAIR_ARGS="$(PNR_ROUTE_HOLD_ARGS)" \
 	FLOW_DIR=$(CURDIR)/flow HOLD_CORNER=$(2) HOLD_LIBS="$(call hold_libs_$(2),$(1))" \
-	HOLD_DONT_USE="$(FLOW_DONT_USE)" HOLD_DELAY_CELLS="$(ROUTE_HOLD_DELAY_CELLS)" \
+	HOLD_DONT_USE="$(FLOW_DONT_USE)" HOLD_DELAY_CELLS="$(or $(8),$(ROUTE_HOLD_DELAY_CELLS))" \
 	HOLD_IN_DB=$(3) HOLD_OUT_DB=$(4) HOLD_SDC=$(or $(6),constraints/$(1).sdc) HOLD_WIRE_RC=$(WIRE_RC) \
 	HOLD_SPEF=$(hold_dir)/hold_$(2).spef HOLD_REFERENCE=$(hold_dir)/hold_$(2).reference HOLD_REPORTS=$(hold_dir) \
 	$(PNR_EXE) -exit flow/scripts/hold_route.tcl > $(hold_dir)/hold_route_$(2).log 2>&1 \

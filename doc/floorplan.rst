@@ -437,14 +437,17 @@ came up to 0.74 ps short in flat timing at FF, so the margin is now 5 ps
 partition reads the same flat as alone (9.9 ps in a lane at FF), so the partitions keep their
 own margins.
 
-The ECO's revised lane takes the same rounds on its routed patch, before its final report,
-with a margin of 2 ps (``ECO_ROUTE_HOLD_MARGIN`` in ``flow/eco.mk``). The patch's own hold
-repair, on estimated wires and the budgets' mean clock arrival, reads the output ports' setup
-a few ps short and leaves their hold alone; it had left ``out_bin[18]`` 0.024 ps short of
-hold at FF in sign-off (run ``signoff-f1``). On the extracted patch, with sign-off's
-reference register, the round at FF read 38 ends short (worst -14.9 ps) and padded them with
-38 buffers; the round at SS found none. Sign-off's timing check of the revised lane then
-read hold +6.4 ps at FF and setup +11.0 ps at SS, as before (run record ``lane-eco-1.4``).
+The ECO's revised lane takes the same rounds on its routed patch, before its final report
+(``ECO_ROUTE_HOLD_MARGIN`` and ``ECO_ROUTE_HOLD_CELLS`` in ``flow/eco.mk``). The patch's own
+hold repair, on estimated wires and the budgets' mean clock arrival, reads the output ports'
+setup a few ps short and leaves their hold alone; it had left ``out_bin[18]`` 0.024 ps short
+of hold at FF in sign-off (run ``signoff-f1``). On the extracted patch these rounds read the
+output ports' hold 14.9 ps worse than sign-off does (the budgets' reference register's clock
+taken later), so their margin there is -13 ps, which is 2 ps against sign-off, and they may
+use the flow's buffers only: a delay cell costs 179 ps at SS on a port and drives the top's
+long wires weakly. The round at FF puts a ``BUFx2`` on ``out_bin[18]`` and ``out_bin[29]``,
+and sign-off then reads the revised lane's hold +3.0 ps at FF and setup +11.0 ps at SS (run
+record ``lane-eco-1.4``).
 
 A clock gate is clocked up to 180 ps ahead of the registers that it feeds, because the
 tree below it is deeper. The kernel's valid and tag reach the taps' gates through two

@@ -154,17 +154,23 @@ eco_orfs = $(call orfs,$(ECO_LEVEL)) WORK_HOME=$(CURDIR)/$(ECO_OUT)/orfs NUM_COR
 # Hold is repaired once more on the routed patch, as at the levels of ROUTE_HOLD (Makefile, HOLD
 # ON THE ROUTED LAYOUT): the patch's own hold repair can't take setup at the ports, whose
 # budgets its timer reads a few ps short, and left out_bin[18] 0.024 ps short of hold at FF in
-# sign-off (run signoff-f1). The margin is in ps.
-ECO_ROUTE_HOLD_MARGIN := 2
+# sign-off (run signoff-f1). On the extracted patch this round reads the output ports' hold
+# 14.9 ps worse than sign-off does, alike on the five worst ports (it takes the budgets'
+# reference register's clock 29 ps later, less 14.3 ps of common path, where sign-off takes
+# it early with none; run record lane-eco-1.4), so the margin of 2 ps against sign-off is
+# -13 ps here. The repair may use the flow's buffers only: a delay cell costs 180 ps at SS,
+# more than these ports' setup can give, and drives the top's long wires weakly.
+ECO_ROUTE_HOLD_MARGIN := -13
+ECO_ROUTE_HOLD_CELLS := BUFx2_ASAP7_75t_*
 # Each run starts from the patch's routed database, which the patch stage keeps a copy of.
 eco_route_hold = mkdir -p $(ECO_WORK)/hold && cp $(ECO_WORK)/patch/5_route.odb $(ECO_RESULTS)/5_route.odb && \
 	$(foreach corner,$(ROUTE_HOLD_CORNERS),cp $(ECO_RESULTS)/5_route.odb $(ECO_WORK)/hold/5_route_before_$(corner).odb && \
-	$(call hold_round,$(ECO_LEVEL),$(corner),$(ECO_WORK)/hold/5_route_before_$(corner).odb,$(ECO_RESULTS)/5_route.odb,$(ECO_WORK)/hold,$(eco_sdc),$(ECO_ROUTE_HOLD_MARGIN)) && ) \
+	$(call hold_round,$(ECO_LEVEL),$(corner),$(ECO_WORK)/hold/5_route_before_$(corner).odb,$(ECO_RESULTS)/5_route.odb,$(ECO_WORK)/hold,$(eco_sdc),$(ECO_ROUTE_HOLD_MARGIN),$(ECO_ROUTE_HOLD_CELLS)) && ) \
 	cat $(foreach corner,$(ROUTE_HOLD_CORNERS),$(ECO_WORK)/hold/hold_route_$(corner).log) | grep '^hold_route'
 
 $(ECO_WORK)/finish.hash: $(ECO_WORK)/patch.done FORCE
 	$(call update_stamp,$@,$(ECO_WORK)/patch.hash $(call flow_scripts,$(ECO_LEVEL)) $(EXTRACT_SCRIPTS) $(ROUTE_HOLD_SCRIPTS) $(eco_sdc),\
-		$(PNR_VERSION) $(ECO_THREADS) $(EXTRACT_EXE) $(ECO_ROUTE_HOLD_MARGIN) $(ROUTE_HOLD_CORNERS) $(PNR_ROUTE_HOLD_ARGS) $(FLOW_DONT_USE) $(ROUTE_HOLD_DELAY_CELLS))
+		$(PNR_VERSION) $(ECO_THREADS) $(EXTRACT_EXE) $(ECO_ROUTE_HOLD_MARGIN) $(ECO_ROUTE_HOLD_CELLS) $(ROUTE_HOLD_CORNERS) $(PNR_ROUTE_HOLD_ARGS) $(FLOW_DONT_USE))
 
 $(ECO_WORK)/finish.done: $(ECO_WORK)/finish.hash
 	@echo "hold after routing of the patched $(ECO_LEVEL)"
