@@ -196,3 +196,13 @@ Figures
      - 167.07, own 2.48
      - -, 5.44%
      - 98.8 / 96.9%, 27 and 18
+
+Later reading
+-------------
+
+The second pass's top runs were made while the partitions' own runs were being made again in
+the same folder, so the command counted no partition's current or power in them: the IR
+drop of 0.67% at ``rmc_top`` and ``rmc_top_eco`` and the top's 8.88 mW are the top's own
+cells' alone. With the partitions' runs in place, run ``signoff-g1`` reads 5.342% (VDD) and
+5.445% (VSS) at the lanes' pin centres and 167.07 mW, as release 1.3 did, and the IR tool rows
+of both tops are back on the pending list (run record ``signoff-g1``).
