@@ -1080,7 +1080,8 @@ everything again from a clean clone.
      - the run itself
      - ``rmc_lane``, ``rmc_estimator`` and ``rmc_lane_metal`` PASS; ``rmc_top`` and
        ``rmc_top_eco`` FAIL on their levels check alone (partitions' runs older than the tops'
-       sources), IR passing at both; ``rmc_lane_eco`` FAIL on 0.024 ps of output hold;
+       sources), IR read with no partition run in place (see ``signoff-g1``); ``rmc_lane_eco``
+       FAIL on 0.024 ps of output hold;
        ``rmc_top_metal`` FAIL on slack and slew through the revision's spares
    * - ``bench-limit-1.4``
      - ``rmc_lane``
@@ -1105,7 +1106,27 @@ everything again from a clean clone.
      - flat hold +3.0 ps, hold +4.7 ps, all pass
    * - ``ci-1.4``
      - all
-     - CI trials of 7a7c567, 24b9f83, a5622e0 and a235cd0 (record ``ci-1.4.rst``)
+     - CI trials of 7a7c567, 24b9f83, a5622e0, a235cd0 and 476ac2e (record ``ci-1.4.rst``)
      - ``.ci/run``
      - the first failed on the estimator's pin sides, the second on flat hold; the last two
-       passed 61 of 61
+       passed 61 of 61, and so did 476ac2e
+   * - ``lane-eco-1.4``
+     - ``rmc_lane``
+     - the ECO's hold rounds after routing, three trials (record ``lane-eco-1.4.rst``)
+     - ``--only timing`` on the revised lane and the ECO's top
+     - margin -13 ps with buffers only: lane +11.0 / +3.0 ps, the ECO's top +153.0 / +5.3 ps
+       with no electrical violation; delay cells on the ports had left the top 61.8 ps short
+   * - ``metal-1.4``
+     - ``rmc_top``
+     - the metal revision's top patch placed again for 1.4's top, four trials (record
+       ``metal-1.4.rst``)
+     - the stage's timing; ``--only equiv,timing``
+     - setup +59.8 ps at SS where 1.3's patch read -520 ps; equivalence passes
+   * - ``signoff-g1``
+     - all
+     - ``make signoff``'s steps in chains from a clean clone, base at 40e4f3b, metal revision
+       at 02b48d8, ECO at 476ac2e (record ``signoff-g1.rst``)
+     - the run itself
+     - ``rmc_lane``, ``rmc_estimator``, ``rmc_lane_eco``, ``rmc_lane_metal`` PASS; ``rmc_top``
+       and ``rmc_top_metal`` OPEN on ir alone, ``rmc_top_eco`` OPEN on frozen and ir alone;
+       every other step passed

@@ -22,3 +22,6 @@ Each trial ran ``.ci/run`` on a clean clone with an empty ``HOME``, beside other
    * - a235cd0
      - 61 passed, 0 failed
      - not summed
+   * - 476ac2e
+     - 61 passed, 0 failed (28 min 21 s, beside the ECO's sign-off chain of ``signoff-g1``)
+     - 1,700

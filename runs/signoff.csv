@@ -34,19 +34,19 @@ rmc_lane,wire_length_um,218444
 rmc_lane_eco,bench_bin_interval_cycles,3
 rmc_lane_eco,bench_first_bin_latency_cycles,818
 rmc_lane_eco,bench_symbol_drain_cycles,13103
-rmc_lane_eco,cell_area_um2,3362.53
-rmc_lane_eco,cell_power_mw,3.46811
+rmc_lane_eco,cell_area_um2,3362.67
+rmc_lane_eco,cell_power_mw,3.46819
 rmc_lane_eco,core_area_um2,31272
 rmc_lane_eco,die_area_um2,32200
 rmc_lane_eco,excepted_endpoints,0
 rmc_lane_eco,exceptions,2
-rmc_lane_eco,hold_slack_ns,-2.4e-05
+rmc_lane_eco,hold_slack_ns,0.003015
 rmc_lane_eco,period_ns,0.941
 rmc_lane_eco,power_mw,39.801
 rmc_lane_eco,setup_slack_ns,0.010999
 rmc_lane_eco,synth_cells,17032
 rmc_lane_eco,timed_endpoints,18086
-rmc_lane_eco,wire_length_um,272799
+rmc_lane_eco,wire_length_um,272798
 rmc_lane_metal,bench_bin_interval_cycles,3
 rmc_lane_metal,bench_first_bin_latency_cycles,809
 rmc_lane_metal,bench_symbol_drain_cycles,13094
@@ -73,7 +73,7 @@ rmc_top,excepted_endpoints,0
 rmc_top,exceptions,2
 rmc_top,hold_slack_ns,0.004731
 rmc_top,period_ns,0.941
-rmc_top,power_mw,8.88402
+rmc_top,power_mw,167.065
 rmc_top,setup_slack_ns,0.152972
 rmc_top,synth_cells,8652
 rmc_top,timed_endpoints,19726
@@ -89,7 +89,7 @@ rmc_top_eco,excepted_endpoints,0
 rmc_top_eco,exceptions,2
 rmc_top_eco,hold_slack_ns,0.005278
 rmc_top_eco,period_ns,0.941
-rmc_top_eco,power_mw,8.88387
+rmc_top_eco,power_mw,168.088
 rmc_top_eco,setup_slack_ns,0.152972
 rmc_top_eco,synth_cells,8652
 rmc_top_eco,timed_endpoints,19726
@@ -103,11 +103,11 @@ rmc_top_metal,core_area_um2,173882
 rmc_top_metal,die_area_um2,175750
 rmc_top_metal,excepted_endpoints,0
 rmc_top_metal,exceptions,2
-rmc_top_metal,hold_slack_ns,0.004895
+rmc_top_metal,hold_slack_ns,0.005106
 rmc_top_metal,period_ns,0.941
-rmc_top_metal,power_mw,167.069
-rmc_top_metal,setup_slack_ns,-0.519079
+rmc_top_metal,power_mw,167.068
+rmc_top_metal,setup_slack_ns,0.059948
 rmc_top_metal,synth_cells,8653
 rmc_top_metal,timed_endpoints,19742
-rmc_top_metal,top_cell_power_mw,2.47561
-rmc_top_metal,wire_length_um,382977
+rmc_top_metal,top_cell_power_mw,2.47443
+rmc_top_metal,wire_length_um,379824
