@@ -228,5 +228,8 @@ analysed:
   started with correction off as on in its end-of-symbol fields, which no port of the top
   shows in the frozen design; the lane benches of the ECO and the metal revision check that
   bit, but sign-off's mutation runs the top's bench. 92 (91 in the ECO's lane), the queue's
-  row tag loaded in every cycle, and the ECO lane's 18, the row context loaded in every
-  cycle: not analysed.
+  row tag loaded in every cycle: the tag comes from the row store's read data, which changes
+  only at a read, and the cycle after a read is the one in which the register loads anyway,
+  so it loads the value that it holds (this leans on the macro holding its output between
+  reads, as its model does). The ECO lane's 18, the row context loaded in every cycle: not
+  analysed.
