@@ -4,7 +4,7 @@ Port budgets
 The lanes and the estimator are hardened on their own and timed at the top through
 their views, so each partition port carries a budget in the partition's constraints.
 Every partition port is driven by a register or captured by one (the clock aside), so
-each crossing of the top is a register-to-register path. We split that path into a
+each crossing of the top is a register-to-register path. That path is split into a
 share for each partition and a share for the top.
 
 Functional mode

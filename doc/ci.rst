@@ -5,7 +5,7 @@ Every landing of the canceller is held to one list of checks: the reference mode
 tests, the sign-off's function and coverage checks, the flow of every level to GDS with
 its placement gate, the equivalence of each level's netlists with the RTL, the sign-off's
 early checks of each placed level, the floorplan and routed-layout targets, flat timing,
-the scan shift simulation and the four-state reset check. Every check that we write also
+the scan shift simulation and the four-state reset check. Every check that the project writes also
 has a test that breaks its input and requires it to fail.
 
 Running

@@ -117,7 +117,7 @@ With ``CONV_UNITS`` = 3 the lane placed at 51.3% in a 340 um strip (run ``lane-r
 The flops are swapped for scan flops after the floorplan, and each swap from
 ``DFFHQNx1`` (1.08 x 0.27 um) to ``SDFHx1`` (1.35 x 0.27 um) adds 0.073 um2. For the
 3,479 flops of the lane that is 254 um2, or 0.8 points, which would leave under one point
-for the clock tree, hold repair and the ECO reserve. We therefore widened the east logic
+for the clock tree, hold repair and the ECO reserve. The east logic was therefore widened
 by 10 um, where the third multiply-accumulate unit sits, and the lane placed at 49.8%
 (run ``lane-r2``). With the scan flops it placed at 50.8% (run ``lane-r10``). Each micron
 of width costs 475 um2 of die, and 10 um keeps the top near 1.3:1.

@@ -7,7 +7,7 @@ complex multiply-accumulate units in each lane (1 to 3). It sets the lane's
 output rate, one bin every ``ceil(7 / CONV_UNITS)`` cycles, and every rate in
 that range drains a symbol well within the next symbol's 37,946 cycles.
 
-We set it from the cell counts of the first synthesis of every level at the
+It is set from the cell counts of the first synthesis of every level at the
 real clock (SS corner, 941 ps, registers kept under their RTL names, before
 scan). The top's count is its own logic, with the partitions as black boxes.
 
@@ -50,8 +50,8 @@ Size at layout
 --------------
 
 The routed design is 129,920 placed cells without taps (layouts ``lane-r13``, ``est-r3``
-and ``top-r23``, counted by ``make targets-final``), 9% above the planned 119,000. We correct
-the plan to about 130,000, because what the layout adds is needed and is not logic:
+and ``top-r23``, counted by ``make targets-final``), 9% above the planned 119,000. The plan is corrected
+to about 130,000, because what the layout adds is needed and is not logic:
 
 * each lane is 21,616 cells against 16,724 at first synthesis, with its clock tree, timing
   repair and the SRAM inputs' hold buffers (50 ps at every corner);
@@ -122,7 +122,7 @@ Spare cells
 -----------
 
 From release 1.3 every level carries spare cells in its base, so that a late fix needs new
-metal and via masks only. We size them from the first change that is to use them, the
+metal and via masks only. They are sized from the first change that is to use them, the
 per-antenna disable of *Metal revision: correction disabled per antenna*, and from the two
 usual sizes of fix in the other units:
 

@@ -3,7 +3,7 @@ Reciprocal-mixing canceller: specification
 
 The canceller sits between the four receive FFTs of a 4T4R small-cell
 receiver and the equalizer. A strong blocker mixes with the shared LO's phase
-noise and leaks into the bins beside it. For every symbol we estimate a 7-tap
+noise and leaks into the bins beside it. For every symbol the block estimates a 7-tap
 leakage kernel by regularized least squares over the null and pilot bins of
 all four antennas, then subtract the blocker convolved with that kernel from
 each antenna's bins.

@@ -424,7 +424,7 @@ simulators gave the same words and the same figures.
      - fail
      - fail
 
-We extended ``misaligned`` from 5 symbols to 11, plus 4 of one bin, and from
+``misaligned`` was extended from 5 symbols to 11, plus 4 of one bin, and from
 106,347 to 227,215 cycles. All twelve runs pass with ``tests/run_bench.sh`` on
 the RTL at ``CONV_UNITS`` = 3, in about 12 seconds together, of which
 ``misaligned`` takes 2.4. The sign-off command's bench check (``--only

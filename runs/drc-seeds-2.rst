@@ -4,8 +4,8 @@ DRC window draws on the layouts of release 1.1
 The sign-off's DRC on ASAP7 runs the flow's KLayout deck on a draw of windows of about
 10 um, a fifth of each die and at least 36, favouring windows with more signal wire
 (record ``drc-seeds``). The whole sign-off run draws with seed 1. On the layouts of the
-release run (``lane-r13``, ``est-r3``, ``top-r23`` and the ECO lane of that run) we ran the
-drc check alone with seeds 2 and 3 at the top and seeds 4 to 7 at the lane, the ECO lane and
+release run (``lane-r13``, ``est-r3``, ``top-r23`` and the ECO lane of that run) the
+drc check ran alone with seeds 2 and 3 at the top and seeds 4 to 7 at the lane, the ECO lane and
 the estimator, each with its own output folder, two at a time on 3 cores each beside other
 work::
 

@@ -9,8 +9,8 @@ its 0.6 um margin, and a marker counts only if it touches the window itself. Mar
 the rules that stock blocks also break are counted as ``drc_stock_markers`` and not
 judged, and any other rule fails the check.
 
-The last whole sign-off run (``signoff-c3``) drew its windows with seed 1. We ran the drc
-check alone with seeds 2 and 3 at every level, to widen the part of each die that the
+The last whole sign-off run (``signoff-c3``) drew its windows with seed 1. The drc
+check ran alone with seeds 2 and 3 at every level, to widen the part of each die that the
 deck has seen::
 
     signoff run signoff/LEVEL.toml --only drc --seed S --out build/signoff_drc/LEVEL_sS -j 2
@@ -148,7 +148,7 @@ No run counted a marker outside the stock rules, so there was no cause to trace 
 layout and nothing to change in the flow.
 
 The deck's own output for each window (``windowN.lyrdb``) does hold markers of other
-rules, which the command does not count. We sorted them into two groups.
+rules, which the command does not count. They fall into two groups.
 
 * In the lane, 510 distinct markers (``M4.S.2`` 500, ``M4.W.5`` 10) lie inside the M4 pin
   area of a ``fakeram_256x128`` or ``fakeram7_64x256`` macro, taken from the kit's LEF as
@@ -158,7 +158,7 @@ rules, which the command does not count. We sorted them into two groups.
   them in the lane, 186 in the estimator and 3,062 in the top (2,720 of these
   ``V0.AUX.1-2``) whose place falls in a window drawn by one of the three runs. At none
   of them did the deck raise the same rule when that window was checked with its whole
-  surroundings. For 21 of the lane's margin markers we also compared the window file with
+  surroundings. For 21 of the lane's margin markers the window file was also compared with
   the full GDS around the marker, and each time the window file lacked shapes that the
   full GDS holds there (cell layers, or M4 to M6 metal and vias at the ``M5.W.5``
   markers).

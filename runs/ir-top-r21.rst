@@ -5,7 +5,7 @@ The top's sign-off IR run of layout ``top-r21`` (run ``signoff-c3``) reads 61.6 
 on VDD and 62.8 mV (8.97%) on VSS, each at a lane's node, against 1.5% for the top and 2.5%
 for the whole supply path. The run's own output holds the current of every resistor of the
 grid (``ir/VDD.current.csv``, ``ir/VSS.current.csv``) and the voltage at each instance
-(``ir/VDD.voltage.csv``). We read both with ``scripts/ir_split.py`` (``make ir-split``).
+(``ir/VDD.voltage.csv``). Both were read with ``scripts/ir_split.py`` (``make ir-split``).
 
 How the run loads a partition
 -----------------------------

@@ -12,7 +12,7 @@ That would have left 0.9 points for the clock tree, hold repair and the ECO rese
 Fix
 ---
 
-We widened the strip by 10 um, to 350 um, all of it in the east logic, which holds the
+The strip was widened by 10 um, to 350 um, all of it in the east logic, which holds the
 three multiply-accumulate units. The kernel pins follow it over the east 82 um of the
 band edge. The top grew by the same 10 um, to 370 x 475 um, which is 1.28:1 portrait.
 The derivation is in *Floorplan and clocking*, section Lane strip.

@@ -9,7 +9,7 @@ edge, and lane 3's scan inputs as far from the north edge, so neither fits.
 Trial
 -----
 
-In ``top-r2`` we put one top register at each end of the 62 partition chains
+In ``top-r2`` one top register stands at each end of the 62 partition chains
 (``chain_in`` and ``chain_out_q`` in ``rmc_top``). The input hop placed and timed with
 room to spare:
 

@@ -2,8 +2,8 @@ Top with hold repaired on the routed layout
 ===========================================
 
 Layout ``top-r21`` had 7,242 hold buffers, and the endpoints that they led to held by
-13.5 ps to 175.6 ps at FF (median 79.0 ps), so most of them were not needed. We read the
-paths class by class before changing anything (``flow/scripts/hold_report.tcl``, at FF with
+13.5 ps to 175.6 ps at FF (median 79.0 ps), so most of them were not needed. The
+paths were read class by class before changing anything (``flow/scripts/hold_report.tcl``, at FF with
 the sign-off run's parasitics and its reference register for the port budgets).
 
 Causes

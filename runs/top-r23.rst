@@ -3,7 +3,7 @@ Timing after routing against sign-off
 
 Layout ``top-r22`` repaired the top's hold after routing with a 15 ps margin, and sign-off
 still read only +2.3 ps at FF. The margin had been set because the capture clock of one path
-came 21.7 ps later in sign-off than in the repair. We compared the two readings step by
+came 21.7 ps later in sign-off than in the repair. The two readings were compared step by
 step on the same routed layout before changing anything.
 
 Cause
