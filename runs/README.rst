@@ -1130,3 +1130,11 @@ everything again from a clean clone.
      - ``rmc_lane``, ``rmc_estimator``, ``rmc_lane_eco``, ``rmc_lane_metal`` PASS; ``rmc_top``
        and ``rmc_top_metal`` OPEN on ir alone, ``rmc_top_eco`` OPEN on frozen and ir alone;
        every other step passed
+   * - ``drc-seeds-1.4``
+     - all
+     - ``--only drc`` with further seeds on the layouts of ``signoff-g1`` (record
+       ``drc-seeds-1.4.rst``)
+     - the drc check alone
+     - every run passed; with the whole run's draw the lane's seeds 1 to 4 saw 38% of its
+       windows, the estimator's 1 to 3 64%, the ECO lane's 1 to 3 36%, and the top's and the
+       revised top's seeds 1 and 2 33% each
