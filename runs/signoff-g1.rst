@@ -148,6 +148,10 @@ Metal revision
 Figures
 -------
 
+The command's output for each level, without its notes, is kept in ``runs/signoff/``; the
+top's is rendered from its ``report.json``, since a second start of the same run, which the
+command refused, overwrote the first one's console log.
+
 .. list-table::
    :header-rows: 1
 
