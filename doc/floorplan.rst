@@ -442,8 +442,8 @@ The ECO's revised lane takes the same rounds on its routed patch, before its fin
 hold repair, on estimated wires and the budgets' mean clock arrival, reads the output ports'
 setup a few ps short and leaves their hold alone; it had left ``out_bin[18]`` 0.024 ps short
 of hold at FF in sign-off (run ``signoff-f1``). On the extracted patch these rounds read the
-output ports' hold 14.9 ps worse than sign-off does (the budgets' reference register's clock
-taken later), so their margin there is -13 ps, which is 2 ps against sign-off, and they may
+output ports' hold 14.9 ps worse than sign-off does (the router's timer takes the budgets'
+reference register's late clock arrival for output hold; *Team tools*, Place and route), so their margin there is -13 ps, which is 2 ps against sign-off, and they may
 use the flow's buffers only: a delay cell costs 179 ps at SS on a port and drives the top's
 long wires weakly. The round at FF puts a ``BUFx2`` on ``out_bin[18]`` and ``out_bin[29]``,
 and sign-off then reads the revised lane's hold +3.0 ps at FF and setup +11.0 ps at SS (run

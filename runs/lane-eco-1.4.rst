@@ -56,8 +56,9 @@ The margin. On the patch's extraction the round reads the output ports' hold 14.
 than sign-off's timer does, alike on the five worst ports (``out_bin[18]``, ``[29]``,
 ``[31]``, ``[11]`` and ``[9]``: -14.9 to -10.3 ps against -0.024 to +4.6 ps). On
 ``out_bin[18]`` the round takes the reference register's clock at 210.8 ps less 14.3 ps of
-common path, where sign-off takes it at 181.6 ps with none; the cause of that difference in
-the two timers' reading of a reference pin was not looked into further. A margin of -13 ps
+common path, where sign-off takes it at 181.6 ps with none: the router's timer takes a port
+delay against its reference register's late clock arrival for output hold, where sign-off's
+takes the early one (*Team tools*, Place and route). A margin of -13 ps
 here is 2 ps against sign-off. The worst ends that are not ports read 4.6 ps and more in
 sign-off, so the negative margin leaves none of them short.
 
