@@ -62,7 +62,12 @@ registers' output slews read from the same session:
        reads give at most 248 ps of slew (``bin_q[0]``)
 
 Trial 4 is the committed patch: 59 spares, 94 nets rerouted, the stage's hold at FF +1.8 ps
-(the base's +2.0 ps). Its sign-off is in run record ``signoff-g1``.
+(the base's +2.0 ps). Sign-off's timing and equivalence groups alone (``--only equiv,timing``,
+then ``--only equiv``) on that layout in the working build folder read setup +59.9 ps at SS,
+hold +5.1 ps at FF, no electrical violation, and the revised top's netlist equal to its RTL;
+the first equivalence attempt stopped with an error, since the revision's top had not been
+synthesised in that folder (``build/metal/rmc_top/synth/rmc_top.v`` missing), and passed once
+it was. Its whole sign-off is in run record ``signoff-g1``.
 
 Not done: the decode keeps two data bits (0 and 3) straight from their registers, since the
 cluster by the word registers has only three cells that can stand as buffers and the
