@@ -46,7 +46,8 @@ top with it:
    * - the same, each port pad then put ahead of its port buffer
      - as above
      - -160.7 ps / +6.8 ps: a delay cell costs 179 ps at SS there
-     - not run
+     - setup +128.2 ps, hold +5.3 ps, no electrical violation (the lane's ports now failed
+       instead)
    * - margin -13 ps, the flow's buffers only (committed)
      - 2 ends short (``out_bin[18]``, ``out_bin[29]``); 2 ``BUFx2``
      - +11.0 / +3.0 ps
