@@ -294,7 +294,8 @@ Meeting requests
    * - lane row queue (one single-port macro)
      - a push and a pop in one cycle
      - the push wins; the pop waits one cycle. The queue holds 64 entries,
-       rows and ends together
+       rows and ends together, and the lane's link register one more, so with the
+       station a link holds 66 transfers
    * - lane row queue
      - a row finds the queue full
      - the row is dropped and counted in ``rows_dropped``; an end-of-symbol
