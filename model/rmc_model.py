@@ -18,6 +18,11 @@ TAGS = 1 << TAG_BITS
 # DEADLINES AND WINDOWS
 SKEW_WINDOW = 64
 CLOSE_WAIT = 1024
+# Cycles after the last bin 4095 of a lane-0 symbol of a tag after which the tag's count of
+# lane 0's symbols keeps only one that is still arriving: a symbol that lane 0 has not sent
+# by then was dropped, since the last bin leaves within 37,946 cycles of the last input bin.
+SEND_WAIT = 40960
+WORD_COUNT_TOP = 15
 KERNEL_WAIT = 6400
 PASS_CYCLES = 35
 
@@ -614,7 +619,9 @@ class Estimator:
             self.bins[antenna].append((tag, []))
 
     def bin_seen(self, antenna, view):
-        if self.bins[antenna]:
+        # Only bins 0 to 4095 of the antenna's symbol count for its tag: the start is the
+        # first bin of its own symbol, and late bins after bin 4095 count for no tag.
+        if self.bins[antenna] and len(self.bins[antenna][-1][1]) < BINS:
             self.bins[antenna][-1][1].append(view)
 
     def take_announcements(self, t):
@@ -868,12 +875,15 @@ class TagBusy:
         self.events = []
         self.order = 0
         self.kernel_due = [False] * TAGS
-        self.word_due = [False] * TAGS
+        self.word_count = [0] * TAGS          # lane 0's symbols of the tag that may still be sent
+        self.wait_end = [None] * TAGS         # cycle of the expiry after the last bin 4095
+        self.inside = False                   # lane 0's symbol at the input has bins to come
+        self.inside_tag = None
         self.free_at = [-math.inf] * TAGS
         self.refused = [[] for _ in range(TAGS)]
 
     def busy(self, tag):
-        return self.kernel_due[tag] or self.word_due[tag]
+        return self.kernel_due[tag] or self.word_count[tag] > 0
 
     def log(self, time, setting, action, tag):
         # A set wins over a clear in the same cycle, so clears are replayed first.
@@ -884,37 +894,81 @@ class TagBusy:
     def opened(self, time, tag):
         self.log(time, 1, "kernel_due", tag)
 
-    def started(self, time, lane, tag):
+    def started(self, time, lane, tag, cut=None):
+        # A start on lane 0 counts a symbol of its tag, and a start that comes before bin
+        # 4095 of lane 0's symbol cuts that one short, which is then never sent.
         if lane == 0:
-            self.log(time, 1, "word_due", tag)
+            self.log(time, 1, "start", (tag, cut))
+
+    def whole(self, time, tag):
+        self.log(time, 1, "whole", tag)
 
     def kernel(self, time, tag):
         self.log(time, 0, "kernel_due", tag)
 
     def arrival(self, lane, transfer):
-        # Lane 0's symbols that are cut short or dropped never get a status word.
-        if lane == 0 and transfer.eos and transfer.fields & (3 << 19):
-            self.log(transfer.head, 0, "word_due", transfer.tag)
+        # The busy bits need no end-of-symbol transfer, so a lost end keeps no tag busy.
+        pass
 
     def captured(self, time, tag):
-        self.log(time, 0, "word_due", tag)
+        self.log(time, 0, "captured", tag)
 
-    def apply(self, time, setting, bit, tag):
-        was_busy = self.busy(tag)
-        getattr(self, bit)[tag] = bool(setting)
-        if was_busy and not self.busy(tag):
-            self.free_at[tag] = time
-            for refused in self.refused[tag]:
-                self.model.margin("tag_busy", time - refused, time)
-            self.refused[tag] = []
-        elif self.busy(tag) and not was_busy:
-            self.free_at[tag] = None
+    def count(self, tag, step):
+        # A count that reaches its top holds there until the wait after bin 4095 runs out.
+        if self.word_count[tag] < WORD_COUNT_TOP:
+            self.word_count[tag] += step
+
+    def act(self, time, setting, action, argument):
+        if action == "kernel_due":
+            self.kernel_due[argument] = bool(setting)
+        elif action == "start":
+            tag, cut = argument
+            if cut is not None:
+                self.count(cut, -1)
+            self.count(tag, 1)
+            self.inside = True
+            self.inside_tag = tag
+        elif action == "whole":
+            self.inside = False
+            self.wait_end[argument] = time + SEND_WAIT - 1
+        elif action == "captured":
+            self.count(argument, -1)
+        elif action == "expire":
+            self.wait_end[argument] = None
+            self.word_count[argument] = int(self.inside and self.inside_tag == argument)
+
+    def apply(self, time, setting, action, argument):
+        tags = [t for t in range(TAGS)]
+        before = [self.busy(t) for t in tags]
+        self.act(time, setting, action, argument)
+        for tag in tags:
+            was_busy, now_busy = before[tag], self.busy(tag)
+            if was_busy and not now_busy:
+                self.free_at[tag] = time
+                for refused in self.refused[tag]:
+                    self.model.margin("tag_busy", time - refused, time)
+                self.refused[tag] = []
+            elif now_busy and not was_busy:
+                self.free_at[tag] = None
+
+    def replay(self, time):
+        # The events of a cycle act before an expiry in it, and a bin 4095 in the cycle of
+        # the expiry starts the wait again.
+        while True:
+            event_time = self.events[0][0] if self.events else math.inf
+            expiries = [(end, tag) for tag, end in enumerate(self.wait_end) if end is not None]
+            expiry_time, expiry_tag = min(expiries) if expiries else (math.inf, None)
+            if min(event_time, expiry_time) > time:
+                return
+            if event_time <= expiry_time:
+                when, setting, _, action, argument = heapq.heappop(self.events)
+                self.apply(when, setting, action, argument)
+            else:
+                self.apply(expiry_time, 0, "expire", expiry_tag)
 
     def first_free(self, first, time):
         """The first free tag from `first` on, for a start that the sequencer takes at this time."""
-        while self.events and self.events[0][0] <= time:
-            when, setting, _, bit, tag = heapq.heappop(self.events)
-            self.apply(when, setting, bit, tag)
+        self.replay(time)
         for offset in range(TAGS):
             tag = (first + offset) % TAGS
             if self.busy(tag):
@@ -995,6 +1049,7 @@ class Model:
         self.window_tag = 0
         self.ant0_inside = False
         self.ant0_count = 0
+        self.ant0_tag = None
         self.records = [None] * TAGS
         self.cfg_error_times = []
         self.last_status_time = -math.inf
@@ -1109,24 +1164,29 @@ class Model:
         kind = word >> 30
         # Antenna 0 is inside a symbol from its start to its 4,096th bin as
         # counted at the port, whatever its lane does with the symbol.
+        t = cycle + self.timing["input"]
+        cut = None
         if antenna == 0:
             if sos:
+                if self.ant0_inside:
+                    cut = self.ant0_tag
                 self.ant0_inside = True
                 self.ant0_count = 0
+                self.ant0_tag = tag
             if self.ant0_inside:
                 if kind == TYPE_CONFIG:
                     self.cfg_error_times.append(cycle)
                 self.ant0_count += 1
                 if self.ant0_count == BINS:
                     self.ant0_inside = False
+                    self.busy.whole(t, tag if sos else self.ant0_tag)
             elif kind == TYPE_CONFIG:
                 self.write_config(cycle, word)
                 return
         lane = self.lanes[antenna]
-        t = cycle + self.timing["input"]
         if sos:
             lane.start(t, tag, self.threshold, self.enable)
-            self.busy.started(t, antenna, tag)
+            self.busy.started(t, antenna, tag, cut)
             if self.records[tag] is not None:
                 self.records[tag].members.add(antenna)
         self.estimator.bin_seen(antenna, cycle + self.timing["bin_view"])

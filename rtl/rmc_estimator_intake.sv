@@ -89,6 +89,8 @@ module rmc_estimator_intake (
   logic [TAGS-1:0] outstanding;
   logic [3:0]      members [TAGS];
   tag_t            antenna_tag [4];
+  logic [3:0]      in_symbol;        // the antenna's symbol has bins to come
+  logic [rmc_pkg::BIN_BITS-1:0] next_bin [4];  // index of the antenna's next bin
   tag_t            newest;
   logic [6:0]      window_age;     // cycles since the newest opening, up to SKEW_WINDOW
   tag_t            order [TAGS];   // outstanding tags in the order they opened
@@ -122,7 +124,11 @@ module rmc_estimator_intake (
       eos_of_tag[n] = of_tag[n] && live[n] && view_eos[n];
       row_of_tag[n] = of_tag[n] && live[n] && !view_eos[n];
       lost[n]       = later[n] && live[n];
-      bin_of_tag[n] = seq_bin_q[n] && antenna_tag[n] == tag_q && live[n];
+      // Only a bin of the member's symbol of the open tag counts: its start, which carries
+      // the new tag in its own cycle, and bins 1 to 4095 after it, but no start of another
+      // tag and no late bin after bin 4095.
+      bin_of_tag[n] = live[n] && (seq_start_q[n] ? seq_tag_q == tag_q
+                                                 : seq_bin_q[n] && in_symbol[n] && antenna_tag[n] == tag_q);
     end
 
     // Tags are worked on in the order in which they opened.
@@ -131,7 +137,7 @@ module rmc_estimator_intake (
     // Skew window of the open tag
     window_over = newest != tag_q || window_age == SKEW_WINDOW;
 
-    // A bin of a live member restarts the deadline. Otherwise it counts idle cycles only,
+    // A bin of a live member's symbol of the tag restarts the deadline. Otherwise it counts idle cycles only,
     // so a backlog of rows on a healthy link is never cut off.
     restart = |bin_of_tag;
     waiting = !pass_busy && !pass_pending && !(|row_of_tag);
@@ -171,6 +177,8 @@ module rmc_estimator_intake (
       outstanding <= '0;
       for (int t = 0; t < TAGS; t++) members[t] <= '0;
       for (int a = 0; a < 4; a++) antenna_tag[a] <= '0;
+      in_symbol   <= '0;
+      for (int a = 0; a < 4; a++) next_bin[a] <= '0;
       newest      <= '0;
       window_age  <= '0;
       order_head  <= '0;
@@ -205,6 +213,14 @@ module rmc_estimator_intake (
       end
       for (int a = 0; a < 4; a++) begin
         if (seq_start_q[a]) antenna_tag[a] <= seq_tag_q;
+        // Each antenna's symbol runs from its start to bin 4095, as its lane counts it.
+        if (seq_start_q[a]) begin
+          in_symbol[a] <= 1'b1;
+          next_bin[a] <= rmc_pkg::BIN_BITS'(1);
+        end else if (seq_bin_q[a] && in_symbol[a]) begin
+          in_symbol[a] <= next_bin[a] != rmc_pkg::BIN_BITS'(rmc_pkg::BINS - 1);
+          next_bin[a] <= next_bin[a] + 1'b1;
+        end
       end
     end
   end

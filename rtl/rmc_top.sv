@@ -473,6 +473,7 @@ module rmc_top
     .tag_open           (tag_open),
     .open_tag           (open_tag),
     .tag_busy           (tag_busy),
+    .lane_in_valid      (lane_in_valid),
     .lane_in_sos        (lane_in_sos),
     .lane_in_tag        (lane_in_tag),
     .end_arrived        (row_arrived),

@@ -11,7 +11,8 @@ module rmc_top_status
   input  logic [TAG_BITS-1:0]      open_tag,
   output logic [TAGS-1:0]          tag_busy,
 
-  // LANE INPUT STARTS
+  // LANE INPUTS
+  input  logic [3:0]               lane_in_valid,
   input  logic [3:0]               lane_in_sos,
   input  logic [3:0][TAG_BITS-1:0] lane_in_tag,
 
@@ -249,36 +250,108 @@ module rmc_top_status
   end
 
   // TAG BUSY
-  // A tag is busy while its kernel or lane 0's status word for it is still to come. The
-  // sequencer opens a tag only when it is free.
-  logic [TAGS-1:0] kernel_due_q;
-  logic [TAGS-1:0] word_due_q;
-  logic [TAGS-1:0] kernel_due_next;
-  logic [TAGS-1:0] word_due_next;
-  logic            word_lost;
+  // A tag is busy while its kernel is still to come, or while lane 0 may still send a symbol
+  // that it started with the tag, whose status word needs the tag's record. The sequencer
+  // opens a tag only when it is free.
+  //
+  // Lane 0's symbols of each tag are counted from their starts. A symbol leaves the count
+  // when its status word is captured, or when the next start on lane 0 comes before its
+  // bin 4095 and so cuts it short, since it is then never sent. A symbol whose bin 4095
+  // has passed is sent within 37,946 cycles of that bin unless its lane dropped it, so
+  // SEND_WAIT cycles after the last bin 4095 of a lane-0 symbol of a tag, the count keeps
+  // only a symbol of the tag that is still arriving. No end-of-symbol transfer is needed,
+  // so an end that is lost in a full queue cannot keep a tag busy. A count that reaches
+  // its top holds there until that wait runs out.
+  localparam int unsigned SEND_WAIT = 40960;
+  localparam int          WAIT_BITS = $clog2(SEND_WAIT + 1);
+  localparam int          COUNT_BITS = 4;
+  localparam logic [COUNT_BITS-1:0] COUNT_TOP = '1;
 
-  // A lane 0 symbol that was cut short or dropped is never sent, so its word never comes.
-  assign word_lost = end_arrived[0] && end_eos[0] && (end_cut_short[0] || end_symbol_dropped[0]);
+  // Lane 0's symbol at its input, counted as the lane counts it
+  logic                lane0_in_q;         // the symbol has bins to come
+  logic [11:0]         lane0_in_next_q;    // index of its next bin
+  logic [TAG_BITS-1:0] lane0_in_tag_q;
+  logic                lane0_cut;          // a start before bin 4095 of the symbol
+  logic                lane0_whole;        // its bin 4095
+  logic                lane0_in_next;
+  logic [TAG_BITS-1:0] lane0_in_tag_next;
 
-  always_comb begin
-    for (int t = 0; t < TAGS; t++) begin
-      kernel_due_next[t] = (tag_open && open_tag == TAG_BITS'(t))
-                         || (kernel_due_q[t] && !(kernel_valid && kernel_tag == TAG_BITS'(t)));
-      word_due_next[t] = (lane_in_sos[0] && lane_in_tag[0] == TAG_BITS'(t))
-                       || (word_due_q[t]
-                           && !(last_bin && select_tag_q == TAG_BITS'(t))
-                           && !(word_lost && end_tag[0] == TAG_BITS'(t)));
+  assign lane0_cut = lane_in_sos[0] && lane0_in_q;
+  assign lane0_whole = lane_in_valid[0] && !lane_in_sos[0] && lane0_in_q && lane0_in_next_q == LAST_BIN;
+  assign lane0_in_next = lane_in_sos[0] || (lane0_in_q && !lane0_whole);
+  assign lane0_in_tag_next = lane_in_sos[0] ? lane_in_tag[0] : lane0_in_tag_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lane0_in_q <= 1'b0;
+      lane0_in_next_q <= '0;
+    end else begin
+      lane0_in_q <= lane0_in_next;
+      if (lane_in_sos[0])
+        lane0_in_next_q <= 12'd1;
+      else if (lane_in_valid[0] && lane0_in_q)
+        lane0_in_next_q <= lane0_in_next_q + 12'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lane_in_sos[0])
+      lane0_in_tag_q <= lane_in_tag[0];
+  end
+
+  logic [TAGS-1:0]                 kernel_due_q;
+  logic [TAGS-1:0][COUNT_BITS-1:0] word_count_q;    // lane 0's symbols that may still be sent
+  logic [TAGS-1:0][WAIT_BITS-1:0]  send_wait_q;     // cycles left since the last bin 4095
+  logic [TAGS-1:0]                 kernel_due_next;
+  logic [TAGS-1:0]                 word_due_next;
+
+  for (genvar t = 0; t < TAGS; t++) begin : g_busy
+    logic                  add;
+    logic                  remove;
+    logic                  expire;
+    logic [COUNT_BITS-1:0] count_next;
+
+    assign add = lane_in_sos[0] && lane_in_tag[0] == TAG_BITS'(t);
+    assign remove = (lane0_cut && lane0_in_tag_q == TAG_BITS'(t))
+                  || (last_bin && select_tag_q == TAG_BITS'(t));
+    assign expire = send_wait_q[t] == WAIT_BITS'(1)
+                  && !(lane0_whole && lane0_in_tag_q == TAG_BITS'(t));
+
+    always_comb begin
+      if (expire)
+        count_next = COUNT_BITS'(lane0_in_next && lane0_in_tag_next == TAG_BITS'(t));
+      else if (word_count_q[t] == COUNT_TOP || add == remove)
+        count_next = word_count_q[t];
+      else if (add)
+        count_next = word_count_q[t] + 1'b1;
+      else
+        count_next = word_count_q[t] - 1'b1;
+    end
+
+    assign kernel_due_next[t] = (tag_open && open_tag == TAG_BITS'(t))
+                              || (kernel_due_q[t] && !(kernel_valid && kernel_tag == TAG_BITS'(t)));
+    assign word_due_next[t] = count_next != '0;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        word_count_q[t] <= '0;
+        send_wait_q[t] <= '0;
+      end else begin
+        word_count_q[t] <= count_next;
+        if (lane0_whole && lane0_in_tag_q == TAG_BITS'(t))
+          send_wait_q[t] <= WAIT_BITS'(SEND_WAIT);
+        else if (send_wait_q[t] != '0)
+          send_wait_q[t] <= send_wait_q[t] - 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       kernel_due_q <= '0;
-      word_due_q <= '0;
       tag_busy <= '0;
     end else begin
       kernel_due_q <= kernel_due_next;
-      word_due_q <= word_due_next;
       tag_busy <= kernel_due_next | word_due_next;
     end
   end
