@@ -177,7 +177,8 @@ deadline) and the status word treat it as follows:
   19:16), and its dropped rows are missing from bits 23:20 and 6:0.
 
 The estimator does not wait for the lost end, so it neither hangs nor mixes
-the symbol into another tag.
+the symbol into another tag. The tag's busy flag needs no end either (Symbol
+sequencer and tags).
 
 Estimator
 ---------
@@ -240,6 +241,11 @@ The estimator closes T, only between passes, in either of two ways:
   and otherwise counts only idle cycles. A cycle is idle when no pass runs or
   waits to start and no member that has not ended holds a row of T at its
   head.
+
+A member's symbol of T runs from its start with T to its bin 4095, as its
+lane counts the bins. A start is bin 0 of its own symbol and counts for the
+tag that it takes, never for the tag of the antenna's symbol before it. Late
+bins after bin 4095 count for no tag.
 
 A link that is not a member never holds T open, and a backlog of rows on a
 healthy link is never cut off by another link's early end. The estimator
@@ -438,7 +444,7 @@ Deadlines and latency
    * - skew window of the symbol sequencer
      - 64
    * - estimator close deadline, idle cycles after the tag opened or a
-       member that has not ended last passed a bin
+       member that has not ended last passed a bin of its symbol of the tag
      - 1,024
    * - lane kernel deadline, after the symbol's last input bin
      - 6,400
@@ -446,6 +452,9 @@ Deadlines and latency
      - 7,000 at most
    * - last output bin after the symbol's last input bin
      - 37,946 at most
+   * - lane 0's hold on a tag after the last bin 4095 of its symbols of the
+       tag, for a symbol that was dropped
+     - 40,960
    * - minimum reset length
      - 16
 
@@ -504,10 +513,19 @@ starts at tag 0. Tags therefore open in cyclic order while they are free, and
 skip the busy ones otherwise. A tag is busy while either of these holds:
 
 * its kernel has not left the estimator;
-* lane 0 has started a symbol with the tag, its status word has not been
-  captured, and its end with ``cut_short`` or ``dropped`` set has not
-  reached the top. A symbol cut short or dropped is never sent, so its end
-  stands in for the status word.
+* lane 0 may still send a symbol that it started with the tag.
+
+The top counts lane 0's symbols of each tag from their starts, as lane 0's
+input receives them. A symbol leaves the count when its status word is
+captured, or when the next start on lane 0 comes before its bin 4095, which
+cuts it short so that it is never sent. A symbol whose bin 4095 has passed is
+sent within 37,946 cycles of that bin unless the lane dropped it. Therefore,
+40,960 cycles after the last bin 4095 of a lane-0 symbol of a tag, the tag's
+count keeps only a symbol of the tag that is still arriving, and a dropped
+symbol leaves the count then. The rule needs no end-of-symbol transfer, so an
+end lost in a full queue never holds a tag, and a tag with several lane-0
+symbols stays busy until the last one's word. The count saturates at 15 and
+then holds until the 40,960 cycles have passed.
 
 When all eight tags are busy, no window opens and nothing is committed. Every
 start then takes the tag of the newest window and the configuration
@@ -590,7 +608,7 @@ end-of-symbol transfer from the row-link stations, each lane's
 ``out_uncorrected`` with its ``out_sos``, and ``kernel_status``, into one
 record for each of the eight tags. Each record is kept until its tag opens
 again, which happens only when the tag is free (Symbol sequencer and tags),
-so lane 0's word for it, if there is one, has been captured by then. A
+so lane 0's words for it, if there are any, have been captured by then. A
 record also keeps the lanes that started a symbol with its tag since it
 opened, and an end-of-symbol transfer or a lane's output start updates the
 record only when its lane is one of them, so a late end or output of the
@@ -689,7 +707,11 @@ Errors
    * - All eight tags busy when a start needs a new window
      - the start takes the newest window's tag (Overload)
    * - Both buffer halves busy at a start
-     - symbol dropped and flagged
+     - symbol dropped and flagged. On lane 0 a dropped symbol that
+       reaches its bin 4095 holds its tag until 40,960 cycles after that bin
+   * - End lost in a full queue
+     - the estimator ends the link at a later tag or closes by the deadline;
+       no tag stays busy for the end
    * - No kernel by the lane deadline
      - symbol sent uncorrected, ``out_uncorrected`` set
    * - Pivot below threshold, or no rows
@@ -697,4 +719,4 @@ Errors
    * - Configuration word inside a symbol, or bad address
      - ignored, ``cfg_error``
    * - Bins outside a symbol
-     - dropped, ``late_bins``
+     - dropped, ``late_bins``; they restart no close deadline
