@@ -452,9 +452,6 @@ Deadlines and latency
      - 7,000 at most
    * - last output bin after the symbol's last input bin
      - 37,946 at most
-   * - lane 0's hold on a tag after the last bin 4095 of its symbols of the
-       tag, for a symbol that was dropped
-     - 40,960
    * - minimum reset length
      - 16
 
@@ -513,19 +510,18 @@ starts at tag 0. Tags therefore open in cyclic order while they are free, and
 skip the busy ones otherwise. A tag is busy while either of these holds:
 
 * its kernel has not left the estimator;
-* lane 0 may still send a symbol that it started with the tag.
+* lane 0 holds a symbol of the tag in a buffer half, and its status word has
+  not been captured.
 
-The top counts lane 0's symbols of each tag from their starts, as lane 0's
-input receives them. A symbol leaves the count when its status word is
-captured, or when the next start on lane 0 comes before its bin 4095, which
-cuts it short so that it is never sent. A symbol whose bin 4095 has passed is
-sent within 37,946 cycles of that bin unless the lane dropped it. Therefore,
-40,960 cycles after the last bin 4095 of a lane-0 symbol of a tag, the tag's
-count keeps only a symbol of the tag that is still arriving, and a dropped
-symbol leaves the count then. The rule needs no end-of-symbol transfer, so an
-end lost in a full queue never holds a tag, and a tag with several lane-0
-symbols stays busy until the last one's word. The count saturates at 15 and
-then holds until the 40,960 cycles have passed.
+The top follows lane 0's two buffer halves (Lane symbol handling) from the
+starts and bins that it passes to lane 0 and from lane 0's last output bins.
+It therefore knows at each start whether lane 0 takes the symbol, drops it,
+or cuts the symbol before it short, and it counts lane 0's symbols of each
+tag that hold a half. A symbol leaves the count when its status word is
+captured, or when the next start cuts it short, since it is then never sent.
+A dropped symbol is never counted. The rule needs no end-of-symbol transfer,
+so an end lost in a full queue never holds a tag, and a tag with two lane-0
+symbols stays busy until the second one's word.
 
 When all eight tags are busy, no window opens and nothing is committed. Every
 start then takes the tag of the newest window and the configuration
@@ -612,8 +608,12 @@ so lane 0's words for it, if there are any, have been captured by then. A
 record also keeps the lanes that started a symbol with its tag since it
 opened, and an end-of-symbol transfer or a lane's output start updates the
 record only when its lane is one of them, so a late end or output of the
-tag's earlier use never lands in the new record. The word's tag field
-carries the tag's low two bits.
+tag's earlier use lands in the new record only if it comes after its lane
+started a symbol with the tag again. That can happen to the end of a symbol
+that was cut short, dropped or closed without it, because such a symbol
+does not keep its tag busy while its end waits in the lane's queue. The
+lane's end of the new symbol then replaces it, unless that end comes after
+lane 0's word. The word's tag field carries the tag's low two bits.
 
 .. list-table::
    :header-rows: 1
@@ -707,8 +707,7 @@ Errors
    * - All eight tags busy when a start needs a new window
      - the start takes the newest window's tag (Overload)
    * - Both buffer halves busy at a start
-     - symbol dropped and flagged. On lane 0 a dropped symbol that
-       reaches its bin 4095 holds its tag until 40,960 cycles after that bin
+     - symbol dropped and flagged; on lane 0 it keeps no tag busy
    * - End lost in a full queue
      - the estimator ends the link at a later tag or closes by the deadline;
        no tag stays busy for the end

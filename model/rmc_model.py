@@ -18,11 +18,6 @@ TAGS = 1 << TAG_BITS
 # DEADLINES AND WINDOWS
 SKEW_WINDOW = 64
 CLOSE_WAIT = 1024
-# Cycles after the last bin 4095 of a lane-0 symbol of a tag after which the tag's count of
-# lane 0's symbols keeps only one that is still arriving: a symbol that lane 0 has not sent
-# by then was dropped, since the last bin leaves within 37,946 cycles of the last input bin.
-SEND_WAIT = 40960
-WORD_COUNT_TOP = 15
 KERNEL_WAIT = 6400
 PASS_CYCLES = 35
 
@@ -875,10 +870,7 @@ class TagBusy:
         self.events = []
         self.order = 0
         self.kernel_due = [False] * TAGS
-        self.word_count = [0] * TAGS          # lane 0's symbols of the tag that may still be sent
-        self.wait_end = [None] * TAGS         # cycle of the expiry after the last bin 4095
-        self.inside = False                   # lane 0's symbol at the input has bins to come
-        self.inside_tag = None
+        self.word_count = [0] * TAGS          # lane 0's symbols of the tag in its buffer halves
         self.free_at = [-math.inf] * TAGS
         self.refused = [[] for _ in range(TAGS)]
 
@@ -894,14 +886,17 @@ class TagBusy:
     def opened(self, time, tag):
         self.log(time, 1, "kernel_due", tag)
 
-    def started(self, time, lane, tag, cut=None):
-        # A start on lane 0 counts a symbol of its tag, and a start that comes before bin
-        # 4095 of lane 0's symbol cuts that one short, which is then never sent.
-        if lane == 0:
-            self.log(time, 1, "start", (tag, cut))
-
-    def whole(self, time, tag):
-        self.log(time, 1, "whole", tag)
+    def started(self, time, lane, tag, cut=None, dropped=False):
+        # The top follows lane 0's buffer halves. A start is counted at once and, if lane 0
+        # drops it, taken off a cycle later; a start that cuts lane 0's symbol short takes that
+        # one off, since it is never sent.
+        if lane != 0:
+            return
+        if cut is not None:
+            self.log(time, 0, "word_count", cut)
+        self.log(time, 1, "word_count", tag)
+        if dropped:
+            self.log(time + 1, 0, "word_count", tag)
 
     def kernel(self, time, tag):
         self.log(time, 0, "kernel_due", tag)
@@ -911,64 +906,28 @@ class TagBusy:
         pass
 
     def captured(self, time, tag):
-        self.log(time, 0, "captured", tag)
+        self.log(time, 0, "word_count", tag)
 
-    def count(self, tag, step):
-        # A count that reaches its top holds there until the wait after bin 4095 runs out.
-        if self.word_count[tag] < WORD_COUNT_TOP:
-            self.word_count[tag] += step
-
-    def act(self, time, setting, action, argument):
+    def apply(self, time, setting, action, tag):
+        was_busy = self.busy(tag)
         if action == "kernel_due":
-            self.kernel_due[argument] = bool(setting)
-        elif action == "start":
-            tag, cut = argument
-            if cut is not None:
-                self.count(cut, -1)
-            self.count(tag, 1)
-            self.inside = True
-            self.inside_tag = tag
-        elif action == "whole":
-            self.inside = False
-            self.wait_end[argument] = time + SEND_WAIT - 1
-        elif action == "captured":
-            self.count(argument, -1)
-        elif action == "expire":
-            self.wait_end[argument] = None
-            self.word_count[argument] = int(self.inside and self.inside_tag == argument)
-
-    def apply(self, time, setting, action, argument):
-        tags = [t for t in range(TAGS)]
-        before = [self.busy(t) for t in tags]
-        self.act(time, setting, action, argument)
-        for tag in tags:
-            was_busy, now_busy = before[tag], self.busy(tag)
-            if was_busy and not now_busy:
-                self.free_at[tag] = time
-                for refused in self.refused[tag]:
-                    self.model.margin("tag_busy", time - refused, time)
-                self.refused[tag] = []
-            elif now_busy and not was_busy:
-                self.free_at[tag] = None
-
-    def replay(self, time):
-        # The events of a cycle act before an expiry in it, and a bin 4095 in the cycle of
-        # the expiry starts the wait again.
-        while True:
-            event_time = self.events[0][0] if self.events else math.inf
-            expiries = [(end, tag) for tag, end in enumerate(self.wait_end) if end is not None]
-            expiry_time, expiry_tag = min(expiries) if expiries else (math.inf, None)
-            if min(event_time, expiry_time) > time:
-                return
-            if event_time <= expiry_time:
-                when, setting, _, action, argument = heapq.heappop(self.events)
-                self.apply(when, setting, action, argument)
-            else:
-                self.apply(expiry_time, 0, "expire", expiry_tag)
+            self.kernel_due[tag] = bool(setting)
+        else:
+            self.word_count[tag] += 1 if setting else -1
+            assert self.word_count[tag] >= 0
+        if was_busy and not self.busy(tag):
+            self.free_at[tag] = time
+            for refused in self.refused[tag]:
+                self.model.margin("tag_busy", time - refused, time)
+            self.refused[tag] = []
+        elif self.busy(tag) and not was_busy:
+            self.free_at[tag] = None
 
     def first_free(self, first, time):
         """The first free tag from `first` on, for a start that the sequencer takes at this time."""
-        self.replay(time)
+        while self.events and self.events[0][0] <= time:
+            when, setting, _, action, tag = heapq.heappop(self.events)
+            self.apply(when, setting, action, tag)
         for offset in range(TAGS):
             tag = (first + offset) % TAGS
             if self.busy(tag):
@@ -1049,7 +1008,6 @@ class Model:
         self.window_tag = 0
         self.ant0_inside = False
         self.ant0_count = 0
-        self.ant0_tag = None
         self.records = [None] * TAGS
         self.cfg_error_times = []
         self.last_status_time = -math.inf
@@ -1164,29 +1122,26 @@ class Model:
         kind = word >> 30
         # Antenna 0 is inside a symbol from its start to its 4,096th bin as
         # counted at the port, whatever its lane does with the symbol.
-        t = cycle + self.timing["input"]
-        cut = None
         if antenna == 0:
             if sos:
-                if self.ant0_inside:
-                    cut = self.ant0_tag
                 self.ant0_inside = True
                 self.ant0_count = 0
-                self.ant0_tag = tag
             if self.ant0_inside:
                 if kind == TYPE_CONFIG:
                     self.cfg_error_times.append(cycle)
                 self.ant0_count += 1
                 if self.ant0_count == BINS:
                     self.ant0_inside = False
-                    self.busy.whole(t, tag if sos else self.ant0_tag)
             elif kind == TYPE_CONFIG:
                 self.write_config(cycle, word)
                 return
         lane = self.lanes[antenna]
+        t = cycle + self.timing["input"]
         if sos:
-            lane.start(t, tag, self.threshold, self.enable)
-            self.busy.started(t, antenna, tag, cut)
+            before = lane.current
+            symbol = lane.start(t, tag, self.threshold, self.enable)
+            cut = before.tag if before is not None and before.cut_short else None
+            self.busy.started(t, antenna, tag, cut, symbol.dropped)
             if self.records[tag] is not None:
                 self.records[tag].members.add(antenna)
         self.estimator.bin_seen(antenna, cycle + self.timing["bin_view"])

@@ -125,10 +125,10 @@ module rmc_estimator_intake (
       row_of_tag[n] = of_tag[n] && live[n] && !view_eos[n];
       lost[n]       = later[n] && live[n];
       // Only a bin of the member's symbol of the open tag counts: its start, which carries
-      // the new tag in its own cycle, and bins 1 to 4095 after it, but no start of another
-      // tag and no late bin after bin 4095.
-      bin_of_tag[n] = live[n] && (seq_start_q[n] ? seq_tag_q == tag_q
-                                                 : seq_bin_q[n] && in_symbol[n] && antenna_tag[n] == tag_q);
+      // the new tag in its own cycle and makes the antenna a member, and bins 1 to 4095 after
+      // it, but no start of another tag and no late bin after bin 4095.
+      bin_of_tag[n] = seq_start_q[n] ? seq_tag_q == tag_q && !ended[n]
+                                     : live[n] && seq_bin_q[n] && in_symbol[n] && antenna_tag[n] == tag_q;
     end
 
     // Tags are worked on in the order in which they opened.

@@ -250,99 +250,93 @@ module rmc_top_status
   end
 
   // TAG BUSY
-  // A tag is busy while its kernel is still to come, or while lane 0 may still send a symbol
-  // that it started with the tag, whose status word needs the tag's record. The sequencer
-  // opens a tag only when it is free.
+  // A tag is busy while its kernel is still to come, or while lane 0 holds a symbol of the tag
+  // in a buffer half, whose status word needs the tag's record. The sequencer opens a tag
+  // only when it is free.
   //
-  // Lane 0's symbols of each tag are counted from their starts. A symbol leaves the count
-  // when its status word is captured, or when the next start on lane 0 comes before its
-  // bin 4095 and so cuts it short, since it is then never sent. A symbol whose bin 4095
-  // has passed is sent within 37,946 cycles of that bin unless its lane dropped it, so
-  // SEND_WAIT cycles after the last bin 4095 of a lane-0 symbol of a tag, the count keeps
-  // only a symbol of the tag that is still arriving. No end-of-symbol transfer is needed,
-  // so an end that is lost in a full queue cannot keep a tag busy. A count that reaches
-  // its top holds there until that wait runs out.
-  localparam int unsigned SEND_WAIT = 40960;
-  localparam int          WAIT_BITS = $clog2(SEND_WAIT + 1);
-  localparam int          COUNT_BITS = 4;
-  localparam logic [COUNT_BITS-1:0] COUNT_TOP = '1;
+  // The top follows lane 0's two halves from the starts and bins that it passes and from
+  // lane 0's last output bins, so it needs no end-of-symbol transfer, which can be lost. The
+  // lane decides a start a cycle after this unit sees it, with the half that its last bin
+  // frees already free in the cycle of that bin. Each start is counted at once and dropped
+  // from the count a cycle later if the lane had no half for it. A symbol leaves the count
+  // at its status word, or when the next start cuts it short, since it is then never sent.
+  localparam int COUNT_BITS = 2;
 
   // Lane 0's symbol at its input, counted as the lane counts it
   logic                lane0_in_q;         // the symbol has bins to come
+  logic                lane0_taken_q;      // and holds a half
   logic [11:0]         lane0_in_next_q;    // index of its next bin
   logic [TAG_BITS-1:0] lane0_in_tag_q;
-  logic                lane0_cut;          // a start before bin 4095 of the symbol
-  logic                lane0_whole;        // its bin 4095
-  logic                lane0_in_next;
-  logic [TAG_BITS-1:0] lane0_in_tag_next;
+  logic                decide_q;           // a start in the previous cycle
+  logic                decide_cut_q;       // that cut the symbol before it short
+  logic [TAG_BITS-1:0] decide_tag_q;
+  logic [1:0]          halves_held_q;      // lane 0's halves that hold a symbol
+  logic [1:0]          halves_left;
+  logic                taken;
+  logic                dropped;
+  logic                lane0_taken;
+  logic                lane0_cut;
 
-  assign lane0_cut = lane_in_sos[0] && lane0_in_q;
-  assign lane0_whole = lane_in_valid[0] && !lane_in_sos[0] && lane0_in_q && lane0_in_next_q == LAST_BIN;
-  assign lane0_in_next = lane_in_sos[0] || (lane0_in_q && !lane0_whole);
-  assign lane0_in_tag_next = lane_in_sos[0] ? lane_in_tag[0] : lane0_in_tag_q;
+  assign halves_left = halves_held_q - 2'(last_bin);
+  assign taken = decide_q && (decide_cut_q || halves_left != 2'd2);
+  assign dropped = decide_q && !taken;
+  assign lane0_taken = decide_q ? taken : lane0_taken_q;
+  assign lane0_cut = lane_in_sos[0] && lane0_in_q && lane0_taken;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lane0_in_q <= 1'b0;
+      lane0_taken_q <= 1'b0;
       lane0_in_next_q <= '0;
+      decide_q <= 1'b0;
+      halves_held_q <= '0;
     end else begin
-      lane0_in_q <= lane0_in_next;
-      if (lane_in_sos[0])
+      if (lane_in_sos[0]) begin
+        lane0_in_q <= 1'b1;
         lane0_in_next_q <= 12'd1;
-      else if (lane_in_valid[0] && lane0_in_q)
+      end else if (lane_in_valid[0] && lane0_in_q) begin
+        lane0_in_q <= lane0_in_next_q != LAST_BIN;
         lane0_in_next_q <= lane0_in_next_q + 12'd1;
+      end
+      lane0_taken_q <= lane0_taken;
+      decide_q <= lane_in_sos[0];
+      halves_held_q <= halves_left + 2'(taken && !decide_cut_q);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (lane_in_sos[0])
+    if (lane_in_sos[0]) begin
       lane0_in_tag_q <= lane_in_tag[0];
+      decide_tag_q <= lane_in_tag[0];
+      decide_cut_q <= lane0_cut;
+    end
   end
 
   logic [TAGS-1:0]                 kernel_due_q;
-  logic [TAGS-1:0][COUNT_BITS-1:0] word_count_q;    // lane 0's symbols that may still be sent
-  logic [TAGS-1:0][WAIT_BITS-1:0]  send_wait_q;     // cycles left since the last bin 4095
+  logic [TAGS-1:0][COUNT_BITS-1:0] word_count_q;    // lane 0's symbols of the tag in its halves
   logic [TAGS-1:0]                 kernel_due_next;
   logic [TAGS-1:0]                 word_due_next;
 
   for (genvar t = 0; t < TAGS; t++) begin : g_busy
     logic                  add;
-    logic                  remove;
-    logic                  expire;
+    logic [COUNT_BITS-1:0] removed;
     logic [COUNT_BITS-1:0] count_next;
 
     assign add = lane_in_sos[0] && lane_in_tag[0] == TAG_BITS'(t);
-    assign remove = (lane0_cut && lane0_in_tag_q == TAG_BITS'(t))
-                  || (last_bin && select_tag_q == TAG_BITS'(t));
-    assign expire = send_wait_q[t] == WAIT_BITS'(1)
-                  && !(lane0_whole && lane0_in_tag_q == TAG_BITS'(t));
-
-    always_comb begin
-      if (expire)
-        count_next = COUNT_BITS'(lane0_in_next && lane0_in_tag_next == TAG_BITS'(t));
-      else if (word_count_q[t] == COUNT_TOP || add == remove)
-        count_next = word_count_q[t];
-      else if (add)
-        count_next = word_count_q[t] + 1'b1;
-      else
-        count_next = word_count_q[t] - 1'b1;
-    end
+    assign removed = COUNT_BITS'(lane0_cut && lane0_in_tag_q == TAG_BITS'(t))
+                   + COUNT_BITS'(last_bin && select_tag_q == TAG_BITS'(t))
+                   + COUNT_BITS'(dropped && decide_tag_q == TAG_BITS'(t));
+    assign count_next = word_count_q[t] + COUNT_BITS'(add) - removed;
 
     assign kernel_due_next[t] = (tag_open && open_tag == TAG_BITS'(t))
                               || (kernel_due_q[t] && !(kernel_valid && kernel_tag == TAG_BITS'(t)));
     assign word_due_next[t] = count_next != '0;
 
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
+      if (!reset_n)
         word_count_q[t] <= '0;
-        send_wait_q[t] <= '0;
-      end else begin
+      else
         word_count_q[t] <= count_next;
-        if (lane0_whole && lane0_in_tag_q == TAG_BITS'(t))
-          send_wait_q[t] <= WAIT_BITS'(SEND_WAIT);
-        else if (send_wait_q[t] != '0)
-          send_wait_q[t] <= send_wait_q[t] - 1'b1;
-      end
     end
   end
 
