@@ -120,9 +120,10 @@ The review rows are those of *Design review*.
        waits in half 1 while the tags of three stopped antennas close by the
        deadline, and its kernel still comes before the lane deadline.
    * - ``tag_rules``
-     - Eight scenarios in one run: one or two for each of four faults of the
-       earlier tag and close rules, and three for mutants of the repaired
-       rules (The run of the tag and close rules below).
+     - Eleven scenarios in one run: one or two for each of four faults of the
+       earlier tag and close rules, three for mutants of the repaired rules,
+       and one for each of three faults of those repaired rules (The run of
+       the tag and close rules below).
 
 Every run also exercises the checks below, the resets and the
 configuration defaults. The vector files, their formats and their timing
@@ -134,14 +135,25 @@ The run of the tag and close rules
 Four faults of the tag and close rules were found at the top's ports, and the
 rules were repaired (*Reciprocal-mixing canceller: specification*, sections
 Tags, closing and the deadline, Lane output, Symbol sequencer and tags, and
-Status word). The run ``tag_rules`` plays a scenario for each of them, and
-three for mutants of the repaired RTL that the mutation check left alive, one
-after another, 80,000 cycles apart and with no reset between them, because
-the sign-off's bench takes twelve runs at most. Each scenario's checks look
-at its own symbols, kernels and status words, and the generator checks that
-each scenario's words are over before the next one starts. The run fails on
-the RTL of commit 1a566c5, before the repair, in every scenario's words, and
-passes on the repaired RTL.
+Status word). Three faults of the repaired rules were found later, and the
+rules were repaired again (same specification, sections Tags, closing and
+the deadline, Symbol sequencer and tags, and Full queue). The run
+``tag_rules`` plays a scenario for each of the seven faults and three for
+mutants of the repaired RTL that the mutation check left alive, one after
+another and with no reset between them, because the sign-off's bench takes
+twelve runs at most. The scenarios start 80,000 cycles apart, and the last
+one takes 200,000 cycles. Each scenario's checks look at its own symbols,
+kernels and status words, and the generator checks that each scenario's
+words are over before the next one starts.
+
+The first eight scenarios failed in every scenario's words on the RTL of
+commit 1a566c5, before the first repair. That run was made before the last
+three scenarios were added and has not been repeated with them. The whole run
+fails on the RTL of commit f0b268d, before the second repair, in the words of
+the last three scenarios only, and passes on the RTL of the second repair.
+Each of the last three was also run on its own after the first eight, and
+each of these runs fails on the RTL of commit f0b268d and passes on the
+repaired RTL.
 
 .. list-table::
    :header-rows: 1
@@ -204,6 +216,31 @@ passes on the repaired RTL.
      - The lane's mutant 14: a dropped symbol not flagged.
      - Lane 1 drops a symbol of a tag that all four antennas start. Lane 0's
        status word must show the drop and the tag's four ends.
+   * - ``late_after_lost_end``
+     - The close deadline restarted on late bins after bin 4095 of a member
+       whose end was lost.
+     - Antenna 3 holds the estimator until cycle 16,395 with a symbol sent in
+       runs of 300 bins. Antenna 1 cuts three symbols short while its link is
+       held, so the end of its next, whole symbol X is lost, and it then sends
+       late bins until cycle 40,599. Antennas 0, 2 and 3 start a symbol at
+       cycle 20,606. X's tag must close by the deadline within 1,100 cycles of
+       opening, and the three symbols must be corrected with the kernel of
+       their tag's rows.
+   * - ``two_on_one_tag``
+     - A tag held by two lane-0 symbols was freed at the first one's status
+       word.
+     - Seven tags wait behind a slow symbol on antenna 3, and antenna 1 takes
+       the eighth with a slow symbol. X1 and X2 on antenna 0 find every tag
+       busy and take the newest. Eight windows open between X1's status word
+       and X2's. X2's status word must show its own record, with lanes 0 and
+       1 sent and kernel status 0x30 (0xCC0C3000 with the tag's two low bits).
+   * - ``lost_end_rounds``
+     - The lost end of a lane-0 symbol that was cut short kept its tag busy
+       until reset.
+     - In each of four rounds lane 0's queue fills behind a held link, and
+       the end of a symbol that antenna 0 cuts short is lost. Six windows out
+       of step follow in each of two symbol periods. Every whole symbol of
+       those periods must be corrected with a kernel of its own rows.
 
 The generator requires every case to give the same words at a short and a
 long set of latencies (*Testbench cases*, section Timing margins). In the

@@ -150,7 +150,7 @@ class Case:
         self.longest_solve = None    # a case whose words need the tags' solves in turn to fit
         self.held_links = []
 
-    def symbol(self, starts, words, stop=None, bubbles=None, replace=None):
+    def symbol(self, starts, words, stop=None, bubbles=None, replace=None, pause=3):
         """Send one symbol; starts[n] None skips antenna n, stop[n] cuts it after that many bins.
 
         Returns the cycle after each antenna's last bin, None for a skipped antenna.
@@ -171,7 +171,7 @@ class Case:
                 following[n] = cycle + 1
                 cycle += 1
                 if gap_every and k % gap_every == gap_every - 1:
-                    cycle += 3
+                    cycle += pause
         return following
 
     def config(self, cycle, writes):
@@ -1402,12 +1402,161 @@ def member_dropped(case, base):
                "the drop with the kernel status of all four ends", dropped_shown)
 
 
+def late_bins(case, antenna, first, last):
+    """Valid data bins without a start on one antenna in every cycle from first to last."""
+    for cycle in range(first, last + 1):
+        i, q = (int(value) for value in case.rng.integers(-1500, 1500, 2))
+        case.streams[antenna].append((cycle, False, rmc.make_bin(rmc.TYPE_DATA, i, q), 0))
+
+
+def full_lane_queue(case, antenna, start, cuts, held):
+    """Symbols on one antenna from start + 100 while another tag holds the estimator, each cut
+    short by the next start, which the caller sends at the last of `cuts`.
+
+    The first symbol queues 64 rows, and the ends of the others, which have no rows, fill the
+    queue, the lane's link register, the station and the register of a waiting end, so the
+    fourth end is lost. The link is taken as held up to start + held.
+    """
+    starts = [None] * 4
+    for first, following in zip([100] + list(cuts), cuts):
+        starts[antenna] = port(start + first)
+        blockers = [(8 + 9 * m, 5) for m in range(40)] if first == 100 else []
+        words = flanked(case.rng, blockers)
+        case.symbol(starts, [words[n] if n == antenna else None for n in range(4)],
+                    stop={antenna: following - first})
+    case.held_links.append((antenna, port(start + 100), port(start + held)))
+
+
+def late_after_lost_end(case, base):
+    rng = case.rng
+    blockers = [(300, 5), (1200, 5), (2900, 5)]
+
+    # Before the repair every bin that an antenna passed after a start of the open tag
+    # restarted the close deadline, late bins after bin 4095 included.
+    #
+    # Antenna 3 holds the estimator with a symbol sent in runs of 300 bins, 900 cycles apart,
+    # until its last bin at 16,395. Antenna 1 sends U, V, W and the whole symbol X, each cut
+    # short by the next, so X's end is lost, and then late bins until 40,599. The three
+    # healthy antennas start at 20,606.
+    #
+    # In the stimulus found at the ports V's first row filled the queue. The model's queue
+    # takes no row once it holds 64 transfers, so W, without rows, adds the end instead.
+    case.symbol([None, None, None, port(base + 600)], flanked(rng, []), bubbles={3: 300}, pause=900)
+    full_lane_queue(case, 1, base + 600, (500, 515, 530), 4700)
+    x_start = port(base + 1130)
+    case.symbol([None, x_start, None, None], flanked(rng, []))
+    late_bins(case, 1, port(base + 5226), port(base + 40599))
+    healthy = [port(base + 20606), None, port(base + 20609), port(base + 20612)]
+    case.symbol(healthy, flanked(rng, blockers))
+
+    def closed_in_time(result):
+        lost = started_at(result, 1, x_start)
+        kernel = tag_kernel(result, lost)
+        symbols = [started_at(result, n, healthy[n]) for n in (0, 2, 3)]
+        rows = queued_rows(symbols)
+        return (lost.end_lost and kernel["status"] & 0x08 and kernel["close"] - kernel["open"] < 1100
+                and all(corrected_from(result, s, rows) for s in symbols))
+
+    case.check("X's end is lost, its tag closes by the deadline within 1,100 cycles of opening though late "
+               "bins follow, and antennas 0, 2 and 3 are corrected with the kernel of their tag's rows",
+               closed_in_time)
+
+
+def two_on_one_tag(case, base):
+    rng = case.rng
+    blockers = [(300, 5), (1200, 5), (2900, 5)]
+
+    # Before the repair the first status word of two lane-0 symbols on one tag freed the tag.
+    #
+    # Antenna 3 holds the estimator with a symbol sent in runs of 164 bins, 900 cycles apart,
+    # and six 60-bin symbols on antennas 1 and 2 take the next tags. Antenna 1 then takes the
+    # last tag with a symbol sent in runs of 111 bins, so X1 and X2 on antenna 0 both take
+    # that tag. Eight more windows open after X1's status word and before X2's, the first a
+    # whole symbol on antenna 3, whose tag keeps the seven after it waiting for their solves.
+    #
+    # The stimulus found at the ports sent X2 in the cycle after X1, which leaves X2's output
+    # start next to X1's status word and its transfers next to the tag's close. Here X2 starts
+    # while lane 0 still sends X1 and comes in runs of 216 bins, with its rows near bin 4,000,
+    # so it takes the kernel while it fills and leaves well after X1. The tag closes on
+    # antenna 1's end, after the seven tags before it are solved, so X1 leaves uncorrected.
+    case.symbol([None, None, None, port(base + 600)], flanked(rng, [(10, 5), (40, 5), (70, 5)]),
+                bubbles={3: 164}, pause=900)
+    for m in range(6):
+        starts = [None] * 4
+        starts[1 + m % 2] = port(base + 1000 + 100 * m)
+        case.symbol(starts, flanked(rng, []), stop={1: 60, 2: 60})
+    case.symbol([None, port(base + 1600), None, None], flanked(rng, blockers), bubbles={1: 111}, pause=900)
+    x1, x2 = port(base + 1800), port(base + 20000)
+    case.symbol([x1, None, None, None], flanked(rng, blockers))
+    case.symbol([x2, None, None, None], flanked(rng, [(4000, 5), (4060, 5)]), bubbles={0: 216}, pause=900)
+    case.symbol([None, None, None, port(base + 40200)], flanked(rng, []))
+    for m in range(7):
+        starts = [None] * 4
+        starts[1 + m % 2] = port(base + 40300 + 100 * m)
+        case.symbol(starts, flanked(rng, []), stop={1: 60, 2: 60})
+
+    def second_word(result):
+        first, second = started_at(result, 0, x1), started_at(result, 0, x2)
+        kernel = tag_kernel(result, first)
+        low = (first.tag & 3) << 28
+        return (second.tag == first.tag and kernel["status"] == 0x30 and not second.uncorrected
+                and [w for _, _, w in result.status_words] == [0xCF0F0000 | low, 0xCC0C3000 | low])
+
+    case.check("X1 and X2 take one tag, and X2's status word shows its own record (lanes 0 and 1 sent, "
+               "kernel status 0x30) after eight more windows open", second_word)
+
+
+def lost_end_rounds(case, base):
+    rng = case.rng
+    blockers = [(300, 2), (1200, 2), (2900, 2)]
+
+    # Before the repair a lane-0 symbol whose end was lost kept its tag busy until reset.
+    #
+    # In each of four rounds antenna 3 holds the estimator with a whole symbol, and antenna 0
+    # sends A, B, C and E, each cut short by the next, so E's end is lost. D stops after 100
+    # bins and is cut short by the next round. A whole D would end while the link is still
+    # held at the model's nominal latencies and not at the short ones, so its end would be
+    # lost at some latencies only.
+    for start in (600, 25600, 50600, 75600):
+        case.symbol([None, None, None, port(base + start)], flanked(rng, []))
+        full_lane_queue(case, 0, base + start, (500, 515, 530, 540), 640)
+        case.symbol([port(base + start + 540), None, None, None], flanked(rng, []), stop={0: 100})
+
+    # Six windows out of step in each of two symbol periods. Antenna 1 stops twice after 500
+    # bins and then sends a whole symbol. In the fourth round every tag is busy at D's start,
+    # which takes E's tag, so three tags are lost for good before the repair, and the sixth
+    # window finds no free tag. Each tag's kernel waits for the solves of the tags before it,
+    # so the starts are spread over 3,100 cycles, and each blocker gives two rows, to keep
+    # every kernel 500 cycles ahead of its lane deadline.
+    whole = []
+    for period in (120600, 158546):
+        for offset in (100, 1900):
+            case.symbol([None, port(base + period + offset), None, None], flanked(rng, blockers), stop={1: 500})
+        for offset, antenna in ((0, 0), (700, 2), (1300, 3), (3100, 1)):
+            starts = [None] * 4
+            starts[antenna] = port(base + period + offset)
+            whole.append((antenna, starts[antenna]))
+            case.symbol(starts, flanked(rng, blockers))
+
+    def own_kernels(result):
+        lost = [s for s in result.symbols if s.lane == 0 and s.end_lost]
+        symbols = [started_at(result, antenna, cycle) for antenna, cycle in whole]
+        return (len(lost) == 4 and all(s.cut_short for s in lost)
+                and all(corrected_from(result, s, queued_rows([s])) for s in symbols))
+
+    case.check("lane 0 loses the ends of four symbols that it cuts short, and each whole symbol of the last "
+               "two periods is corrected with a kernel of its own rows", own_kernels)
+
+
 # COMPOSITE RUN
-# Scenarios start 80,000 cycles apart. The longest, tag_reuse, sends its last word about
-# 65,000 cycles after its start, and about 77,000 at CONV_UNITS = 1.
+# Scenarios start 80,000 cycles apart. Of these, tag_reuse sends its last word latest, about
+# 65,000 cycles after its start, and about 77,000 at CONV_UNITS = 1. lost_end_rounds, the
+# last, takes 200,000 cycles.
 SCENARIO_SPACING = 80000
 SCENARIOS = [(owed_end, 1308), (tag_reuse, 1301), (tag_reuse_short, 1302), (late_rows, 1303),
-             (kept_taps, 1304), (status_record, 1305), (join_dropped, 1306), (member_dropped, 1307)]
+             (kept_taps, 1304), (status_record, 1305), (join_dropped, 1306), (member_dropped, 1307),
+             (late_after_lost_end, 1309), (two_on_one_tag, 1310), (lost_end_rounds, 1311)]
+SPANS = {lost_end_rounds: 200000}
 
 
 def within(result, low, high):
@@ -1443,9 +1592,10 @@ def case_tag_rules():
     # tag_reuse and tag_reuse_short hold their words up to solves of 1,400 and 1,600 cycles,
     # so the run is held to the smaller.
     case.longest_solve = 1400
-    for slot, (scenario, seed) in enumerate(SCENARIOS):
-        low = slot * SCENARIO_SPACING
-        high = low + SCENARIO_SPACING
+    high = 0
+    for scenario, seed in SCENARIOS:
+        low = high
+        high = low + SPANS.get(scenario, SCENARIO_SPACING)
         case.rng = np.random.default_rng(seed)
         first = len(case.checks)
         scenario(case, low)
