@@ -398,13 +398,14 @@ CI_STEPS := ci-tools test-model test-cases signoff-function signoff-coverage \
 	check-rmc_lane check-rmc_estimator check-rmc_top test-check test-bench test-bench-sim xcheck test-xcheck test-xcheck-netlist \
 	gds-rmc_top check-base test-check-base test-metal-edit targets-final test-targets test-check-final check-power-sources test-power-sources test-top-ir \
 	flat-timing test-flat-timing scan-shift-rmc_lane scan-shift-rmc_estimator scan-shift-rmc_top test-scan-shift \
-	xcheck-final test-compare test-extract test-power-table test-eco-model eco-bench-sim lane-rows-bench test-lane-rows-bench lane-clock-bench test-lane-clock-bench eco-lane-bench test-eco-lane-bench test-eco-model-bad-input test-eco-compare signoff-eco-function test-metal-model test-metal-model-bad-input metal-bench metal-lane-bench test-metal-lane-bench handoff test-handoff
+	xcheck-final test-compare test-extract test-power-table test-eco-model eco-bench-sim lane-rows-bench test-lane-rows-bench status-halves-bench test-status-halves-bench lane-clock-bench test-lane-clock-bench eco-lane-bench test-eco-lane-bench test-eco-model-bad-input test-eco-compare signoff-eco-function test-metal-model test-metal-model-bad-input metal-bench metal-lane-bench test-metal-lane-bench handoff test-handoff
 
 include tools/equiv.mk
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 include tests/reset_x/reset_x.mk
 include tests/scan_shift/scan_shift.mk
 include tests/lane_rows/lane_rows.mk
+include tests/status_halves/status_halves.mk
 include tests/lane_clock/lane_clock.mk
 include flow/eco.mk
 include flow/eco_top.mk
