@@ -7,7 +7,9 @@ they could show, with the fix that the specification now carries and the
 test or run that covers it. Rows R15 to R19 come from a second reading of the
 plan, rows P1 to P5 from the review of the plan for release 1.2, the same block at
 lower power, and rows M1 to M5 from the review of the plan for release 1.3, spare cells
-in the base and a metal revision that disables correction per antenna. A test named here is a run of the top-level testbench (*Verification*)
+in the base and a metal revision that disables correction per antenna. Rows T1 to T15 come
+from the review of the tag and close rules of release 1.5 and of their revision, and their
+section says which of them still need a fix. A test named here is a run of the top-level testbench (*Verification*)
 unless it says otherwise. Where the covering run has not been made yet, the
 row says so.
 
@@ -70,10 +72,17 @@ row says so.
      - One silent antenna stops all four lanes, because the estimator waits
        for its end of symbol.
      - serious
-     - The estimator closes a tag at a deadline after its first end, a lane
-       without a kernel by its own deadline sends the symbol uncorrected,
-       and a lane cuts an unfinished symbol short at the next start.
-     - ``silent_antenna``
+     - The estimator closes a tag by its deadline, 1,024 idle cycles after
+       the tag opened or after a member that has not ended last passed a bin
+       of its symbol of the tag. A start counts for the tag that it takes,
+       and late bins after bin 4095 count for none (*Reciprocal-mixing
+       canceller: specification*, section Tags, closing and the deadline). A
+       lane without a kernel 6,400 cycles after its last input bin sends the
+       symbol uncorrected (section Lane output), and a lane cuts an
+       unfinished symbol short at its next start (section Lane symbol
+       handling).
+     - ``silent_antenna``; ``tag_rules`` for the bins that restart the
+       deadline (not run yet)
    * - R8
      - With the regularization at zero the centre pivot is exactly zero, and
        a rank-1 Gram gives a pivot of zero plus rounding.
@@ -130,9 +139,12 @@ row says so.
        hangs until reset.
      - serious
      - A lane that is cut short still sends an end with ``cut_short`` set,
-       and a transfer of another tag at a link's head ends the open tag for
-       that link.
-     - ``misaligned``
+       which ends its link for the tag. If that end is lost, a transfer of a
+       later pending tag at the link's head marks the link ended, and a tag
+       whose members send no end closes by the deadline, which counts from
+       the tag's opening (*Reciprocal-mixing canceller: specification*,
+       section Tags, closing and the deadline).
+     - ``misaligned``; ``tag_rules`` (not run yet)
    * - R16
      - One antenna whose FFT starts 1,000 cycles early opens every window
        alone, so the three healthy antennas are dropped every symbol.
@@ -228,14 +240,18 @@ reference model with the widening on (``make test-eco-model``).
        not use up one of the 64. An end that finds the queue full waits in
        its own register for the first free entry, and rows that come while
        it waits are dropped and counted. A second end that comes while one
-       waits is lost. Worked through the estimator's close rules, a lost end
-       leaves the lane silent for that symbol, because all its rows were
-       dropped behind the waiting end. Its tag closes without the lane's end
-       or, used by no other lane, never opens. Nothing waits for the end, so
-       the rule costs status bits and not a hang. *Reciprocal-mixing
-       canceller: specification*, section Observation rows, now gives the
-       rule and what the ports show, and the reference model loses the end
-       too.
+       waits is lost. A lost end leaves the lane silent for that symbol,
+       because all its rows were dropped behind the waiting end. The lane
+       stays a member of the tag, its link counts as ended when a transfer
+       of a later tag reaches its head, and otherwise the tag closes by the
+       deadline. A tag whose only member is that lane gets the zero kernel
+       with the no-rows flag, and the status word shows the lane's end as
+       not seen (*Reciprocal-mixing canceller: specification*, section
+       Observation rows). No tag stays busy for the end, because lane 0's
+       symbols leave the busy count at their status word, at the start that
+       cuts them short or, once dropped, 40,960 cycles after their bin 4095
+       (section Symbol sequencer and tags). The reference model loses the
+       end too.
      - Model test of the widened row cap with a full queue, on the model
        only. The bench fills a queue only behind a held link, where no row
        leaves, so no run has a later row find room. ``full_scale``: an end
@@ -244,7 +260,8 @@ reference model with the widening on (``make test-eco-model``).
        words of that run are the same whether the end is lost or kept, so
        the run shows no hang and no change to later kernels but does not
        tell the two rules apart. Model test of a second end while one
-       waits.
+       waits. ``tag_rules``: lane 0's lost ends keep no tag busy (not run
+       yet).
    * - R23
      - The revised lane's minimum reset, skew window, close deadline, lane
        deadline, kernel acceptance for each half, output start condition
@@ -401,3 +418,286 @@ reference model with the widening on (``make test-eco-model``).
        metal stage and ``make signoff`` check the rebuilt base against it.
      - ``make check-base``, and ``make test-check-base`` (a cell moved by one site fails)
 
+Tag and close rules of release 1.5
+----------------------------------
+
+The tag and close rules of release 1.5 were read against the requirements as
+*Reciprocal-mixing canceller: specification* states them (sections Observation
+rows, Tags, closing and the deadline, Deadlines and latency, Symbol sequencer
+and tags, Status word, Lane symbol handling and Errors) and against
+*Interface* (Meeting requests). Rows T1 to T9 come from the first reading,
+of rules in which lane 0's count kept a tag for 40,960 cycles after bin 4095.
+The inputs of T1 and T2 were run on the reference model of releases 1.5 and
+1.4 at ``CONV_UNITS`` = 3, and their cycles are the model's port cycles. T3
+was run in a simulation of the top's status block alone.
+
+The rules were then revised, so that the top follows lane 0's two buffer
+halves and the wait is gone. For the revision the top's status block, the
+lane's input and output stages, the convolver, the estimator's intake and
+the busy rule of the reference model were read, and the status block was
+simulated beside the lane by the status-halves testbench (``make
+status-halves-bench``), on the frozen lane and on the revised lane of the
+ECO. That testbench gives both the same starts and bins, and in every cycle
+outside the status block's reset it compares the lane's take, drop and cut
+with the status block's, the status block's count of held halves with the
+lane's halves that are not free, and each tag's count and busy flag with the
+lane's symbols of that tag. The Fix and Covered-by cells of T1 to T9 now
+describe the revised design, and rows T10 to T15 are findings on the
+revision. The top-level testbench was run for none of these rows, and the
+reference model was not run again on the inputs of T1 and T2. T2 still needs
+the fix of the design that it states; the text of T12 has been fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - A dropped lane-0 symbol keeps its tag busy until 40,960 cycles after
+       its bin 4095, about 45,000 cycles from its start, where release 1.4
+       freed it when its end arrived. Antenna 0 sends whole symbols every
+       4,096 cycles from cycle 600, and antennas 1 to 3 whole symbols with
+       three blockers every 37,946 cycles from 1,003. Lane 0 drops 13 of
+       its 20 symbols, and each of its starts opens a window of its own, so
+       at 38,949 all eight tags are busy. Antennas 1 to 3 then take tag 2 of
+       lane 0's window, which had already closed with the zero kernel of
+       lane 0's dropped symbol. Their rows are discarded and their symbols
+       leave with that zero kernel, and so do their symbols of 76,895 with
+       tag 0. Release 1.4's model gives them tags 3 and 5 and kernels from
+       their own 45 rows. A faulty antenna 0 thus costs the others their
+       correction.
+     - serious
+     - Fixed. The top follows lane 0's two buffer halves from the starts and
+       bins that it passes to lane 0 and from lane 0's last output bins, and
+       decides each start in the cycle in which the lane decides it
+       (*Reciprocal-mixing canceller: specification*, section Symbol
+       sequencer and tags). A dropped symbol leaves the count in that cycle
+       (T12), and every symbol that lane 0 takes leaves at its word or at its
+       cut. The 40,960-cycle wait is gone.
+     - ``make status-halves-bench`` on both lanes (T10). The input given
+       was not run again.
+   * - T2
+     - A cut lane-0 symbol frees its tag at the cut, but its end reaches the
+       top later (the lane queues it eight cycles after the start, behind
+       any rows). If the tag opens again in between and lane 0 starts with
+       it, the stale end lands in the new record, because lane 0 is now a
+       member. Antennas 0 to 3 start at 600. Antenna 0 stops after 3,000
+       bins of a symbol with 50 blockers nine bins apart from bin 8 (36 rows
+       dropped), so tag 0 closes by the deadline. Antennas 1 and 2 in turn
+       open tags 1 to 6 with 60-bin symbols every 100 cycles from 10,000.
+       Antenna 0 starts at 12,000 with tag 7, which cuts its symbol and
+       frees tag 0. Antenna 3 joins tag 7 with a symbol sent in runs of 200
+       bins with pauses of 1,000 cycles, which holds the estimator, and
+       antenna 0 starts again at 12,002 with a whole symbol, which opens
+       tag 0. Its word at 34,826 is cf1f0024, with the cut symbol's dropped
+       rows, instead of cf0f0000. Release 1.4's model keeps tag 0 busy until
+       the cut end arrives, and gives tag 1 and df0f0000. The wrong fields
+       remain when the new symbol's own end comes after the word or is
+       lost. Lanes 1 to 3 never hold a tag, so their cut ends can land in a
+       reopened record in the same way, which release 1.4 allowed as well
+       (found by reading only).
+     - moderate
+     - Open for the design. *Reciprocal-mixing canceller: specification*,
+       section Status word, now says when a late end can land in a reopened
+       record: the end of a symbol that was cut short, dropped or closed
+       without it, once its lane has started a symbol with the tag again.
+       The lane's end of the new symbol then replaces it, unless that end
+       comes after lane 0's word. That fixes the text. The record is
+       unchanged, so the word of the case above is still wrong, and the
+       comment at the status block's store still says that a late end never
+       lands in the new record. The fix of the design is still the
+       estimator's rule for owed ends applied to the record (section Tags,
+       closing and the deadline): a lane whose symbol of the tag was cut
+       before the tag opened again owes that end, the record ignores it,
+       and a later transfer of the lane ends the debt.
+     - Reference model on the input given, which also logs the stale end
+       as a zero margin (not a committed case, not run again)
+   * - T3
+     - The RTL decrements a tag's count once when a symbol of the tag is
+       cut and another one's word is captured in one cycle. That happens
+       under overload, where lane 0 holds two symbols of the newest tag.
+       The text and the reference model count both events. In the
+       simulation, tag 3 held two symbols and kept a count of 1 after both
+       had left, and stayed busy until the wait after the first symbol's bin
+       4095 ran out, about 23,800 cycles later than the rule frees it.
+     - minor
+     - Fixed. The count now drops by the number of symbols that leave in
+       the cycle (``removed``): one each for a cut, a word and a drop, and
+       two when a cut and a word are of the same tag. At most two leave in
+       one cycle (T6).
+     - ``make status-halves-bench``: a cut and a word in one cycle 8 times
+       on the frozen lane, 4 of them of one tag, and 14 times on the revised
+       lane, 8 of one tag, with every count compared in every cycle
+   * - T4
+     - The busy rule relies on a symbol's last bin leaving within 37,946
+       cycles of its bin 4095. That holds at ``CONV_UNITS`` = 3 for every
+       symbol that lane 0 takes. The worst case is a symbol behind one in
+       the other half that left by the lane deadline, about 2,304 + 2 x
+       12,317 = 26,940 cycles, and about 18 more on the revised lane. At 2
+       it is about 35,140 cycles. At 1 it is about 59,750 cycles, and then
+       the word's capture after the wait would take the 4-bit count from 0
+       to 15, which holds the tag until reset. The figures table gives the
+       37,946 cycles without the wait for the other half or the value of
+       ``CONV_UNITS``.
+     - minor
+     - No longer applies, because the wait is gone. The busy rule now
+       relies on no bound on the time to the last bin, and a word never
+       comes for a symbol that has left the count, at any ``CONV_UNITS``.
+       The figures table's 37,946 cycles are no longer used by the rule.
+     - Derived only
+   * - T5
+     - A start that makes an antenna a member of the open tag does not
+       restart the deadline in the RTL, because the estimator sets the
+       member bit a cycle later. The text and the reference model count it.
+       A start can join a tag that is open at the estimator only under
+       overload, and the two differ only when it comes in the cycle in which
+       the count reaches 1,024. This was so in release 1.4 as well.
+     - minor
+     - Fixed. The estimator's intake now counts a start with the open tag
+       from an antenna that has not ended (``bin_of_tag``), whether or not
+       the antenna is a member yet, so the start restarts the count in its
+       own cycle, as the text and the reference model say.
+     - Found by reading only. No run shows the cycle.
+   * - T6
+     - The count can exceed 15 only when more than 15 lane-0 symbols of one
+       tag are counted at once, which needs overload and dropped symbols
+       (T1).
+     - none
+     - None needed. The count now has two bits and needs no saturation,
+       because it never exceeds 3. At most two lane-0 symbols hold a half,
+       and a start is counted from its own cycle to the next, in which lane
+       0 decides it. A start that cuts a symbol takes that symbol off in
+       its own cycle, so three symbols of one tag need two held halves and
+       a start that lane 0 then drops. A drop never comes in the cycle of a
+       cut, which needs the start before it taken, or of a last bin, which
+       leaves a half free for it, so at most two symbols leave in one
+       cycle. Every removal is of a symbol that was counted, so the count
+       never goes below 0.
+     - ``make status-halves-bench``: a count of 3 in 123 cycles on the
+       frozen lane and 115 on the revised lane
+   * - T7
+     - Reset mid-symbol, a start in the first cycle after reset, a lane-0
+       start in the cycle in which bin 4095 was due, and an antenna that
+       stops mid-symbol were worked through the rules.
+     - none
+     - None needed. Reset clears the counts and the status block's view of
+       lane 0's halves and symbol, and the lanes empty their halves, so no
+       word of the old use comes. Starts at both edges of a reset are
+       decided alike (T11). A start as the 4,096th word cuts the symbol at
+       4,095 bins in the lane, the top and the estimator alike, and takes
+       it off the count. A lane 0 that stops keeps its half filling and its
+       tag busy until its next start, as the Overload paragraph of section
+       Symbol sequencer and tags says, and late bins of any antenna restart
+       no deadline. No wait is left to outlast a reset.
+     - ``reset_mid``, ``reset_skew``, ``silent_antenna``; ``tag_rules``
+       for late bins; ``make status-halves-bench`` for the count across
+       resets and starts in place of bin 4095
+   * - T8
+     - Under overload a member can start again with the open tag, so the
+       tag holds two of its symbols.
+     - none
+     - None needed, because the start and the second symbol's bins count
+       for the tag, as the text says. Once the member's end of the first
+       symbol is taken, the link has ended and no longer restarts the
+       count, and an end that is lost leaves at most 4,096 bins to count.
+     - Found by reading only
+   * - T9
+     - The requirements' figures were checked against the change: the
+       first bin within 7,000 cycles, the lane deadline of 6,400 cycles,
+       the exact first-bin figures, a bin every 3 cycles, at most 1,024
+       idle cycles for an antenna that stops, and no silent, stopped or
+       faulty antenna holding up the others.
+     - none
+     - None needed. The revision's only new restart of the deadline is a
+       start that makes its antenna a member (T5), which the figures
+       already count. The exact figures assume a close by the members'
+       ends, which the revision does not touch. The busy flags change only
+       which tag a window takes, and with no wait a faulty antenna 0 holds
+       at most the tags of the two symbols in its halves.
+     - Derived only
+   * - T10
+     - The top decides each lane-0 start from what it passes to lane 0 and
+       from lane 0's last output bins, and must reach the lane's decision
+       in every cycle, for the frozen lane and for the revised lane, whose
+       feed and convolver window the ECO changes.
+     - none
+     - None needed. The status block decides a start in the cycle after
+       ``lane_in_sos``, as the lane does from its port register. It cuts
+       when the symbol before was taken and has bins to come, which is the
+       lane's ``filling``, so a start while a dropped symbol arrives (the
+       lane's ``dropping``) or in the cycle after a dropped start cuts
+       nothing. A start in the cycle after the start that it cuts reads
+       that start's decision of the same cycle. A half counts as free from
+       the cycle of its last bin on ``out_valid``, which is the cycle in
+       which the lane's half turns free, one cycle after the convolver's
+       ``done``. The revised lane keeps ``done`` one cycle ahead of the
+       last bin, so the same view serves both lanes.
+     - ``make status-halves-bench``: 3,002,734 cycles on the frozen lane
+       (742 starts, 459 taken, 283 dropped, 286 cuts, 237 of them in the
+       cycle after the start that they cut, 143 starts while a dropped
+       symbol arrived) and 3,001,656 on the revised lane (869, 560, 309,
+       379, 319, 157), with no difference. ``make
+       test-status-halves-bench``: with the half counted free a cycle
+       after its last bin, the testbench fails at the first start decided
+       in a last bin's cycle, where the new symbol's tag is left free.
+   * - T11
+     - The status block leaves reset one cycle before lane 0's port
+       register and two before the lane's own logic. A start in the status
+       block's first reset cycle, or in the first cycle after its reset,
+       meets the two at different resets.
+     - none
+     - None needed. A start in the status block's first reset cycle still
+       reaches lane 0, which takes it, but the lane's reset empties the half
+       two cycles later, and the status block counts nothing in reset. The
+       sequencer's lane registers are reset with the status block, so the
+       first start after a reset reaches lane 0 once its port register is
+       out of reset, and both decide it. This needs a reset of at least
+       three cycles at ``rst_n``, which the minimum of 16 cycles (section
+       Resets) covers.
+     - ``make status-halves-bench``: 15 and 21 resets, 5 and 8 starts in
+       the status block's first reset cycle, 6 and 9 in the first cycle
+       after a reset. Trials with resets of 1, 2, 3, 4 and 8 cycles (not a
+       target) failed at 1 and 2 cycles and passed from 3.
+   * - T12
+     - Section Symbol sequencer and tags says that a dropped symbol is never
+       counted. The status block counts every lane-0 start in its own cycle
+       and takes a dropped one off in the next, when lane 0 decides it, so
+       the tag is busy for one cycle, and the reference model does the same.
+       Under overload, a window that needs a tag in that cycle while the
+       other seven are busy opens nothing, where the text would open the tag
+       again.
+     - minor
+     - The section now says that a dropped symbol is counted only in the
+       cycle of its start, because lane 0 decides a start a cycle after the
+       top sees it. The design needs no change.
+     - Found by reading only. The testbench's counts follow the RTL.
+   * - T13
+     - The status block takes a start from ``lane_in_sos`` alone, and the
+       lane only with its valid.
+     - none
+     - None needed. The sequencer raises ``lane_sos`` only with
+       ``lane_valid``, because a start is never taken as a configuration
+       word.
+     - Found by reading only
+   * - T14
+     - The status block's view of lane 0 must hold in scan mode as well.
+     - none
+     - None needed. The view and the counts run on the ungated clock with
+       no ``scan_en`` term. Shifting loads every register, so the view is
+       defined again after the reset that follows a scan test, like every
+       other register of the block. With ``scan_en`` held high and no
+       shifting, which opens every clock gate, the lane and the status
+       block still agreed.
+     - Trial of the status-halves testbench with ``scan_en`` high on the
+       frozen lane (not a target)
+   * - T15
+     - The metal revision changes the lane's row gate and the top's
+       configuration decoder, not the lane's halves or the status block.
+     - none
+     - None needed, for the same reasons as T10.
+     - Trial of the status-halves testbench on the metal revision's lane
+       (not a target), which gave the frozen lane's counts

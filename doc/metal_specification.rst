@@ -8,7 +8,7 @@ kernel that the other lanes use. In the frozen design ``enable`` is common to
 all four lanes, and a lane with correction off still queues its rows.
 
 The revision changes ``rmc_top`` and ``rmc_lane`` and is made in metal only,
-on the spare cells of the base, release 1.4's (*Floorplan and clocking*,
+on the spare cells of the base, release 1.5's (*Floorplan and clocking*,
 Spare cells). The estimator is not touched.
 
 Only these rules of *Reciprocal-mixing canceller: specification* change for

@@ -519,7 +519,8 @@ It therefore knows at each start whether lane 0 takes the symbol, drops it,
 or cuts the symbol before it short, and it counts lane 0's symbols of each
 tag that hold a half. A symbol leaves the count when its status word is
 captured, or when the next start cuts it short, since it is then never sent.
-A dropped symbol is never counted. The rule needs no end-of-symbol transfer,
+A dropped symbol is counted only in the cycle of its start, because lane 0
+decides a start a cycle after the top sees it. The rule needs no end-of-symbol transfer,
 so an end lost in a full queue never holds a tag, and a tag with two lane-0
 symbols stays busy until the second one's word.
 
@@ -707,7 +708,7 @@ Errors
    * - All eight tags busy when a start needs a new window
      - the start takes the newest window's tag (Overload)
    * - Both buffer halves busy at a start
-     - symbol dropped and flagged; on lane 0 it keeps no tag busy
+     - symbol dropped and flagged; on lane 0 it keeps no tag busy after its start
    * - End lost in a full queue
      - the estimator ends the link at a later tag or closes by the deadline;
        no tag stays busy for the end

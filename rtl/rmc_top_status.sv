@@ -86,8 +86,9 @@ module rmc_top_status
   // Entries are indexed [tag][lane] and cleared when their tag opens again.
   // The clear wins over a late transfer of the tag's previous use in the same cycle.
   // An end or an output start counts only from a lane that started a symbol of the tag since
-  // it opened, so that a late end or output of the tag's earlier use never lands in the new
-  // record. The starts of an opening come in the cycle of its clear, and win over it.
+  // it opened, so that a late end or output of the tag's earlier use lands in the new record
+  // only once its lane has started again. The starts of an opening come in the cycle of its
+  // clear, and win over it.
   logic [TAGS-1:0][3:0]      member_q;           // lanes that started a symbol of the tag
   logic [TAGS-1:0][3:0]      end_seen_q;
   logic [TAGS-1:0][3:0]      end_faulty_q;       // cut short or dropped
