@@ -506,14 +506,17 @@ the fix of the design that it states; the text of T12 has been fixed.
        record: the end of a symbol that was cut short, dropped or closed
        without it, once its lane has started a symbol with the tag again.
        The lane's end of the new symbol then replaces it, unless that end
-       comes after lane 0's word. That fixes the text. The record is
-       unchanged, so the word of the case above is still wrong, and the
-       comment at the status block's store still says that a late end never
-       lands in the new record. The fix of the design is still the
-       estimator's rule for owed ends applied to the record (section Tags,
-       closing and the deadline): a lane whose symbol of the tag was cut
-       before the tag opened again owes that end, the record ignores it,
-       and a later transfer of the lane ends the debt.
+       comes after lane 0's word. That fixes the text, and the comment at
+       the status block's store says the same. The record is unchanged, so
+       the word of the case above is still wrong. The estimator's rule for
+       owed ends applied to the record (section Tags, closing and the
+       deadline) was tried and not kept: a lane whose end of the tag's
+       earlier use had not come when the tag opened again owed it, and the
+       record left out the lane's next end of the tag. When the owed end had
+       been lost, that was the end of the lane's new symbol, and in
+       ``tag_rules`` (``lost_end_rounds``) lane 0's word of a healthy symbol
+       then showed its end as not seen (0xFE0F1000 for 0xFE0E1000). A fix
+       needs a way to tell a lost end from a late one.
      - Reference model on the input given, which also logs the stale end
        as a zero margin (not a committed case, not run again)
    * - T3

@@ -1,43 +1,68 @@
 # Registers give their complement only (SDFHx1 has QN), so most terms below come inverted.
 # Every spare cluster of the top holds one scan flop, two INVx1, one each of NAND2, NOR2, NAND3,
-# NOR3, AOI22, OAI22, AND2, OR2 and XOR2, and a BUFx4. The clusters in the west channel stand by
-# antenna 0's word registers and lane 0's pins (sequencer3), by lane 1's pins and the
-# sequencer's state registers (config0 to config2, sequencer2), above the estimator (config3),
-# by lane 2's and lane 3's pins (sequencer1, sequencer0), and by the reset register between
-# the estimator and lane 1 (stations0). The staged registers stand by lane 1's pins, each
-# committed register by the lane that it enables (lane 1's above the estimator), and every
-# term that crosses more than a few tens of um leaves through a spare BUFx4, or a spare OR2x2
-# or XOR2x1 with its second input on its tie, since an x1 gate loses hundreds of picoseconds
-# on such a wire, and a flop's output nears the slew limit (run record metal-1.4).
-proc at {cluster} {
-  list pin spare_${cluster}_1 CLK
+# NOR3, AOI22, OAI22, AND2, OR2 and XOR2, and a BUFx4. Global placement decides where the
+# clusters stand, so each gate is taken nearest the cells that it serves rather than from a
+# named cluster: each committed register and its AND2 by its lane's enable pin, the decode by
+# antenna 0's word registers, the flag's gates by the flag, and the staged registers by the
+# write term's buffer. A gate takes the nearest spare of its kind that is still free, so they
+# are taken in that order. Every term that crosses more than a few tens of um leaves through a spare
+# BUFx4, or a spare OR2x2 or XOR2x1 with its second input on its tie, since an x1 gate loses
+# hundreds of picoseconds on such a wire, and a flop's output nears the slew limit (run
+# records metal-1.4 and metal-1.5).
+
+# COMMITTED LANE_DISABLE
+# Lane n runs with enable and not lane_disable[n]; the committed register's complement is the
+# second term of its enable, taken by an AND2 at the lane's pin. The register is loaded when a
+# tag opens, from the staged value before this cycle's write, as the commit gate's registers
+# are; its inputs are connected once the staged registers are made.
+proc committed {lane} {
+  set pin [list pin u_lane$lane cfg_enable]
+  metal_register committed$lane $pin
+  metal_gate lane_on$lane AND2x2 [list A $pin B [list gate committed$lane]] $pin
+  metal_connect u_lane$lane cfg_enable [list gate lane_on$lane]
+}
+
+foreach lane {0 1 2 3} {
+  committed $lane
 }
 
 # ADDRESS 4 BETWEEN SYMBOLS
 # A type-3 word on antenna 0, outside a symbol, not a start, to address 4 (word[29:26] = 0100).
-# The word's bits are decoded by their registers (sequencer3) into one term, address_n, which a
-# BUFx4 takes down to lane 1's pins, where the valid, start and inside terms join it; only
-# that term crosses the 90 um between the two groups of registers:
+# The word's bits are decoded by their registers into one term, address_n, which a BUFx4 takes
+# to the valid, start and inside registers, where those terms join it:
 #   write = valid & b31 & b30 & !b29 & b28 & !b27 & !b26 & !inside & !sos
-metal_gate type3 NOR3x1 {A {qn u_sequencer.bin_q[31]} B {qn u_sequencer.bin_q[30]} C {qn u_sequencer.bin_q[30]}} [at sequencer3]
-metal_gate not_low_bits NAND3x1 {A {qn u_sequencer.bin_q[27]} B {qn u_sequencer.bin_q[26]} C {gate type3}} [at sequencer3]
-metal_gate address_high NOR2x1 {A {gate not_low_bits} B {qn u_sequencer.bin_q[28]}} [at sequencer3]
-metal_gate address_n NAND2x1 {A {gate address_high} B {qn u_sequencer.bin_q[29]}} [at sequencer3]
-metal_buffer address_bus BUFx4 {gate address_n} [at sequencer3]
-metal_gate between_n NAND2x1 {A {qn u_config.inside_q} B {qn u_sequencer.sos_q[0]}} [at config2]
-metal_gate disable_write NOR3x1 {A {gate address_bus} B {gate between_n} C {qn u_sequencer.valid_q[0]}} [at config2]
-metal_buffer write_bus BUFx4 {gate disable_write} [at config0]
+set word_registers {qn u_sequencer.bin_q[29]}
+metal_gate type3 NOR3x1 {A {qn u_sequencer.bin_q[31]} B {qn u_sequencer.bin_q[30]} C {qn u_sequencer.bin_q[30]}} $word_registers
+metal_gate not_low_bits NAND3x1 {A {qn u_sequencer.bin_q[27]} B {qn u_sequencer.bin_q[26]} C {gate type3}} $word_registers
+metal_gate address_high NOR2x1 {A {gate not_low_bits} B {qn u_sequencer.bin_q[28]}} $word_registers
+metal_gate address_n NAND2x1 {A {gate address_high} B {qn u_sequencer.bin_q[29]}} $word_registers
+metal_buffer address_bus BUFx4 {gate address_n} $word_registers
+metal_gate between_n NAND2x1 {A {qn u_config.inside_q} B {qn u_sequencer.sos_q[0]}} {qn u_config.inside_q}
+metal_gate disable_write NOR3x1 {A {gate address_bus} B {gate between_n} C {qn u_sequencer.valid_q[0]}} {qn u_sequencer.valid_q[0]}
+metal_buffer write_bus BUFx4 {gate disable_write} {gate disable_write}
 
-# The reset, from its register between the estimator and lane 1, to the staged registers.
-metal_buffer reset_bus OR2x2 {qn u_reset.reset_n} [at stations0]
+# The flag lies about 300 um east of the decode, in the channel between lanes 0 and 1, so the
+# write term leaves for it through a second BUFx4 by the first.
+metal_buffer error_bus BUFx4 {gate write_bus} {gate write_bus}
 
-# The data bits from antenna 0's word registers down to the staged registers, two through the
-# spares left by them; bits 0 and 3 go straight, with their registers' light loads.
-metal_buffer data_bus1 OR2x2 {qn u_sequencer.bin_q[1]} [at sequencer3]
-metal_buffer data_bus2 XOR2x1 {qn u_sequencer.bin_q[2]} [at sequencer3]
+# The commit leaves the commit gate's enable through a BUFx4 by the gate for lanes 0 and 1, and
+# one by lane 2's register for lanes 2 and 3.
+set commit_gate {pin u_config.u_commit_gate.u_cell ENA}
+metal_buffer commit_high BUFx4 $commit_gate $commit_gate
+metal_buffer commit_low BUFx4 $commit_gate {gate committed2}
+
+# The reset, from its register, to the staged registers.
+metal_buffer reset_bus OR2x2 {qn u_reset.reset_n} {qn u_reset.reset_n}
+
+# The data bits from antenna 0's word registers to the staged registers, three through spares
+# by the registers; bit 0 goes straight, with its register's light load.
+metal_buffer data_bus1 OR2x2 {qn u_sequencer.bin_q[1]} {qn u_sequencer.bin_q[1]}
+metal_buffer data_bus2 XOR2x1 {qn u_sequencer.bin_q[2]} {qn u_sequencer.bin_q[2]}
+metal_buffer data_bus3 OR2x2 {qn u_sequencer.bin_q[3]} {qn u_sequencer.bin_q[3]}
 
 # STAGED LANE_DISABLE
-# Reset 0, written from data[3:0].
+# Reset 0, written from data[3:0]. Lanes 0 and 1's stand by their committed registers, which
+# are by the write term, and lanes 2 and 3's by the write term's buffer.
 proc staged {lane near data write reset} {
   metal_register staged$lane $near
   set place [list gate staged$lane]
@@ -49,57 +74,40 @@ proc staged {lane near data write reset} {
   metal_d staged$lane [list gate staged_d$lane]
 }
 
-staged 0 [at config0] {qn u_sequencer.bin_q[0]} write_bus reset_bus
-staged 1 [at sequencer2] {gate data_bus1} write_bus reset_bus
-staged 2 [at config2] {gate data_bus2} write_bus reset_bus
-staged 3 [at config1] {qn u_sequencer.bin_q[3]} write_bus reset_bus
+staged 0 {gate committed0} {qn u_sequencer.bin_q[0]} write_bus reset_bus
+staged 1 {gate committed1} {gate data_bus1} write_bus reset_bus
+staged 2 {gate write_bus} {gate data_bus2} write_bus reset_bus
+staged 3 {gate write_bus} {gate data_bus3} write_bus reset_bus
 
-# COMMITTED LANE_DISABLE
-# Loaded when a tag opens, from the staged value before this cycle's write, as the commit
-# gate's registers are. The commit leaves the commit gate's enable (by the estimator's west
-# end) through a BUFx4 above the estimator for lanes 0 and 1 and one by lane 2 for lanes 2 and 3.
-metal_buffer commit_high BUFx4 {pin u_config.u_commit_gate.u_cell ENA} [at config3]
-metal_buffer commit_low BUFx4 {pin u_config.u_commit_gate.u_cell ENA} [at sequencer1]
+# The staged values of lanes 2 and 3 go down to their committed registers through a BUFx4 by
+# the staged register, and lane 3's on through an OR2x2 by lane 2's pins.
+metal_buffer staged_bus2 BUFx4 {gate staged2} {gate staged2}
+metal_buffer staged_bus3 BUFx4 {gate staged3} {gate staged3}
+metal_buffer staged_bus3a OR2x2 {gate staged_bus3} {pin u_lane2 cfg_enable}
 
-# The staged values to the committed registers.
-metal_buffer staged_bus0 BUFx4 {gate staged0} [at config2]
-metal_buffer staged_bus2 BUFx4 {gate staged2} [at config1]
-metal_buffer staged_bus3 BUFx4 {gate staged3} [at sequencer2]
-metal_buffer staged_bus3a OR2x2 {gate staged_bus3} [at sequencer1]
-
-# Lane n runs with enable and not lane_disable[n]; the committed register's complement is the
-# second term of its enable, taken by an AND2 at the lane's pin.
-proc committed {lane near staged commit and_near} {
-  set pin [list pin u_lane$lane cfg_enable]
-  metal_register committed$lane $near
+proc committed_d {lane staged commit} {
   set place [list gate committed$lane]
   metal_gate commit_hold$lane INVx1 [list A [list gate $commit]] $place
   metal_gate committed_d$lane OAI22x1 [list A1 [list gate commit_hold$lane] A2 $staged \
     B1 [list gate $commit] B2 [list gate committed$lane]] $place
   metal_d committed$lane [list gate committed_d$lane]
-  metal_gate lane_on$lane AND2x2 [list A $pin B [list gate committed$lane]] $and_near
-  metal_connect u_lane$lane cfg_enable [list gate lane_on$lane]
 }
 
-committed 0 [at sequencer3] {gate staged_bus0} commit_high [at sequencer3]
-committed 1 [at config3] {gate staged1} commit_high [at config3]
-committed 2 [at sequencer1] {gate staged_bus2} commit_low [at sequencer1]
-committed 3 [at sequencer0] {gate staged_bus3a} commit_low [at sequencer0]
+committed_d 0 {gate staged0} commit_high
+committed_d 1 {gate staged1} commit_high
+committed_d 2 {gate staged_bus2} commit_low
+committed_d 3 {gate staged_bus3a} commit_low
 
 # CFG_ERROR
 # Between symbols a write to address 4 no longer sets the flag, so the flag's next value is
 # masked there to its hold term: cfg_error and not the clear of a sent status word. The status
-# register's term leaves through a spare by it (status1).
-metal_buffer pending_bus OR2x2 {qn u_status.pending_q} [at status1]
+# register's term leaves through a spare by it.
+metal_buffer pending_bus OR2x2 {qn u_status.pending_q} {qn u_status.pending_q}
 metal_gate error_clear NOR2x1 {A {gate pending_bus} B {pin u_lane0 out_valid}} {qn u_config.cfg_error}
 metal_gate error_unheld OR2x2 {A {qn u_config.cfg_error} B {gate error_clear}} {qn u_config.cfg_error}
-# The flag lies 330 um east of the decode, in the channel between lanes 0 and 1: the write
-# term's buffer sits at that channel's west cluster.
-metal_buffer error_bus BUFx4 {gate write_bus} [at spread3]
-# The mask enters the flag's next-value gate (the base's OA331 _14533_, which synthesis named:
-# Y = (A1 | A2 | A3) & (B1 | B2 | B3) & C1) at its C1 input, which arrives early, and not after
-# its output, so the flag's set path, which crosses the die from antenna 0's word registers,
-# gains no gate: Y with C1 & mask equals Y & mask. One AOI22 makes C1 & !(write & unheld).
-metal_gate early_n INVx1 {A {pin _14533_ C1}} {qn u_config.cfg_error}
-metal_gate error_next AOI22x1 {A1 {gate error_bus} A2 {gate error_unheld} B1 {gate early_n} B2 {gate early_n}} {qn u_config.cfg_error}
-metal_connect _14533_ C1 {gate error_next}
+# The mask is applied at the flag's D, where the set path from antenna 0's word registers has
+# about 250 ps to spare, so the patch needs no knowledge of how synthesis built the next value:
+# D = next & !(write & unheld).
+metal_gate error_mask NAND2x1 {A {gate error_bus} B {gate error_unheld}} {qn u_config.cfg_error}
+metal_gate error_next AND2x2 {A {pin u_config.cfg_error D} B {gate error_mask}} {qn u_config.cfg_error}
+metal_connect u_config.cfg_error D {gate error_next}
