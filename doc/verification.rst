@@ -420,9 +420,9 @@ Not covered
   drops a symbol. R19 is otherwise covered through lanes that had not
   started a symbol by its status word and through enable 0.
 * No run is built around valid bins outside a symbol (``late_bins``).
-* No start finds its next tag busy, so the search for a free tag, and the
-  start that takes the newest tag when all eight are busy, are covered only
-  by the model's own tests.
+* No start skips a busy tag to take the next free one, so that search is
+  covered only by the model's own tests. Starts that find all eight tags busy
+  and take the newest come only in ``two_on_one_tag`` of ``tag_rules``.
 * Only the ``workload`` run is measured, and only its four kernels are
   timed. The other runs' kernels come after backlogs, deadlines or other
   tags, where the first bin is not timed exactly.
@@ -1435,6 +1435,28 @@ dropped and the second's none with 72 dropped. ``make test-lane-rows-bench`` tak
 out of a copy of the RTL and requires the bench to fail on the missing end; it does. The
 bench passes on the ECO's lane as well. Like every extra bench, it does not count in a run
 with ``--release``, where the lane's control draw would be 18 of 20.
+
+Status halves testbench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.5 the top keeps a tag busy for lane 0 by following lane 0's two buffer halves
+(*Reciprocal-mixing canceller: specification*, Symbol sequencer and tags), so its decision for
+each start must equal the lane's own to the cycle. ``tests/status_halves/rmc_status_halves_tb.sv``
+runs lane 0 beside the top's status block, with the resets registered as in the top, and gives
+both the same starts and bins and the block the lane's outputs. In every cycle outside the
+block's reset it compares the lane's take, drop and cut with the block's, the halves that are
+not free with the block's count, and each tag's count and busy flag with the lane's symbols of
+that tag. Its stimulus reaches starts every cycle, starts at each offset from -4 to +4 cycles
+around a half's last bin, starts while a dropped symbol arrives, cuts in the cycle after the
+start that they cut, a cut and a word of one tag in one cycle, and resets mid-symbol, and the
+bench fails unless each of these was reached.
+
+``make status-halves-bench`` runs it for 3,000,000 cycles on the frozen lane and on the ECO's
+revised lane, in CI as well, and both pass (742 and 869 starts, 283 and 309 of them dropped,
+286 and 379 cuts). ``make test-status-halves-bench`` makes the block see a freed half one
+cycle late, in a copy of the RTL, and requires the bench to fail on a decision; it fails at
+cycle 78,018. The bench probes the lane's internal signals, so it stands beside the top's
+testbench and not in it.
 
 Lane clock testbench
 ~~~~~~~~~~~~~~~~~~~~
