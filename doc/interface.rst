@@ -360,8 +360,9 @@ Meeting requests
    * - status record against a tag opening
      - a tag opens again
      - the tag is free (*Specification*, Symbol sequencer and tags), so
-       lane 0's word of its earlier opening, if any, has been captured; the
-       record is then cleared
+       lane 0's words of its earlier opening, if any, have been captured; the
+       record is then cleared. A late end of the earlier opening can still
+       land once its lane has started again (*Specification*, Status word)
    * - ``out0``
      - the status word and a lane bin in one cycle
      - the bin wins; the status word takes the next free cycle

@@ -17,7 +17,7 @@ CASES = {
     "supply": "is unconnected",
 }
 UNMATCHED = "set_false_path -from [get_ports no_such_port]"
-PROJECT = ["Makefile", "tools", "flow", "eco", "constraints", "designs", "rtl", "scripts", "tests/reset_x", "tests/scan_shift", "tests/lane_rows", "tests/lane_clock", "metal"]
+PROJECT = ["Makefile", "tools", "flow", "eco", "constraints", "designs", "rtl", "scripts", "tests/reset_x", "tests/scan_shift", "tests/lane_rows", "tests/status_halves", "tests/lane_clock", "metal"]
 
 
 def excerpt(text):
