@@ -51,8 +51,11 @@ set commit_gate {pin u_config.u_commit_gate.u_cell ENA}
 metal_buffer commit_high BUFx4 $commit_gate $commit_gate
 metal_buffer commit_low BUFx4 $commit_gate {gate committed2}
 
-# The reset, from its register, to the staged registers.
+# The reset, from its register, to the staged registers: lane 3's by the register, and the
+# others through a second OR2x2 by the write term, since one OR2x2 across both groups left
+# 0.42 ns of slew at the farthest inverter.
 metal_buffer reset_bus OR2x2 {qn u_reset.reset_n} {qn u_reset.reset_n}
+metal_buffer reset_bus2 OR2x2 {gate reset_bus} {gate write_bus}
 
 # The data bits from antenna 0's word registers to the staged registers, three through spares
 # by the registers; bit 0 goes straight, with its register's light load.
@@ -74,9 +77,9 @@ proc staged {lane near data write reset} {
   metal_d staged$lane [list gate staged_d$lane]
 }
 
-staged 0 {gate committed0} {qn u_sequencer.bin_q[0]} write_bus reset_bus
-staged 1 {gate committed1} {gate data_bus1} write_bus reset_bus
-staged 2 {gate write_bus} {gate data_bus2} write_bus reset_bus
+staged 0 {gate committed0} {qn u_sequencer.bin_q[0]} write_bus reset_bus2
+staged 1 {gate committed1} {gate data_bus1} write_bus reset_bus2
+staged 2 {gate write_bus} {gate data_bus2} write_bus reset_bus2
 staged 3 {gate write_bus} {gate data_bus3} write_bus reset_bus
 
 # The staged values of lanes 2 and 3 go down to their committed registers through a BUFx4 by
