@@ -268,4 +268,6 @@ layouts, the top's grid and the revision's hand-off set. The revision's configur
 ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and
 ``outline`` in [frozen] against the base's routed DEF, and prove the revised netlist equal to
 the synthesis of the patched RTL. They leave out ``netlist`` and ``logic``, which the
-revision changes by design.
+revision changes by design. With the ECO and the metal revision, the whole target runs 44
+steps and took 2 h 19 min from a clean checkout of release 1.5's first candidate, 77a251d
+(run ``signoff-h1``), the command on 12 cores and the flow on 8.

@@ -1138,3 +1138,25 @@ everything again from a clean clone.
      - every run passed; with the whole run's draw the lane's seeds 1 to 4 saw 38% of its
        windows, the estimator's 1 to 3 64%, the ECO lane's 1 to 3 36%, and the top's and the
        revised top's seeds 1 and 2 33% each
+   * - ``tags-1.5``
+     - all
+     - the tag and close rules repaired again, three scenarios added to ``tag_rules``, the
+       status halves testbench (record ``tags-1.5.rst``)
+     - the top's bench on 1.4's and 1.5's RTL; ``--only`` function groups of the top and the
+       estimator on the repaired RTL
+     - ``tag_rules`` fails on f0b268d and passes on the repair; mutation bars passed (top 27
+       of 30 and 18 of 20, estimator 29 and 20)
+   * - ``metal-1.5``
+     - ``rmc_top``
+     - the metal revision's top patch taken by position on 1.5's top, six trials (record
+       ``metal-1.5.rst``)
+     - the stage's timing
+     - setup +40.6 ps at SS; two trials stopped on the base's renamed gates, one on a router
+       short, two failed setup
+   * - ``signoff-h1``
+     - all
+     - one ``make signoff`` of 77a251d from a clean clone, 2 h 19 min (record
+       ``signoff-h1.rst``)
+     - the run itself
+     - 43 of 44 steps passed; ``rmc_top_metal`` FAIL on slew at three reset inverters of the
+       patch (0.423 ns at SS); every other level PASS or OPEN on tool rows alone
