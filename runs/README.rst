@@ -1160,3 +1160,10 @@ everything again from a clean clone.
      - the run itself
      - 43 of 44 steps passed; ``rmc_top_metal`` FAIL on slew at three reset inverters of the
        patch (0.423 ns at SS); every other level PASS or OPEN on tool rows alone
+   * - ``ci-1.5``
+     - all
+     - the test command's steps on 3 threads in clean clones of 77a251d and fffddba (record
+       ``ci-1.5.rst``)
+     - ``make ci``
+     - 77a251d failed ``test-gate`` on a copy without ``tests/status_halves`` (mended);
+       fffddba passed 63 of 63
