@@ -8,13 +8,13 @@ it stand four lane partitions (``rmc_lane``) and one estimator partition
 block on a chip. The function behind the pins is given in *Reciprocal-mixing canceller:
 specification* and *Interface*.
 
-The figures below come from the layouts of runs ``lane-r16``, ``est-r6`` and ``top-r26``
-and from the release run ``signoff-e1`` on them (*Layout runs*), which built them from a
-clean checkout of release 1.3, so ``make handoff`` hands off the same layouts. Release 1.3
-is release 1.2 with spare cells in every level's base (see Spare cells) and the lane's tap
-gates driving their own clock leaves; pins, outline, budgets and function are unchanged.
-Its metal revision adds a per-antenna disable of the correction, in metal only (see
-Hand-off views).
+The figures below come from the release run ``signoff-h1`` (*Layout runs*), one ``make
+signoff`` of release 1.5 (commit 77a251d) from a clean checkout, which built every level from
+its sources, so ``make handoff`` hands off the same layouts. Release 1.5 is release 1.3's
+block, with spare cells in every level's base (see Spare cells), and with the tag and close
+rules repaired in releases 1.4 and 1.5, for which the estimator and the top were laid out
+again; pins, outline and budgets are unchanged. Its metal revision adds a per-antenna disable
+of the correction, in metal only (see Hand-off views).
 
 Hand-off views
 --------------
@@ -77,7 +77,7 @@ The metal revision's set (*Metal revision: correction disabled per antenna*) is 
 ``make handoff-metal`` into ``build/handoff/metal``. It takes the revised lane and top from
 ``build/metal/rmc_lane`` and ``build/metal/rmc_top`` and the estimator from the base. The
 revision keeps every mask of the base but M2 to M9 and V1 to V9 (``make metal-lane`` and
-``metal-top`` list the GDS layers that differ), so it fits wafers of release 1.3 held before
+``metal-top`` list the GDS layers that differ), so it fits wafers of release 1.5 held before
 V1.
 
 Spare cells
@@ -161,19 +161,19 @@ points 2 um apart along it.
      - 1,458
 
 The static drop limit is shared as 1.0% inside each partition and 1.5% in the top's grid
-from the bumps to the partitions' landing points. In ``signoff-e1`` the lane read 0.34% and
-the estimator 0.17%. The sign-off's IR run of the top reads 5.43%, because it puts each
+from the bumps to the partitions' landing points. In ``signoff-h1`` the lane read 0.29% and
+the estimator 0.20%. The sign-off's IR run of the top reads 5.44%, because it puts each
 partition's whole current into the centres of its supply pins, and is kept open as a tool
 item. ``make top-ir`` solves the top's M7 to M9 grid from the bumps instead and read 0.78% on
-``VDD`` and 0.57% on ``VSS``, and with each partition's own drop at most 1.13% against
-2.5% (``signoff-e1``; the metal revision reads the same). The drop from the chip's supply to the bumps is not in these shares.
+``VDD`` and 0.57% on ``VSS``, and with each partition's own drop at most 1.08% against
+2.5% (``signoff-h1``; the metal revision reads the same). The drop from the chip's supply to the bumps is not in these shares.
 
 Power on the sign-off's workload (functional mode, TT, the workload run at 941 ps, with the
-SRAMs' stated power) is 166.6 mW for the block in ``signoff-e1``: 39.46 mW in each lane,
-6.13 mW in the estimator and 2.66 mW in the top's own cells, against 166.7 mW in release 1.2
-and 280.8 mW in release 1.1; the metal revision draws the same. Lanes 1 to 3, each measured
+SRAMs' stated power) is 167.2 mW for the block in ``signoff-h1``: 39.55 mW in each lane,
+6.48 mW in the estimator and 2.52 mW in the top's own cells, against 166.6 mW in release 1.3,
+166.7 mW in release 1.2 and 280.8 mW in release 1.1; the metal revision draws 167.2 mW. Lanes 1 to 3, each measured
 on its own bench instance, read within 0.003 mW of lane 0 in release 1.2 (run record
-``power-1.2``). The ECO's lane draws 39.71 mW.
+``power-1.2``). The ECO's lane draws 39.80 mW.
 
 Keep-out
 --------
@@ -195,13 +195,13 @@ Clock and port budgets
 ``clk`` enters on the west edge beside the band. Setup uncertainty is 28 ps and hold
 uncertainty 8 ps. Each partition builds its own tree, and the top's tree drives the
 partitions' clock pins early by their own insertion delay, which their timing models
-carry. In ``signoff-e1`` the top's registers had a mean clock arrival of 481.1 ps at SS,
-with 64.0 ps of clock skew over them.
+carry. In ``signoff-h1`` the top's registers had a mean clock arrival of 522.3 ps at SS,
+with 70.3 ps of clock skew over them.
 
 Every port budget counts from the mean clock arrival at the top's registers, not from the
 clock pin. The chip must therefore launch into and capture from the block as if its own
 registers were clocked at that mean. Sign-off holds every port register within 5% of the
-period (47.05 ps) of the mean, and the widest was 29.8 ps at SS in ``signoff-e1`` (30.3 ps
+period (47.05 ps) of the mean, and the widest was 24.7 ps at SS in ``signoff-h1`` (25.4 ps
 in the metal revision).
 
 .. list-table::
@@ -315,10 +315,10 @@ The SRAMs and register files come with a typical view only. The slow and fast vi
 scaled from it by the kit's own cell delays, 1.50 times slower at SS and 0.71 times as fast
 at FF, and the constraints add 10% on every SRAM arc at each corner (*Design review*, R17).
 These figures therefore rest on the scaled views: the lanes' and the estimator's timing
-models at SS and FF, the sign-off setup at SS and hold at FF of every level (lane +21.0 ps
-and +6.7 ps, estimator +42.8 ps and +7.9 ps, top +107.9 ps and +1.3 ps in ``signoff-e1``),
-and flat timing of the top (+39.9 ps setup at SS, +1.4 ps hold at FF in ``signoff-e1``; the
-metal revision +21.3 ps and +0.9 ps). The
+models at SS and FF, the sign-off setup at SS and hold at FF of every level (lane +14.6 ps
+and +2.0 ps, estimator +41.0 ps and +9.1 ps, top +59.3 ps and +5.2 ps in ``signoff-h1``),
+and flat timing of the top (+40.1 ps setup at SS, +3.6 ps hold at FF in ``signoff-h1``; the
+metal revision +40.1 ps and +3.7 ps). The
 timing models at TT use the kit's typical views unscaled.
 
 Open
@@ -331,7 +331,9 @@ Open
   layouts of release 1.1 it had seen 725 of the top's 1,776 windows (run record
   ``drc-seeds-2``); release 1.2's layouts were judged with the release run's seed alone, and
   release 1.3's had seen 732 of the top's windows, 147 of the lane's 350 and 70 of the
-  estimator's 114, every run passing (run record ``drc-seeds-1.3``).
+  estimator's 114, every run passing (run record ``drc-seeds-1.3``), and release 1.4's a third
+  of the top's and more of the partitions' (run record ``drc-seeds-1.4``). Release 1.5's
+  layouts were judged with the release run's seed alone.
 * Bump pitch, pad and feed points are the top's own assumption for its IR runs, and have
   to be matched by the chip's bump map.
 * The monitor that goes into the keep-out, and how its wiring reaches it, are not part of
@@ -340,4 +342,5 @@ Open
 * How long ``scan_en`` must settle between shift and capture.
 * The ECO's set is written by ``make handoff-eco`` and checked as the frozen one is, and
   the metal revision's by ``make handoff-metal``; their figures are those of the README
-  (``signoff-e1``).
+  (``signoff-h1``). The metal revision's top is not signed off: its patch's slew was mended
+  after ``signoff-h1`` (fffddba), and no whole sign-off run of the mended top has completed.

@@ -1167,3 +1167,9 @@ everything again from a clean clone.
      - ``make ci``
      - 77a251d failed ``test-gate`` on a copy without ``tests/status_halves`` (mended);
        fffddba passed 63 of 63
+   * - ``signoff-h2``
+     - all
+     - one ``make signoff`` of fffddba from a clean clone (record ``signoff-h2.rst``)
+     - the run itself
+     - stopped by a full disk: the base's and the ECO's 33 steps and the first three of the metal
+       revision passed as in ``signoff-h1``; the metal revision's sign-offs did not complete
