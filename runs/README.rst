@@ -1148,11 +1148,12 @@ everything again from a clean clone.
        of 30 and 18 of 20, estimator 29 and 20)
    * - ``metal-1.5``
      - ``rmc_top``
-     - the metal revision's top patch taken by position on 1.5's top, six trials (record
+     - the metal revision's top patch taken by position on 1.5's top, seven trials (record
        ``metal-1.5.rst``)
-     - the stage's timing
-     - setup +40.6 ps at SS; two trials stopped on the base's renamed gates, one on a router
-       short, two failed setup
+     - the stage's timing; ``--only electrical,slack`` on the last
+     - setup +40.6 ps at SS (trial 6, which then failed slew in ``signoff-h1``); the last,
+       fffddba, +41.8 ps with no slew violation; two trials stopped on the base's renamed
+       gates, one on a router short, two failed setup
    * - ``signoff-h1``
      - all
      - one ``make signoff`` of 77a251d from a clean clone, 2 h 19 min (record

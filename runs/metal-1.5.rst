@@ -71,8 +71,19 @@ the same session.
      - +40.6 ps, on the base's own path to ``u_status.word_count_q[7]`` (the base reads
        +57.2 ps); ``cfg_error`` +61.0 ps; hold at FF +5.2 ps, as the base
 
-Trial 6 is the committed script: 59 spares, 93 nets rerouted, no base layer changed. Its
-sign-off is in run record ``signoff-h1``.
+   * - 7
+     - a second ``OR2x2`` by the write term for the reset of lanes 0 to 2's staged registers
+       (commit fffddba), after run ``signoff-h1`` failed trial 6 on slew
+     - +40.7 ps in the stage's timing; sign-off's slack and electrical groups alone
+       (``--only electrical,slack``, working build folder): setup +41.8 ps, no pin over the
+       slew limit
 
-Not done: the greedy choice of the nearest free spare depends on the order of the script,
+Trial 6 (59 spares, 93 nets rerouted, no base layer changed) was signed off in run
+``signoff-h1`` and failed its electrical check: one ``OR2x2`` by the reset register drove the
+reset inverters of all four staged registers, and three of them, 75 to 150 um north of it,
+saw up to 0.423 ns of slew at SS. The stage's own timing reads slack only, so it did not show
+this. Trial 7 is the committed script (60 spares, 94 nets rerouted). Its whole sign-off was
+started in run ``signoff-h2`` and did not complete, since the disk filled up first.
+
+Not done: the whole sign-off of trial 7. The greedy choice of the nearest free spare depends on the order of the script,
 and no search over orders was made; the script fails when a gate that it needs is taken.
