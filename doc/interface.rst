@@ -308,21 +308,13 @@ Meeting requests
    * - the estimator's four links
      - heads of different tags
      - tags are handled in the order in which they opened at the sequencer.
-       A transfer of a tag that is not pending is discarded, and one of a
-       later pending tag waits at its head. Transfers never open a tag
+       A transfer of a tag that is not pending is taken and discarded, which
+       is how every late transfer of a closed tag leaves, and one of a later
+       pending tag waits at its head. Transfers never open a tag
    * - the estimator's four links
      - a later pending tag at the head of a member link of the open tag that
        has not ended
      - the link counts as ended, and the transfer waits at its head
-   * - the estimator's four links
-     - a transfer of a tag whose end its link owes from a closed opening,
-       the tag being pending again or not
-     - the transfer is discarded. Discarding the owed end ends the debt
-   * - the estimator's four links
-     - a transfer of another pending tag at the head of a link that owes an
-       end
-     - the debt ends (the end was lost), and the transfer is handled as
-       usual
    * - the estimator's close
      - the last member's end and the deadline in one cycle
      - closed by the ends; ``kernel_status`` bit 3 clear
@@ -357,12 +349,31 @@ Meeting requests
      - a start that needs a new window while all eight tags are busy
      - no window opens and nothing is committed; the start takes the newest
        window's tag and configuration
+   * - sequencer
+     - a start that needs a new window, of lanes that each keep four tags
+       busy through their own symbols and ends
+     - as when all eight tags are busy; an open window is neither ended nor
+       opened again by it
+   * - sequencer
+     - a start in the cycle after a start that took the newest tag without
+       opening a window
+     - the newest tag counts as busy for it, because the status block counts
+       the earlier start only from this cycle
    * - status record against a tag opening
      - a tag opens again
-     - the tag is free (*Specification*, Symbol sequencer and tags), so
-       lane 0's words of its earlier opening, if any, have been captured; the
-       record is then cleared. A late end of the earlier opening can still
-       land once its lane has started again (*Specification*, Status word)
+     - the tag is free (*Specification*, Symbol sequencer and tags), so no
+       lane can still send an end-of-symbol transfer or an output start of
+       its earlier use, and lane 0's words of that use have been captured.
+       The record is then cleared, and every end and output start that
+       reaches it belongs to the present use
+   * - status record and busy flags against the row links
+     - an end-of-symbol transfer at a lane's row station
+     - the end updates its tag's record when the station takes it. The tag
+       stays busy from the lane's drop, cut or bin 4095 until the estimator
+       takes the end from the station, or until the end's generation is
+       cleared if the end was lost (*Specification*, Symbol sequencer and
+       tags). The status block sees each station's valid and the
+       estimator's ready for this, as inputs internal to the top
    * - ``out0``
      - the status word and a lane bin in one cycle
      - the bin wins; the status word takes the next free cycle

@@ -164,21 +164,23 @@ Full queue. An end that finds the queue full waits in a register of its own
 and takes the first free entry. Rows that come while it waits are dropped and
 counted. A second end that comes while one waits is lost. Every row of the
 lost end's symbol came after the waiting end and was dropped, so the lane
-sends nothing at all for that symbol. The estimator (Tags, closing and the
-deadline) and the status word treat it as follows:
+sends nothing at all for that symbol. The lost end is handled as follows:
 
-* The lane is still a member of the symbol's tag. Its link counts as ended
-  when a transfer of a later tag reaches its head, and otherwise the tag
-  closes by the deadline. Either way the lane's bit of ``kernel_status`` bits
-  7:4 is clear.
+* The lane is still a member of the symbol's tag. The estimator (Tags,
+  closing and the deadline) counts the link as ended when a transfer of a
+  later tag reaches its head, and otherwise the tag closes by the deadline.
+  Either way the lane's bit of ``kernel_status`` bits 7:4 is clear.
 * The kernel comes from the other members' rows. A tag whose only member is
   this lane gets the zero kernel with the no-rows flag.
 * The status word of the symbol shows the lane's end as not seen (bits
   19:16), and its dropped rows are missing from bits 23:20 and 6:0.
+* The tag stays busy until the generation that counts the lost end is
+  cleared, at the second turn after the end was counted (Symbol sequencer
+  and tags).
 
 The estimator does not wait for the lost end, so it neither hangs nor mixes
-the symbol into another tag. The tag's busy flag needs no end either (Symbol
-sequencer and tags).
+the symbol into another tag. The lost end never holds its tag for good, and
+nothing of a later use of the tag is taken as the lost symbol's.
 
 Estimator
 ---------
@@ -222,8 +224,7 @@ order. It opens the oldest, T, as soon as no solve runs, and clears the
 first-write flags, the ended marks and the deadline count. At a link's head a
 transfer is handled by its tag:
 
-* A transfer of a tag that is not pending, or of a tag whose end the link
-  owes (below), is taken and discarded.
+* A transfer of a tag that is not pending is taken and discarded.
 * A row of T on a member link that has not ended joins a pass. An
   end-of-symbol transfer of T there is taken and marks the link *ended*. A
   transfer of T on any other link waits at the head.
@@ -252,13 +253,11 @@ healthy link is never cut off by another link's early end. The estimator
 then solves and sends the kernel, and only then takes the next transfer.
 Transfers never open a tag, only the sequencer does.
 
-Owed ends. At the close, every member link of T that has not ended owes T's
-end. While a link owes it, every transfer of T at the link's head is
-discarded, even if T has opened again since, until the owed end itself has
-been discarded. A transfer of another pending tag at the head ends the debt,
-because the end was lost, and is then handled as above. A transfer of a tag
-that is not pending is discarded and leaves the debt in place. A link owes
-at most one end, and a new debt replaces the old one.
+Late transfers. A transfer that comes after its tag has closed, such as the
+end of a member of a tag that closed by the deadline, is discarded as one of
+a tag that is not pending. A tag opens again only when no lane can still
+send a transfer of its earlier use (Symbol sequencer and tags), so every
+transfer of a tag after its opening belongs to the new use.
 
 Regularization
 ~~~~~~~~~~~~~~
@@ -507,33 +506,79 @@ A window that opens takes the first free tag after the last one opened,
 searching in cyclic order from the tag after it, and commits the
 configuration (Configuration). After reset every tag is free and the search
 starts at tag 0. Tags therefore open in cyclic order while they are free, and
-skip the busy ones otherwise. A tag is busy while either of these holds:
+skip the busy ones otherwise. A tag is busy while any of these holds:
 
 * its kernel has not left the estimator;
-* lane 0 holds a symbol of the tag in a buffer half, and its status word has
-  not been captured.
+* a lane holds a symbol of the tag that has not left it;
+* a lane may still send the end-of-symbol transfer of a symbol of the tag.
 
-The top follows lane 0's two buffer halves (Lane symbol handling) from the
-starts and bins that it passes to lane 0 and from lane 0's last output bins.
-It therefore knows at each start whether lane 0 takes the symbol, drops it,
-or cuts the symbol before it short, and it counts lane 0's symbols of each
-tag that hold a half. A symbol leaves the count when its status word is
-captured, or when the next start cuts it short, since it is then never sent.
-A dropped symbol is counted only in the cycle of its start, because lane 0
-decides a start a cycle after the top sees it. The rule needs no end-of-symbol transfer,
-so an end lost in a full queue never holds a tag, and a tag with two lane-0
-symbols stays busy until the second one's word.
+A tag therefore opens again only when no lane can still send a row, an end
+or an output start of its earlier use. Rows of a symbol are queued ahead of
+its end, so once the end has been taken no row of the symbol is left.
+
+Symbols. The top follows every lane's two buffer halves (Lane symbol
+handling) from the starts and bins that it passes to the lane and from the
+lane's last output bins. It therefore knows at each start whether the lane
+takes the symbol, drops it, or cuts the symbol before it short, and for each
+lane it counts the lane's symbols of each tag. A start is counted at once. A
+dropped symbol leaves the count a cycle later, because the lane decides a
+start a cycle after the top sees it, and a symbol that is cut short leaves
+at the start that cuts it, since it is then never sent. Any other symbol
+leaves when the lane starts to send it (``out_sos``), or on lane 0 at its
+last output bin, when its status word is captured.
+
+Ends. For each lane the top also counts the ends of each tag that the lane
+has made and the estimator has not yet taken. A lane makes a symbol's end
+within 12 cycles of dropping the symbol, of the start that cuts it short, or
+of its bin 4095, and the top counts the end at that event, so a symbol is
+covered by one count or the other from its start until its end is taken. An
+end leaves the count when the estimator takes it from the lane's row
+station. Ends leave a lane in the order of its starts.
+
+An end that finds another one waiting in a full queue is lost (Observation
+rows, Full queue), so each lane's counts are kept in two generations. New
+ends join the newer one, and a taken end leaves the older one first. The
+older generation is cleared, and the newer becomes the older, when the
+estimator has taken 96 transfers from the lane's row station, or the station
+has been empty for 255 cycles in a row, since the newer generation began. No
+end that has been made can outlast that once it is counted: it is taken
+within about 70 transfers from its station (the queue's 64 entries, the link
+register and the station itself), and it reaches an empty station within
+about 80 cycles, since up to 64 pushes can hold off the queue's reads. A
+lost end therefore frees its tag at the second such turn after it was
+counted. A count saturates at 3, which a lane reaches with many starts of
+one tag, in overload or once the lane keeps four tags busy. A saturated
+count is no longer taken down by ends, and is cleared with its generation.
 
 When all eight tags are busy, no window opens and nothing is committed. Every
 start then takes the tag of the newest window and the configuration
 committed for it, and joins that window if it is still open.
 
+A lane whose own symbols and ends keep four or more tags busy opens no
+window. A start of such lanes alone takes the newest window's tag as if every
+tag were busy, and joins that window if it is still open, which the start
+then neither ends nor opens again. A start together with a lane that keeps
+fewer opens a window as usual. The top counts a lane's start a few cycles
+after the sequencer sees it, so an antenna that restarts every cycle can open
+up to six windows before its lane counts as full, and its starts after that
+make its lane a member of the windows that they join. One such antenna leaves
+tags to the others. Two that restart together can still keep every tag busy
+(*Design review*, row D1).
+
+The top counts a start in the cycle after the sequencer gives it its tag. A
+start that takes the newest window's tag without opening a window therefore
+keeps that tag from opening in the next cycle as well, so that the tag cannot
+open again while the start's symbol is not yet counted.
+
 Overload. While all eight tags stay busy, starts keep joining the newest
 window, so their symbols share its kernel or, once it has left, leave
-uncorrected by the lane deadline. A lane 0 that stops mid-symbol keeps one
-tag busy until its next start cuts the symbol short, and the other seven
-tags rotate. An antenna other than antenna 0 that stops keeps no tag busy
-beyond the close of its tag by the estimator's deadline.
+uncorrected by the lane deadline. Any lane that stops mid-symbol keeps its
+symbol's tag busy until its next start cuts the symbol short, because the
+symbol has not left the lane. The other tags rotate. An antenna that
+restarts every few cycles opens windows until its lane keeps four tags busy,
+and its further starts join the newest window. Each of its ends is taken or
+cleared with its generation, so no tag stays busy after it stops, other than
+the tag of a symbol that it left unfinished.
 
 Configuration
 -------------
@@ -603,18 +648,12 @@ After lane 0 sends the last bin of a symbol, the top sends one status word on
 ``out0`` (type 3) in the next free cycle. The top collects each lane's
 end-of-symbol transfer from the row-link stations, each lane's
 ``out_uncorrected`` with its ``out_sos``, and ``kernel_status``, into one
-record for each of the eight tags. Each record is kept until its tag opens
-again, which happens only when the tag is free (Symbol sequencer and tags),
-so lane 0's words for it, if there are any, have been captured by then. A
-record also keeps the lanes that started a symbol with its tag since it
-opened, and an end-of-symbol transfer or a lane's output start updates the
-record only when its lane is one of them, so a late end or output of the
-tag's earlier use lands in the new record only if it comes after its lane
-started a symbol with the tag again. That can happen to the end of a symbol
-that was cut short, dropped or closed without it, because such a symbol
-does not keep its tag busy while its end waits in the lane's queue. The
-lane's end of the new symbol then replaces it, unless that end comes after
-lane 0's word. The word's tag field carries the tag's low two bits.
+record for each of the eight tags. A record is cleared when its tag opens.
+That happens only when no lane can still send an end-of-symbol transfer or
+an output start of the tag's earlier use (Symbol sequencer and tags), so
+lane 0's words of the earlier use have been captured, and every end and
+output start that reaches the record belongs to the tag's present use. The
+word's tag field carries the tag's low two bits.
 
 .. list-table::
    :header-rows: 1
@@ -675,7 +714,7 @@ registers are not. While in reset:
   ``row_ready`` is low and input bins are dropped;
 * the configuration returns to its reset values, the sequencer closes its
   window and restarts at tag 0, and every tag is free;
-* the estimator forgets its pending tags, their members and every owed end;
+* the estimator forgets its pending tags and their members;
 * lanes empty both buffer halves and the row queue.
 
 The minimum reset length is 16 cycles: three for the reset pipeline, two for
@@ -697,9 +736,7 @@ Errors
    * - Antenna stops mid-symbol
      - estimator closes by its deadline, 1,024 idle cycles after the
        antenna's last bin; other lanes proceed; the stopped lane's symbol is
-       cut short at its next start. A stopped lane 0 keeps the symbol's tag
-       busy until then, and the other seven tags rotate. Another stopped
-       antenna keeps no tag busy beyond the close of its tag
+       cut short at its next start, and keeps its tag busy until then
    * - All antennas cut a symbol short together
      - each lane sends an end with ``cut_short``; a later tag at a member
        link's head also ends that link
@@ -707,11 +744,16 @@ Errors
      - the antenna gets a tag of its own
    * - All eight tags busy when a start needs a new window
      - the start takes the newest window's tag (Overload)
+   * - Only lanes that keep four tags busy start when a new window is needed
+     - the start takes the newest window's tag (Symbol sequencer and tags)
    * - Both buffer halves busy at a start
-     - symbol dropped and flagged; on lane 0 it keeps no tag busy after its start
+     - symbol dropped and flagged; it holds no buffer half after its start,
+       and keeps its tag busy until the estimator takes its end or its
+       generation is cleared
    * - End lost in a full queue
      - the estimator ends the link at a later tag or closes by the deadline;
-       no tag stays busy for the end
+       the tag stays busy until the end's generation is cleared, at the
+       second turn after it was counted
    * - No kernel by the lane deadline
      - symbol sent uncorrected, ``out_uncorrected`` set
    * - Pivot below threshold, or no rows

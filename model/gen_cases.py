@@ -21,9 +21,11 @@ FIRST_START = 1000
 WATCHDOG_MARGIN = 8000
 
 # Margins that the stimulus keeps from every timing threshold, in cycles,
-# except the skew window (64 cycles wide) and the queue, counted in entries.
+# except the skew window (64 cycles wide), the idle run of a lane's turn (255
+# cycles), and the queue and the taken count of a turn, counted in entries.
 MARGIN = 500
 MARGIN_WINDOW = 16
+MARGIN_TURN = 64
 MARGIN_QUEUE = 16
 
 LEAKAGE = {
@@ -260,8 +262,12 @@ def full_queue(case, start):
     # The held tag closes on the ends of lanes 1 to 3, and link 0 stays held through its
     # solve. A third dropped symbol comes in between, and its end is lost behind the one
     # that waits. Its tag then closes by the deadline, without an end or a row.
+    #
+    # Lane 0 then keeps four tags busy, so a start of its own would take the newest tag
+    # without opening one. Antenna 3 starts one bin in the same cycle, which opens the tag for
+    # both. Lane 3 still holds both halves, so it drops that start and sends its end at once.
     cycles["lost"] = held + 8400
-    case.symbol([cycles["lost"], None, None, None], dense, stop={0: 1})
+    case.symbol([cycles["lost"], None, None, cycles["lost"]], dense, stop={0: 1, 3: 1})
     case.held_links.append((0, last - 120, cycles["lost"] + 20))
     return cycles
 
@@ -270,8 +276,8 @@ def queue_as_intended(result, cycles):
     """Lane 0's 64 rows wait behind the held link, and its symbol leaves uncorrected by the lane deadline.
 
     The estimator closes the held tag after the first two dropped starts and before the third, whose
-    end is lost and whose tag closes by the deadline with no end taken. The kernel of lane 0's tag
-    comes more than 500 cycles after the lane deadline.
+    end is lost and whose tag closes by the deadline with lane 3's end alone. The kernel of lane 0's
+    tag comes more than 500 cycles after the lane deadline.
     """
     held = started_at(result, 1, cycles["held"])
     rows = started_at(result, 0, cycles["rows"])
@@ -282,7 +288,7 @@ def queue_as_intended(result, cycles):
     return (rows.rows_queued == 64 and rows.rows_dropped == 0 and len(dropped) == 3
             and all(s.dropped for s in dropped) and rows.uncorrected
             and [s.end_lost for s in dropped] == [False, False, True]
-            and lost.start_time > other["close"] + 100 and tag_kernel(result, lost)["status"] == 0x0B
+            and lost.start_time > other["close"] + 100 and tag_kernel(result, lost)["status"] == 0x8B
             and other["status"] & 0xF8 == 0xE0 and 0 not in other["row_lanes"]
             and other["close"] > dropped[1].start_time + 2000
             and own["rows"] == 64 and set(own["row_lanes"]) == {0}
@@ -974,7 +980,9 @@ def margin_problems(case, result):
     for kind, (margin, time) in sorted(worst.items()):
         if kind.startswith("window"):
             need = MARGIN_WINDOW
-        elif kind in ("queue_room", "end_room"):
+        elif kind in ("turn_wait", "turn_made"):
+            need = MARGIN_TURN
+        elif kind in ("queue_room", "end_room", "turn_end"):
             need = MARGIN_QUEUE
         else:
             need = MARGIN
@@ -1152,24 +1160,30 @@ def tag_opened_by(result, symbol):
 def owed_end(case, base):
     rng = case.rng
 
-    # The estimator must discard the end that a link owes for a tag closed by the deadline,
-    # even once that tag is open again. With bit 1 of the link's view_tag stuck at 0 where
-    # `owed` compares it (drawn on link 2, and links 1 and 3 fail alike), the estimator takes
-    # the stale end as the link's end of tag 1 and leaves its rows out. The scenario plays
-    # first, because it needs the stopped tag to be tag 2.
+    # A link's late end of a tag must never count for the tag's next use. Under the earlier
+    # owed-end rule, with bit 1 of the link's view_tag stuck at 0 where `owed` compared it
+    # (drawn on link 2, and links 1 and 3 failed alike), the estimator took the stale end as
+    # the link's end of tag 1 and left its rows out. The tag rule now keeps the stopped tag
+    # busy until the estimator has taken the cut ends. The scenario plays first, because it
+    # was written for a stopped tag with bit 1 set.
     #
     # Short symbols on antenna 0 take tags 0 and 1, antennas 1 to 3 open tag 2 with 300 bins
     # each and stop, and more short symbols on antenna 0 take tags 3 to 7 and 0. Each short
     # symbol is cut by the next, and the last comes once tag 0 is free at every solve time.
     # Tag 2 closes by the deadline, so links 1 to 3 owe its end.
+    #
+    # The ends of the cut symbols wait for the solves in turn, and lane 0 opens no window while
+    # it keeps four tags busy. The last three starts therefore come 500 cycles or more after
+    # the estimator has taken one of these ends, at about 2,200, 5,830 and 7,130.
     stopped = [base + 1000, base + 1010, base + 1020]
     case.symbol([None] + stopped, flanked(rng, []), stop={1: 300, 2: 300, 3: 300})
-    for start in (600, 900, 1300, 1600, 1900, 2200, 2500, 5000):
+    for start in (600, 900, 1300, 1600, 1900, 2800, 6400, 8000):
         case.symbol([base + start, None, None, None], flanked(rng, []), stop={0: 250})
 
     # Antenna 0 opens tag 1 again, which antennas 1 to 3 join, so their starts cut the stopped
-    # symbols short. Antenna 0 starts again a cycle later and opens tag 2 again before the cut
-    # ends reach the links, where they are still owed.
+    # symbols short. Antenna 0 starts again 600 cycles later and opens tag 2 again. It started
+    # a cycle after the join while the owed-end rule held, and would now find tag 2 busy a few
+    # cycles before the estimator takes the cut ends and frees it.
     #
     # The model solves the tags in turn, the ones without rows too, so tag 1 waits for the
     # nine solves before it. At the longest solve that the generator tries, its kernel still
@@ -1177,17 +1191,20 @@ def owed_end(case, base):
     reopen = base + 19000
     blockers = [(400, 5), (1300, 4), (2500, 5), (3600, 5)]
     case.symbol([reopen] + [reopen + 30] * 3, flanked(rng, blockers), stop={0: 31})
-    case.symbol([reopen + 31, None, None, None], flanked(rng, []), stop={0: 250})
+    case.symbol([reopen + 630, None, None, None], flanked(rng, []), stop={0: 250})
 
     def owed_ends_discarded(result):
         first = [started_at(result, n, s) for n, s in zip((1, 2, 3), stopped)]
         joined = [started_at(result, n, reopen + 30) for n in (1, 2, 3)]
         opener = started_at(result, 0, reopen)
-        reopened = started_at(result, 0, reopen + 31)
+        reopened = started_at(result, 0, reopen + 630)
         kernel = tag_kernel(result, joined[0])
         rows = queued_rows(joined)
+        freed = [(when, cause) for when, tag, busy, cause in getattr(result, "busy_changes", ())
+                 if tag == first[0].tag and not busy and first[0].start_time < when < reopened.start_time]
         if not (first[0].tag in (2, 3, 6, 7) and all(s.tag == first[0].tag and s.cut_short for s in first)
                 and tag_kernel(result, first[0])["status"] == 0x0B
+                and [cause for _, cause in freed] == ["end"] and freed[0][0] > joined[0].start_time
                 and reopened.tag == first[0].tag and tag_opened_by(result, reopened)
                 and all(s.tag == opener.tag for s in joined) and kernel["status"] == 0xF0
                 and not result.refusals and all(corrected_from(result, s, rows) for s in joined)):
@@ -1201,9 +1218,10 @@ def owed_end(case, base):
                 return False
         return True
 
-    case.check("antennas 1 to 3 stop on a tag with bit 1 set, which closes by the deadline and opens again a "
-               "cycle after they join the tag before, with no tag found busy, and they are corrected with the "
-               "kernel of all their rows, each link's rows showing in the words", owed_ends_discarded)
+    case.check("antennas 1 to 3 stop on a tag with bit 1 set, which closes by the deadline and stays busy until "
+               "their cut ends are taken after they join the tag before, antenna 0 opens it again with no tag "
+               "found busy, and they are corrected with the kernel of all their rows, each link's rows showing "
+               "in the words", owed_ends_discarded)
 
 
 def tag_reuse(case, base):
@@ -1492,7 +1510,7 @@ def two_on_one_tag(case, base):
     case.symbol([None, None, None, port(base + 40200)], flanked(rng, []))
     for m in range(7):
         starts = [None] * 4
-        starts[1 + m % 2] = port(base + 40300 + 100 * m)
+        starts[1 + m % 2] = port(base + 40300 + 200 * m)
         case.symbol(starts, flanked(rng, []), stop={1: 60, 2: 60})
 
     def second_word(result):
@@ -1516,11 +1534,13 @@ def lost_end_rounds(case, base):
     # sends A, B, C and E, each cut short by the next, so E's end is lost. D stops after 100
     # bins and is cut short by the next round. A whole D would end while the link is still
     # held at the model's nominal latencies and not at the short ones, so its end would be
-    # lost at some latencies only.
+    # lost at some latencies only. Lane 0 keeps four tags busy at D's start, so D takes E's
+    # tag. The estimator discards the previous D's end just after A's start, and E starts
+    # more than 500 cycles after that, while lane 0 holds three tags.
     for start in (600, 25600, 50600, 75600):
         case.symbol([None, None, None, port(base + start)], flanked(rng, []))
-        full_lane_queue(case, 0, base + start, (500, 515, 530, 540), 640)
-        case.symbol([port(base + start + 540), None, None, None], flanked(rng, []), stop={0: 100})
+        full_lane_queue(case, 0, base + start, (600, 615, 630, 640), 740)
+        case.symbol([port(base + start + 640), None, None, None], flanked(rng, []), stop={0: 100})
 
     # Six windows out of step in each of two symbol periods. Antenna 1 stops twice after 500
     # bins and then sends a whole symbol. In the fourth round every tag is busy at D's start,
@@ -1548,15 +1568,157 @@ def lost_end_rounds(case, base):
                "two periods is corrected with a kernel of its own rows", own_kernels)
 
 
+def reopen_after_lost_end(case, base, antenna, beside):
+    rng = case.rng
+
+    # Before the repair a link whose end of a tag was lost still owed that end once the tag
+    # closed by the deadline, so the estimator discarded the link's rows and end of the tag's
+    # next use.
+    #
+    # Antenna 3 holds the estimator with H until its last bin at 25,695. The lane sends P1 with
+    # 64 rows, Q, P2 and Y, each straight after the one before. P1 and P2 hold both halves, so
+    # the lane drops Y, and Y's end is lost behind P2's end, which waits. Y's tag closes by the
+    # deadline with no transfer. Seven 60-bin symbols on the antenna beside Z take the other
+    # seven tags, and Z and Z2 then open Y's tag again.
+    #
+    # The stimulus found at the ports differs as follows. P2 had one row, which filled the
+    # queue behind P1's end. The model's queue takes no row once it holds 64 transfers, so Q,
+    # one bin cut short by P2, adds an end instead. H came in runs of 300 bins and ended at
+    # 16,695, so P2's kernel came while P2 waited behind P1's output. In runs of 175 bins H
+    # ends late enough for that kernel to come after P2's output starts at every latency set.
+    # The 60-bin symbols after 22,700 and Z started from 22,800 to 25,000. They now start after
+    # P2's status word at CONV_UNITS = 2 (44,340), because P2 holds its tag until that word,
+    # and one more of them takes P2's tag. The first comes 400 cycles ahead of the next, so
+    # that the estimator's takes of the two ends before the last start, while the lane holds
+    # two tags, come 500 cycles before it. They came on an antenna that sent nothing later, and
+    # now come on the antenna beside Z, whose start cuts the last one short, so that no
+    # stopped symbol holds a tag into the next scenario.
+    case.symbol([None, None, None, port(base + 900)], flanked(rng, []), bubbles={3: 175}, pause=900)
+    cycles = {}
+    for name, start, blockers, stop in (("P1", 1000, [(8 + 9 * m, 5) for m in range(40)], None),
+                                        ("Q", 5096, [], 1), ("P2", 5097, [], None), ("Y", 9193, [], None)):
+        starts = [None] * 4
+        starts[antenna] = cycles[name] = port(base + start)
+        words = flanked(rng, blockers)
+        case.symbol(starts, [words[n] if n == antenna else None for n in range(4)],
+                    stop=None if stop is None else {antenna: stop})
+    case.held_links.append((antenna, cycles["P1"], cycles["Y"] + 100))
+
+    for start in (22500, 22600, 22700, 44700, 45100, 45200, 45300):
+        starts = [None] * 4
+        starts[beside] = port(base + start)
+        case.symbol(starts, flanked(rng, []), stop={beside: 60})
+    reopen = port(base + 45500)
+    starts = [None] * 4
+    starts[antenna] = starts[beside] = reopen
+    case.symbol(starts, flanked(rng, [(300, 6), (1200, 6), (2900, 5)]))
+
+    def both_ends(result):
+        lost = started_at(result, antenna, cycles["Y"])
+        symbols = [started_at(result, n, reopen) for n in (antenna, beside)]
+        rows = queued_rows(symbols)
+        lane0 = symbols[0] if antenna == 0 else symbols[1]
+        word = next((w for time, _, w in result.status_words if time == lane0.free_time + 2), None)
+        members = (1 << antenna) | (1 << beside)
+        others = 0xF & ~members
+        return (lost.dropped and lost.end_lost and all(s.rows_queued for s in symbols)
+                and tag_kernel(result, lane0)["status"] == members << 4
+                and all(corrected_from(result, s, rows) for s in symbols)
+                and word == 0xC0000000 | (lane0.tag & 3) << 28 | others << 24 | others << 16 | members << 12)
+
+    case.check("Y is dropped and its end lost, and Z and Z2 are corrected with the kernel of all their rows "
+               "(34 at the frozen mask), their tag closed on both ends, as lane 0's status word shows", both_ends)
+
+
+def lost_end_reopened(case, base):
+    reopen_after_lost_end(case, base, 0, 2)
+
+
+def lost_end_reopened_lane2(case, base):
+    reopen_after_lost_end(case, base, 2, 0)
+
+
+def cut_end_after_reopen(case, base, antenna, beside, fillers):
+    rng = case.rng
+    blockers = [(300, 5), (1200, 5), (2900, 5)]
+
+    # Before the repair the late end of a tag's earlier use landed in the tag's new status
+    # record once the lane had started a symbol with the tag again.
+    #
+    # The lane sends S1, whose rows pass the cap, and stops after 3,000 bins, so the tag that it
+    # shares with the other antennas closes by the deadline without S1's end. Six 60-bin
+    # symbols take the next six tags. S2 cuts S1 short at 12,000 and takes the eighth, which
+    # antenna 3 joins with a symbol that keeps the estimator on it until about 41,100. S3
+    # starts two cycles after S2, before S1's cut end reaches the top, and leaves uncorrected
+    # by the lane deadline.
+    #
+    # The stimulus found at the ports differs as follows. S1's blockers were nine bins apart,
+    # which leaves only 4 free entries in the queue while the estimator takes the rows, so they
+    # are 60 apart here. Antenna 3 came in runs of 200 bins and ended at about 36,100, before
+    # the model sends S3's status word at CONV_UNITS = 2 (38,921), so its runs are 160 bins
+    # long here. The 60-bin symbols started at 10,000 on two antennas that sent nothing later.
+    # They now come on antennas that start again in the scenario, so that no stopped symbol
+    # holds a tag into the next one, and from 9,900, so that the first one's tag is free 500
+    # cycles before S3 takes it.
+    first = port(base + 600)
+    starts = [first if n != beside else None for n in range(4)]
+    stopped = flanked(rng, [(8 + 60 * m, 6 if m < 21 else 5) for m in range(50)])
+    others = flanked(rng, blockers)
+    case.symbol(starts, [stopped[n] if n == antenna else others[n] for n in range(4)], stop={antenna: 3000})
+    for filler, cycle in fillers:
+        starts = [None] * 4
+        starts[filler] = port(base + cycle)
+        case.symbol(starts, flanked(rng, []), stop={filler: 60})
+
+    starts = [None] * 4
+    starts[antenna] = port(base + 12000)
+    words = flanked(rng, [])
+    case.symbol(starts, [words[n] if n == antenna else None for n in range(4)], stop={antenna: 2})
+    case.symbol([None, None, None, port(base + 12001)], flanked(rng, blockers), bubbles={3: 160}, pause=1000)
+    reopen = port(base + 12002)
+    starts = [None] * 4
+    starts[antenna] = reopen
+    if beside is not None:
+        starts[beside] = reopen
+    case.symbol(starts, flanked(rng, blockers))
+
+    def own_record(result):
+        cut = started_at(result, antenna, first)
+        lane0 = started_at(result, 0, reopen)
+        word = next((w for time, _, w in result.status_words if time == lane0.free_time + 2), None)
+        return (cut.cut_short and cut.rows_queued == 64 and cut.rows_dropped > 0
+                and tag_kernel(result, cut)["status"] & (0x08 | 1 << 4 + antenna) == 0x08
+                and lane0.uncorrected and word == 0xCF0F0000 | (lane0.tag & 3) << 28)
+
+    case.check("S1's tag closes by the deadline without its end, and lane 0's status word of S3's tag shows "
+               "the symbol uncorrected, no end and no dropped rows", own_record)
+
+
+def late_cut_end(case, base):
+    # All six 60-bin symbols come on antenna 3, whose lane keeps the tags of their cut ends busy
+    # until the estimator takes them in turn. The fifth and sixth wait until one of these ends
+    # has been taken 500 cycles before, so that the lane holds three tags and opens a window.
+    fillers = [(3, cycle) for cycle in (9900, 10000, 10100, 10200, 10600, 11900)]
+    cut_end_after_reopen(case, base, 0, None, fillers)
+
+
+def late_cut_end_lane2(case, base):
+    cut_end_after_reopen(case, base, 2, 0, [((0, 3)[m % 2], 9900 + 100 * m) for m in range(6)])
+
+
 # COMPOSITE RUN
-# Scenarios start 80,000 cycles apart. Of these, tag_reuse sends its last word latest, about
-# 65,000 cycles after its start, and about 77,000 at CONV_UNITS = 1. lost_end_rounds, the
-# last, takes 200,000 cycles.
+# Scenarios start 80,000 cycles apart unless SPANS gives another span. Of the first ten,
+# tag_reuse sends its last word latest, about 65,000 cycles after its start, and about 77,000
+# at CONV_UNITS = 1. lost_end_rounds takes 200,000 cycles. The last words of lost_end_reopened
+# and late_cut_end come about 68,600 and 58,800 cycles after their starts.
 SCENARIO_SPACING = 80000
 SCENARIOS = [(owed_end, 1308), (tag_reuse, 1301), (tag_reuse_short, 1302), (late_rows, 1303),
              (kept_taps, 1304), (status_record, 1305), (join_dropped, 1306), (member_dropped, 1307),
-             (late_after_lost_end, 1309), (two_on_one_tag, 1310), (lost_end_rounds, 1311)]
-SPANS = {lost_end_rounds: 200000}
+             (late_after_lost_end, 1309), (two_on_one_tag, 1310), (lost_end_rounds, 1311),
+             (lost_end_reopened, 1312), (lost_end_reopened_lane2, 1313), (late_cut_end, 1314),
+             (late_cut_end_lane2, 1315)]
+SPANS = {lost_end_rounds: 200000, lost_end_reopened: 80000, lost_end_reopened_lane2: 80000, late_cut_end: 70000,
+         late_cut_end_lane2: 70000}
 
 
 def within(result, low, high):

@@ -14,12 +14,16 @@ SUM_WIDTH = 40
 TYPE_DATA, TYPE_PILOT, TYPE_NULL, TYPE_CONFIG = 0, 1, 2, 3
 TAG_BITS = 3
 TAGS = 1 << TAG_BITS
+COUNT_MAX = 3      # the top's two-bit counts of each lane and tag
+LANE_TAGS = 4      # tags held by one lane that stop its starts from opening windows
 
 # DEADLINES AND WINDOWS
 SKEW_WINDOW = 64
 CLOSE_WAIT = 1024
 KERNEL_WAIT = 6400
 PASS_CYCLES = 35
+IDLE_WAIT = 255     # empty station cycles in a row that turn a lane's end counts
+TAKEN_WAIT = 96     # transfers taken from the station that do the same
 
 # CONFIGURATION
 THRESHOLD_RESET = 1 << 24
@@ -426,6 +430,8 @@ class Lane:
             return
         n = symbol.count
         symbol.count += 1
+        if n == BINS - 1:
+            self.model.busy.last_input_bin(t, self.index, symbol)
         if symbol.dropped:
             return
         kind, i, q = split_bin(word)
@@ -481,6 +487,7 @@ class Lane:
         transfer = self.queue.popleft()
         transfer.taken = t
         self.last_take = t
+        self.model.busy.taken(t, self.index, transfer)
         if self.queue:
             following = self.queue[0]
             following.head = max(following.ready, t + self.model.timing["station"])
@@ -560,6 +567,9 @@ class Lane:
         for n, word in enumerate(words):
             port.append((first + n * interval + 1, n == 0, word))
         model.pending_starts.append((first + 1, self.index, symbol))
+        # Lanes 1 to 3 let the tag go as the symbol starts to leave, in the cycle before out_sos.
+        # Lane 0 keeps it until its last bin, where the status word is captured.
+        model.busy.left(symbol.free_time if self.index == 0 else first, self.index, symbol.tag)
         if self.index == 0:
             model.schedule_status(symbol.free_time + 2, symbol)
 
@@ -605,7 +615,6 @@ class Estimator:
         self.watch = [None] * 4
         self.last_closed = None
         self.close_time = None
-        self.owed = [None] * 4                # the tag whose end each link still owes
 
     # SEQUENCER INPUTS
     def announce(self, view, antennas, tag, opened):
@@ -716,22 +725,14 @@ class Estimator:
             self.is_open = False
 
         # STALE TRANSFERS
-        # A link that owes the end of a closed tag has its transfers of that tag discarded,
-        # even once the tag is open again, until that end comes or a transfer of another
-        # outstanding tag shows that it was lost.
+        # A transfer of a tag that is not outstanding is discarded. Its tag stays busy at the
+        # sequencer until then, so the transfer is always of the tag's earlier use.
         for n in range(4):
             transfer = self.head(n, t)
-            if transfer is None:
-                continue
-            owed = transfer.tag == self.owed[n]
-            if owed or transfer.tag not in self.outstanding:
+            if transfer is not None and transfer.tag not in self.outstanding:
                 model.lanes[n].pop(t)
-                if owed and transfer.eos:
-                    self.owed[n] = None
                 if self.close_time is not None and transfer.tag == self.last_closed:
                     model.margin("close_vs_discard", transfer.head - self.close_time, t)
-            else:
-                self.owed[n] = None
 
         # OPEN
         # Tags are worked on in the order in which they opened, whatever reaches the links first.
@@ -751,6 +752,7 @@ class Estimator:
             if transfer is None:
                 continue
             if transfer.tag == tag and transfer.eos:
+                self.check_use(transfer, t)
                 model.lanes[n].pop(t)
                 self.end_mask |= 1 << n
                 self.mark_ended(n, t)
@@ -779,6 +781,7 @@ class Estimator:
                     taken.append(model.lanes[n].pop(t))
             if taken:
                 for transfer in taken:
+                    self.check_use(transfer, t)
                     accumulate(self.sums, transfer.row)
                     self.open_rows.append(transfer)
                 self.has_rows = True
@@ -798,6 +801,13 @@ class Estimator:
             if transfer is not None and transfer.tag == self.current and not transfer.eos:
                 return True
         return False
+
+    def check_use(self, transfer, t):
+        # A transfer taken for the open tag must come from a symbol of its present use.
+        timing = self.model.timing
+        opening = self.opened_at[self.current] - timing["start_view"]
+        if transfer.symbol.start_time - timing["input"] < opening:
+            self.model.margin("stale_transfer", 0, t)
 
     def mark_ended(self, n, t):
         self.ended[n] = True
@@ -826,7 +836,6 @@ class Estimator:
                 model.margin("close_vs_row", t - transfer.taken, t)
             for n in self.members[tag]:
                 if not self.ended[n]:
-                    self.owed[n] = tag
                     queue = model.lanes[n].queue
                     if queue and queue[0].head is not None and queue[0].head <= t:
                         model.margin("close_vs_late_link", 0, t)
@@ -855,86 +864,385 @@ class Estimator:
         self.solving = (t + model.timing["solve"], tag, taps, status)
 
 
+# Replay order of the events of one cycle. Clears go ahead of sets, so a set wins, and a
+# lane's turn acts between them: it follows the end taken in its cycle and precedes the end
+# made in it. The station's own transfers act last, since a turn looks at earlier cycles only.
+CLEAR, TURN, SET, STATION = 0, 1, 2, 3
+
+
+class LaneEnds:
+    """One lane's end counts in their two generations, and its station's idle run and takes."""
+
+    def __init__(self, origin):
+        self.new = [0] * TAGS
+        self.old = [0] * TAGS
+        self.new_full = [None] * TAGS       # when the count reached COUNT_MAX
+        self.old_full = [None] * TAGS
+        self.coming = []                    # (when, symbol) of the ends made and still to come
+        self.holding = False                # the station holds a transfer
+        self.idle_from = origin             # first cycle of the idle run
+        self.taken = 0
+        self.last_take = None
+        self.turned = None                  # when of the last turn
+        self.idle_turn = None               # cycle of an idle turn that matters, whose run has not ended
+        self.pinned_end = None              # when of the last end since the turn that only a turn clears
+        self.closest_run = None             # (margin, when) of the closest idle run since the last idle turn
+        self.pinned = False                 # some count waits for the turns
+
+    def next_turn(self):
+        cycle = self.idle_from + IDLE_WAIT if not self.holding else math.inf
+        if self.taken == TAKEN_WAIT:
+            cycle = min(cycle, self.last_take + 1)
+        return cycle
+
+    def counted(self):
+        return any(self.old) or any(self.new)
+
+    def turn_matters(self):
+        # With no transfer taken since the last turn and every count following the ends still
+        # to come, a turn changes nothing that a later busy bit depends on.
+        return self.taken != 0 or self.pinned
+
+    def held_by_turns(self):
+        """Some count is cleared by a turn only, because it is saturated or counts a lost end."""
+        coming = [0] * TAGS
+        for _, symbol in self.coming:
+            coming[symbol.tag] += 1
+        return any(old == COUNT_MAX or new == COUNT_MAX or old + new != count
+                   for old, new, count in zip(self.old, self.new, coming))
+
+
 class TagBusy:
-    """The status unit's busy bits of each tag, as the sequencer sees them.
+    """The status unit's busy bits of each tag and the tags that each lane holds, as the
+    sequencer sees them.
 
     Events are logged with the cycle in which they act and replayed in time
-    order up to each decision, `busy` cycles late.
+    order up to each decision, `busy` cycles late. Each lane's turns are found
+    during the replay, from its row station's transfers.
     """
 
     def __init__(self, model):
         self.model = model
+        self.changes = []                     # (cycle, tag, busy, cause) at each change
         self.reset()
 
-    def reset(self):
+    def reset(self, time=None, origin=0):
+        if time is not None:
+            self.changes += [(time, tag, False, "reset") for tag in range(TAGS) if self.busy(tag)]
+            self.full_changes += [(time, lane, False) for lane in range(4) if self.held_now[lane] >= LANE_TAGS]
+        else:
+            self.full_changes = []                # (cycle, lane, full) at each change of lane_full
+        self.held_now = [0] * 4               # tags held by each lane after the last replayed cycle
+        self.held_before = [0] * 4
+        self.held_since = [-math.inf] * 4
+        self.releases = [[] for _ in range(4)]    # cycles at which a latency-bound event let a tag go
+        self.watching = [[] for _ in range(4)]    # [cycle seen, releases still to come] of decisions
         self.events = []
         self.order = 0
         self.kernel_due = [False] * TAGS
-        self.word_count = [0] * TAGS          # lane 0's symbols of the tag in its buffer halves
+        self.half_count = [[0] * TAGS for _ in range(4)]     # symbols of the tag that have not left
+        self.ends = [LaneEnds(origin) for _ in range(4)]
+        self.cycle = None                     # (when, busy bits before it) of the cycle being replayed
+        self.causes = {}
         self.free_at = [-math.inf] * TAGS
+        self.freed_by = [None] * TAGS
         self.refused = [[] for _ in range(TAGS)]
 
     def busy(self, tag):
-        return self.kernel_due[tag] or self.word_count[tag] > 0
+        return (self.kernel_due[tag] or any(counts[tag] for counts in self.half_count)
+                or any(ends.old[tag] or ends.new[tag] for ends in self.ends))
 
-    def log(self, time, setting, action, tag):
-        # A set wins over a clear in the same cycle, so clears are replayed first.
+    def held(self, lane):
+        """The number of tags that the lane's own half and end counts keep busy."""
+        ends = self.ends[lane]
+        return sum(1 for tag in range(TAGS) if self.half_count[lane][tag] or ends.old[tag] or ends.new[tag])
+
+    def log(self, time, setting, action, *args):
         self.order += 1
-        heapq.heappush(self.events, (time + self.model.timing["busy"], setting, self.order, action, tag))
+        heapq.heappush(self.events, (time + self.model.timing["busy"], setting, self.order, action, args))
 
     # EVENTS
     def opened(self, time, tag):
-        self.log(time, 1, "kernel_due", tag)
-
-    def started(self, time, lane, tag, cut=None, dropped=False):
-        # The top follows lane 0's buffer halves. A start is counted at once and, if lane 0
-        # drops it, taken off a cycle later; a start that cuts lane 0's symbol short takes that
-        # one off, since it is never sent.
-        if lane != 0:
-            return
-        if cut is not None:
-            self.log(time, 0, "word_count", cut)
-        self.log(time, 1, "word_count", tag)
-        if dropped:
-            self.log(time + 1, 0, "word_count", tag)
+        self.log(time, SET, "kernel_due", tag)
 
     def kernel(self, time, tag):
-        self.log(time, 0, "kernel_due", tag)
+        self.log(time, CLEAR, "kernel_due", tag)
+
+    def started(self, time, lane, symbol, cut=None):
+        # A start is counted at once. A start that cuts the lane's symbol short takes that one
+        # off the halves, since it is never sent, and makes its end. A start that the lane drops
+        # leaves the halves and makes its end a cycle later.
+        if cut is not None:
+            self.log(time, CLEAR, "half", lane, cut.tag)
+            self.log(time, SET, "made", lane, cut)
+        self.log(time, SET, "half", lane, symbol.tag)
+        if symbol.dropped:
+            self.log(time + 1, CLEAR, "half", lane, symbol.tag)
+            self.log(time + 1, SET, "made", lane, symbol)
+
+    def last_input_bin(self, time, lane, symbol):
+        if not symbol.dropped:
+            self.log(time, SET, "made", lane, symbol)
+
+    def left(self, time, lane, tag):
+        self.log(time, CLEAR, "left", lane, tag)
 
     def arrival(self, lane, transfer):
-        # The busy bits need no end-of-symbol transfer, so a lost end keeps no tag busy.
-        pass
+        self.log(transfer.head, STATION, "arrival", lane)
 
-    def captured(self, time, tag):
-        self.log(time, 0, "word_count", tag)
+    def taken(self, time, lane, transfer):
+        self.log(time, STATION, "take", lane)
+        if transfer.eos:
+            # The top registers the estimator's take, so it counts a cycle later.
+            self.log(time + 1, CLEAR, "end", lane, transfer.symbol)
 
-    def apply(self, time, setting, action, tag):
-        was_busy = self.busy(tag)
+    # REPLAY
+    def apply(self, when, setting, action, args):
         if action == "kernel_due":
-            self.kernel_due[tag] = bool(setting)
+            self.kernel_due[args[0]] = setting == SET
+        elif action == "half":
+            lane, tag = args
+            self.half_count[lane][tag] += 1 if setting == SET else -1
+            assert 0 <= self.half_count[lane][tag] <= COUNT_MAX
+        elif action == "left":
+            lane, tag = args
+            held = self.held(lane)
+            self.half_count[lane][tag] -= 1
+            assert self.half_count[lane][tag] >= 0
+            self.released(when, lane, held)
+        elif action == "made":
+            self.add_end(when, *args)
+        elif action == "end":
+            held = self.held(args[0])
+            self.take_end(when, *args)
+            self.released(when, args[0], held)
+        elif action == "arrival":
+            self.arrive(when, *args)
         else:
-            self.word_count[tag] += 1 if setting else -1
-            assert self.word_count[tag] >= 0
-        if was_busy and not self.busy(tag):
-            self.free_at[tag] = time
-            for refused in self.refused[tag]:
-                self.model.margin("tag_busy", time - refused, time)
-            self.refused[tag] = []
-        elif self.busy(tag) and not was_busy:
-            self.free_at[tag] = None
+            self.take(when, *args)
+        if action in ("made", "end"):
+            self.check_pinned(args[0])
 
-    def first_free(self, first, time):
-        """The first free tag from `first` on, for a start that the sequencer takes at this time."""
-        while self.events and self.events[0][0] <= time:
-            when, setting, _, action, tag = heapq.heappop(self.events)
-            self.apply(when, setting, action, tag)
+    def add_end(self, when, lane, symbol):
+        ends = self.ends[lane]
+        tag = symbol.tag
+        if not symbol.end_lost:
+            ends.coming.append((when, symbol))
+        if ends.new[tag] < COUNT_MAX:
+            ends.new[tag] += 1
+            if ends.new[tag] == COUNT_MAX:
+                ends.new_full[tag] = when
+        if symbol.end_lost or ends.new[tag] == COUNT_MAX:
+            # Only a turn clears this end, and the generation it joins depends on the turn next to it.
+            if ends.turned is not None:
+                self.model.margin("turn_made", when - ends.turned, when)
+            ends.pinned_end = when
+
+    def take_end(self, when, lane, symbol):
+        ends = self.ends[lane]
+        tag = symbol.tag
+        old, new = ends.old[tag], ends.new[tag]
+        assert old or new, f"lane {lane} took an end of tag {tag} with none counted"
+        ends.coming = [entry for entry in ends.coming if entry[1] is not symbol]
+        self.causes[tag] = "end"
+        # Older ends come off first. Such an end must be taken before the station's takes
+        # turn the lane and clear its generation, and the margin counts the takes to spare.
+        if old:
+            self.model.margin("turn_end", TAKEN_WAIT - ends.taken, when)
+            if old < COUNT_MAX:
+                ends.old[tag] -= 1
+            else:
+                self.model.margin("end_saturated", when - ends.old_full[tag], when)
+        elif new < COUNT_MAX:
+            ends.new[tag] -= 1
+        else:
+            # Had this take come before the end that saturated the count, it would have counted.
+            self.model.margin("end_saturated", when - ends.new_full[tag], when)
+
+    def arrive(self, when, lane):
+        ends = self.ends[lane]
+        cycle = when - self.model.timing["busy"]
+        assert not ends.holding
+        if ends.idle_turn is not None:
+            self.note_run(lane, cycle - ends.idle_turn, when)
+            ends.idle_turn = None
+        run = cycle - ends.idle_from
+        if run >= 0 and ends.turn_matters():
+            self.note_run(lane, IDLE_WAIT - 1 - run, when)
+        ends.holding = True
+
+    def take(self, when, lane):
+        # A take in the cycle of a turn is not counted.
+        ends = self.ends[lane]
+        cycle = when - self.model.timing["busy"]
+        ends.holding = False
+        ends.idle_from = cycle + 1
+        if ends.turned != when:
+            ends.taken += 1
+            ends.last_take = cycle
+
+    def note_run(self, lane, margin, when):
+        # An idle run decides the turns that follow it until the next idle turn, so the
+        # closest one since then is logged once a count waits for the turns.
+        ends = self.ends[lane]
+        if ends.closest_run is None or margin < ends.closest_run[0]:
+            ends.closest_run = (margin, when)
+        if ends.pinned:
+            self.model.margin("turn_wait", margin, when)
+
+    def check_pinned(self, lane):
+        ends = self.ends[lane]
+        pinned = ends.held_by_turns()
+        if pinned and not ends.pinned and ends.closest_run is not None:
+            margin, when = ends.closest_run
+            self.model.margin("turn_wait", margin, when)
+        ends.pinned = pinned
+
+    def turn(self, when, lane):
+        # The older generation is cleared and the newer one takes its place.
+        held = self.held(lane)
+        ends = self.ends[lane]
+        cycle = when - self.model.timing["busy"]
+        if not ends.holding and cycle == ends.idle_from + IDLE_WAIT:
+            if ends.idle_turn is not None:
+                self.note_run(lane, cycle - ends.idle_turn, when)
+            ends.idle_turn = cycle if ends.turn_matters() else None
+            ends.closest_run = None
+        if ends.pinned_end is not None:
+            self.model.margin("turn_made", when - ends.pinned_end, when)
+        # An end made before the previous turn and still to come loses its count here.
+        previous = ends.turned
+        if previous is not None and any(made < previous for made, _ in ends.coming):
+            self.model.margin("turn_early", 0, when)
+        for tag in range(TAGS):
+            if ends.old[tag]:
+                self.causes[tag] = "turn"
+        ends.old, ends.new = ends.new, [0] * TAGS
+        ends.old_full, ends.new_full = ends.new_full, [None] * TAGS
+        ends.turned = when
+        ends.taken = 0
+        ends.idle_from = cycle + 1
+        ends.pinned_end = None
+        self.check_pinned(lane)
+        self.released(when, lane, held)
+
+    def released(self, when, lane, held):
+        # Starts, drops, cuts and last input bins reach the counts a fixed number of cycles
+        # after the ports, and they only add tags. Output starts, the estimator's takes and
+        # turns let tags go at times that latencies move, so these are kept for the margins.
+        for _ in range(held - self.held(lane)):
+            self.releases[lane] = self.releases[lane][-LANE_TAGS:] + [when]
+            for watch in self.watching[lane]:
+                watch[1] -= 1
+                if watch[1] == 0:
+                    self.model.margin("lane_full", when - watch[0] - 1, when)
+            self.watching[lane] = [watch for watch in self.watching[lane] if watch[1] > 0]
+
+    def settle(self):
+        # Every change of one cycle is applied before the busy bits are compared, so a tag
+        # that passes from one hold to another in a cycle stays busy.
+        if self.cycle is None:
+            return
+        when, before = self.cycle
+        self.cycle = None
+        for tag in range(TAGS):
+            busy = self.busy(tag)
+            cause = self.causes.get(tag)
+            if before[tag] and not busy:
+                self.free_at[tag] = when
+                self.freed_by[tag] = cause
+                for refused in self.refused[tag]:
+                    self.model.margin(self.margin_kind(tag, "tag_busy"), when - refused, when)
+                self.refused[tag] = []
+                self.changes.append((when, tag, False, cause))
+            elif busy and not before[tag]:
+                self.free_at[tag] = None
+                self.changes.append((when, tag, True, cause))
+        for lane in range(4):
+            held = self.held(lane)
+            if held == self.held_now[lane]:
+                continue
+            if (held >= LANE_TAGS) != (self.held_now[lane] >= LANE_TAGS):
+                self.full_changes.append((when, lane, held >= LANE_TAGS))
+            self.held_before[lane], self.held_now[lane], self.held_since[lane] = self.held_now[lane], held, when
+
+    def margin_kind(self, tag, other):
+        # A decision next to an end's take or a turn is logged apart from the other holds.
+        return {"end": "end_hold", "turn": "turn"}.get(self.freed_by[tag], other)
+
+    def replay(self, time):
+        """Apply every event and turn up to this cycle."""
+        delay = self.model.timing["busy"]
+        while True:
+            event = self.events[0] if self.events and self.events[0][0] <= time else None
+            turns = []
+            for ends in self.ends:
+                # Past the last event, a turn matters only while the lane counts an end.
+                quiet = event is None and time == math.inf and not ends.counted()
+                turns.append(math.inf if quiet else ends.next_turn() + delay)
+            soonest = min(turns)
+            if event is not None and (event[0], event[1]) < (soonest, TURN):
+                self.begin(event[0])
+                heapq.heappop(self.events)
+                self.apply(event[0], event[1], event[3], event[4])
+            elif soonest <= time and soonest != math.inf:
+                self.begin(soonest)
+                self.turn(soonest, turns.index(soonest))
+            else:
+                self.settle()
+                return
+
+    def begin(self, when):
+        if self.cycle is None or self.cycle[0] != when:
+            self.settle()
+            self.cycle = (when, [self.busy(tag) for tag in range(TAGS)])
+            self.causes = {}
+
+    def held_seen(self, time):
+        """The tags held by each lane as lane_full shows them to a start taken at this time.
+
+        The register follows the counts a cycle behind the busy bits, so a change in the
+        cycle of the decision is not seen yet.
+        """
+        self.replay(time)
+        return [self.held_before[n] if self.held_since[n] == time else self.held_now[n] for n in range(4)]
+
+    def watch_full(self, time, lanes, held):
+        # A lane seen full would not be if enough of its later releases came before the
+        # decision. One seen not full would be if enough of its earlier releases came after.
+        seen = time - 1
+        for lane in lanes:
+            if held[lane] >= LANE_TAGS:
+                count = held[lane] - LANE_TAGS + 1
+                later = [when for when in self.releases[lane] if when > seen]
+                if len(later) >= count:
+                    self.model.margin("lane_full", later[count - 1] - seen - 1, time)
+                else:
+                    self.watching[lane].append([seen, count - len(later)])
+                continue
+            earlier = [when for when in self.releases[lane] if when <= seen]
+            count = LANE_TAGS - held[lane]
+            if len(earlier) >= count:
+                self.model.margin("lane_full", seen - earlier[-count], time)
+
+    def free_tag(self, first, held=None):
+        """The first free tag from `first` on, with nothing replayed or logged."""
         for offset in range(TAGS):
             tag = (first + offset) % TAGS
-            if self.busy(tag):
+            if not self.busy(tag) and tag != held:
+                return tag
+        return None
+
+    def first_free(self, first, time, held=None):
+        """The first free tag from `first` on, for a start that the sequencer takes at this time."""
+        self.replay(time)
+        for offset in range(TAGS):
+            tag = (first + offset) % TAGS
+            if self.busy(tag) or tag == held:
                 self.refused[tag].append(time)
                 continue
             if self.free_at[tag] != -math.inf:
-                self.model.margin("tag_free", time - self.free_at[tag], time)
+                self.model.margin(self.margin_kind(tag, "tag_free"), time - self.free_at[tag], time)
             return tag
         return None
 
@@ -942,7 +1250,6 @@ class TagBusy:
 class TagRecord:
     def __init__(self, open_time):
         self.open_time = open_time
-        self.members = set()
         self.ends = [None] * 4
         self.kernel_status = None
         self.started = [None] * 4
@@ -959,6 +1266,9 @@ class Result:
         self.uncorrected_starts = model.uncorrected_starts
         self.open_tags = model.open_tags
         self.refusals = model.refusals
+        self.busy_changes = model.busy.changes
+        self.capped = model.capped
+        self.full_changes = model.busy.full_changes
 
     def expected(self):
         """Words of each output from its first sos after the last reset release."""
@@ -983,8 +1293,8 @@ class Result:
 class Model:
     """The whole block at the top's ports.
 
-    Every decision that depends on a deadline, a window, a busy tag or the queue's
-    room is logged in `margins` as (kind, distance from the threshold, cycle).
+    Every decision that depends on a deadline, a window, a busy tag, a full lane or the
+    queue's room is logged in `margins` as (kind, distance from the threshold, cycle).
     """
 
     def __init__(self, conv_units=2, timing=None):
@@ -1006,6 +1316,7 @@ class Model:
         self.joined = set()
         self.next_tag = 0
         self.window_tag = 0
+        self.joined_last = None
         self.ant0_inside = False
         self.ant0_count = 0
         self.records = [None] * TAGS
@@ -1026,6 +1337,7 @@ class Model:
         self.opens = []
         self.open_tags = []
         self.refusals = []
+        self.capped = []
         self.config_times = []
         self.uncorrected_starts = []
         self.last_release = 0
@@ -1058,6 +1370,9 @@ class Model:
         while pending_resets:
             self.apply_reset(*pending_resets.pop(0))
         self.advance(math.inf)
+        # Replay the busy bits to the end, so that a refusal gets its margin even when no
+        # later start looks at its tag.
+        self.busy.replay(math.inf)
 
         for config_time in self.config_times:
             for open_time in self.opens:
@@ -1068,12 +1383,13 @@ class Model:
 
     def apply_reset(self, cycle, length):
         self.advance(cycle)
+        self.busy.replay(cycle)
         for port in self.outputs:
             port[:] = [entry for entry in port if entry[0] < cycle]
         for lane in self.lanes:
             lane.reset()
         self.estimator.reset()
-        self.busy.reset()
+        self.busy.reset(cycle, cycle + length)
         self.reset_top()
         self.last_release = cycle + length
 
@@ -1140,10 +1456,8 @@ class Model:
         if sos:
             before = lane.current
             symbol = lane.start(t, tag, self.threshold, self.enable)
-            cut = before.tag if before is not None and before.cut_short else None
-            self.busy.started(t, antenna, tag, cut, symbol.dropped)
-            if self.records[tag] is not None:
-                self.records[tag].members.add(antenna)
+            cut = before if before is not None and before.cut_short else None
+            self.busy.started(t, antenna, symbol, cut)
         self.estimator.bin_seen(antenna, cycle + self.timing["bin_view"])
         lane.take_bin(t, word, pilot)
 
@@ -1168,26 +1482,38 @@ class Model:
         # Starts 0 to 63 cycles after the opening start join its window, unless
         # one of them starts a second time, which opens a new window for all.
         window_open = start is not None and cycle < start + SKEW_WINDOW
+        # The top counts a start a cycle after the sequencer sees it, so a start that took the
+        # newest tag without opening one keeps that tag from opening in the next cycle.
+        held = self.window_tag if self.joined_last == cycle - 1 else None
         if window_open and not self.joined & set(antennas):
             self.joined |= set(antennas)
+            self.joined_last = cycle
             self.margin("window_join", start + SKEW_WINDOW - cycle, cycle)
             self.estimator.announce(view, antennas, self.window_tag, False)
             return self.window_tag
         if start is not None and cycle >= start + SKEW_WINDOW:
             self.margin("window_expired", cycle - start - SKEW_WINDOW, cycle)
 
+        # Starts only of lanes that keep LANE_TAGS tags busy open no window. The outcome
+        # depends on a lane's lane_full only when the other starting lanes are all full and a
+        # tag is free.
+        tags_held = self.busy.held_seen(cycle + 1)
+        open_lanes = [n for n in antennas if tags_held[n] < LANE_TAGS]
+        if len(open_lanes) <= 1 and self.busy.free_tag(self.next_tag, held) is not None:
+            self.busy.watch_full(cycle + 1, open_lanes or antennas, tags_held)
+        if not open_lanes:
+            self.capped.append((cycle, tuple(antennas), self.window_tag))
+            return self.take_newest(cycle, antennas, window_open)
+
         # A new window takes the first free tag from next_tag on. A start that finds every
         # tag busy opens nothing and commits nothing, and takes the newest tag with the
         # configuration committed for it.
-        tag = self.busy.first_free(self.next_tag, cycle + 1)
+        tag = self.busy.first_free(self.next_tag, cycle + 1, held)
         if tag != self.next_tag:
             taken = self.window_tag if tag is None else tag
             self.refusals.append((cycle, self.next_tag, taken, tag is not None))
         if tag is None:
-            if window_open:
-                self.joined |= set(antennas)
-            self.estimator.announce(view, antennas, self.window_tag, False)
-            return self.window_tag
+            return self.take_newest(cycle, antennas, window_open)
         self.next_tag = (tag + 1) % TAGS
         self.busy.opened(cycle + 1, tag)
         self.estimator.announce(view, antennas, tag, True)
@@ -1197,12 +1523,18 @@ class Model:
         self.threshold = (self.staged_threshold_high << 16) | self.staged_threshold_low
         self.enable = self.staged_enable
         self.estimator.regularization[tag] = self.staged_lambda
-        # The status record of a tag starts again when the tag opens, and counts only
-        # the ends of lanes that start a symbol with the tag from then on.
         self.records[tag] = TagRecord(cycle)
         self.opens.append(cycle)
         self.open_tags.append((cycle, tag))
         return tag
+
+    def take_newest(self, cycle, antennas, window_open):
+        # An open window counts the starts as joined, and a closed one stays closed.
+        if window_open:
+            self.joined |= set(antennas)
+        self.joined_last = cycle
+        self.estimator.announce(cycle + self.timing["start_view"], antennas, self.window_tag, False)
+        return self.window_tag
 
     # KERNELS AND STATUS
     def kernel_out(self, t, tag, taps, status):
@@ -1218,30 +1550,29 @@ class Model:
         if record is not None:
             record.kernel_status = (t + 1, status)
 
+    def before_opening(self, symbol, record):
+        return symbol.start_time - self.timing["input"] < record.open_time
+
     def record_end(self, n, transfer):
-        # Only the ends of lanes that started a symbol with the tag since it opened count,
-        # so a late end of an earlier use of the tag is left out.
+        # Every end lands in its tag's record. A tag opens again only once no lane can send
+        # an end of its earlier use, so one that lands from before the opening is a fault.
         record = self.records[transfer.tag]
-        if record is None or n not in record.members:
+        if record is None:
             return
-        if transfer.symbol.start_time < record.open_time:
+        if self.before_opening(transfer.symbol, record):
             self.margin("stale_end", 0, transfer.head)
         record.ends[n] = (transfer.head, transfer.fields, transfer)
 
     def record_output_start(self, n, symbol, time):
-        # An output start counts for the record that its tag holds when the start reaches
-        # the store, and only from one of that record's member lanes.
         record = self.records[symbol.tag]
-        if record is None or n not in record.members:
+        if record is None:
             return
-        if symbol.start_time < record.open_time:
+        if self.before_opening(symbol, record):
             self.margin("stale_output_start", 0, time)
         record.started[n] = (time, symbol.uncorrected)
 
     def schedule_status(self, time, symbol):
         self.pending_status.append((time, symbol))
-        # The word is captured in the cycle of lane 0's last bin at the lane's output.
-        self.busy.captured(time - 2, symbol.tag)
 
     def send_status(self, time, symbol):
         record = self.records[symbol.tag]

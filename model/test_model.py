@@ -176,6 +176,7 @@ def test_second_end_while_one_waits_is_lost():
     model = rmc.Model()
     model.margins = []
     model.estimator = HeldLink()
+    model.busy = rmc.TagBusy(model)
     lane = rmc.Lane(model, 0)
     row = rmc.Transfer(0, 0, False, [(0, 0)] * 8, None, 0, None)
     lane.queue.extend([row] * rmc.QUEUE_DEPTH)
@@ -287,20 +288,22 @@ def test_stale_end_never_opens_a_tag():
     assert [s.cut_short for s in result.symbols] == [True, False]
 
 
-def test_owed_end_is_discarded_after_its_tag_opens_again():
-    # Antenna 3 stops in a symbol of tag 0, which closes by the deadline, and one-bin
-    # symbols on antenna 1 take tags 1 to 7. Tag 0 then opens again for antennas 2 and 3.
-    # Link 3's end of the earlier tag 0 must not count as its end of the later one.
+def frees(result, tag):
+    """Cycles and causes at which the tag's busy bit clears."""
+    return [(when, cause) for when, changed, busy, cause in result.busy_changes if changed == tag and not busy]
+
+
+def test_late_end_keeps_its_tag_busy_until_taken():
+    # Antenna 3 stops in a symbol of tag 0, which closes by the deadline. Antenna 2 opens
+    # tag 1, and antenna 3 starts again while tag 1 is solved, so the end of its cut symbol
+    # waits at the station until the estimator takes and discards it after the solve.
     bins = null_symbol([(50, 4)])
-    parts = [(3, stream(bins, 100)[:200])]
-    parts += [one_bin(1, 3000 + 100 * n) for n in range(7)]
-    parts += [(2, stream(bins, 12000)), (3, stream(bins, 12010))]
-    result = run_streams(parts)
-    first, *_, again = result.kernels
-    assert (first["tag"], first["status"] & 0xF8) == (0, 0x08)
-    assert [k["tag"] for k in result.kernels] == [0, 1, 2, 3, 4, 5, 6, 7, 0]
-    assert again["members"] == [2, 3] and again["status"] & 0xF8 == 0xC0
-    assert again["rows"] == 12 and sorted(set(again["row_lanes"])) == [2, 3]
+    result = run_streams([(3, stream(bins, 100)[:200]), (2, stream(bins, 3000)), one_bin(3, 7500)])
+    zero, one = result.kernels[:2]
+    assert (zero["tag"], zero["status"]) == (0, 0x08) and one["tag"] == 1
+    assert zero["valid"] < one["close"] < 7500 < one["valid"]
+    assert result.symbols[0].cut_short
+    assert frees(result, 0) == [(one["valid"] + 1 + rmc.NOMINAL_TIMING["busy"], "end")]
 
 
 def test_close_waits_for_the_skew_window():
@@ -318,39 +321,371 @@ def test_close_waits_for_the_skew_window():
     assert not joined.uncorrected
 
 
-def test_status_record_keeps_its_own_lanes():
-    # Antenna 3 stops after 72 rows of tag 0, eight of them dropped, and its tag closes by
-    # the deadline. One-bin symbols on antenna 1 take tags 1 to 7, and tag 0 opens again
-    # for antenna 0. Antenna 3 then starts again, and its end of the earlier tag 0 must
-    # stay out of lane 0's status word.
+def test_cut_end_lands_in_its_tags_record():
+    # Antenna 3 joins lane 0's tag 0 and stops after 72 rows, eight of them dropped, so the
+    # tag closes by the deadline. Antenna 3 starts again long after the close, and the end of
+    # its cut symbol still lands in tag 0's record before lane 0's status word.
     capped = null_symbol([(1000 + 60 * n, 3) for n in range(12)])
     bins = null_symbol([(2000, 4)])
-    parts = [(3, stream(capped, 100)[:2000])]
-    parts += [one_bin(1, 5000 + 100 * n) for n in range(7)]
-    parts += [(0, stream(bins, 12000)), one_bin(3, 12200)]
-    result = run_streams(parts)
-    assert result.symbols[0].rows_dropped == 8
+    result = run_streams([(0, stream(bins, 100)), (3, stream(capped, 110)[:2000]), one_bin(3, 12200)])
+    stopped = result.symbols[1]
+    assert stopped.tag == 0 and stopped.cut_short and stopped.rows_dropped == 8
+    assert result.kernels[0]["status"] & 0xF8 == 0x18
     (_, tag, word), = result.status_words
-    assert tag == 0 and (word >> 16) & 0xFF == 0x0E and word & 0x7F == 0
+    assert tag == 0 and (word >> 16) & 0xFF == 0x8E and word & 0x7F == 8
+
+
+def test_stale_end_and_output_start_are_flagged():
+    # A tag opens again only once no lane can send an end or output start of its earlier
+    # use, so the model flags one that lands from a symbol started before the opening.
+    model = rmc.Model()
+    model.margins = []
+    model.records = [None] * rmc.TAGS
+    model.records[2] = rmc.TagRecord(1000)
+    input_delay = rmc.NOMINAL_TIMING["input"]
+    for start, stale in ((999, True), (1000, False)):
+        symbol = rmc.Symbol(1, 2, rmc.THRESHOLD_RESET, True, start + input_delay, 1)
+        symbol.uncorrected = False
+        end = rmc.Transfer(1, 2, True, None, 0, 5000, symbol)
+        end.head = 5000
+        model.margins = []
+        model.record_end(1, end)
+        model.record_output_start(1, symbol, 5100)
+        kinds = [kind for kind, _, _ in model.margins]
+        assert kinds == (["stale_end", "stale_output_start"] if stale else [])
+        assert model.records[2].ends[1][0] == 5000 and model.records[2].started[1] == (5100, False)
+
+
+def test_stale_transfer_is_flagged():
+    model = rmc.Model()
+    model.margins = []
+    estimator = rmc.Estimator(model)
+    estimator.current = 4
+    estimator.opened_at[4] = 1000 + rmc.NOMINAL_TIMING["start_view"]
+    for start, stale in ((999, True), (1000, False)):
+        symbol = rmc.Symbol(0, 4, rmc.THRESHOLD_RESET, True, start + rmc.NOMINAL_TIMING["input"], 1)
+        model.margins = []
+        estimator.check_use(rmc.Transfer(0, 4, False, None, None, 1990, symbol), 2000)
+        assert model.margins == ([("stale_transfer", 0, 2000)] if stale else [])
 
 
 def test_tag_is_not_reused_while_busy():
     # Lane 0's symbol of tag 0 keeps its tag busy until its status word. One-bin symbols
-    # on antenna 1 take tags 1 to 7, and the next start finds every tag busy, so it takes
-    # the newest tag without a new window.
+    # on antennas 1 and 2 in turn take tags 1 to 7, and the next start finds every tag busy,
+    # so it takes the newest tag without a new window. Neither lane keeps four tags busy.
     bins = null_symbol([(2000, 4)])
     parts = [(0, stream(bins, 100))]
-    parts += [one_bin(1, 5000 + 100 * n) for n in range(8)]
+    parts += [one_bin(1 + n % 2, 5000 + 100 * n) for n in range(8)]
 
     # Later, tags 1 to 7 are free again and tag 0 is not: a start skips it.
     parts += [one_bin(1, 20000), one_bin(1, 40000)]
     result = run_streams(parts)
     tags = [(s.lane, s.tag) for s in result.symbols]
-    assert tags == [(0, 0)] + [(1, n) for n in range(1, 8)] + [(1, 7), (1, 1), (1, 2)]
+    assert tags == [(0, 0)] + [(1 + n % 2, n + 1) for n in range(7)] + [(2, 7), (1, 1), (1, 2)]
     assert result.refusals == [(5700, 0, 7, False), (20000, 0, 1, True)]
     status_time = result.status_words[0][0]
     assert 20000 < status_time < 40000
     assert [cycle for cycle, _ in result.open_tags] == [100] + [5000 + 100 * n for n in range(7)] + [20000, 40000]
+
+
+def test_lane_one_symbol_frees_its_tag_at_its_output_start():
+    # Antenna 1 sends a whole symbol on tag 0, whose kernel comes long before the symbol
+    # leaves. Tag 0 is free as soon as the lane starts to send the symbol, so once one-bin
+    # symbols on antennas 2 and 3 in turn have taken tags 1 to 7, a start on antenna 3 opens
+    # tag 0 again while the symbol is still being sent.
+    bins = null_symbol([(2000, 4)])
+    parts = [(1, stream(bins, 100))] + [one_bin(2 + n % 2, 9000 + 100 * n) for n in range(7)]
+    parts += [one_bin(3, 11000)]
+    result = run_streams(parts)
+    symbol = result.symbols[0]
+    first = symbol.output_start + rmc.NOMINAL_TIMING["output"]
+    assert result.kernels[0]["valid"] < first < 9000 and symbol.free_time > 11000
+    assert frees(result, 0)[0] == (first + rmc.NOMINAL_TIMING["busy"], None)
+    assert result.refusals == [] and result.open_tags[-1] == (11000, 0)
+
+
+def held_runs(words, run, pause):
+    """The words in runs of `run` bins with `pause` cycles between them."""
+    return [(cycle + (n // run) * pause, sos, word, pilot) for n, (cycle, sos, word, pilot) in enumerate(words)]
+
+
+def test_lost_end_frees_its_tag_at_the_second_turn():
+    # Antenna 3 holds the estimator on tag 0 with a symbol sent in runs of 300 bins, 900 cycles
+    # apart. Antenna 0 sends A with 64 rows and B, C, D and E, each cutting the one before short.
+    # A's rows and the ends of A, B and C fill the link, so D's end is lost. E sends its rows
+    # once the link moves, which ends D's tag in the estimator, and then stops. E starts in the
+    # cycle after D, before lane 0's four tags reach lane_full, so that it opens a tag of its own.
+    many = null_symbol([(10 + 9 * m, 5) for m in range(40)])
+    parts = [(3, held_runs(stream(null_symbol([]), 100), 300, 900)), (0, stream(many, 500)[:400])]
+    parts += [one_bin(0, 900), one_bin(0, 1000), one_bin(0, 1100)]
+    last = stream(null_symbol([(100, 4)]), 1101)[:200]
+    parts += [(0, last[:1] + [(cycle + 18000, sos, word, pilot) for cycle, sos, word, pilot in last[1:]])]
+    result = run_streams(parts)
+    lost, stopped = result.symbols[4:]
+    assert lost.end_lost and not any(s.end_lost for s in result.symbols if s is not lost)
+    kernels = {k["tag"]: k for k in result.kernels}
+    assert kernels[lost.tag]["status"] == 0x03 and kernels[stopped.tag]["rows"] == 6
+
+    # Lane 0's station takes fewer than TAKEN_WAIT transfers after D's end is made, and is empty
+    # from the take of E's last row on. It turns IDLE_WAIT cycles later, when D's end moves to
+    # the older generation, and again IDLE_WAIT + 1 cycles after that, when D's tag is free.
+    # E's tag stays busy, since E is still in progress.
+    last_take = kernels[stopped.tag]["open"] + 5 * rmc.PASS_CYCLES
+    assert kernels[lost.tag]["valid"] < last_take
+    second_turn = last_take + 2 * (rmc.IDLE_WAIT + 1)
+    assert frees(result, lost.tag) == [(second_turn + rmc.NOMINAL_TIMING["busy"], "turn")]
+    assert frees(result, stopped.tag) == []
+
+
+def busy_unit():
+    model = rmc.Model()
+    model.margins = []
+    return model, rmc.TagBusy(model)
+
+
+def unit_symbol(lane, tag, start, dropped=False, lost=False):
+    symbol = rmc.Symbol(lane, tag, rmc.THRESHOLD_RESET, True, start, start)
+    symbol.dropped = dropped
+    symbol.end_lost = lost
+    return symbol
+
+
+def at_station(busy, lane, symbol, head, taken, eos=True):
+    transfer = rmc.Transfer(lane, symbol.tag, eos, None, None, head, symbol)
+    transfer.head, transfer.taken = head, taken
+    busy.arrival(lane, transfer)
+    busy.taken(taken, lane, transfer)
+
+
+def test_end_is_counted_when_the_lane_makes_it():
+    # Lane 2 takes a start of tag 4 at 100, whose end is made at its bin 4095. Until then the
+    # half hold keeps the tag busy through the lane's turns. A start at 5000 cuts the next
+    # symbol short and makes its end at once, and a dropped start makes its end a cycle later.
+    _, busy = busy_unit()
+    delay = rmc.NOMINAL_TIMING["busy"]
+    whole = unit_symbol(2, 4, 100)
+    busy.started(100, 2, whole)
+    busy.replay(4000)
+    assert busy.ends[2].new == [0] * rmc.TAGS and busy.ends[2].turned is not None and busy.busy(4)
+    busy.last_input_bin(4195, 2, whole)
+    busy.replay(4195 + delay)
+    assert busy.ends[2].new[4] == 1
+
+    cut = unit_symbol(2, 1, 4500)
+    busy.started(4500, 2, cut)
+    busy.started(5000, 2, unit_symbol(2, 2, 5000), cut)
+    busy.started(5010, 2, unit_symbol(2, 3, 5010, dropped=True))
+    busy.replay(5000 + delay)
+    assert busy.ends[2].new[1] == 1 and busy.half_count[2][1] == 0
+    busy.replay(5010 + delay)
+    assert busy.ends[2].new[3] == 0 and busy.half_count[2][3] == 1
+    busy.replay(5011 + delay)
+    assert busy.ends[2].new[3] == 1 and busy.half_count[2][3] == 0
+
+
+def test_taken_transfers_turn_the_generations():
+    # Lane 2 loses the end of a dropped start of tag 5, made at 100. Its station then takes a
+    # row every other cycle from 110, so it never idles and turns after each TAKEN_WAIT takes.
+    # The 96th take is at 300 and turns the lane at 301. A take in the cycle of a turn is not
+    # counted, so the next turn comes at 494, not 492, and frees tag 5.
+    _, busy = busy_unit()
+    delay = rmc.NOMINAL_TIMING["busy"]
+    busy.started(99, 2, unit_symbol(2, 5, 99, dropped=True, lost=True))
+    row = unit_symbol(2, 6, 50)
+    for cycle in list(range(110, 301, 2)) + list(range(301, 600, 2)):
+        at_station(busy, 2, row, cycle, cycle, eos=False)
+    busy.replay(301 + delay)
+    assert busy.ends[2].old[5] == 1 and busy.ends[2].new[5] == 0
+    busy.replay(493 + delay)
+    assert busy.busy(5)
+    busy.replay(494 + delay)
+    assert not busy.busy(5) and busy.changes[-1] == (494 + delay, 5, False, "turn")
+
+
+def test_older_generation_loses_the_taken_end_first():
+    # Lane 1 loses the end of a dropped start of tag 6, made at 101, which the idle turn at 255
+    # moves to the older generation. A second dropped start of tag 6 makes its end at 301, and
+    # its take at 320 comes off the older count. The younger count stays until the lane's
+    # second turn after the take, at 832.
+    model, busy = busy_unit()
+    delay = rmc.NOMINAL_TIMING["busy"]
+    busy.started(100, 1, unit_symbol(1, 6, 100, dropped=True, lost=True))
+    second = unit_symbol(1, 6, 300, dropped=True)
+    busy.started(300, 1, second)
+    at_station(busy, 1, second, 320, 320)
+    busy.replay(321 + delay)
+    assert (busy.ends[1].old[6], busy.ends[1].new[6]) == (0, 1)
+    assert ("turn_end", rmc.TAKEN_WAIT - 1, 321 + delay) in model.margins
+    busy.replay(576 + delay)
+    assert (busy.ends[1].old[6], busy.ends[1].new[6]) == (1, 0)
+    busy.replay(831 + delay)
+    assert busy.busy(6)
+    busy.replay(832 + delay)
+    assert not busy.busy(6) and busy.changes[-1] == (832 + delay, 6, False, "turn")
+
+
+def test_saturated_end_count_is_cleared_only_by_turns():
+    # Four dropped starts of tag 3 on lane 2 saturate its newer count, and their four ends are
+    # taken without taking it down. The station is empty after the last take at 130, so the
+    # count moves to the older generation at 386 and is cleared at 642.
+    model, busy = busy_unit()
+    delay = rmc.NOMINAL_TIMING["busy"]
+    symbols = [unit_symbol(2, 3, start, dropped=True) for start in (10, 20, 30, 40)]
+    for symbol in symbols:
+        busy.started(symbol.start_time, 2, symbol)
+    for symbol, head in zip(symbols, (100, 110, 120, 130)):
+        at_station(busy, 2, symbol, head, head)
+    busy.replay(200)
+    assert busy.ends[2].new[3] == rmc.COUNT_MAX and busy.busy(3)
+    assert ("end_saturated", 101 - 31, 101 + delay) in model.margins
+    busy.replay(386 + delay)
+    assert busy.ends[2].old[3] == rmc.COUNT_MAX and busy.ends[2].new[3] == 0
+    busy.replay(641 + delay)
+    assert busy.busy(3)
+    busy.replay(642 + delay)
+    assert not busy.busy(3) and busy.changes[-1] == (642 + delay, 3, False, "turn")
+
+
+def test_turn_margins_follow_a_lost_end():
+    # Lane 3 loses the end of a dropped start of tag 2, made at 101. A row reaches the empty
+    # station at 250, four cycles before it would have turned, and the lane then turns at 506
+    # and 762. A start at 770 finds tag 2 free eight cycles after the second turn.
+    model, busy = busy_unit()
+    delay = rmc.NOMINAL_TIMING["busy"]
+    busy.started(100, 3, unit_symbol(3, 2, 100, dropped=True, lost=True))
+    at_station(busy, 3, unit_symbol(3, 0, 50), 250, 250, eos=False)
+    assert busy.first_free(2, 770 + delay) == 2
+    assert ("turn_wait", rmc.IDLE_WAIT - 1 - 250, 250 + delay) in model.margins
+    assert ("turn_made", 506 - 101, 506 + delay) in model.margins
+    assert ("turn", 8, 770 + delay) in model.margins
+
+
+def test_turn_that_clears_an_end_still_to_come_is_flagged():
+    # Lane 0 makes the end of a dropped start of tag 1 at 101, which never reaches its station,
+    # so the turn at 511 clears it while it is still to come.
+    model, busy = busy_unit()
+    delay = rmc.NOMINAL_TIMING["busy"]
+    busy.started(100, 0, unit_symbol(0, 1, 100, dropped=True))
+    busy.replay(510 + delay)
+    assert not any(kind == "turn_early" for kind, _, _ in model.margins)
+    busy.replay(511 + delay)
+    assert ("turn_early", 0, 511 + delay) in model.margins and not busy.busy(1)
+
+
+def test_restarting_lane_still_frees_its_tags():
+    # Antenna 1 starts a symbol every 100 cycles and cuts each one short. Its tags' solves hold
+    # the link, so many ends are lost, and with every tag busy the starts take the newest tag,
+    # whose counts saturate. The lane's turns still free the tags, so windows keep opening.
+    bins = null_symbol([(20 + 10 * m, 3) for m in range(8)])
+    result = run_streams([(1, stream(bins, 1000 + 100 * n)[:100]) for n in range(400)])
+    assert sum(s.end_lost for s in result.symbols) > 100
+    assert any(kind == "end_saturated" for kind, _, _ in result.margins)
+    opens = [cycle for cycle, _ in result.open_tags]
+    assert all(any(low <= cycle < low + 10000 for cycle in opens) for low in range(1000, 41000, 10000))
+
+
+def test_start_on_the_newest_tag_keeps_it_from_opening_next_cycle():
+    # Every tag is busy, so a start at 100 takes the newest tag, 7, without a window. Tag 7's
+    # kernel leaves in time for the decision of 101, which must still skip it, since the top
+    # counts the start of 100 only from 101 on. The start of 101 holds it for 102 in turn, and
+    # at 103 it opens.
+    model, busy = busy_unit()
+    model.busy = busy
+    model.estimator = rmc.Estimator(model)
+    model.reset_top()
+    model.opens, model.open_tags, model.refusals = [], [], []
+    delay = rmc.NOMINAL_TIMING["busy"]
+    for tag in range(rmc.TAGS):
+        busy.opened(0, tag)
+    model.window_tag, model.next_tag = 7, 7
+    assert model.sequence(100, [2]) == 7 and model.open_tags == []
+    busy.kernel(102 - delay, 7)
+    assert model.sequence(101, [3]) == 7 and model.open_tags == []
+    assert model.sequence(103, [1]) == 7 and model.open_tags == [(103, 7)]
+
+
+def full_lane_parts():
+    """Antenna 0 holds the estimator on tag 0 with a whole symbol, so the ends of one-bin symbols
+    on antenna 1, which take tags 1 to 4, wait at link 1. After the last start, at 1300, lane 1
+    keeps four tags busy.
+    """
+    parts = [(0, stream(null_symbol([(2000, 4)]), 100))]
+    return parts + [one_bin(1, 1000 + 100 * n) for n in range(4)]
+
+
+def test_full_lane_opens_no_window():
+    # Antenna 1's start at 1400 takes the newest tag, 4, and opens nothing, so antenna 2 opens
+    # tag 5 at 1410. Antenna 1 joins it at 1420 and starts again at 1430, which would restart the
+    # window. Its lane is full, so that start joins tag 5 as well and the window stays open for
+    # antenna 3 at 1460.
+    parts = full_lane_parts() + [one_bin(1, 1400), one_bin(2, 1410), one_bin(1, 1420), one_bin(1, 1430),
+                                 one_bin(3, 1460)]
+    result = run_streams(parts)
+    tags = [(s.lane, s.start_time - rmc.NOMINAL_TIMING["input"], s.tag) for s in result.symbols]
+    assert tags[5:] == [(1, 1400, 4), (2, 1410, 5), (1, 1420, 5), (1, 1430, 5), (3, 1460, 5)]
+    assert result.open_tags == [(100, 0), (1000, 1), (1100, 2), (1200, 3), (1300, 4), (1410, 5)]
+    assert result.capped == [(1400, (1,), 4), (1430, (1,), 5)] and result.refusals == []
+
+
+def test_full_lane_opens_a_window_beside_a_lane_that_is_not():
+    # Lane 1 is full at 1400 and 1600, where antenna 1 alone takes the newest tag. At 1500 it
+    # starts together with antenna 2, whose lane is not full, and both open tag 5.
+    parts = full_lane_parts() + [one_bin(1, 1400), one_bin(1, 1500), one_bin(2, 1500), one_bin(1, 1600)]
+    result = run_streams(parts)
+    tags = [(s.lane, s.start_time - rmc.NOMINAL_TIMING["input"], s.tag) for s in result.symbols]
+    assert tags[5:] == [(1, 1400, 4), (1, 1500, 5), (2, 1500, 5), (1, 1600, 5)]
+    assert result.open_tags[-1] == (1500, 5) and result.capped == [(1400, (1,), 4), (1600, (1,), 5)]
+
+
+def test_start_next_to_a_change_of_lane_full_is_flagged():
+    # Lane 1 stops being full when the estimator takes its end of tag 1 after tag 0's solve. A
+    # start of antenna 1 two cycles later opens tag 5, and the generator rejects the decision,
+    # since a later take would have left the start on the newest tag. One 600 cycles later passes.
+    result = run_streams(full_lane_parts())
+    (when, _, _), = [change for change in result.full_changes if change[1:] == (1, False)]
+    assert when > result.kernels[0]["valid"]
+    case = gen.Case("near", 0)
+    for offset, problems in ((2, ["lane_full margin 2 at cycle %d" % (when + 3)]), (600, [])):
+        result = run_streams(full_lane_parts() + [one_bin(1, when + offset)])
+        assert result.open_tags[-1] == (when + offset, 5)
+        assert [p for p in gen.margin_problems(case, result) if p.startswith("lane_full")] == problems
+
+
+@pytest.mark.parametrize("interval", [1, 2])
+def test_restarting_antenna_leaves_tags_to_the_others(interval):
+    # Antennas 0, 2 and 3 send whole symbols 37,946 cycles apart. Antenna 1 starts a one-bin
+    # symbol every cycle or every other cycle for 20,000 cycles, twice: from 3,000 cycles before
+    # the second symbol and from 11,000 before the third. Every whole symbol is corrected with
+    # the kernel of the three antennas' rows alone.
+    #
+    # The run takes the specified solve of 745 cycles. A restarter still opens up to six
+    # windows before its lane_full is seen, and the estimator solves each in turn. At the
+    # model's nominal 1,300 cycles the whole symbols that start 2,700 to 3,200 cycles after a
+    # restarter of every cycle therefore miss their lane deadline.
+    bins = null_symbol([(700, 4), (1900, 3), (3100, 4)])
+    healthy = [0, 2, 3]
+    starts = [1000 + gen.SYMBOL_SPACING * k for k in range(4)]
+    word = rmc.make_bin(rmc.TYPE_NULL, 3, -2)
+    restarts = []
+    for start, lead in ((starts[1], 3000), (starts[2], 11000)):
+        restarts += [(start - lead + cycle, True, word, 0) for cycle in range(0, 20000, interval)]
+    parts = [(1, restarts)] + [(n, stream(bins, start)) for n in healthy for start in starts]
+    streams = [[] for _ in range(4)]
+    for antenna, words in parts:
+        streams[antenna] += words
+    result = rmc.Model(timing={"solve": 745}).run([sorted(words) for words in streams])
+    for start in starts:
+        symbols = [s for s in result.symbols
+                   if s.lane in healthy and s.start_time == start + rmc.NOMINAL_TIMING["input"]]
+        rows = gen.queued_rows(symbols)
+        assert len(symbols) == 3 and all(gen.corrected_from(result, s, rows) for s in symbols), start
+
+
+def test_end_taken_with_none_counted_fails():
+    _, busy = busy_unit()
+    at_station(busy, 0, unit_symbol(0, 1, 10), 50, 52)
+    with pytest.raises(AssertionError):
+        busy.replay(100)
 
 
 def test_status_word_carries_two_tag_bits():

@@ -96,8 +96,6 @@ module rmc_estimator_intake (
   tag_t            order [TAGS];   // outstanding tags in the order they opened
   tag_t            order_head;
   logic [TAG_BITS:0] order_count;
-  logic [3:0]      owe_valid;      // the link still owes the end of a closed tag
-  tag_t            owe_tag [4];
 
   // TAG STATE
   tag_t        tag_q;
@@ -105,7 +103,7 @@ module rmc_estimator_intake (
   logic [10:0] dl_count;
   logic        pass_pending;   // pass_start this cycle
 
-  logic [3:0] fresh, owed, stale, of_tag, later, live, eos_of_tag, row_of_tag, lost, debt_lost;
+  logic [3:0] fresh, stale, of_tag, later, live, eos_of_tag, row_of_tag, lost;
   logic [3:0] ended_next, take, row_take, bin_of_tag;
   logic       close_now, pass_go, open_go, ends_close, window_over;
   logic       waiting, restart;
@@ -113,11 +111,11 @@ module rmc_estimator_intake (
   always_comb begin
     // A view is stale in the cycle of its link's ready pulse and in the cycle after it.
     // The link is skipped until the view shows what the link presents after the transfer.
+    // A transfer of a tag that is not pending is a late one of a closed tag. The top opens a
+    // tag again only when no lane can still send one, so it is discarded.
     for (int n = 0; n < 4; n++) begin
       fresh[n]      = view_valid[n] && !ready_q[n] && !took_q[n];
-      owed[n]       = fresh[n] && owe_valid[n] && view_tag[n] == owe_tag[n];
-      stale[n]      = owed[n] || fresh[n] && !outstanding[view_tag[n]];
-      debt_lost[n]  = fresh[n] && owe_valid[n] && !stale[n];
+      stale[n]      = fresh[n] && !outstanding[view_tag[n]];
       of_tag[n]     = fresh[n] && !stale[n] && view_tag[n] == tag_q;
       later[n]      = fresh[n] && !stale[n] && view_tag[n] != tag_q;
       live[n]       = members[tag_q][n] && !ended[n];
@@ -183,24 +181,12 @@ module rmc_estimator_intake (
       window_age  <= '0;
       order_head  <= '0;
       order_count <= '0;
-      owe_valid   <= '0;
       for (int t = 0; t < TAGS; t++) order[t] <= '0;
-      for (int a = 0; a < 4; a++) owe_tag[a] <= '0;
     end else begin
       if (close_now) outstanding[tag_q] <= 1'b0;
       if (seq_open_q) order[TAG_BITS'(order_head + order_count)] <= seq_tag_q;
       order_head  <= order_head + TAG_BITS'(close_now);
       order_count <= order_count + (TAG_BITS + 1)'(seq_open_q) - (TAG_BITS + 1)'(close_now);
-
-      // A member that has not ended at the close owes its end, which is discarded when it comes.
-      for (int a = 0; a < 4; a++) begin
-        if (close_now && members[tag_q][a] && !ended_next[a]) begin
-          owe_valid[a] <= 1'b1;
-          owe_tag[a]   <= tag_q;
-        end else if (owed[a] && view_eos[a] && take[a] || debt_lost[a]) begin
-          owe_valid[a] <= 1'b0;
-        end
-      end
 
       if (seq_open_q) begin
         outstanding[seq_tag_q] <= 1'b1;

@@ -67,6 +67,7 @@ module rmc_top
   logic                     tag_open;
   logic [TAG_BITS-1:0]      open_tag;
   logic [TAGS-1:0]          tag_busy;
+  logic [3:0]               lane_full;
   logic [3:0]               lane_in_valid;
   logic [3:0]               lane_in_sos;
   logic                     lane_in_open;
@@ -89,6 +90,7 @@ module rmc_top
     .tag_open      (tag_open),
     .open_tag      (open_tag),
     .tag_busy      (tag_busy),
+    .lane_full     (lane_full),
     .lane_valid    (lane_in_valid),
     .lane_sos      (lane_in_sos),
     .lane_open     (lane_in_open),
@@ -473,12 +475,15 @@ module rmc_top
     .tag_open           (tag_open),
     .open_tag           (open_tag),
     .tag_busy           (tag_busy),
+    .lane_full          (lane_full),
     .lane_in_valid      (lane_in_valid),
     .lane_in_sos        (lane_in_sos),
     .lane_in_tag        (lane_in_tag),
     .end_arrived        (row_arrived),
     .end_eos            (row_eos),
     .end_tag            (row_tag),
+    .link_valid         (row_valid),
+    .link_ready         (row_ready),
     .end_rows_dropped   (end_rows_dropped),
     .end_cut_short      (end_cut_short),
     .end_symbol_dropped (end_symbol_dropped),

@@ -20,6 +20,7 @@ module rmc_top_sequencer
   output logic                     tag_open,
   output logic [TAG_BITS-1:0]      open_tag,
   input  logic [TAGS-1:0]          tag_busy,
+  input  logic [3:0]               lane_full,        // the lane keeps four tags busy
 
   // LANE INPUTS
   output logic [3:0]               lane_valid,
@@ -63,6 +64,16 @@ module rmc_top_sequencer
   logic                free_found;
   logic [TAG_BITS-1:0] free_tag;        // first free tag from next_tag_q on
   logic [TAG_BITS-1:0] tag;
+  logic                joined_last_q;   // a start took the newest tag in the previous cycle
+  logic [TAGS-1:0]     busy;
+
+  // The status block counts a start a cycle after this unit sees it, so a start that took the
+  // newest tag without opening one keeps that tag from opening again in the next cycle.
+  always_comb begin
+    busy = tag_busy;
+    if (joined_last_q)
+      busy[window_tag_q] = 1'b1;
+  end
 
   always_comb begin
     free_found = 1'b0;
@@ -71,7 +82,7 @@ module rmc_top_sequencer
       logic [TAG_BITS-1:0] candidate;
 
       candidate = next_tag_q + TAG_BITS'(step);
-      if (!free_found && !tag_busy[candidate]) begin
+      if (!free_found && !busy[candidate]) begin
         free_found = 1'b1;
         free_tag = candidate;
       end
@@ -80,7 +91,9 @@ module rmc_top_sequencer
 
   assign start = valid_q & sos_q;
   assign restart = window_open_q && (start & joined_q) != '0;
-  assign open_wanted = start != '0 && (!window_open_q || restart);
+  // Starts only of lanes that already keep four tags busy open no window, as if every tag were
+  // busy, so that one faulty antenna cannot take every tag.
+  assign open_wanted = start != '0 && (!window_open_q || restart) && (start & ~lane_full) != '0;
   assign tag_open = open_wanted && free_found;
   assign open_tag = free_tag;
   assign tag = tag_open ? free_tag : window_tag_q;
@@ -107,6 +120,13 @@ module rmc_top_sequencer
       window_age_q <= window_age_q + 6'd1;
       joined_q <= joined_q | start;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      joined_last_q <= 1'b0;
+    else
+      joined_last_q <= start != '0 && !tag_open;
   end
 
   // LANE INPUT REGISTERS

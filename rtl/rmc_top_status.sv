@@ -10,6 +10,7 @@ module rmc_top_status
   input  logic                     tag_open,
   input  logic [TAG_BITS-1:0]      open_tag,
   output logic [TAGS-1:0]          tag_busy,
+  output logic [3:0]               lane_full,         // the lane keeps LANE_TAGS tags busy
 
   // LANE INPUTS
   input  logic [3:0]               lane_in_valid,
@@ -20,6 +21,8 @@ module rmc_top_status
   input  logic [3:0]               end_arrived,
   input  logic [3:0]               end_eos,
   input  logic [3:0][TAG_BITS-1:0] end_tag,
+  input  logic [3:0]               link_valid,        // a row station holds a transfer
+  input  logic [3:0]               link_ready,        // and the estimator takes it
   input  logic [3:0][11:0]         end_rows_dropped,
   input  logic [3:0]               end_cut_short,
   input  logic [3:0]               end_symbol_dropped,
@@ -83,13 +86,9 @@ module rmc_top_status
   end
 
   // STORE
-  // Entries are indexed [tag][lane] and cleared when their tag opens again.
-  // The clear wins over a late transfer of the tag's previous use in the same cycle.
-  // An end or an output start counts only from a lane that started a symbol of the tag since
-  // it opened, so that a late end or output of the tag's earlier use lands in the new record
-  // only once its lane has started again. The starts of an opening come in the cycle of its
-  // clear, and win over it.
-  logic [TAGS-1:0][3:0]      member_q;           // lanes that started a symbol of the tag
+  // Entries are indexed [tag][lane] and cleared when their tag opens again. A tag opens only
+  // when no lane can still send an end or an output start of its earlier use (TAG BUSY), so
+  // everything that reaches a record belongs to the tag's present use.
   logic [TAGS-1:0][3:0]      end_seen_q;
   logic [TAGS-1:0][3:0]      end_faulty_q;       // cut short or dropped
   logic [TAGS-1:0][3:0][6:0] end_rows_q;         // rows dropped, saturated
@@ -98,7 +97,7 @@ module rmc_top_status
   logic [TAGS-1:0][7:0]      kernel_status_q;
 
   // Each record is clocked only in a cycle that can change it, since the eight records hold
-  // 448 flops that change a few times a symbol.
+  // 416 flops that change a few times a symbol.
   for (genvar t = 0; t < TAGS; t++) begin : g_record
     logic record_clk;
     logic touched;
@@ -106,8 +105,7 @@ module rmc_top_status
     always_comb begin
       touched = clear_q[t] || (kernel_valid && kernel_tag == TAG_BITS'(t));
       for (int n = 0; n < 4; n++)
-        touched = touched || (lane_in_sos[n] && lane_in_tag[n] == TAG_BITS'(t))
-                  || (end_arrived[n] && end_eos[n] && end_tag[n] == TAG_BITS'(t))
+        touched = touched || (end_arrived[n] && end_eos[n] && end_tag[n] == TAG_BITS'(t))
                   || (start_q[n] && start_tag_q[n] == TAG_BITS'(t));
     end
 
@@ -119,12 +117,6 @@ module rmc_top_status
     );
 
     always_ff @(posedge record_clk) begin
-      for (int n = 0; n < 4; n++)
-        if (lane_in_sos[n] && lane_in_tag[n] == TAG_BITS'(t))
-          member_q[t][n] <= 1'b1;
-        else if (clear_q[t])
-          member_q[t][n] <= 1'b0;
-
       if (clear_q[t]) begin
         end_seen_q[t] <= '0;
         end_faulty_q[t] <= '0;
@@ -134,12 +126,12 @@ module rmc_top_status
         kernel_status_q[t] <= '0;
       end else begin
         for (int n = 0; n < 4; n++) begin
-          if (end_arrived[n] && end_eos[n] && end_tag[n] == TAG_BITS'(t) && member_q[t][n]) begin
+          if (end_arrived[n] && end_eos[n] && end_tag[n] == TAG_BITS'(t)) begin
             end_seen_q[t][n] <= 1'b1;
             end_faulty_q[t][n] <= end_cut_short[n] || end_symbol_dropped[n];
             end_rows_q[t][n] <= end_rows[n];
           end
-          if (start_q[n] && start_tag_q[n] == TAG_BITS'(t) && member_q[t][n]) begin
+          if (start_q[n] && start_tag_q[n] == TAG_BITS'(t)) begin
             started_q[t][n] <= 1'b1;
             uncorrected_q[t][n] <= start_uncorrected_q[n];
           end
@@ -150,30 +142,40 @@ module rmc_top_status
     end
   end
 
-  // LANE 0 SYMBOL
-  logic                lane0_inside_q;
-  logic [11:0]         lane0_next_bin_q;
-  logic                lane0_final_q;      // the next bin is bin 4095
-  logic [TAG_BITS-1:0] status_tag_q;
-  logic                last_bin;
+  // LANE OUTPUT SYMBOLS
+  // Each lane's symbol at its output, counted from its first bin. Every lane's last bin frees
+  // the symbol's buffer half, and lane 0's also sends the status word.
+  logic [3:0]               out_inside_q;
+  logic [3:0][11:0]         out_next_bin_q;
+  logic [3:0]               out_final_q;       // the next bin is bin 4095
+  logic [3:0]               last_bin;
 
-  assign last_bin = lane_valid[0] && !lane_sos[0] && lane0_inside_q && lane0_final_q;
+  always_comb begin
+    for (int n = 0; n < 4; n++)
+      last_bin[n] = lane_valid[n] && !lane_sos[n] && out_inside_q[n] && out_final_q[n];
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      lane0_inside_q <= 1'b0;
-      lane0_next_bin_q <= '0;
-      lane0_final_q <= 1'b0;
-    end else if (lane_valid[0] && lane_sos[0]) begin
-      lane0_inside_q <= 1'b1;
-      lane0_next_bin_q <= 12'd1;
-      lane0_final_q <= 1'b0;
-    end else if (lane_valid[0] && lane0_inside_q) begin
-      lane0_inside_q <= !lane0_final_q;
-      lane0_next_bin_q <= lane0_next_bin_q + 12'd1;
-      lane0_final_q <= lane0_next_bin_q == LAST_BIN - 12'd1;
+      out_inside_q <= '0;
+      out_next_bin_q <= '0;
+      out_final_q <= '0;
+    end else begin
+      for (int n = 0; n < 4; n++) begin
+        if (lane_valid[n] && lane_sos[n]) begin
+          out_inside_q[n] <= 1'b1;
+          out_next_bin_q[n] <= 12'd1;
+          out_final_q[n] <= 1'b0;
+        end else if (lane_valid[n] && out_inside_q[n]) begin
+          out_inside_q[n] <= !out_final_q[n];
+          out_next_bin_q[n] <= out_next_bin_q[n] + 12'd1;
+          out_final_q[n] <= out_next_bin_q[n] == LAST_BIN - 12'd1;
+        end
+      end
     end
   end
+
+  logic [TAG_BITS-1:0] status_tag_q;
 
   always_ff @(posedge clk) begin
     if (lane_valid[0] && lane_sos[0])
@@ -181,7 +183,7 @@ module rmc_top_status
   end
 
   // SELECTION
-  logic [TAG_BITS-1:0] select_tag_q;
+  logic [1:0]          select_tag_q;
   logic [3:0]          select_seen_q;
   logic [3:0]          select_faulty_q;
   logic [3:0][6:0]     select_rows_q;
@@ -190,7 +192,7 @@ module rmc_top_status
   logic [7:0]          select_kernel_q;
 
   always_ff @(posedge clk) begin
-    select_tag_q <= status_tag_q;
+    select_tag_q <= status_tag_q[1:0];
     select_seen_q <= end_seen_q[status_tag_q];
     select_faulty_q <= end_faulty_q[status_tag_q];
     select_rows_q <= end_rows_q[status_tag_q];
@@ -219,7 +221,7 @@ module rmc_top_status
 
   always_ff @(posedge clk) begin
     if (!pending_q) begin
-      status_fields_q <= {select_tag_q[1:0],
+      status_fields_q <= {select_tag_q,
                           ~select_started_q | select_uncorrected_q,
                           rows_flag,
                           ~select_seen_q | select_faulty_q,
@@ -239,7 +241,7 @@ module rmc_top_status
       out_valid <= '0;
       out_sos <= '0;
     end else begin
-      pending_q <= last_bin || (pending_q && lane_valid[0]);
+      pending_q <= last_bin[0] || (pending_q && lane_valid[0]);
       out_valid <= {lane_valid[3:1], lane_valid[0] || send};
       out_sos <= lane_valid & lane_sos;
     end
@@ -251,93 +253,213 @@ module rmc_top_status
   end
 
   // TAG BUSY
-  // A tag is busy while its kernel is still to come, or while lane 0 holds a symbol of the tag
-  // in a buffer half, whose status word needs the tag's record. The sequencer opens a tag
-  // only when it is free.
-  //
-  // The top follows lane 0's two halves from the starts and bins that it passes and from
-  // lane 0's last output bins, so it needs no end-of-symbol transfer, which can be lost. The
-  // lane decides a start a cycle after this unit sees it, with the half that its last bin
-  // frees already free in the cycle of that bin. Each start is counted at once and dropped
-  // from the count a cycle later if the lane had no half for it. A symbol leaves the count
-  // at its status word, or when the next start cuts it short, since it is then never sent.
+  // A tag opens again only when no lane can still send a row, an end or an output start of its
+  // earlier use, so the estimator and the records never take one for the new use. A tag is busy
+  // while its kernel is still to come, while a lane holds a symbol of the tag that has not left,
+  // or while a lane may still send the end-of-symbol transfer of a symbol of the tag.
   localparam int COUNT_BITS = 2;
+  localparam logic [7:0] IDLE_WAIT = 8'd255;
+  localparam logic [6:0] TAKEN_WAIT = 7'd96;
 
-  // Lane 0's symbol at its input, counted as the lane counts it
-  logic                lane0_in_q;         // the symbol has bins to come
-  logic                lane0_taken_q;      // and holds a half
-  logic [11:0]         lane0_in_next_q;    // index of its next bin
-  logic [TAG_BITS-1:0] lane0_in_tag_q;
-  logic                decide_q;           // a start in the previous cycle
-  logic                decide_cut_q;       // that cut the symbol before it short
-  logic [TAG_BITS-1:0] decide_tag_q;
-  logic [1:0]          halves_held_q;      // lane 0's halves that hold a symbol
-  logic [1:0]          halves_left;
-  logic                taken;
-  logic                dropped;
-  logic                lane0_taken;
-  logic                lane0_cut;
+  // LANE HALVES
+  // The top follows each lane's two halves from the starts and bins that it passes and from
+  // the lane's last output bins. The lane decides a start a cycle after this unit sees it, with
+  // the half that its last bin frees already free in the cycle of that bin.
+  logic [3:0]               in_q;              // the symbol has bins to come
+  logic [3:0]               in_taken_q;        // and holds a half
+  logic [3:0][11:0]         in_next_bin_q;     // index of its next bin
+  logic [3:0][TAG_BITS-1:0] in_tag_q;
+  logic [3:0]               decide_q;          // a start in the previous cycle
+  logic [3:0]               decide_cut_q;      // that cut the symbol before it short
+  logic [3:0][TAG_BITS-1:0] decide_tag_q;
+  logic [3:0][1:0]          halves_held_q;     // halves that hold a symbol
+  logic [3:0][1:0]          halves_left;
+  logic [3:0]               taken;
+  logic [3:0]               dropped;
+  logic [3:0]               in_taken;
+  logic [3:0]               cut;
+  logic [3:0]               in_last;           // the symbol's bin 4095 at the lane input
 
-  assign halves_left = halves_held_q - 2'(last_bin);
-  assign taken = decide_q && (decide_cut_q || halves_left != 2'd2);
-  assign dropped = decide_q && !taken;
-  assign lane0_taken = decide_q ? taken : lane0_taken_q;
-  assign lane0_cut = lane_in_sos[0] && lane0_in_q && lane0_taken;
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      halves_left[n] = halves_held_q[n] - 2'(last_bin[n]);
+      taken[n] = decide_q[n] && (decide_cut_q[n] || halves_left[n] != 2'd2);
+      dropped[n] = decide_q[n] && !taken[n];
+      in_taken[n] = decide_q[n] ? taken[n] : in_taken_q[n];
+      cut[n] = lane_in_sos[n] && in_q[n] && in_taken[n];
+      in_last[n] = lane_in_valid[n] && !lane_in_sos[n] && in_q[n] && in_next_bin_q[n] == LAST_BIN;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      lane0_in_q <= 1'b0;
-      lane0_taken_q <= 1'b0;
-      lane0_in_next_q <= '0;
-      decide_q <= 1'b0;
+      in_q <= '0;
+      in_taken_q <= '0;
+      in_next_bin_q <= '0;
+      decide_q <= '0;
       halves_held_q <= '0;
     end else begin
-      if (lane_in_sos[0]) begin
-        lane0_in_q <= 1'b1;
-        lane0_in_next_q <= 12'd1;
-      end else if (lane_in_valid[0] && lane0_in_q) begin
-        lane0_in_q <= lane0_in_next_q != LAST_BIN;
-        lane0_in_next_q <= lane0_in_next_q + 12'd1;
+      for (int n = 0; n < 4; n++) begin
+        if (lane_in_sos[n]) begin
+          in_q[n] <= 1'b1;
+          in_next_bin_q[n] <= 12'd1;
+        end else if (lane_in_valid[n] && in_q[n]) begin
+          in_q[n] <= !in_last[n];
+          in_next_bin_q[n] <= in_next_bin_q[n] + 12'd1;
+        end
+        halves_held_q[n] <= halves_left[n] + 2'(taken[n] && !decide_cut_q[n]);
       end
-      lane0_taken_q <= lane0_taken;
-      decide_q <= lane_in_sos[0];
-      halves_held_q <= halves_left + 2'(taken && !decide_cut_q);
+      in_taken_q <= in_taken;
+      decide_q <= lane_in_sos;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (lane_in_sos[0]) begin
-      lane0_in_tag_q <= lane_in_tag[0];
-      decide_tag_q <= lane_in_tag[0];
-      decide_cut_q <= lane0_cut;
+    for (int n = 0; n < 4; n++)
+      if (lane_in_sos[n]) begin
+        in_tag_q[n] <= lane_in_tag[n];
+        decide_tag_q[n] <= lane_in_tag[n];
+        decide_cut_q[n] <= cut[n];
+      end
+  end
+
+  // SYMBOLS NOT LEFT
+  // A start is counted at once and dropped from the count a cycle later if the lane had no half
+  // for it. A symbol leaves the count when the next start cuts it short, since it is then never
+  // sent, or when it starts to leave the lane. Lane 0's symbol stays until its last bin, when its
+  // status word is captured.
+  logic [3:0] left;
+
+  assign left = {lane_valid[3:1] & lane_sos[3:1], last_bin[0]};
+
+  // LANE ENDS
+  // A lane makes a symbol's end within 12 cycles of the lane dropping it, of the start that cuts
+  // it short, or of its bin 4095, and the end then leaves the lane in start order. From these
+  // events the end is counted, until the estimator takes it from the row station. An end that
+  // finds another one waiting in a full queue is lost, and its symbol sends nothing at all, so
+  // each lane's counts are kept in two generations. The older one is cleared once the station
+  // has taken 96 transfers or been empty for 255 cycles in a row since the newer one began,
+  // which no made end can outlast: it is taken within about 70 transfers (the queue's 64
+  // entries, the link register and the station), and it reaches an empty station within about
+  // 80 cycles. The newer generation then becomes the older.
+  logic [3:0]               made;              // an end is made, of in_tag_q or decide_tag_q
+  logic [3:0][TAG_BITS-1:0] made_tag;
+  logic [3:0]               end_taken_q;       // the estimator took an end in the previous cycle
+  logic [3:0][TAG_BITS-1:0] end_taken_tag_q;
+  logic [3:0][7:0]          idle_q;            // cycles in a row with the station empty
+  logic [3:0][6:0]          taken_q;           // transfers taken from the station
+  logic [3:0]               turn;              // the older generation is cleared
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      made[n] = dropped[n] || cut[n] || (in_last[n] && in_taken[n]);
+      made_tag[n] = dropped[n] ? decide_tag_q[n] : in_tag_q[n];
+      turn[n] = idle_q[n] == IDLE_WAIT || taken_q[n] == TAKEN_WAIT;
     end
   end
 
-  logic [TAGS-1:0]                 kernel_due_q;
-  logic [TAGS-1:0][COUNT_BITS-1:0] word_count_q;    // lane 0's symbols of the tag in its halves
-  logic [TAGS-1:0]                 kernel_due_next;
-  logic [TAGS-1:0]                 word_due_next;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      end_taken_q <= '0;
+      idle_q <= '0;
+      taken_q <= '0;
+    end else begin
+      end_taken_q <= link_valid & link_ready & end_eos;
+      for (int n = 0; n < 4; n++) begin
+        if (turn[n] || link_valid[n])
+          idle_q[n] <= '0;
+        else
+          idle_q[n] <= idle_q[n] + 8'd1;
+        if (turn[n])
+          taken_q[n] <= '0;
+        else
+          taken_q[n] <= taken_q[n] + 7'(link_valid[n] && link_ready[n]);
+      end
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    end_taken_tag_q <= end_tag;
+  end
+
+  logic [TAGS-1:0]                      kernel_due_q;
+  logic [3:0][TAGS-1:0][COUNT_BITS-1:0] half_count_q;    // symbols of the tag that have not left
+  logic [3:0][TAGS-1:0][COUNT_BITS-1:0] end_new_q;       // ends of the tag still to come
+  logic [3:0][TAGS-1:0][COUNT_BITS-1:0] end_old_q;
+  logic [TAGS-1:0]                      kernel_due_next;
+  logic [TAGS-1:0]                      lane_due_next;
+
+  // A count that reaches 3 is no longer taken down by the ends, since only overload starts reach
+  // it, and it is cleared with its generation.
   for (genvar t = 0; t < TAGS; t++) begin : g_busy
-    logic                  add;
-    logic [COUNT_BITS-1:0] removed;
-    logic [COUNT_BITS-1:0] count_next;
+    logic [3:0]                 add;
+    logic [3:0]                 end_add;
+    logic [3:0]                 end_take;
+    logic [3:0][COUNT_BITS-1:0] removed;
+    logic [3:0][COUNT_BITS-1:0] half_next;
+    logic [3:0][COUNT_BITS-1:0] old_kept;
+    logic [3:0][COUNT_BITS-1:0] new_kept;
+    logic [3:0][COUNT_BITS-1:0] old_next;
+    logic [3:0][COUNT_BITS-1:0] new_next;
 
-    assign add = lane_in_sos[0] && lane_in_tag[0] == TAG_BITS'(t);
-    assign removed = COUNT_BITS'(lane0_cut && lane0_in_tag_q == TAG_BITS'(t))
-                   + COUNT_BITS'(last_bin && select_tag_q == TAG_BITS'(t))
-                   + COUNT_BITS'(dropped && decide_tag_q == TAG_BITS'(t));
-    assign count_next = word_count_q[t] + COUNT_BITS'(add) - removed;
+    always_comb begin
+      lane_due_next[t] = 1'b0;
+      for (int n = 0; n < 4; n++) begin
+        add[n] = lane_in_sos[n] && lane_in_tag[n] == TAG_BITS'(t);
+        removed[n] = COUNT_BITS'(cut[n] && in_tag_q[n] == TAG_BITS'(t))
+                   + COUNT_BITS'(left[n] && (n == 0 ? status_tag_q : lane_tag[n]) == TAG_BITS'(t))
+                   + COUNT_BITS'(dropped[n] && decide_tag_q[n] == TAG_BITS'(t));
+        half_next[n] = half_count_q[n][t] + COUNT_BITS'(add[n]) - removed[n];
+
+        // The older generation's ends come first.
+        end_add[n] = made[n] && made_tag[n] == TAG_BITS'(t);
+        end_take[n] = end_taken_q[n] && end_taken_tag_q[n] == TAG_BITS'(t);
+        old_kept[n] = end_old_q[n][t];
+        new_kept[n] = end_new_q[n][t];
+        if (end_take[n] && end_old_q[n][t] != '0) begin
+          if (end_old_q[n][t] != '1)
+            old_kept[n] = end_old_q[n][t] - 1'b1;
+        end else if (end_take[n] && end_new_q[n][t] != '0 && end_new_q[n][t] != '1) begin
+          new_kept[n] = end_new_q[n][t] - 1'b1;
+        end
+        if (turn[n]) begin
+          old_next[n] = new_kept[n];
+          new_next[n] = COUNT_BITS'(end_add[n]);
+        end else begin
+          old_next[n] = old_kept[n];
+          new_next[n] = new_kept[n] == '1 ? new_kept[n] : new_kept[n] + COUNT_BITS'(end_add[n]);
+        end
+
+        lane_due_next[t] = lane_due_next[t] || half_next[n] != '0 || old_next[n] != '0
+                         || new_next[n] != '0;
+      end
+    end
 
     assign kernel_due_next[t] = (tag_open && open_tag == TAG_BITS'(t))
                               || (kernel_due_q[t] && !(kernel_valid && kernel_tag == TAG_BITS'(t)));
-    assign word_due_next[t] = count_next != '0;
 
     always_ff @(posedge clk) begin
-      if (!reset_n)
-        word_count_q[t] <= '0;
-      else
-        word_count_q[t] <= count_next;
+      if (!reset_n) begin
+        for (int n = 0; n < 4; n++) begin
+          half_count_q[n][t] <= '0;
+          end_new_q[n][t] <= '0;
+          end_old_q[n][t] <= '0;
+        end
+      end else begin
+        for (int n = 0; n < 4; n++) begin
+          half_count_q[n][t] <= half_next[n];
+          end_new_q[n][t] <= new_next[n];
+          end_old_q[n][t] <= old_next[n];
+        end
+      end
+    end
+
+    // An end taken with nothing counted would mean that a generation was cleared too early.
+    always_ff @(posedge clk) begin
+      if (reset_n)
+        for (int n = 0; n < 4; n++)
+          assert (!(end_take[n] && end_old_q[n][t] == '0 && end_new_q[n][t] == '0))
+            else $error("lane %0d: end of tag %0d taken with none counted", n, t);
     end
   end
 
@@ -347,8 +469,29 @@ module rmc_top_status
       tag_busy <= '0;
     end else begin
       kernel_due_q <= kernel_due_next;
-      tag_busy <= kernel_due_next | word_due_next;
+      tag_busy <= kernel_due_next | lane_due_next;
     end
+  end
+
+  // TAGS HELD BY A LANE
+  // A lane whose own symbols and ends keep four tags busy opens no more windows (sequencer), so
+  // that an antenna that restarts every few cycles leaves the other tags to the others.
+  localparam int LANE_TAGS = 4;
+
+  logic [3:0][TAGS-1:0] held;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++)
+      for (int t = 0; t < TAGS; t++)
+        held[n][t] = half_count_q[n][t] != '0 || end_old_q[n][t] != '0 || end_new_q[n][t] != '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      lane_full <= '0;
+    else
+      for (int n = 0; n < 4; n++)
+        lane_full[n] <= $countones(held[n]) >= LANE_TAGS;
   end
 
 endmodule

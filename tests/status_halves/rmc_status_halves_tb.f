@@ -15,5 +15,6 @@ rtl/rmc_sram_64x256.sv
 rtl/macros/ICGx1_ASAP7_75t_R.sv
 rtl/macros/fakeram7_64x256.sv
 rtl/macros/fakeram_256x128.sv
+rtl/rmc_top_row_station.sv
 rtl/rmc_top_status.sv
 tests/status_halves/rmc_status_halves_tb.sv
