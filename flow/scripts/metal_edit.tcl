@@ -181,10 +181,19 @@ proc rewire {iterm net} {
   $inst setDoNotTouch $held
 }
 
-# A place to look for a spare near: a cell pin's own place for {pin CELL PIN}, else the place of
-# the source's driver.
+# A place to look for a spare near: a cell pin's own place for {pin CELL PIN}, the midpoint of two
+# places for {between NEAR NEAR}, a spare cluster's scan flop for {cluster NAME} (the clusters
+# are named by their sets in the level's settings), else the place of the source's driver.
 proc place_of {spec} {
   lassign $spec kind name pin
+  if {$kind eq "cluster"} {
+    return [centre [find_cell spare_${name}_1]]
+  }
+  if {$kind eq "between"} {
+    lassign [place_of $name] x1 y1
+    lassign [place_of $pin] x2 y2
+    return [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+  }
   if {$kind eq "pin"} {
     set box [[pin_of [find_cell $name] $pin] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
