@@ -8,8 +8,9 @@ test or run that covers it. Rows R15 to R19 come from a second reading of the
 plan, rows P1 to P5 from the review of the plan for release 1.2, the same block at
 lower power, and rows M1 to M5 from the review of the plan for release 1.3, spare cells
 in the base and a metal revision that disables correction per antenna. Rows T1 to T15 come
-from the review of the tag and close rules of release 1.5 and of their revision, and their
-section says which of them still need a fix. A test named here is a run of the top-level testbench (*Verification*)
+from the review of the tag and close rules of release 1.5 and of their revision, and rows A1
+to D5 from the review of release 1.6's rules, and each section says which of its rows still
+need a fix. A test named here is a run of the top-level testbench (*Verification*)
 unless it says otherwise. Where the covering run has not been made yet, the
 row says so.
 
@@ -247,11 +248,10 @@ reference model with the widening on (``make test-eco-model``).
        deadline. A tag whose only member is that lane gets the zero kernel
        with the no-rows flag, and the status word shows the lane's end as
        not seen (*Reciprocal-mixing canceller: specification*, section
-       Observation rows). No tag stays busy for the end, because lane 0's
-       symbols leave the busy count at their status word, at the start that
-       cuts them short or, once dropped, 40,960 cycles after their bin 4095
-       (section Symbol sequencer and tags). The reference model loses the
-       end too.
+       Observation rows). The tag stays busy until the generation that
+       counts the lost end is cleared, at the second turn after the end was
+       counted (section Symbol sequencer and tags), so the end never holds
+       it for good. The reference model loses the end too.
      - Model test of the widened row cap with a full queue, on the model
        only. The bench fills a queue only behind a held link, where no row
        leaves, so no run has a later row find room. ``full_scale``: an end
@@ -259,9 +259,11 @@ reference model with the widening on (``make test-eco-model``).
        lane 0 drops next is lost, in the frozen and the revised lane. The
        words of that run are the same whether the end is lost or kept, so
        the run shows no hang and no change to later kernels but does not
-       tell the two rules apart. Model test of a second end while one
-       waits. ``tag_rules``: lane 0's lost ends keep no tag busy (not run
-       yet).
+       tell the two rules apart, and in the RTL lane 0 takes the start that
+       the model drops there, so no end is lost (row A4). Model test of a
+       second end while one waits. ``tag_rules`` (``lost_end_rounds``,
+       ``lost_end_reopened``) and ``make status-halves-bench`` for lost ends
+       and the turns that clear them.
    * - R23
      - The revised lane's minimum reset, skew window, close deadline, lane
        deadline, kernel acceptance for each half, output start condition
@@ -501,24 +503,19 @@ the fix of the design that it states; the text of T12 has been fixed.
        reopened record in the same way, which release 1.4 allowed as well
        (found by reading only).
      - moderate
-     - Open for the design. *Reciprocal-mixing canceller: specification*,
-       section Status word, now says when a late end can land in a reopened
-       record: the end of a symbol that was cut short, dropped or closed
-       without it, once its lane has started a symbol with the tag again.
-       The lane's end of the new symbol then replaces it, unless that end
-       comes after lane 0's word. That fixes the text, and the comment at
-       the status block's store says the same. The record is unchanged, so
-       the word of the case above is still wrong. The estimator's rule for
-       owed ends applied to the record (section Tags, closing and the
-       deadline) was tried and not kept: a lane whose end of the tag's
-       earlier use had not come when the tag opened again owed it, and the
-       record left out the lane's next end of the tag. When the owed end had
-       been lost, that was the end of the lane's new symbol, and in
-       ``tag_rules`` (``lost_end_rounds``) lane 0's word of a healthy symbol
-       then showed its end as not seen (0xFE0F1000 for 0xFE0E1000). A fix
-       needs a way to tell a lost end from a late one.
-     - Reference model on the input given, which also logs the stale end
-       as a zero margin (not a committed case, not run again)
+     - Fixed in release 1.6 (section Tag and close rules of release 1.6).
+       A tag opens again only when no lane can still send an end, a row or
+       an output start of its earlier use: the top counts every lane's
+       symbols until they leave the lane and every lane's ends until the
+       estimator takes them, and clears the ends that were lost in
+       generations (*Reciprocal-mixing canceller: specification*, section
+       Symbol sequencer and tags). The record's member rule and the
+       estimator's owed-end rule are gone, and section Status word says
+       that everything that reaches a record belongs to its tag's present
+       use.
+     - ``tag_rules`` (``late_cut_end``, ``late_cut_end_lane2``), which fails
+       on the RTL of release 1.5 (lane 0's word 0xFF1F007F for 0xFF0F0000,
+       and 0xCF4F007F for 0xDF0F0000 on lane 2) and passes on release 1.6's
    * - T3
      - The RTL decrements a tag's count once when a symbol of the tag is
        cut and another one's word is captured in one cycle. That happens
@@ -704,3 +701,253 @@ the fix of the design that it states; the text of T12 has been fixed.
      - None needed, for the same reasons as T10.
      - Trial of the status-halves testbench on the metal revision's lane
        (not a target), which gave the frozen lane's counts
+
+Tag and close rules of release 1.6
+----------------------------------
+
+Release 1.6 changes the tag rules so that a tag opens again only when no
+lane can still send a row, an end or an output start of its earlier use
+(*Reciprocal-mixing canceller: specification*, sections Observation rows,
+Tags, closing and the deadline, Symbol sequencer and tags, Status word and
+Errors, and *Interface*, Meeting requests). The rules were read in three
+rounds, each by reviewers who had no part in them, against the requirements,
+the specification and the RTL of the top's status block, sequencer and row
+stations, the estimator's intake and the frozen and revised lanes. Rows A1 to
+A5 and B1 to B4 come from two readings of the first form, in which a lane's
+ends were cleared after its row station had been empty for 255 cycles since
+the lane's last start, and lanes 1 to 3 held a tag until their last output
+bin. Rows C1 to C4 come from the reading of the second form, with the two
+generations of ends and the release of lanes 1 to 3 at the output start, and
+rows D1 to D6 from the reading of the third form, which adds the limit of
+four tags a lane. The reviewers simulated the top with probe testbenches of
+their own, outside the project, with a monitor that checks at every tag
+opening that no lane still holds anything of the tag's earlier use (an end
+not yet made, a row or end in its queue, link register or station, a waiting
+end, or a half of the tag that has not left), and proved the monitor on
+copies of the RTL broken on purpose. Those testbenches are not part of the
+project and are not run in CI. Cycle numbers are the probes' port cycles.
+
+Under the rules of release 1.6, rows T2 and T12 of the section before are
+fixed by the design, T1 is fixed for its own input and its class of fault is
+rows C1 and D1, and T7 holds for every lane. T9's statement that a faulty
+antenna holds at most the tags of its two halves no longer holds (rows C1,
+D1 and D3). R22's fix cell gives the present rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A1
+     - A start that finds every tag busy takes the newest tag W. If W's last
+       hold drops in the same cycle, W opens for another start in the next
+       cycle, before the status block has counted the first start, which
+       then belongs to neither use. A unit testbench of the sequencer and
+       status block showed it: antenna 2's start takes tag 7 at cycle 8,730
+       as tag 7's kernel leaves, and tag 7 opens at 8,731. Release 1.5 had
+       the same gap for lane 0.
+     - minor
+     - Fixed. A start that takes the newest tag without opening a window
+       keeps that tag from opening in the next cycle (section Symbol
+       sequencer and tags). The same unit testbench then opens no tag.
+     - Model test of the rule. No run of the top's testbench reaches the
+       coincidence.
+   * - A2
+     - The case files had not been regenerated when the RTL changed, so
+       ``tag_rules`` failed.
+     - moderate
+     - Fixed. The cases were regenerated from the model of the final rules
+       and every run passes.
+     - The top's testbench, all twelve runs
+   * - A3
+     - The bounds behind the wait for lost ends were loose: an end is made
+       within 12 cycles of its event (10 on the frozen lane, 12 on the
+       revised one), and it reaches an empty station within about 80
+       cycles, when up to 64 pushes hold off the queue's reads.
+     - minor
+     - Fixed in the text and the RTL comment, which give these bounds.
+     - Measured by the status halves testbench (at most 36 empty cycles
+       before an end arrived, and 69 transfers from an end's making to its
+       take)
+   * - A4
+     - ``full_scale`` is said to lose an end, but in the RTL lane 0 takes
+       the start at cycle 68,630 that the model drops, so no end is lost in
+       the top's testbench, before or after the change.
+     - minor
+     - Open. The words are the same either way, so the run passes, but the
+       run does not show a lost end. ``tag_rules`` and the status halves
+       testbench do.
+     - Probe of the top's testbench
+   * - A5
+     - The status block's assertion (an end taken with none counted) cannot
+       see a tag that opens too early, or an end cleared while another of
+       the tag is still counted.
+     - minor
+     - The status halves testbench checks those cases against an exact
+       count of each lane's ends.
+     - ``make status-halves-bench``
+   * - B1
+     - An antenna that restarts every 5 to 270 cycles kept every tag busy
+       for as long as it restarted: its lane's idle count restarted at each
+       start, so its lost and saturated end counts were never cleared.
+       With antennas 1 to 3 (0 to 2) sending whole symbols every 37,946
+       cycles and the fourth restarting every 100 cycles, every start found
+       all tags busy from cycle 266,622, and lanes 0 to 2 were sent
+       uncorrected from 277,151. Release 1.5 corrected every healthy symbol
+       on the same input.
+     - serious
+     - Fixed in the second form. Ends are counted when the lane makes them,
+       in two generations, and a lane's older generation is cleared when
+       the estimator has taken 96 transfers from its station or the station
+       has been empty 255 cycles in a row, whatever the lane's starts.
+     - Row C1 for the remaining class. Reviewer's sweep of restart periods
+       on the second form. ``make status-halves-bench`` (fast restarts with
+       ends lost, and a check that each tag is free two turns after its
+       last end is resolved).
+   * - B2
+     - Lanes 1 to 3 held a tag until their last output bin, so with four
+       antennas 100 cycles apart all eight tags were busy for up to 11,689
+       cycles of each 37,946-cycle period, and an extra start of antenna 0
+       joined antenna 3's tag and mixed its rows into antenna 3's kernel.
+     - moderate
+     - Fixed in the second form. Lanes 1 to 3 release a symbol at its output
+       start, since a half that is sending takes no kernel and the record
+       needs only its output start. At most 4 to 8 tags are then busy on
+       the reviewer's inputs, as in release 1.5.
+     - Reviewer's probe; ``make status-halves-bench`` for the release
+   * - B3
+     - The changed text left out parts of the rule (the restarts of the
+       wait, the symbol in progress, saturated counts in overload).
+     - minor
+     - Fixed in the specification's sections Full queue, Symbol sequencer
+       and tags, and Errors for the final rules.
+     - Reading
+   * - B4
+     - The reference model gives a tag without rows its kernel after the
+       whole solve, where the specification gives 2 cycles (section Solve
+       time).
+     - minor
+     - Open. The cases keep their margins from the solve time, so no word
+       depends on it, but the model cannot judge inputs in which it does.
+     - Reading and the reviewer's model runs
+   * - C1
+     - An antenna that restarts every cycle or two (every 5 cycles on the
+       revised lane) still kept every tag busy under the second form, since
+       each restart opens a window and its ends hold their tags while they
+       wait in its queue or until their generation is cleared. Antenna 0
+       starting a one-bin symbol every cycle from 2,000 to 337,513, beside
+       antennas 1 to 3 with whole symbols every 37,946 cycles: at 114,841
+       antenna 1's start found every tag busy, and 9 of the 27 healthy
+       symbols were sent uncorrected (6 of 27 at every 2 cycles). Release
+       1.5 corrected all of them.
+     - serious
+     - Fixed in the third form for one restarting antenna. A lane whose own
+       symbols and ends keep four tags busy opens no window, and a start of
+       such lanes alone takes the newest tag as when every tag is busy
+       (section Symbol sequencer and tags). Two antennas that restart
+       together remain open (D1).
+     - Reviewer's 70 restarter inputs on the third form, every healthy
+       symbol corrected. Model test of an antenna restarting every cycle or
+       every other cycle beside three healthy ones.
+   * - C2
+     - The stated bounds counted queue entries where the generations count
+       transfers taken after the top's count, which comes up to 12 cycles
+       before the lane makes the end. Measured: 68 transfers ahead of an
+       end, 69 with the end, and 75 to 77 empty cycles with a restart every
+       cycle, against 96 and 255.
+     - minor
+     - Fixed in the text. A lost end can hold its tag for about 48,800
+       cycles if its lane sends a transfer every 254 cycles (derived, not
+       run).
+     - Reviewer's probe
+   * - C3
+     - Other documents still described the first form's wait.
+     - minor
+     - Fixed in *Verification* and *Testbench cases*.
+     - Reading
+   * - C4
+     - The handover between the two counts, the release of lanes 1 to 3 at
+       the output start, and the turn were worked through for dropped, cut,
+       complete and stopped symbols on every lane.
+     - none
+     - None needed. The two counts overlap or meet in one cycle. A sending
+       half takes no kernel, its rows and end were counted by its bin 4095,
+       and the record's output start lands a cycle before a reopening could
+       clear it. No end saw more than one turn between its count and its
+       take.
+     - Reviewer's monitor on 94 inputs on the frozen lane and 75 on the
+       revised lane, about 911,000 openings and 1.9 million lost ends, with
+       no violation
+   * - D1
+     - Two faulty antennas can still keep every tag busy. Antenna 0
+       restarting every 10 cycles with 9-bin symbols and antenna 3 every
+       100 cycles with 60-bin symbols, both from cycle 2,000 to 337,513,
+       beside antennas 1 and 2 with whole symbols every 37,946 cycles: lane
+       3 stays under the limit and opens a window about every 100 cycles,
+       lane 0 at the limit takes each new tag with its next start, and its
+       saturated end counts hold those tags until their generations clear.
+       At 38,949 antenna 1 found every tag busy, and 10 of the 18 healthy
+       symbols left uncorrected. Over 60 such inputs, 15 failed on the
+       frozen lane (99 of 1,080 healthy symbols) and 14 on the revised lane,
+       where release 1.5 corrected every healthy symbol.
+     - serious
+     - Open. The requirements ask that a faulty antenna never holds up the
+       others, and one does not; two together do. A fix would bound the tags
+       that all lanes at the limit hold together, counting each start at
+       once. A start at the limit that took its own lane's previous tag was
+       tried in a copy by the reviewer and still failed 12 of 114 inputs.
+     - Reviewer's probe only; no run of the project's testbenches
+   * - D2
+     - A lane at the limit joins the windows of healthy antennas as a member,
+       since the estimator makes a lane a member of any pending tag that it
+       starts with, and its rows then go into their kernels. Antenna 3
+       restarting every 300 cycles with dense rows of another leakage: the
+       close of tag 6 at 43,483 took 37 of its rows beside 12 from each
+       healthy lane, and the healthy symbols' error after correction was
+       0.89 to 1.02 of their error without it. Over 12 such inputs, 45 of
+       324 healthy symbols kept more than half their error, against 11 in
+       release 1.5.
+     - moderate
+     - Open. Section Symbol sequencer and tags states that such starts make
+       their lane a member. A start turned away by the limit could be kept
+       out of the tag's members.
+     - Reviewer's probe only
+   * - D3
+     - The limit counts a lane's start three cycles late, so an antenna that
+       restarts every cycle opens six windows by itself and reaches eight
+       tags by joining others. The text said that it leaves four tags to the
+       others.
+     - minor
+     - Fixed in the text, which gives the lag and its effect.
+     - Reviewer's probe; model test of a restarting antenna
+   * - D4
+     - An antenna that recovers from restarting can lose its first healthy
+       symbol: a start 47 to 301 cycles after its last restart is turned
+       away by the limit and takes the newest tag, whose kernel has left,
+       and the symbol leaves uncorrected. At 501 cycles or more it does not.
+     - minor
+     - Open. It is the only way found for a lane sending a healthy symbol to
+       reach the limit.
+     - Reviewer's probe only
+   * - D5
+     - Four antennas out of step, each with 64 rows a symbol, miss the first
+       bin figure for half their symbols, since the estimator solves their
+       tags one after another. Releases 1.5 and 1.6 behave alike.
+     - moderate
+     - Open, not caused by the change. The first-bin figure assumes antennas
+       in step (*Reciprocal-mixing canceller: specification*, section
+       Deadlines and latency).
+     - Reviewer's probe only
+   * - D6
+     - Text: a saturated count was said to need overload, the Full queue and
+       Errors texts still said "made" where "counted" is meant, and the
+       cases' note did not say that ``lost_end_rounds`` now turns a start away
+       at the limit.
+     - minor
+     - Fixed in the specification and *Testbench cases*.
+     - Reading
+

@@ -137,14 +137,20 @@ rules were repaired (*Reciprocal-mixing canceller: specification*, sections
 Tags, closing and the deadline, Lane output, Symbol sequencer and tags, and
 Status word). Three faults of the repaired rules were found later, and the
 rules were repaired again (same specification, sections Tags, closing and
-the deadline, Symbol sequencer and tags, and Full queue). The run
-``tag_rules`` plays a scenario for each of the seven faults and three for
-mutants of the repaired RTL that the mutation check left alive, one after
-another and with no reset between them, because the sign-off's bench takes
-twelve runs at most. The scenarios start 80,000 cycles apart, and the last
-one takes 200,000 cycles. Each scenario's checks look at its own symbols,
-kernels and status words, and the generator checks that each scenario's
-words are over before the next one starts.
+the deadline, Symbol sequencer and tags, and Full queue). Two faults of
+that repair, with one cause, were found later, and the rules were repaired a
+third time, so that a tag opens again only when no lane can still send a
+transfer of its earlier use (same specification, sections Full queue, Tags,
+closing and the deadline, Symbol sequencer and tags, and Status word). The
+run ``tag_rules`` plays a scenario for each of the seven faults of the first
+two repairs, two for each fault of the third, on lane 0 and on lane 2, and
+three for mutants of the repaired RTL that the mutation check left alive, one
+after another and with no reset between them, because the sign-off's bench
+takes twelve runs at most. The scenarios start 70,000 to 80,000 cycles apart,
+``lost_end_rounds`` takes 200,000 cycles, and the run takes 1,296,815 cycles.
+Each scenario's checks look at its own symbols, kernels and status words, and
+the generator checks that each scenario's words are over before the next one
+starts.
 
 The first eight scenarios failed in every scenario's words on the RTL of
 commit 1a566c5, before the first repair. That run was made before the last
@@ -153,7 +159,11 @@ fails on the RTL of commit f0b268d, before the second repair, in the words of
 the last three scenarios only, and passes on the RTL of the second repair.
 Each of the last three was also run on its own after the first eight, and
 each of these runs fails on the RTL of commit f0b268d and passes on the
-repaired RTL.
+repaired RTL. The whole run with the four scenarios of the third repair fails
+on the RTL of commit c0b89c5, before that repair, in 80 words: 78 of the four
+new scenarios, in each of them, and the tag bits of two status words of
+``lost_end_rounds``, whose rounds now take other tags. It passes on the RTL
+of the third repair.
 
 .. list-table::
    :header-rows: 1
@@ -163,13 +173,17 @@ repaired RTL.
      - Fault before the repair, or mutant
      - Stimulus and check
    * - ``owed_end``
-     - The estimator's mutant 16: bit 1 of a link's tag view stuck at 0
-       where the link's owed end is recognised.
+     - The estimator's mutant 16 of the second repair's owed-end rule: bit 1
+       of a link's tag view stuck at 0 where the link's owed end was
+       recognised. The rule is gone, and the scenario now shows that the
+       late ends keep their tag busy.
      - Antennas 1 to 3 stop after 300 bins on tag 2, which closes by the
        deadline, and short symbols on antenna 0 take the other seven tags.
-       Antennas 1 to 3 then join a new tag, and tag 2 opens again a cycle
-       later, before their cut ends arrive. They must be corrected with the
-       kernel of all their rows. It plays first, since it needs tag 2.
+       Antennas 1 to 3 then join a new tag, which cuts their symbols short,
+       and tag 2 must stay busy until the estimator has taken the cut ends.
+       Antenna 0 opens tag 2 again 600 cycles later. Antennas 1 to 3 must be
+       corrected with the kernel of all their rows. It plays first, since it
+       needs tag 2.
    * - ``tag_reuse``
      - A tag value used again made the estimator discard the rows of a new
        symbol.
@@ -232,7 +246,7 @@ repaired RTL.
      - Seven tags wait behind a slow symbol on antenna 3, and antenna 1 takes
        the eighth with a slow symbol. X1 and X2 on antenna 0 find every tag
        busy and take the newest. Eight windows open between X1's status word
-       and X2's. X2's status word must show its own record, with lanes 0 and
+       and X2's, 200 cycles apart. X2's status word must show its own record, with lanes 0 and
        1 sent and kernel status 0x30 (0xCC0C3000 with the tag's two low bits).
    * - ``lost_end_rounds``
      - The lost end of a lane-0 symbol that was cut short kept its tag busy
@@ -241,6 +255,25 @@ repaired RTL.
        the end of a symbol that antenna 0 cuts short is lost. Six windows out
        of step follow in each of two symbol periods. Every whole symbol of
        those periods must be corrected with a kernel of its own rows.
+   * - ``lost_end_reopened``, ``lost_end_reopened_lane2``
+     - A link whose end of a tag was lost still owed it after the tag
+       closed, so the estimator discarded the rows and end of the lane's
+       next symbol of the tag.
+     - Antenna 3 holds the estimator with a symbol sent in runs of 175 bins.
+       Lane 0 (lane 2) sends P1 with 64 rows, a one-bin symbol, P2 and Y
+       back to back, drops Y and loses its end, and Y's tag closes by the
+       deadline with nothing of the lane. Seven 60-bin symbols take the
+       other tags, and Z on the lane and Z2 beside it open Y's tag again.
+       Both must be corrected with the kernel of their 34 rows, and the tag
+       must close on both ends (kernel status 0x50).
+   * - ``late_cut_end``, ``late_cut_end_lane2``
+     - A late end of a tag's earlier use landed in the tag's reopened status
+       record.
+     - S1 on lane 0 (lane 2) stops after 3,000 bins with 64 rows queued and
+       207 dropped, and its tag closes by the deadline without its end. S2
+       cuts S1 short, and S3 starts two cycles later while a slow symbol holds
+       the estimator. S3 leaves uncorrected, and lane 0's word of S3's tag
+       must be 0xCF0F0000 with the tag's bits, without S1's dropped rows.
 
 The generator requires every case to give the same words at a short and a
 long set of latencies (*Testbench cases*, section Timing margins). In the
@@ -1439,24 +1472,44 @@ with ``--release``, where the lane's control draw would be 18 of 20.
 Status halves testbench
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.5 the top keeps a tag busy for lane 0 by following lane 0's two buffer halves
-(*Reciprocal-mixing canceller: specification*, Symbol sequencer and tags), so its decision for
-each start must equal the lane's own to the cycle. ``tests/status_halves/rmc_status_halves_tb.sv``
-runs lane 0 beside the top's status block, with the resets registered as in the top, and gives
-both the same starts and bins and the block the lane's outputs. In every cycle outside the
-block's reset it compares the lane's take, drop and cut with the block's, the halves that are
-not free with the block's count, and each tag's count and busy flag with the lane's symbols of
-that tag. Its stimulus reaches starts every cycle, starts at each offset from -4 to +4 cycles
-around a half's last bin, starts while a dropped symbol arrives, cuts in the cycle after the
-start that they cut, a cut and a word of one tag in one cycle, and resets mid-symbol, and the
-bench fails unless each of these was reached.
+The top keeps a tag busy while a lane holds a symbol of it that has not left, which it knows by
+following every lane's two halves, and while a lane may still send the end of a symbol of it
+(*Reciprocal-mixing canceller: specification*, Symbol sequencer and tags). Its decision for each
+start must therefore equal the lane's own to the cycle, and its end counts must never drop an
+end that is still to come. ``tests/status_halves/rmc_status_halves_tb.sv`` runs four lanes
+beside the top's status block, each with its own input register, row station and stimulus,
+with the resets registered as in the top. The estimator's ready on each station is high, random,
+or held low for 50 to 20,000 cycles, so that queues fill, ends wait and ends are lost. Rows come
+from blockers beside null and pilot bins, up to a comb that pushes the queue six cycles in seven,
+and episodes of fast restarts every 5 to 270 cycles lose ends while the station is held.
 
-``make status-halves-bench`` runs it for 3,000,000 cycles on the frozen lane and on the ECO's
-revised lane, in CI as well, and both pass (742 and 869 starts, 283 and 309 of them dropped,
-286 and 379 cuts). ``make test-status-halves-bench`` makes the block see a freed half one
-cycle late, in a copy of the RTL, and requires the bench to fail on a decision; it fails at
-cycle 78,018. The bench probes the lane's internal signals, so it stands beside the top's
-testbench and not in it.
+In every cycle outside the block's reset the bench compares, for every lane, the lane's take,
+drop and cut with the block's, the halves that are not free with the block's count, and each
+tag's count of symbols that have not left (lanes 1 to 3 until their output start, lane 0 until
+its last output bin) with the lane's, and it checks each tag's busy flag. It follows each end
+from the event at which the lane makes it, through the row builder, where it is lost or queued,
+to the estimator's take, and checks the block's end counts against that exact count: never none
+counted while one is to come, never fewer up to a saturated 3, no generation cleared while it
+holds one, no count raised but by an end made in that cycle, each tag's counts gone two turns
+after its last end is resolved, and a turn at least every 97 x 256 cycles in which the station
+is empty or taking. The bench fails unless each lane reached each of its coverage items, among
+them starts at each offset from -5 to +5 cycles around a half's last bin, cuts, dropped starts,
+stopped symbols, ends that wait and ends that are lost, turns by 96 takes and by 255 empty
+cycles, turns that clear a lost end or a saturated count, and long runs of fast restarts with
+ends lost. The bench has no sequencer, so it does not see the limit of four tags a lane.
+
+``make status-halves-bench`` runs it for about 6,000,000 cycles on the frozen lane and on the
+ECO's revised lane, in CI as well, and both pass (32,983 and 40,518 starts, 3,195 and 3,671 of
+them dropped, 6,391 and 4,219 ends lost, 3,070 and 2,335 turns by takes, 623 and 550 turns
+that cleared a lost end, 1,320 and 1,062 counts at 3). At most 36 empty station cycles passed
+before an end that was still to come arrived, against 255, and at most 68 and 69 transfers were
+taken from an end's making to its take, against 96. ``make test-status-halves-bench`` runs four
+copies of the RTL that must fail: a freed half seen one cycle late (fails at cycle 78,018 on a
+decision), turns after 8 takes (cycle 1,025,008) or after 10 empty cycles (cycle 4,133), each on
+an end still to come in the generation cleared, and lanes 1 to 3 letting a symbol leave at its
+last output bin (cycle 4,154, on a count). Turns after 72 takes or 32 empty cycles are not
+caught, which matches the measured margins. The bench probes the lanes' internal signals, so it
+stands beside the top's testbench and not in it.
 
 Lane clock testbench
 ~~~~~~~~~~~~~~~~~~~~

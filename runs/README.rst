@@ -1174,3 +1174,19 @@ everything again from a clean clone.
      - the run itself
      - stopped by a full disk: the base's and the ECO's 33 steps and the first three of the metal
        revision passed as in ``signoff-h1``; the metal revision's sign-offs did not complete
+   * - ``tags-1.6``
+     - all
+     - the tag rules repaired a third time (a tag opens again only when no lane can still send
+       anything of its earlier use), four scenarios added to ``tag_rules``, the status halves
+       testbench on four lanes with the end counts (record ``tags-1.6.rst``)
+     - the top's bench on 1.5's and 1.6's RTL; ``--only`` function groups of the top and the
+       estimator
+     - ``tag_rules`` fails on c0b89c5 in 80 words and passes on the repair; mutation bars
+       passed
+   * - ``metal-1.6``
+     - ``rmc_top``
+     - the metal revision's top script reworked for 1.6's top, eleven trials on three layouts
+       (record ``metal-1.6.rst``)
+     - the stage's timing; ``--only electrical,slack`` on the last five
+     - setup +53.9 ps, hold +3.6 ps, no pin over the slew limit on the last; two trials stopped
+       on router shorts at lane 2's west edge
