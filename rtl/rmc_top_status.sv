@@ -155,22 +155,30 @@ module rmc_top_status
       last_bin[n] = lane_valid[n] && !lane_sos[n] && out_inside_q[n] && out_final_q[n];
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      out_inside_q <= '0;
-      out_next_bin_q <= '0;
-      out_final_q <= '0;
-    end else begin
-      for (int n = 0; n < 4; n++) begin
-        if (lane_valid[n] && lane_sos[n]) begin
-          out_inside_q[n] <= 1'b1;
-          out_next_bin_q[n] <= 12'd1;
-          out_final_q[n] <= 1'b0;
-        end else if (lane_valid[n] && out_inside_q[n]) begin
-          out_inside_q[n] <= !out_final_q[n];
-          out_next_bin_q[n] <= out_next_bin_q[n] + 12'd1;
-          out_final_q[n] <= out_next_bin_q[n] == LAST_BIN - 12'd1;
-        end
+  // Each lane's view is clocked only in a cycle with a bin at its output, to save power.
+  for (genvar n = 0; n < 4; n++) begin : g_output
+    logic out_clk;
+
+    rmc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!reset_n || lane_valid[n]),
+      .test_enable (scan_en),
+      .gated_clk   (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+      if (!reset_n) begin
+        out_inside_q[n] <= 1'b0;
+        out_next_bin_q[n] <= '0;
+        out_final_q[n] <= 1'b0;
+      end else if (lane_sos[n]) begin
+        out_inside_q[n] <= 1'b1;
+        out_next_bin_q[n] <= 12'd1;
+        out_final_q[n] <= 1'b0;
+      end else if (out_inside_q[n]) begin
+        out_inside_q[n] <= !out_final_q[n];
+        out_next_bin_q[n] <= out_next_bin_q[n] + 12'd1;
+        out_final_q[n] <= out_next_bin_q[n] == LAST_BIN - 12'd1;
       end
     end
   end
@@ -295,18 +303,14 @@ module rmc_top_status
     if (!reset_n) begin
       in_q <= '0;
       in_taken_q <= '0;
-      in_next_bin_q <= '0;
       decide_q <= '0;
       halves_held_q <= '0;
     end else begin
       for (int n = 0; n < 4; n++) begin
-        if (lane_in_sos[n]) begin
+        if (lane_in_sos[n])
           in_q[n] <= 1'b1;
-          in_next_bin_q[n] <= 12'd1;
-        end else if (lane_in_valid[n] && in_q[n]) begin
+        else if (lane_in_valid[n] && in_q[n])
           in_q[n] <= !in_last[n];
-          in_next_bin_q[n] <= in_next_bin_q[n] + 12'd1;
-        end
         halves_held_q[n] <= halves_left[n] + 2'(taken[n] && !decide_cut_q[n]);
       end
       in_taken_q <= in_taken;
@@ -314,13 +318,33 @@ module rmc_top_status
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < 4; n++)
+  // The bin counts and tags are clocked only in a cycle with a bin at the lane's input.
+  for (genvar n = 0; n < 4; n++) begin : g_input
+    logic in_clk;
+
+    rmc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!reset_n || lane_in_valid[n] || lane_in_sos[n]),
+      .test_enable (scan_en),
+      .gated_clk   (in_clk)
+    );
+
+    always_ff @(posedge in_clk) begin
+      if (!reset_n)
+        in_next_bin_q[n] <= '0;
+      else if (lane_in_sos[n])
+        in_next_bin_q[n] <= 12'd1;
+      else if (in_q[n])
+        in_next_bin_q[n] <= in_next_bin_q[n] + 12'd1;
+    end
+
+    always_ff @(posedge in_clk) begin
       if (lane_in_sos[n]) begin
         in_tag_q[n] <= lane_in_tag[n];
         decide_tag_q[n] <= lane_in_tag[n];
         decide_cut_q[n] <= cut[n];
       end
+    end
   end
 
   // SYMBOLS NOT LEFT
@@ -362,24 +386,14 @@ module rmc_top_status
     if (!reset_n) begin
       end_taken_q <= '0;
       idle_q <= '0;
-      taken_q <= '0;
     end else begin
       end_taken_q <= link_valid & link_ready & end_eos;
-      for (int n = 0; n < 4; n++) begin
+      for (int n = 0; n < 4; n++)
         if (turn[n] || link_valid[n])
           idle_q[n] <= '0;
         else
           idle_q[n] <= idle_q[n] + 8'd1;
-        if (turn[n])
-          taken_q[n] <= '0;
-        else
-          taken_q[n] <= taken_q[n] + 7'(link_valid[n] && link_ready[n]);
-      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    end_taken_tag_q <= end_tag;
   end
 
   logic [TAGS-1:0]                      kernel_due_q;
@@ -389,8 +403,36 @@ module rmc_top_status
   logic [TAGS-1:0]                      kernel_due_next;
   logic [TAGS-1:0]                      lane_due_next;
 
-  // A count that reaches 3 is no longer taken down by the ends, since only overload starts reach
-  // it, and it is cleared with its generation.
+  // Each lane's counts, its taken count and the tag of its taken end are clocked only in a cycle
+  // that can change them, to save power.
+  logic [3:0] count_clk;
+
+  for (genvar n = 0; n < 4; n++) begin : g_count
+    rmc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!reset_n || lane_in_sos[n] || decide_q[n] || left[n] || made[n] || end_taken_q[n]
+                    || turn[n] || (link_valid[n] && link_ready[n])),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk[n])
+    );
+
+    always_ff @(posedge count_clk[n]) begin
+      if (!reset_n)
+        taken_q[n] <= '0;
+      else if (turn[n])
+        taken_q[n] <= '0;
+      else
+        taken_q[n] <= taken_q[n] + 7'(link_valid[n] && link_ready[n]);
+    end
+
+    always_ff @(posedge count_clk[n]) begin
+      if (link_valid[n] && link_ready[n])
+        end_taken_tag_q[n] <= end_tag[n];
+    end
+  end
+
+  // A count that reaches 3 is no longer taken down by the ends, since it may stand for more, and
+  // it is cleared with its generation.
   for (genvar t = 0; t < TAGS; t++) begin : g_busy
     logic [3:0]                 add;
     logic [3:0]                 end_add;
@@ -438,15 +480,13 @@ module rmc_top_status
     assign kernel_due_next[t] = (tag_open && open_tag == TAG_BITS'(t))
                               || (kernel_due_q[t] && !(kernel_valid && kernel_tag == TAG_BITS'(t)));
 
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        for (int n = 0; n < 4; n++) begin
+    for (genvar n = 0; n < 4; n++) begin : g_lane
+      always_ff @(posedge count_clk[n]) begin
+        if (!reset_n) begin
           half_count_q[n][t] <= '0;
           end_new_q[n][t] <= '0;
           end_old_q[n][t] <= '0;
-        end
-      end else begin
-        for (int n = 0; n < 4; n++) begin
+        end else begin
           half_count_q[n][t] <= half_next[n];
           end_new_q[n][t] <= new_next[n];
           end_old_q[n][t] <= old_next[n];
