@@ -1185,8 +1185,15 @@ everything again from a clean clone.
        passed
    * - ``metal-1.6``
      - ``rmc_top``
-     - the metal revision's top script reworked for 1.6's top, eleven trials on three layouts
+     - the metal revision's top script reworked for 1.6's top, fourteen trials on four layouts
        (record ``metal-1.6.rst``)
      - the stage's timing; ``--only electrical,slack`` on the last five
-     - setup +53.9 ps, hold +3.6 ps, no pin over the slew limit on the last; two trials stopped
-       on router shorts at lane 2's west edge
+     - setup +53.9 ps, hold +3.6 ps, no pin over the slew limit on 1bcb05d's top; two trials
+       stopped on router shorts at lane 2's west edge; the three on 24d77b7's top do not close
+   * - ``signoff-i1``
+     - all
+     - one ``make signoff`` of 1bcb05d from a clean clone, stopped by hand after the ECO's lane;
+       then the top's and the ECO's top's own sign-offs on 24d77b7 (record ``signoff-i1.rst``)
+     - the run itself; ``signoff run`` of each level
+     - ``rmc_top`` FAIL on the top's own power (3.394 mW against 3.0 mW) in the run, every other
+       step up to ``signoff-rmc_lane_eco`` passed; on 24d77b7 the top's own cells 2.857 mW

@@ -1,13 +1,13 @@
 Metal revision's top on release 1.6's top
 =========================================
 
-Release 1.6's top was laid out three times while its tag rules were revised (run record
+Release 1.6's top was laid out four times while its tag rules were revised (run record
 ``tags-1.6``), and each layout placed the control logic and its spare clusters somewhere else.
 Release 1.5's top script (``metal/release-1.5``) took each gate from the spare nearest the cells
 that it serves. On the first layout it gave the stage's setup +45.8 ps (not taken to sign-off),
-but on the next two the nearest free spare of a kind was often one that an earlier group had
+but on the next ones the nearest free spare of a kind was often one that an earlier group had
 left far away: on the second layout the write term's second buffer stood 145 um from the write
-term, and the flag 220 um from it. The script was reworked over eleven trials, each made by ``make metal-top metal-timing-rmc_top`` in the working
+term, and the flag 220 um from it. The script was reworked over fourteen trials, each made by ``make metal-top metal-timing-rmc_top`` in the working
 build folder, and the last ones checked by sign-off's electrical and slack groups alone
 (``signoff run signoff/rmc_top_metal.toml --only electrical,slack``, a folder of its own).
 
@@ -81,9 +81,29 @@ The final script (``metal/rmc_top.tcl``):
      - stage +53.3 ps (the base's own path); sign-off's two groups pass: setup +53.9 ps, hold
        +3.6 ps, the worst slew 20 ps inside its limit on a base net
 
-The third top is release 1.6's. The revised top's whole sign-off is in run record ``signoff-i1``.
+   * - 12
+     - fourth
+     - trial 11's
+     - stage -117.6 ps at lane 2's staged register, whose write came 340 um from the flag's BUFx4
+   * - 13
+     - fourth
+     - lane 2's staged register by lane 1's pins, the write term to the flag through a BUFx4
+       halfway
+     - sign-off: -75.4 ps at lane 3's committed register; 8 pins over the slew limit, the worst
+       0.516 ns on the reset register's own output and 0.44 ns on the commit gate's enable
+   * - 14
+     - fourth
+     - an OR2x2 after the commit gate's enable, the second reset OR2x2 behind the first
+     - stage -172.8 ps on the commit path, whose enable arrives about 1,015 ps after the edge
+
+The third top is that of commit 1bcb05d, and the committed script closes on it. The fourth is
+that of commit 24d77b7, laid out again after the clock gates of the status block (run record
+``signoff-i1``); the script does not close on it yet, and trials 12 to 14 were not committed.
+The flag moved about 200 um east, the reset register's output drives the partitions' resets
+and takes no long wire, and the commit gate's enable leaves little time, so the next script
+must reach lanes 2 and 3 from a commit term buffered beside the gate.
 
 Not checked: the script's choices depend on where placement puts the clusters, so a top laid out
-again will need the script checked again, as this record shows three times. The router's shorts
+again will need the script checked again, as this record shows four times. The router's shorts
 at the lanes' west edges come from wires that end in the 10 um channel beside a lane; the swap of
 A1 and A2 avoids the one found, and no rule keeps other wires out of that corner.
