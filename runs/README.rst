@@ -1197,3 +1197,9 @@ everything again from a clean clone.
      - the run itself; ``signoff run`` of each level
      - ``rmc_top`` FAIL on the top's own power (3.394 mW against 3.0 mW) in the run, every other
        step up to ``signoff-rmc_lane_eco`` passed; on 24d77b7 the top's own cells 2.857 mW
+   * - ``ci-1.6``
+     - all
+     - the test command's steps on 3 threads in clean clones of 1bcb05d and 24d77b7 (record
+       ``ci-1.6.rst``)
+     - ``make ci``
+     - 63 of 63 passed on both
