@@ -70,8 +70,15 @@ margins required, the scenarios differ from the reported inputs:
 
 ``owed_end`` now shows that the late cut ends keep their tag busy until the estimator takes them,
 and its reopening start comes 600 cycles after the join instead of one cycle, which the new rule
-forbids. ``two_on_one_tag``'s later windows are 200 cycles apart, not 100, for the generator's
-margins. Only ``tag_rules`` was regenerated: the other eleven cases give their files unchanged.
+forbids; its last three short symbols start later, so that lane 0 stays under the limit of four
+tags. ``two_on_one_tag``'s later windows are 200 cycles apart, not 100, and ``lost_end_rounds``'
+cut starts 100 cycles later, for the generator's margins; D in each round is now a start of a
+full lane, which takes the newest tag, so one status word carries another tag. In the new
+scenarios the first later 60-bin symbol of ``lost_end_reopened`` starts at 44,700 (margin), and
+the fifth and sixth fillers of ``late_cut_end`` move so that the sixth is not turned away by the
+limit. ``full_scale`` gains a one-bin start on antenna 3 beside lane 0's dropped start, so that
+start still opens a tag of its own while lane 0 keeps four tags busy (kernel status 0x8B). The
+other ten cases give their files unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -79,9 +86,10 @@ margins. Only ``tag_rules`` was regenerated: the other eleven cases give their f
    * - RTL
      - ``tag_rules``
    * - release 1.5's (commit c0b89c5)
-     - fails in 80 words: 78 of the four new scenarios, in each of them (Z's word 0xDA0A4800 for
-       0xCA0A5000, S3's word 0xFF1F007F for 0xFF0F0000), and the tag bits of two status words of
-       ``lost_end_rounds``, whose rounds take other tags under the new rule
+     - fails in 80 words (44 on ``out0``, 36 on ``out2``), the first at cycle 937,758 in a status
+       word of ``lost_end_rounds``, whose rounds take other tags under the new rule; the others
+       lie in each of the four new scenarios (Z's word 0xDA0A4800 for 0xCA0A5000, S3's word
+       0xFF1F007F for 0xFF0F0000), run again with the final cases; ``full_scale`` passes there
    * - repaired
      - passes; the other eleven runs pass
 
@@ -105,6 +113,9 @@ Not covered and left as they are
 * No run of the top's testbench frees a tag by a turn; only the status halves testbench and the
   model's tests do. ``full_scale`` loses no end in the RTL, although the model loses one there
   (*Design review*, row A4).
-* No run of the top's testbench reaches the limit of four tags a lane or the one-cycle hold of the
-  newest tag; the model's tests and the reviewers' probes do.
+* The limit of four tags a lane is reached in the top's testbench only by D in the rounds of
+  ``lost_end_rounds``; no run reaches the one-cycle hold of the newest tag, or an antenna that
+  restarts every few cycles. The model's tests and the reviewers' probes do.
+* Two antennas restarting together can still keep every tag busy, and a lane at the limit joins
+  healthy windows as a member (*Design review*, rows D1 and D2); both are open.
 * The reference model gives a tag without rows its kernel after the whole solve (row B4).
