@@ -227,17 +227,18 @@ Estimator partition (``rmc_estimator``)
    * - ``seq_start``
      - in
      - 4
-     - antennas whose start was taken, bit n for antenna n (the lanes'
-       ``in_valid`` with ``in_sos``)
+     - antennas whose start took the window's tag, bit n for antenna n (the
+       lanes' ``in_valid`` with ``in_sos``, less the starts of lanes that
+       hold two tags)
    * - ``seq_tag``
      - in
      - 3
-     - the tag that those starts took (the lanes' ``in_tag``)
+     - the tag that those starts took (their lanes' ``in_tag``)
    * - ``seq_bin``
      - in
      - 4
      - antennas that passed a bin to their lane, starts included (the lanes'
-       ``in_valid``)
+       ``in_valid``), also the starts that ``seq_start`` leaves out
    * - ``scan_en``
      - in
      - 1
@@ -247,9 +248,11 @@ Estimator partition (``rmc_estimator``)
      - 14
      - scan chains
 
-The ``seq_*`` inputs come from the sequencer's lane-input registers, the
-same registers that drive the lanes' ``in_*`` ports, with the sequencer's
-tag opening registered once more to line up with the starts. Every
+The ``seq_*`` inputs come from the sequencer's lane-input registers, which
+drive the lanes' ``in_*`` ports too, and from two registers of their own
+beside them that hold the starts that took the window's tag and that tag,
+with the sequencer's tag opening registered once more to line up with the
+starts. Every
 partition port other than ``clk`` and ``rst_n`` is driven by a register or
 captured by one, so each crossing of the top is a register-to-register
 path. ``kernel_data``, ``kernel_tag`` and ``kernel_status`` hold their values
@@ -339,26 +342,26 @@ Meeting requests
      - the kernel is ignored; the half keeps its taps
    * - sequencer
      - starts on several antennas in one cycle with no window open
-     - all share one tag, that of the window that opens or, when all eight
-       tags are busy, that of the newest window
+     - all starts of lanes that are not full share one tag, that of the
+       window that opens
    * - sequencer
      - a start that needs a new window while the tag after the last one
        opened is busy
      - the window takes the first free tag in cyclic order from there
    * - sequencer
      - a start that needs a new window while all eight tags are busy
-     - no window opens and nothing is committed; the start takes the newest
-       window's tag and configuration
+     - does not happen: every busy tag is held by a lane, so all eight are
+       busy only while every lane is full
    * - sequencer
-     - a start that needs a new window, of lanes that each keep four tags
-       busy through their own symbols and ends
-     - as when all eight tags are busy; an open window is neither ended nor
-       opened again by it
+     - a start of a lane that holds two tags, alone or beside other starts
+     - the lane's ``in_tag`` is one of its own tags, the estimator is not
+       told of the start, and the window is neither opened, joined, ended nor
+       restarted by it; the other starts of the cycle are handled alone
    * - sequencer
-     - a start in the cycle after a start that took the newest tag without
-       opening a window
-     - the newest tag counts as busy for it, because the status block counts
-       the earlier start only from this cycle
+     - a start in the cycle after starts that took a tag without opening a
+       window
+     - each tag that they took counts as busy for it, because the status
+       block counts the earlier starts only from this cycle
    * - status record against a tag opening
      - a tag opens again
      - the tag is free (*Specification*, Symbol sequencer and tags), so no
@@ -374,6 +377,12 @@ Meeting requests
        cleared if the end was lost (*Specification*, Symbol sequencer and
        tags). The status block sees each station's valid and the
        estimator's ready for this, as inputs internal to the top
+   * - estimator against a hidden start
+     - a transfer of the open tag at the head of a member link that has
+       ended, from a full lane's start that took the tag again
+     - it waits at the head until the tag closes and is then discarded;
+       after the lane lost its end of the tag, the link has not ended and
+       the transfer counts for the tag
    * - ``out0``
      - the status word and a lane bin in one cycle
      - the bin wins; the status word takes the next free cycle

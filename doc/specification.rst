@@ -177,9 +177,12 @@ sends nothing at all for that symbol. The lost end is handled as follows:
 * The tag stays busy until the generation that counts the lost end is
   cleared, at the second turn after the end was counted (Symbol sequencer
   and tags).
+* If the lane is full at its next start (Symbol sequencer and tags), that
+  start can take the lost symbol's tag again without the estimator being
+  told. The link has not ended, so the new symbol's rows join the tag's
+  passes and its end ends the link.
 
-The estimator does not wait for the lost end, so it neither hangs nor mixes
-the symbol into another tag. The lost end never holds its tag for good, and
+The estimator does not wait for the lost end, so it never hangs. The lost end never holds its tag for good, and
 nothing of a later use of the tag is taken as the lost symbol's.
 
 Estimator
@@ -211,10 +214,12 @@ passes does not change the sums.
 Tags, closing and the deadline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sequencer tells the estimator of every start that it takes, with the
-start's tag, and of every bin that it passes to a lane (``seq_open``,
-``seq_start``, ``seq_tag`` and ``seq_bin`` in *Interface*). The lanes whose
-starts took a tag before the tag closed are its *members*, so the estimator
+The sequencer tells the estimator of every start that takes the window's tag,
+with that tag, and of every bin that it passes to a lane (``seq_open``,
+``seq_start``, ``seq_tag`` and ``seq_bin`` in *Interface*). It does not tell
+it of the starts of full lanes (Symbol sequencer and tags). The lanes whose
+starts that it was told of took a tag before the tag closed are its
+*members*, so the estimator
 knows each tag's members whether or not their transfers have come.
 
 A tag is *pending* from its opening at the sequencer until the estimator
@@ -245,8 +250,10 @@ The estimator closes T, only between passes, in either of two ways:
 
 A member's symbol of T runs from its start with T to its bin 4095, as its
 lane counts the bins. A start is bin 0 of its own symbol and counts for the
-tag that it takes, never for the tag of the antenna's symbol before it. Late
-bins after bin 4095 count for no tag.
+tag that it takes, never for the tag of the antenna's symbol before it. A
+start that the estimator is not told of, and the bins after it, count as
+bins of the symbol before, up to its bin 4095. Late bins after bin 4095 count
+for no tag.
 
 A link that is not a member never holds T open, and a backlog of rows on a
 healthy link is never cut off by another link's early end. The estimator
@@ -497,7 +504,8 @@ new tag. A start up to 63 cycles after the start that opened the window
 joins it. One 64 or more cycles after opens a new window. A second start of
 an antenna that already joined ends the window at once and opens a new one.
 Starts in one cycle always share one tag, so when one of them opens a new
-window, the others join it. An antenna whose FFT runs out of step therefore
+window, the others join it. These rules apply to the starts of lanes that
+are not full; a full lane's start takes a tag of its own lane (below). An antenna whose FFT runs out of step therefore
 gets tags of its own instead of shutting out the others. The estimator then
 solves the out-of-step antenna's symbols from its own rows, and the status
 word shows it missing from the others' symbols.
@@ -547,38 +555,65 @@ register and the station itself), and it reaches an empty station within
 about 80 cycles, since up to 64 pushes can hold off the queue's reads. A
 lost end therefore frees its tag at the second such turn after it was
 counted. A count saturates at 3, which a lane reaches with many starts of
-one tag, in overload or once the lane keeps four tags busy. A saturated
+one tag, in overload or once the lane holds two tags. A saturated
 count is no longer taken down by ends, and is cleared with its generation.
 
-When all eight tags are busy, no window opens and nothing is committed. Every
-start then takes the tag of the newest window and the configuration
-committed for it, and joins that window if it is still open.
+When all eight tags are busy, no window opens and nothing is committed, and
+a start takes the tag of the newest window and the configuration committed
+for it, and joins that window if it is still open. Since every busy tag is
+held by a lane, this needs all four lanes full, and then no start takes the
+window's tag (Tags held by a lane below).
 
-A lane whose own symbols and ends keep four or more tags busy opens no
-window. A start of such lanes alone takes the newest window's tag as if every
-tag were busy, and joins that window if it is still open, which the start
-then neither ends nor opens again. A start together with a lane that keeps
-fewer opens a window as usual. The top counts a lane's start a few cycles
-after the sequencer sees it, so an antenna that restarts every cycle can open
-up to six windows before its lane counts as full, and its starts after that
-make its lane a member of the windows that they join. One such antenna leaves
-tags to the others. Two that restart together can still keep every tag busy
-(*Design review*, row D1).
+Tags held by a lane. A lane *holds* a tag while its own symbol or end counts
+of the tag are not 0, and while the tag's kernel has not left the estimator
+after a start of the lane took the tag as the window's tag. A start holds its
+tag from the sequencer's next cycle on. A lane that holds two tags is
+*full*. A start of a full lane neither opens, joins, ends nor restarts a
+window. It takes one of the lane's own tags again, that of the lane's newest
+start if the lane still holds it and otherwise the lowest that it holds
+(Configuration gives its configuration). The estimator is not told of the start (``seq_start`` stays
+low for it), so the start makes its lane a member of no tag. The window
+rules above apply to the starts of the other lanes alone, which share the
+window's tag.
 
-The top counts a start in the cycle after the sequencer gives it its tag. A
-start that takes the newest window's tag without opening a window therefore
-keeps that tag from opening in the next cycle as well, so that the tag cannot
-open again while the start's symbol is not yet counted.
+Since a full lane takes no tag that it does not hold, no lane ever holds more
+than two. Every busy tag is held by some lane, so a lane that holds at most
+one tag always finds a free tag when its start needs a new window: the other
+three hold six at most. All eight are busy only while all four lanes are
+full, so a start that needs a new window always finds a free tag. Antennas
+that are faulty in any way, alone or together and whatever their restart
+periods, therefore never keep a start of a lane that holds at most one tag
+from a tag of its own.
 
-Overload. While all eight tags stay busy, starts keep joining the newest
-window, so their symbols share its kernel or, once it has left, leave
-uncorrected by the lane deadline. Any lane that stops mid-symbol keeps its
-symbol's tag busy until its next start cuts the symbol short, because the
-symbol has not left the lane. The other tags rotate. An antenna that
-restarts every few cycles opens windows until its lane keeps four tags busy,
-and its further starts join the newest window. Each of its ends is taken or
-cleared with its generation, so no tag stays busy after it stops, other than
-the tag of a symbol that it left unfinished.
+In normal operation a lane holds at most one tag at its start, the tag of its
+symbol before, which lane 0 holds until its last output bin. A lane holds a
+second one, and its next start is then taken as a full lane's, when it cuts
+its symbol short while lane 0 still sends the symbol before, for about two
+generation turns after it lost an end in a full queue, and while its
+transfers wait at its link's head for a tag that is still open. Such a
+start's symbol shares its own tag's kernel and is missing from the kernel of
+the window that the other antennas open.
+
+The top counts a start in the cycle after the sequencer gives it its tag.
+Every tag that a start took without opening a window is therefore kept from
+opening in the next cycle as well, so that the tag cannot open again while
+the start's symbol is not yet counted.
+
+Overload. Any lane that stops mid-symbol keeps its symbol's tag busy until
+its next start cuts the symbol short, because the symbol has not left the
+lane. An antenna that restarts every few cycles, or that sends whole symbols
+faster than its lane can send them, soon holds two tags. Its further starts
+then take its own tags again, so that their symbols share those tags'
+kernels or leave uncorrected by the lane deadline. Their ends and output
+starts land in its lane's entry of those tags' records and can show in the
+status word of the tag's earlier symbol. While the tag is still open, their
+rows wait at the link's head behind the link's end of the tag and are
+discarded once it closes, except after a lost end (Observation rows, Full
+queue). Whenever one of its tags is freed, the antenna's next start is
+handled as any other and can open or join a window. Each of its ends is
+taken or cleared with its generation, so no tag stays busy after it stops,
+other than the tag of a symbol that it left unfinished. The other lanes keep
+at least two tags between them.
 
 Configuration
 -------------
@@ -638,7 +673,9 @@ samples them with its start. The regularization goes to the estimator with
 the tag (``cfg_lambda_valid``, ``cfg_lambda_tag``, ``cfg_lambda``), and the
 estimator keeps one value for each of the eight tags. Every unit therefore
 uses the values committed for a symbol's tag, through to its output, and a
-packet never splits a symbol whatever the skew. A word written in the cycle
+packet never splits a symbol whatever the skew. A start of a full lane,
+which takes one of its lane's own tags (Symbol sequencer and tags), gets the
+threshold and enable committed last and that tag's regularization. A word written in the cycle
 in which a tag opens counts for the next tag to open.
 
 Status word
@@ -652,8 +689,11 @@ record for each of the eight tags. A record is cleared when its tag opens.
 That happens only when no lane can still send an end-of-symbol transfer or
 an output start of the tag's earlier use (Symbol sequencer and tags), so
 lane 0's words of the earlier use have been captured, and every end and
-output start that reaches the record belongs to the tag's present use. The
-word's tag field carries the tag's low two bits.
+output start that reaches the record belongs to the tag's present use. A
+full lane's start takes a tag that its lane already holds, so that lane's
+entry of the record then follows the lane's newest symbol of the tag, and
+lane 0 sends a word for each of its symbols of the tag. The word's tag field
+carries the tag's low two bits.
 
 .. list-table::
    :header-rows: 1
@@ -739,13 +779,16 @@ Errors
        cut short at its next start, and keeps its tag busy until then
    * - All antennas cut a symbol short together
      - each lane sends an end with ``cut_short``; a later tag at a member
-       link's head also ends that link
+       link's head also ends that link; a lane that is full at its start,
+       such as lane 0 while it still sends the symbol before, takes its
+       own tag (Symbol sequencer and tags)
    * - Start outside the skew window
-     - the antenna gets a tag of its own
+     - the antenna gets a tag of its own, unless its lane is full
    * - All eight tags busy when a start needs a new window
-     - the start takes the newest window's tag (Overload)
-   * - Only lanes that keep four tags busy start when a new window is needed
-     - the start takes the newest window's tag (Symbol sequencer and tags)
+     - only while every lane is full, so no start needs one then
+   * - Start of a lane that holds two tags
+     - the start takes one of the lane's own tags, and the estimator is not
+       told of it (Symbol sequencer and tags)
    * - Both buffer halves busy at a start
      - symbol dropped and flagged; it holds no buffer half after its start,
        and keeps its tag busy until the estimator takes its end or its

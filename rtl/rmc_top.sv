@@ -68,6 +68,9 @@ module rmc_top
   logic [TAG_BITS-1:0]      open_tag;
   logic [TAGS-1:0]          tag_busy;
   logic [3:0]               lane_full;
+  logic [3:0][TAG_BITS-1:0] lane_own_tag;
+  logic [3:0]               lane_in_shown;
+  logic [TAG_BITS-1:0]      window_tag;
   logic [3:0]               lane_in_valid;
   logic [3:0]               lane_in_sos;
   logic                     lane_in_open;
@@ -91,9 +94,12 @@ module rmc_top
     .open_tag      (open_tag),
     .tag_busy      (tag_busy),
     .lane_full     (lane_full),
+    .lane_own_tag  (lane_own_tag),
     .lane_valid    (lane_in_valid),
     .lane_sos      (lane_in_sos),
     .lane_open     (lane_in_open),
+    .lane_shown    (lane_in_shown),
+    .window_tag    (window_tag),
     .lane_tag      (lane_in_tag),
     .lane_bin      (lane_in_bin),
     .lane_pilot    (lane_in_pilot)
@@ -380,8 +386,8 @@ module rmc_top
     .cfg_lambda_tag   (cfg_lambda_tag),
     .cfg_lambda       (cfg_lambda),
     .seq_open         (lane_in_open),
-    .seq_start        (lane_in_sos),
-    .seq_tag          (lane_in_tag[0]),
+    .seq_start        (lane_in_shown),
+    .seq_tag          (window_tag),
     .seq_bin          (lane_in_valid),
     .scan_en          (scan_en),
     .scan_in          (chain_in[61:48]),
@@ -476,8 +482,10 @@ module rmc_top
     .open_tag           (open_tag),
     .tag_busy           (tag_busy),
     .lane_full          (lane_full),
+    .lane_own_tag       (lane_own_tag),
     .lane_in_valid      (lane_in_valid),
     .lane_in_sos        (lane_in_sos),
+    .lane_in_shown      (lane_in_shown),
     .lane_in_tag        (lane_in_tag),
     .end_arrived        (row_arrived),
     .end_eos            (row_eos),

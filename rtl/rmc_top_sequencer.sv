@@ -20,12 +20,15 @@ module rmc_top_sequencer
   output logic                     tag_open,
   output logic [TAG_BITS-1:0]      open_tag,
   input  logic [TAGS-1:0]          tag_busy,
-  input  logic [3:0]               lane_full,        // the lane keeps four tags busy
+  input  logic [3:0]               lane_full,        // the lane holds two tags
+  input  logic [3:0][TAG_BITS-1:0] lane_own_tag,     // and takes this one of them
 
   // LANE INPUTS
   output logic [3:0]               lane_valid,
   output logic [3:0]               lane_sos,
   output logic                     lane_open,        // a tag opened for these starts
+  output logic [3:0]               lane_shown,       // the starts that take the window's tag
+  output logic [TAG_BITS-1:0]      window_tag,       // and that tag
   output logic [3:0][TAG_BITS-1:0] lane_tag,
   output logic [3:0][31:0]         lane_bin,
   output logic [3:0][31:0]         lane_pilot
@@ -59,20 +62,21 @@ module rmc_top_sequencer
   logic [TAG_BITS-1:0] window_tag_q;    // the newest tag opened
   logic [TAG_BITS-1:0] next_tag_q;
   logic [3:0]          start;
+  logic [3:0]          free;            // starts of lanes that hold fewer than two tags
   logic                restart;
   logic                open_wanted;
   logic                free_found;
   logic [TAG_BITS-1:0] free_tag;        // first free tag from next_tag_q on
   logic [TAG_BITS-1:0] tag;
-  logic                joined_last_q;   // a start took the newest tag in the previous cycle
   logic [TAGS-1:0]     busy;
 
-  // The status block counts a start a cycle after this unit sees it, so a start that took the
-  // newest tag without opening one keeps that tag from opening again in the next cycle.
+  // The status block counts a start a cycle after this unit sees it, so every tag that a start
+  // took in the previous cycle is kept from opening in this one.
   always_comb begin
     busy = tag_busy;
-    if (joined_last_q)
-      busy[window_tag_q] = 1'b1;
+    for (int n = 0; n < 4; n++)
+      if (lane_sos[n])
+        busy[lane_tag[n]] = 1'b1;
   end
 
   always_comb begin
@@ -89,11 +93,12 @@ module rmc_top_sequencer
     end
   end
 
+  // A lane that holds two tags takes one of them again and leaves the windows alone, so that no
+  // lane ever holds more than two tags and every other lane always finds a free one.
   assign start = valid_q & sos_q;
-  assign restart = window_open_q && (start & joined_q) != '0;
-  // Starts only of lanes that already keep four tags busy open no window, as if every tag were
-  // busy, so that one faulty antenna cannot take every tag.
-  assign open_wanted = start != '0 && (!window_open_q || restart) && (start & ~lane_full) != '0;
+  assign free = start & ~lane_full;
+  assign restart = window_open_q && (free & joined_q) != '0;
+  assign open_wanted = free != '0 && (!window_open_q || restart);
   assign tag_open = open_wanted && free_found;
   assign open_tag = free_tag;
   assign tag = tag_open ? free_tag : window_tag_q;
@@ -112,21 +117,14 @@ module rmc_top_sequencer
     end else if (tag_open) begin
       window_open_q <= 1'b1;
       window_age_q <= 6'd1;
-      joined_q <= start;
+      joined_q <= free;
       window_tag_q <= free_tag;
       next_tag_q <= free_tag + 1'b1;
     end else if (window_open_q) begin
       window_open_q <= window_age_q != LAST_AGE;
       window_age_q <= window_age_q + 6'd1;
-      joined_q <= joined_q | start;
+      joined_q <= joined_q | free;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n)
-      joined_last_q <= 1'b0;
-    else
-      joined_last_q <= start != '0 && !tag_open;
   end
 
   // LANE INPUT REGISTERS
@@ -135,16 +133,21 @@ module rmc_top_sequencer
     if (!reset_n) begin
       lane_valid <= '0;
       lane_sos <= '0;
+      lane_shown <= '0;
       lane_open <= 1'b0;
     end else begin
       lane_valid <= {valid_q[3:1], valid_q[0] && !config_taken};
       lane_sos <= start;
+      lane_shown <= free;
       lane_open <= tag_open;
     end
   end
 
-  always_ff @(posedge clk)
-    lane_tag <= {4{tag}};
+  always_ff @(posedge clk) begin
+    window_tag <= tag;
+    for (int n = 0; n < 4; n++)
+      lane_tag[n] <= lane_full[n] ? lane_own_tag[n] : tag;
+  end
 
   // A lane reads its bin and pilot only in a cycle in which its valid is high, and lane_valid
   // is high only after a cycle in which valid_q was, so each lane's data registers are

@@ -10,11 +10,13 @@ module rmc_top_status
   input  logic                     tag_open,
   input  logic [TAG_BITS-1:0]      open_tag,
   output logic [TAGS-1:0]          tag_busy,
-  output logic [3:0]               lane_full,         // the lane keeps LANE_TAGS tags busy
+  output logic [3:0]               lane_full,         // the lane holds LANE_TAGS tags
+  output logic [3:0][TAG_BITS-1:0] lane_own_tag,      // the one that its next start takes
 
   // LANE INPUTS
   input  logic [3:0]               lane_in_valid,
   input  logic [3:0]               lane_in_sos,
+  input  logic [3:0]               lane_in_shown,     // the start took the window's tag
   input  logic [3:0][TAG_BITS-1:0] lane_in_tag,
 
   // END-OF-SYMBOL TRANSFERS
@@ -402,6 +404,7 @@ module rmc_top_status
   logic [3:0][TAGS-1:0][COUNT_BITS-1:0] end_old_q;
   logic [TAGS-1:0]                      kernel_due_next;
   logic [TAGS-1:0]                      lane_due_next;
+  logic [3:0][TAGS-1:0]                 counted_next;    // the lane's counts of the tag are not 0
 
   // Each lane's counts, its taken count and the tag of its taken end are clocked only in a cycle
   // that can change them, to save power.
@@ -443,6 +446,7 @@ module rmc_top_status
     logic [3:0][COUNT_BITS-1:0] new_kept;
     logic [3:0][COUNT_BITS-1:0] old_next;
     logic [3:0][COUNT_BITS-1:0] new_next;
+    logic [3:0]                 counted;
 
     always_comb begin
       lane_due_next[t] = 1'b0;
@@ -472,8 +476,8 @@ module rmc_top_status
           new_next[n] = new_kept[n] == '1 ? new_kept[n] : new_kept[n] + COUNT_BITS'(end_add[n]);
         end
 
-        lane_due_next[t] = lane_due_next[t] || half_next[n] != '0 || old_next[n] != '0
-                         || new_next[n] != '0;
+        counted[n] = half_next[n] != '0 || old_next[n] != '0 || new_next[n] != '0;
+        lane_due_next[t] = lane_due_next[t] || counted[n];
       end
     end
 
@@ -481,6 +485,8 @@ module rmc_top_status
                               || (kernel_due_q[t] && !(kernel_valid && kernel_tag == TAG_BITS'(t)));
 
     for (genvar n = 0; n < 4; n++) begin : g_lane
+      assign counted_next[n][t] = counted[n];
+
       always_ff @(posedge count_clk[n]) begin
         if (!reset_n) begin
           half_count_q[n][t] <= '0;
@@ -514,24 +520,74 @@ module rmc_top_status
   end
 
   // TAGS HELD BY A LANE
-  // A lane whose own symbols and ends keep four tags busy opens no more windows (sequencer), so
-  // that an antenna that restarts every few cycles leaves the other tags to the others.
-  localparam int LANE_TAGS = 4;
+  // A lane holds a tag while its counts of the tag are not 0, and while the tag's kernel is
+  // still to come after a start of the lane took the window's tag. A lane that holds LANE_TAGS
+  // tags takes one of them again at its next start (sequencer), so no lane holds more and the
+  // eight tags always leave one free for a lane that holds fewer. The start of the previous
+  // cycle is not yet counted, so it is added here.
+  localparam int LANE_TAGS = 2;
 
+  logic [3:0][TAGS-1:0] counted_q;
+  logic [3:0][TAGS-1:0] member_q;          // a start took the tag since it opened
   logic [3:0][TAGS-1:0] held;
 
-  always_comb begin
-    for (int n = 0; n < 4; n++)
-      for (int t = 0; t < TAGS; t++)
-        held[n][t] = half_count_q[n][t] != '0 || end_old_q[n][t] != '0 || end_new_q[n][t] != '0;
+  for (genvar n = 0; n < 4; n++) begin : g_held
+    logic member_clk;
+
+    always_ff @(posedge count_clk[n]) begin
+      if (!reset_n)
+        counted_q[n] <= '0;
+      else
+        counted_q[n] <= counted_next[n];
+    end
+
+    rmc_clock_gate u_member_gate (
+      .clk         (clk),
+      .enable      (!reset_n || lane_in_sos[n] || tag_open),
+      .test_enable (scan_en),
+      .gated_clk   (member_clk)
+    );
+
+    always_ff @(posedge member_clk) begin
+      if (!reset_n)
+        member_q[n] <= '0;
+      else
+        for (int t = 0; t < TAGS; t++)
+          if (tag_open && open_tag == TAG_BITS'(t))
+            member_q[n][t] <= 1'b0;
+          else if (lane_in_sos[n] && lane_in_shown[n] && lane_in_tag[n] == TAG_BITS'(t))
+            member_q[n][t] <= 1'b1;
+    end
+
+    always_comb begin
+      logic [TAG_BITS-1:0] newest;
+
+      newest = lane_in_sos[n] ? lane_in_tag[n] : in_tag_q[n];
+      held[n] = counted_q[n] | (member_q[n] & kernel_due_q);
+      if (lane_in_sos[n])
+        held[n][lane_in_tag[n]] = 1'b1;
+      lane_full[n] = $countones(held[n]) >= LANE_TAGS;
+
+      // The tag of the lane's newest start, or else its lowest held tag.
+      lane_own_tag[n] = newest;
+      if (!held[n][newest])
+        for (int t = TAGS - 1; t >= 0; t--)
+          if (held[n][t])
+            lane_own_tag[n] = TAG_BITS'(t);
+    end
   end
 
+  // No lane ever holds more than LANE_TAGS tags, and every busy tag is held by some lane, so a
+  // lane that holds fewer always finds a free tag.
   always_ff @(posedge clk) begin
-    if (!reset_n)
-      lane_full <= '0;
-    else
+    if (reset_n) begin
       for (int n = 0; n < 4; n++)
-        lane_full[n] <= $countones(held[n]) >= LANE_TAGS;
+        assert ($countones(held[n]) <= LANE_TAGS)
+          else $error("lane %0d holds %0d tags", n, $countones(held[n]));
+      for (int t = 0; t < TAGS; t++)
+        assert (!tag_busy[t] || held[0][t] || held[1][t] || held[2][t] || held[3][t])
+          else $error("tag %0d is busy and held by no lane", t);
+    end
   end
 
 endmodule

@@ -61,17 +61,24 @@ module rmc_status_halves_tb;
   logic [LANES-1:0]                 ask_enable = '1;
   logic [LANES-1:0]                 in_valid = '0;
   logic [LANES-1:0]                 in_sos = '0;
+  logic [LANES-1:0]                 in_shown = '0;
   logic [LANES-1:0][TAG_BITS-1:0]   in_tag = '0;
   logic [LANES-1:0][BIN_WIDTH-1:0]  in_bin = '0;
   logic [LANES-1:0]                 cfg_enable = '1;
+
+  // With no sequencer here, a start is shown to the estimator or not at random. The block uses
+  // the flag only while the tag's kernel is due, which never holds in this bench.
+  int shown_seed = 7;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       in_valid <= '0;
       in_sos <= '0;
+      in_shown <= '0;
     end else begin
       in_valid <= ask_valid;
       in_sos <= ask_valid & ask_sos;
+      in_shown <= ask_valid & ask_sos & LANES'($random(shown_seed));
     end
     in_tag <= ask_tag;
     in_bin <= ask_bin;
@@ -203,11 +210,13 @@ module rmc_status_halves_tb;
   // STATUS BLOCK
   // The kernels and the sequencer's openings are held quiet, so a tag is busy only through
   // the lanes' counts.
-  logic [TAGS-1:0]    tag_busy;
-  logic               error_clear;
-  logic [3:0]         status_valid;
-  logic [3:0]         status_sos;
-  logic [3:0][31:0]   status_bin;
+  logic [TAGS-1:0]                  tag_busy;
+  logic [LANES-1:0]                 lane_full;
+  logic [LANES-1:0][TAG_BITS-1:0]   lane_own_tag;
+  logic                             error_clear;
+  logic [3:0]                       status_valid;
+  logic [3:0]                       status_sos;
+  logic [3:0][31:0]                 status_bin;
 
   rmc_top_status u_status (
     .clk                (clk),
@@ -216,8 +225,11 @@ module rmc_status_halves_tb;
     .tag_open           (1'b0),
     .open_tag           ('0),
     .tag_busy           (tag_busy),
+    .lane_full          (lane_full),
+    .lane_own_tag       (lane_own_tag),
     .lane_in_valid      (in_valid),
     .lane_in_sos        (in_sos),
+    .lane_in_shown      (in_shown),
     .lane_in_tag        (in_tag),
     .end_arrived        (link_arrived),
     .end_eos            (link_eos),
@@ -774,6 +786,167 @@ module rmc_status_halves_tb;
     expired_q = lane_expired;
   end
 
+  // TAGS HELD BY A LANE
+  // A lane holds a tag while its symbol count or an end count of either generation is not 0,
+  // and the start at the block's input holds its tag from that cycle. The bench takes the
+  // symbol count from lane_count and keeps its own two generations of end counts, from the ends
+  // that the lane makes (made_now), the ends that the estimator takes from the station, and
+  // turns timed from the station's own traffic. A lane also holds a tag while its kernel is due
+  // after a shown start of the lane took it, but no tag opens and no kernel comes here, so that
+  // term never holds in this bench.
+  localparam int FULL_TAGS = 2;
+  localparam int COUNT_TOP = 3;          // an end count saturates here
+  localparam int HELD_REPORTS = 10;
+
+  int                             gen_old [LANES][TAGS];
+  int                             gen_new [LANES][TAGS];
+  int                             gen_idle [LANES] = '{default: 0};    // station empty in a row since the turn
+  int                             gen_takes [LANES] = '{default: 0};   // transfers taken since the turn
+  bit                             gen_turn_q [LANES] = '{default: 0};
+  logic [LANES-1:0]               take_q = '0;     // the estimator took an end, one and two cycles ago
+  logic [LANES-1:0]               take_qq = '0;
+  logic [LANES-1:0][TAG_BITS-1:0] take_tag_q = '0;
+  logic [LANES-1:0][TAG_BITS-1:0] take_tag_qq = '0;
+  logic [LANES-1:0][TAG_BITS-1:0] newest_tag_q = '0;   // tag of the lane's previous start
+  logic [LANES-1:0]               full_q = '0;
+
+  int held_errors = 0;
+  int full_cycles [LANES] = '{default: 0};
+  int full_starts [LANES] = '{default: 0};        // a start given while the lane was full
+  int full_by_start [LANES] = '{default: 0};      // full only with the start at the input
+  int own_newest [LANES] = '{default: 0};         // the newest start's tag, held
+  int own_newest_above [LANES] = '{default: 0};   // and a lower tag held too
+  int own_lowest [LANES] = '{default: 0};         // the newest start's tag not held
+
+  initial
+    for (int lane = 0; lane < LANES; lane++)
+      for (int tag = 0; tag < TAGS; tag++) begin
+        gen_old[lane][tag] = 0;
+        gen_new[lane][tag] = 0;
+      end
+
+  // A difference here is reported and counted, and it fails the run at its end. The stimulus
+  // runs on meanwhile, so that the checks of the halves and ends still see the rest of the run.
+  task automatic held_differs(string text);
+    held_errors++;
+    if (held_errors <= HELD_REPORTS)
+      $display("cycle %0d: %s", cycle, text);
+  endtask
+
+  function automatic string tag_set(logic [TAGS-1:0] tags);
+    string text = "";
+    for (int tag = 0; tag < TAGS; tag++)
+      if (tags[tag])
+        text = {text, text == "" ? "" : " ", $sformatf("%0d", tag)};
+    return {"{", text, "}"};
+  endfunction
+
+  function automatic logic [TAG_BITS-1:0] lowest_tag(logic [TAGS-1:0] tags);
+    for (int tag = 0; tag < TAGS; tag++)
+      if (tags[tag])
+        return TAG_BITS'(tag);
+    return '0;
+  endfunction
+
+  // The counts of this cycle from those of the previous one. A turn in the previous cycle
+  // moves the newer generation to the older, an end taken two cycles ago leaves the older
+  // generation first, and a count at COUNT_TOP stays there until its generation is cleared.
+  task automatic step_generations(int lane);
+    for (int tag = 0; tag < TAGS; tag++) begin
+      int old_kept = gen_old[lane][tag];
+      int new_kept = gen_new[lane][tag];
+      int made = made_now[lane][tag];
+
+      if (take_qq[lane] && take_tag_qq[lane] == TAG_BITS'(tag)) begin
+        if (old_kept != 0) begin
+          if (old_kept != COUNT_TOP)
+            old_kept--;
+        end else if (new_kept != 0 && new_kept != COUNT_TOP) begin
+          new_kept--;
+        end
+      end
+      if (gen_turn_q[lane]) begin
+        gen_old[lane][tag] = new_kept;
+        gen_new[lane][tag] = made < COUNT_TOP ? made : COUNT_TOP;
+      end else begin
+        gen_old[lane][tag] = old_kept;
+        gen_new[lane][tag] = new_kept + made < COUNT_TOP ? new_kept + made : COUNT_TOP;
+      end
+    end
+  endtask
+
+  task automatic clear_generations(int lane);
+    for (int tag = 0; tag < TAGS; tag++) begin
+      gen_old[lane][tag] = 0;
+      gen_new[lane][tag] = 0;
+    end
+    gen_idle[lane] = 0;
+    gen_takes[lane] = 0;
+    gen_turn_q[lane] = 1'b0;
+    take_q[lane] = 1'b0;
+    take_qq[lane] = 1'b0;
+    full_q[lane] = 1'b0;
+  endtask
+
+  task automatic check_held(int lane);
+    logic [TAGS-1:0]     counted = '0;
+    logic [TAGS-1:0]     held;
+    logic [TAG_BITS-1:0] newest = in_sos[lane] ? in_tag[lane] : newest_tag_q[lane];
+    logic [TAG_BITS-1:0] own;
+    bit                  full;
+    bit                  turn = gen_idle[lane] == TURN_IDLE || gen_takes[lane] == TURN_TAKES;
+
+    // The block's end counts and turn must agree with the bench's, or the held tags below
+    // are compared against a reference that no longer follows the block.
+    for (int tag = 0; tag < TAGS; tag++) begin
+      if (gen_old[lane][tag] != int'(u_status.end_old_q[lane][tag])
+          || gen_new[lane][tag] != int'(u_status.end_new_q[lane][tag]))
+        held_differs($sformatf("held reference: lane %0d tag %0d: end counts %0d and %0d in the block, %0d and %0d in the bench",
+                               lane, tag, u_status.end_old_q[lane][tag], u_status.end_new_q[lane][tag],
+                               gen_old[lane][tag], gen_new[lane][tag]));
+      counted[tag] = lane_count(lane, tag) != 0 || gen_old[lane][tag] != 0 || gen_new[lane][tag] != 0;
+    end
+    if (u_status.turn[lane] !== turn)
+      held_differs($sformatf("held reference: lane %0d: turn %b in the block, %b in the bench after %0d empty station cycles in a row and %0d transfers taken",
+                             lane, u_status.turn[lane], turn, gen_idle[lane], gen_takes[lane]));
+
+    held = counted;
+    if (in_sos[lane])
+      held[in_tag[lane]] = 1'b1;
+    full = $countones(held) >= FULL_TAGS;
+    own = held[newest] ? newest : lowest_tag(held);
+
+    if (lane_full[lane] !== full)
+      held_differs($sformatf("lane %0d: lane_full differs: top %b, bench %b (held tags %s, start at the input %b tag %0d)",
+                             lane, lane_full[lane], full, tag_set(held), in_sos[lane], in_tag[lane]));
+    else if (full && lane_own_tag[lane] !== own)
+      held_differs($sformatf("lane %0d: lane_own_tag differs: top %0d, bench %0d (held tags %s, newest start's tag %0d)",
+                             lane, lane_own_tag[lane], own, tag_set(held), newest));
+
+    if (full) begin
+      full_cycles[lane]++;
+      if ($countones(counted) < FULL_TAGS) full_by_start[lane]++;
+      if (!held[newest]) own_lowest[lane]++;
+      else if (newest != lowest_tag(held)) own_newest_above[lane]++;
+      if (held[newest]) own_newest[lane]++;
+    end
+    if (in_sos[lane] && full_q[lane]) full_starts[lane]++;
+    full_q[lane] = full;
+
+    // The turn counters move on to the next cycle.
+    gen_turn_q[lane] = turn;
+    gen_idle[lane] = turn || link_valid[lane] ? 0 : gen_idle[lane] + 1;
+    gen_takes[lane] = turn ? 0 : gen_takes[lane] + int'(link_valid[lane] && link_ready[lane]);
+  endtask
+
+  // The end taken in this cycle reaches the counts two cycles on.
+  task automatic pass_take(int lane);
+    take_qq[lane] = take_q[lane];
+    take_tag_qq[lane] = take_tag_q[lane];
+    take_q[lane] = end_taken[lane];
+    take_tag_q[lane] = link_tag[lane];
+  endtask
+
   // CHECKS
   // The block counts a cut and a bin 4095 a cycle before the lane sees them, and a drop in
   // the cycle in which the lane decides it. The cut and the bin are added to the model before
@@ -792,11 +965,21 @@ module rmc_status_halves_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         check_halves(lane);
         check_ends(lane);
+        if (reset_n_q)
+          step_generations(lane);
+        check_held(lane);
+        pass_take(lane);
       end
       for (int tag = 0; tag < TAGS; tag++)
         check_busy(tag);
+    end else begin
+      for (int lane = 0; lane < LANES; lane++)
+        clear_generations(lane);
     end
     status_cut_q = u_status.cut;
+    for (int lane = 0; lane < LANES; lane++)
+      if (in_sos[lane])
+        newest_tag_q[lane] = in_tag[lane];
 
     for (int lane = 0; lane < LANES; lane++) begin
       dropped_q[lane] = '0;
@@ -921,7 +1104,8 @@ module rmc_status_halves_tb;
   end
 
   // STIMULUS
-  int tag_mode [LANES] = '{default: 0};       // 0 any tag, 1 tag 5 alone, 2 tags 2 and 3
+  int tag_mode [LANES] = '{default: 0};       // 0 any tag, 1 tag 5 alone, 2 tags 2 and 3, 3 fixed_tag
+  int fixed_tag [LANES] = '{default: 0};
   int gap_percent [LANES] = '{default: 0};    // chance of an idle cycle between two bins
   int blocker_rate [LANES] = '{default: 5};   // blockers per thousand bins
   bit blocker_comb [LANES] = '{default: 0};   // a blocker every seventh bin instead
@@ -932,6 +1116,7 @@ module rmc_status_halves_tb;
     case (tag_mode[lane])
       1: return TAG_BITS'(5);
       2: return TAG_BITS'(2 + $urandom_range(1));
+      3: return TAG_BITS'(fixed_tag[lane]);
       default: return TAG_BITS'($urandom_range(TAGS - 1));
     endcase
   endfunction
@@ -1173,6 +1358,40 @@ module rmc_status_halves_tb;
     blocker_comb[lane] = saved_blocker_comb;
   endtask
 
+  // Two symbols of different tags wait in the halves for kernels that do not come, and a start
+  // of a third tag is dropped. Once its end has been taken, the lane is full without holding
+  // its newest start's tag, until the older symbol starts on out at the lane deadline.
+  task automatic drop_third_tag(int lane);
+    int saved_tag_mode = tag_mode[lane];
+    int saved_kernel_rate = kernel_rate[lane];
+    int saved_ready_mode = ready_mode[lane];
+    int saved_gap_percent = gap_percent[lane];
+    int first = $urandom_range(TAGS - 1);
+    int second = (first + $urandom_range(TAGS - 1, 1)) % TAGS;
+    int third = $urandom_range(TAGS - 1);
+
+    while (third == first || third == second)
+      third = (third + 1) % TAGS;
+    tag_mode[lane] = 3;
+    kernel_rate[lane] = 0;
+    ready_mode[lane] = 0;
+    gap_percent[lane] = 0;
+    corrected[lane] = 1'b1;
+    wait_held(lane, 0);
+    fixed_tag[lane] = first;
+    symbol(lane, BINS);
+    fixed_tag[lane] = second;
+    symbol(lane, BINS);
+    fixed_tag[lane] = third;
+    symbol(lane, $urandom_range(40, 1));
+    idle(lane, $urandom_range(3000, 500));
+    corrected[lane] = 1'b0;
+    tag_mode[lane] = saved_tag_mode;
+    kernel_rate[lane] = saved_kernel_rate;
+    ready_mode[lane] = saved_ready_mode;
+    gap_percent[lane] = saved_gap_percent;
+  endtask
+
   task automatic pulse_reset(int cycles);
     reset_requests++;
     rst_n = 1'b0;
@@ -1239,10 +1458,11 @@ module rmc_status_halves_tb;
     else if (choice < 78)
       overload(lane, $urandom_range(8, 3));
     else if (choice < 79)
-      if ($urandom_range(1) == 0)
-        aim_leaving(lane, int'($urandom_range(2)) - 1);
-      else
-        hold_three(lane);
+      case ($urandom_range(2))
+        0: aim_leaving(lane, int'($urandom_range(2)) - 1);
+        1: hold_three(lane);
+        default: drop_third_tag(lane);
+      endcase
     else if (choice < 81)
       fork
         begin
@@ -1263,7 +1483,8 @@ module rmc_status_halves_tb;
 
   // Every offset around a last bin, with and without a dropped symbol arriving, then the
   // same with a run of starts across the bin. Then cuts around a start on out, three symbols
-  // of a tag, cuts at each end of a symbol, and a start in place of its last bin.
+  // of a tag, a full lane whose newest start's tag has left it, cuts at each end of a symbol,
+  // and a start in place of its last bin.
   task automatic directed(int lane);
     for (int offset = -REACH - 1; offset <= REACH + 1; offset++)
       aim(lane, offset, 1'b0, 0);
@@ -1275,6 +1496,7 @@ module rmc_status_halves_tb;
     for (int offset = -1; offset <= 1; offset++)
       aim_leaving(lane, offset);
     hold_three(lane);
+    repeat (2) drop_third_tag(lane);
 
     symbol(lane, 1);
     symbol(lane, 2);
@@ -1406,6 +1628,9 @@ module rmc_status_halves_tb;
              total(turns_saturated), total(saturations), total(fast_runs));
     $display("cycle %0d: most cycles with the station empty or taking between two turns %0d", cycle,
              longest(longest_turn_gap));
+    $display("cycle %0d: lanes full in %0d cycles (%0d of them by the start at the input), %0d starts given while full; the own tag was the newest start's in %0d cycles (%0d above the lowest held), the lowest held in %0d; %0d held tag differences",
+             cycle, total(full_cycles), total(full_by_start), total(full_starts), total(own_newest),
+             total(own_newest_above), total(own_lowest), held_errors);
     $display("cycle %0d: longest station empty with an end on its way %0d cycles, most transfers taken from an end's making to its take %0d; longest from a tag's last end resolved to no count of it %0d cycles, %0d in fast restarts",
              cycle, longest(longest_on_way), longest(most_ahead), longest(longest_release),
              longest(longest_fast_release));
@@ -1431,6 +1656,9 @@ module rmc_status_halves_tb;
                boundary[lane][0], boundary[lane][1], boundary[lane][2], boundary[lane][3],
                boundary[lane][4], boundary[lane][5], boundary[lane][6], boundary[lane][7],
                boundary[lane][8]);
+      $display("- lane %0d: full in %0d cycles, %0d of them by the start at the input; %0d starts given while full; own tag the newest start's in %0d cycles, %0d of them above the lowest held, the lowest held in %0d",
+               lane, full_cycles[lane], full_by_start[lane], full_starts[lane], own_newest[lane],
+               own_newest_above[lane], own_lowest[lane]);
     end
     $display("- resets %0d", resets);
 
@@ -1457,7 +1685,12 @@ module rmc_status_halves_tb;
       if (fast_runs[lane] == 0)
         fail($sformatf("lane %0d: no run of %0d starts %0d cycles apart with ends lost", lane,
                        FAST_RUN, FAST_GAP));
+      if (full_cycles[lane] == 0 || full_by_start[lane] == 0 || full_starts[lane] == 0
+          || own_newest_above[lane] == 0 || own_lowest[lane] == 0)
+        fail($sformatf("lane %0d: an edge of the held tags was not reached", lane));
     end
+    if (held_errors != 0)
+      fail($sformatf("the held tags differed %0d times", held_errors));
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -3,7 +3,7 @@
 # block's view of their halves, tag counts and end counts compared with the lanes' own state
 # in every cycle (tests/status_halves/rmc_status_halves_tb.sv). It runs on the frozen lane and
 # on the ECO's revised lane, which is rtl/ with eco/rtl.patch applied.
-STATUS_HALVES := $(CURDIR)/$(BUILD)/status_halves
+STATUS_HALVES := $(abspath $(BUILD))/status_halves
 STATUS_HALVES_LIST := tests/status_halves/rmc_status_halves_tb.f
 STATUS_HALVES_CYCLES := 6000000
 STATUS_HALVES_SEED := 1
@@ -47,8 +47,10 @@ status-halves-bench:
 # The bench must fail on a decision once the status block sees a half free only in the cycle
 # after its last bin, on the end generations once a turn comes after 8 transfers taken or 10
 # idle cycles (an end is taken within about 70 transfers of its making and meets at most about
-# 45 empty station cycles on its way), and on the half counts once lanes 1 to 3 let a symbol
-# leave at its last bin instead of its start on out. Each runs in its own copy of the RTL.
+# 45 empty station cycles on its way), on the half counts once lanes 1 to 3 let a symbol
+# leave at its last bin instead of its start on out, and on the held tags once a full lane's
+# own tag is always its newest start's, even when the lane no longer holds that tag. Each runs
+# in its own copy of the RTL.
 STATUS_HALVES_BAD := $(STATUS_HALVES)/bad_input
 
 # $(1) name of the copy
@@ -86,3 +88,7 @@ test-status-halves-bench:
 	@sed -i 's/assign left = {lane_valid\[3:1\] & lane_sos\[3:1\], last_bin\[0\]};/assign left = last_bin;/' \
 		$(STATUS_HALVES_BAD)/late_leaving/src/rtl/rmc_top_status.sv
 	@$(call status_halves_caught,late_leaving,count of tag,lanes 1 to 3 letting a symbol leave at its last bin)
+	@$(call status_halves_copy,newest_own_tag)
+	@sed -i 's/if (!held\[n\]\[newest\])/if (1'"'"'b0)/' \
+		$(STATUS_HALVES_BAD)/newest_own_tag/src/rtl/rmc_top_status.sv
+	@$(call status_halves_caught,newest_own_tag,lane_own_tag differs,the own tag of a full lane always the tag of its newest start)
