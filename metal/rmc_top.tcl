@@ -1,32 +1,86 @@
 # Registers give their complement only (SDFHx1 has QN), so most terms below come inverted.
 # Every spare cluster of the top holds one scan flop, two INVx1, one each of NAND2, NOR2, NAND3,
 # NOR3, AOI22, OAI22, AND2, OR2 and XOR2, and a BUFx4. Global placement decides where the
-# clusters stand, so each gate is taken nearest the cells that it serves rather than from a
-# named cluster: each committed register and its AND2 by its lane's enable pin, the decode by
-# antenna 0's word registers, the flag's gates by the flag, and the staged registers of lanes 0
-# and 1 by their committed registers. A gate takes the nearest spare of its kind that is still
-# free, so the groups are made in the order that leaves each the cluster it needs: the flag's
-# gates before the staged registers, and lane 3's staged register before lane 2's. Every term
-# that crosses more than a few tens of um leaves through a spare BUFx4, or a spare OR2x2 or
-# XOR2x1 with its second input on its tie, and a term of 250 um or more through a second one on
-# the way, since an x1 gate loses hundreds of picoseconds on such a wire, and a flop's output or
-# a lone BUFx4 over 270 um passes the slew limit (run records metal-1.4, metal-1.5 and
-# metal-1.6).
+# clusters stand, so every gate is taken nearest a cell of the base that it serves, named by
+# its RTL name, never from a named cluster. A gate takes the nearest spare of its kind that is
+# still free, so the groups are made in the order that leaves each the spares it needs. Every
+# term that crosses more than about 130 um is carried through relays (carry, below), and a
+# register's output through one by the register first, since the spare register's output also
+# drives its scan chain and an x1 gate loses hundreds of picoseconds on such a wire (run records
+# metal-1.4 to metal-1.7).
+
+# RELAYS
+# carry NAME SOURCE TARGET ?FIRST?: the source carried towards the target through a relay every
+# CARRY_STEP um or less: a spare BUFx4 where one is free within CARRY_REACH um of the point, else
+# the nearest spare OR2x2 or XOR2x1, with its second input on its tie, within half a step of it.
+# The chain stops where no spare is that near. FIRST names a relay kind to take by the source
+# first. The result is the last relay's output, or the source itself.
+set carry_step 130.0
+set carry_reach 40.0
+
+proc distance {from to} {
+  lassign [place_of $from] x1 y1
+  lassign [place_of $to] x2 y2
+  expr {double(abs($x1 - $x2) + abs($y1 - $y2)) / $::dbu}
+}
+
+proc carry {name spec target {first {}}} {
+  set current $spec
+  set count 0
+  if {$first ne "" && [distance $spec $target] > $::carry_reach} {
+    metal_buffer ${name}_$count $first $current $current
+    set current [list gate ${name}_$count]
+    incr count
+  }
+  while {[set left [distance $current $target]] > $::carry_step} {
+    lassign [place_of $current] x1 y1
+    lassign [place_of $target] x2 y2
+    set share [expr {$::carry_step / $left}]
+    set point [list at [expr {($x1 + ($x2 - $x1) * $share) / $::dbu}] \
+      [expr {($y1 + ($y2 - $y1) * $share) / $::dbu}]]
+    set kind BUFx4
+    set gap [spare_gap BUFx4 $point]
+    if {$gap < 0 || $gap > $::carry_reach} {
+      set kind {}
+      foreach other {OR2x2 XOR2x1} {
+        set other_gap [spare_gap $other $point]
+        if {$other_gap >= 0 && ($kind eq "" || $other_gap < $gap)} {
+          set kind $other
+          set gap $other_gap
+        }
+      }
+    }
+    if {$kind eq "" || $gap > $::carry_step / 2} {
+      break
+    }
+    metal_buffer ${name}_$count $kind $current $point
+    set current [list gate ${name}_$count]
+    incr count
+  }
+  return $current
+}
 
 # COMMITTED LANE_DISABLE
 # Lane n runs with enable and not lane_disable[n]; the committed register's complement is the
 # second term of its enable, taken by an AND2 at the lane's pin. The register is loaded when a
 # tag opens, from the staged value before this cycle's write, as the commit gate's registers
-# are; its inputs are connected once the staged registers are made.
-proc committed {lane} {
-  set pin [list pin u_lane$lane cfg_enable]
-  metal_register committed$lane $pin
-  metal_gate lane_on$lane AND2x2 [list A $pin B [list gate committed$lane]] $pin
-  metal_connect u_lane$lane cfg_enable [list gate lane_on$lane]
-}
+# are. The commit gate's enable arrives late in the cycle, so the registers stand within about
+# 150 um of the gate, lanes 0 and 1's by lane 1's pin and lanes 2 and 3's on the way to theirs,
+# and their outputs, a cycle early, are carried on to the lanes' pins. Their inputs are
+# connected once the staged registers are made.
+set commit_gate {pin u_config.u_commit_gate.u_cell ENA}
+metal_register committed1 {pin u_lane1 cfg_enable}
+metal_register committed0 {gate committed1}
+metal_register committed2 [list between $commit_gate {pin u_lane2 cfg_enable}]
+metal_register committed3 [list between {gate committed2} {pin u_lane3 cfg_enable}]
 
+# The AND2 at each lane's pin is taken first, since the clusters there are the ones that the
+# other groups reach for too.
 foreach lane {0 1 2 3} {
-  committed $lane
+  set pin [list pin u_lane$lane cfg_enable]
+  set term [carry lane_term$lane [list gate committed$lane] $pin OR2x2]
+  metal_gate lane_on$lane AND2x2 [list A $pin B $term] $pin
+  metal_connect u_lane$lane cfg_enable [list gate lane_on$lane]
 }
 
 # ADDRESS 4 BETWEEN SYMBOLS
@@ -45,86 +99,89 @@ metal_gate between_n NAND2x1 {A {qn u_config.inside_q} B {qn u_sequencer.sos_q[0
 metal_gate disable_write NOR3x1 {A {gate address_bus} B {gate between_n} C {qn u_sequencer.valid_q[0]}} {qn u_sequencer.valid_q[0]}
 metal_buffer write_bus BUFx4 {gate disable_write} {gate disable_write}
 
+# STAGED REGISTERS
+# Each stands by the write term, which arrives late: lane 0's by antenna 0's word registers,
+# lane 1's by its committed register, and the others by the write term's buffer. The write
+# term reaches the farthest through a BUFx4 by it, which also starts its way to the flag.
+metal_register staged0 {qn u_sequencer.bin_q[0]}
+metal_register staged1 {gate committed1}
+metal_register staged2 {gate write_bus}
+metal_register staged3 {gate write_bus}
+metal_buffer write_far BUFx4 {gate write_bus} {gate staged3}
+
 # CFG_ERROR
 # Between symbols a write to address 4 no longer sets the flag, so the flag's next value is
 # masked there to its hold term: cfg_error and not the clear of a sent status word. The write
-# term reaches the flag through a BUFx4 by it, and the status register's term through a BUFx4
-# by that register.
-metal_buffer error_bus BUFx4 {gate write_bus} {qn u_config.cfg_error}
-metal_buffer pending_bus BUFx4 {qn u_status.pending_q} {qn u_status.pending_q}
-metal_gate error_clear NOR2x1 {A {gate pending_bus} B {pin u_lane0 out_valid}} {qn u_config.cfg_error}
-metal_gate error_unheld OR2x2 {A {qn u_config.cfg_error} B {gate error_clear}} {qn u_config.cfg_error}
-# The mask is applied at the flag's D, where the set path from antenna 0's word registers has
-# about 250 ps to spare, so the patch needs no knowledge of how synthesis built the next value:
-# D = next & !(write & unheld).
-metal_gate error_mask NAND2x1 {A {gate error_bus} B {gate error_unheld}} {qn u_config.cfg_error}
-metal_gate error_next AND2x2 {A {pin u_config.cfg_error D} B {gate error_mask}} {qn u_config.cfg_error}
+# term reaches the flag's gates from the far write buffer, and the status register's term is
+# carried to them. The mask is applied at the flag's D, where the set path from
+# antenna 0's word registers has time to spare, so the patch needs no knowledge of how
+# synthesis built the next value: D = next & !(write & unheld).
+set flag {qn u_config.cfg_error}
+set pending [carry pending {qn u_status.pending_q} $flag BUFx4]
+metal_gate error_clear NOR2x1 [list A $pending B {pin u_lane0 out_valid}] $flag
+metal_gate error_unheld OR2x2 [list A $flag B {gate error_clear}] $flag
+metal_gate error_mask NAND2x1 {A {gate write_far} B {gate error_unheld}} $flag
+metal_gate error_next AND2x2 [list A {pin u_config.cfg_error D} B {gate error_mask}] $flag
 metal_connect u_config.cfg_error D {gate error_next}
 
-# WRITE, COMMIT, RESET AND DATA
-# The write term reaches lanes 1 and 3's staged registers through a second BUFx4 by lane 1's
-# pins. The commit leaves the commit gate's enable through a BUFx4 by lane 1's register for
-# lanes 0 and 1, and one by lane 2's register for lanes 2 and 3.
-metal_buffer write_bus2 BUFx4 {gate write_bus} {pin u_lane1 cfg_enable}
-set commit_gate {pin u_config.u_commit_gate.u_cell ENA}
-metal_buffer commit_high BUFx4 $commit_gate {gate committed1}
-metal_buffer commit_low BUFx4 $commit_gate {gate committed2}
+# COMMIT
+# The enable is loaded with two BUFx4 only, one by the gate for lanes 0 and 1 and one by lane
+# 2's register for lanes 2 and 3, since one for all four took 80 fF.
+metal_buffer commit_north BUFx4 $commit_gate $commit_gate
+metal_buffer commit_south BUFx4 $commit_gate {gate committed2}
 
-# The reset, from its register, to the staged registers: lanes 2 and 3's through an OR2x2 by the
-# register, and lanes 0 and 1's through a second OR2x2 by lane 1's pins, which the register's x3
-# output drives too, since one OR2x2 across both groups left 0.42 ns of slew at the farthest
-# inverter and one behind the other 0.32 ns.
-metal_buffer reset_bus OR2x2 {qn u_reset.reset_n} {qn u_reset.reset_n}
-metal_buffer reset_bus2 OR2x2 {qn u_reset.reset_n} {pin u_lane1 cfg_enable}
+# STAGED NEXT VALUES
+# Reset 0, written from data[3:0]. The reset leaves its register through a BUFx4 by it, which
+# drives lane 3's staged register and a second BUFx4 by lane 1's, for the others. The data bits
+# come from their registers.
+metal_buffer reset_bus BUFx4 {qn u_reset.reset_n} {qn u_reset.reset_n}
+metal_buffer reset_top BUFx4 {gate reset_bus} {gate staged1}
 
-# The data bits from antenna 0's word registers to the staged registers, three through spare
-# OR2x2 taken nearest the registers, and bit 2 on through an XOR2x1 by the flag; bit 0 goes
-# straight, with its register's light load.
-metal_buffer data_bus1 OR2x2 {qn u_sequencer.bin_q[1]} {qn u_sequencer.bin_q[1]}
-metal_buffer data_bus2 OR2x2 {qn u_sequencer.bin_q[2]} {qn u_sequencer.bin_q[2]}
-metal_buffer data_bus3 OR2x2 {qn u_sequencer.bin_q[3]} {qn u_sequencer.bin_q[3]}
-metal_buffer data_bus2a XOR2x1 {gate data_bus2} {gate error_bus}
-
-# STAGED LANE_DISABLE
-# Reset 0, written from data[3:0]. Lanes 0 and 1's stand by their committed registers, lane 3's
-# by the reset register, and lane 2's in the first cluster of the status block, since the
-# cluster by the flag gives its kinds to the flag's gates.
-proc staged {lane near data write reset} {
-  metal_register staged$lane $near
+proc staged {lane write reset} {
   set place [list gate staged$lane]
-  metal_gate write_hold$lane INVx1 [list A [list gate $write]] $place
-  metal_gate reset_n$lane INVx1 [list A [list gate $reset]] $place
-  metal_gate staged_next$lane OAI22x1 [list A1 [list gate write_hold$lane] A2 $data \
-    B1 [list gate $write] B2 [list gate staged$lane]] $place
-  metal_gate staged_d$lane AND2x2 [list A [list gate reset_n$lane] B [list gate staged_next$lane]] $place
+  set value [carry data$lane [list qn u_sequencer.bin_q\[$lane\]] $place OR2x2]
+  metal_gate write_hold$lane INVx1 [list A $write] $place
+  metal_gate staged_next$lane OAI22x1 [list A1 [list gate write_hold$lane] A2 $value \
+    B1 $write B2 $place] $place
+  # The reset is applied by whichever of an AND2, a NOR2 and an AOI22 with its inputs paired
+  # stands nearest, since the clusters by the lanes' pins give their AND2 to the lanes' enables.
+  set and [spare_gap AND2x2 $place]
+  set nor [spare_gap NOR2x1 $place]
+  set aoi [spare_gap AOI22x1 $place]
+  set other [expr {$nor >= 0 && ($aoi < 0 || $nor <= $aoi) ? "NOR2x1" : "AOI22x1"}]
+  set other_gap [expr {$other eq "NOR2x1" ? $nor : $aoi}]
+  if {$and >= 0 && ($other_gap < 0 || $and <= $other_gap + 10.0)} {
+    metal_gate reset_n$lane INVx1 [list A $reset] $place
+    metal_gate staged_d$lane AND2x2 [list A [list gate reset_n$lane] B [list gate staged_next$lane]] $place
+  } else {
+    metal_gate next_n$lane INVx1 [list A [list gate staged_next$lane]] $place
+    set next [list gate next_n$lane]
+    if {$other eq "NOR2x1"} {
+      metal_gate staged_d$lane NOR2x1 [list A $reset B $next] $place
+    } else {
+      metal_gate staged_d$lane AOI22x1 [list A1 $reset A2 $reset B1 $next B2 $next] $place
+    }
+  }
   metal_d staged$lane [list gate staged_d$lane]
 }
 
-staged 0 {gate committed0} {qn u_sequencer.bin_q[0]} write_bus reset_bus2
-staged 1 {gate committed1} {gate data_bus1} write_bus2 reset_bus2
-staged 3 {qn u_reset.reset_n} {gate data_bus3} write_bus2 reset_bus
-staged 2 {cluster status0} {gate data_bus2a} error_bus reset_bus
+staged 0 {gate write_bus} {gate reset_top}
+staged 1 {gate write_bus} {gate reset_top}
+staged 2 {gate write_bus} {gate reset_top}
+staged 3 {gate write_far} {gate reset_bus}
 
-# The staged values of lanes 2 and 3 go down to their committed registers, 250 to 280 um, in
-# stages of 100 to 175 um: lane 3's through a BUFx4 by its staged register and an OR2x2 by lane
-# 2's pins, and lane 2's through a BUFx4 by its staged register and one halfway to lane 2.
-metal_buffer staged_bus3 BUFx4 {gate staged3} {gate staged3}
-metal_buffer staged_bus3a OR2x2 {gate staged_bus3} {pin u_lane2 cfg_enable}
-metal_buffer staged_bus2 BUFx4 {gate staged2} {gate staged2}
-metal_buffer staged_bus2h BUFx4 {gate staged_bus2} {between {gate staged_bus2} {gate committed2}}
-
-# The staged value may take either input of the OAI22's first pair. Lane 2's takes A1, since on
-# A2 the router left its wire shorted to lane 2's M6 pins at the lane's west edge.
-proc committed_d {lane staged commit {staged_pin A2}} {
+# COMMITTED NEXT VALUES
+# The staged value may take either input of the OAI22's first pair.
+proc committed_d {lane commit} {
   set place [list gate committed$lane]
-  set hold_pin [expr {$staged_pin eq "A2" ? "A1" : "A2"}]
+  set staged [carry staged_term$lane [list gate staged$lane] $place XOR2x1]
   metal_gate commit_hold$lane INVx1 [list A [list gate $commit]] $place
-  metal_gate committed_d$lane OAI22x1 [list $hold_pin [list gate commit_hold$lane] $staged_pin $staged \
-    B1 [list gate $commit] B2 [list gate committed$lane]] $place
+  metal_gate committed_d$lane OAI22x1 [list A1 [list gate commit_hold$lane] A2 $staged \
+    B1 [list gate $commit] B2 $place] $place
   metal_d committed$lane [list gate committed_d$lane]
 }
 
-committed_d 0 {gate staged0} commit_high
-committed_d 1 {gate staged1} commit_high
-committed_d 2 {gate staged_bus2h} commit_low A1
-committed_d 3 {gate staged_bus3a} commit_low
+committed_d 0 commit_north
+committed_d 1 commit_north
+committed_d 2 commit_south
+committed_d 3 commit_south

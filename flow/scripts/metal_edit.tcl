@@ -182,10 +182,14 @@ proc rewire {iterm net} {
 }
 
 # A place to look for a spare near: a cell pin's own place for {pin CELL PIN}, the midpoint of two
-# places for {between NEAR NEAR}, a spare cluster's scan flop for {cluster NAME} (the clusters
-# are named by their sets in the level's settings), else the place of the source's driver.
+# places for {between NEAR NEAR}, a point in um for {at X Y}, a spare cluster's scan flop for
+# {cluster NAME} (the clusters are named by their sets in the level's settings), else the place
+# of the source's driver.
 proc place_of {spec} {
   lassign $spec kind name pin
+  if {$kind eq "at"} {
+    return [list [expr {round($name * $::dbu)}] [expr {round($pin * $::dbu)}]]
+  }
   if {$kind eq "cluster"} {
     return [centre [find_cell spare_${name}_1]]
   }
@@ -247,6 +251,22 @@ proc metal_buffer {name kind spec near} {
   } else {
     fail "$kind can't stand as a buffer for $name"
   }
+}
+
+# spare_gap KIND NEAR: the distance in um from NEAR to the nearest free spare of the kind, or
+# -1 when none is left.
+proc spare_gap {kind near} {
+  lassign [place_of $near] x0 y0
+  set best -1
+  foreach inst [dict get $::spares $kind] {
+    if {[dict exists $::used [$inst getName]]} continue
+    lassign [centre $inst] x y
+    set gap [expr {double(abs($x - $x0) + abs($y - $y0)) / $::dbu}]
+    if {$best < 0 || $gap < $best} {
+      set best $gap
+    }
+  }
+  return $best
 }
 
 # metal_register NAME NEAR: the spare scan flop nearest NEAR. Its output net is the one that
