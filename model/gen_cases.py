@@ -147,6 +147,7 @@ class Case:
         self.resets = []
         self.figures = figures
         self.checks = []
+        self.restarter_spans = []    # spans whose restarting antennas send no symbol, with their healthy starts
         self.symbol_count = 0
         self.alternatives = True
         self.longest_solve = None    # a case whose words need the tags' solves in turn to fit
@@ -261,11 +262,12 @@ def full_queue(case, start):
 
     # The held tag closes on the ends of lanes 1 to 3, and link 0 stays held through its
     # solve. A third dropped symbol comes in between, and its end is lost behind the one
-    # that waits. Its tag then closes by the deadline, without an end or a row.
+    # that waits.
     #
-    # Lane 0 then keeps four tags busy, so a start of its own would take the newest tag
-    # without opening one. Antenna 3 starts one bin in the same cycle, which opens the tag for
-    # both. Lane 3 still holds both halves, so it drops that start and sends its end at once.
+    # Lane 0 holds the tags of the symbol that it sends and of its own symbol, so its dropped
+    # starts take its own symbol's tag again without a window. Antenna 3 starts one bin beside
+    # the third, which opens a tag of its own. Lane 3 still holds both halves, so it drops that
+    # start and sends its end at once.
     cycles["lost"] = held + 8400
     case.symbol([cycles["lost"], None, None, cycles["lost"]], dense, stop={0: 1, 3: 1})
     case.held_links.append((0, last - 120, cycles["lost"] + 20))
@@ -276,7 +278,8 @@ def queue_as_intended(result, cycles):
     """Lane 0's 64 rows wait behind the held link, and its symbol leaves uncorrected by the lane deadline.
 
     The estimator closes the held tag after the first two dropped starts and before the third, whose
-    end is lost and whose tag closes by the deadline with lane 3's end alone. The kernel of lane 0's
+    end is lost. The dropped starts find lane 0 full and take its symbol's tag. Lane 3's start
+    beside the third opens a tag, which closes on lane 3's end with no rows. The kernel of lane 0's
     tag comes more than 500 cycles after the lane deadline.
     """
     held = started_at(result, 1, cycles["held"])
@@ -285,10 +288,13 @@ def queue_as_intended(result, cycles):
     other = tag_kernel(result, held)
     own = tag_kernel(result, rows)
     lost = dropped[-1]
+    beside = started_at(result, 3, cycles["lost"])
+    hidden = [(cycle + rmc.NOMINAL_TIMING["input"], lane) for cycle, lane, _ in result.hidden]
     return (rows.rows_queued == 64 and rows.rows_dropped == 0 and len(dropped) == 3
-            and all(s.dropped for s in dropped) and rows.uncorrected
-            and [s.end_lost for s in dropped] == [False, False, True]
-            and lost.start_time > other["close"] + 100 and tag_kernel(result, lost)["status"] == 0x8B
+            and all(s.dropped and s.tag == rows.tag and (s.start_time, 0) in hidden for s in dropped)
+            and rows.uncorrected and [s.end_lost for s in dropped] == [False, False, True]
+            and lost.start_time > other["close"] + 100
+            and beside.dropped and tag_opened_by(result, beside) and tag_kernel(result, beside)["status"] == 0x83
             and other["status"] & 0xF8 == 0xE0 and 0 not in other["row_lanes"]
             and other["close"] > dropped[1].start_time + 2000
             and own["rows"] == 64 and set(own["row_lanes"]) == {0}
@@ -619,11 +625,25 @@ def case_silent_antenna():
     short_symbols(case, FIRST_START + 3 * SHORT_SPACING)
 
     case.check("status shows lane 2 missing in symbols 1 and 2, and the last symbol's record kept",
-               lambda r: [((w >> 24) & 0xF, (w >> 16) & 0xF) for _, _, w in r.status_words]
+               lambda r: [((w >> 24) & 0xF, (w >> 16) & 0xF) for _, _, w in within(r, 0, RESTARTERS).status_words]
                == [(0, 0), (4, 4), (4, 4), (0, 0)])
     case.check("last status word with its own kernel status",
-               lambda r: (r.status_words[-1][2] >> 8) & 0xFF == 0xF0 and r.status_words[-1][1] == 3)
+               lambda r: (within(r, 0, RESTARTERS).status_words[-1][2] >> 8) & 0xFF == 0xF0
+               and within(r, 0, RESTARTERS).status_words[-1][1] == 3)
+
+    # Then two antennas restart beside a healthy pair, the input of the fault that the tags held
+    # by a lane mend. The bench takes twelve runs at most and tag_rules has no room left for it
+    # in its stimulus files, so it plays here, once the first part is over.
+    case.rng = np.random.default_rng(1316)
+    first = len(case.checks)
+    two_restarters(case, RESTARTERS)
+    case.checks[first:] = [(f"two_restarters: {text}", lambda r, p=predicate: p(within(r, RESTARTERS, math.inf)))
+                           for text, predicate in case.checks[first:]]
     return case
+
+
+# Start of the restarting antennas' part of silent_antenna, after its first part is over.
+RESTARTERS = 110000
 
 
 def early_rows(symbol, flags=None, bins=None):
@@ -796,9 +816,10 @@ def antenna0_ahead(case, start):
     case.symbol([disabled] * 4, synth_symbol(rng, types, [], LEAKAGE), bubbles={0: 250})
     case.config(disabled + rmc.BINS + 300, [(3, 1)])
 
-    # All four start again while both of lane 0's halves are busy, so lane 0 drops the
-    # symbol and its end comes at once. The tag stays open for the later rows of lanes 1
-    # to 3, which come more than 1,000 cycles after their early ones.
+    # All four start again while both of lane 0's halves are busy. Lane 0 holds their two
+    # tags, so its start takes the newer one again without a window, and it drops the symbol.
+    # The tag of lanes 1 to 3 stays open for their later rows, which come more than 1,000
+    # cycles after their early ones.
     cycles["dropped"] = disabled + 7300
     spread = [Blocker(12, 3, 11000.0), Blocker(40, 3, 10000.0), Blocker(2300, 5, 9000.0),
               Blocker(3001, 3, 10000.0), Blocker(3501, 3, 9000.0)]
@@ -813,9 +834,10 @@ def antenna0_ahead(case, start):
     early = synth_symbol(rng, types, spread[:2], LEAKAGE)
     case.symbol([None, swapped, swapped, swapped + 100], late[:3] + early[3:])
 
-    # Antenna 3 sends one bin and starts again 400 cycles later, so its end closes a tag
-    # without rows well before the deadline. That second start and one bin each on
-    # antennas 1 and 2, all left unfinished, take three tags with nothing sent to the
+    # Antenna 3 sends one bin and starts again 500 cycles later, so its end closes a tag
+    # without rows 520 cycles before the deadline. The tag's zero kernel comes 2 cycles after
+    # the close, more than 500 cycles after the first start. That second start and one bin
+    # each on antennas 1 and 2, all left unfinished, take three tags with nothing sent to the
     # estimator, and each closes by the deadline in turn. Antenna 0 then gets the next
     # tag, late enough for its kernel to come before the lane deadline.
     stopped = swapped + 27000
@@ -823,7 +845,7 @@ def antenna0_ahead(case, start):
     cycles["waiting"] = stopped + 8000
     words = synth_symbol(rng, types, blockers, LEAKAGE)
     case.symbol([None, None, None, stopped], words, stop={3: 1})
-    case.symbol([None, stopped + 1100, stopped + 1200, stopped + 400], words, stop={1: 1, 2: 1, 3: 1})
+    case.symbol([None, stopped + 1100, stopped + 1200, stopped + 500], words, stop={1: 1, 2: 1, 3: 1})
     case.symbol([cycles["waiting"], None, None, None], words)
     return cycles
 
@@ -869,15 +891,17 @@ def write_meets_read(result, cycles):
 
 
 def dropped_as_intended(result, cycles):
-    """Lane 0 drops the symbol, and its early end leaves the tag open until the ends of lanes 1 to 3.
+    """Lane 0 drops the symbol at a start that finds it full, and the tag of lanes 1 to 3 stays open
+    until their ends.
 
     A kernel from the rows of the first 100 bins alone would change their words.
     """
     symbols = [started_at(result, n, cycles["dropped"]) for n in range(4)]
     if not symbols[0].dropped or any(s.dropped for s in symbols[1:]):
         return False
-    kernel = tag_kernel(result, symbols[0])
-    if kernel["status"] & 0xF8 != 0xF0 or kernel["rows"] != sum(s.rows_queued for s in symbols[1:]):
+    kernel = tag_kernel(result, symbols[1])
+    if ((cycles["dropped"], 0, symbols[0].tag) not in result.hidden or symbols[0].tag == symbols[1].tag
+            or kernel["status"] & 0xF8 != 0xE0 or kernel["rows"] != sum(s.rows_queued for s in symbols[1:])):
         return False
     early = [row for s in symbols[1:] for k, row in s.rows if k < 100]
     taps, _ = rmc.solve(sum_rows(early), kernel["regularization"])
@@ -939,7 +963,7 @@ def case_misaligned():
                and (r.status_words[3][2] >> 28) & 3 == 3)
     case.check("misaligned symbols corrected on every lane",
                lambda r: not [t for _, _, t in r.uncorrected_starts if t < ahead])
-    case.check("lane 0 drops a symbol, and its early end leaves the tag open for the later rows",
+    case.check("lane 0, full at its start, drops a symbol, and the tag of lanes 1 to 3 waits for their later rows",
                lambda r: dropped_as_intended(r, cycles))
     case.check("half 0 taken with enable 0 while half 1 waits for its kernel",
                lambda r: half_enable_shows(r, cycles))
@@ -963,6 +987,27 @@ ALTERNATIVE_TIMING = [
 ]
 
 
+# Antennas that restart every few cycles bring their own windows, ends, turns, kernels and full
+# lanes within a few cycles of a threshold all the time. Their symbols are cut short and never
+# sent, so these margins decide only which tags they and the healthy starts beside them take. A
+# span of such restarts keeps the other kinds of margin, the window and lane_full margins of its
+# healthy starts, and the comparison of words at other latencies.
+RESTARTER_MARGINS = ("window_expired", "window_join", "lane_full", "lane_own", "tag_busy", "tag_free",
+                     "end_hold", "turn", "end_room", "end_saturated", "close_vs_discard", "kernel_vs_start",
+                     "turn_made", "turn_end")
+HEALTHY_MARGINS = ("window_expired", "window_join", "lane_full")
+
+
+def restarter_margin(case, kind, time):
+    """The margin is one of a span's restarts, not the window or lane_full margin of a healthy start."""
+    if kind not in RESTARTER_MARGINS:
+        return False
+    for start, end, healthy in case.restarter_spans:
+        if start <= time < end:
+            return kind not in HEALTHY_MARGINS or all(time - cycle not in (0, 1) for cycle in healthy)
+    return False
+
+
 def margin_problems(case, result):
     problems = []
     margins = result.margins
@@ -972,6 +1017,8 @@ def margin_problems(case, result):
     held = [(start, end) for _, start, end in case.held_links]
     worst = {}
     for kind, margin, time in margins:
+        if restarter_margin(case, kind, time):
+            continue
         if kind in ("queue_room", "end_room") and any(start <= time <= end for start, end in held):
             if kind == "queue_room" and margin < 1:
                 problems.append(f"{kind} margin {margin} at cycle {time} on a held link")
@@ -1021,9 +1068,15 @@ def summary(case, result, cycles):
             group = [s for s in result.symbols if s.tag == symbol.tag and abs(s.start_time - symbol.start_time) < 2000]
             rows.append("/".join(str(s.rows_queued) for s in sorted(group, key=lambda s: s.lane)))
     sent = [k for k in result.kernels if "valid" in k]
-    statuses = " ".join(f"{k['tag']}:{k['status']:02X}" for k in sent)
+    statuses = [f"{k['tag']}:{k['status']:02X}" for k in sent]
+    if len(statuses) > 80:
+        statuses = statuses[:80] + [f"and {len(statuses) - 80} more"]
+    statuses = " ".join(statuses)
     first = sent[0]["taps"] if sent else []
     taps = " ".join(f"{re:+d}{im:+d}j" for re, im in first)
+    # Runs with thousands of restarts print their first symbols only.
+    if len(rows) > 40:
+        rows = rows[:40] + [f"and {len(rows) - 40} more"]
     return (f"{case.name:15s} {case.symbol_count} symbols, {cycles} cycles; rows {' '.join(rows)}; "
             f"kernel status {statuses}; first taps {taps}")
 
@@ -1150,6 +1203,14 @@ def both_halves_busy(case, antenna, start, blockers):
     return following[antenna]
 
 
+def window_found(result, symbol):
+    """The symbol's start opened its tag, or joined the window that a start opened less than
+    64 cycles before it, rather than taking the newest tag with every tag busy.
+    """
+    cycle = symbol.start_time - rmc.NOMINAL_TIMING["input"]
+    return any(tag == symbol.tag and 0 <= cycle - opened < rmc.SKEW_WINDOW for opened, tag in result.open_tags)
+
+
 def tag_opened_by(result, symbol):
     """The symbol's start opened its tag at the sequencer."""
     return (symbol.start_time - rmc.NOMINAL_TIMING["input"], symbol.tag) in result.open_tags
@@ -1172,22 +1233,20 @@ def owed_end(case, base):
     # symbol is cut by the next, and the last comes once tag 0 is free at every solve time.
     # Tag 2 closes by the deadline, so links 1 to 3 owe its end.
     #
-    # The ends of the cut symbols wait for the solves in turn, and lane 0 opens no window while
-    # it keeps four tags busy. The last three starts therefore come 500 cycles or more after
-    # the estimator has taken one of these ends, at about 2,200, 5,830 and 7,130.
+    # Lane 0 is full while it holds the tag of its symbol in progress and that of a cut symbol
+    # whose end the estimator has not taken. Each start therefore comes 500 cycles or more after
+    # the tag of the symbol before the cut one is freed, and early enough for the cut symbol's
+    # tag to close on its end 500 cycles before its deadline. The end of the symbol from 1,500
+    # waits behind tag 2, so the next start waits for tag 2's close at about 2,530.
     stopped = [base + 1000, base + 1010, base + 1020]
     case.symbol([None] + stopped, flanked(rng, []), stop={1: 300, 2: 300, 3: 300})
-    for start in (600, 900, 1300, 1600, 1900, 2800, 6400, 8000):
+    for start in (600, 900, 1500, 2800, 3400, 4000, 4600, 5200):
         case.symbol([base + start, None, None, None], flanked(rng, []), stop={0: 250})
 
     # Antenna 0 opens tag 1 again, which antennas 1 to 3 join, so their starts cut the stopped
     # symbols short. Antenna 0 starts again 600 cycles later and opens tag 2 again. It started
     # a cycle after the join while the owed-end rule held, and would now find tag 2 busy a few
     # cycles before the estimator takes the cut ends and frees it.
-    #
-    # The model solves the tags in turn, the ones without rows too, so tag 1 waits for the
-    # nine solves before it. At the longest solve that the generator tries, its kernel still
-    # comes more than 900 cycles before the lane deadline of the symbols that joined it.
     reopen = base + 19000
     blockers = [(400, 5), (1300, 4), (2500, 5), (3600, 5)]
     case.symbol([reopen] + [reopen + 30] * 3, flanked(rng, blockers), stop={0: 31})
@@ -1324,9 +1383,11 @@ def kept_taps(case, base):
                 stop={2: 2000})
 
     # Antenna 1 restarts within its own skew window, and antenna 2 starts again while X
-    # still waits for lane 0's output engine.
-    case.symbol([None, port(base + 10596), None, None], flanked(rng, []), stop={1: 50})
-    case.symbol([None, port(base + 10646), None, None], flanked(rng, [(700, 5), (2200, 5)]))
+    # still waits for lane 0's output engine. Lane 1 holds its symbol's tag until the symbol's
+    # output starts, about 11,160 cycles in, and would be full at a restart before it, so
+    # antenna 1 restarts 1,200 cycles later than at the ports.
+    case.symbol([None, port(base + 11796), None, None], flanked(rng, []), stop={1: 50})
+    case.symbol([None, port(base + 11846), None, None], flanked(rng, [(700, 5), (2200, 5)]))
     case.symbol([None, None, port(base + 12596), None], flanked(rng, [(700, 5), (2200, 5)]))
 
     def kept(result):
@@ -1369,27 +1430,29 @@ def join_dropped(case, base):
 
     # The tag that a dropped symbol's start opens must wait for its 64-cycle window. A
     # window that is always over ('window_age == SKEW_WINDOW' stuck at 1 in window_over)
-    # closes the tag on lane 0's end before antenna 1 joins, and antenna 1 leaves with
-    # other words.
+    # closes the tag on the dropping lane's end before antenna 1 joins, and antenna 1 leaves
+    # with other words.
     #
-    # Lane 0 sends one symbol while the next waits, so it drops the third at its start and
-    # queues its end at once. That start opens a tag, which antenna 1 joins 30 cycles later.
-    # It comes 3,000 cycles after the second symbol, so that the estimator has solved that
-    # symbol's tag and takes the new one as soon as it opens, at every solve time.
-    dropped_start = both_halves_busy(case, 0, base + 600, blockers) + 3000
+    # Lane 2 sends one symbol while the next waits, so it drops the third at its start and
+    # queues its end at once. Lane 2 lets its first symbol go at its output start, so it holds
+    # one tag and that start opens a tag, which antenna 1 joins 30 cycles later. Lane 0 would
+    # hold the tags of both its halves, and its start would take the second one's tag again.
+    # The start comes 3,000 cycles after the second symbol, so that the estimator has solved
+    # that symbol's tag and takes the new one as soon as it opens, at every solve time.
+    dropped_start = both_halves_busy(case, 2, base + 600, blockers) + 3000
     joined_start = dropped_start + 30
     words = flanked(rng, [(500, 5), (1700, 4), (2600, 5), (3400, 4)])
-    case.symbol([dropped_start, joined_start, None, None], words)
+    case.symbol([None, joined_start, dropped_start, None], words)
 
     def joined(result):
-        dropped = started_at(result, 0, dropped_start)
+        dropped = started_at(result, 2, dropped_start)
         symbol = started_at(result, 1, joined_start)
         kernel = tag_kernel(result, symbol)
         return (dropped.dropped and tag_opened_by(result, dropped) and symbol.tag == dropped.tag
-                and kernel["status"] == 0x30 and kernel["open"] < symbol.start_time
+                and kernel["status"] == 0x60 and kernel["open"] < symbol.start_time
                 and corrected_from(result, symbol, queued_rows([symbol])))
 
-    case.check("lane 0 drops the symbol whose start opens a tag, the estimator opens the tag before antenna 1 "
+    case.check("lane 2 drops the symbol whose start opens a tag, the estimator opens the tag before antenna 1 "
                "joins it 30 cycles later, and the tag closes on both ends with antenna 1 corrected with the "
                "kernel of its own rows", joined)
 
@@ -1453,17 +1516,26 @@ def late_after_lost_end(case, base):
     # restarted the close deadline, late bins after bin 4095 included.
     #
     # Antenna 3 holds the estimator with a symbol sent in runs of 300 bins, 900 cycles apart,
-    # until its last bin at 16,395. Antenna 1 sends U, V, W and the whole symbol X, each cut
+    # until its last bin at 16,495. Antenna 1 sends U, V, W and the whole symbol X, each cut
     # short by the next, so X's end is lost, and then late bins until 40,599. The three
     # healthy antennas start at 20,606.
     #
     # In the stimulus found at the ports V's first row filled the queue. The model's queue
     # takes no row once it holds 64 transfers, so W, without rows, adds the end instead.
-    case.symbol([None, None, None, port(base + 600)], flanked(rng, []), bubbles={3: 300}, pause=900)
-    full_lane_queue(case, 1, base + 600, (500, 515, 530), 4700)
-    x_start = port(base + 1130)
+    #
+    # Lane 1 holds U's tag until the estimator takes U's end, and would hold V's too, so that
+    # X would take V's tag again and that tag would close on V's end. Z, a symbol with rows
+    # that U cuts short, makes lane 1 full at V and W instead, so that they take U's tag again.
+    # Z's tag is solved before antenna 3's and frees lane 1 with its kernel, about 1,300 cycles
+    # after U's start, and X starts 500 cycles after that and opens a tag of its own. U, V and
+    # W therefore start 3,000 cycles later than at the ports, X 4,470 later and antenna 3
+    # 100 later.
+    case.symbol([None, port(base + 600), None, None], flanked(rng, blockers), stop={1: 3000})
+    case.symbol([None, None, None, port(base + 700)], flanked(rng, []), bubbles={3: 300}, pause=900)
+    full_lane_queue(case, 1, base + 3600, (500, 515, 530), 6200)
+    x_start = port(base + 5600)
     case.symbol([None, x_start, None, None], flanked(rng, []))
-    late_bins(case, 1, port(base + 5226), port(base + 40599))
+    late_bins(case, 1, port(base + 9696), port(base + 40599))
     healthy = [port(base + 20606), None, port(base + 20609), port(base + 20612)]
     case.symbol(healthy, flanked(rng, blockers))
 
@@ -1472,11 +1544,11 @@ def late_after_lost_end(case, base):
         kernel = tag_kernel(result, lost)
         symbols = [started_at(result, n, healthy[n]) for n in (0, 2, 3)]
         rows = queued_rows(symbols)
-        return (lost.end_lost and kernel["status"] & 0x08 and kernel["close"] - kernel["open"] < 1100
-                and all(corrected_from(result, s, rows) for s in symbols))
+        return (lost.end_lost and tag_opened_by(result, lost) and kernel["status"] & 0x08
+                and kernel["close"] - kernel["open"] < 1100 and all(corrected_from(result, s, rows) for s in symbols))
 
-    case.check("X's end is lost, its tag closes by the deadline within 1,100 cycles of opening though late "
-               "bins follow, and antennas 0, 2 and 3 are corrected with the kernel of their tag's rows",
+    case.check("X's end is lost, the tag that it opens closes by the deadline within 1,100 cycles of opening "
+               "though late bins follow, and antennas 0, 2 and 3 are corrected with the kernel of their tag's rows",
                closed_in_time)
 
 
@@ -1486,19 +1558,28 @@ def two_on_one_tag(case, base):
 
     # Before the repair the first status word of two lane-0 symbols on one tag freed the tag.
     #
-    # Antenna 3 holds the estimator with a symbol sent in runs of 164 bins, 900 cycles apart,
-    # and six 60-bin symbols on antennas 1 and 2 take the next tags. Antenna 1 then takes the
-    # last tag with a symbol sent in runs of 111 bins, so X1 and X2 on antenna 0 both take
-    # that tag. Eight more windows open after X1's status word and before X2's, the first a
-    # whole symbol on antenna 3, whose tag keeps the seven after it waiting for their solves.
+    # Antenna 3 holds the estimator with a symbol sent in runs of 152 bins, 900 cycles apart,
+    # and six 60-bin symbols on antennas 1 and 2 and a symbol on antenna 1 sent in runs of 111
+    # bins come next. At the ports they took every tag, so that X1 and X2 on antenna 0 took the
+    # newest. Now lanes 1 and 2 hold two tags each after their first two 60-bin symbols, and
+    # the later starts take those tags again. Y, a 60-bin symbol on antenna 0 that X1 cuts
+    # short, keeps its tag busy at link 0 until the estimator comes to it, so lane 0 holds
+    # Y's and X1's tags at X2's start and X2 takes X1's tag again. Eight windows open after
+    # X1's status word and before X2's, so that the search for a free tag passes X1's tag.
     #
     # The stimulus found at the ports sent X2 in the cycle after X1, which leaves X2's output
     # start next to X1's status word and its transfers next to the tag's close. Here X2 starts
     # while lane 0 still sends X1 and comes in runs of 216 bins, with its rows near bin 4,000,
-    # so it takes the kernel while it fills and leaves well after X1. The tag closes on
-    # antenna 1's end, after the seven tags before it are solved, so X1 leaves uncorrected.
+    # so it takes the kernel while it fills and leaves well after X1. X1's tag is solved after
+    # the tags before it, so X1 leaves uncorrected. Antenna 3 came in runs of 164 bins. The
+    # tags without rows before X1's now give their kernels 2 cycles after their closes, so
+    # antenna 3's runs are shorter, and X1's end and kernel come after X1's status word at
+    # every solve time that the generator tries. The eight windows were a whole symbol on
+    # antenna 3, which held the estimator, and seven 60-bin symbols on antennas 1 and 2, 200
+    # cycles apart. Held ends would make lanes 1 and 2 full, so all eight are 60-bin symbols
+    # on antennas 1 and 2, 275 cycles apart, whose tags are freed in turn.
     case.symbol([None, None, None, port(base + 600)], flanked(rng, [(10, 5), (40, 5), (70, 5)]),
-                bubbles={3: 164}, pause=900)
+                bubbles={3: 152}, pause=900)
     for m in range(6):
         starts = [None] * 4
         starts[1 + m % 2] = port(base + 1000 + 100 * m)
@@ -1507,21 +1588,25 @@ def two_on_one_tag(case, base):
     x1, x2 = port(base + 1800), port(base + 20000)
     case.symbol([x1, None, None, None], flanked(rng, blockers))
     case.symbol([x2, None, None, None], flanked(rng, [(4000, 5), (4060, 5)]), bubbles={0: 216}, pause=900)
-    case.symbol([None, None, None, port(base + 40200)], flanked(rng, []))
-    for m in range(7):
+    for m in range(8):
         starts = [None] * 4
-        starts[1 + m % 2] = port(base + 40300 + 200 * m)
+        starts[1 + m % 2] = port(base + 40200 + 275 * m)
         case.symbol(starts, flanked(rng, []), stop={1: 60, 2: 60})
+    case.symbol([port(base + 1700), None, None, None], flanked(rng, []), stop={0: 60})
 
     def second_word(result):
         first, second = started_at(result, 0, x1), started_at(result, 0, x2)
         kernel = tag_kernel(result, first)
         low = (first.tag & 3) << 28
-        return (second.tag == first.tag and kernel["status"] == 0x30 and not second.uncorrected
-                and [w for _, _, w in result.status_words] == [0xCF0F0000 | low, 0xCC0C3000 | low])
+        later = [tag for cycle, tag in result.open_tags if port(base + 40200) <= cycle]
+        return (second.tag == first.tag and tag_opened_by(result, first)
+                and (x2, 0, first.tag) in result.hidden and kernel["status"] == 0x10 and not second.uncorrected
+                and len(later) == 8 and first.tag not in later and (first.tag + 1) % rmc.TAGS in later[-1:]
+                and [w for _, _, w in result.status_words] == [0xCF0F0000 | low, 0xCE0E1000 | low])
 
-    case.check("X1 and X2 take one tag, and X2's status word shows its own record (lanes 0 and 1 sent, "
-               "kernel status 0x30) after eight more windows open", second_word)
+    case.check("X1 and X2 take one tag, X2 at a start that finds lane 0 full, and X2's status word shows its own "
+               "record (lane 0 sent, kernel status 0x10) after eight more windows open and the last one skips "
+               "that tag", second_word)
 
 
 def lost_end_rounds(case, base):
@@ -1534,25 +1619,26 @@ def lost_end_rounds(case, base):
     # sends A, B, C and E, each cut short by the next, so E's end is lost. D stops after 100
     # bins and is cut short by the next round. A whole D would end while the link is still
     # held at the model's nominal latencies and not at the short ones, so its end would be
-    # lost at some latencies only. Lane 0 keeps four tags busy at D's start, so D takes E's
-    # tag. The estimator discards the previous D's end just after A's start, and E starts
-    # more than 500 cycles after that, while lane 0 holds three tags.
+    # lost at some latencies only. The estimator discards the previous D's end just after A's
+    # start, and B starts 550 cycles after A, so that lane 0 holds A's tag alone and B opens a
+    # tag. Lane 0 then holds A's and B's tags, so C, E and D take B's tag again.
     for start in (600, 25600, 50600, 75600):
         case.symbol([None, None, None, port(base + start)], flanked(rng, []))
-        full_lane_queue(case, 0, base + start, (600, 615, 630, 640), 740)
-        case.symbol([port(base + start + 640), None, None, None], flanked(rng, []), stop={0: 100})
+        full_lane_queue(case, 0, base + start, (650, 665, 680, 690), 790)
+        case.symbol([port(base + start + 690), None, None, None], flanked(rng, []), stop={0: 100})
 
     # Six windows out of step in each of two symbol periods. Antenna 1 stops twice after 500
-    # bins and then sends a whole symbol. In the fourth round every tag is busy at D's start,
-    # which takes E's tag, so three tags are lost for good before the repair, and the sixth
-    # window finds no free tag. Each tag's kernel waits for the solves of the tags before it,
-    # so the starts are spread over 3,100 cycles, and each blocker gives two rows, to keep
-    # every kernel 500 cycles ahead of its lane deadline.
+    # bins and then sends a whole symbol. Before the repair each round loses B's tag for good,
+    # four tags in all, and these windows need six. Each tag's kernel waits for the solves of
+    # the tags before it, so the starts are spread over 7,300 cycles, and each blocker gives
+    # two rows, to keep every kernel 500 cycles ahead of its lane deadline. Lane 1 holds the
+    # tags of both stopped symbols until the first one's kernel, about 6,780 cycles into the
+    # period, so the whole symbol starts 500 cycles after that.
     whole = []
     for period in (120600, 158546):
         for offset in (100, 1900):
             case.symbol([None, port(base + period + offset), None, None], flanked(rng, blockers), stop={1: 500})
-        for offset, antenna in ((0, 0), (700, 2), (1300, 3), (3100, 1)):
+        for offset, antenna in ((0, 0), (700, 2), (1300, 3), (7300, 1)):
             starts = [None] * 4
             starts[antenna] = port(base + period + offset)
             whole.append((antenna, starts[antenna]))
@@ -1575,40 +1661,56 @@ def reopen_after_lost_end(case, base, antenna, beside):
     # closed by the deadline, so the estimator discarded the link's rows and end of the tag's
     # next use.
     #
-    # Antenna 3 holds the estimator with H until its last bin at 25,695. The lane sends P1 with
-    # 64 rows, Q, P2 and Y, each straight after the one before. P1 and P2 hold both halves, so
-    # the lane drops Y, and Y's end is lost behind P2's end, which waits. Y's tag closes by the
-    # deadline with no transfer. Seven 60-bin symbols on the antenna beside Z take the other
-    # seven tags, and Z and Z2 then open Y's tag again.
+    # Antenna 3 holds the estimator with H until its last bin at 26,596. The lane sends P1 with
+    # 64 rows, Q, P2 and Y, each after the one before, and Y's end is lost behind P2's end,
+    # which waits. Y's tag closes by the deadline with no transfer. 60-bin symbols on the
+    # antenna beside Z take the other seven tags, and Z and Z2 then open Y's tag again.
     #
     # The stimulus found at the ports differs as follows. P2 had one row, which filled the
     # queue behind P1's end. The model's queue takes no row once it holds 64 transfers, so Q,
     # one bin cut short by P2, adds an end instead. H came in runs of 300 bins and ended at
-    # 16,695, so P2's kernel came while P2 waited behind P1's output. In runs of 175 bins H
-    # ends late enough for that kernel to come after P2's output starts at every latency set.
+    # 16,695, so the kernel of P1's tag came while P2 waited behind P1's output. In runs of 170
+    # bins H ends late enough for that kernel to come after P2's output starts at every latency
+    # set, and for P1's end to reach the estimator 900 cycles after P1's status word.
+    #
+    # The lane holds P1's tag until the estimator takes P1's end, so Y would open a tag of its
+    # own only if Q and P2 took P1's tag. O, one of the lane's symbols, and W, a whole symbol
+    # with rows on antenna 1, therefore open a tag together at 780, which the estimator solves
+    # before H's. P1 cuts O short, and the lane holds O's tag until that tag's kernel, about
+    # 6,190 cycles in, so Q and P2 find the lane full and take P1's tag again, and Y opens one.
+    # At the ports P2 was whole and the lane dropped Y. P2 would then leave right after P1 on
+    # P1's tag, and its output start would land in that tag's record next to P1's status word,
+    # so P2 stops after 4,000 bins here and Y, a whole symbol, cuts it short.
+    #
     # The 60-bin symbols after 22,700 and Z started from 22,800 to 25,000. They now start after
-    # P2's status word at CONV_UNITS = 2 (44,340), because P2 holds its tag until that word,
-    # and one more of them takes P2's tag. The first comes 400 cycles ahead of the next, so
-    # that the estimator's takes of the two ends before the last start, while the lane holds
-    # two tags, come 500 cycles before it. They came on an antenna that sent nothing later, and
-    # now come on the antenna beside Z, whose start cuts the last one short, so that no
-    # stopped symbol holds a tag into the next scenario.
-    case.symbol([None, None, None, port(base + 900)], flanked(rng, []), bubbles={3: 175}, pause=900)
+    # Y's status word at CONV_UNITS = 2 (44,340), because Y holds its tag until that word,
+    # and one more of them takes P1's tag. The lane beside Z holds the tags of its two 60-bin
+    # symbols before the estimator comes to them, so the third takes the second one's tag
+    # again, and the later ones come 550 cycles apart, so that each finds the tag of the one
+    # before the last freed 500 cycles before and the last one's tag still open for its end.
+    # They came on an antenna that sent nothing later, and now come on the antenna beside Z,
+    # whose start cuts the last one short, so that no stopped symbol holds a tag into the next
+    # scenario.
+    early = [None] * 4
+    early[antenna] = early[1] = port(base + 780)
+    words = flanked(rng, [(300, 5), (1200, 5), (2900, 5)])
+    case.symbol(early, words, stop={antenna: 100})
+    case.symbol([None, None, None, port(base + 900)], flanked(rng, []), bubbles={3: 170}, pause=900)
     cycles = {}
     for name, start, blockers, stop in (("P1", 1000, [(8 + 9 * m, 5) for m in range(40)], None),
-                                        ("Q", 5096, [], 1), ("P2", 5097, [], None), ("Y", 9193, [], None)):
+                                        ("Q", 5096, [], 1), ("P2", 5097, [], 4000), ("Y", 9193, [], None)):
         starts = [None] * 4
         starts[antenna] = cycles[name] = port(base + start)
         words = flanked(rng, blockers)
         case.symbol(starts, [words[n] if n == antenna else None for n in range(4)],
                     stop=None if stop is None else {antenna: stop})
-    case.held_links.append((antenna, cycles["P1"], cycles["Y"] + 100))
+    case.held_links.append((antenna, cycles["P1"], cycles["Y"] + rmc.BINS + 100))
 
-    for start in (22500, 22600, 22700, 44700, 45100, 45200, 45300):
+    for start in (22500, 22600, 22700, 44700, 45250, 45800, 46350, 46900):
         starts = [None] * 4
         starts[beside] = port(base + start)
         case.symbol(starts, flanked(rng, []), stop={beside: 60})
-    reopen = port(base + 45500)
+    reopen = port(base + 47450)
     starts = [None] * 4
     starts[antenna] = starts[beside] = reopen
     case.symbol(starts, flanked(rng, [(300, 6), (1200, 6), (2900, 5)]))
@@ -1621,13 +1723,17 @@ def reopen_after_lost_end(case, base, antenna, beside):
         word = next((w for time, _, w in result.status_words if time == lane0.free_time + 2), None)
         members = (1 << antenna) | (1 << beside)
         others = 0xF & ~members
-        return (lost.dropped and lost.end_lost and all(s.rows_queued for s in symbols)
+        return (lost.end_lost and tag_opened_by(result, lost)
+                and tag_kernel(result, lost)["status"] == 0x0B
+                and symbols[0].tag == lost.tag and tag_opened_by(result, symbols[0])
+                and all(s.rows_queued for s in symbols)
                 and tag_kernel(result, lane0)["status"] == members << 4
                 and all(corrected_from(result, s, rows) for s in symbols)
                 and word == 0xC0000000 | (lane0.tag & 3) << 28 | others << 24 | others << 16 | members << 12)
 
-    case.check("Y is dropped and its end lost, and Z and Z2 are corrected with the kernel of all their rows "
-               "(34 at the frozen mask), their tag closed on both ends, as lane 0's status word shows", both_ends)
+    case.check("Y opens a tag and its end is lost, the tag closes by the deadline, and Z and Z2 open it again "
+               "and are corrected with the kernel of all their rows (34 at the frozen mask), their tag closed on "
+               "both ends, as lane 0's status word shows", both_ends)
 
 
 def lost_end_reopened(case, base):
@@ -1675,7 +1781,7 @@ def cut_end_after_reopen(case, base, antenna, beside, fillers):
     words = flanked(rng, [])
     case.symbol(starts, [words[n] if n == antenna else None for n in range(4)], stop={antenna: 2})
     case.symbol([None, None, None, port(base + 12001)], flanked(rng, blockers), bubbles={3: 160}, pause=1000)
-    reopen = port(base + 12002)
+    reopen = port(base + 12600)
     starts = [None] * 4
     starts[antenna] = reopen
     if beside is not None:
@@ -1695,22 +1801,87 @@ def cut_end_after_reopen(case, base, antenna, beside, fillers):
 
 
 def late_cut_end(case, base):
-    # All six 60-bin symbols come on antenna 3, whose lane keeps the tags of their cut ends busy
-    # until the estimator takes them in turn. The fifth and sixth wait until one of these ends
-    # has been taken 500 cycles before, so that the lane holds three tags and opens a window.
-    fillers = [(3, cycle) for cycle in (9900, 10000, 10100, 10200, 10600, 11900)]
+    # All six 60-bin symbols come on antenna 3, 550 cycles apart, so that each finds the tag of
+    # the one before the last freed 500 cycles before and the last one's tag still open for its
+    # end.
+    fillers = [(3, 8700 + 550 * m) for m in range(6)]
     cut_end_after_reopen(case, base, 0, None, fillers)
 
 
 def late_cut_end_lane2(case, base):
-    cut_end_after_reopen(case, base, 2, 0, [((0, 3)[m % 2], 9900 + 100 * m) for m in range(6)])
+    # The 60-bin symbols alternate between antennas 0 and 3, 275 cycles apart.
+    fillers = [((0, 3)[m % 2], 9500 + 275 * m) for m in range(6)]
+    cut_end_after_reopen(case, base, 2, 0, fillers)
+
+
+def two_restarters(case, base):
+    rng = case.rng
+
+    # Before the repair a lane that kept four tags busy opened no window, and the ends of two
+    # antennas that restart every few cycles could keep every tag busy, so that the pair at
+    # 39,678 left with other words.
+    #
+    # Antenna 0 starts a 9-bin symbol every 10 cycles from 2,090 to 114,430 and antenna 3 a
+    # 60-bin symbol every 100 cycles, each cut short by the next. Antennas 1 and 2 start whole
+    # symbols together at 2,424, 39,678 and 78,492. Neither restarter holds more than two tags,
+    # so every pair finds a free tag. Antenna 3 opens a window whenever it holds one tag at its
+    # start, and a pair may join that window or see antenna 3 join its own. The restarters'
+    # symbols have no rows, so each pair is still corrected with the kernel of its own rows.
+    #
+    # One draw of words serves each 100-cycle period, antenna 3's symbol and antenna 0's ten,
+    # to keep the generator fast. Their bins are never sent.
+    last_restart = 114430
+    for period in range(2090, last_restart + 1, 100):
+        words = flanked(rng, [])
+        case.symbol([None, None, None, port(base + period)], [None, None, None, words[3]], stop={3: 60})
+        for cycle in range(period, min(period + 100, last_restart + 1), 10):
+            case.symbol([port(base + cycle), None, None, None], [words[0], None, None, None], stop={0: 9})
+
+    pairs = []
+    for cycle, blockers in ((2424, [(300, 5), (1200, 5), (2900, 5)]),
+                            (39678, [(400, 6), (1500, 5), (3200, 5)]),
+                            (78492, [(500, 6), (1700, 6), (2600, 6)])):
+        pairs.append(port(base + cycle))
+        case.symbol([None, pairs[-1], pairs[-1], None], flanked(rng, blockers))
+
+    def own_rows(result):
+        timing = rmc.NOMINAL_TIMING
+        for cycle in pairs:
+            symbols = [started_at(result, n, cycle) for n in (1, 2)]
+            kernel = tag_kernel(result, symbols[0])
+            rows = queued_rows(symbols)
+            if not (symbols[1].tag == symbols[0].tag and window_found(result, symbols[0])
+                    and {1, 2} <= set(kernel["members"]) and kernel["status"] & 0x68 == 0x60
+                    and all(corrected_from(result, s, rows) for s in symbols)):
+                return False
+            for s in symbols:
+                first_bin = s.output_start + timing["output"] + 1
+                if first_bin - (s.last_bin_time - timing["input"]) > 7000:
+                    return False
+        return True
+
+    case.check("each pair of antennas 1 and 2 opens a tag or joins an open window, whose tag closes on the ends "
+               "of its members, lanes 1 and 2 among them, and both are corrected with the kernel of their own rows, "
+               "the first bin within 7,000 cycles of the last input bin", own_rows)
+
+    span = (port(base + 2090), port(base + last_restart + 5000))
+
+    def restarters_full(result):
+        held = [count for when, _, count in result.held_changes if span[0] <= when < span[1]]
+        hidden = {lane for cycle, lane, _ in result.hidden if span[0] <= cycle < span[1]}
+        return max(held) == 2 and hidden == {0, 3}
+
+    case.check("no lane holds more than two tags, and some of the starts of lanes 0 and 3 find them full",
+               restarters_full)
+    case.restarter_spans.append(span + (pairs,))
 
 
 # COMPOSITE RUN
 # Scenarios start 80,000 cycles apart unless SPANS gives another span. Of the first ten,
 # tag_reuse sends its last word latest, about 65,000 cycles after its start, and about 77,000
 # at CONV_UNITS = 1. lost_end_rounds takes 200,000 cycles. The last words of lost_end_reopened
-# and late_cut_end come about 68,600 and 58,800 cycles after their starts.
+# and late_cut_end come about 68,600 and 58,800 cycles after their starts. two_restarters
+# restarts until 114,430 cycles after its start, and its last kernel comes about 1,050 later.
 SCENARIO_SPACING = 80000
 SCENARIOS = [(owed_end, 1308), (tag_reuse, 1301), (tag_reuse_short, 1302), (late_rows, 1303),
              (kept_taps, 1304), (status_record, 1305), (join_dropped, 1306), (member_dropped, 1307),

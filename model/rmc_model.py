@@ -15,13 +15,14 @@ TYPE_DATA, TYPE_PILOT, TYPE_NULL, TYPE_CONFIG = 0, 1, 2, 3
 TAG_BITS = 3
 TAGS = 1 << TAG_BITS
 COUNT_MAX = 3      # the top's two-bit counts of each lane and tag
-LANE_TAGS = 4      # tags held by one lane that stop its starts from opening windows
+LANE_TAGS = 2      # tags held by one lane that make its starts take their own tags
 
 # DEADLINES AND WINDOWS
 SKEW_WINDOW = 64
 CLOSE_WAIT = 1024
 KERNEL_WAIT = 6400
 PASS_CYCLES = 35
+EMPTY_SOLVE = 2     # close to kernel_valid of a tag without rows
 IDLE_WAIT = 255     # empty station cycles in a row that turn a lane's end counts
 TAKEN_WAIT = 96     # transfers taken from the station that do the same
 
@@ -41,7 +42,7 @@ NOMINAL_TIMING = {
     "row": 3,          # last bin of a row's window to the queue
     "link": 3,         # queue to the estimator's link head
     "station": 2,      # one transfer every other cycle
-    "solve": 1300,     # close to kernel_valid
+    "solve": 1300,     # close to kernel_valid of a tag with rows
     "broadcast": 3,    # kernel_valid to the tap registers
     "output": 40,      # start of output to the first bin at the lane
     "start_view": 3,   # port to the estimator's view of a start and its tag
@@ -399,7 +400,7 @@ class Lane:
         self.current = symbol
         model.symbols.append(symbol)
         for delivery in model.deliveries.get(tag, ()):
-            model.margin("kernel_vs_start", abs(delivery - t), t)
+            model.start_margins.append((symbol, abs(delivery - t), t))
         if reuse is None:
             for h in (0, 1):
                 held = self.halves[h]
@@ -615,6 +616,7 @@ class Estimator:
         self.watch = [None] * 4
         self.last_closed = None
         self.close_time = None
+        self.live_at_close = set()            # members that had not ended at the last close
 
     # SEQUENCER INPUTS
     def announce(self, view, antennas, tag, opened):
@@ -731,7 +733,9 @@ class Estimator:
             transfer = self.head(n, t)
             if transfer is not None and transfer.tag not in self.outstanding:
                 model.lanes[n].pop(t)
-                if self.close_time is not None and transfer.tag == self.last_closed:
+                # A member that had ended keeps its later transfers at its head until the close,
+                # so only a live member's transfer depends on when the close came.
+                if self.close_time is not None and transfer.tag == self.last_closed and n in self.live_at_close:
                     model.margin("close_vs_discard", transfer.head - self.close_time, t)
 
         # OPEN
@@ -860,8 +864,11 @@ class Estimator:
         self.order.popleft()
         self.last_closed = tag
         self.close_time = t
+        self.live_at_close = {n for n in self.members[tag] if not self.ended[n]}
         self.idle_since = None
-        self.solving = (t + model.timing["solve"], tag, taps, status)
+        # A tag without rows skips the solver and gives its zero kernel at once.
+        delay = model.timing["solve"] if self.has_rows else EMPTY_SOLVE
+        self.solving = (t + delay, tag, taps, status)
 
 
 # Replay order of the events of one cycle. Clears go ahead of sets, so a set wins, and a
@@ -914,7 +921,8 @@ class LaneEnds:
 
 class TagBusy:
     """The status unit's busy bits of each tag and the tags that each lane holds, as the
-    sequencer sees them.
+    sequencer sees them. A lane holds a tag while its counts of the tag are not 0, and while
+    the tag's kernel is due after a shown start of the lane took the tag.
 
     Events are logged with the cycle in which they act and replayed in time
     order up to each decision, `busy` cycles late. Each lane's turns are found
@@ -929,14 +937,16 @@ class TagBusy:
     def reset(self, time=None, origin=0):
         if time is not None:
             self.changes += [(time, tag, False, "reset") for tag in range(TAGS) if self.busy(tag)]
-            self.full_changes += [(time, lane, False) for lane in range(4) if self.held_now[lane] >= LANE_TAGS]
+            self.full_changes += [(time, lane, False) for lane in range(4) if len(self.held_now[lane]) >= LANE_TAGS]
+            self.held_changes += [(time, lane, 0) for lane in range(4) if self.held_now[lane]]
         else:
-            self.full_changes = []                # (cycle, lane, full) at each change of lane_full
-        self.held_now = [0] * 4               # tags held by each lane after the last replayed cycle
-        self.held_before = [0] * 4
-        self.held_since = [-math.inf] * 4
+            self.full_changes = []                # (cycle, lane, full) at each change of the held count's side
+            self.held_changes = []                # (cycle, lane, tags held) at each change
+        self.held_now = [set() for _ in range(4)]     # tags held by each lane after the last replayed cycle
+        self.let_go = [[-math.inf] * TAGS for _ in range(4)]    # when each lane last let each tag go
         self.releases = [[] for _ in range(4)]    # cycles at which a latency-bound event let a tag go
-        self.watching = [[] for _ in range(4)]    # [cycle seen, releases still to come] of decisions
+        self.watching = [[] for _ in range(4)]    # [decision, releases still to come] of full lanes
+        self.member = [[False] * TAGS for _ in range(4)]    # a shown start of the lane took the tag
         self.events = []
         self.order = 0
         self.kernel_due = [False] * TAGS
@@ -953,9 +963,10 @@ class TagBusy:
                 or any(ends.old[tag] or ends.new[tag] for ends in self.ends))
 
     def held(self, lane):
-        """The number of tags that the lane's own half and end counts keep busy."""
+        """The tags that the lane holds after the replayed cycles."""
         ends = self.ends[lane]
-        return sum(1 for tag in range(TAGS) if self.half_count[lane][tag] or ends.old[tag] or ends.new[tag])
+        return {tag for tag in range(TAGS) if self.half_count[lane][tag] or ends.old[tag] or ends.new[tag]
+                or (self.member[lane][tag] and self.kernel_due[tag])}
 
     def log(self, time, setting, action, *args):
         self.order += 1
@@ -968,7 +979,7 @@ class TagBusy:
     def kernel(self, time, tag):
         self.log(time, CLEAR, "kernel_due", tag)
 
-    def started(self, time, lane, symbol, cut=None):
+    def started(self, time, lane, symbol, cut=None, shown=True):
         # A start is counted at once. A start that cuts the lane's symbol short takes that one
         # off the halves, since it is never sent, and makes its end. A start that the lane drops
         # leaves the halves and makes its end a cycle later.
@@ -976,6 +987,8 @@ class TagBusy:
             self.log(time, CLEAR, "half", lane, cut.tag)
             self.log(time, SET, "made", lane, cut)
         self.log(time, SET, "half", lane, symbol.tag)
+        if shown:
+            self.log(time, SET, "member", lane, symbol.tag)
         if symbol.dropped:
             self.log(time + 1, CLEAR, "half", lane, symbol.tag)
             self.log(time + 1, SET, "made", lane, symbol)
@@ -999,23 +1012,26 @@ class TagBusy:
     # REPLAY
     def apply(self, when, setting, action, args):
         if action == "kernel_due":
+            # An opening clears every lane's membership of its tag.
             self.kernel_due[args[0]] = setting == SET
+            if setting == SET:
+                for member in self.member:
+                    member[args[0]] = False
+        elif action == "member":
+            lane, tag = args
+            self.member[lane][tag] = True
         elif action == "half":
             lane, tag = args
             self.half_count[lane][tag] += 1 if setting == SET else -1
             assert 0 <= self.half_count[lane][tag] <= COUNT_MAX
         elif action == "left":
             lane, tag = args
-            held = self.held(lane)
             self.half_count[lane][tag] -= 1
             assert self.half_count[lane][tag] >= 0
-            self.released(when, lane, held)
         elif action == "made":
             self.add_end(when, *args)
         elif action == "end":
-            held = self.held(args[0])
             self.take_end(when, *args)
-            self.released(when, args[0], held)
         elif action == "arrival":
             self.arrive(when, *args)
         else:
@@ -1100,7 +1116,6 @@ class TagBusy:
 
     def turn(self, when, lane):
         # The older generation is cleared and the newer one takes its place.
-        held = self.held(lane)
         ends = self.ends[lane]
         cycle = when - self.model.timing["busy"]
         if not ends.holding and cycle == ends.idle_from + IDLE_WAIT:
@@ -1124,13 +1139,12 @@ class TagBusy:
         ends.idle_from = cycle + 1
         ends.pinned_end = None
         self.check_pinned(lane)
-        self.released(when, lane, held)
 
-    def released(self, when, lane, held):
+    def released(self, when, lane, count):
         # Starts, drops, cuts and last input bins reach the counts a fixed number of cycles
-        # after the ports, and they only add tags. Output starts, the estimator's takes and
-        # turns let tags go at times that latencies move, so these are kept for the margins.
-        for _ in range(held - self.held(lane)):
+        # after the ports, and they only add tags. Output starts, the estimator's takes, turns
+        # and kernels let tags go at times that latencies move, so these are kept for the margins.
+        for _ in range(count):
             self.releases[lane] = self.releases[lane][-LANE_TAGS:] + [when]
             for watch in self.watching[lane]:
                 watch[1] -= 1
@@ -1160,11 +1174,18 @@ class TagBusy:
                 self.changes.append((when, tag, True, cause))
         for lane in range(4):
             held = self.held(lane)
-            if held == self.held_now[lane]:
+            before = self.held_now[lane]
+            if held == before:
                 continue
-            if (held >= LANE_TAGS) != (self.held_now[lane] >= LANE_TAGS):
-                self.full_changes.append((when, lane, held >= LANE_TAGS))
-            self.held_before[lane], self.held_now[lane], self.held_since[lane] = self.held_now[lane], held, when
+            for tag in before - held:
+                self.let_go[lane][tag] = when
+            if len(held) < len(before):
+                self.released(when, lane, len(before) - len(held))
+            if (len(held) >= LANE_TAGS) != (len(before) >= LANE_TAGS):
+                self.full_changes.append((when, lane, len(held) >= LANE_TAGS))
+            if len(held) != len(before):
+                self.held_changes.append((when, lane, len(held)))
+            self.held_now[lane] = held
 
     def margin_kind(self, tag, other):
         # A decision next to an end's take or a turn is logged apart from the other holds.
@@ -1198,47 +1219,37 @@ class TagBusy:
             self.cycle = (when, [self.busy(tag) for tag in range(TAGS)])
             self.causes = {}
 
-    def held_seen(self, time):
-        """The tags held by each lane as lane_full shows them to a start taken at this time.
-
-        The register follows the counts a cycle behind the busy bits, so a change in the
-        cycle of the decision is not seen yet.
+    def held_seen(self, time, lane, taken=()):
+        """The tags that the lane holds for a decision at this time. The starts taken since
+        the replayed counts are added, as the top adds the start of the previous cycle.
         """
         self.replay(time)
-        return [self.held_before[n] if self.held_since[n] == time else self.held_now[n] for n in range(4)]
+        return self.held_now[lane] | set(taken)
 
-    def watch_full(self, time, lanes, held):
-        # A lane seen full would not be if enough of its later releases came before the
-        # decision. One seen not full would be if enough of its earlier releases came after.
-        seen = time - 1
-        for lane in lanes:
-            if held[lane] >= LANE_TAGS:
-                count = held[lane] - LANE_TAGS + 1
-                later = [when for when in self.releases[lane] if when > seen]
-                if len(later) >= count:
-                    self.model.margin("lane_full", later[count - 1] - seen - 1, time)
-                else:
-                    self.watching[lane].append([seen, count - len(later)])
-                continue
-            earlier = [when for when in self.releases[lane] if when <= seen]
-            count = LANE_TAGS - held[lane]
-            if len(earlier) >= count:
-                self.model.margin("lane_full", seen - earlier[-count], time)
+    def watch_full(self, time, lane, held):
+        # A full lane would not be if its next release came before the decision. One that is
+        # not full would be if enough of its earlier releases came after it.
+        if len(held) >= LANE_TAGS:
+            self.watching[lane].append([time, len(held) - LANE_TAGS + 1])
+            return
+        count = LANE_TAGS - len(held)
+        if len(self.releases[lane]) >= count:
+            self.model.margin("lane_full", time - self.releases[lane][-count], time)
 
-    def free_tag(self, first, held=None):
+    def free_tag(self, first, held=()):
         """The first free tag from `first` on, with nothing replayed or logged."""
         for offset in range(TAGS):
             tag = (first + offset) % TAGS
-            if not self.busy(tag) and tag != held:
+            if not self.busy(tag) and tag not in held:
                 return tag
         return None
 
-    def first_free(self, first, time, held=None):
+    def first_free(self, first, time, held=()):
         """The first free tag from `first` on, for a start that the sequencer takes at this time."""
         self.replay(time)
         for offset in range(TAGS):
             tag = (first + offset) % TAGS
-            if self.busy(tag) or tag == held:
+            if self.busy(tag) or tag in held:
                 self.refused[tag].append(time)
                 continue
             if self.free_at[tag] != -math.inf:
@@ -1267,8 +1278,9 @@ class Result:
         self.open_tags = model.open_tags
         self.refusals = model.refusals
         self.busy_changes = model.busy.changes
-        self.capped = model.capped
+        self.hidden = model.hidden
         self.full_changes = model.busy.full_changes
+        self.held_changes = model.busy.held_changes
 
     def expected(self):
         """Words of each output from its first sos after the last reset release."""
@@ -1295,6 +1307,8 @@ class Model:
 
     Every decision that depends on a deadline, a window, a busy tag, a full lane or the
     queue's room is logged in `margins` as (kind, distance from the threshold, cycle).
+    A start's lane_full margin counts the cycles to the nearest release that would move the
+    lane's held tags across LANE_TAGS.
     """
 
     def __init__(self, conv_units=2, timing=None):
@@ -1316,7 +1330,9 @@ class Model:
         self.joined = set()
         self.next_tag = 0
         self.window_tag = 0
-        self.joined_last = None
+        self.taken = []                       # (cycle, lane, tag) of the latest starts
+        self.newest = [None] * 4              # tag of each lane's newest start
+        self.shown = set()
         self.ant0_inside = False
         self.ant0_count = 0
         self.records = [None] * TAGS
@@ -1333,11 +1349,12 @@ class Model:
         self.symbols = []
         self.status_words = []
         self.margins = []
+        self.start_margins = []               # (symbol, cycles from a kernel of its tag, cycle)
         self.deliveries = {}
         self.opens = []
         self.open_tags = []
         self.refusals = []
-        self.capped = []
+        self.hidden = []
         self.config_times = []
         self.uncorrected_starts = []
         self.last_release = 0
@@ -1364,9 +1381,9 @@ class Model:
             # Starts of one cycle share one tag, and the commit at an opening
             # takes the staged values from before this cycle's configuration word.
             starters = [antenna for _, antenna, sos, _, _ in cycles[cycle] if sos]
-            tag = self.sequence(cycle, starters) if starters else None
+            tags = self.sequence(cycle, starters) if starters else {}
             for _, antenna, sos, word, pilot in cycles[cycle]:
-                self.take_word(cycle, antenna, sos, word, pilot, tag)
+                self.take_word(cycle, antenna, sos, word, pilot, tags.get(antenna))
         while pending_resets:
             self.apply_reset(*pending_resets.pop(0))
         self.advance(math.inf)
@@ -1377,6 +1394,11 @@ class Model:
         for config_time in self.config_times:
             for open_time in self.opens:
                 self.margin("config_vs_open", abs(config_time - open_time), config_time)
+        # A lane clears a half's taps when it takes the next symbol, so a kernel near the start
+        # of a symbol that never leaves the lane changes no word.
+        for symbol, value, time in self.start_margins:
+            if not (symbol.cut_short or symbol.dropped):
+                self.margin("kernel_vs_start", value, time)
         for port in self.outputs:
             port.sort(key=lambda entry: entry[0])
         return Result(self)
@@ -1457,7 +1479,7 @@ class Model:
             before = lane.current
             symbol = lane.start(t, tag, self.threshold, self.enable)
             cut = before if before is not None and before.cut_short else None
-            self.busy.started(t, antenna, symbol, cut)
+            self.busy.started(t, antenna, symbol, cut, antenna in self.shown)
         self.estimator.bin_seen(antenna, cycle + self.timing["bin_view"])
         lane.take_bin(t, word, pilot)
 
@@ -1477,33 +1499,55 @@ class Model:
             self.cfg_error_times.append(cycle)
 
     def sequence(self, cycle, antennas):
+        """Each start's tag. The starts of full lanes take their own tags, and the others follow
+        the window rules among themselves."""
+        time = cycle + 1
+        # The top counts a start a cycle after the sequencer sees it, so every tag that a start
+        # took in the previous cycle counts as busy and as held by its lane. A longer busy
+        # latency is bridged the same way.
+        recent = cycle - max(1, self.timing["busy"])
+        self.taken = [entry for entry in self.taken if entry[0] >= recent]
+        held = {tag for _, _, tag in self.taken}
+        tags = {}
+        for n in antennas:
+            lane_held = self.busy.held_seen(time, n, [tag for _, lane, tag in self.taken if lane == n])
+            self.busy.watch_full(time, n, lane_held)
+            if len(lane_held) >= LANE_TAGS:
+                tags[n] = self.own_tag(time, n, lane_held)
+                self.hidden.append((cycle, n, tags[n]))
+        free = [n for n in antennas if n not in tags]
+        self.shown = set(free)
+        if free:
+            tag = self.window_rules(cycle, free, held)
+            tags.update((n, tag) for n in free)
+        for n in antennas:
+            self.newest[n] = tags[n]
+            self.taken.append((cycle, n, tags[n]))
+        return tags
+
+    def own_tag(self, time, lane, held):
+        # The tag of the lane's newest start while the lane holds it, and otherwise its lowest.
+        # The choice then logs lane_own, the cycles since the lane let its newest tag go.
+        newest = self.newest[lane]
+        if newest in held:
+            return newest
+        if newest is not None:
+            self.margin("lane_own", time - self.busy.let_go[lane][newest], time)
+        return min(held)
+
+    def window_rules(self, cycle, antennas, held):
         start = self.window_start
         view = cycle + self.timing["start_view"]
         # Starts 0 to 63 cycles after the opening start join its window, unless
         # one of them starts a second time, which opens a new window for all.
         window_open = start is not None and cycle < start + SKEW_WINDOW
-        # The top counts a start a cycle after the sequencer sees it, so a start that took the
-        # newest tag without opening one keeps that tag from opening in the next cycle.
-        held = self.window_tag if self.joined_last == cycle - 1 else None
         if window_open and not self.joined & set(antennas):
             self.joined |= set(antennas)
-            self.joined_last = cycle
             self.margin("window_join", start + SKEW_WINDOW - cycle, cycle)
             self.estimator.announce(view, antennas, self.window_tag, False)
             return self.window_tag
         if start is not None and cycle >= start + SKEW_WINDOW:
             self.margin("window_expired", cycle - start - SKEW_WINDOW, cycle)
-
-        # Starts only of lanes that keep LANE_TAGS tags busy open no window. The outcome
-        # depends on a lane's lane_full only when the other starting lanes are all full and a
-        # tag is free.
-        tags_held = self.busy.held_seen(cycle + 1)
-        open_lanes = [n for n in antennas if tags_held[n] < LANE_TAGS]
-        if len(open_lanes) <= 1 and self.busy.free_tag(self.next_tag, held) is not None:
-            self.busy.watch_full(cycle + 1, open_lanes or antennas, tags_held)
-        if not open_lanes:
-            self.capped.append((cycle, tuple(antennas), self.window_tag))
-            return self.take_newest(cycle, antennas, window_open)
 
         # A new window takes the first free tag from next_tag on. A start that finds every
         # tag busy opens nothing and commits nothing, and takes the newest tag with the
@@ -1532,7 +1576,6 @@ class Model:
         # An open window counts the starts as joined, and a closed one stays closed.
         if window_open:
             self.joined |= set(antennas)
-        self.joined_last = cycle
         self.estimator.announce(cycle + self.timing["start_view"], antennas, self.window_tag, False)
         return self.window_tag
 
@@ -1545,7 +1588,7 @@ class Model:
         self.deliveries.setdefault(tag, []).append(delivery)
         for symbol in self.symbols:
             if symbol.tag == tag:
-                self.margin("kernel_vs_start", abs(delivery - symbol.start_time), t)
+                self.start_margins.append((symbol, abs(delivery - symbol.start_time), t))
         record = self.records[tag]
         if record is not None:
             record.kernel_status = (t + 1, status)

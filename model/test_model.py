@@ -257,6 +257,32 @@ def test_later_tag_waits_for_the_earlier_one():
     assert all(not s.uncorrected for s in result.symbols)
 
 
+def test_tag_without_rows_gives_its_kernel_two_cycles_after_its_close():
+    # Antenna 3 sends a symbol without blockers, whose tag closes on its end with no rows, and
+    # antenna 2 one with rows 100 cycles later on the next tag. The zero kernel leaves 2 cycles
+    # after its close, and the estimator opens the next tag in that cycle. The tag with rows
+    # takes the whole solve.
+    result = run_streams([(3, stream(null_symbol([]), 100)), (2, stream(null_symbol([(2000, 4)]), 200))])
+    empty, solved = result.kernels
+    assert (empty["rows"], empty["status"]) == (0, 0x83) and solved["rows"] > 0
+    assert empty["valid"] == empty["close"] + rmc.EMPTY_SOLVE == empty["close"] + 2
+    assert solved["open"] == empty["valid"]
+    assert solved["valid"] == solved["close"] + rmc.NOMINAL_TIMING["solve"]
+
+
+def test_zero_kernel_frees_its_lane_two_cycles_after_the_close():
+    # Antenna 1's one-bin symbols at 1,000 and 2,000 open tags 0 and 1, and the second cuts the
+    # first short, so tag 0 closes on that end without rows. Its zero kernel leaves 2 cycles
+    # later and the lane lets tag 0 go, so at 2,600 the lane holds tag 1 alone and its start
+    # opens tag 2 rather than taking tag 1 again.
+    result = run_streams([one_bin(1, 1000), one_bin(1, 2000), one_bin(1, 2600)])
+    zero = result.kernels[0]
+    assert (zero["tag"], zero["rows"], zero["valid"] - zero["close"]) == (0, 0, 2)
+    assert result.open_tags == [(1000, 0), (2000, 1), (2600, 2)] and result.hidden == []
+    let_go = next(when for when, lane, full in result.full_changes if lane == 1 and not full)
+    assert let_go == zero["valid"] + 1 + rmc.NOMINAL_TIMING["busy"]
+
+
 def test_deadline_restarts_on_a_members_bin():
     # Antenna 3 pauses twice for 900 cycles: each pause is shorter than the deadline,
     # their sum is not. Its tag closes on its end.
@@ -307,18 +333,19 @@ def test_late_end_keeps_its_tag_busy_until_taken():
 
 
 def test_close_waits_for_the_skew_window():
-    # Lane 0 drops its third symbol, whose end comes at once, and antenna 1 joins that
-    # tag 40 cycles later. The tag must not close on lane 0's end alone.
+    # Lane 1 drops its third symbol, whose end comes at once, and antenna 2 joins that
+    # tag 40 cycles later. The tag must not close on lane 1's end alone. Lane 1 holds only
+    # the second symbol's tag at the drop, since the first has started to leave.
     bins = null_symbol([(2000, 4)])
-    parts = [(0, stream(bins, 100)), (0, stream(bins, 100 + rmc.BINS)), (0, stream(bins, 10000)),
-             (1, stream(bins, 10040))]
+    parts = [(1, stream(bins, 100)), (1, stream(bins, 100 + rmc.BINS)), (1, stream(bins, 10000)),
+             (2, stream(bins, 10040))]
     result = run_streams(parts)
     dropped = result.symbols[2]
     joined = result.symbols[3]
     kernel = next(k for k in result.kernels if k["tag"] == dropped.tag)
     assert dropped.dropped and joined.tag == dropped.tag
-    assert kernel["members"] == [0, 1] and kernel["status"] & 0xF8 == 0x30
-    assert not joined.uncorrected
+    assert kernel["members"] == [1, 2] and kernel["status"] & 0xF8 == 0x60
+    assert not joined.uncorrected and result.hidden == []
 
 
 def test_cut_end_lands_in_its_tags_record():
@@ -356,6 +383,51 @@ def test_stale_end_and_output_start_are_flagged():
         assert model.records[2].ends[1][0] == 5000 and model.records[2].started[1] == (5100, False)
 
 
+def test_discard_near_a_close_is_a_margin_for_a_live_member_only():
+    # Lane 0 sends two symbols back to back and drops a third in the cycle after the second
+    # one's last bin. The drop finds the lane full and takes the second one's tag, and its end
+    # reaches link 0's head right behind the second one's end, a few cycles after the tag
+    # closes on that end. A member that has ended keeps any later transfer at its head until
+    # the close, so this discard logs no margin. Antenna 3 stops after 100 bins, so its tag
+    # closes by the deadline, and the end that its next start brings is a live member's, whose
+    # discard does.
+    bins = null_symbol([(2000, 4)])
+    parts = [(0, stream(bins, 100)), (0, stream(bins, 100 + rmc.BINS)), one_bin(0, 100 + 2 * rmc.BINS),
+             (3, stream(bins, 30000)[:100]), (3, stream(bins, 40000))]
+    streams = [sorted(sum((words for antenna, words in parts if antenna == n), [])) for n in range(4)]
+    model = rmc.Model()
+    heads = {}
+    record_end = model.record_end
+
+    def record(lane, transfer):
+        heads[transfer.symbol] = transfer.head
+        record_end(lane, transfer)
+
+    model.record_end = record
+    result = model.run(streams)
+    second, dropped, stopped = result.symbols[1:4]
+    kernel = next(k for k in result.kernels if k["tag"] == second.tag)
+    assert dropped.dropped and dropped.tag == second.tag and result.hidden == [(100 + 2 * rmc.BINS, 0, second.tag)]
+    assert kernel["members"] == [0] and heads[second] <= kernel["close"] < heads[dropped] < kernel["close"] + 10
+    discards = [time for kind, _, time in result.margins if kind == "close_vs_discard"]
+    assert stopped.cut_short and discards == [heads[stopped]]
+
+
+def test_kernel_near_the_start_of_a_symbol_that_never_leaves_is_no_margin():
+    # Antenna 1's one-bin symbol at 1,000 is cut short at 1,100 by a whole symbol, so its tag
+    # closes on that end without rows and its zero kernel comes about 110 cycles after its
+    # start. The lane clears a half's taps when it takes the next symbol, so only the whole
+    # symbol's distances from the kernels of its tag are margins.
+    model = rmc.Model()
+    result = model.run([[], [(1000, True, rmc.make_bin(rmc.TYPE_NULL, 3, -2), 0)]
+                        + stream(null_symbol([(2000, 4)]), 1100), [], []])
+    cut, whole = result.symbols
+    assert cut.cut_short and not whole.cut_short
+    assert min(value for symbol, value, _ in model.start_margins if symbol is cut) < 500
+    logged = sorted(value for kind, value, _ in result.margins if kind == "kernel_vs_start")
+    assert logged and logged == sorted(value for symbol, value, _ in model.start_margins if symbol is whole)
+
+
 def test_stale_transfer_is_flagged():
     model = rmc.Model()
     model.margins = []
@@ -369,39 +441,41 @@ def test_stale_transfer_is_flagged():
         assert model.margins == ([("stale_transfer", 0, 2000)] if stale else [])
 
 
-def test_tag_is_not_reused_while_busy():
-    # Lane 0's symbol of tag 0 keeps its tag busy until its status word. One-bin symbols
-    # on antennas 1 and 2 in turn take tags 1 to 7, and the next start finds every tag busy,
-    # so it takes the newest tag without a new window. Neither lane keeps four tags busy.
-    bins = null_symbol([(2000, 4)])
-    parts = [(0, stream(bins, 100))]
-    parts += [one_bin(1 + n % 2, 5000 + 100 * n) for n in range(8)]
+def fillers(antenna, first, count):
+    """One-bin symbols on one antenna, 2,000 cycles apart. Each cuts the one before short, whose
+    tag is free again before the next start, so that the lane holds one tag at each start.
+    """
+    return [one_bin(antenna, first + 2000 * n) for n in range(count)]
 
-    # Later, tags 1 to 7 are free again and tag 0 is not: a start skips it.
-    parts += [one_bin(1, 20000), one_bin(1, 40000)]
+
+def test_tag_is_not_reused_while_busy():
+    # Lane 0's symbol of tag 0 keeps its tag busy until its status word. One-bin symbols on
+    # antenna 1 take tags 1 to 7, so a start of antenna 2 searches from tag 0, skips it and
+    # opens tag 1, which is free again. A start 20,000 cycles later opens tag 2.
+    bins = null_symbol([(2000, 4)])
+    parts = [(0, stream(bins, 2000))] + fillers(1, 5000, 7) + [one_bin(2, 19000), one_bin(2, 39000)]
     result = run_streams(parts)
     tags = [(s.lane, s.tag) for s in result.symbols]
-    assert tags == [(0, 0)] + [(1 + n % 2, n + 1) for n in range(7)] + [(2, 7), (1, 1), (1, 2)]
-    assert result.refusals == [(5700, 0, 7, False), (20000, 0, 1, True)]
+    assert tags == [(0, 0)] + [(1, n + 1) for n in range(7)] + [(2, 1), (2, 2)]
+    assert result.refusals == [(19000, 0, 1, True)] and result.hidden == []
     status_time = result.status_words[0][0]
-    assert 20000 < status_time < 40000
-    assert [cycle for cycle, _ in result.open_tags] == [100] + [5000 + 100 * n for n in range(7)] + [20000, 40000]
+    assert 19000 < status_time < 39000
+    assert [cycle for cycle, _ in result.open_tags] == [2000] + [5000 + 2000 * n for n in range(7)] + [19000, 39000]
 
 
 def test_lane_one_symbol_frees_its_tag_at_its_output_start():
     # Antenna 1 sends a whole symbol on tag 0, whose kernel comes long before the symbol
     # leaves. Tag 0 is free as soon as the lane starts to send the symbol, so once one-bin
-    # symbols on antennas 2 and 3 in turn have taken tags 1 to 7, a start on antenna 3 opens
-    # tag 0 again while the symbol is still being sent.
+    # symbols on antenna 2 have taken tags 1 to 7, a start on antenna 3 opens tag 0 again
+    # while the symbol is still being sent.
     bins = null_symbol([(2000, 4)])
-    parts = [(1, stream(bins, 100))] + [one_bin(2 + n % 2, 9000 + 100 * n) for n in range(7)]
-    parts += [one_bin(3, 11000)]
+    parts = [(1, stream(bins, 100))] + fillers(2, 6000, 7) + [one_bin(3, 20000)]
     result = run_streams(parts)
     symbol = result.symbols[0]
     first = symbol.output_start + rmc.NOMINAL_TIMING["output"]
-    assert result.kernels[0]["valid"] < first < 9000 and symbol.free_time > 11000
+    assert result.kernels[0]["valid"] < first < 6000 and symbol.free_time > 20000
     assert frees(result, 0)[0] == (first + rmc.NOMINAL_TIMING["busy"], None)
-    assert result.refusals == [] and result.open_tags[-1] == (11000, 0)
+    assert result.refusals == [] and result.open_tags[-1] == (20000, 0)
 
 
 def held_runs(words, run, pause):
@@ -413,28 +487,25 @@ def test_lost_end_frees_its_tag_at_the_second_turn():
     # Antenna 3 holds the estimator on tag 0 with a symbol sent in runs of 300 bins, 900 cycles
     # apart. Antenna 0 sends A with 64 rows and B, C, D and E, each cutting the one before short.
     # A's rows and the ends of A, B and C fill the link, so D's end is lost. E sends its rows
-    # once the link moves, which ends D's tag in the estimator, and then stops. E starts in the
-    # cycle after D, before lane 0's four tags reach lane_full, so that it opens a tag of its own.
+    # once the link moves, which ends D's tag in the estimator, and then stops. B opens a tag
+    # while lane 0 still holds A's, so that its lane is full and C, D and E take B's tag.
     many = null_symbol([(10 + 9 * m, 5) for m in range(40)])
     parts = [(3, held_runs(stream(null_symbol([]), 100), 300, 900)), (0, stream(many, 500)[:400])]
     parts += [one_bin(0, 900), one_bin(0, 1000), one_bin(0, 1100)]
     last = stream(null_symbol([(100, 4)]), 1101)[:200]
     parts += [(0, last[:1] + [(cycle + 18000, sos, word, pilot) for cycle, sos, word, pilot in last[1:]])]
     result = run_streams(parts)
-    lost, stopped = result.symbols[4:]
+    cut, lost, stopped = result.symbols[3:6]
+    assert [entry[1:] for entry in result.hidden] == [(0, cut.tag)] * 3 and lost.tag == stopped.tag == cut.tag
     assert lost.end_lost and not any(s.end_lost for s in result.symbols if s is not lost)
     kernels = {k["tag"]: k for k in result.kernels}
-    assert kernels[lost.tag]["status"] == 0x03 and kernels[stopped.tag]["rows"] == 6
+    assert kernels[lost.tag]["status"] == 0x13 and kernels[stopped.tag]["rows"] == 0
 
-    # Lane 0's station takes fewer than TAKEN_WAIT transfers after D's end is made, and is empty
-    # from the take of E's last row on. It turns IDLE_WAIT cycles later, when D's end moves to
-    # the older generation, and again IDLE_WAIT + 1 cycles after that, when D's tag is free.
-    # E's tag stays busy, since E is still in progress.
-    last_take = kernels[stopped.tag]["open"] + 5 * rmc.PASS_CYCLES
-    assert kernels[lost.tag]["valid"] < last_take
-    second_turn = last_take + 2 * (rmc.IDLE_WAIT + 1)
-    assert frees(result, lost.tag) == [(second_turn + rmc.NOMINAL_TIMING["busy"], "turn")]
-    assert frees(result, stopped.tag) == []
+    # E holds D's tag, since E is still in progress, so the tag stays busy after D's end has
+    # turned out. Lane 0 is full from B's start until A's kernel lets tag 1 go.
+    assert frees(result, lost.tag) == []
+    full = [change for change in result.full_changes if change[1] == 0]
+    assert full == [(900 + 3, 0, True), (kernels[1]["valid"] + 2, 0, False)]
 
 
 def busy_unit():
@@ -574,12 +645,14 @@ def test_turn_that_clears_an_end_still_to_come_is_flagged():
 
 def test_restarting_lane_still_frees_its_tags():
     # Antenna 1 starts a symbol every 100 cycles and cuts each one short. Its tags' solves hold
-    # the link, so many ends are lost, and with every tag busy the starts take the newest tag,
-    # whose counts saturate. The lane's turns still free the tags, so windows keep opening.
+    # the link, so many ends are lost, and once the lane holds two tags its starts take the
+    # newest of them, whose counts saturate. The lane's turns still free the tags, so windows
+    # keep opening.
     bins = null_symbol([(20 + 10 * m, 3) for m in range(8)])
     result = run_streams([(1, stream(bins, 1000 + 100 * n)[:100]) for n in range(400)])
-    assert sum(s.end_lost for s in result.symbols) > 100
+    assert sum(s.end_lost for s in result.symbols) > 100 and len(result.hidden) > 300
     assert any(kind == "end_saturated" for kind, _, _ in result.margins)
+    assert max(count for _, _, count in result.held_changes) == rmc.LANE_TAGS
     opens = [cycle for cycle, _ in result.open_tags]
     assert all(any(low <= cycle < low + 10000 for cycle in opens) for low in range(1000, 41000, 10000))
 
@@ -589,66 +662,94 @@ def test_start_on_the_newest_tag_keeps_it_from_opening_next_cycle():
     # kernel leaves in time for the decision of 101, which must still skip it, since the top
     # counts the start of 100 only from 101 on. The start of 101 holds it for 102 in turn, and
     # at 103 it opens.
-    model, busy = busy_unit()
-    model.busy = busy
-    model.estimator = rmc.Estimator(model)
-    model.reset_top()
-    model.opens, model.open_tags, model.refusals = [], [], []
+    model, busy = sequencer_unit()
     delay = rmc.NOMINAL_TIMING["busy"]
     for tag in range(rmc.TAGS):
         busy.opened(0, tag)
     model.window_tag, model.next_tag = 7, 7
-    assert model.sequence(100, [2]) == 7 and model.open_tags == []
+    assert model.sequence(100, [2]) == {2: 7} and model.open_tags == []
     busy.kernel(102 - delay, 7)
-    assert model.sequence(101, [3]) == 7 and model.open_tags == []
-    assert model.sequence(103, [1]) == 7 and model.open_tags == [(103, 7)]
+    assert model.sequence(101, [3]) == {3: 7} and model.open_tags == []
+    assert model.sequence(103, [1]) == {1: 7} and model.open_tags == [(103, 7)]
+
+
+def test_tag_of_a_full_lanes_start_is_kept_from_opening_next_cycle():
+    # Lane 1 holds tags 3 and 6, so its start at 100 takes tag 6 again. Tag 6's kernel and the
+    # lane's counts of it leave for the decision of 101, which must still skip it.
+    model, busy = sequencer_unit()
+    delay = rmc.NOMINAL_TIMING["busy"]
+    for tag in (3, 6):
+        busy.started(50, 1, unit_symbol(1, tag, 50), shown=False)
+    model.newest[1], model.next_tag = 6, 6
+    assert model.sequence(100, [1]) == {1: 6} and model.hidden == [(100, 1, 6)]
+    busy.log(101 - delay, rmc.CLEAR, "half", 1, 6)
+    assert model.sequence(101, [2]) == {2: 7} and model.open_tags == [(101, 7)]
+
+
+def sequencer_unit():
+    """The sequencer and busy unit alone, with every tag free."""
+    model, busy = busy_unit()
+    model.busy = busy
+    model.estimator = rmc.Estimator(model)
+    model.lanes = [rmc.Lane(model, n) for n in range(4)]
+    model.reset_top()
+    model.opens, model.open_tags, model.refusals, model.hidden = [], [], [], []
+    return model, busy
 
 
 def full_lane_parts():
-    """Antenna 0 holds the estimator on tag 0 with a whole symbol, so the ends of one-bin symbols
-    on antenna 1, which take tags 1 to 4, wait at link 1. After the last start, at 1300, lane 1
-    keeps four tags busy.
+    """Antenna 0 holds the estimator on tag 0 with a whole symbol, so the end of antenna 1's
+    one-bin symbol of tag 1, cut short at 1210, waits at link 1. Antenna 2 opens tag 2 at 1200
+    and antenna 1 joins it, so that lane 1 holds tags 1 and 2 from 1211 on.
     """
-    parts = [(0, stream(null_symbol([(2000, 4)]), 100))]
-    return parts + [one_bin(1, 1000 + 100 * n) for n in range(4)]
+    parts = [(0, stream(null_symbol([(2000, 4)]), 100)), one_bin(1, 1000)]
+    return parts + [one_bin(2, 1200), one_bin(1, 1210)]
 
 
-def test_full_lane_opens_no_window():
-    # Antenna 1's start at 1400 takes the newest tag, 4, and opens nothing, so antenna 2 opens
-    # tag 5 at 1410. Antenna 1 joins it at 1420 and starts again at 1430, which would restart the
-    # window. Its lane is full, so that start joins tag 5 as well and the window stays open for
-    # antenna 3 at 1460.
-    parts = full_lane_parts() + [one_bin(1, 1400), one_bin(2, 1410), one_bin(1, 1420), one_bin(1, 1430),
-                                 one_bin(3, 1460)]
+def test_full_lane_takes_its_own_tag_and_is_hidden():
+    # Antenna 1's start at 1220 would restart tag 2's window. Its lane is full, so it takes
+    # tag 2 again, its newest, and the estimator is not told of it. Antenna 3 starts in the
+    # same cycle and joins the window, as it would alone. Antenna 1 takes tag 2 again at 1250,
+    # and antenna 2's restart at 1300 opens tag 3. Tag 2's kernel counts lanes 1, 2 and 3.
+    parts = full_lane_parts() + [one_bin(1, 1220), one_bin(3, 1220), one_bin(1, 1250), one_bin(2, 1300)]
     result = run_streams(parts)
     tags = [(s.lane, s.start_time - rmc.NOMINAL_TIMING["input"], s.tag) for s in result.symbols]
-    assert tags[5:] == [(1, 1400, 4), (2, 1410, 5), (1, 1420, 5), (1, 1430, 5), (3, 1460, 5)]
-    assert result.open_tags == [(100, 0), (1000, 1), (1100, 2), (1200, 3), (1300, 4), (1410, 5)]
-    assert result.capped == [(1400, (1,), 4), (1430, (1,), 5)] and result.refusals == []
-
-
-def test_full_lane_opens_a_window_beside_a_lane_that_is_not():
-    # Lane 1 is full at 1400 and 1600, where antenna 1 alone takes the newest tag. At 1500 it
-    # starts together with antenna 2, whose lane is not full, and both open tag 5.
-    parts = full_lane_parts() + [one_bin(1, 1400), one_bin(1, 1500), one_bin(2, 1500), one_bin(1, 1600)]
-    result = run_streams(parts)
-    tags = [(s.lane, s.start_time - rmc.NOMINAL_TIMING["input"], s.tag) for s in result.symbols]
-    assert tags[5:] == [(1, 1400, 4), (1, 1500, 5), (2, 1500, 5), (1, 1600, 5)]
-    assert result.open_tags[-1] == (1500, 5) and result.capped == [(1400, (1,), 4), (1600, (1,), 5)]
+    assert tags[2:] == [(2, 1200, 2), (1, 1210, 2), (1, 1220, 2), (3, 1220, 2), (1, 1250, 2), (2, 1300, 3)]
+    assert result.open_tags == [(100, 0), (1000, 1), (1200, 2), (1300, 3)] and result.refusals == []
+    assert result.hidden == [(1220, 1, 2), (1250, 1, 2)]
+    assert {k["tag"]: k["members"] for k in result.kernels}[2] == [1, 2, 3]
+    assert [change for change in result.full_changes if change[1] == 1][0] == (1213, 1, True)
 
 
 def test_start_next_to_a_change_of_lane_full_is_flagged():
-    # Lane 1 stops being full when the estimator takes its end of tag 1 after tag 0's solve. A
-    # start of antenna 1 two cycles later opens tag 5, and the generator rejects the decision,
-    # since a later take would have left the start on the newest tag. One 600 cycles later passes.
+    # Lane 1 lets tag 1 go when the estimator takes its end after tag 0's solve. A start of
+    # antenna 1 two cycles later opens tag 3, and the generator rejects the decision, since a
+    # later take would have left the start on tag 2. One 600 cycles later passes.
     result = run_streams(full_lane_parts())
     (when, _, _), = [change for change in result.full_changes if change[1:] == (1, False)]
     assert when > result.kernels[0]["valid"]
     case = gen.Case("near", 0)
-    for offset, problems in ((2, ["lane_full margin 2 at cycle %d" % (when + 3)]), (600, [])):
+    for offset, problems in ((2, ["lane_full margin 3 at cycle %d" % (when + 3)]), (600, [])):
         result = run_streams(full_lane_parts() + [one_bin(1, when + offset)])
-        assert result.open_tags[-1] == (when + offset, 5)
+        assert result.open_tags[-1] == (when + offset, 3)
         assert [p for p in gen.margin_problems(case, result) if p.startswith("lane_full")] == problems
+
+
+def test_lost_end_makes_a_lane_full_until_its_second_turn():
+    # Lane 1 has a symbol of tag 3 in progress from 100 and drops a start of tag 5 at 200,
+    # whose end is lost. Its station stays empty, so the lane turns at 255 and 511, and only
+    # the second turn clears the lost end. The lane is full for 311 cycles, and its start at
+    # 300 takes tag 5, its newest. At 600 it holds tag 3 alone, and its start opens tag 0.
+    model, busy = sequencer_unit()
+    delay = rmc.NOMINAL_TIMING["busy"]
+    busy.started(100, 1, unit_symbol(1, 3, 100))
+    busy.started(200, 1, unit_symbol(1, 5, 200, dropped=True, lost=True))
+    model.newest[1] = 5
+    assert model.sequence(300, [1]) == {1: 5} and model.hidden == [(300, 1, 5)]
+    assert model.sequence(600, [1]) == {1: 0} and model.open_tags == [(600, 0)]
+    assert busy.full_changes == [(200 + delay, 1, True), (511 + delay, 1, False)]
+    assert ("lane_full", 511 + delay - 301 - 1, 511 + delay) in model.margins
+    assert ("lane_full", 601 - 511 - delay, 601) in model.margins
 
 
 @pytest.mark.parametrize("interval", [1, 2])
@@ -656,12 +757,7 @@ def test_restarting_antenna_leaves_tags_to_the_others(interval):
     # Antennas 0, 2 and 3 send whole symbols 37,946 cycles apart. Antenna 1 starts a one-bin
     # symbol every cycle or every other cycle for 20,000 cycles, twice: from 3,000 cycles before
     # the second symbol and from 11,000 before the third. Every whole symbol is corrected with
-    # the kernel of the three antennas' rows alone.
-    #
-    # The run takes the specified solve of 745 cycles. A restarter still opens up to six
-    # windows before its lane_full is seen, and the estimator solves each in turn. At the
-    # model's nominal 1,300 cycles the whole symbols that start 2,700 to 3,200 cycles after a
-    # restarter of every cycle therefore miss their lane deadline.
+    # the kernel of the three antennas' rows alone, and opens a tag of its own.
     bins = null_symbol([(700, 4), (1900, 3), (3100, 4)])
     healthy = [0, 2, 3]
     starts = [1000 + gen.SYMBOL_SPACING * k for k in range(4)]
@@ -673,12 +769,151 @@ def test_restarting_antenna_leaves_tags_to_the_others(interval):
     streams = [[] for _ in range(4)]
     for antenna, words in parts:
         streams[antenna] += words
-    result = rmc.Model(timing={"solve": 745}).run([sorted(words) for words in streams])
+    result = rmc.Model().run([sorted(words) for words in streams])
+    assert max(count for _, _, count in result.held_changes) == rmc.LANE_TAGS
     for start in starts:
         symbols = [s for s in result.symbols
                    if s.lane in healthy and s.start_time == start + rmc.NOMINAL_TIMING["input"]]
         rows = gen.queued_rows(symbols)
         assert len(symbols) == 3 and all(gen.corrected_from(result, s, rows) for s in symbols), start
+        assert gen.tag_opened_by(result, symbols[0]), start
+
+
+def short_symbols(antenna, first, last, period, length):
+    """Quiet symbols of `length` bins, one every `period` cycles from first to last."""
+    word = rmc.make_bin(rmc.TYPE_NULL, 3, -2)
+    return (antenna, [(start + k, k == 0, word, 0) for start in range(first, last + 1, period)
+                      for k in range(length)])
+
+
+def symbol_words(words, start, count=rmc.BINS, interval=1):
+    """One antenna's words of a generated symbol from cycle start, cut after count bins."""
+    return [(start + interval * k, k == 0, word, pilot) for k, (word, pilot) in enumerate(words[:count])]
+
+
+def most_held(result):
+    return max(count for _, _, count in result.held_changes)
+
+
+def test_restarters_beside_a_pair_leave_it_a_tag():
+    # Release 1.6 left the pair's symbol at 39,678 uncorrected, every tag busy at its start.
+    # Antenna 0 starts a 9-bin symbol every 10 cycles from 2,090 to 114,430 and antenna 3 a
+    # 60-bin symbol every 100 cycles from 2,090, and antennas 1 and 2 start whole symbols
+    # together at 2,424, 39,678 and 78,492, with 15, 16 and 18 rows each. The cycles are
+    # counted from the first cycle of the power-up reset.
+    streams = [[] for _ in range(4)]
+    for antenna, words in (short_symbols(0, gen.port(2090), gen.port(114430), 10, 9),
+                           short_symbols(3, gen.port(2090), gen.port(114430), 100, 60)):
+        streams[antenna] += words
+    rng = np.random.default_rng(1316)
+    pairs = []
+    for start, blockers in ((2424, [(300, 5), (1200, 5), (2900, 5)]), (39678, [(400, 6), (1500, 5), (3200, 5)]),
+                            (78492, [(500, 6), (1700, 6), (2600, 6)])):
+        words = gen.flanked(rng, blockers)
+        for n in (1, 2):
+            streams[n] += symbol_words(words[n], gen.port(start))
+        pairs.append((gen.port(start), sum(rows for _, rows in blockers)))
+    result = rmc.Model().run(streams)
+
+    # Every symbol of the pair takes a tag that its start opens, or joins the window that a
+    # start of antenna 3 opened just before, and leaves corrected with the kernel of the pair's
+    # rows, its first bin within 7,000 cycles of its last input bin.
+    for start, rows in pairs:
+        symbols = [gen.started_at(result, n, start) for n in (1, 2)]
+        queued = gen.queued_rows(symbols)
+        assert len(queued) == 2 * rows, start
+        for symbol in symbols:
+            first = symbol.output_start + rmc.NOMINAL_TIMING["output"] + 1
+            last = symbol.last_bin_time - rmc.NOMINAL_TIMING["input"]
+            assert gen.window_found(result, symbol) and gen.corrected_from(result, symbol, queued), start
+            assert first - last < 7000, start
+    assert most_held(result) == rmc.LANE_TAGS and len(result.hidden) > 10000
+
+
+RESTARTERS = {
+    "one": [(1, 1, 30000, 50000)],
+    "two": [(1, 10, 20000, 60000), (2, 5000, 10000, 70000)],
+    "three": [(1, 1, 36000, 46000), (2, 100, 30000, 50000), (3, 20000, 10000, 90000)],
+}
+
+
+@pytest.mark.parametrize("group", sorted(RESTARTERS))
+def test_restarters_leave_the_healthy_antenna_its_tags(group):
+    # Antenna 0 sends whole symbols 37,946 cycles apart, and the other antennas restart with
+    # one-bin symbols at their own periods, so that its second symbol starts in the midst of
+    # their restarts. No lane holds more than two tags, and each of antenna 0's symbols opens
+    # a tag, or joins a window that a restart opened, and is corrected with the kernel of its
+    # own rows.
+    starts = [1000 + gen.SYMBOL_SPACING * k for k in range(3)]
+    bins = null_symbol([(700, 4), (1900, 3), (3100, 4)])
+    parts = [(0, stream(bins, start)) for start in starts]
+    parts += [short_symbols(antenna, first, last, period, 1) for antenna, period, first, last in RESTARTERS[group]]
+    result = run_streams(parts)
+    assert most_held(result) <= rmc.LANE_TAGS and result.hidden
+    for start in starts:
+        symbol = gen.started_at(result, 0, start)
+        assert gen.window_found(result, symbol), start
+        assert gen.corrected_from(result, symbol, gen.queued_rows([symbol])), start
+
+
+def test_fast_whole_symbols_beside_healthy_antennas():
+    # Antenna 1 sends whole symbols every 4,100 cycles, faster than its lane can send them,
+    # while antennas 0, 2 and 3 send a bin every 9 cycles. Lane 1 drops symbols and holds two
+    # tags for long spells, and the healthy antennas' symbols share a tag that they open and
+    # are corrected with the kernel of their rows.
+    rng = np.random.default_rng(7)
+    words = gen.flanked(rng, [(600, 5), (1800, 5), (3000, 5)])
+    skew = {0: 0, 2: 5, 3: 11}
+    starts = [1000 + gen.SYMBOL_SPACING * k for k in range(3)]
+    streams = [[] for _ in range(4)]
+    for start in starts:
+        for n, offset in skew.items():
+            streams[n] += symbol_words(words[n], start + offset, interval=9)
+    for start in range(3000, starts[-1] + 20000, 4100):
+        streams[1] += symbol_words(words[1], start)
+    result = rmc.Model().run(streams)
+    assert most_held(result) == rmc.LANE_TAGS and any(s.dropped for s in result.symbols)
+    assert any(lane == 1 for _, lane, _ in result.hidden)
+    for start in starts:
+        symbols = [gen.started_at(result, n, start + offset) for n, offset in skew.items()]
+        rows = gen.queued_rows(symbols)
+        assert gen.tag_opened_by(result, symbols[0]) and len({s.tag for s in symbols}) == 1, start
+        assert all(gen.corrected_from(result, s, rows) for s in symbols), start
+
+
+def test_group_cut_short_together_opens_a_new_tag():
+    # The four antennas stop after 3,000 bins and start again together 3,200 cycles after
+    # their first start, while tag 0's kernel is still due. Each lane holds tag 0 alone, so
+    # the restart opens tag 1, and the new symbols are corrected with their own rows.
+    bins = null_symbol([(700, 4), (1900, 3), (3100, 4)])
+    skew = [0, 3, 7, 12]
+    parts = [(n, stream(bins, 1000 + skew[n])[:3000]) for n in range(4)]
+    parts += [(n, stream(bins, 4200 + skew[n])) for n in range(4)]
+    result = run_streams(parts)
+    cut = [gen.started_at(result, n, 1000 + skew[n]) for n in range(4)]
+    symbols = [gen.started_at(result, n, 4200 + skew[n]) for n in range(4)]
+    rows = gen.queued_rows(symbols)
+    assert all(s.cut_short and s.tag == 0 for s in cut) and result.hidden == []
+    assert gen.tag_opened_by(result, symbols[0]) and {s.tag for s in symbols} == {1}
+    assert all(gen.corrected_from(result, s, rows) for s in symbols)
+
+
+def test_antenna_that_stops_and_resumes_joins_the_others():
+    # Antenna 2 stops after 500 bins of the first symbol and starts again with the others at the
+    # next symbol time, 37,946 cycles later. Its lane holds the stopped symbol's tag alone, so
+    # the start joins the window that antenna 0 opens 7 cycles before it, and the four symbols
+    # share one kernel.
+    bins = null_symbol([(700, 4), (1900, 3), (3100, 4)])
+    skew = [0, 3, 7, 12]
+    second = 1000 + gen.SYMBOL_SPACING
+    parts = [(n, stream(bins, start + skew[n])) for n in range(4) for start in (1000, second)]
+    parts[4] = (2, stream(bins, 1000 + skew[2])[:500])
+    result = run_streams(parts)
+    symbols = [gen.started_at(result, n, second + skew[n]) for n in range(4)]
+    rows = gen.queued_rows(symbols)
+    assert result.hidden == [] and gen.started_at(result, 2, 1000 + skew[2]).cut_short
+    assert gen.tag_opened_by(result, symbols[0]) and len({s.tag for s in symbols}) == 1
+    assert all(gen.corrected_from(result, s, rows) for s in symbols)
 
 
 def test_end_taken_with_none_counted_fails():
@@ -689,9 +924,9 @@ def test_end_taken_with_none_counted_fails():
 
 
 def test_status_word_carries_two_tag_bits():
-    # Four one-bin symbols on antenna 1 take tags 0 to 3, so lane 0's symbol gets tag 4.
+    # One-bin symbols on antennas 1, 2, 3 and 1 take tags 0 to 3, so lane 0's symbol gets tag 4.
     bins = null_symbol([(2000, 4)])
-    parts = [one_bin(1, 100 + 100 * n) for n in range(4)] + [(0, stream(bins, 1000))]
+    parts = [one_bin(1 + n % 3, 100 + 100 * n) for n in range(4)] + [(0, stream(bins, 1000))]
     result = run_streams(parts)
     (_, tag, word), = result.status_words
     assert tag == 4 and (word >> 28) & 3 == 0
