@@ -8,9 +8,9 @@ test or run that covers it. Rows R15 to R19 come from a second reading of the
 plan, rows P1 to P5 from the review of the plan for release 1.2, the same block at
 lower power, and rows M1 to M5 from the review of the plan for release 1.3, spare cells
 in the base and a metal revision that disables correction per antenna. Rows T1 to T15 come
-from the review of the tag and close rules of release 1.5 and of their revision, and rows A1
-to D5 from the review of release 1.6's rules, and each section says which of its rows still
-need a fix. A test named here is a run of the top-level testbench (*Verification*)
+from the review of the tag and close rules of release 1.5 and of their revision, rows A1
+to D6 from the review of release 1.6's rules, and rows E1 to F12 from the review of the tags
+held by a lane in release 1.7, and each section says which of its rows still need a fix. A test named here is a run of the top-level testbench (*Verification*)
 unless it says otherwise. Where the covering run has not been made yet, the
 row says so.
 
@@ -895,12 +895,11 @@ D1 and D3). R22's fix cell gives the present rule.
        frozen lane (99 of 1,080 healthy symbols) and 14 on the revised lane,
        where release 1.5 corrected every healthy symbol.
      - serious
-     - Open. The requirements ask that a faulty antenna never holds up the
-       others, and one does not; two together do. A fix would bound the tags
-       that all lanes at the limit hold together, counting each start at
-       once. A start at the limit that took its own lane's previous tag was
-       tried in a copy by the reviewer and still failed 12 of 114 inputs.
-     - Reviewer's probe only; no run of the project's testbenches
+     - Fixed in release 1.7 (section Tags held by a lane, release 1.7): a
+       lane that holds two tags takes only its own tags again, so every lane
+       that holds at most one finds a free tag.
+     - ``tag_rules``, scenario ``two_restarters``, failing on release 1.6's
+       RTL; reviewers' probes of release 1.7
    * - D2
      - A lane at the limit joins the windows of healthy antennas as a member,
        since the estimator makes a lane a member of any pending tag that it
@@ -912,9 +911,9 @@ D1 and D3). R22's fix cell gives the present rule.
        324 healthy symbols kept more than half their error, against 11 in
        release 1.5.
      - moderate
-     - Open. Section Symbol sequencer and tags states that such starts make
-       their lane a member. A start turned away by the limit could be kept
-       out of the tag's members.
+     - Changed in release 1.7: a full lane's start is not told to the
+       estimator, so it makes its lane a member of no tag. A lane that is not
+       full still joins healthy windows, and rows F3 and F9 remain.
      - Reviewer's probe only
    * - D3
      - The limit counts a lane's start three cycles late, so an antenna that
@@ -922,7 +921,8 @@ D1 and D3). R22's fix cell gives the present rule.
        tags by joining others. The text said that it leaves four tags to the
        others.
      - minor
-     - Fixed in the text, which gives the lag and its effect.
+     - Fixed in the text, and in release 1.7 by the design: a lane's start
+       is counted from the sequencer's next cycle.
      - Reviewer's probe; model test of a restarting antenna
    * - D4
      - An antenna that recovers from restarting can lose its first healthy
@@ -930,8 +930,10 @@ D1 and D3). R22's fix cell gives the present rule.
        away by the limit and takes the newest tag, whose kernel has left,
        and the symbol leaves uncorrected. At 501 cycles or more it does not.
      - minor
-     - Open. It is the only way found for a lane sending a healthy symbol to
-       reach the limit.
+     - Open. In release 1.7 the recovering start is taken as a full lane's
+       while the last two restart tags are held, up to about 14,000 cycles
+       after a restarter every 100 cycles; the symbol shares the last
+       restart's tag.
      - Reviewer's probe only
    * - D5
      - Four antennas out of step, each with 64 rows a symbol, miss the first
@@ -951,3 +953,221 @@ D1 and D3). R22's fix cell gives the present rule.
      - Fixed in the specification and *Testbench cases*.
      - Reading
 
+Tags held by a lane, release 1.7
+--------------------------------
+
+Release 1.7 replaces the limit of four tags a lane, which let two faulty
+antennas keep every tag busy (row D1), by a bound on the tags that each lane
+holds (*Reciprocal-mixing canceller: specification*, Symbol sequencer and
+tags, Overload, Configuration, Status word and Errors, and *Interface*,
+Meeting requests). The change was read in two rounds, each by two reviewers
+who had no part in it, one probing the top with testbenches of their own and
+one reading the text and the RTL against the requirements. Rows E1 to E6
+come from the first form, in which starts that came early in their antenna's
+symbol kept at most two tags busy through windows of their own. It was
+replaced. Rows F1 to F12 come from the second form, which release 1.7 keeps.
+The probes ran outside the project and are not run in CI. Cycle numbers are
+the probes' port cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - First form: a start was early when it came within 16,384 cycles of
+       its antenna's start before and that symbol still had bins to come,
+       and early starts alone kept at most two tags busy through early
+       windows of their own. Starts after a complete symbol were never
+       early and so not bounded at all. An antenna sending whole 4,096-bin
+       symbols every 4,100 cycles at one bin a cycle, beside antennas 0 to 2
+       at one bin every 9 cycles, opened tags 1 to 7 behind the healthy tag
+       0, which was open at the estimator from 1,005 to 37,880, and the
+       healthy starts at 38,948 found every tag busy. 15 of 36 healthy
+       starts got no tag of their own at a period of 4,100 cycles, against 0
+       in release 1.6, whose limit counted the ends waiting at that lane's
+       link head.
+     - serious
+     - Fixed in the second form. A lane holds a tag through its symbol and
+       end counts and through its membership while the tag's kernel is
+       due, and a lane that holds two takes only its own tags again
+       (*Reciprocal-mixing canceller: specification*, Symbol sequencer and
+       tags). The antenna of this input then holds two tags and every
+       healthy start opens a tag of its own.
+     - Model test of whole symbols every 4,100 cycles beside healthy
+       antennas; reviewer's probe of the second form (row F4)
+   * - E2
+     - First form: an antenna restarting every 16,384 cycles or more made
+       ordinary starts, and its tags waited in the estimator's opening
+       order behind the open healthy tag. Three such antennas beside one
+       healthy antenna took every tag, and 5 of 11 healthy starts took
+       another antenna's tag. Release 1.6 behaves alike.
+     - serious
+     - Fixed in the second form, whose held tags include kernels still due,
+       so that each such antenna holds two tags at most.
+     - Model test of restarters at 20,000 cycles; reviewer's probe (F4)
+   * - E3
+     - First form: an early window, like any opening, ended the open
+       ordinary window, so in-step healthy antennas started a few cycles
+       apart were split over two or three tags solved one after another,
+       and some left uncorrected by the lane deadline (31 of 600 in-step
+       groups split, 3 of 1,800 healthy symbols uncorrected in the
+       reviewer's probe). A group cut short together took a faulty
+       antenna's early tag, and ``no_rows`` split the same way.
+     - serious
+     - Fixed in the second form, which has one kind of window and leaves
+       the window rules of release 1.6 to every lane that is not full.
+     - Reviewer's probe of the second form (F4); ``no_rows``
+   * - E4
+     - First form: the restart test counted early lanes, so an antenna
+       restarting every cycle restarted every healthy window that it
+       shared a cycle with.
+     - moderate
+     - Fixed in the second form: a full lane's start neither joins nor
+       restarts a window.
+     - Reviewer's probe (F4)
+   * - E5
+     - First form: early tags kept the estimator from healthy tags, and an
+       antenna recovering from restarts lost its first whole symbol for up
+       to 16,383 cycles after its last restart.
+     - moderate
+     - The second form bounds each faulty lane to two tags, pending ones
+       included. The estimator's opening order stays (row F9), and the
+       recovering antenna is row D4.
+     - Reviewer's probe
+   * - E6
+     - First form: the RTL followed the text cycle by cycle (the age test
+       at 16,383 and 16,384 cycles, 4,095 and 4,096 words, a start in the
+       cycle after a start, resets), and no tag opened while busy in
+       187,183 openings of the reviewer's probe.
+     - none
+     - None needed; the form was replaced.
+     - Reviewer's probe of 1,159 inputs on the frozen and revised lanes
+   * - F1
+     - Second form: a lane holds a tag through its symbol and end counts and
+       through its membership of a tag whose kernel is due, a lane that
+       holds two is full, and a full lane's start takes one of its own tags
+       without the estimator being told. The bound was read cycle by cycle
+       (the start at the lane input counted at once, membership cleared at
+       the reopening a cycle before the opener sets it, the hold of every
+       tag taken in the previous cycle, resets) and holds: no lane holds more
+       than two tags and every busy tag is held by one, so a lane holding at
+       most one always finds a free tag.
+     - none
+     - None needed. The status block asserts both facts in every cycle
+       (``rmc_top_status``), so every run of the top's testbench and every
+       mutant run checks them.
+     - Reviewer's probe of 240 faulty runs of 600,000 cycles and 48 runs
+       with resets, 4,800 healthy symbols corrected; the status block's
+       assertions; ``make status-halves-bench``
+   * - F2
+     - An antenna that cuts its own symbol short once finds its lane full if
+       it still holds its symbol before: lane 0 until that symbol's last
+       output bin, lanes 1 to 3 until its output start. Antenna 0 at one bin
+       every 9 cycles, cut after 1 to 1,300 bins at 44,446 while lane 0 sent
+       its symbol of 2,000 until 51,936: the start took the cut tag 1, whose
+       kernel came from 50 rows of the other antennas, and the whole symbol
+       left corrected with that kernel and not flagged. A group cut short
+       together within about 12,000 cycles of a start behaves alike for
+       lane 0. Release 1.6 passes these inputs. No faulty antenna is
+       involved: the symbol lost is the restarting antenna's own.
+     - serious
+     - Open. The specification states it (Symbol sequencer and tags,
+       Errors). Judging a cutting start without the cut symbol's tag, or
+       releasing lane 0's tag at its output start, would break the bound of
+       F1 or change the status word, and was not done.
+     - Reviewers' probes (7 of 100 cut sweeps at one bin every 9 cycles);
+       ``misaligned``
+   * - F3
+     - After a lost end the lane's link has not ended, so a full lane's
+       start that takes that tag again sends rows into the tag's passes, and
+       its end ends the link.
+     - minor
+     - Stated in Full queue. It needs a lost end and a faulty antenna
+       together.
+     - Reviewer's probe
+   * - F4
+     - A full lane's start and its bins count at the estimator as bins of
+       the lane's last start that it was told of, up to its bin 4095, so they
+       can restart that tag's close deadline while its link is live. The
+       bound is T8's.
+     - minor
+     - Stated in Tags, closing and the deadline.
+     - Reading
+   * - F5
+     - A full lane's rows of a tag that is still open wait at its link's head
+       behind its end of the tag until the tag closes, and the lane's turns
+       stop meanwhile, so it stays full for as long.
+     - minor
+     - Stated in Symbol sequencer and tags and Overload; only the faulty
+       lane is affected.
+     - Reviewer's probe (a lane full from 48,003 to 84,823)
+   * - F6
+     - A full lane's start gets the threshold and enable committed last and
+       its tag's regularization; a hidden symbol's end and output start land
+       in its lane's entry of the tag's record.
+     - minor
+     - Stated in Configuration and Status word.
+     - Reading
+   * - F7
+     - The status halves testbench opens no tag and delivers no kernel, so
+       the membership term of the held tags is not exercised there.
+     - moderate
+     - The status block's assertions of F1 run in every run of the top's
+       testbench, where tags open and kernels come.
+     - Top's testbench, twelve runs
+   * - F8
+     - ``lane_full`` is combinational (held registers, the count of eight
+       bits, the free starts, the opening), where release 1.6 registered it.
+     - minor
+     - None needed: the routed top meets setup with +89.2 ps at SS (run
+       record ``tags-1.7``).
+     - Sign-off's slack check of the top
+   * - F9
+     - Faulty antennas can still hold up healthy tags through the
+       estimator's opening order: one opens tags with dense rows, or sends a
+       slow symbol whose bins restart its tag's deadline, ahead of a healthy
+       tag. Antenna 3 sending one 4,095-bin symbol a bin every 9 cycles from
+       30,000 beside three antennas at one bin a cycle: the healthy symbols of
+       39,946 left uncorrected 6,435 cycles after their last bin, and a
+       stopped healthy antenna's tag closed up to 2,347 cycles after its last
+       bin instead of 1,024. 25 of 4,776 healthy symbols in the reviewer's
+       sweeps. Release 1.6 behaves alike.
+     - serious
+     - Open, not caused by the change; the class of row D5. Each faulty lane
+       now has at most two pending tags, against six in release 1.6. A bound
+       on a tag's open time at the estimator, or serving a later tag whose
+       members have ended, would need the estimator changed.
+     - Reviewers' probes
+   * - F10
+     - An antenna recovering from restarts finds its lane full while its
+       last restarts' tags are held, and its first whole symbol takes one of
+       them: up to 1,000 cycles after the last restart at one bin a cycle,
+       and up to 34,146 cycles at one bin every 9 cycles, where those tags'
+       kernels wait behind the healthy tag. 154 of 300 recovery sweeps, 113
+       of them left unflagged with another kernel (release 1.6: 113 of 300,
+       by joining the newest window).
+     - serious
+     - Open; row D4, wider. Flagging such a symbol as uncorrected would need
+       the lane changed.
+     - Reviewer's probe
+   * - F11
+     - A lost end can hold its tag for as long as its link stalls behind a
+       later pending tag, since the stalled station neither takes nor stays
+       empty, so no turn comes (49,909 cycles seen, and to the end of one
+       run). Only the faulty lane's own two tags are affected.
+     - minor
+     - Stated in Symbol sequencer and tags.
+     - Reviewer's probe
+   * - F12
+     - The hold of every tag taken in the previous cycle was never
+       exercised: a copy without it passed 692 probe inputs and the top's
+       testbench.
+     - minor
+     - Open; no input reaches the coincidence of a tag's last hold dropping
+       in the cycle of a start that takes it.
+     - Not covered

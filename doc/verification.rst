@@ -1496,19 +1496,29 @@ is empty or taking. The bench fails unless each lane reached each of its coverag
 them starts at each offset from -5 to +5 cycles around a half's last bin, cuts, dropped starts,
 stopped symbols, ends that wait and ends that are lost, turns by 96 takes and by 255 empty
 cycles, turns that clear a lost end or a saturated count, and long runs of fast restarts with
-ends lost. The bench has no sequencer, so it does not see the limit of four tags a lane.
+ends lost.
+
+The bench also checks in every cycle which tags each lane holds, from its own count of the
+lane's symbols and ends with the start at the block's input added, against the block's
+``lane_full`` and, while it is high, ``lane_own_tag`` (the newest start's tag if still held,
+else the lowest held). Stimulus that drops a third tag's start while two wait without kernels
+makes the lowest-held choice come up on every lane. The bench drives no tag opening and no
+kernel, so a tag's kernel never holds it here and ``lane_in_shown`` has no effect; the
+sequencer's use of the two outputs is seen only in the top's testbench.
 
 ``make status-halves-bench`` runs it for about 6,000,000 cycles on the frozen lane and on the
-ECO's revised lane, in CI as well, and both pass (32,983 and 40,518 starts, 3,195 and 3,671 of
-them dropped, 6,391 and 4,219 ends lost, 3,070 and 2,335 turns by takes, 623 and 550 turns
-that cleared a lost end, 1,320 and 1,062 counts at 3). At most 36 empty station cycles passed
-before an end that was still to come arrived, against 255, and at most 68 and 69 transfers were
-taken from an end's making to its take, against 96. ``make test-status-halves-bench`` runs four
-copies of the RTL that must fail: a freed half seen one cycle late (fails at cycle 78,018 on a
-decision), turns after 8 takes (cycle 1,025,008) or after 10 empty cycles (cycle 4,133), each on
-an end still to come in the generation cleared, and lanes 1 to 3 letting a symbol leave at its
-last output bin (cycle 4,154, on a count). Turns after 72 takes or 32 empty cycles are not
-caught, which matches the measured margins. The bench probes the lanes' internal signals, so it
+ECO's revised lane, in CI as well, and both pass (30,717 and 37,433 starts, 3,253 and 3,125 of
+them dropped, 6,316 and 4,333 ends lost, 2,616 and 1,665 turns by takes, 573 and 441 turns
+that cleared a lost end, 1,288 and 1,077 counts at 3; a lane full in 4,002,787 and 3,758,488
+cycles, 16,411 and 21,691 starts given while full, and no difference in the held tags). At most
+34 and 36 empty station cycles passed before an end that was still to come arrived, against
+255, and at most 69 transfers were taken from an end's making to its take, against 96. ``make
+test-status-halves-bench`` runs five copies of the RTL that must fail: a freed half seen one
+cycle late (fails at cycle 78,018 on a decision), turns after 8 takes (cycle 1,096,100) or
+after 10 empty cycles (cycle 8,230), each on an end still to come in the generation cleared,
+lanes 1 to 3 letting a symbol leave at its last output bin (cycle 4,154, on a count), and a
+lane's own tag always taken as its newest start's (cycle 82,132, on the own tag). Turns after
+72 takes or 32 empty cycles are not caught, which matches the measured margins. The bench probes the lanes' internal signals, so it
 stands beside the top's testbench and not in it.
 
 Lane clock testbench
