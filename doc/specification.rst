@@ -586,13 +586,15 @@ periods, therefore never keep a start of a lane that holds at most one tag
 from a tag of its own.
 
 In normal operation a lane holds at most one tag at its start, the tag of its
-symbol before, which lane 0 holds until its last output bin. A lane holds a
-second one, and its next start is then taken as a full lane's, when it cuts
-its symbol short while lane 0 still sends the symbol before, for about two
-generation turns after it lost an end in a full queue, and while its
-transfers wait at its link's head for a tag that is still open. Such a
-start's symbol shares its own tag's kernel and is missing from the kernel of
-the window that the other antennas open.
+symbol before, which lane 0 holds until its last output bin and lanes 1 to 3
+until their output start. A lane holds a second one, and its next start is
+then taken as a full lane's, when that start cuts its symbol short while the
+lane still holds the symbol before, for about two generation turns after it
+lost an end in a full queue, and while its transfers wait at its link's head
+for a tag that is still open, when its turns stop too. Such a start's symbol
+shares its own tag's kernel, which can come from other antennas' rows, is not
+flagged, and is missing from the kernel of the window that the other
+antennas open (*Design review*, rows F2 and F10).
 
 The top counts a start in the cycle after the sequencer gives it its tag.
 Every tag that a start took without opening a window is therefore kept from
