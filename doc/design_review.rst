@@ -831,9 +831,10 @@ D1 and D3). R22's fix cell gives the present rule.
        whole solve, where the specification gives 2 cycles (section Solve
        time).
      - minor
-     - Open. The cases keep their margins from the solve time, so no word
-       depends on it, but the model cannot judge inputs in which it does.
-     - Reading and the reviewer's model runs
+     - Fixed in release 1.7: the model gives such a tag its zero kernel 2
+       cycles after the close, since that timing now decides whether a lane
+       is full.
+     - Model tests of the 2-cycle kernel; ``no_rows``
    * - C1
      - An antenna that restarts every cycle or two (every 5 cycles on the
        revised lane) still kept every tag busy under the second form, since

@@ -87,7 +87,13 @@ The review rows are those of *Design review*.
        symbols later. The other lanes keep their timing and output, and the
        status word shows lane 2. R19 in part: the status word marks lane 2
        for the symbols that it never started. The last symbol's tag is kept
-       busy as in ``no_rows``.
+       busy as in ``no_rows``. D1: from cycle 110,000 antennas 0 and 3
+       restart every 10 and 100 cycles beside whole symbols on antennas 1 and
+       2 (*Testbench cases*, Restarting antennas). Each pair must be corrected
+       with the kernel of its own rows within 7,000 cycles of its last input
+       bin, and no lane may hold more than two tags. The run fails on release
+       1.6's RTL at cycle 161,379 on ``out1``, in the pair of 39,678, on the
+       frozen and on the ECO's revised lane.
    * - ``wrap``
      - R9: a blocker across bins 4095 and 0, with pilots on both sides, in
        a symbol that starts in the cycle after the one before. The two
@@ -147,7 +153,7 @@ two repairs, two for each fault of the third, on lane 0 and on lane 2, and
 three for mutants of the repaired RTL that the mutation check left alive, one
 after another and with no reset between them, because the sign-off's bench
 takes twelve runs at most. The scenarios start 70,000 to 80,000 cycles apart,
-``lost_end_rounds`` takes 200,000 cycles, and the run takes 1,296,815 cycles.
+``lost_end_rounds`` takes 200,000 cycles, and the run takes 1,296,817 cycles.
 Each scenario's checks look at its own symbols, kernels and status words, and
 the generator checks that each scenario's words are over before the next one
 starts.
@@ -163,7 +169,9 @@ repaired RTL. The whole run with the four scenarios of the third repair fails
 on the RTL of commit c0b89c5, before that repair, in 80 words: 78 of the four
 new scenarios, in each of them, and the tag bits of two status words of
 ``lost_end_rounds``, whose rounds now take other tags. It passes on the RTL
-of the third repair.
+of the third repair. The rule of the tags held by a lane (release 1.7) moved
+the scenarios whose starts it changes, as their comments in the generator say,
+and the run with them fails on release 1.6's RTL and passes on release 1.7's.
 
 .. list-table::
    :header-rows: 1
@@ -1501,23 +1509,24 @@ ends lost.
 The bench also checks in every cycle which tags each lane holds, from its own count of the
 lane's symbols and ends with the start at the block's input added, against the block's
 ``lane_full`` and, while it is high, ``lane_own_tag`` (the newest start's tag if still held,
-else the lowest held). Stimulus that drops a third tag's start while two wait without kernels
-makes the lowest-held choice come up on every lane. The bench drives no tag opening and no
-kernel, so a tag's kernel never holds it here and ``lane_in_shown`` has no effect; the
-sequencer's use of the two outputs is seen only in the top's testbench.
+else the lowest held). Like the top's sequencer, it gives a full lane's start the lane's own
+tag, so the block's assertions that no lane holds more than two tags and that every busy tag
+is held run here too. Under that rule a full lane always holds its newest start's tag, so the
+lowest-held choice is not reached. The bench drives no tag opening and no kernel, so a tag's
+kernel never holds it here and ``lane_in_shown`` has no effect.
 
 ``make status-halves-bench`` runs it for about 6,000,000 cycles on the frozen lane and on the
-ECO's revised lane, in CI as well, and both pass (30,717 and 37,433 starts, 3,253 and 3,125 of
-them dropped, 6,316 and 4,333 ends lost, 2,616 and 1,665 turns by takes, 573 and 441 turns
-that cleared a lost end, 1,288 and 1,077 counts at 3; a lane full in 4,002,787 and 3,758,488
-cycles, 16,411 and 21,691 starts given while full, and no difference in the held tags). At most
-34 and 36 empty station cycles passed before an end that was still to come arrived, against
-255, and at most 69 transfers were taken from an end's making to its take, against 96. ``make
+ECO's revised lane, in CI as well, and both pass (32,425 and 42,437 starts, 3,164 and 3,295 of
+them dropped, 6,607 and 4,949 ends lost, 2,718 and 2,087 turns by takes, 605 and 512 turns
+that cleared a lost end, 1,210 and 982 counts at 3; a lane full in 3,921,245 and 3,749,694
+cycles, 18,518 and 22,549 starts given while full, and no difference in the held tags). At most
+36 and 37 empty station cycles passed before an end that was still to come arrived, against
+255, and at most 69 and 68 transfers were taken from an end's making to its take, against 96. ``make
 test-status-halves-bench`` runs five copies of the RTL that must fail: a freed half seen one
 cycle late (fails at cycle 78,018 on a decision), turns after 8 takes (cycle 1,096,100) or
 after 10 empty cycles (cycle 8,230), each on an end still to come in the generation cleared,
 lanes 1 to 3 letting a symbol leave at its last output bin (cycle 4,154, on a count), and a
-lane's own tag always taken as its newest start's (cycle 82,132, on the own tag). Turns after
+lane counted full only at three tags (cycle 4,121, on ``lane_full``). Turns after
 72 takes or 32 empty cycles are not caught, which matches the measured margins. The bench probes the lanes' internal signals, so it
 stands beside the top's testbench and not in it.
 

@@ -80,7 +80,9 @@ module rmc_status_halves_tb;
       in_sos <= ask_valid & ask_sos;
       in_shown <= ask_valid & ask_sos & LANES'($random(shown_seed));
     end
-    in_tag <= ask_tag;
+    // A lane that holds two tags takes one of its own again, as the top's sequencer gives it.
+    for (int n = 0; n < LANES; n++)
+      in_tag[n] <= ask_valid[n] && ask_sos[n] && lane_full[n] ? lane_own_tag[n] : ask_tag[n];
     in_bin <= ask_bin;
     cfg_enable <= ask_enable;
   end
@@ -1685,8 +1687,10 @@ module rmc_status_halves_tb;
       if (fast_runs[lane] == 0)
         fail($sformatf("lane %0d: no run of %0d starts %0d cycles apart with ends lost", lane,
                        FAST_RUN, FAST_GAP));
+      // Under the sequencer's rule a full lane's newest start took a tag that it holds, so the
+      // lowest held tag is never the own tag here.
       if (full_cycles[lane] == 0 || full_by_start[lane] == 0 || full_starts[lane] == 0
-          || own_newest_above[lane] == 0 || own_lowest[lane] == 0)
+          || own_newest_above[lane] == 0)
         fail($sformatf("lane %0d: an edge of the held tags was not reached", lane));
     end
     if (held_errors != 0)

@@ -88,7 +88,7 @@ test-status-halves-bench:
 	@sed -i 's/assign left = {lane_valid\[3:1\] & lane_sos\[3:1\], last_bin\[0\]};/assign left = last_bin;/' \
 		$(STATUS_HALVES_BAD)/late_leaving/src/rtl/rmc_top_status.sv
 	@$(call status_halves_caught,late_leaving,count of tag,lanes 1 to 3 letting a symbol leave at its last bin)
-	@$(call status_halves_copy,newest_own_tag)
-	@sed -i 's/if (!held\[n\]\[newest\])/if (1'"'"'b0)/' \
-		$(STATUS_HALVES_BAD)/newest_own_tag/src/rtl/rmc_top_status.sv
-	@$(call status_halves_caught,newest_own_tag,lane_own_tag differs,the own tag of a full lane always the tag of its newest start)
+	@$(call status_halves_copy,full_at_three)
+	@sed -i 's/localparam int LANE_TAGS = 2;/localparam int LANE_TAGS = 3;/' \
+		$(STATUS_HALVES_BAD)/full_at_three/src/rtl/rmc_top_status.sv
+	@$(call status_halves_caught,full_at_three,lane_full differs,a lane counted full only at three tags)
