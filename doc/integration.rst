@@ -8,17 +8,14 @@ it stand four lane partitions (``rmc_lane``) and one estimator partition
 block on a chip. The function behind the pins is given in *Reciprocal-mixing canceller:
 specification* and *Interface*.
 
-Release 1.6 is release 1.3's block, with spare cells in every level's base (see Spare cells),
-and with the tag and close rules repaired in releases 1.4, 1.5 and 1.6, for which the
-estimator and the top were laid out again; pins, outline and budgets are unchanged. Its metal
+Release 1.7 is release 1.3's block, with spare cells in every level's base (see Spare cells),
+and with the tag and close rules repaired in releases 1.4 to 1.7, for which the top (and up to
+1.6 the estimator) was laid out again; pins, outline and budgets are unchanged. Its metal
 revision adds a per-antenna disable of the correction, in metal only (see Hand-off views).
-Release 1.6 is not signed off as a whole (README). The lane's and the estimator's figures below
-come from run ``signoff-i1`` (*Layout runs*), one ``make signoff`` of commit 1bcb05d from a
-clean checkout, which built every level from its sources and was stopped after the ECO's lane.
-The top's come from its own sign-off on commit 24d77b7, whose top adds clock gates in the
-status block to 1bcb05d's, and flat timing and the grid's drop from ``signoff-i1``. ``make
-handoff`` of the last commit hands off the layouts of 24d77b7, which no whole run has checked
-together.
+Every figure below comes from run ``signoff-j1`` (*Layout runs*), one ``make signoff`` of commit
+ddc7714 from a clean checkout, which built every level from its sources. The later commits of
+the release change no design file. Release 1.7 is not signed off as a whole: the metal
+revision's top misses setup on one path (README).
 
 Hand-off views
 --------------
@@ -165,17 +162,16 @@ points 2 um apart along it.
      - 1,458
 
 The static drop limit is shared as 1.0% inside each partition and 1.5% in the top's grid
-from the bumps to the partitions' landing points. In ``signoff-i1`` the lane read 0.29% and
+from the bumps to the partitions' landing points. In ``signoff-j1`` the lane read 0.29% and
 the estimator 0.17%. The sign-off's IR run of the top reads 5.44%, because it puts each
 partition's whole current into the centres of its supply pins, and is kept open as a tool
 item. ``make top-ir`` solves the top's M7 to M9 grid from the bumps instead and read 0.78% on
 ``VDD`` and 0.57% on ``VSS``, and with each partition's own drop at most 1.08% against
-2.5% (``signoff-i1``, with the top's own cells at 3.4 mW before the clock gates). The drop from the chip's supply to the bumps is not in these shares.
+2.5% (``signoff-j1``). The drop from the chip's supply to the bumps is not in these shares.
 
 Power on the sign-off's workload (functional mode, TT, the workload run at 941 ps, with the
-SRAMs' stated power) is about 167.5 mW for the block on commit 24d77b7: 39.55 mW in each lane,
-6.45 mW in the estimator and 2.86 mW in the top's own cells (the block's 168.02 mW of
-``signoff-i1`` less what the clock gates saved in the top), against 167.2 mW in release 1.5,
+SRAMs' stated power) is 167.48 mW for the block in ``signoff-j1``: 39.55 mW in each lane,
+6.45 mW in the estimator and 2.86 mW in the top's own cells, against 167.2 mW in release 1.5,
 166.6 mW in release 1.3, 166.7 mW in release 1.2 and 280.8 mW in release 1.1. Lanes 1 to 3, each measured
 on its own bench instance, read within 0.003 mW of lane 0 in release 1.2 (run record
 ``power-1.2``). The ECO's lane draws 39.80 mW.
@@ -200,13 +196,14 @@ Clock and port budgets
 ``clk`` enters on the west edge beside the band. Setup uncertainty is 28 ps and hold
 uncertainty 8 ps. Each partition builds its own tree, and the top's tree drives the
 partitions' clock pins early by their own insertion delay, which their timing models
-carry. On commit 24d77b7 the top's registers had a mean clock arrival of 460.3 ps at SS,
-with 57.9 ps of clock skew over them.
+carry. In ``signoff-j1`` the top's registers had a mean clock arrival of 462.7 ps at SS,
+with 65.1 ps of clock skew over them.
 
 Every port budget counts from the mean clock arrival at the top's registers, not from the
 clock pin. The chip must therefore launch into and capture from the block as if its own
 registers were clocked at that mean. Sign-off holds every port register within 5% of the
-period (47.05 ps) of the mean, and the widest was 35.4 ps at SS on commit 24d77b7.
+period (47.05 ps) of the mean, and the widest was 32.7 ps at SS and 35.0 ps at TT in
+``signoff-j1``.
 
 .. list-table::
    :header-rows: 1
@@ -320,9 +317,8 @@ scaled from it by the kit's own cell delays, 1.50 times slower at SS and 0.71 ti
 at FF, and the constraints add 10% on every SRAM arc at each corner (*Design review*, R17).
 These figures therefore rest on the scaled views: the lanes' and the estimator's timing
 models at SS and FF, the sign-off setup at SS and hold at FF of every level (lane +14.6 ps
-and +2.0 ps and estimator +43.5 ps and +8.1 ps in ``signoff-i1``, top +46.3 ps and +5.2 ps
-on commit 24d77b7), and flat timing of the top (+43.4 ps setup at SS, +4.3 ps hold at FF in
-``signoff-i1``, before the clock gates). The
+and +2.0 ps, estimator +43.5 ps and +8.1 ps, top +89.2 ps and +5.3 ps in ``signoff-j1``), and
+flat timing of the top (+43.4 ps setup at SS, +3.1 ps hold at FF in ``signoff-j1``). The
 timing models at TT use the kit's typical views unscaled.
 
 Open
@@ -337,7 +333,7 @@ Open
   release 1.3's had seen 732 of the top's windows, 147 of the lane's 350 and 70 of the
   estimator's 114, every run passing (run record ``drc-seeds-1.3``), and release 1.4's a third
   of the top's and more of the partitions' (run record ``drc-seeds-1.4``). Release 1.5's and
-  1.6's layouts were judged with the sign-off runs' seed alone.
+  1.6's and 1.7's layouts were judged with the sign-off runs' seed alone.
 * Bump pitch, pad and feed points are the top's own assumption for its IR runs, and have
   to be matched by the chip's bump map.
 * The monitor that goes into the keep-out, and how its wiring reaches it, are not part of
@@ -346,6 +342,5 @@ Open
 * How long ``scan_en`` must settle between shift and capture.
 * The ECO's set is written by ``make handoff-eco`` and checked as the frozen one is, and
   the metal revision's by ``make handoff-metal``; their figures are those of the README. The
-  metal revision's top is not signed off on release 1.6's top: its script closes on the top
-  of commit 1bcb05d but not yet on that of 24d77b7 (run record ``metal-1.6``).
-* No whole ``make signoff`` of release 1.6's last commit has been made.
+  metal revision's top is not signed off: on release 1.7's top its patch misses setup at the
+  ``cfg_error`` flag's D (run record ``metal-1.7``, ``signoff/pending``).

@@ -30,7 +30,10 @@ generated there and never committed.
 Release 1.3's patches, which apply to that release's sources only (two-bit
 tags), stay in ``release-1.3/`` with ``tb.patch`` unchanged since then. The
 build and CI read none of them; they run at commit 35b7acd, release 1.3,
-where they are ``eco/*.patch``.
+where they are ``eco/*.patch``. Release 1.6's model patch, which fits only
+that release's model and generator, stays in ``release-1.6/``; the build and CI
+read it neither, and it runs at commit 830a377, release 1.6, as
+``eco/model.patch``.
 
 .. list-table::
    :header-rows: 1

@@ -1203,3 +1203,31 @@ everything again from a clean clone.
        ``ci-1.6.rst``)
      - ``make ci``
      - 63 of 63 passed on both
+   * - ``tags-1.7``
+     - all
+     - the tags held by a lane: a lane that holds two tags takes only its own tags again; the
+       reported input as the second part of ``silent_antenna`` (record ``tags-1.7.rst``)
+     - the top's bench on 1.6's and 1.7's RTL, frozen and revised lane; the model's tests; the
+       status halves testbench
+     - ``silent_antenna`` fails on 830a377's RTL at cycle 161,379 and passes on 1.7's; every run
+       passes
+   * - ``metal-1.7``
+     - ``rmc_top``
+     - the metal revision's top script taken by RTL names with relays, nine trials on 1.7's top
+       (record ``metal-1.7.rst``)
+     - the stage's timing
+     - every patch path met but the flag's D, -26.0 ps at SS; no pin over the slew limit
+   * - ``signoff-j1``
+     - all
+     - one ``make signoff`` of ddc7714 from a clean clone (record ``signoff-j1.rst``)
+     - the run itself
+     - 43 of 44 steps passed in 1 h 56 min; the base and the ECO PASS or OPEN on tool rows
+       alone; ``rmc_top_metal`` OPEN on its pending setup miss (-25.9 ps), ``flat-timing-metal``
+       FAIL on it
+   * - ``ci-1.7``
+     - all
+     - the test command's steps on 3 threads in clean clones of ddc7714 and 33cdeeb (record
+       ``ci-1.7.rst``)
+     - ``make ci``
+     - ddc7714 failed the status halves bench on its assertion (mended in 33cdeeb); 33cdeeb
+       passed 63 of 63
