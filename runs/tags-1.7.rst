@@ -37,6 +37,11 @@ a lane, release 1.7, rows E1 to E6) showed that ordinary starts stayed unbounded
 sending whole symbols every 4,100 cycles took every tag at one bin every 9 cycles, 15 of 36
 healthy starts without a tag of their own), that restarts of 16,384 cycles or more did the same,
 and that early windows split in-step healthy antennas. It was replaced by the present rule.
+Its top had been laid out in the working build (sign-off's slack and power groups alone: setup
++71.4 ps, hold +5.2 ps, the top's own cells 2.72 mW), and the metal revision's script had been
+closed on it in nine trials (run record ``metal-1.7``), so it was replaced for its function
+alone. The present rule's top, laid out the same way before the whole run, gave setup +89.2 ps,
+hold +5.3 ps and 2.855 mW, the figures that ``signoff-j1`` then read on the clean clone.
 
 .. list-table::
    :header-rows: 1
